@@ -1,0 +1,80 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+=============================
+Danburite-RXB design review
+=============================
+
+1 Method
+========
+
+The architecture plan was reviewed before design work by engineers who had no
+part in it, from the requirements and the plan alone. They worked concrete
+cases through it (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards) and reported only faults that they could show with a failing case.
+A second review of the same kind covered the plan again later, and its cases
+are entered as R11 to R16. Each fault below names the fix that is now in the
+Danburite-RXB design plan and the testbench run or flow run that covers it.
+The runs are those of the testbench (``+test=NAME``) and of the flow.
+
+2 Findings
+==========
+
+The table lists each fault with its failing case, severity, fix and cover.
+
+===== ============================================ ======== ============================================ ===========================
+Case  Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ===========================
+R1    A fixed bin-to-bank map puts 102 bins in     high     Bins move with the symbol: bin n of symbol s  ``bankmap`` (lengths 1, 2,
+      six banks, which need 102 read-modify-writes          goes to bank (n + 6s) mod 10 and is read      5, 64 from each of the ten
+      in 101.6 cycles; stalling gives 994.5 Msps            from bank (lane + 4) mod 10 (plan 5)           lanes, all 1,016 taps),
+                                                                                                          ``workload``
+R2    At 10 ppm the baseband turns 23.8 degrees a  high     Derotator after DC removal, frequency word    ``carrier`` (0, +20, -40
+      symbol and a 16-symbol sum keeps 0.87 of one          per packet from the host, tracking in the     ppm, and a residual past
+      symbol's amplitude                                    SFD, tolerance stated per length (plan 4.4)   the tolerance)
+R3    Gain settled on noise before the peer        high     Gain tracks until a first path passes, and    ``agc`` (noise lead-in,
+      transmits is frozen; a strong peer clips              each step restarts the accumulation           strong burst then weak)
+                                                            (plan 4.5)
+R4    1,025 symbols of -32 wrap a 16-bit sum       high     Accumulation limited to 1,024 symbols;        ``fullscale``
+                                                            samples saturated to 6 bits
+R5    A reset of one side cuts a host packet: the  high     Discard to the next last word, commit on      ``resets``
+      parser takes a data word as a header, or a            the last word, 0xEE word ends a cut frame
+      frame loses its last word                             (interface 7, plan 12)
+R6    Sending all 320 bits to both sides puts      high     Parity split: even banks and even-tap lanes   flow: global route of the
+      about 480 nets through four 50 um channels            north, odd south, 160 bits each side          first placement, channel
+                                                            (plan 6)                                      overflow and crossing count
+R7    The FIFO pointer distance can resolve to 3   medium   Phase compensation stage added or skipped     ``phase``
+      after a restart where it was 2 at power-up,           (plan 4.2)
+      moving every timestamp by 10.016 ns
+R8    The decoder overwrites the PSDU while the    medium   Buffer granted only after the frame's last    ``backpressure``
+      frame builder still reads the last frame              read, overrun status (plan 8.4)
+R9    The leading edge had no port for the STS     medium   STS first-path phase with port 1; the         ``bankmap``, ``workload``
+      lags, and taps 960 to 1,015 sat in the                correlation ends with an empty queue; word
+      write-back queue when correlation ended               101 masked (plan 5, 6, 8.3)
+R10   Half the lanes, leading edge and decoder in  medium   Every region box held to 56%; outline from    flow: per-region
+      the north band come to 69% before the tree            the densest band; leading edge to the west    utilization at the first
+                                                            strip                                         placement
+R11   A 10 ppm peer's sample clock drifts 10.4     high     Timing tracking from the frequency word moves ``drift``
+      bins over 1,024 symbols and 12 samples over           the despreader, STS start and demodulator by
+      a 1,023-byte PSDU, which a rotation-only              whole samples; accumulation cut at half a
+      test does not show                                    sample of drift (plan 5, 9.3)
+R12   The phase compensation decision has its own  medium   Decision taken at the clock edge farther from ``phase``; the jump itself
+      jump point, which board jitter can straddle           the calibrated phase (``ADC_PHASE``), so the   is not shown by simulation,
+      from one start to the next                            jump lies half a cycle away (plan 4.2)         which resolves every phase
+                                                                                                          alike
+R13   A reset of one domain changes live logic of  high     The other side's reset is synchronized on     ``resets`` (all resets in
+      the other domain asynchronously, inside its           both edges and used as a synchronous clear;   each cycle of a transfer)
+      setup window                                          pointers cross through three stages, one more
+                                                            than the clear (plan 2)
+R14   A configuration packet that completes in the high     Writes go to staging registers; a start       ``backpressure`` (write
+      middle of a reception changes the code or key         copies them to the working registers          during a reception)
+      half way                                              (interface 8)
+R15   After a core reset between packets the next  medium   A packet-open flag on the ``clk_mac`` side,   ``resets`` (core reset
+      whole packet is discarded                             not cleared by the core reset, decides the    between packets, then a
+                                                            discard (plan 12)                             whole packet)
+R16   A MAC reset during a report or frame leaves  medium   A frame or report dropped by a MAC reset      ``resets`` (MAC reset
+      the CIR banks or the PSDU buffer reserved             counts as its last read and releases the      during a frame, then a
+      for ever                                              memories (plan 8.4)                           further packet)
+===== ============================================ ======== ============================================ ===========================
