@@ -142,6 +142,8 @@ coefficient of x^7 down. Each symbol is sent least significant bit first.
 3.4 STS
 -------
 
+Key, counter block and ciphertext use the byte order of FIPS-197, with bits
+127:120 as byte 0, so ``STS_KEY0`` (key bits 31:0) holds bytes 12 to 15.
 Block b of the STS is AES-128 under the ``STS_KEY`` of the counter block whose
 bits 127:32 are those of ``STS_COUNTER`` and whose bits 31:0 are
 ``STS_COUNTER`` bits 31:0 plus b, modulo 2^32. Pulse p takes bit
@@ -305,7 +307,7 @@ The magnitude of a stored tap is m[k] = |I| + |Q| (17 bits).
 * The noise floor is the sum of m[(k_pk + 400 + i) mod 1016] for i = 0..127,
   shifted right by 7.
 * Detection passes when m[k_pk] > max(floor, (noise x detection multiplier)
-  >> 3).
+  >> 3), with the floor from ``DETECTION`` bits 31:16.
 * The first path threshold is T = (noise x first path multiplier) >> 3. The
   first path k_fp is (k_pk - i) mod 1016 for the largest i in 0..64 with
   m[(k_pk - i) mod 1016] > T, or k_pk where there is none.
@@ -315,7 +317,8 @@ The magnitude of a stored tap is m[k] = |I| + |Q| (17 bits).
 
 On the lag magnitudes the peak l_pk is the lowest lag with the largest
 magnitude, the threshold is T = (m[l_pk] x ratio) >> 8, and l_fp is the
-smallest lag in max(1, l_pk - 32)..l_pk with m[l] > T, or l_pk. The STS fails
+smallest lag in max(1, l_pk - 32)..l_pk with m[l] > T, or l_pk (which is 0
+when the peak is at lag 0). A peak equal to ``STS_MINIMUM`` passes. The STS fails
 (status 0x03) when |l_fp - LANES/2| exceeds the tolerance or m[l_pk] is below
 ``STS_MINIMUM``.
 
@@ -324,7 +327,10 @@ smallest lag in max(1, l_pk - 32)..l_pk with m[l] > T, or l_pk. The STS fails
 
 The final first path is the STS one where an STS is present, else the
 preamble one. With a = m[fp - 1], b = m[fp] and T its threshold, the fraction
-is 0 when a >= T, else min(255, ((T - a) << 8) / (b - a)). The divide is the
+is 0 when a >= T, 255 when b <= T, and else min(255, ((T - a) << 8) / (b - a)).
+The second rule covers b <= a and keeps the dividend within 25 bits. For an STS
+first path at lag 0, a is taken as 0. The divide uses the T, a and b of the
+last search, which is the STS one where an STS is present. The divide is the
 iterative restoring divider of "FPGA Implementation of Fixed point Integer
 Divider Using Iterative Array Structure", section VI: one quotient bit a cycle
 from a 25-bit dividend and a 17-bit divisor, the residue restored when the
