@@ -1,0 +1,117 @@
+// ============================================================================
+// decoder.sv : SFD search, data demodulation and PHR and PSDU decoding
+// ============================================================================
+
+module decoder (
+    input  logic               clk_north,
+    input  logic               clk_south,
+    input  logic               rst_n,
+
+    // Sequencer
+    input  logic               sfd_start,
+    input  logic [11:0]        sfd_first_symbol,
+    input  logic [31:0]        rx_word0,
+    input  logic [9:0]         data_tap,
+    output logic               sfd_found,
+    output logic [11:0]        sfd_symbol,
+    output logic signed [7:0]  timing_offset,
+    input  logic               data_grant,
+    output logic               decode_done,
+    output logic [7:0]         decode_status,
+    output logic [12:0]        phr_bits,
+    output logic [9:0]         psdu_length,
+
+    // Ingress
+    input  logic               sample_valid,
+    input  logic [31:0]        sample_word,
+    input  logic [59:0]        sample_i,
+    input  logic [59:0]        sample_q,
+    input  logic signed [15:0] frequency,
+    output logic               frequency_adjust,
+    output logic signed [15:0] frequency_adjust_delta,
+    output logic [31:0]        frequency_adjust_word,
+
+    // Configuration
+    input  logic [253:0]       cfg_code,
+    input  logic [31:0]        cfg_sfd_pattern,
+    input  logic [3:0]         cfg_sfd_length,
+    input  logic [7:0]         cfg_sfd_timeout,
+    input  logic               cfg_control_carrier_tracking,
+    input  logic               cfg_control_timing_tracking,
+    input  logic               cfg_control_sts_present,
+    input  logic [3:0]         cfg_tracking_step,
+    input  logic [5:0]         cfg_sts_blocks,
+    input  logic [14:0]        cfg_scrambler_seed,
+    input  logic [9:0]         cfg_psdu_limit,
+    input  logic [3:0]         cfg_scaling_demodulator_shift,
+
+    // PSDU buffer port 0
+    output logic               psdu_write_enable,
+    output logic [9:0]         psdu_write_address,
+    output logic [7:0]         psdu_write_data
+);
+
+    // Both halves are gated from one enable, so these cross synchronously
+    logic              search_failed;
+    logic              soft_valid;
+    logic signed [3:0] soft_l0;
+    logic signed [3:0] soft_l1;
+    logic              data_stop;
+
+    decoder_south u_south (
+        .clk                           (clk_south),
+        .rst_n                         (rst_n),
+        .sfd_start                     (sfd_start),
+        .sfd_first_symbol              (sfd_first_symbol),
+        .rx_word0                      (rx_word0),
+        .data_tap                      (data_tap),
+        .sfd_found                     (sfd_found),
+        .sfd_symbol                    (sfd_symbol),
+        .timing_offset                 (timing_offset),
+        .sample_valid                  (sample_valid),
+        .sample_word                   (sample_word),
+        .sample_i                      (sample_i),
+        .sample_q                      (sample_q),
+        .frequency                     (frequency),
+        .frequency_adjust              (frequency_adjust),
+        .frequency_adjust_delta        (frequency_adjust_delta),
+        .frequency_adjust_word         (frequency_adjust_word),
+        .cfg_code                      (cfg_code),
+        .cfg_sfd_pattern               (cfg_sfd_pattern),
+        .cfg_sfd_length                (cfg_sfd_length),
+        .cfg_sfd_timeout               (cfg_sfd_timeout),
+        .cfg_control_carrier_tracking  (cfg_control_carrier_tracking),
+        .cfg_control_timing_tracking   (cfg_control_timing_tracking),
+        .cfg_control_sts_present       (cfg_control_sts_present),
+        .cfg_tracking_step             (cfg_tracking_step),
+        .cfg_sts_blocks                (cfg_sts_blocks),
+        .cfg_scrambler_seed            (cfg_scrambler_seed),
+        .cfg_scaling_demodulator_shift (cfg_scaling_demodulator_shift),
+        .data_stop                     (data_stop),
+        .search_failed                 (search_failed),
+        .soft_valid                    (soft_valid),
+        .soft_l0                       (soft_l0),
+        .soft_l1                       (soft_l1)
+    );
+
+    decoder_north u_north (
+        .clk                (clk_north),
+        .rst_n              (rst_n),
+        .sfd_start          (sfd_start),
+        .data_grant         (data_grant),
+        .decode_done        (decode_done),
+        .decode_status      (decode_status),
+        .phr_bits           (phr_bits),
+        .psdu_length        (psdu_length),
+        .cfg_psdu_limit     (cfg_psdu_limit),
+        .search_failed      (search_failed),
+        .soft_valid         (soft_valid),
+        .soft_l0            (soft_l0),
+        .soft_l1            (soft_l1),
+        .data_stop          (data_stop),
+        .psdu_write_enable  (psdu_write_enable),
+        .psdu_write_address (psdu_write_address),
+        .psdu_write_data    (psdu_write_data)
+    );
+
+endmodule
