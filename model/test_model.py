@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : self-checks of the reference model
+# ============================================================================
+
+import os
+import random
+import sys
+import tempfile
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import aes
+import channel
+import make_cases
+import phy
+import receiver
+import reed_solomon
+import registers as reg
+import transmitter
+import viterbi
+
+
+# ============================================================================
+# Coding blocks
+# ============================================================================
+
+class AesTest(unittest.TestCase):
+
+    def test_fips197_example(self):
+        # FIPS-197, appendix C.1
+        key = 0x000102030405060708090A0B0C0D0E0F
+        plaintext = 0x00112233445566778899AABBCCDDEEFF
+        self.assertEqual(aes.encrypt_int(key, plaintext), 0x69C4E0D86A7B0430D8CDB78070B4C55A)
+
+    def test_sbox_is_permutation(self):
+        self.assertEqual(sorted(aes.SBOX), list(range(256)))
+        self.assertEqual(aes.SBOX[0x00], 0x63)
+        self.assertEqual(aes.SBOX[0x53], 0xED)
+
+    def test_sts_signs(self):
+        key = 0x000102030405060708090A0B0C0D0E0F
+        signs = phy.sts_signs(key, 0x00112233445566778899AABBCCDDEEFF, 1)
+        first_byte = 0x69
+        expected = [-1 if (first_byte >> (7 - i)) & 1 else 1 for i in range(8)]
+        self.assertEqual(signs[:8], expected)
+
+
+class ReedSolomonTest(unittest.TestCase):
+
+    def random_block(self, rng, size):
+        return reed_solomon.encode([rng.randrange(64) for _ in range(size)])
+
+    def test_codeword_syndromes_are_zero(self):
+        rng = random.Random(1)
+        for size in (1, 7, 54, 55):
+            self.assertFalse(any(reed_solomon.syndromes(self.random_block(rng, size))))
+
+    def test_corrects_up_to_four(self):
+        rng = random.Random(2)
+        for trial in range(400):
+            size = rng.choice((55, 40, 9, 1))
+            codeword = self.random_block(rng, size)
+            errors = trial % 5
+            received = list(codeword)
+            for position in rng.sample(range(len(codeword)), errors):
+                received[position] ^= rng.randrange(1, 64)
+            corrected, count = reed_solomon.decode(received)
+            self.assertEqual(corrected, codeword)
+            self.assertEqual(count, errors)
+
+    def test_fails_at_five(self):
+        rng = random.Random(3)
+        failures = 0
+        for trial in range(300):
+            codeword = self.random_block(rng, rng.choice((55, 32)))
+            received = list(codeword)
+            for position in rng.sample(range(len(codeword)), 5):
+                received[position] ^= rng.randrange(1, 64)
+            corrected, _ = reed_solomon.decode(received)
+            self.assertNotEqual(corrected, codeword)
+            failures += corrected is None
+        self.assertGreater(failures, 285)
+
+    def test_psdu_round_trip(self):
+        payload = bytes(range(200))
+        bits = phy.symbols_to_bits(phy.psdu_coded_symbols(payload))
+        decoded, errors = phy.psdu_decode(bits, len(payload))
+        self.assertEqual(decoded, payload)
+        self.assertEqual(errors, 0)
+
+
+class ViterbiTest(unittest.TestCase):
+
+    def soft(self, pairs, level=7):
+        return [(level if c0 else -level, level if c1 else -level) for c0, c1 in pairs]
+
+    def test_clean(self):
+        rng = random.Random(4)
+        for length in (1, 19, 200, 2800):
+            bits = [rng.randrange(2) for _ in range(length)]
+            self.assertEqual(viterbi.decode(self.soft(viterbi.encode(bits))), bits)
+
+    def test_noisy(self):
+        rng = random.Random(5)
+        bits = [rng.randrange(2) for _ in range(1500)]
+        soft = self.soft(viterbi.encode(bits), 5)
+        noisy = []
+        for n, (soft0, soft1) in enumerate(soft):
+            soft0 = max(-8, min(7, soft0 + rng.randint(-4, 4)))
+            soft1 = max(-8, min(7, soft1 + rng.randint(-4, 4)))
+            if n % 20 == 7:
+                soft0 = -soft0
+            noisy.append((soft0, soft1))
+        self.assertEqual(viterbi.decode(noisy), bits)
+
+    def test_encoder_generators(self):
+        # Impulse response of generators 5 and 7
+        self.assertEqual(viterbi.encode([1]), [(1, 1), (0, 1), (1, 1)])
+
+
+class PhyTest(unittest.TestCase):
+
+    def test_code_is_perfect(self):
+        correlation = phy.periodic_autocorrelation(phy.CODE)
+        self.assertEqual(correlation[0], 64)
+        self.assertEqual(max(abs(value) for value in correlation[1:]), 0)
+
+    def test_phr_single_errors_corrected(self):
+        for length in (0, 1, 300, 1023):
+            word = phy.phr_encode(length, 5)
+            self.assertEqual(phy.phr_decode(word), (True, length, 5))
+            for position in range(19):
+                damaged = list(word)
+                damaged[position] ^= 1
+                self.assertEqual(phy.phr_decode(damaged), (True, length, 5))
+
+    def test_phr_double_errors_rejected(self):
+        word = phy.phr_encode(613, 2)
+        for first in range(19):
+            for second in range(first + 1, 19):
+                damaged = list(word)
+                damaged[first] ^= 1
+                damaged[second] ^= 1
+                self.assertFalse(phy.phr_decode(damaged)[0])
+
+    def test_scrambler_period(self):
+        chips = phy.scrambler_chips(0x7FFF, 2 * 32767)
+        self.assertEqual(chips[:32767], chips[32767:])
+        self.assertNotEqual(chips[:16383], chips[1:16384])
+
+    def test_divider(self):
+        rng = random.Random(6)
+        for _ in range(2000):
+            divisor = rng.randrange(1, 1 << 17)
+            dividend = rng.randrange(1 << 25)
+            self.assertEqual(receiver.restoring_divide(dividend, divisor),
+                             divmod(dividend, divisor))
+
+    def test_gain_table(self):
+        self.assertEqual(receiver.GAIN[32], 1024)
+        self.assertEqual(receiver.GAIN[0], 4)
+        self.assertEqual(receiver.GAIN[63], 0xFFFF)
+
+
+# ============================================================================
+# Receiver against the transmitter
+# ============================================================================
+
+KEY = 0x000102030405060708090A0B0C0D0E0F
+
+
+def receive(payload, sts_blocks=4, carrier_ppm=0.0, clock_ppm=0.0, timing=False,
+            noise=2.5, amplitude=12.0, symbols=16, paths=((0, 1.0), (3, 0.4)), seed=1,
+            configured_ppm=None, tracking_step=0):
+    word0 = 300
+    settling = 2
+    preamble = settling + symbols + 30
+    packet = transmitter.Packet(payload=payload, preamble_symbols=preamble,
+                                sts_blocks=sts_blocks, sts_key=KEY, sts_counter=99,
+                                scrambler_seed=0x1234, phr_free=5)
+    waveform = transmitter.build(packet)
+    start = 10 * word0 + 1016 + 321
+    words = (start + waveform.length) // 10 + 500
+    scene = channel.Scene(words, seed)
+    scene.add_packet(waveform, start, amplitude * np.exp(0.6j), paths,
+                     carrier_ppm=carrier_ppm, clock_ppm=clock_ppm)
+    scene.add_noise(noise)
+    control = (0x02 if sts_blocks else 0x00) | (0x08 if timing else 0) \
+        | (0x04 if tracking_step else 0)
+    if configured_ppm is None:
+        configured_ppm = carrier_ppm
+    values = make_cases.registers(control=control, symbols=symbols, settling=settling,
+                                  frequency=channel.frequency_word(configured_ppm),
+                                  loop_step=tracking_step,
+                                  scrambler=0x1234, key=KEY, counter=99,
+                                  sts_blocks=sts_blocks or 4)
+    front_end = receiver.FrontEnd(*scene.quantize_exact(), receiver.Latency())
+    result = receiver.Reception(front_end, reg.Config(values), word0).run()
+    sts_start = start + (preamble + len(phy.SFD_PATTERN) + 1) * 1016
+    return result, sts_start, start
+
+
+class ReceiverTest(unittest.TestCase):
+
+    def test_packet_with_sts(self):
+        payload = bytes(range(37))
+        result, sts_start, _ = receive(payload)
+        self.assertEqual(result['status'], receiver.STATUS_OK)
+        self.assertEqual(result['frame'], payload)
+        self.assertEqual(result['phr'], (37, 5))
+        self.assertEqual(result['time'], sts_start - 1)
+
+    def test_packet_without_sts(self):
+        payload = b'without sts'
+        result, _, _ = receive(payload, sts_blocks=0)
+        self.assertEqual(result['status'], receiver.STATUS_OK)
+        self.assertEqual(result['frame'], payload)
+
+    def test_carrier_offset(self):
+        payload = bytes(range(100, 130))
+        for ppm in (-40.0, 20.0):
+            result, _, _ = receive(payload, carrier_ppm=ppm)
+            self.assertEqual(result['status'], receiver.STATUS_OK)
+            self.assertEqual(result['frame'], payload)
+
+    def test_carrier_tracking(self):
+        payload = bytes(range(80))
+        result, _, _ = receive(payload, carrier_ppm=5.3, configured_ppm=5.0, tracking_step=2)
+        self.assertEqual(result['status'], receiver.STATUS_OK)
+        self.assertEqual(result['frame'], payload)
+        true_word = 5.3 * 109.051904
+        self.assertLess(abs(result['frequency'] - true_word),
+                        abs(channel.frequency_word(5.0) - true_word))
+
+    def test_drift_with_timing_tracking(self):
+        payload = bytes((7 * n) & 0xFF for n in range(150))
+        result, _, _ = receive(payload, carrier_ppm=10.0, clock_ppm=10.0, timing=True,
+                               symbols=64, paths=((0, 1.0), (1, 0.8), (2, 0.4)))
+        self.assertEqual(result['symbols'], 49)
+        self.assertEqual(result['status'], receiver.STATUS_OK)
+        self.assertEqual(result['frame'], payload)
+
+    def test_low_snr(self):
+        payload = bytes(range(60))
+        result, _, _ = receive(payload, noise=4.0, amplitude=8.0, seed=9)
+        self.assertEqual(result['status'], receiver.STATUS_OK)
+        self.assertEqual(result['frame'], payload)
+
+    def test_derotator_identity_at_full_scale(self):
+        samples = np.arange(-32, 32)
+        turned = receiver.saturate((samples * receiver.COSINE[0] + 64) >> 7, 6)
+        self.assertEqual(turned[0], -32)
+        self.assertEqual(turned[-1], 31)
+
+
+# ============================================================================
+# Committed cases
+# ============================================================================
+
+class CaseFilesTest(unittest.TestCase):
+
+    def test_cases_regenerate(self):
+        for name in ('basic', 'nosts'):
+            case, expected = make_cases.build_case(name, make_cases.LANES)
+            with tempfile.TemporaryDirectory() as directory:
+                make_cases.write_case(case, expected, directory, make_cases.LANES)
+                for file_name in ('adc.hex', 'host.hex', 'expect.hex', 'case.hex', 'gain.hex'):
+                    committed = os.path.join(make_cases.CASES_DIRECTORY, name, file_name)
+                    with open(committed) as handle:
+                        reference = handle.read()
+                    with open(os.path.join(directory, file_name)) as handle:
+                        self.assertEqual(handle.read(), reference, '%s/%s' % (name, file_name))
+
+    def test_fullscale_sums_reach_both_limits(self):
+        case = make_cases.case_fullscale()
+        case.raw = case.scene.quantize_exact()
+        front_end = receiver.FrontEnd(*case.raw, receiver.Latency())
+        plan = case.receptions[0]
+        reception = receiver.Reception(front_end, reg.Config(plan.values), plan.word0)
+        front_end.start_reception(plan.word0, reception.config)
+        _, sums_in_phase, sums_quadrature = reception.accumulate(0, 1024)
+        for sums in (sums_in_phase, sums_quadrature):
+            self.assertEqual(int(sums.min()), -32768)
+            self.assertEqual(int(sums.max()), 31744)
+            self.assertTrue(np.all((sums == -32768) | (sums == 31744)))
+
+
+def main():
+    suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
+    result = unittest.TextTestRunner(verbosity=2).run(suite)
+    failed = len(result.failures) + len(result.errors)
+    print('%d passed, %d failed' % (result.testsRun - failed, failed))
+    return 0 if result.wasSuccessful() else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
