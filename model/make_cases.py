@@ -22,11 +22,12 @@ import transmitter
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, 'tests', 'cases')
 
-LANES = 64
+LANES = 34
 
 # Every compared field must hold over these first path delays (symbols after
 # the last accumulated one) and gain step delays (words after a window end)
-FIRST_PATH_SWEEP = (12, 16, 20, 24, 28)
+FIRST_PATH_NOMINAL = -(-1016 // LANES) + 4
+FIRST_PATH_SWEEP = tuple(FIRST_PATH_NOMINAL + step for step in (-8, -4, 0, 4, 8))
 GAIN_LATENCY_SWEEP = (3, 7, 12, 20)
 LONGEST_FIRST_PATH = max(FIRST_PATH_SWEEP)
 
@@ -104,6 +105,8 @@ class Case:
     raw: tuple = None
 
     def new_scene(self):
+        # Room for the longer correlation of a smaller lane count
+        self.words += 2000 * max(1, LONGEST_FIRST_PATH - 28) // 4
         self.scene = channel.Scene(self.words, self.seed)
         return self.scene
 
