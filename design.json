@@ -22,7 +22,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -76,7 +76,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/func.sdc",
       "constraints/shift.sdc"
