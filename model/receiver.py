@@ -78,6 +78,10 @@ class Latency:
 # Front end: gain, DC removal
 # ============================================================================
 
+# The DC estimate that corrects a word is the level after the fifth word before it
+DC_LAG = 5
+
+
 class FrontEnd:
     """ADC words after the front-end gain and the DC removal, from word 0."""
 
@@ -97,6 +101,7 @@ class FrontEnd:
         self.steps = []
         self.dc_in_phase = 0
         self.dc_quadrature = 0
+        self.dc_history = [(0, 0)] * DC_LAG
         self.energy = 0
         self.loop_from = None
         self.loop_until = None
@@ -153,18 +158,22 @@ class FrontEnd:
         self.adc_quadrature[first:stop] = adc_quadrature
         self.energy += int(np.abs(adc_in_phase).sum() + np.abs(adc_quadrature).sum())
 
-        # DC removal, each word corrected by the estimate held before it
+        # DC removal, word w corrected by the level after word w - 5
         sums_in_phase = adc_in_phase.sum(axis=1).tolist()
         sums_quadrature = adc_quadrature.sum(axis=1).tolist()
         estimates_in_phase = []
         estimates_quadrature = []
         m_in_phase = self.dc_in_phase
         m_quadrature = self.dc_quadrature
+        history = self.dc_history
         for s_in_phase, s_quadrature in zip(sums_in_phase, sums_quadrature):
-            estimates_in_phase.append((205 * m_in_phase + (1 << 18)) >> 19)
-            estimates_quadrature.append((205 * m_quadrature + (1 << 18)) >> 19)
+            lagged_in_phase, lagged_quadrature = history[-DC_LAG]
+            estimates_in_phase.append((205 * lagged_in_phase + (1 << 18)) >> 19)
+            estimates_quadrature.append((205 * lagged_quadrature + (1 << 18)) >> 19)
             m_in_phase += ((s_in_phase << 8) - m_in_phase) >> 10
             m_quadrature += ((s_quadrature << 8) - m_quadrature) >> 10
+            history.append((m_in_phase, m_quadrature))
+            del history[0]
         self.dc_in_phase = m_in_phase
         self.dc_quadrature = m_quadrature
         estimate_in_phase = np.array(estimates_in_phase, dtype=np.int64)[:, None]
