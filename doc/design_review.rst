@@ -28,8 +28,8 @@ The table lists each fault with its failing case, severity, fix and cover.
 Case  Failing case                                 Severity Fix                                          Test or run
 ===== ============================================ ======== ============================================ ===========================
 R1    A fixed bin-to-bank map puts 102 bins in     high     Bins move with the symbol: bin n of symbol s  ``bankmap`` (lengths 1, 2,
-      six banks, which need 102 read-modify-writes          goes to bank (n + 6s) mod 10 and is read      5, 64 from each of the ten
-      in 101.6 cycles; stalling gives 994.5 Msps            from bank (lane + 4) mod 10 (plan 5)           lanes, all 1,016 taps),
+      six banks, which need 102 read-modify-writes          goes to bank (n + 6s) mod 10 and is read      5, 64 over the five
+      in 101.6 cycles; stalling gives 994.5 Msps            from bank (lane + 4) mod 10 (plan 5)           rotations, all taps),  
                                                                                                           ``workload``
 R2    At 10 ppm the baseband turns 23.8 degrees a  high     Derotator after DC removal, frequency word    ``carrier`` (0, +20, -40
       symbol and a 16-symbol sum keeps 0.87 of one          per packet from the host, tracking in the     ppm, and a residual past

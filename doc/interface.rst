@@ -89,10 +89,12 @@ Type 0x02 (read) returns one read-data packet with the staging register at the
 address, or the timebase for address 0x40.
 
 Type 0x03 (start) copies every staging register into the working registers and
-arms a reception that begins at the given word of the timebase. A start that
-arrives while a reception runs is ignored (status 0x0B in the next report).
-A start word that lies in the past by up to 2^31 words ends at once with a
-report of status 0x08.
+arms a reception that begins at the given word of the timebase. A start word
+less than 48 words ahead of the timebase (or behind it, by up to 2^31 words)
+ends at once with a report of status 0x08. A start that arrives while the
+previous reception's report is still taking its CIR window is held until the
+window is taken. A start that arrives while a reception runs is ignored, and
+that reception's report then carries status 0x0B and no frame follows.
 
 Type 0x04 (stop) ends the reception in progress with a report of status 0x09.
 With no reception in progress it has no effect.
@@ -110,7 +112,7 @@ Type      Words   Contents
 ``0x81``  26/1026 ranging report, one at the end of every reception
 ``0x82``  2..258  frame: PHR word and PSDU, after a report of status 0x00
 ``0x83``  2       read data: the header's bits 15:0 hold the address
-``0xEE``  1       frame ended by a reset of the core (status 0x0A)
+``0xEE``  1       packet ended by a reset of the core (status 0x0A)
 ========= ======= ========================================================
 
 The read-data packet of type 0x83 is an exception to the header layout: its
@@ -120,7 +122,8 @@ bits 15:0 carry the address read, and it is always two words.
 ------------------
 
 Every reception ends with one report. Fields of phases that were not reached
-are zero. Times are in samples of 1.0016 ns, counted on the timebase of
+are zero. The first path time (words 2 and 3) is zero unless the divide ran,
+which needs a detected first path, and the SFD where there is no STS. Times are in samples of 1.0016 ns, counted on the timebase of
 section 6.
 
 ====== ======= ==========================================================
@@ -140,7 +143,7 @@ Word   Bits    Field
 7      15:0    STS peak magnitude, saturated to 16 bits
 8      15:0    frequency word at the end of the reception (signed)
 8      31:16   acquisition attempts
-9      31:0    core time at which word W0 reached the accumulator
+9      31:0    core time at which word W0 left the ingress
 10..25 31:0    CIR window: taps fp-8 to fp+7 (modulo 1016), Q in 31:16, I in 15:0
 ====== ======= ==========================================================
 
@@ -192,8 +195,14 @@ restarts the timebase at 0.
 
 The core side reads one word each ``clk_core`` cycle. The pin-to-bin latency,
 from the ``clk_adc`` edge that captures a word to the ``clk_core`` edge that
-writes its bin, is eleven ``clk_core`` cycles after every start, for either
-order of the two clocks' edges. Report word 9 lets a host check this.
+writes its bin, is eleven ``clk_core`` periods, to within half a period, after
+every start and for either order of the two clocks' edges. The core reset's
+synchronized release happens at the second ``clk_core`` edge after
+``rst_core_n`` rises, and the core time of an edge is the number of
+``clk_core`` rising edges after that release, up to and including that edge.
+Report word 9 holds the core time of the edge at which word W0 leaves the
+ingress, the eighth ``clk_core`` edge after the ``clk_adc`` edge that captured
+it (plan section 4.2), so a host can check that the latency never moves.
 
 7 Resets
 ========
@@ -243,12 +252,12 @@ Address  Name               Reset    Fields
                                      2: carrier tracking on,
                                      3: timing tracking on,
                                      4: whole CIR in the report
-0x01     ``ACQUISITION``    00100410 10:0 symbols to accumulate (1..1024),
+0x01     ``ACQUISITION``    04040010 10:0 symbols to accumulate (1..1024),
                                      23:16 gain settling symbols,
                                      31:24 attempts allowed (0 means 1)
-0x02     ``GAIN``           0000C820 5:0 manual gain code, 15:8 step down
+0x02     ``GAIN``           00010220 5:0 manual gain code, 15:8 step down
                                      (codes), 23:16 step up (codes)
-0x03     ``GAIN_WINDOW``    3000A000 15:0 energy low bound / 4,
+0x03     ``GAIN_WINDOW``    3C001900 15:0 energy low bound / 4,
                                      31:16 energy high bound / 4
 0x04     ``FREQUENCY``      00000000 15:0 initial frequency word (signed)
 0x05     ``TRACKING``       00000001 3:0 carrier loop step

@@ -164,10 +164,17 @@ the ingress (status 0x06 for a reception in progress).
 4.2 Fixed latency
 -----------------
 
-The budget from the pins to the bin is eleven ``clk_core`` cycles: capture
-(1), FIFO write (1), pointer synchronizer (2), phase compensation (0 or 1,
-making 1 in all), DC removal (1), derotation (1), bank read, add and write (3),
-and one cycle of the register between the halves of each bank slice.
+The budget from the pins to the bin is eleven ``clk_core`` periods. Counted in
+``clk_core`` edges after the ``clk_adc`` edge that captures a word, the word is
+written into the FIFO at the first, its pointer crosses three synchronizer
+stages, a read register and the phase compensation follow, and DC removal,
+the derotator's multiply-add and its rounding take one edge each, so the word
+leaves the ingress at the eighth edge. The bank slice's sample and write
+registers and the SRAM's own input register write the bin at the eleventh. Where
+``ADC_PHASE`` is 1 and the ``clk_adc`` edge lies in the half period before the
+``clk_core`` edge, the count is twelve edges, which is still eleven periods to
+within half a period: no circuit can count one figure on both sides of
+coincident edges, so the time, not the edge count, is the fixed figure.
 
 The pointer distance that the core side sees after a start depends on where the
 ``clk_adc`` edge falls against ``clk_core``. At the start the core side
@@ -186,7 +193,10 @@ with eight fraction bits. With s the sum of the ten samples of a word:
 
 * M becomes M + (((s << 8) - M) >>> 10), with >>> an arithmetic shift,
 * the estimate is e = (205 M + 2^18) >>> 19,
-* each output sample is the input minus e, saturated to -32..31.
+* each output sample is the input minus e, saturated to -32..31,
+
+where the e that corrects word w comes from M as it stands after word w - 5
+(zero before word 4), which leaves the update loop four words of pipeline.
 
 M is cleared by the core reset only, and runs on every word, so the estimate is
 settled before a reception starts.
@@ -377,8 +387,12 @@ reads the region's outputs.
 8.2 Attempts
 ------------
 
-A first path below the threshold starts a new accumulation at the next symbol
-boundary. After the allowed attempts the reception ends with status 0x01.
+A first path below the threshold starts a new accumulation at the first symbol
+boundary at least 30 words ahead. After the allowed attempts the reception ends
+with status 0x01. The SFD search starts at the first symbol boundary at least 40
+words ahead of the first path decision. Without an STS the divide runs right
+after detection. A gain step restarts the accumulation only while it runs. The
+symbol count is clamped to 1..1024.
 
 8.3 Bank ports
 --------------
@@ -418,9 +432,11 @@ forms for each symbol s
 
 from the derotated samples. The first despread symbol sets the reference R
 and the reference magnitude A = |Re R| + |Im R|, with decision +1. For each
-later symbol the decision z_s is 0 when |Re D_s| + |Im D_s| < A / 2, else the
+later symbol the decision z_s is 0 when 2 (|Re D_s| + |Im D_s|) < A, else the
 sign of Re(D_s conj R), +1 for zero. A non-zero decision sets R to z_s D_s.
-The SFD is found at symbol s when the last L decisions equal the SFD pattern.
+The SFD is found at symbol s when the last L decisions, the reference's +1
+among them, equal the SFD pattern (an SFD length of 0 means 16). The search
+gives up after max(1, time-out) despread symbols, the reference included.
 One symbol of silence follows the SFD, which gives the decision, the first AES
 block and the lane set-up a symbol's time, so s_sts = s + 2. No match within
 the SFD time-out ends the reception with
@@ -431,7 +447,7 @@ status 0x02.
 
 With carrier tracking on, each non-zero decision after the first computes
 e = Im(z_s D_s conj R), with R taken before its update, and adds the loop step
-to F when e > 0, or subtracts it when e < 0. A change made on symbol s takes
+to F when e > 0, or subtracts it when e < 0 (no change when e is 0). A change made on symbol s takes
 effect from word W0 + ceil(1016 (s + 3) / 10). The STS and the data hold the
 last F.
 
@@ -440,12 +456,17 @@ last F.
 
 A peer whose carrier is off by F steps has a sample clock off by the same
 ratio, and drifts by one sample every 6.5 x 2^24 / F samples. With timing
-tracking on, a drift register starts at zero at the first despread symbol and
-adds 1016 F at each despread symbol, 8 N_sts F at the start of the data, and
-128 F at each data symbol. Each time it reaches 109,051,904 (one sample), the
-offset o drops by one and the register by that amount, and each time it reaches
-minus that, o rises by one. The despreader, the STS start and the demodulator
-use the offset of their symbol.
+tracking on, a drift register and the offset o start at zero for the first
+despread symbol s0. Before each later despread symbol and before the gap
+symbol the register adds 1016 F, and the STS starts with the gap's offset
+(``timing_offset``). Before data symbol 0 it adds 8 N_sts F once (the STS),
+and before each later data symbol 128 F, with F as it stands at the add.
+After each add, while the register is at least 109,051,904 (one sample), o
+drops by one and the register by that amount, and while it is at most minus
+that, o rises by one and the register rises by that amount. The despreader, the
+STS start and the demodulator use the offset of their window, counted once:
+data sample times are 10 W0 + 1016 (s + 2) + 8 N_sts + 128 n + 64 h + 8 i +
+k_pk + o_n.
 
 10 STS
 ======
@@ -473,11 +494,16 @@ for zero), r_h = sI Re C_h + sQ Im C_h. The position decision is c0 = 1 when
 
 signed 4-bit, positive for a coded 1. The Viterbi decoder has four states,
 branch metric sum of (c ? L : -L), and keeps the path with the largest metric.
-Its traceback is at least 24 symbols, and every path ends in state zero after
-the tail. Input without errors decodes exactly. The PHR check follows section
+Its traceback is 24 symbols, ties go to the predecessor with b_n-2 = 0, bits
+are streamed from the best state (the lowest on ties), and the last 22 bits of
+a part come from state zero. Input without errors decodes exactly. The PHR check follows section
 3.2 and the RS decoder corrects up to four symbol errors a block; a block with
-more fails the packet (status 0x05). The PSDU writer stores byte i at address i
-of the PSDU buffer.
+more fails the packet (status 0x05). A block fails when the error locator has
+a degree above four, fewer roots among the block's positions than its degree,
+or a zero derivative at a root. Decoding stops at the first failing block. The
+PHR checks are made in this order: 0x04, 0x0C, then 0x07 (no grant once the
+PHR is decoded). A length of zero ends with status 0x00 and no PSDU symbols.
+The PSDU writer stores byte i at address i of the PSDU buffer.
 
 12 Host link
 ============

@@ -145,3 +145,24 @@ slices, which select port 1 and port 0 by the owners above, and drives the
 SRAM pins. The decoder drives port 0 of the PSDU buffer and the host link its
 port 1. Read data of an SRAM is valid after the falling edge of the cycle
 after the address, and is registered on the next rising edge.
+
+5 Timing rules between units
+============================
+
+The following rules hold at the unit boundaries. The sequencer keeps them.
+
+* ``lags_start`` comes at least one cycle before the word that holds sample
+  t0 = ``lags_first_sample``, which is even. STS block 0 reaches the correlator
+  before that word, and each later block within 90 cycles of a sign buffer
+  freeing (the generator needs 12 cycles a block).
+* ``lags_write`` comes after ``lags_done``, which pulses about seven cycles
+  after the last STS word.
+* Bit 0 of ``correlate_rotation`` is ignored (the rotation 6S mod 10 is even).
+* ``sts_blocks`` of 0 gives no blocks, and a new ``sts_start`` abandons a run.
+* A start pulse restarts the leading edge. Its divide uses the threshold and
+  magnitudes of the last search.
+* ``sfd_start`` comes at least 30 cycles before the word that holds the first
+  chip of ``sfd_first_symbol``.
+* The decoder has no stop input. A reception that ends early keeps the decoder
+  enabled until ``decode_done`` or a new ``sfd_start``, and gets no
+  ``data_grant``.
