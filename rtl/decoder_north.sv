@@ -54,7 +54,9 @@ module decoder_north (
     // ------------------------------------------------------------------------
 
     // Registered again on this side, so that the route across the block has
-    // a cycle of its own
+    // a cycle of its own. Whatever arrives with sfd_start was left in the
+    // south pipeline when the gate closed on the last reception, and is
+    // dropped.
 
     logic              arrived_valid;
     logic signed [3:0] arrived_l0;
@@ -68,10 +70,10 @@ module decoder_north (
             arrived_l1     <= '0;
             arrived_failed <= 1'b0;
         end else begin
-            arrived_valid  <= soft_valid;
+            arrived_valid  <= soft_valid && !sfd_start;
             arrived_l0     <= soft_l0;
             arrived_l1     <= soft_l1;
-            arrived_failed <= search_failed;
+            arrived_failed <= search_failed && !sfd_start;
         end
     end
 

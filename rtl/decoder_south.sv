@@ -223,9 +223,12 @@ module decoder_south (
 
     logic seed_load;
 
+    // Cleared with the despreader. The decoder gate can close with a soft
+    // value still in this pipeline, and it must not reach the next reception.
     demodulator u_demodulator (
         .clk                  (clk),
         .rst_n                (rst_n),
+        .clear                (picker_clear),
         .seed_load            (seed_load),
         .seed                 (cfg_scrambler_seed),
         .advance              (window_start && data_mode),

@@ -5,6 +5,7 @@
 module demodulator (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               clear,
 
     // Scrambler
     input  logic               seed_load,
@@ -87,6 +88,8 @@ module demodulator (
             stage_a_valid <= 1'b0;
             r0            <= '0;
             r1            <= '0;
+        end else if (clear) begin
+            stage_a_valid <= 1'b0;
         end else begin
             stage_a_valid <= active && result_valid && result_half;
             if (active && result_valid && !result_half) begin
@@ -122,6 +125,8 @@ module demodulator (
             stage_b_valid <= 1'b0;
             position_held <= '0;
             polarity_held <= '0;
+        end else if (clear) begin
+            stage_b_valid <= 1'b0;
         end else begin
             stage_b_valid <= stage_a_valid;
             if (stage_a_valid) begin
@@ -149,6 +154,8 @@ module demodulator (
             soft_valid <= 1'b0;
             soft_l0    <= '0;
             soft_l1    <= '0;
+        end else if (clear) begin
+            soft_valid <= 1'b0;
         end else begin
             soft_valid <= stage_b_valid;
             if (stage_b_valid) begin
