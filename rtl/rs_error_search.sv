@@ -167,11 +167,19 @@ module rs_error_search (
                 if (odd_held == 6'd0) begin
                     failed <= 1'b1;
                 end
+
+                // Write each slot at a constant offset. A write at a computed
+                // offset is elaborated into a select with a negative base,
+                // which the simulator misreads in the elaborated netlist.
                 if ((position_held < data_length) && (stored_count < 3'd4)) begin
-                    error_valid[stored_count[1:0]]          <= 1'b1;
-                    error_position[6 * stored_count[1:0] +: 6] <= position_held;
-                    error_value[6 * stored_count[1:0] +: 6]    <= value;
-                    stored_count                            <= stored_count + 1'b1;
+                    for (int e = 0; e < 4; e++) begin
+                        if (stored_count[1:0] == 2'(e)) begin
+                            error_valid[e]             <= 1'b1;
+                            error_position[6 * e +: 6] <= position_held;
+                            error_value[6 * e +: 6]    <= value;
+                        end
+                    end
+                    stored_count <= stored_count + 1'b1;
                 end
             end
         end
