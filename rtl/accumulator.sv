@@ -18,6 +18,7 @@ module accumulator (
     input  logic [10:0]  accumulate_symbol,
     input  logic [10:0]  accumulate_count,
     input  logic         accumulate_restart,
+    input  logic         reception_stop,
     output logic         accumulate_done,
     output logic [11:0]  accumulate_last_symbol,
     output logic [10:0]  accumulate_taken,
@@ -74,6 +75,9 @@ module accumulator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            start_stage <= '0;
+            waiting     <= 1'b0;
+        end else if (reception_stop) begin
             start_stage <= '0;
             waiting     <= 1'b0;
         end else begin
@@ -189,7 +193,7 @@ module accumulator (
             symbol_first  <= '0;
             symbol_last   <= '0;
             expected_word <= '0;
-        end else if (accumulate_start) begin
+        end else if (accumulate_start || reception_stop) begin
             running <= 1'b0;
         end else if (waiting && sample_valid && (sample_word == lead_word)) begin
             running       <= 1'b1;
@@ -251,6 +255,14 @@ module accumulator (
             accumulate_done        <= 1'b0;
             accumulate_last_symbol <= '0;
             accumulate_taken       <= '0;
+        end else if (reception_stop) begin
+            // The bank slices drop their write enables one edge later, which
+            // the report phase gives by keeping this region on
+            for (int stage = 0; stage < WRITE_DELAY; stage++) begin
+                delayed[stage] <= '0;
+            end
+            write_final     <= 1'b0;
+            accumulate_done <= 1'b0;
         end else begin
             delayed[0] <= {final_word, flags, offset, base};
             for (int stage = 1; stage < WRITE_DELAY; stage++) begin

@@ -17,6 +17,7 @@ module correlator #(
     // Sequencer
     input  logic          correlate_start,
     input  logic [3:0]    correlate_rotation,
+    input  logic          reception_stop,
     output logic          correlate_done,
     input  logic          lags_start,
     input  logic [34:0]   lags_first_sample,
@@ -80,6 +81,7 @@ module correlator #(
         .cfg_scaling_cir_shift (cfg_scaling_cir_shift),
         .cfg_scaling_sts_shift (cfg_scaling_sts_shift),
         .correlate_start       (correlate_start),
+        .reception_stop        (reception_stop),
         .correlate_rotation    (correlate_rotation),
         .lags_start            (lags_start),
         .lags_first_sample     (lags_first_sample),
@@ -186,6 +188,7 @@ module correlator #(
         .snapshot_north     (snapshot_north),
         .snapshot_south     (snapshot_south),
         .start              (drain_start),
+        .stop               (reception_stop),
         .address            (drain_address),
         .rotation           (drain_rotation),
         .count              (drain_count),

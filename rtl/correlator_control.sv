@@ -12,6 +12,7 @@ module correlator_control #(
     input  logic [2:0]          cfg_scaling_cir_shift,
     input  logic [2:0]          cfg_scaling_sts_shift,
     input  logic                correlate_start,
+    input  logic                reception_stop,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]          correlate_rotation,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -97,6 +98,8 @@ module correlator_control #(
             read_base    <= 11'd0;
             read_tens    <= 7'd0;
             read_units   <= 4'd0;
+        end else if (reception_stop) begin
+            read_valid <= 1'b0;
         end else if (correlate_start) begin
             read_valid   <= 1'b1;
             read_address <= 7'd0;
@@ -165,6 +168,10 @@ module correlator_control #(
             hold_tens     <= 7'd0;
             hold_rotation <= 3'd0;
             hold_final    <= 1'b0;
+        end else if (reception_stop) begin
+            cir_valid <= 1'b0;
+            cir_first <= 1'b0;
+            cir_last  <= 1'b0;
         end else begin
             cir_valid <= read_valid;
             cir_first <= read_valid && read_first;
@@ -286,7 +293,7 @@ module correlator_control #(
         blocks_retired_next = blocks_retired + 7'(retire);
         if (lags_start)
             sts_run_next = 1'b1;
-        else if (word_last || correlate_start)
+        else if (word_last || correlate_start || reception_stop)
             sts_run_next = 1'b0;
         if (lags_start || !sts_run_next) begin
             blocks_pushed_next  = 7'd0;
@@ -316,6 +323,10 @@ module correlator_control #(
                 sts_pulses        <= lags_pulses;
                 sts_end           <= 18'({lags_pulses, 3'b000}) + 18'(LANES) - 18'd18;
                 sts_first_pending <= 1'b1;
+                word_valid        <= 1'b0;
+                word_first        <= 1'b0;
+            end else if (reception_stop) begin
+                sts_first_pending <= 1'b0;
                 word_valid        <= 1'b0;
                 word_first        <= 1'b0;
             end else begin
@@ -351,6 +362,10 @@ module correlator_control #(
             item_first <= 1'b0;
             item_last  <= 1'b0;
             item_mask  <= 1'b0;
+        end else if (reception_stop) begin
+            item_first <= 1'b0;
+            item_last  <= 1'b0;
+            item_mask  <= 1'b0;
         end else if (sts_mode) begin
             item_first <= word_take && word_first;
             item_last  <= word_last;
@@ -371,6 +386,10 @@ module correlator_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pass_end_delay <= 3'd0;
+            lags_done      <= 1'b0;
+            drain_start    <= 1'b0;
+        end else if (reception_stop) begin
             pass_end_delay <= 3'd0;
             lags_done      <= 1'b0;
             drain_start    <= 1'b0;

@@ -10,6 +10,7 @@ module correlator_writeback #(
     input  logic [LANES/2-1:0][47:0] snapshot_north,
     input  logic [LANES/2-1:0][47:0] snapshot_south,
     input  logic                     start,
+    input  logic                     stop,
     input  logic [7:0]               address,
     input  logic [2:0]               rotation,
     input  logic [6:0]               count,
@@ -51,6 +52,8 @@ module correlator_writeback #(
             held_shift    <= 3'd0;
             held_final    <= 1'b0;
             held_sts      <= 1'b0;
+        end else if (stop) begin
+            busy <= 1'b0;
         end else if (start) begin
             busy          <= 1'b1;
             step          <= 4'd0;
@@ -130,6 +133,9 @@ module correlator_writeback #(
         if (!rst_n) begin
             stage_valid <= 10'd0;
             stage_last  <= 1'b0;
+        end else if (stop) begin
+            stage_valid <= 10'd0;
+            stage_last  <= 1'b0;
         end else begin
             stage_valid <= bank_valid;
             stage_last  <= last_step;
@@ -168,6 +174,11 @@ module correlator_writeback #(
             write_last        <= 1'b0;
             write_final       <= 1'b0;
             write_sts         <= 1'b0;
+            correlate_done    <= 1'b0;
+            lags_written      <= 1'b0;
+        end else if (stop) begin
+            bank_write_enable <= 10'd0;
+            write_last        <= 1'b0;
             correlate_done    <= 1'b0;
             lags_written      <= 1'b0;
         end else begin

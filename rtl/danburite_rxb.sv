@@ -65,6 +65,7 @@ module danburite_rxb #(
     logic         enable_decoder_south;
     logic [1:0]   port1_owner;
     logic         port0_owner;
+    logic         reception_stop;
     logic [31:0]  core_time;
 
     // Working configuration
@@ -392,6 +393,7 @@ module danburite_rxb #(
         .accumulate_symbol       (accumulate_symbol),
         .accumulate_count        (accumulate_count),
         .accumulate_restart      (accumulate_restart),
+        .reception_stop          (reception_stop),
         .accumulate_done         (accumulate_done),
         .accumulate_last_symbol  (accumulate_last_symbol),
         .accumulate_taken        (accumulate_taken),
@@ -530,6 +532,7 @@ module danburite_rxb #(
         .cfg_scaling_sts_shift (cfg_scaling_sts_shift),
         .correlate_start       (correlate_start),
         .correlate_rotation    (correlate_rotation),
+        .reception_stop        (reception_stop),
         .correlate_done        (correlate_done),
         .lags_start            (lags_start),
         .lags_first_sample     (lags_first_sample),
@@ -582,6 +585,7 @@ module danburite_rxb #(
         .edge_start_cir                      (edge_start_cir),
         .edge_start_lags                     (edge_start_lags),
         .edge_start_divide                   (edge_start_divide),
+        .reception_stop                      (reception_stop),
         .edge_done                           (edge_done),
         .edge_detected                       (edge_detected),
         .edge_peak_tap                       (edge_peak_tap),
@@ -609,6 +613,7 @@ module danburite_rxb #(
         .sfd_first_symbol              (sfd_first_symbol),
         .rx_word0                      (rx_word0),
         .data_tap                      (data_tap),
+        .reception_stop                (reception_stop),
         .sfd_found                     (sfd_found),
         .sfd_symbol                    (sfd_symbol),
         .timing_offset                 (timing_offset),
@@ -786,6 +791,7 @@ module danburite_rxb #(
         .enable_decoder_south        (enable_decoder_south),
         .port1_owner                 (port1_owner),
         .port0_owner                 (port0_owner),
+        .reception_stop              (reception_stop),
         .sample_valid                (sample_valid),
         .sample_word                 (sample_word),
         .rx_word0                    (rx_word0),

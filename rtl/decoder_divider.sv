@@ -9,6 +9,7 @@ module decoder_divider #(
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
+    input  logic                       clear,
     input  logic                       start,
     input  logic [WIDTH-1:0]           dividend,
     output logic                       done,
@@ -34,6 +35,9 @@ module decoder_divider #(
             count     <= '0;
             quotient  <= '0;
             remainder <= '0;
+        end else if (clear) begin
+            busy <= 1'b0;
+            done <= 1'b0;
         end else begin
             done <= 1'b0;
             if (start) begin

@@ -8,6 +8,7 @@ module decoder_north (
 
     // Sequencer
     input  logic              sfd_start,
+    input  logic              reception_stop,
     input  logic              data_grant,
     output logic              decode_done,
     output logic [7:0]        decode_status,
@@ -54,9 +55,8 @@ module decoder_north (
     // ------------------------------------------------------------------------
 
     // Registered again on this side, so that the route across the block has
-    // a cycle of its own. Whatever arrives with sfd_start was left in the
-    // south pipeline when the gate closed on the last reception, and is
-    // dropped.
+    // a cycle of its own. Whatever arrives with sfd_start or reception_stop
+    // belongs to a reception that has ended, and is dropped.
 
     logic              arrived_valid;
     logic signed [3:0] arrived_l0;
@@ -70,10 +70,10 @@ module decoder_north (
             arrived_l1     <= '0;
             arrived_failed <= 1'b0;
         end else begin
-            arrived_valid  <= soft_valid && !sfd_start;
+            arrived_valid  <= soft_valid && !sfd_start && !reception_stop;
             arrived_l0     <= soft_l0;
             arrived_l1     <= soft_l1;
-            arrived_failed <= search_failed && !sfd_start;
+            arrived_failed <= search_failed && !sfd_start && !reception_stop;
         end
     end
 
@@ -156,6 +156,7 @@ module decoder_north (
     ) u_thirds (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (reception_stop),
         .start     (thirds_start),
         .dividend  ({check_data[9:0], 2'b10}),
         .done      (thirds_done),
@@ -169,6 +170,7 @@ module decoder_north (
     ) u_blocks (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (reception_stop),
         .start     (thirds_done),
         .dividend  (thirds_quotient[10:0]),
         .done      (blocks_done),
@@ -270,7 +272,7 @@ module decoder_north (
         endcase
     end
 
-    assign psdu_abort = sfd_start || finish;
+    assign psdu_abort = sfd_start || reception_stop || finish;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -303,6 +305,9 @@ module decoder_north (
                 decode_status   <= '0;
                 phr_bits        <= '0;
                 psdu_length     <= '0;
+            end else if (reception_stop) begin
+                state     <= IDLE;
+                listening <= 1'b0;
             end else begin
                 // Symbol count of the current part
                 if (arrived_valid && listening) begin

@@ -11,6 +11,7 @@ module decoder_south (
     input  logic [11:0]        sfd_first_symbol,
     input  logic [31:0]        rx_word0,
     input  logic [9:0]         data_tap,
+    input  logic               reception_stop,
     output logic               sfd_found,
     output logic [11:0]        sfd_symbol,
     output logic signed [7:0]  timing_offset,
@@ -101,6 +102,7 @@ module decoder_south (
     ) u_divider (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (reception_stop),
         .start     (divide_start),
         .dividend  (divide_value),
         .done      (divide_done),
@@ -309,7 +311,7 @@ module decoder_south (
         seed_load     = 1'b0;
         adjust_load   = change_pending && divide_done;
 
-        if (sfd_start) begin
+        if (sfd_start || reception_stop) begin
             tracker_clear = 1'b1;
             picker_clear  = 1'b1;
             detect_clear  = 1'b1;
@@ -404,6 +406,14 @@ module decoder_south (
                 settle_pending  <= 1'b0;
                 window_symbol   <= sfd_first_symbol - 12'd1;
                 decision_symbol <= sfd_first_symbol - 12'd1;
+            end else if (reception_stop) begin
+                state           <= IDLE;
+                change_pending  <= 1'b0;
+                running         <= 1'b0;
+                data_mode       <= 1'b0;
+                base_ready      <= 1'b0;
+                advance_pending <= 1'b0;
+                settle_pending  <= 1'b0;
             end else begin
                 // Window base follows each window start
                 if (window_start) begin

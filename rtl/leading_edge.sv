@@ -20,6 +20,7 @@ module leading_edge #(
     input  logic         edge_start_cir,
     input  logic         edge_start_lags,
     input  logic         edge_start_divide,
+    input  logic         reception_stop,
     output logic         edge_done,
     output logic         edge_detected,
     output logic [9:0]   edge_peak_tap,
@@ -243,7 +244,9 @@ module leading_edge #(
         end else begin
             edge_done <= 1'b0;
 
-            if (edge_start_cir) begin
+            if (reception_stop) begin
+                phase <= IDLE;
+            end else if (edge_start_cir) begin
                 phase <= CIR_PEAK;
             end else if (edge_start_lags) begin
                 phase <= LAG_PEAK;

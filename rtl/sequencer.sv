@@ -35,6 +35,7 @@ module sequencer #(
     output logic         enable_decoder_south,
     output logic [1:0]   port1_owner,
     output logic         port0_owner,
+    output logic         reception_stop,
 
     // Ingress
     input  logic         sample_valid,
@@ -191,6 +192,7 @@ module sequencer #(
     logic        enter;
     logic        launch;
     logic        launched;
+    logic        starting;
     logic        listen;
     logic        running;
     logic        finish;
@@ -222,6 +224,9 @@ module sequencer #(
 
     assign listen  = ~launch & ~launched;
     assign running = (phase != PHASE_IDLE) & (phase != PHASE_REPORT);
+
+    // A reception that ends in a launch cycle gets no start pulse
+    assign starting = launch & ~finish;
 
     // ========================================================================
     // Core time
@@ -626,7 +631,19 @@ module sequencer #(
     // Region enables and bank owners
     // ========================================================================
 
-    // One register beside each gate, all loaded from the same next state
+    // One register beside each gate, all loaded from the same next state. At
+    // the end of a reception the regions that are on stay on for one more
+    // cycle, in which reception_stop returns their units to idle. A gate that
+    // closed on a busy unit would freeze it, and it would run a stale edge
+    // when its region next came on.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reception_stop <= 1'b0;
+        end else begin
+            reception_stop <= finish;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_accumulator      <= 1'b0;
@@ -638,14 +655,14 @@ module sequencer #(
             enable_decoder_south    <= 1'b0;
             port1_owner             <= 2'd0;
             port0_owner             <= 1'b0;
-        end else if (enter) begin
-            enable_accumulator      <= regions_next.accumulator;
-            enable_correlator_north <= regions_next.correlator;
-            enable_correlator_south <= regions_next.correlator;
-            enable_sts              <= regions_next.sts;
-            enable_leading_edge     <= regions_next.leading_edge;
-            enable_decoder_north    <= regions_next.decoder;
-            enable_decoder_south    <= regions_next.decoder;
+        end else if (enter || reception_stop) begin
+            enable_accumulator      <= regions_next.accumulator | (finish & enable_accumulator);
+            enable_correlator_north <= regions_next.correlator | (finish & enable_correlator_north);
+            enable_correlator_south <= regions_next.correlator | (finish & enable_correlator_south);
+            enable_sts              <= regions_next.sts | (finish & enable_sts);
+            enable_leading_edge     <= regions_next.leading_edge | (finish & enable_leading_edge);
+            enable_decoder_north    <= regions_next.decoder | (finish & enable_decoder_north);
+            enable_decoder_south    <= regions_next.decoder | (finish & enable_decoder_south);
             case (phase_next)
                 PHASE_CORRELATE: begin
                     port1_owner <= 2'd1;
@@ -696,18 +713,20 @@ module sequencer #(
             sfd_first_symbol   <= '0;
             report_start       <= 1'b0;
         end else begin
-            derotator_load     <= launch & (phase == PHASE_ACCUMULATE) & (attempts_made == '0);
-            accumulate_start   <= launch & (phase == PHASE_ACCUMULATE);
-            accumulate_restart <= gain_step & (phase == PHASE_ACCUMULATE) & ~launch;
-            correlate_start    <= launch & (phase == PHASE_CORRELATE);
-            lags_start         <= launch & (phase == PHASE_STS);
-            sts_start          <= launch & (phase == PHASE_STS);
-            lags_write         <= launch & (phase == PHASE_STS_END);
-            edge_start_cir     <= launch & (phase == PHASE_FIRST_PATH);
-            edge_start_lags    <= launch & (phase == PHASE_STS_FIRST_PATH);
-            edge_start_divide  <= launch & (phase == PHASE_PREAMBLE_DIVIDE || phase == PHASE_STS_DIVIDE);
-            sfd_start          <= launch & (phase == PHASE_SFD);
-            report_start       <= launch & (phase == PHASE_REPORT);
+            derotator_load     <= starting & (phase == PHASE_ACCUMULATE) & (attempts_made == '0);
+            accumulate_start   <= starting & (phase == PHASE_ACCUMULATE);
+            accumulate_restart <= gain_step & (phase == PHASE_ACCUMULATE) & ~launch & ~finish;
+            correlate_start    <= starting & (phase == PHASE_CORRELATE);
+            lags_start         <= starting & (phase == PHASE_STS);
+            lags_write         <= starting & (phase == PHASE_STS_END);
+            edge_start_cir     <= starting & (phase == PHASE_FIRST_PATH);
+            edge_start_lags    <= starting & (phase == PHASE_STS_FIRST_PATH);
+            edge_start_divide  <= starting & (phase == PHASE_PREAMBLE_DIVIDE || phase == PHASE_STS_DIVIDE);
+            sfd_start          <= starting & (phase == PHASE_SFD);
+            report_start       <= starting & (phase == PHASE_REPORT);
+
+            // The STS generator stops on a start with no blocks
+            sts_start <= (starting & (phase == PHASE_STS)) | finish;
 
             // Symbol of the first accumulation, or the next boundary after a
             // failed attempt
@@ -731,9 +750,11 @@ module sequencer #(
                 endcase
             end
 
-            if (launch && phase == PHASE_STS) begin
+            if (starting && phase == PHASE_STS) begin
                 sts_blocks  <= cfg_sts_blocks;
                 lags_pulses <= {cfg_sts_blocks, 7'd0};
+            end else if (finish) begin
+                sts_blocks <= '0;
             end
         end
     end
@@ -774,7 +795,7 @@ module sequencer #(
             gain_run <= running & word0_seen & ~detected;
             gain_freeze <= running & detected;
 
-            if (launch && phase == PHASE_FIRST_PATH) begin
+            if (starting && phase == PHASE_FIRST_PATH) begin
                 attempts_made <= attempts_made + 1'b1;
             end
 
@@ -821,17 +842,23 @@ module sequencer #(
     // PSDU buffer grant
     // ========================================================================
 
+    logic frame_busy_next;
+    logic running_next;
+
+    assign frame_busy_next = (report_start & report_frame) | (frame_busy & ~frame_released);
+    assign running_next    = (phase_next != PHASE_IDLE) & (phase_next != PHASE_REPORT);
+
+    // A reception that has ended gets no grant, so a decoder that has not yet
+    // taken its stop cannot start a PSDU
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_busy <= 1'b0;
-        end else if (report_start && report_frame) begin
-            frame_busy <= 1'b1;
-        end else if (frame_released) begin
-            frame_busy <= 1'b0;
+            data_grant <= 1'b0;
+        end else begin
+            frame_busy <= frame_busy_next;
+            data_grant <= ~frame_busy_next & running_next;
         end
     end
-
-    assign data_grant = ~frame_busy;
 
     // ========================================================================
     // Report fields
