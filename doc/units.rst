@@ -129,6 +129,8 @@ decoder                          ``sfd_start`` pulse with ``sfd_first_symbol`` (
                                  decoder starts the data by itself at t_phr, which
                                  it computes from ``sfd_symbol`` and the STS length,
                                  after ``data_grant`` (PSDU buffer free)
+all units above but ingress      ``reception_stop`` pulse in the first cycle of the
+                                 report phase: back to idle (section 5)
 host link                        ``report_start`` pulse with the report fields;
                                  back: ``report_cir_done`` (CIR window read),
                                  ``frame_released`` pulse (last PSDU read, or frame
@@ -163,6 +165,10 @@ The following rules hold at the unit boundaries. The sequencer keeps them.
   magnitudes of the last search.
 * ``sfd_start`` comes at least 30 cycles before the word that holds the first
   chip of ``sfd_first_symbol``.
-* The decoder has no stop input. A reception that ends early keeps the decoder
-  enabled until ``decode_done`` or a new ``sfd_start``, and gets no
+* Every reception ends with a ``reception_stop`` pulse in the first cycle of
+  the report phase. The regions that were on when the reception ended stay
+  enabled through that cycle. On the pulse the accumulator, correlator,
+  leading edge and decoder return to idle, and the STS generator takes
+  ``sts_start`` with ``sts_blocks`` of 0. No start pulse is sent in the cycle
+  in which a reception ends, and a reception that has ended gets no
   ``data_grant``.
