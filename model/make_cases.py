@@ -393,6 +393,56 @@ def case_drift():
     return case
 
 
+# SFD pattern whose last chip is 0, so that the SFD decision is a quick one
+SFD_QUICK_END = [0, +1, -1, 0, -1, +1, -1, 0]
+
+
+def drift_ppm(frequency):
+    """Peer offset in ppm whose carrier and sample clock match a frequency word."""
+    return frequency * 1e6 / (channel.CARRIER_OVER_SAMPLE_RATE * channel.TURN_STEPS)
+
+
+def case_tracking():
+    case = Case('tracking', 'timing and carrier tracking of a peer at +2,500 steps from a '
+                'FREQUENCY word 150 below, 40-block STS', words=18000, seed=110)
+    case.new_scene()
+
+    # One sample of drift every 42.7 symbols. With the first despread symbol
+    # 34 symbols after the last accumulated one, the offset steps as the gap
+    # starts, while the last SFD chip, a 0, is decided. The data tolerates
+    # neither the carrier residual nor the 0.75 sample that the STS adds.
+    word0 = 300
+    frequency = 2500
+    values = registers(control=0x0E, symbols=8, frequency=frequency - 150, loop_step=15,
+                       scrambler=0x5A3C, sts_blocks=40, sfd_pattern=SFD_QUICK_END)
+    fields = dict(payload=payload(20, 60), sts_blocks=40, sts_key=KEY, sts_counter=COUNTER,
+                  scrambler_seed=0x5A3C, phr_free=5, sfd_pattern=SFD_QUICK_END)
+    packet = transmitter.Packet(preamble_symbols=preamble_needed(2, 8) + 22, **fields)
+    waveform = transmitter.build(packet)
+    start = packet_start(word0, 2, 377)
+    case.scene.add_packet(waveform, start, 12 * np.exp(1.1j), ((0, 1.0), (1, 0.9), (2, 0.8)),
+                          drift_ppm(frequency), drift_ppm(frequency))
+    end = (start + waveform.length) // 10 + 1
+    case.scene.add_noise(2.5)
+    case.schedule('tracking', values, word0, 0, 40, end)
+    return case
+
+
+def case_marginal():
+    case = Case('marginal', 'PSDU at a low SNR with four RS symbol errors, so that one more '
+                'Viterbi error fails it', words=13000, seed=300)
+    case.new_scene()
+    word0 = 300
+    values = registers(symbols=8, scrambler=0x3E5D, demodulator_shift=2, sts_minimum=0x40)
+    fields = dict(payload=payload(16, 70), sts_key=KEY, sts_counter=COUNTER,
+                  scrambler_seed=0x3E5D, phr_free=3,
+                  rs_symbol_errors=[(1, 0x09), (7, 0x23), (15, 0x34), (27, 0x27)])
+    end = place(case, word0, 2, 8, fields, 455, 2.6 * np.exp(0.35j), ((0, 1.0),))
+    case.scene.add_noise(2.5)
+    case.schedule('marginal', values, word0, 0, 40, end)
+    return case
+
+
 CASE_BUILDERS = {
     'basic': case_basic,
     'nosts': case_nosts,
@@ -403,6 +453,8 @@ CASE_BUILDERS = {
     'fullscale': case_fullscale,
     'errors': case_errors,
     'drift': case_drift,
+    'tracking': case_tracking,
+    'marginal': case_marginal,
 }
 
 
