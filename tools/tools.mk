@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk : command lines of the team's four tools
+# ============================================================================
+#
+# The Makefile names no tool. It calls the functions below, and a change of
+# tools touches only this folder.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES), log in OUT_DIR
+synthesize = $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) \
+	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+
+# Layout stage: $(call layout,SCRIPT,FLOW_DIR,NETLIST,LOG)
+layout = FLOW_DIR=$(2) NETLIST=$(3) $(LAYPNR) -exit $(1) \
+	> $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# Timing of a saved stage in one mode: $(call layout_timing,FLOW_DIR,STAGE,MODE,LOG)
+layout_timing = FLOW_DIR=$(1) STAGE=$(2) MODE=$(3) $(LAYPNR) -exit flow/report.tcl \
+	> $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# Versions for the tools' README
+tool_versions = $(GATESYN) --version; $(LAYPNR) --version 2>&1 | head -1; \
+	$(POPPY) --version; $(EQCHECK) --version
