@@ -15,11 +15,11 @@ synthesize = $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3
 	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 
 # Layout stage: $(call layout,SCRIPT,FLOW_DIR,NETLIST,LOG)
-layout = FLOW_DIR=$(2) NETLIST=$(3) $(LAYPNR) -exit $(1) \
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl FLOW_DIR=$(2) NETLIST=$(3) $(LAYPNR) -exit $(1) \
 	> $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
 # Timing of a saved stage in one mode: $(call layout_timing,FLOW_DIR,STAGE,MODE,LOG)
-layout_timing = FLOW_DIR=$(1) STAGE=$(2) MODE=$(3) $(LAYPNR) -exit flow/report.tcl \
+layout_timing = LAYOUT_HOOKS=tools/layout_hooks.tcl FLOW_DIR=$(1) STAGE=$(2) MODE=$(3) $(LAYPNR) -exit flow/report.tcl \
 	> $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
 # Versions for the tools' README
