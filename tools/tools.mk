@@ -22,6 +22,13 @@ layout = LAYOUT_HOOKS=tools/layout_hooks.tcl FLOW_DIR=$(2) NETLIST=$(3) $(LAYPNR
 layout_timing = LAYOUT_HOOKS=tools/layout_hooks.tcl FLOW_DIR=$(1) STAGE=$(2) MODE=$(3) $(LAYPNR) -exit flow/report.tcl \
 	> $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
+# Four-state simulation from every register unknown:
+# $(call four_state_sim,FILES,TOP,LOG). Sources without a timescale (the SRAM
+# models) take 1ns/1ps, and the cell models' specify blocks are left out
+# because the run has no delays.
+four_state_sim = $(POPPY) sim --threads 1 --build-threads 4 --timescale 1ns/1ps -nospecify \
+	-f $(1) --top $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
 # Versions for the tools' README
 tool_versions = $(GATESYN) --version; $(LAYPNR) --version 2>&1 | head -1; \
 	$(POPPY) --version; $(EQCHECK) --version
