@@ -2,7 +2,9 @@
 # reset_check.mk : four-state reset check on RTL and netlist
 # ============================================================================
 
-include tools/poppy.mk
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
+include tools/tools.mk
+endif
 
 RESET_CHECK_DIR     ?= build/resetcheck
 RESET_CHECK_RTL_DIR ?= rtl
