@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of danburite_rxb
+# ============================================================================
+
+TOP       := danburite_rxb
+SIGNOFF   := signoff/$(TOP).toml
+SYNTH_DIR := build/synth
+FLOW_DIR  := build/flow
+STAMPS    := build/stamps
+
+RTL           := $(sort $(wildcard rtl/*.sv))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC      := constraints/func.sdc
+SHIFT_SDC     := constraints/shift.sdc
+FLOW_BASE     := flow/setup.tcl flow/config.tcl tools/layout_hooks.tcl $(FUNC_SDC)
+
+include tools/tools.mk
+include tests/reset_check/reset_check.mk
+include tests/scan_shift/scan_shift.mk
+
+.PHONY: all synth floorplan place cts groute route picture check-floorplan \
+	check-clock early bench mutants coverage cases ci tool-versions FORCE
+
+all: route
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the sums of its inputs and is rewritten only when they
+# change, so a stage is redone for a change of content and never for a
+# date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(RTL) FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl $(FLOW_BASE) $(SYNTH_NETLIST) FORCE
+	$(content_stamp)
+
+$(STAMPS)/pdn.sum: flow/pdn.tcl $(FLOW_BASE) $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/place.sum: flow/place.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/cts.sum: flow/cts.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/groute.sum: flow/groute.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/route.sum: flow/droute.tcl $(FLOW_BASE) $(FLOW_DIR)/5_groute.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/%_timing.sum: flow/report.tcl $(FLOW_BASE) $(SHIFT_SDC) $(FLOW_DIR)/%.odb FORCE
+	$(content_stamp)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(TOP),$(SYNTH_DIR),$(FUNC_SDC),$(RTL))
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Timing of a saved stage in both modes: $(call stage_timing,STAGE)
+define stage_timing
+	$(call layout_timing,$(FLOW_DIR),$(1),func,$(FLOW_DIR)/logs/$(1)_func.log)
+	$(call layout_timing,$(FLOW_DIR),$(1),shift,$(FLOW_DIR)/logs/$(1)_shift.log)
+	@cat $(FLOW_DIR)/reports/$(1)_func.summary.txt $(FLOW_DIR)/reports/$(1)_shift.summary.txt
+endef
+
+$(FLOW_DIR)/reports/%_shift.summary.txt: $(STAMPS)/%_timing.sum
+	$(call stage_timing,$*)
+
+floorplan: $(FLOW_DIR)/2_pdn.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/1_floorplan.log)
+
+$(FLOW_DIR)/2_pdn.odb: $(STAMPS)/pdn.sum
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/2_pdn.log)
+
+place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/reports/3_place_shift.summary.txt
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place.log)
+	@cat $(FLOW_DIR)/reports/3_place_regions.txt
+
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_shift.summary.txt
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call layout,flow/cts.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/4_cts.log)
+
+groute: $(FLOW_DIR)/5_groute.odb $(FLOW_DIR)/reports/5_groute_shift.summary.txt
+
+$(FLOW_DIR)/5_groute.odb: $(STAMPS)/groute.sum
+	$(call layout,flow/groute.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/5_groute.log)
+	@cat $(FLOW_DIR)/reports/5_groute_areas.txt
+
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/6_route_shift.summary.txt
+
+$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/route.sum
+	$(call layout,flow/droute.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/6_route.log)
+
+# ============================================================================
+# Clock check
+# ============================================================================
+
+# make check-clock CLOCK_CHECK=report records missed bounds without failing,
+# for a flow run that must go on. CLOCK_STAGE=6_route checks the routed
+# database.
+CLOCK_STAGE ?= 4_cts
+CLOCK_CHECK ?= fail
+
+check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/logs
+	CLOCK_CHECK=$(CLOCK_CHECK) STAGE=$(CLOCK_STAGE) \
+		$(call layout,flow/check_clock.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/$(CLOCK_STAGE)_clock.log)
+	@cat $(FLOW_DIR)/reports/$(CLOCK_STAGE)_clock.txt
+
+# ============================================================================
+# Picture and checks
+# ============================================================================
+
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
+
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF) -j 4 --early $(FLOW_DIR)/3_place.def
+
+bench:
+	signoff run $(SIGNOFF) -j 4 --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF) -j 4 --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF) -j 4 --only coverage --out build/signoff/coverage
+
+cases:
+	python3 model/make_cases.py
+
+tool-versions:
+	@$(tool_versions)
+
+# Nothing that a pattern rule makes is removed as intermediate
+.SECONDARY:
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Every target runs, also after a failure, and the run fails if any did
+ci:
+	$(MAKE) -k mutants synth route early check-floorplan

@@ -1,0 +1,385 @@
+# ============================================================================
+# check_clock.tcl : clk_core insertion delay, skew and gating
+# ============================================================================
+
+set stage    $::env(STAGE)
+set input_db $::env(FLOW_DIR)/$stage.odb
+set corners  {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+
+if {[string match *groute* $stage]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -global_routing
+} elseif {[string match *_route $stage]} {
+    extract_parasitics -ext_model_file $rcx_rules
+} else {
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Mode and limits
+# ============================================================================
+
+# CLOCK_CHECK=report records a missed bound and ends without an error, so
+# that the flow can go on. A missing gate, pin or arrival fails in both modes.
+set check_mode fail
+if {[info exists ::env(CLOCK_CHECK)]} {
+    set check_mode $::env(CLOCK_CHECK)
+}
+if {$check_mode ni {fail report}} {
+    error "CLOCK_CHECK is fail or report, not '$check_mode'"
+}
+
+# An environment variable named as a limit in capitals replaces it for one run
+set overrides {}
+foreach name {clock_insertion_limit clock_skew_limit gate_spread_limit gated_share_goal} {
+    set key [string toupper $name]
+    if {![info exists ::env($key)]} {
+        continue
+    }
+    if {![string is double -strict $::env($key)]} {
+        error "$key is not a number: '$::env($key)'"
+    }
+    set $name $::env($key)
+    lappend overrides "$key=$::env($key)"
+}
+
+set regional_gates {
+    accumulator      u_gate_accumulator.u_cell
+    correlator_north u_gate_correlator_north.u_cell
+    correlator_south u_gate_correlator_south.u_cell
+    sts              u_gate_sts.u_cell
+    leading_edge     u_gate_leading_edge.u_cell
+    decoder_north    u_gate_decoder_north.u_cell
+    decoder_south    u_gate_decoder_south.u_cell
+}
+
+set faults {}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+set flop_count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set name [get_full_name $pin]
+    set sink($name)   $pin
+    set region($name) ungated
+    set is_macro($name) [expr {[get_property [get_property $pin instance] ref_name] in $sram_masters}]
+    if {!$is_macro($name)} {
+        incr flop_count
+    }
+}
+if {$flop_count == 0} {
+    lappend faults "no flop is clocked by clk_core"
+}
+
+# A register that lost its clock drops out of the clk_core sinks unseen
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 0} {
+        incr unclocked
+        if {$unclocked <= 10} {
+            lappend faults "no clock reaches [get_full_name $pin]"
+        }
+    }
+}
+if {$unclocked > 10} {
+    lappend faults "[expr {$unclocked - 10}] more register clock pins without a clock"
+}
+
+# Every SRAM clock pin must be a clk_core sink
+set macro_pin_count 0
+foreach master $sram_masters {
+    foreach macro [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+        foreach pin [get_pins -of_objects $macro -filter is_register_clock] {
+            incr macro_pin_count
+            if {![info exists sink([get_full_name $pin])]} {
+                lappend faults "SRAM clock pin [get_full_name $pin] is not on clk_core"
+            }
+        }
+    }
+}
+if {$macro_pin_count == 0} {
+    lappend faults "no SRAM clock pin found"
+}
+
+# ============================================================================
+# Leaves of the regional gates
+# ============================================================================
+
+set present_gates {}
+dict for {name gate} $regional_gates {
+    set cell [get_cells -quiet $gate]
+    if {$cell eq ""} {
+        lappend faults "regional gate $gate is missing"
+        continue
+    }
+    if {[get_property $cell ref_name] ne $gate_master} {
+        lappend faults "regional gate $gate is a [get_property $cell ref_name], not a $gate_master"
+        continue
+    }
+    set leaves($name) 0
+    foreach pin [get_fanout -from [get_pins $gate/GCLK] -flat] {
+        set pin_name [get_full_name $pin]
+        if {[info exists region($pin_name)]} {
+            set region($pin_name) $name
+            incr leaves($name)
+        }
+    }
+    if {$leaves($name) == 0} {
+        lappend faults "regional gate $gate drives no clk_core sink"
+    }
+    dict set present_gates $name $gate
+}
+
+set gated_flops  0
+set gated_macros 0
+set leaves(ungated) 0
+foreach name [array names region] {
+    if {$region($name) eq "ungated"} {
+        incr leaves(ungated)
+    } elseif {$is_macro($name)} {
+        incr gated_macros
+    } else {
+        incr gated_flops
+    }
+}
+set leaves(all) [array size sink]
+set gated_share [expr {$flop_count > 0 ? double($gated_flops) / $flop_count : 0.0}]
+
+# ============================================================================
+# Arrivals at both corners
+# ============================================================================
+
+# Late arrival of the rising clk_core source edge at a pin in one scene, or
+# an empty string where the clock does not reach it. report_arrival is read
+# because the arrival properties give the worst of all scenes.
+proc late_rise_arrival {pin scene} {
+    tee -variable ::arrival_text -quiet [list report_arrival -scene $scene -digits 4 $pin]
+    set late ""
+    foreach line [split [string trim $::arrival_text] \n] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line \
+                  -> clock edge rise_early rise_late fall_early fall_late]} {
+            error "unparsed arrival at [get_full_name $pin]: '$line'"
+        }
+        if {$clock ne "clk_core" || $edge ne "^"} {
+            continue
+        }
+        foreach value [list $rise_late $fall_late] {
+            if {$value eq "---"} {
+                continue
+            }
+            if {![string is double -strict $value]} {
+                error "unparsed arrival at [get_full_name $pin]: '$line'"
+            }
+            if {$late eq "" || $value > $late} {
+                set late $value
+            }
+        }
+    }
+    return $late
+}
+
+set groups [concat [dict keys $regional_gates] ungated all]
+set missing_arrivals 0
+
+foreach corner $corners {
+    set origin [late_rise_arrival [get_ports clk_core] func_$corner]
+    if {$origin eq ""} {
+        lappend faults "no clk_core arrival at its port ($corner)"
+        set origin 0.0
+    }
+
+    # Trunk
+    set early_gate ""
+    set late_gate  ""
+    dict for {name gate} $present_gates {
+        set value [late_rise_arrival [get_pins $gate/CLK] func_$corner]
+        if {$value eq ""} {
+            lappend faults "no clk_core arrival at $gate/CLK ($corner)"
+            continue
+        }
+        set trunk($corner,$name) [expr {$value - $origin}]
+        if {$early_gate eq "" || $trunk($corner,$name) < $trunk($corner,$early_gate)} {
+            set early_gate $name
+        }
+        if {$late_gate eq "" || $trunk($corner,$name) > $trunk($corner,$late_gate)} {
+            set late_gate $name
+        }
+    }
+    set gate_early($corner) $early_gate
+    set gate_late($corner)  $late_gate
+
+    # Sinks by region
+    foreach name [lsort [array names sink]] {
+        set value [late_rise_arrival $sink($name) func_$corner]
+        if {$value eq ""} {
+            incr missing_arrivals
+            if {$missing_arrivals <= 20} {
+                lappend faults "no clk_core arrival at $name ($corner)"
+            }
+            continue
+        }
+        set delay [expr {$value - $origin}]
+        foreach group [list $region($name) all] {
+            set key $corner,$group
+            if {![info exists low($key)] || $delay < $low($key)} {
+                set low($key)      $delay
+                set low_pin($key)  $name
+            }
+            if {![info exists high($key)] || $delay > $high($key)} {
+                set high($key)     $delay
+                set high_pin($key) $name
+            }
+        }
+    }
+}
+if {$missing_arrivals > 20} {
+    lappend faults "[expr {$missing_arrivals - 20}] more sink pins without an arrival"
+}
+
+# ============================================================================
+# Bounds
+# ============================================================================
+
+proc in_ns {value} {
+    if {$value eq ""} {
+        return -
+    }
+    return [format %.3f $value]
+}
+
+set checks {}
+foreach corner $corners {
+    if {[info exists high($corner,all)]} {
+        set insertion $high($corner,all)
+        set skew      [expr {$high($corner,all) - $low($corner,all)}]
+        lappend checks [list insertion $corner [in_ns $insertion] [in_ns $clock_insertion_limit] \
+                            [expr {$insertion <= $clock_insertion_limit}]]
+        lappend checks [list skew $corner [in_ns $skew] [in_ns $clock_skew_limit] \
+                            [expr {$skew <= $clock_skew_limit}]]
+    }
+    if {$gate_early($corner) ne ""} {
+        set spread($corner) [expr {$trunk($corner,$gate_late($corner)) - $trunk($corner,$gate_early($corner))}]
+        lappend checks [list "gate spread" $corner [in_ns $spread($corner)] [in_ns $gate_spread_limit] \
+                            [expr {$spread($corner) <= $gate_spread_limit}]]
+    }
+}
+lappend checks [list "gated share" both [format "%.1f %%" [expr {100.0 * $gated_share}]] \
+                    [format "%.1f %%" [expr {100.0 * $gated_share_goal}]] \
+                    [expr {$gated_share >= $gated_share_goal}]]
+
+# A missed bound whose key (clock/insertion, clock/skew, clock/gate_spread or
+# clock/gated_share) stands in the pending list is reported as listed
+set listed {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match clock/* $key]} {
+            lappend listed $key
+        }
+    }
+    close $channel
+}
+
+set misses 0
+set known  0
+set results {}
+foreach check $checks {
+    set key clock/[string map {{ } _} [lindex $check 0]]
+    if {[lindex $check 4]} {
+        lappend results met
+    } elseif {$key in $listed} {
+        lappend results LISTED
+        incr known
+    } else {
+        lappend results MISSED
+        incr misses
+    }
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set lines {}
+lappend lines "clk_core clock check of $stage"
+lappend lines ""
+lappend lines [format "%-14s %s" Database [file normalize $input_db]]
+lappend lines [format "%-14s %s" Written [clock format [file mtime $input_db] -format "%Y-%m-%d %H:%M UTC" -gmt 1]]
+lappend lines [format "%-14s %s" Checked [clock format [clock seconds] -format "%Y-%m-%d %H:%M UTC" -gmt 1]]
+lappend lines [format "%-14s %s" Mode $check_mode]
+if {[llength $overrides] > 0} {
+    lappend lines [format "%-14s %s" Overrides [join $overrides ", "]]
+}
+lappend lines ""
+lappend lines "Times are late arrivals of the rising clk_core edge from its port, in ns,"
+lappend lines "derates included. Skew is the largest less the smallest arrival in a group."
+
+foreach corner $corners {
+    set library [file rootname [file tail [set ${corner}_lib]]]
+    lappend lines ""
+    lappend lines "Corner $corner ($library)"
+    lappend lines ""
+    lappend lines [format "%-17s %-31s %7s %6s %7s %7s %7s" Region Gate Trunk Sinks Min Max Skew]
+    foreach group $groups {
+        set key $corner,$group
+        set gate  [expr {[dict exists $regional_gates $group] ? [dict get $regional_gates $group] : "-"}]
+        set value [expr {[info exists trunk($key)] ? $trunk($key) : ""}]
+        set count [expr {[info exists leaves($group)] ? $leaves($group) : 0}]
+        if {[info exists high($key)]} {
+            lappend lines [format "%-17s %-31s %7s %6d %7s %7s %7s" $group $gate [in_ns $value] $count \
+                               [in_ns $low($key)] [in_ns $high($key)] [in_ns [expr {$high($key) - $low($key)}]]]
+        } else {
+            lappend lines [format "%-17s %-31s %7s %6d %7s %7s %7s" $group $gate [in_ns $value] $count - - -]
+        }
+    }
+    lappend lines ""
+    if {[info exists high($corner,all)]} {
+        lappend lines [format "%-14s %s %s" "Earliest sink" [in_ns $low($corner,all)] $low_pin($corner,all)]
+        lappend lines [format "%-14s %s %s" "Latest sink" [in_ns $high($corner,all)] $high_pin($corner,all)]
+    }
+    if {$gate_early($corner) ne ""} {
+        lappend lines [format "%-14s %s %s" "Earliest gate" [in_ns $trunk($corner,$gate_early($corner))] \
+                           [dict get $regional_gates $gate_early($corner)]]
+        lappend lines [format "%-14s %s %s" "Latest gate" [in_ns $trunk($corner,$gate_late($corner))] \
+                           [dict get $regional_gates $gate_late($corner)]]
+    }
+}
+
+lappend lines ""
+lappend lines "Gated flops: $gated_flops of $flop_count clk_core flops."
+lappend lines "SRAM clock pins: $macro_pin_count, of which $gated_macros behind a regional gate."
+lappend lines ""
+lappend lines [format "%-12s %-7s %9s %9s  %s" Check Corner Value Limit Result]
+foreach check $checks result $results {
+    lassign $check label corner value limit met
+    lappend lines [format "%-12s %-7s %9s %9s  %s" $label $corner $value $limit $result]
+}
+lappend lines ""
+foreach fault $faults {
+    lappend lines "FAULT $fault"
+}
+if {[llength $faults] > 0} {
+    lappend lines "Result: failed with faults ([llength $faults]); the figures may be incomplete"
+} elseif {$misses + $known > 0} {
+    lappend lines "Result: [expr {$misses + $known}] of [llength $checks] bounds missed, $known of them listed as open"
+} else {
+    lappend lines "Result: all [llength $checks] bounds met"
+}
+
+set report_file $flow_dir/reports/${stage}_clock.txt
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+if {[llength $faults] > 0} {
+    error "clock check of $stage failed with faults ([llength $faults]), see $report_file"
+}
+if {$misses > 0 && $check_mode eq "fail"} {
+    error "clock check of $stage missed $misses of [llength $checks] bounds, see $report_file"
+}

@@ -1,0 +1,215 @@
+# ============================================================================
+# config.tcl : layout settings by stage
+# ============================================================================
+
+set design_top   danburite_rxb
+set thread_count 4
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+set pdk_ref      $::env(PDK_ROOT)/sky130A/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+
+set tech_lef  $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Gate area given to each SRAM input for antenna repair, in um2
+set sram_gate_area 0.06
+
+set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
+set psdu_master sky130_sram_1kbyte_1rw1r_8x1024_8
+set sram_masters [list $bank_master $psdu_master]
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__probec_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+set site_name  unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline set by routing: the array channels and the passage between the
+# keep-out and the array (section 13 of the plan)
+set die_width   3020.0
+set die_height  2120.0
+set core_margin 10.0
+
+# Loop filter and guard ring of the synthesizer: no cells, no met1 to met4
+set keepout_width  [expr {$die_width / 5.0}]
+set keepout_height [expr {$die_height / 4.0}]
+set keepout_layers {met1 met2 met3 met4}
+
+# Bank array: two rows of five banks turned by 90 degrees, even banks north.
+# The pitch between rows is eleven met5 pitches (see the power grid below),
+# so that both bank rows sit on the same strap phase.
+set bank_rotation  R90
+set bank_mirrored  MXR90
+set channel_width  110.0
+set array_west     425.0
+set array_bottom   250.0
+set row_pitch      584.8
+set macro_halo     10.0
+
+# PSDU buffer in the north-east corner, unrotated
+set psdu_orientation R0
+set psdu_edge_gap    30.0
+
+# Pins by interface and edge: {ports edge from to} in um along the edge
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_groups {
+    adc    {clk_adc rst_adc_n adc_i[*] adc_q[*]}  bottom {0.30 0.70}
+    agc    {agc_gain[*]}                           bottom {0.72 0.78}
+    host   {clk_mac rst_mac_n host_*}              right  {0.52 0.73}
+    clock  {clk_core}                              left   {0.73 0.74}
+    test   {rst_core_n test_mode scan_en clk_scan scan_in[*] scan_out[*]} left {0.20 0.70}
+}
+
+# The kit asks for a tap within 15 um of every cell, so taps stand 14 um
+# apart
+set tap_distance 14.0
+
+# Scan flop for each plain flop of the netlist
+set scan_swap {
+    sky130_fd_sc_hd__dfxtp_1  sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2  sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4  sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfxbp_1  sky130_fd_sc_hd__sdfxbp_1
+    sky130_fd_sc_hd__dfxbp_2  sky130_fd_sc_hd__sdfxbp_2
+    sky130_fd_sc_hd__dfrtp_1  sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2  sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4  sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfrbp_1  sky130_fd_sc_hd__sdfrbp_1
+    sky130_fd_sc_hd__dfrbp_2  sky130_fd_sc_hd__sdfrbp_2
+    sky130_fd_sc_hd__dfrtn_1  sky130_fd_sc_hd__sdfrtn_1
+    sky130_fd_sc_hd__dfstp_1  sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2  sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4  sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__dfsbp_1  sky130_fd_sc_hd__sdfsbp_1
+    sky130_fd_sc_hd__dfsbp_2  sky130_fd_sc_hd__sdfsbp_2
+    sky130_fd_sc_hd__dfbbp_1  sky130_fd_sc_hd__sdfbbp_1
+    sky130_fd_sc_hd__dfbbn_1  sky130_fd_sc_hd__sdfbbn_1
+    sky130_fd_sc_hd__dfbbn_2  sky130_fd_sc_hd__sdfbbn_2
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
+    sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedfxbp_1
+}
+
+# Scan chains by clock domain, stitched by location after global placement
+set scan_chains {
+    clk_core 14
+    clk_adc  1
+    clk_mac  1
+}
+set scan_band_height 100.0
+set scan_out_gate    sky130_fd_sc_hd__and2_1
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net  vccd1
+set ground_net vssd1
+
+set rail_width 0.48
+
+# Straps of met4 run up and down, met5 across. Each pair of met5 straps is
+# 3.4 um apart, as are the ground and power bars of met4 along the bottom
+# edge of a turned bank, and the met5 pitch divides the row pitch, so every
+# bank gets a via row along the full length of both bars.
+set met4_width   1.6
+set met4_pitch   54.4
+set met5_width   1.6
+set met5_spacing 1.8
+set met5_pitch   53.165
+
+# Ground bar of a turned bank, measured from its lower edge
+set bank_ground_bar 2.23
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set utilization_goal 0.56
+set place_density    0.50
+
+# Global placement packs cells against the bank pins, so the channels get a
+# partial blockage while it runs
+set channel_density 20
+
+# Regions of the floorplan with the cells planned there, by instance name.
+# The first region whose pattern matches takes a cell.
+set regions {
+    west_strip  {u_sequencer.* u_config.* u_sts_generator.* u_leading_edge.* u_reset_* u_clock_mux_*}
+    channels    {u_accumulator.g_bank* u_bank*}
+    south_band  {u_ingress.* u_accumulator.* {u_correlator.g_half\[1\].*} u_decoder.u_south.*}
+    north_band  {u_correlator.* u_decoder.* u_psdu_buffer*}
+    east_strip  {u_host_link.*}
+}
+
+# Region boxes around the bank array {x0 y0 x1 y1}: the bands run above and
+# below it, the strips beside it, and the west strip ends at the keep-out
+proc region_boxes {array_box} {
+    lassign $array_box ax0 ay0 ax1 ay1
+    set keepout_y [expr {$::die_height - $::keepout_height}]
+    return [list \
+        west_strip [list [list 0.0 $ay0 $ax0 $keepout_y] [list $ax0 $ay1 $::keepout_width $keepout_y]] \
+        south_band [list [list 0.0 0.0 $::die_width $ay0]] \
+        channels   [list [list $ax0 $ay0 $ax1 $ay1]] \
+        north_band [list [list $::keepout_width $ay1 $::die_width $::die_height]] \
+        east_strip [list [list $ax1 $ay0 $::die_width $ay1]]]
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set mux_master  sky130_fd_sc_hd__mux2_4
+
+set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size     40
+set clock_cluster_diameter 250
+set clock_max_skew         0.40
+
+# Hold slack kept in hand at the fast corner
+set hold_margin 0.05
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set signal_layers    met1-met4
+set clock_layers     met3-met4
+set layer_adjustment 0.20
+
+# ============================================================================
+# Clock check
+# ============================================================================
+
+set clock_insertion_limit 4.5
+set clock_skew_limit      0.6
+set gate_spread_limit     0.25
+set gated_share_goal      0.90
+
+# ============================================================================
+# Antennas and detailed route
+# ============================================================================
+
+# Ratio margin in percent kept below the technology's antenna limits
+set antenna_margin 30
+
+set route_thread_count 8
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

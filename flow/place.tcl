@@ -1,0 +1,366 @@
+# ============================================================================
+# place.tcl : placement, scan stitch, repair and region utilization
+# ============================================================================
+
+set input_db $::env(FLOW_DIR)/2_pdn.odb
+source flow/setup.tcl
+
+set block [[[ord::get_db] getChip] getBlock]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# Region that the plan gives a cell, by its instance name
+proc planned_region {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {region patterns} $::regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $region
+            }
+        }
+    }
+    return unassigned
+}
+
+# conb_1 against some neighbours breaks npc.2 in the GDS
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ============================================================================
+# Bank array
+# ============================================================================
+
+# Channels between the bank columns and between the rows
+set columns {}
+set rows    {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        set box [$inst getBBox]
+        dict set columns [microns [$box xMin]] [microns [$box xMax]]
+        dict set rows    [microns [$box yMin]] [microns [$box yMax]]
+    }
+}
+set column_edges [lsort -real -stride 2 -index 0 $columns]
+set row_edges    [lsort -real -stride 2 -index 0 $rows]
+set array_x0 [lindex $column_edges 0]
+set array_x1 [lindex $column_edges end]
+set array_y0 [lindex $row_edges 0]
+set array_y1 [lindex $row_edges end]
+
+set channel_blockages {}
+for {set index 1} {$index < [llength $column_edges] - 1} {incr index 2} {
+    lappend channel_blockages [create_blockage -max_density $channel_density -region \
+        [list [lindex $column_edges $index] $array_y0 [lindex $column_edges [expr {$index + 1}]] $array_y1]]
+}
+lappend channel_blockages [create_blockage -max_density $channel_density -region \
+    [list $array_x0 [lindex $row_edges 1] $array_x1 [lindex $row_edges 2]]]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# The regions of the plan are not fenced. Cells started at random points of
+# their regions left the placer nothing to spread, so it kept their scatter
+# and wires four times as long as a placement from its own start.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# The taps in the channels would break the detailed placer's checks
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Clock port of a flop: its clock net followed back through buffers,
+# inverters, the regional gates and the clock muxes
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        switch -regexp -- [[$inst getMaster] getName] {
+            {__(clk)?(buf|inv)_[0-9]+$} { set pin A }
+            {__sdlclkp_[0-9]+$}         { set pin CLK }
+            {__mux2_[0-9]+$}            { set pin A0 }
+            default                     { return "" }
+        }
+        set net [[$inst findITerm $pin] getNet]
+    }
+    return ""
+}
+
+# First stages of synchronizers, which must not end a chain
+proc first_stage {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    return [regexp {\.stage(1|\[0\])($|\$)} $name]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set falling   [expr {$clock_pin eq "NULL"}]
+    if {$falling} {
+        set clock_pin [$inst findITerm CLK_N]
+    }
+    set root [clock_root [$clock_pin getNet]]
+    if {![dict exists $scan_chains $root]} {
+        error "scan flop [$inst getName] has no known clock (found '$root')"
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set band [expr {int($y / $scan_band_height)}]
+
+    # Bands run east and west in turn, so a chain snakes up the die
+    set along [expr {$band % 2 ? -$x : $x}]
+    dict lappend flops $root [list $band $along $inst $falling]
+}
+
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set gate_master   [[ord::get_db] findMaster $scan_out_gate]
+set chain 0
+dict for {root count} $scan_chains {
+    set rising  {}
+    set falling {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $root]]] {
+        lappend [expr {[lindex $entry 3] ? "falling" : "rising"}] [lindex $entry 2]
+    }
+
+    # Flops on the falling edge follow the first flop of their domain, where
+    # each acts as a lockup stage. At the head or the tail of a chain they
+    # would have half a period for the port budget.
+    set ordered [concat [lrange $rising 0 0] $falling [lrange $rising 1 end]]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last  [expr {($part + 1) * $total / $count - 1}]
+        set members [lrange $ordered $first $last]
+
+        # Move a flop that is no synchronizer first stage to the end
+        for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+            if {![first_stage [lindex $members $index]]} {
+                break
+            }
+        }
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach inst $members {
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $previous
+            set previous [[$inst findITerm Q] getNet]
+        }
+
+        # The chain end reaches scan_out only in test mode
+        set port    [$block findBTerm "scan_out\[$chain\]"]
+        set out_net [odb::dbNet_create $block scan_out_chain_$chain]
+        $port disconnect
+        $port connect $out_net
+        set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $test_mode_net
+        [$gate findITerm X] connect $out_net
+        set box [[lindex $members end] getBBox]
+        $gate setLocation [$box xMin] [$box yMin]
+        $gate setPlacementStatus PLACED
+
+        puts [format "Scan chain %2d on %-8s %5d flops" $chain $root [llength $members]]
+        incr chain
+    }
+}
+
+# Ties that held scan_out low before the chains were stitched
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+        continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ============================================================================
+# Repair at the slow corner
+# ============================================================================
+
+estimate_parasitics -placement
+
+# scan_en and test_mode are held by case analysis, but their nets still need
+# a buffer tree for their thousands of loads
+buffer_ports
+repair_design -case_ports
+repair_timing -setup
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Utilization by region
+# ============================================================================
+
+proc box_area {box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] \
+                [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
+# Macro footprints with their halos, and the array's extent
+set blocked {}
+set array_box {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+                         [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        set macro [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        if {$array_box eq ""} {
+            set array_box $macro
+        }
+        set array_box [list [expr {min([lindex $array_box 0], [lindex $macro 0])}] \
+                           [expr {min([lindex $array_box 1], [lindex $macro 1])}] \
+                           [expr {max([lindex $array_box 2], [lindex $macro 2])}] \
+                           [expr {max([lindex $array_box 3], [lindex $macro 3])}]]
+    }
+}
+set keepout [list 0.0 [expr {$die_height - $keepout_height}] $keepout_width $die_height]
+lappend blocked $keepout
+
+set core [$block getCoreArea]
+set core [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+
+set region_boxes [region_boxes $array_box]
+
+# Free area of each region: inside the core, less macros with halos and the
+# keep-out
+set free {}
+foreach {region boxes} $region_boxes {
+    set area 0.0
+    foreach box $boxes {
+        set inside [overlap $box $core]
+        set area [expr {$area + [box_area $inside]}]
+        foreach other $blocked {
+            set area [expr {$area - [box_area [overlap $inside $other]]}]
+        }
+    }
+    dict set free $region $area
+}
+
+# Standard cells by the region where their centre lies, and by the region
+# that the plan gives their unit. Repair buffers belong to no unit.
+set placed  {}
+set planned {}
+set total_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNATIE} || [$master isFiller]} {
+        continue
+    }
+    set box  [$inst getBBox]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set x    [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set total_area [expr {$total_area + $area}]
+
+    set plan [planned_region $inst]
+    if {![dict exists $planned $plan]} {
+        dict set planned $plan 0.0
+    }
+    dict set planned $plan [expr {[dict get $planned $plan] + $area}]
+
+    foreach {region boxes} $region_boxes {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                if {![dict exists $placed $region]} {
+                    dict set placed $region 0.0
+                }
+                dict set placed $region [expr {[dict get $placed $region] + $area}]
+            }
+        }
+    }
+}
+
+set total_free 0.0
+set report [open $flow_dir/reports/3_place_regions.txt w]
+puts $report [format "%-12s %12s %12s %9s %12s %9s" region free_um2 planned_um2 planned placed_um2 placed]
+foreach {region patterns} $regions {
+    set area  [dict get $free $region]
+    set plan  [expr {[dict exists $planned $region] ? [dict get $planned $region] : 0.0}]
+    set there [expr {[dict exists $placed $region] ? [dict get $placed $region] : 0.0}]
+    set total_free [expr {$total_free + $area}]
+    puts $report [format "%-12s %12.0f %12.0f %8.1f%% %12.0f %8.1f%%" $region $area $plan \
+                      [expr {100.0 * $plan / $area}] $there [expr {100.0 * $there / $area}]]
+}
+set unassigned [expr {[dict exists $planned unassigned] ? [dict get $planned unassigned] : 0.0}]
+puts $report [format "%-12s %12s %12.0f" repair "" $unassigned]
+puts $report [format "%-12s %12.0f %12.0f %8.1f%%" core $total_free $total_area [expr {100.0 * $total_area / $total_free}]]
+close $report
+
+set channel [open $flow_dir/reports/3_place_regions.txt]
+puts [read $channel]
+close $channel
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $flow_dir/reports/3_place_func_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/3_place_func_drv.txt
+
+# ============================================================================
+# Save
+# ============================================================================
+
+write_db      $flow_dir/3_place.odb
+write_def     $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v

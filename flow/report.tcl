@@ -1,0 +1,45 @@
+# ============================================================================
+# report.tcl : timing of one stage in one mode
+# ============================================================================
+
+set stage    $::env(STAGE)
+set mode     $::env(MODE)
+set input_db $::env(FLOW_DIR)/$stage.odb
+set modes    $mode
+
+# Stages from the clock tree on are timed at both corners on built clocks
+if {[regexp {^[4-9]_} $stage]} {
+    set corners          {slow fast}
+    set clock_tree_built 1
+}
+source flow/setup.tcl
+
+set prefix $flow_dir/reports/${stage}_$mode
+
+if {[string match *groute* $stage]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -global_routing
+} elseif {[string match *_route $stage]} {
+    extract_parasitics -ext_model_file $rcx_rules
+} else {
+    estimate_parasitics -placement
+}
+
+check_setup -verbose > $prefix.check_setup.txt
+
+set report [open $prefix.summary.txt w]
+puts $report [format "%-12s %-8s %10s %12s %10s %12s" stage mode setup_wns setup_tns hold_wns hold_tns]
+puts $report [format "%-12s %-8s %10.3f %12.3f %10.3f %12.3f" $stage $mode \
+                  [worst_slack -max] [total_negative_slack -max] \
+                  [worst_slack -min] [total_negative_slack -min]]
+close $report
+
+report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew capacitance fanout} > $prefix.setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $prefix.hold_paths.txt
+
+set channel [open $prefix.summary.txt]
+puts [read $channel]
+close $channel
+set channel [open $prefix.check_setup.txt]
+puts [read $channel]
+close $channel

@@ -1,0 +1,743 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ============================================================================
+"""Holds a placed DEF and the layout settings to the floorplan targets.
+
+Usage: check_floorplan.py PLACED_DEF [--settings flow/config.tcl]
+                          [--pending signoff/pending]
+
+Every finding is printed as PASS or FAIL, and the run ends with a count.
+A failure whose key (floorplan/NAME) stands in the pending list is printed
+as LISTED. The exit status is 1 when any other check fails or cannot run.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# Utilization may exceed the goal by this many points, and the densest region
+# must come within LOOSE_POINTS of it, or the outline is larger than needed
+OVER_POINTS = 1.0
+LOOSE_POINTS = 8.0
+
+CHANNEL_TOLERANCE = 1.0
+MIN_HALO = 10.0
+BANK_COUNT = 10
+CHAIN_COUNT = 16
+CHAINS_BY_DOMAIN = {"clk_core": 14, "clk_adc": 1, "clk_mac": 1}
+SIGNAL_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
+
+# Cells that repair puts into a net: buffers pass A to X, inverters A to Y
+BUFFER_CELLS = r"__(clk)?buf_\d+$|__bufbuf_\d+$|__dlygate\w+$|__dlymetal\w+$|__clkdlybuf\w+$"
+INVERTER_CELLS = r"__(clk)?inv_\d+$|__bufinv_\d+$|__clkinvlp_\d+$"
+
+# Distance from the keep-out within which clk_core must enter
+CLOCK_ENTRY_SPAN = 100.0
+
+SETTING_NAMES = [
+    "design_top", "tech_lef", "cell_lef", "pdk_ref", "bank_master", "psdu_master",
+    "die_width", "die_height", "keepout_width", "keepout_height", "keepout_layers",
+    "macro_halo", "channel_width", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
+    "regions",
+]
+
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+def read_settings(path):
+    """Evaluates the layout settings in tclsh and returns them as strings."""
+    script = "source {%s}\n" % path
+    for name in SETTING_NAMES:
+        script += 'puts "%s=[string map {\\n { }} $%s]"\n' % (name, name)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
+                            timeout=60, check=False)
+    if result.returncode != 0:
+        raise RuntimeError("settings: tclsh failed: " + result.stderr.strip())
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        values[name] = value.strip()
+    missing = [name for name in SETTING_NAMES if name not in values]
+    if missing:
+        raise RuntimeError("settings: missing " + ", ".join(missing))
+    return values
+
+
+def tcl_list(text):
+    """Splits a flat Tcl list of words and braced groups."""
+    words = []
+    depth = 0
+    word = ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = ""
+        elif char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+                word = ""
+        else:
+            word += char
+    if depth:
+        raise RuntimeError("settings: unbalanced braces in " + text)
+    if word:
+        words.append(word)
+    return words
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+def read_lef(paths):
+    """Returns {master: {"size": (w, h), "class": str, "pins": {pin: (direction, rects)}}}."""
+    masters = {}
+    for path in paths:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                rects = [tuple(float(v) for v in rect) for rect in
+                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                pins[pin.group(1)] = (direction.group(1) if direction else "", rects)
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            }
+    return masters
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def statements(body):
+    return [part.strip() for part in body.split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    """Returns the parts of a DEF that the checks need, in microns."""
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise RuntimeError("DEF: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"scale": scale, "die": tuple(int(v) / scale for v in die.groups())}
+
+    rows = []
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        rows.append((row.group(1), int(row.group(2)) / scale, int(row.group(3)) / scale,
+                     int(row.group(4)), int(row.group(6)) / scale))
+    design["rows"] = rows
+
+    components = {}
+    for statement in statements(section(text, "COMPONENTS")):
+        match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+        if not match:
+            raise RuntimeError("DEF: unread component: " + statement[:80])
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "placed": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+            "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(section(text, "PINS")):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        net = re.search(r"\+\s+NET\s+(\S+)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        special = "+ SPECIAL" in statement or "USE POWER" in statement or "USE GROUND" in statement
+        pins[name] = {
+            "net": net.group(1) if net else name,
+            "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+            "special": special,
+        }
+    design["pins"] = pins
+
+    blockages = []
+    for statement in statements(section(text, "BLOCKAGES")):
+        kind = re.match(r"-\s+(LAYER\s+(\S+)|PLACEMENT)", statement)
+        for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            box = tuple(int(v) / scale for v in rect)
+            blockages.append((kind.group(2) if kind.group(2) else "PLACEMENT", box))
+    design["blockages"] = blockages
+
+    vias = {}
+    for statement in statements(section(text, "VIAS")):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        found = set(re.findall(r"\+\s+RECT\s+(\S+)", statement))
+        if layers:
+            found |= {layers.group(1), layers.group(2)}
+        vias[name] = found
+    design["vias"] = vias
+
+    design["special_wires"] = list(routed_shapes(section(text, "SPECIALNETS"), scale, vias, special=True))
+    nets = {}
+    wires = []
+    for statement in statements(section(text, "NETS")):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        head = statement.split("+", 1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        wires.extend((name, layer, box) for layer, box in routed_shapes(statement, scale, vias, special=False))
+    design["nets"] = nets
+    design["wires"] = wires
+    return design
+
+
+def routed_shapes(body, scale, vias, special):
+    """Yields (layer, box) for every wire and via of routed statements."""
+    for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+|\bNEW\s+", body)[1:]:
+        tokens = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)|([A-Za-z_][\w\[\].$]*)", part)
+        words = part.split()
+        if not words:
+            continue
+        layer = words[0]
+        width = 0.0
+        if special and len(words) > 1 and re.fullmatch(r"\d+", words[1]):
+            width = int(words[1]) / scale
+        points = []
+        last = None
+        for x_text, y_text, word in tokens:
+            if word:
+                if word in vias and last is not None:
+                    for via_layer in vias[word]:
+                        yield via_layer, (last[0], last[1], last[0], last[1])
+                continue
+            x = last[0] if x_text == "*" else int(x_text) / scale
+            y = last[1] if y_text == "*" else int(y_text) / scale
+            last = (x, y)
+            points.append(last)
+        # Special wires end at their points and spread across their width
+        half = width / 2.0
+        for start, end in zip(points, points[1:]):
+            across_x = half if start[0] == end[0] else 0.0
+            across_y = half if start[1] == end[1] else 0.0
+            yield layer, (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
+                          max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y)
+
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def placed_box(component, masters):
+    x, y, orient = component["placed"]
+    width, height = masters[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def transform(orient, x, y, width, height):
+    """Point of a master, in the frame of its placed lower-left corner."""
+    return {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "FW": (y, x), "E": (y, width - x), "FE": (height - y, width - x),
+    }[orient]
+
+
+def pin_side(component, masters, pin_prefix):
+    """The side of the placed macro on which pins that start with the prefix lie."""
+    x0, y0, x1, y1 = placed_box(component, masters)
+    width, height = masters[component["master"]]["size"]
+    orient = component["placed"][2]
+    sides = set()
+    for pin, (_, rects) in masters[component["master"]]["pins"].items():
+        if not pin.startswith(pin_prefix) or not rects:
+            continue
+        rect = rects[0]
+        px, py = transform(orient, (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2, width, height)
+        distances = {"west": px, "east": (x1 - x0) - px, "south": py, "north": (y1 - y0) - py}
+        sides.add(min(distances, key=distances.get))
+    return sides
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Report:
+    def __init__(self, listed=()):
+        self.passed = 0
+        self.failed = 0
+        self.listed = set(listed)
+        self.known = 0
+
+    def item(self, name, ok, detail):
+        key = "floorplan/" + name
+        if ok:
+            verdict = "PASS"
+            self.passed += 1
+        elif key in self.listed and name != "check_ran":
+            verdict = "LISTED"
+            self.known += 1
+        else:
+            verdict = "FAIL"
+            self.failed += 1
+        print("%-6s %-22s %s" % (verdict, name, detail))
+
+
+def read_pending(path):
+    """Keys of the pending list's rows; a missing list has none."""
+    keys = set()
+    if path and os.path.exists(path):
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    return keys
+
+
+def region_boxes(array, settings):
+    """The region boxes of the layout settings, around the bank array."""
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    keep_width = float(settings["keepout_width"])
+    keep_y = height - float(settings["keepout_height"])
+    ax0, ay0, ax1, ay1 = array
+    return {
+        "west_strip": [(0.0, ay0, ax0, keep_y), (ax0, ay1, keep_width, keep_y)],
+        "south_band": [(0.0, 0.0, width, ay0)],
+        "channels": [(ax0, ay0, ax1, ay1)],
+        "north_band": [(keep_width, ay1, width, height)],
+        "east_strip": [(ax1, ay0, width, ay1)],
+    }
+
+
+def check_floorplan(design, masters, settings, report):
+    die = design["die"]
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    components = design["components"]
+
+    # Outline
+    report.item("outline", abs(die[2] - die[0] - width) < 0.01 and abs(die[3] - die[1] - height) < 0.01,
+                "die %.1f x %.1f um, settings %.1f x %.1f um, aspect %.2f"
+                % (die[2] - die[0], die[3] - die[1], width, height, (die[2] - die[0]) / (die[3] - die[1])))
+
+    # Keep-out
+    keep = (die[0], die[3] - float(settings["keepout_height"]), die[0] + float(settings["keepout_width"]), die[3])
+    big_enough = keep[2] - keep[0] >= (die[2] - die[0]) / 5 - 0.01 and keep[3] - keep[1] >= (die[3] - die[1]) / 4 - 0.01
+    report.item("keepout_size", big_enough,
+                "%.1f x %.1f um in the north-west corner" % (keep[2] - keep[0], keep[3] - keep[1]))
+
+    covered = {kind for kind, box in design["blockages"] if overlap(box, keep) == keep}
+    needed = {"PLACEMENT"} | set(tcl_list(settings["keepout_layers"]))
+    report.item("keepout_blockages", needed <= covered,
+                "blockages over the keep-out: %s" % (", ".join(sorted(covered)) or "none"))
+
+    inside = [name for name, comp in components.items()
+              if comp["placed"] and comp["master"] in masters and overlaps(placed_box(comp, masters), keep)]
+    report.item("keepout_cells", not inside,
+                "%d cells in the keep-out%s" % (len(inside), (", such as " + inside[0]) if inside else ""))
+
+    low_layers = {"li1", "met1", "met2", "met3", "met4"}
+    shapes = [("special", layer, box) for layer, box in design["special_wires"]]
+    shapes += [(net, layer, box) for net, layer, box in design["wires"]]
+    shapes += [(name, pin["layer"], (pin["at"][0], pin["at"][1], pin["at"][0], pin["at"][1]))
+               for name, pin in design["pins"].items() if pin["at"] and pin["layer"]]
+    metal = [(owner, layer) for owner, layer, box in shapes
+             if layer in low_layers and box[0] < keep[2] and keep[0] < box[2] and box[1] < keep[3] and keep[1] < box[3]]
+    report.item("keepout_wires", not metal,
+                "%d wires, vias or pins on li1 to met4 in the keep-out%s"
+                % (len(metal), (", such as %s on %s" % metal[0]) if metal else ""))
+
+    # Macros
+    banks = {}
+    psdu = []
+    for name, comp in components.items():
+        if comp["master"] == settings["bank_master"]:
+            index = re.search(r"u_bank(\d+)", name)
+            if index:
+                banks[int(index.group(1))] = (name, comp)
+        elif comp["master"] == settings["psdu_master"]:
+            psdu.append((name, comp))
+    report.item("macro_count", sorted(banks) == list(range(BANK_COUNT)) and len(psdu) == 1,
+                "%d banks (u_bank0 to u_bank9 needed), %d PSDU buffers" % (len(banks), len(psdu)))
+    if len(banks) != BANK_COUNT or len(psdu) != 1:
+        return None
+
+    boxes = {index: placed_box(comp, masters) for index, (_, comp) in banks.items()}
+    orients = {index: comp["placed"][2] for index, (_, comp) in banks.items()}
+    turned = all(orient in ("W", "E", "FW", "FE") for orient in orients.values())
+    report.item("bank_orientation", turned,
+                "orientations %s" % " ".join("%d:%s" % (i, orients[i]) for i in sorted(orients)))
+
+    north = [boxes[i] for i in range(0, BANK_COUNT, 2)]
+    south = [boxes[i] for i in range(1, BANK_COUNT, 2)]
+    rows_ok = (len({box[1] for box in north}) == 1 and len({box[1] for box in south}) == 1
+               and north[0][1] > south[0][3]
+               and all(a[2] <= b[0] for a, b in zip(north, north[1:]))
+               and all(a[2] <= b[0] for a, b in zip(south, south[1:]))
+               and all(abs(n[0] - s[0]) < 0.01 for n, s in zip(north, south)))
+    report.item("bank_rows", rows_ok,
+                "even banks north at y %.2f, odd banks south at y %.2f, columns west to east"
+                % (north[0][1], south[0][1]))
+
+    # The write port sits on one side of each bank; a channel must face two
+    # write sides or two read sides, alternating across the array
+    channels_ok = True
+    details = []
+    for column in range(4):
+        for row in (0, 1):
+            left = banks[2 * column + row][1]
+            right = banks[2 * column + 2 + row][1]
+            left_side = "write" if "east" in pin_side(left, masters, "din0") else "read"
+            right_side = "write" if "west" in pin_side(right, masters, "din0") else "read"
+            expected = "write" if column % 2 == 0 else "read"
+            gap = placed_box(right, masters)[0] - placed_box(left, masters)[2]
+            if left_side != expected or right_side != expected or abs(gap - float(settings["channel_width"])) > CHANNEL_TOLERANCE:
+                channels_ok = False
+            if row == 0:
+                details.append("%s/%s %.2f um" % (left_side, right_side, gap))
+    report.item("bank_channels", channels_ok, "channels west to east: " + ", ".join(details))
+
+    keep_clear = True
+    grid_ok = True
+    halo_ok = True
+    core_x = min(row[1] for row in design["rows"]) if design["rows"] else die[0]
+    core_y = min(row[2] for row in design["rows"]) if design["rows"] else die[1]
+    site, row_height = 0.46, 2.72
+    macro_boxes = []
+    for name, comp in list(banks.values()) + psdu:
+        box = placed_box(comp, masters)
+        macro_boxes.append((name, box, comp["halo"]))
+        keep_clear &= not overlaps(box, keep)
+        steps_x = (box[0] - core_x) / site
+        steps_y = (box[1] - core_y) / row_height
+        grid_ok &= abs(steps_x - round(steps_x)) < 1e-3 and abs(steps_y - round(steps_y)) < 1e-3
+        halo_ok &= comp["halo"] is not None and min(comp["halo"]) >= MIN_HALO
+    for index, (name, box, halo) in enumerate(macro_boxes):
+        for other, other_box, _ in macro_boxes[index + 1:]:
+            grown = (box[0] - MIN_HALO, box[1] - MIN_HALO, box[2] + MIN_HALO, box[3] + MIN_HALO)
+            if overlaps(grown, other_box):
+                halo_ok = False
+        if not (die[0] <= box[0] and die[1] <= box[1] and box[2] <= die[2] and box[3] <= die[3]):
+            keep_clear = False
+    report.item("macro_grid", grid_ok, "macros on the %.2f x %.2f um placement grid from the core corner" % (site, row_height))
+    report.item("macro_halos", halo_ok, "halos of at least %.0f um, clear of each other" % MIN_HALO)
+    report.item("macro_keepout", keep_clear, "no macro under the keep-out or off the die")
+
+    psdu_box = placed_box(psdu[0][1], masters)
+    corner = psdu_box[0] > (die[0] + die[2]) / 2 and psdu_box[1] > (die[1] + die[3]) / 2 \
+        and die[2] - psdu_box[2] < 100 and die[3] - psdu_box[3] < 100
+    report.item("psdu_corner", corner, "PSDU buffer at %.1f %.1f to %.1f %.1f" % psdu_box)
+
+    return (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
+            max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values())), keep, \
+        [(box[0] - MIN_HALO, box[1] - MIN_HALO, box[2] + MIN_HALO, box[3] + MIN_HALO) for _, box, _ in macro_boxes]
+
+
+def check_utilization(design, masters, settings, report, array, keep, blocked):
+    goal = 100.0 * float(settings["utilization_goal"])
+    rows = design["rows"]
+    core = (min(r[1] for r in rows), min(r[2] for r in rows),
+            max(r[1] + r[3] * r[4] for r in rows), max(r[2] + 2.72 for r in rows))
+    boxes = region_boxes(array, settings)
+    blocked = blocked + [keep]
+
+    free = {}
+    for region, parts in boxes.items():
+        total = 0.0
+        for part in parts:
+            inside = overlap(part, core)
+            total += area(inside)
+            for other in blocked:
+                total -= area(overlap(inside, other))
+        free[region] = total
+
+    cells = defaultdict(float)
+    total_cells = 0.0
+    skipped = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "CORE ENDCAP"}
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if master is None:
+            raise RuntimeError("no LEF for master " + comp["master"])
+        kind = master["class"]
+        if kind.startswith("BLOCK") or kind in skipped or "fill" in comp["master"] or "decap" in comp["master"]:
+            continue
+        if not comp["placed"]:
+            raise RuntimeError("unplaced cell " + name)
+        box = placed_box(comp, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        cell_area = master["size"][0] * master["size"][1]
+        total_cells += cell_area
+        for region, parts in boxes.items():
+            if any(p[0] <= x < p[2] and p[1] <= y < p[3] for p in parts):
+                cells[region] += cell_area
+                break
+
+    core_free = area(core) - sum(area(overlap(b, core)) for b in blocked)
+    core_use = 100.0 * total_cells / core_free
+    report.item("utilization", core_use <= goal + OVER_POINTS,
+                "%.1f%% (%.0f um2 of cells over %.0f um2), goal %.0f%%" % (core_use, total_cells, core_free, goal))
+
+    uses = {region: 100.0 * cells[region] / free[region] for region in boxes if free[region] > 0}
+    for region in boxes:
+        use = uses.get(region, 0.0)
+        report.item("utilization_" + region, use <= goal + OVER_POINTS,
+                    "%.1f%% (%.0f um2 of cells over %.0f um2)" % (use, cells[region], free[region]))
+    densest = max(uses, key=uses.get)
+    report.item("outline_fit", uses[densest] >= goal - LOOSE_POINTS,
+                "densest region %s at %.1f%%, within %.0f points of the goal" % (densest, uses[densest], LOOSE_POINTS))
+
+
+def check_pins(design, settings, report, keep):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+
+    def edge(at):
+        distances = {"south": at[1] - die[1], "north": die[3] - at[1], "west": at[0] - die[0], "east": die[2] - at[0]}
+        return min(distances, key=distances.get)
+
+    rules = [
+        ("adc_bus", r"^(adc_[iq]\[\d+\]|clk_adc|rst_adc_n)$", "south",
+         lambda at: width * 0.25 <= at[0] <= width * 0.75, "south, middle half"),
+        ("agc_gain", r"^agc_gain\[\d+\]$", "south", lambda at: True, "south"),
+        ("host_link", r"^(host_\w+(\[\d+\])?|clk_mac|rst_mac_n)$", "east",
+         lambda at: at[1] >= height / 2, "east, upper half"),
+        ("core_clock", r"^clk_core$", "west",
+         lambda at: keep[1] - CLOCK_ENTRY_SPAN <= at[1] < keep[1], "west, just below the keep-out"),
+        ("test", r"^(rst_core_n|test_mode|scan_en|clk_scan|scan_in\[\d+\]|scan_out\[\d+\])$", "west",
+         lambda at: at[1] < keep[1], "west, below the keep-out"),
+    ]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    claimed = set()
+    for label, pattern, side, where, text in rules:
+        names = [name for name in signal_pins if re.match(pattern, name)]
+        claimed.update(names)
+        wrong = [name for name in names
+                 if signal_pins[name]["at"] is None or edge(signal_pins[name]["at"]) != side
+                 or not where(signal_pins[name]["at"])]
+        report.item("pins_" + label, names and not wrong,
+                    "%d pins, %s%s" % (len(names), text, (", misplaced: " + " ".join(wrong[:4])) if wrong else ""))
+    others = sorted(set(signal_pins) - claimed)
+    report.item("pins_all_assigned", not others, "ports outside every interface: %s" % (" ".join(others) or "none"))
+    wrong_layers = [name for name, pin in signal_pins.items() if pin["layer"] not in SIGNAL_LAYERS]
+    report.item("pins_layers", not wrong_layers,
+                "signal pins on li1 to met4%s" % ((", not: " + " ".join(wrong_layers[:4])) if wrong_layers else ""))
+
+
+def check_layers(design, settings, report):
+    allowed = {"met%d" % i for i in range(1, 5)}
+    ranges = {}
+    for key in ("signal_layers", "clock_layers"):
+        low, _, high = settings[key].partition("-")
+        span = {"met%d" % i for i in range(int(low[3:]), int(high[3:]) + 1)}
+        ranges[key] = span
+    report.item("routing_layers_settings", ranges["signal_layers"] <= allowed and ranges["clock_layers"] <= allowed,
+                "signals %s, clocks %s" % (settings["signal_layers"], settings["clock_layers"]))
+    high = [(net, layer) for net, layer, _ in design["wires"] if layer not in SIGNAL_LAYERS and not layer.startswith("via")
+            and layer not in ("mcon",)]
+    routed = len({net for net, _, _ in design["wires"]})
+    report.item("routing_layers_wires", not high,
+                "%d routed signal nets, %d shapes above met4%s"
+                % (routed, len(high), (", such as %s on %s" % high[0]) if high else ""))
+
+
+def check_scan(design, masters, settings, report):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    drivers = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("special") is False and pin not in ("scan_out",):
+                    drivers.setdefault(net, ("PIN", pin))
+                continue
+            master = masters.get(components.get(inst, {}).get("master", ""), {})
+            direction = master.get("pins", {}).get(pin, ("", []))[0]
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    def source(net, through):
+        """Follows a net back through cells whose input pin is named in through."""
+        seen = 0
+        while net in drivers and seen < 64:
+            inst, pin = drivers[net]
+            if inst == "PIN":
+                return pin
+            master = components[inst]["master"]
+            key = next((k for k in through if re.search(k, master)), None)
+            if key is None:
+                return master
+            net = pin_net.get((inst, through[key]))
+            seen += 1
+        return None
+
+    flops = [(name, comp["master"]) for name, comp in components.items()
+             if re.search(r"__(s?e?df|sdf|sedf)\w*_\d+$", comp["master"])]
+    plain = [name for name, master in flops if not re.search(r"__s(e)?df", master)]
+    report.item("scan_flops", flops and not plain,
+                "%d flops, %d without scan%s" % (len(flops), len(plain), (", such as " + plain[0]) if plain else ""))
+
+    buffers = {BUFFER_CELLS: "A", INVERTER_CELLS: "A"}
+    enables = defaultdict(int)
+    for name, master in flops:
+        if not re.search(r"__s(e)?df", master):
+            continue
+        enables[source(pin_net.get((name, "SCE")), buffers)] += 1
+    report.item("scan_enable", set(enables) == {"scan_en"},
+                "scan enables driven from: %s" % ", ".join("%s (%d)" % item for item in sorted(enables.items(), key=str)))
+
+    stitched = [pin for pin in design["pins"] if re.match(r"scan_in\[\d+\]", pin)
+                and any(inst != "PIN" for inst, _ in nets.get(design["pins"][pin]["net"], []))]
+    if not stitched:
+        print("SKIP  scan_chains            chains are not stitched in this database")
+        return
+
+    clock_path = dict(buffers)
+    clock_path[r"__sdlclkp_\d+$"] = "CLK"
+    clock_path[r"__mux2_\d+$"] = "A0"
+
+    def loads_through_buffers(net, pin_name, master_pattern=r""):
+        """Cells whose pin_name hangs on the net, also behind repair buffers."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN" or inst not in components:
+                    continue
+                master = components[inst]["master"]
+                if pin == pin_name and re.search(master_pattern, master):
+                    found.append(inst)
+                elif pin == "A" and re.search(BUFFER_CELLS, master):
+                    pending.append(pin_net.get((inst, "X")))
+                elif pin == "A" and re.search(INVERTER_CELLS, master):
+                    pending.append(pin_net.get((inst, "Y")))
+        return found
+
+    chains = defaultdict(int)
+    faults = []
+    lengths = []
+    for pin in sorted(stitched, key=lambda name: int(re.search(r"\d+", name).group())):
+        index = re.search(r"\d+", pin).group()
+        net = design["pins"][pin]["net"]
+        domains = set()
+        length = 0
+        visited = set()
+        last = None
+        while True:
+            loads = [inst for inst in loads_through_buffers(net, "SCD") if inst not in visited]
+            if not loads:
+                break
+            last = loads[0]
+            visited.add(last)
+            length += 1
+            clock = pin_net.get((last, "CLK"), pin_net.get((last, "CLK_N")))
+            domains.add(source(clock, clock_path))
+            net = pin_net.get((last, "Q"))
+        lengths.append(length)
+        gates = loads_through_buffers(net, "A", r"__and2_\d+$") + loads_through_buffers(net, "B", r"__and2_\d+$")
+        outputs = {source_pin for gate in gates for inst, source_pin in nets.get(pin_net.get((gate, "X")), [])
+                   if inst == "PIN"}
+        if "scan_out[%s]" % index not in outputs:
+            faults.append("%s does not reach scan_out[%s]" % (pin, index))
+        if last and re.search(r"\.stage(1|\[0\])($|\$)", last.replace("\\", "")):
+            faults.append("%s ends on the synchronizer stage %s" % (pin, last))
+        if len(domains) != 1:
+            faults.append("%s mixes clocks %s" % (pin, sorted(map(str, domains))))
+        else:
+            chains[domains.pop()] += 1
+    report.item("scan_chain_count", len(stitched) == CHAIN_COUNT,
+                "%d chains, lengths %d to %d" % (len(stitched), min(lengths), max(lengths)))
+    report.item("scan_chain_domains", not faults and dict(chains) == CHAINS_BY_DOMAIN,
+                "chains by clock: %s%s" % (dict(chains), ("; " + "; ".join(faults[:3])) if faults else ""))
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    report = Report(read_pending(args.pending))
+    try:
+        settings = read_settings(args.settings)
+        lefs = [settings["tech_lef"], settings["cell_lef"]]
+        lefs += [os.path.join(settings["pdk_ref"], "sky130_sram_macros", "lef", name + ".lef")
+                 for name in (settings["bank_master"], settings["psdu_master"])]
+        masters = read_lef(lefs)
+        design = read_def(args.def_file)
+        placed = check_floorplan(design, masters, settings, report)
+        if placed is None:
+            report.item("floorplan_read", False, "macros missing, so the rest cannot be judged")
+        else:
+            array, keep, blocked = placed
+            check_utilization(design, masters, settings, report, array, keep, blocked)
+            check_pins(design, settings, report, keep)
+        check_layers(design, settings, report)
+        check_scan(design, masters, settings, report)
+    except Exception as error:  # a check that cannot run fails
+        report.item("check_ran", False, "%s: %s" % (type(error).__name__, error))
+
+    print("%d passed, %d failed, %d listed as open" % (report.passed, report.failed, report.known))
+    return 1 if report.failed or report.passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
