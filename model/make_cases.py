@@ -22,7 +22,7 @@ import transmitter
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, 'tests', 'cases')
 
-LANES = 34
+LANES = 32
 
 # Every compared field must hold over these first path delays (symbols after
 # the last accumulated one) and gain step delays (words after a window end)
@@ -281,7 +281,11 @@ def case_agc():
     lead = 45
     fields = dict(payload=payload(24, 30), sts_key=KEY, sts_counter=COUNTER,
                   scrambler_seed=0x3C3C, phr_free=2)
-    packet = transmitter.Packet(preamble_symbols=12 + preamble_needed(4, 16), **fields)
+
+    # The first attempt sees only noise and the retry starts one first-path
+    # delay after it, so the preamble must also cover that far into the packet
+    retry = 4 + 16 + LONGEST_FIRST_PATH - lead
+    packet = transmitter.Packet(preamble_symbols=retry + preamble_needed(4, 16), **fields)
     waveform = transmitter.build(packet)
     start = 10 * word0 + phy.SYMBOL_SAMPLES * lead + 333
     case.scene.add_packet(waveform, start, 1500 * np.exp(0.4j), ((0, 1.0), (2, 0.5), (5, 0.2)))
@@ -408,9 +412,10 @@ def case_tracking():
     case.new_scene()
 
     # One sample of drift every 42.7 symbols. With the first despread symbol
-    # 34 symbols after the last accumulated one, the offset steps as the gap
-    # starts, while the last SFD chip, a 0, is decided. The data tolerates
-    # neither the carrier residual nor the 0.75 sample that the STS adds.
+    # the nominal first-path delay after the last accumulated one, the offset
+    # steps as the gap starts, while the last SFD chip, a 0, is decided. The
+    # data tolerates neither the carrier residual nor the 0.75 sample that the
+    # STS adds.
     word0 = 300
     frequency = 2500
     values = registers(control=0x0E, symbols=8, frequency=frequency - 150, loop_step=15,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module danburite_rxb #(
-    parameter int LANES = 34
+    parameter int LANES = 32
 ) (
     // ADC interface
     input  logic        clk_adc,
