@@ -84,7 +84,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.txt
