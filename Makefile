@@ -15,13 +15,14 @@ SHIFT_SDC     := constraints/shift.sdc
 FLOW_BASE     := flow/setup.tcl flow/config.tcl tools/layout_hooks.tcl $(FUNC_SDC)
 
 include tools/tools.mk
+include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 
-.PHONY: all synth floorplan place cts groute route picture check-floorplan \
-	check-clock early bench mutants coverage cases ci tool-versions FORCE
+.PHONY: all synth floorplan place cts groute route gds picture check-floorplan \
+	check-clock check-flow early bench mutants coverage cases ci tool-versions FORCE
 
-all: route
+all: gds
 
 # ============================================================================
 # Content stamps
@@ -55,6 +56,9 @@ $(STAMPS)/groute.sum: flow/groute.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.sum: flow/droute.tcl $(FLOW_BASE) $(FLOW_DIR)/5_groute.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/eco.sum: flow/eco.tcl $(FLOW_BASE) $(FLOW_DIR)/6_route.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/%_timing.sum: flow/report.tcl $(FLOW_BASE) $(SHIFT_SDC) $(FLOW_DIR)/%.odb FORCE
@@ -111,10 +115,42 @@ $(FLOW_DIR)/5_groute.odb: $(STAMPS)/groute.sum
 	$(call layout,flow/groute.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/5_groute.log)
 	@cat $(FLOW_DIR)/reports/5_groute_areas.txt
 
-route: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/6_route_shift.summary.txt
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/7_eco_shift.summary.txt
 
-$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/route.sum
+$(FLOW_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call layout,flow/droute.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/6_route.log)
+
+$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/eco.sum
+	$(call layout,flow/eco.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/7_eco.log)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The SRAM LEFs are the run-time copies that the layout was made with. Cell
+# layouts are the kit's own.
+PYTHON_EXE    ?= python3
+PDK_REF       := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef
+SRAM_MASTERS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+GDS_LAYER_MAP := flow/gds_layers.map
+
+GDS_LEFS  := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
+             $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+             $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(master).lef)
+GDS_CELLS := $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach master,$(SRAM_MASTERS),$(PDK_REF)/sky130_sram_macros/gds/$(master).gds)
+
+.PHONY: gds
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py $(GDS_LAYER_MAP)
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(GDS_LEFS) $(addprefix --gds ,$(GDS_CELLS)) \
+		--map $(GDS_LAYER_MAP) --top $(TOP) > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -7 $(FLOW_DIR)/logs/gds.log
 
 # ============================================================================
 # Clock check
@@ -145,6 +181,12 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
 
+# Pass rules of the last stage: constraints, wiring, supplies, macros, router
+# violations and slack in both modes
+check-flow: $(FLOW_DIR)/reports/7_eco_shift.summary.txt
+	STAGE=7_eco $(call layout,flow/audit.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/audit.log)
+	python3 scripts/check_flow.py $(FLOW_DIR) --stage 7_eco
+
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF) -j 4 --early $(FLOW_DIR)/3_place.def
 
@@ -171,5 +213,8 @@ tool-versions:
 # ============================================================================
 
 # Every target runs, also after a failure, and the run fails if any did
+CI_TARGETS := mutants coverage synth route gds early check-floorplan check-flow \
+	check-clock scan-chains scan-shift reset-check reset-check-netlist equivalence
+
 ci:
-	$(MAKE) -k mutants synth route early check-floorplan
+	$(MAKE) -k $(CI_TARGETS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v

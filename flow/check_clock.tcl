@@ -11,8 +11,10 @@ source flow/setup.tcl
 if {[string match *groute* $stage]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -global_routing
-} elseif {[string match *_route $stage]} {
-    extract_parasitics -ext_model_file $rcx_rules
+} elseif {[regexp {_(route|eco)$} $stage]} {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $flow_dir/reports/${stage}_clock.spef
+    read_spef $flow_dir/reports/${stage}_clock.spef
 } else {
     estimate_parasitics -placement
 }

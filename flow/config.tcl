@@ -16,8 +16,8 @@ set tech_lef  $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set rc_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set rcx_rules $platform_dir/rcx_patterns.rules
+set rc_rules     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Gate area given to each SRAM input for antenna repair, in um2
 set sram_gate_area 0.06

@@ -1,5 +1,5 @@
 # ============================================================================
-# droute.tcl : detailed route, fill and the files for sign-off
+# droute.tcl : detailed route and fill
 # ============================================================================
 
 set input_db         $::env(FLOW_DIR)/5_groute.odb
@@ -38,11 +38,9 @@ check_placement
 
 # The database and DEF are written before any extraction, which would drop
 # the router's patches
-write_db      $flow_dir/6_route.odb
-write_def     $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_db $flow_dir/6_route.odb
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rc_rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -175,10 +175,22 @@ dict for {root count} $scan_chains {
             set previous [[$inst findITerm Q] getNet]
         }
 
-        # The chain end reaches scan_out only in test mode
+        # The RTL drives scan_out low through a buffer. That buffer and its
+        # net go, so that the port's net keeps the port's name and has one
+        # driver, the chain's gate, which passes the chain end only in test
+        # mode.
         set port    [$block findBTerm "scan_out\[$chain\]"]
-        set out_net [odb::dbNet_create $block scan_out_chain_$chain]
+        set old_net [$port getNet]
         $port disconnect
+        if {$old_net ne "NULL"} {
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            odb::dbNet_destroy $old_net
+        }
+        set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
         $port connect $out_net
         set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
         [$gate findITerm A] connect $previous
@@ -206,7 +218,16 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$used} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+                lappend nets [$iterm getNet]
+            }
+        }
         odb::dbInst_destroy $inst
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
     }
 }
 

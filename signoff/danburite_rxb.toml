@@ -14,11 +14,24 @@ gds   = "build/flow/final.gds"
 # Memories
 # ----------------------------------------------------------------------------
 
+# The layout reads copies of the kit's LEFs that give each input pin a gate
+# area, so that antenna repair sees the nets into the SRAMs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/flow/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# The SRAM views set a 0.04 ns transition limit on their address, mask and
+# control inputs that no cell of the kit meets; the constraints' design-wide
+# limit holds there instead
+[[timing.macro_pin]]
+name   = ["u_bank*.u_sram/addr*", "u_bank*.u_sram/wmask*", "u_bank*.u_sram/csb*", "u_bank*.u_sram/web*",
+          "u_bank*.u_sram/din*", "u_psdu_buffer.u_sram/addr*", "u_psdu_buffer.u_sram/wmask*",
+          "u_psdu_buffer.u_sram/csb*", "u_psdu_buffer.u_sram/web*", "u_psdu_buffer.u_sram/din*"]
+reason = "the SRAM Liberty gives a 0.04 ns input transition limit that no sky130_fd_sc_hd driver meets"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -559,22 +559,29 @@ def check_gate(design, chain, gate, errors):
         errors.append("chain %d: %s takes B from %s%s, not test_mode"
                       % (index, gate.name, "inverted " if inverted else "", enable))
         return
-    ports = [item[1] for item in links_to_port(design, design.pin_net(gate, "X"))]
+    reached = links_to_port(design, design.pin_net(gate, "X"))
+    ports = [name + (" inverted" if inverted else "") for _, name, inverted in reached]
     if ports != ["scan_out[%d]" % index]:
         errors.append("chain %d: %s drives %s, not scan_out[%d]"
                       % (index, gate.name, ", ".join(ports) or "no port", index))
         return
 
 
-def links_to_port(design, net, seen=None):
+def links_to_port(design, net, seen=None, inverted=False):
+    """Ports reached from a net through buffers and inverters, with the
+    parity of the inverters on the way; repair may put a pair of inverters
+    between the gate and its port."""
     seen = set() if seen is None else seen
     found = []
     for owner, pin in design.sinks.get(net, []):
         if owner == "port":
-            found.append(("port", pin))
-        elif pin == "A" and BUFFER_CELLS.search(owner.cell) and owner.name not in seen:
+            found.append(("port", pin, inverted))
+        elif pin == "A" and owner.name not in seen and (BUFFER_CELLS.search(owner.cell)
+                                                        or INVERTER_CELLS.search(owner.cell)):
             seen.add(owner.name)
-            found.extend(links_to_port(design, design.pin_net(owner, "X"), seen))
+            output = "X" if BUFFER_CELLS.search(owner.cell) else "Y"
+            found.extend(links_to_port(design, design.pin_net(owner, output), seen,
+                                       inverted ^ (output == "Y")))
     return found
 
 
