@@ -42,9 +42,11 @@ R4    1,025 symbols of -32 wrap a 16-bit sum       high     Accumulation limited
 R5    A reset of one side cuts a host packet: the  high     Discard to the next last word, commit on      ``resets``
       parser takes a data word as a header, or a            the last word, 0xEE word ends a cut frame
       frame loses its last word                             (interface 7, plan 12)
-R6    Sending all 320 bits to both sides puts      high     Parity split: even banks and even-tap lanes   flow: global route of the
-      about 480 nets through four 50 um channels            north, odd south, 160 bits each side          first placement, channel
-                                                            (plan 6)                                      overflow and crossing count
+R6    Sending all 320 bits to both sides puts      high     Parity split in the RTL: each half's          flow: global route of each
+      about 480 nets through four 50 um channels            broadcast takes 160 bits. The placer keeps    layout run, overflow by
+                                                            both halves beside the shared write-back      channel and the count of
+                                                            queue, so the odd banks' data still cross;    nets crossing the array
+                                                            channels widened to 110 um (plan 13.2)        (layout runs 2 to 12)
 R7    The FIFO pointer distance can resolve to 3   medium   Phase compensation stage added or skipped     ``phase``
       after a restart where it was 2 at power-up,           (plan 4.2)
       moving every timestamp by 10.016 ns
@@ -53,9 +55,10 @@ R8    The decoder overwrites the PSDU while the    medium   Buffer granted only 
 R9    The leading edge had no port for the STS     medium   STS first-path phase with port 1; the         ``bankmap``, ``workload``
       lags, and taps 960 to 1,015 sat in the                correlation ends with an empty queue; word
       write-back queue when correlation ended               101 masked (plan 5, 6, 8.3)
-R10   Half the lanes, leading edge and decoder in  medium   Every region box held to 56%; outline from    flow: per-region
-      the north band come to 69% before the tree            the densest band; leading edge to the west    utilization at the first
-                                                            strip                                         placement
+R10   Half the lanes, leading edge and decoder in  medium   Every region box held to 56%; the densest     flow: per-region
+      the north band come to 69% before the tree            region is at 41%, since the outline is set    utilization at each
+                                                            by routing (plan 13.2, 13.3); leading edge    placement
+                                                            to the west strip
 R11   A 10 ppm peer's sample clock drifts 10.4     high     Timing tracking from the frequency word moves ``drift``
       bins over 1,024 symbols and 12 samples over           the despreader, STS start and demodulator by
       a 1,023-byte PSDU, which a rotation-only              whole samples; accumulation cut at half a

@@ -520,34 +520,144 @@ complete a frame, the ``clk_mac`` side ends it with the 0xEE word.
 13 Size and floorplan
 =====================
 
-To be derived from the first synthesis (cell counts by unit, ``LANES``,
-outline at 56% utilization of each region).
+13.1 Size
+---------
+
+The lane count was set from synthesis at the slow corner (ss, 100 C,
+1.60 V). At 34 lanes the block came to 91,540 cells, and each lane pair
+costs about 1,370 cells, so 32 lanes come nearest the planned 90,000. The
+table gives the cells by unit at ``LANES`` = 32, the SRAMs apart.
+
+==================== ======= ============
+Unit                 Cells   Area (um2)
+==================== ======= ============
+``u_correlator``     31,722  328,850
+``u_ingress``        14,522  157,145
+``u_decoder``        10,224  100,070
+``u_sts_generator``  6,814   58,467
+``u_leading_edge``   6,742   63,042
+``u_config``         5,262   82,763
+``u_accumulator``    4,651   57,104
+``u_host_link``      4,542   65,228
+``u_sequencer``      4,262   42,427
+banks, glue, gates   1,225   8,083
+Total                89,966  963,178
+==================== ======= ============
+
+Of the 89,966 cells, 19,929 are registers. The scan swap adds about 9% to
+the cell area and placement repair about 10% more.
+
+13.2 Outline
+------------
+
+The die is 3,020 x 2,120 um (6.40 mm2, aspect 1.42), with a core 10 um
+inside its edge. Its parts are set as follows.
+
+* The bank array is two rows of five banks turned by 90 degrees (397.5 x
+  479.8 um each), even banks north, with 110 um channels between the
+  columns and a row pitch of 584.8 um (215 cell rows and eleven met5
+  pitches), so the array spans 2,428.9 x 1,064.6 um from x 425.0 and
+  y 250.2 um.
+* The south band below the array is 250 um high and holds the ADC pins and
+  the ingress.
+* The keep-out is a fifth of the width by a quarter of the height (604 x
+  530 um) in the north-west corner. The passage between it and the array is
+  275 um high.
+* The north band above the array is 805 um high, with the PSDU buffer in its
+  north-east corner 30 um from both edges.
+
+The 56% rule alone would allow a smaller die. Every region of this outline
+lies under 56% (section 13.3), and the densest one, the north band, at 41%.
+The outline is set by routing instead. At 50 um the array channels
+overflowed the global route by 17,572 tracks, because the placer keeps the
+two correlator halves together beside the write-back queue that both feed,
+so the odd banks' read data cross the array in the channels. Fencing the
+halves into their bands doubled the wire length and was dropped. Channels of
+110 um and a passage of 275 um leave the global route under 500 tracks of
+overflow against the derated capacity, with no gcell edge short of tracks,
+and the detailed route closes with no violation. The layout runs record
+each step.
+
+13.3 Utilization by region
+--------------------------
+
+Utilization is the placed scan netlist's standard-cell area (taps, fill and
+decap excluded) over the region's free area, which excludes the macros with
+their 10 um halos and the keep-out. Placement is not fenced, so the table
+gives both the cells that the plan assigns to a region and the cells that
+were placed there, from the placement of the layout run with ``LANES`` = 32.
+
+============ ============ ============ ======== ============ ========
+Region       Free (um2)   Planned      Planned  Placed       Placed
+============ ============ ============ ======== ============ ========
+West strip   593,454      255,380      43.0%    197,524      33.3%
+Channels     560,475      52,545       9.4%     39,240       7.0%
+South band   697,124      378,542      54.3%    180,776      25.9%
+North band   1,667,523    294,432      17.7%    686,731      41.2%
+East strip   156,151      75,110       48.1%    52,449       33.6%
+Core         3,674,727    1,156,721    31.5%
+============ ============ ============ ======== ============ ========
+
+Repair buffers, 100,712 um2, belong to no unit and are counted only in the
+core line.
 
 14 Clock plan
 =============
 
-The trunk, regional gates and their enables follow the regions of section 1.1.
+Each functional clock enters at its pin and passes its scan clock mux, which
+stands beside the pin. ``clk_core`` then reaches the seven regional gates
+and the ungated sinks, and the tree builder balances the leaves below each
+gate. Each gate is placed at the centre of its leaves. The Danburite-RXB
+clock plan gives the measured arrivals, skew and insertion delay by region.
 
-============================== ========================== ======================
-Gate                           Site                       Enable
-============================== ========================== ======================
-``u_gate_accumulator``         south band centre          ``enable_accumulator``
-``u_gate_correlator_north``    north band centre          ``enable_correlator``
-``u_gate_correlator_south``    south band                 ``enable_correlator``
-``u_gate_sts``                 west strip                 ``enable_sts``
-``u_gate_leading_edge``        west strip                 ``enable_leading_edge``
-``u_gate_decoder_north``       north band, east           ``enable_decoder``
-``u_gate_decoder_south``       south band, by the ingress ``enable_decoder``
-============================== ========================== ======================
+============================== ============================ ======================
+Gate                           Leaves                       Enable
+============================== ============================ ======================
+``u_gate_accumulator``         rotator, bank slices         ``enable_accumulator``
+``u_gate_correlator_north``    correlator, even taps        ``enable_correlator_north``
+``u_gate_correlator_south``    correlator, odd taps         ``enable_correlator_south``
+``u_gate_sts``                 STS generator                ``enable_sts``
+``u_gate_leading_edge``        leading edge                 ``enable_leading_edge``
+``u_gate_decoder_north``       Viterbi, RS, PSDU writer     ``enable_decoder_north``
+``u_gate_decoder_south``       despreader, demodulator      ``enable_decoder_south``
+============================== ============================ ======================
+
+The configuration, sequencer, ingress core side and host link core side are
+ungated. They hold 5,826 of the 18,158 ``clk_core`` flops, so 67.9% of the
+flops lie behind a regional gate, against a goal of 90%.
 
 15 Power grid
 =============
 
-Met4 vertical and met5 horizontal straps over met1 rails, with macro grids on
-the SRAM supply pins, fed at the strap ends on the boundary.
+Supplies are ``vccd1`` and ``vssd1``. Met1 rails run along the cell rows.
+Met4 straps, 1.6 um wide at a 54.4 um pitch, run north and south, and stay
+out of the keep-out. Met5 straps, pairs of 1.6 um with 1.8 um between them,
+run east and west at a 53.165 um pitch, which is one eleventh of the bank
+row pitch, so both bank rows take the same strap phase and each bank's
+supply bars along its lower edge get a via row for their full length. The
+SRAM rings join the met5 straps through macro grids. The grid is fed only at
+the strap ends on the die boundary, where the block has its supply pins.
+Static drop is held to 3% of the supply on each rail, with 6 mW for each
+bank and 3 mW for the PSDU buffer.
 
 16 Scan
 =======
 
-Sixteen chains stitched by location: fourteen on ``clk_core``, one each on
-``clk_adc`` and ``clk_mac``.
+Every flop is swapped for its scan flop after the floorplan, and sixteen
+chains are stitched by location after global placement. They snake through
+100 um bands, east and west in turn.
+
+======== ========== ======= ===============================================
+Chains   Clock      Flops   Notes
+======== ========== ======= ===============================================
+0 to 13  clk_core   1,297   balanced within one flop
+14       clk_adc    1,133   the four falling-edge flops follow the first flop
+15       clk_mac    638
+======== ========== ======= ===============================================
+
+No chain mixes clocks or ends on a synchronizer's first stage. The
+falling-edge flops of the ``clk_adc`` chain act as lockup stages, so that
+chain shifts in 1,132 cycles. Each chain end reaches ``scan_out`` through an
+and2 gate with ``test_mode``, so ``scan_out`` is 0 in the functional mode.
+In shift mode every clock mux selects ``clk_scan`` and every regional gate
+is open through its test enable.
