@@ -6,6 +6,7 @@ set stage    $::env(STAGE)
 set input_db $::env(FLOW_DIR)/$stage.odb
 set corners  {slow fast}
 set clock_tree_built 1
+set free_test_ports  0
 source flow/setup.tcl
 
 if {[string match *groute* $stage]} {

@@ -114,6 +114,7 @@ set scan_chains {
 }
 set scan_band_height 100.0
 set scan_out_gate    sky130_fd_sc_hd__and2_1
+set scan_out_buffer  sky130_fd_sc_hd__buf_4
 
 # ============================================================================
 # Power grid
@@ -178,14 +179,39 @@ proc region_boxes {array_box} {
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 set mux_master  sky130_fd_sc_hd__mux2_4
 
+# At the slow corner a clkinv_16 stage takes about half the time of a
+# clkbuf_16 stage, so the trees are built mostly of inverters
 set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
-set clock_buffers          {sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size     40
-set clock_cluster_diameter 250
+set clock_buffers          {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size     64
+set clock_cluster_diameter 1200
 set clock_max_skew         0.40
+
+# Trunk from the clk_core mux to the gate hub. Stages stand up to 1,600 um
+# apart, because the wire adds far less delay than another stage would.
+set trunk_clock          clk_core
+set clock_trunk_cell     sky130_fd_sc_hd__clkinv_16
+set clock_trunk_distance 1600.0
+set clock_hub_clearance  20.0
+
+# Delay cells behind the faster leaf trees, longest first
+set clock_pad_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_16
+}
+set clock_balance_tolerance 0.03
+set clock_latency_samples   150
 
 # Hold slack kept in hand at the fast corner
 set hold_margin 0.05
+
+# Shares of the slew and capacitance limits, in percent, that repair keeps
+# in hand for the extraction of the routed wires
+set slew_margin 20
+set cap_margin  30
 
 # ============================================================================
 # Global route

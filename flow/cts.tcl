@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock gates, clock trees and repair
+# cts.tcl : clock gates, planned trunk, leaf trees and repair
 # ============================================================================
 
 set input_db $::env(FLOW_DIR)/3_place.odb
@@ -10,48 +10,21 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ============================================================================
-# Regional gates and clock muxes
-# ============================================================================
-
-# Centre of the cells on a net, less the given instance
-proc load_centre {net skip} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $skip || [$iterm isOutputSignal]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-    }
-    if {$count == 0} {
-        return {}
-    }
-    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
 }
 
-# Each regional gate goes to the centre of its leaves, so the trunk ends
-# where the leaf tree starts
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_master} {
-        continue
-    }
-    set centre [load_centre [[$inst findITerm GCLK] getNet] $inst]
-    if {$centre eq ""} {
-        error "regional gate [$inst getName] drives nothing"
-    }
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
-    puts [format "Regional gate %-36s at %8.1f %8.1f" [$inst getName] \
-              [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
 }
+
+# ============================================================================
+# Clock muxes
+# ============================================================================
 
 # A clock mux stands beside its functional clock port
+set trunk_mux        ""
+set other_clock_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $mux_master} {
         continue
@@ -65,22 +38,134 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     puts [format "Clock mux %-40s beside %s" [$inst getName] [$port getName]]
+    if {[$port getName] eq $trunk_clock} {
+        set trunk_mux $inst
+    } else {
+        lappend other_clock_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+if {$trunk_mux eq ""} {
+    error "no clock mux takes $trunk_clock"
+}
+set trunk_net [[$trunk_mux findITerm X] getNet]
+
+# ============================================================================
+# Hub of the regional gates
+# ============================================================================
+
+# The leaves of most gates spread over the whole die, and every gate has to
+# wait for the latest trunk arrival. The gates therefore stand together at
+# one hub, where the trunk ends, and each leaf tree starts from there.
+set gates {}
+foreach iterm [$trunk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $gate_master} {
+        lappend gates $inst
+    }
+}
+if {[llength $gates] == 0} {
+    error "no regional gate hangs on [$trunk_net getName]"
 }
 
-detailed_placement
+# Hub at the centre of the clk_core sinks
+set sink_nets [list $trunk_net]
+foreach gate $gates {
+    lappend sink_nets [[$gate findITerm GCLK] getNet]
+}
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach net $sink_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![$iterm isClocked]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+}
+set hub_x [expr {round($sum_x / $count)}]
+set hub_y [expr {round($sum_y / $count)}]
+
+# A hub inside a macro moves north past its halo, towards the clock port
+set halo [to_dbu $macro_halo]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in [list $gate_master $mux_master]} {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$hub_x > [$box xMin] - $halo && $hub_x < [$box xMax] + $halo &&
+        $hub_y > [$box yMin] - $halo && $hub_y < [$box yMax] + $halo} {
+        set hub_y [expr {[$box yMax] + $halo + [to_dbu $clock_hub_clearance]}]
+    }
+}
+puts [format "Clock hub at %8.1f %8.1f" [microns $hub_x] [microns $hub_y]]
+
+foreach gate $gates {
+    $gate setLocation $hub_x $hub_y
+    $gate setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Ungated root
+# ============================================================================
+
+# The ungated sinks move to a root buffer of their own at the hub, so that
+# the trunk net carries the gate clock pins and this buffer alone
+set ungated_loads {}
+foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    if {[get_property [get_property $pin liberty_port] name] eq "CLK" &&
+        [get_property [get_property $pin instance] ref_name] eq $gate_master} {
+        continue
+    }
+    lappend ungated_loads $pin
+}
+set ungated_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ungated_loads \
+                      -location [list [microns $hub_x] [microns $hub_y]] \
+                      -buffer_name clk_core_ungated_root -net_name clk_core_ungated]
+set ungated_inst [$block findInst [get_full_name $ungated_root]]
+puts "Ungated root [$ungated_inst getName] drives [llength $ungated_loads] sinks"
+
+detailed_placement
+foreach inst [concat $gates [list $ungated_inst]] {
+    $inst setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $mux_master} {
         $inst setPlacementStatus FIRM
     }
 }
 
 # ============================================================================
-# Clock trees
+# Leaf trees
 # ============================================================================
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Tree inputs by instance, with the pins in and out of each
+set tree_inputs {}
+foreach gate $gates {
+    dict set tree_inputs [$gate getName] {CLK GCLK}
+}
+dict set tree_inputs [$ungated_inst getName] {A X}
+
+proc tree_net {name} {
+    set pins [dict get $::tree_inputs $name]
+    return [[[$::block findInst $name] findITerm [lindex $pins 1]] getNet]
+}
+
+set leaf_nets $other_clock_nets
+foreach name [dict keys $tree_inputs] {
+    lappend leaf_nets [[tree_net $name] getName]
+}
+
 clock_tree_synthesis \
+    -clk_nets $leaf_nets \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
@@ -88,6 +173,164 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# New cell on a net that takes over all of the net's loads
+proc insert_driver {cell net x y name} {
+    set master [[ord::get_db] findMaster $cell]
+    set inst   [odb::dbInst_create $::block $master $name]
+    set driven [odb::dbNet_create $::block $name]
+    $driven setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $driven
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $driven
+        }
+    }
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The first stage stands at the mux, which drives no long wire well. The
+# others follow at even steps along an L, first along the row of the clock
+# port and then down to the hub, where the last one drives the gates and the
+# ungated root. The trunk is built of inverters, so it has an even count.
+set mux_box [$trunk_mux getBBox]
+set start_x [microns [$mux_box xMax]]
+set start_y [microns [$mux_box yMin]]
+set end_x   [microns $hub_x]
+set end_y   [microns $hub_y]
+set leg_x   [expr {abs($end_x - $start_x)}]
+set leg_y   [expr {abs($end_y - $start_y)}]
+set length  [expr {$leg_x + $leg_y}]
+set stages  [expr {1 + max(1, int(ceil($length / $clock_trunk_distance)))}]
+incr stages [expr {$stages % 2}]
+
+set trunk_stages {}
+set driven $trunk_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set run [expr {$length * $stage / double($stages - 1)}]
+    if {$run <= $leg_x} {
+        set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * $run}]
+        set y $start_y
+    } else {
+        set x $end_x
+        set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($run - $leg_x)}]
+    }
+    set inst [insert_driver $clock_trunk_cell $driven $x $y clk_core_trunk_$stage]
+    lappend trunk_stages [$inst getName]
+    set driven [$block findNet clk_core_trunk_$stage]
+    puts [format "Trunk stage %-24s at %8.1f %8.1f" [$inst getName] $x $y]
+}
+
+# Cells made in the database itself get no supply pins until the grid's
+# connection rules are applied again
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Leaf latencies
+# ============================================================================
+
+# Late rising arrival of clk_core at a pin, functional mode, slow corner
+proc slow_arrival {pin} {
+    tee -variable ::arrival_text -quiet [list report_arrival -scene func_slow -digits 4 $pin]
+    foreach line [split [string trim $::arrival_text] \n] {
+        if {[regexp {^\(clk_core \^\) r \S+:(\S+) } $line -> late] && [string is double -strict $late]} {
+            return $late
+        }
+    }
+    error "no clk_core arrival at [get_full_name $pin]"
+}
+
+# Sinks taken evenly over each tree, about clock_latency_samples of them
+set tree_sinks {}
+dict for {name pins} $tree_inputs {
+    set sinks [get_fanout -from [get_pins $name/[lindex $pins 1]] -endpoints_only]
+    set step [expr {max(1, [llength $sinks] / $clock_latency_samples)}]
+    set sample {}
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        lappend sample [lindex $sinks $index]
+    }
+    dict set tree_sinks $name $sample
+}
+
+proc tree_latency {name} {
+    set start [slow_arrival [get_pins $name/[lindex [dict get $::tree_inputs $name] 0]]]
+    set latest 0.0
+    foreach pin [dict get $::tree_sinks $name] {
+        set latest [expr {max($latest, [slow_arrival $pin] - $start)}]
+    }
+    return $latest
+}
+
+# The trees are timed behind the finished trunk, so that each input sees
+# the edge that it will get. Delay cells go right behind a tree input until
+# the tree comes within the tolerance of the slowest one, the longest cells
+# first. A cell that overshoots the tolerance is taken out again and the
+# next shorter kind is tried. The shortest kind stays only where it brings
+# the tree closer.
+set latency {}
+foreach name [dict keys $tree_inputs] {
+    dict set latency $name [tree_latency $name]
+}
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+puts [format "Leaf latency target %.3f ns" $target]
+
+set pad_delay  {}
+set clock_pads {}
+set shortest   [lindex $clock_pad_cells end]
+foreach name [dict keys $tree_inputs] {
+    set box   [[$block findInst $name] getBBox]
+    set place [list [microns [$box xMin]] [microns [$box yMin]]]
+    set now   [dict get $latency $name]
+    foreach cell $clock_pad_cells {
+        while {$target - $now > $clock_balance_tolerance} {
+            if {[dict exists $pad_delay $cell] && $cell ne $shortest &&
+                $now + [dict get $pad_delay $cell] > $target + $clock_balance_tolerance} {
+                break
+            }
+            set pad [get_full_name [insert_buffer -buffer_cell $cell -net [[tree_net $name] getName] \
+                                        -location $place -buffer_name clk_core_pad -net_name clk_core_pad]]
+            estimate_parasitics -placement
+            set later [tree_latency $name]
+            dict set pad_delay $cell [expr {$later - $now}]
+            if {$later > $target + $clock_balance_tolerance &&
+                ($cell ne $shortest || $later - $target > $target - $now)} {
+                remove_buffers [get_cells $pad]
+                estimate_parasitics -placement
+                break
+            }
+            lappend clock_pads $pad
+            set now $later
+        }
+    }
+    puts [format "Leaf tree of %-36s %.3f ns" $name $now]
+}
+
+# Repair must neither move nor resize the gates, trunk, pads and ungated
+# root, because the balance rests on them and the clock check wants the
+# gates' own master
+detailed_placement
+foreach name [concat $trunk_stages $clock_pads] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [concat $trunk_stages $clock_pads [list [$ungated_inst getName]] \
+                    [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement
 
 report_clock_skew -digits 3 > $flow_dir/reports/4_cts_skew.txt
@@ -100,7 +343,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

@@ -28,7 +28,8 @@ file delete -force $flow_dir/reports/7_eco_drc.rpt
 # otherwise the repair runs on an incremental global route, and the nets
 # that it touches are routed again in detail
 if {[info commands repair_routed_design] ne ""} {
-    repair_routed_design $hold_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt
+    repair_routed_design $hold_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
+        [list -slew_margin $slew_margin -cap_margin $cap_margin]
 } else {
     source flow/eco_plain.tcl
 }

@@ -32,7 +32,7 @@ check_antennas
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -end_incremental -congestion_report_file $congestion_file

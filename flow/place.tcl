@@ -141,6 +141,7 @@ foreach inst [$block getInsts] {
 
 set test_mode_net [[$block findBTerm test_mode] getNet]
 set gate_master   [[ord::get_db] findMaster $scan_out_gate]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set chain 0
 dict for {root count} $scan_chains {
     set rising  {}
@@ -190,15 +191,23 @@ dict for {root count} $scan_chains {
             }
             odb::dbNet_destroy $old_net
         }
-        set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        # A buffer drives the port, as at every other output
+        set out_net   [odb::dbNet_create $block "scan_out\[$chain\]"]
+        set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
         $port connect $out_net
         set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $test_mode_net
-        [$gate findITerm X] connect $out_net
+        [$gate findITerm X] connect $gated_net
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm X] connect $out_net
         set box [[lindex $members end] getBBox]
         $gate setLocation [$box xMin] [$box yMin]
         $gate setPlacementStatus PLACED
+        lassign [$port getFirstPinLocation] found pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
 
         puts [format "Scan chain %2d on %-8s %5d flops" $chain $root [llength $members]]
         incr chain
@@ -240,7 +249,7 @@ estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis, but their nets still need
 # a buffer tree for their thousands of loads
 buffer_ports
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # ============================================================================

@@ -6,6 +6,7 @@ set stage    $::env(STAGE)
 set mode     $::env(MODE)
 set input_db $::env(FLOW_DIR)/$stage.odb
 set modes    $mode
+set free_test_ports 0
 
 # Stages from the clock tree on are timed at both corners on built clocks
 if {[regexp {^[4-9]_} $stage]} {

@@ -90,12 +90,25 @@ if {![info exists modes]} {
     set modes func
 }
 
+# The layout stages leave the scan enable free in the functional mode, so
+# that repair also mends the slew and load of its nets, which case analysis
+# would hide. Reports time the modes as sign-off does. Test mode stays held,
+# since it would open the reset bypasses to timing.
+if {![info exists free_test_ports]} {
+    set free_test_ports 1
+}
+
 proc read_constraints {} {
     foreach mode $::modes {
         read_sdc -mode $mode constraints/$mode.sdc
-        if {$::clock_tree_built} {
+        if {$::clock_tree_built || ($mode eq "func" && $::free_test_ports)} {
             set_mode $mode
+        }
+        if {$::clock_tree_built} {
             set_propagated_clock [all_clocks]
+        }
+        if {$mode eq "func" && $::free_test_ports} {
+            unset_case_analysis [get_ports scan_en]
         }
     }
     set_mode [lindex $::modes 0]

@@ -54,3 +54,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement, so the RTL holds the scan ports tied off"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_adc_n", "rst_mac_n"]
+reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer of its own domain (plan 2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_core.stage2", "u_reset_mac.stage2"]
+reason = "the other side's synchronized reset enters a two-stage synchronizer and acts as a synchronous clear there (plan 2, review R13)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_capture.capture_valid"]
+reason = "the capture-running flag of the clk_adc side enters a two-stage synchronizer on the core side (plan 4.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_fifo.write_gray", "u_ingress.u_fifo.write_gray_late",
+          "u_host_link.u_inbound_fifo.read_gray", "u_host_link.u_inbound_fifo.write_gray",
+          "u_host_link.u_outbound_fifo.read_gray", "u_host_link.u_outbound_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, one stage more than the synchronous clear of the other side's reset (plan 2, 4.2, review R13)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_fifo.storage", "u_host_link.u_inbound_fifo.memory", "u_host_link.u_outbound_fifo.memory"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written and held until the read pointer passes them"
