@@ -605,10 +605,17 @@ core line.
 =============
 
 Each functional clock enters at its pin and passes its scan clock mux, which
-stands beside the pin. ``clk_core`` then reaches the seven regional gates
-and the ungated sinks, and the tree builder balances the leaves below each
-gate. Each gate is placed at the centre of its leaves. The Danburite-RXB
-clock plan gives the measured arrivals, skew and insertion delay by region.
+stands beside the pin. A trunk of two placed ``clkinv_16`` stages carries
+``clk_core`` from its mux to one hub at the centre of the ``clk_core``
+sinks, in the array channel between the second and third bank columns. The
+seven regional gates and the root of the ungated tree stand at the hub, so
+every gate takes the trunk at the same time. The leaves of most regions
+spread over much of the die, since placement is not fenced, so gates near
+their leaves would add the way to the farthest gate to every tree. Below each
+gate the tree builder balances the leaves, and delay cells right behind the
+faster gates bring every leaf tree to the latency of the slowest. The
+Danburite-RXB clock plan gives the measured arrivals, skew and insertion
+delay by region. The gates, their leaves and enables are listed below.
 
 ============================== ============================ ======================
 Gate                           Leaves                       Enable
@@ -623,8 +630,11 @@ Gate                           Leaves                       Enable
 ============================== ============================ ======================
 
 The configuration, sequencer, ingress core side and host link core side are
-ungated. They hold 5,826 of the 18,158 ``clk_core`` flops, so 67.9% of the
-flops lie behind a regional gate, against a goal of 90%.
+ungated. They hold 5,826 of the 17,746 ``clk_core`` flops, so 67.2% of the
+flops lie behind a regional gate, against a goal of 90%. The goal cannot be
+met while these units stay ungated, because it allows at most 1,775 ungated
+flops, and the configuration alone holds 2,332 in its staging and working
+copies.
 
 15 Power grid
 =============
