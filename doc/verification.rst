@@ -340,20 +340,26 @@ removed.
 =========
 
 The sign-off command plants faults in the RTL and runs the twelve runs on
-each, in its ``mutants`` check. The run of 2026-12-23 at ``LANES`` = 34
-(``signoff run signoff/danburite_rxb.toml --only lock,design,bench,mutants``)
-met both bars. Three control mutants survived, and each is listed below with
-the reason and the test that would catch it.
+each, in its ``mutants`` check. The whole sign-off run of 2026-12-23 at
+``LANES`` = 32 (``signoff run signoff/danburite_rxb.toml``, before the
+testbench checks of sections 1.5 to 1.7 were added) met both bars. Five
+mutants survived, and each is listed below with the reason and the test
+that would catch it.
 
 ============================ ============================================ ==========================================
 Mutant                       Why no run catches it                        Better test
 ============================ ============================================ ==========================================
+``decoder_divider.sv:38``,   the divider is cleared only between          a PHR whose division leaves bit 3 of the
+remainder bit 3 held at 0    divisions whose remainder bit 3 is already   remainder set when the next clear comes
+on clear                     0 in every case
+``demodulator.sv:120``,      the position decision of every case is the   a data symbol whose two magnitudes differ
+``magnitude_1`` bit 1 at 0   same with bit 1 of the larger magnitude      by less than 4, at a low SNR
+                             cleared
 ``sequencer.sv:323``,        the drift step is taken in the same cycle    a drift case whose step falls in the
 ``drift_busy`` stuck at 1    whichever arm runs, as far as the cases      cycle after a symbol boundary, from the
                              reach; not proved equivalent                 model
-``leading_edge.sv:252``,     the lag search of the cases always starts    an STS case with the lag peak at lag 0,
-``edge_start_lags`` stuck    from a cleared phase, so skipping the start  which the coverage gaps also list
-at 0 in the fraction         leaves the same fraction
+``decoder_south.sv:366``,    the base symbol is always ready before it    a start of the data decoding in the cycle
+``base_ready`` stuck at 1    is used in the cases                         that the base symbol is written
 ``despreader.sv:272``,       the register is written before it is first   a reset in the cycle between its write
 ``result_half`` not reset    read in every run                            and its first read (``resetall``)
 ============================ ============================================ ==========================================

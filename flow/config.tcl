@@ -36,6 +36,9 @@ set site_name  unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 
+# Cells that need a free site on each side against npc.2
+set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -62,8 +65,10 @@ set array_bottom   250.0
 set row_pitch      584.8
 set macro_halo     10.0
 
-# PSDU buffer in the north-east corner, unrotated
-set psdu_orientation R0
+# PSDU buffer in the north-east corner, mirrored so that its read port faces
+# the die and not the edge 30 um away, where the read data wires went round
+# the macro and overloaded its outputs
+set psdu_orientation MX
 set psdu_edge_gap    30.0
 
 # Pins by interface and edge: {ports edge from to} in um along the edge
@@ -184,8 +189,12 @@ set mux_master  sky130_fd_sc_hd__mux2_4
 set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_buffers          {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size     64
-set clock_cluster_diameter 1200
+set clock_cluster_diameter 500
 set clock_max_skew         0.40
+
+# Slew aimed at on register clock pins at the slow corner, so that they
+# stay under 150 ps at the typical one
+set clock_max_slew         0.20
 
 # Trunk from the clk_core mux to the gate hub. Stages stand up to 1,600 um
 # apart, because the wire adds far less delay than another stage would.

@@ -145,8 +145,6 @@ foreach inst [$block getInsts] {
 # Leaf trees
 # ============================================================================
 
-set_placement_padding -masters $tie_master -left 1 -right 1
-
 # Tree inputs by instance, with the pins in and out of each
 set tree_inputs {}
 foreach gate $gates {
@@ -170,7 +168,8 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -29,8 +29,6 @@ proc planned_region {inst} {
     return unassigned
 }
 
-# conb_1 against some neighbours breaks npc.2 in the GDS
-set_placement_padding -masters $tie_master -left 1 -right 1
 
 # ============================================================================
 # Bank array

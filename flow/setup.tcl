@@ -123,6 +123,10 @@ foreach mode $modes {
 
 set_dont_use $dont_use_cells
 
+# conb_1 and and2_0 against some neighbours break npc.2 in the GDS, so every
+# legalization of every stage keeps a site free on both of their sides
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+
 # Settings that only the layout tool in use takes, such as its wire
 # estimates from the extraction rules of the slow corner
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -666,6 +666,27 @@ def check_scan(design, masters, settings, report):
                     pending.append(pin_net.get((inst, "Y")))
         return found
 
+    def ports_through_buffers(net):
+        """Ports that a net reaches, also behind buffers and inverters."""
+        found = set()
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    found.add(pin)
+                elif inst in components and pin == "A":
+                    master = components[inst]["master"]
+                    if re.search(BUFFER_CELLS, master):
+                        pending.append(pin_net.get((inst, "X")))
+                    elif re.search(INVERTER_CELLS, master):
+                        pending.append(pin_net.get((inst, "Y")))
+        return found
+
     chains = defaultdict(int)
     faults = []
     lengths = []
@@ -688,8 +709,7 @@ def check_scan(design, masters, settings, report):
             net = pin_net.get((last, "Q"))
         lengths.append(length)
         gates = loads_through_buffers(net, "A", r"__and2_\d+$") + loads_through_buffers(net, "B", r"__and2_\d+$")
-        outputs = {source_pin for gate in gates for inst, source_pin in nets.get(pin_net.get((gate, "X")), [])
-                   if inst == "PIN"}
+        outputs = {port for gate in gates for port in ports_through_buffers(pin_net.get((gate, "X")))}
         if "scan_out[%s]" % index not in outputs:
             faults.append("%s does not reach scan_out[%s]" % (pin, index))
         if last and re.search(r"\.stage(1|\[0\])($|\$)", last.replace("\\", "")):

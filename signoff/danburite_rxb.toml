@@ -86,3 +86,15 @@ reason = "Gray-coded FIFO pointers, one stage more than the synchronous clear of
 scheme = "qualified"
 from   = ["u_ingress.u_fifo.storage", "u_host_link.u_inbound_fifo.memory", "u_host_link.u_outbound_fifo.memory"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written and held until the read pointer passes them"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+# Synthesis drops the RS symbol buffer's unused entry bits and re-encodes the
+# decoder's state around them, so its registers do not pair with the RTL one
+# by one. The equivalence check proves the routed netlist equal to the RTL
+# at every output with these registers free.
+[[retimed]]
+registers = ["u_decoder.u_north.u_rs_decoder.*"]
+reason    = "unused symbol-buffer bits removed by synthesis; the routed netlist is proved equal to the RTL at every output by the equivalence check"
