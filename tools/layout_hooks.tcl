@@ -9,16 +9,16 @@ set_extraction_rules_file $rc_rules
 # nets and extract again, in rounds that are undone where they lose. Hold
 # is judged on the minimum extraction rules, as at the fast corner, and
 # setup then on the maximum ones.
-proc repair_routed_design {hold_margin rules_max rules_min modes drc_file} {
+proc repair_routed_design {hold_margin rules_max rules_min modes drc_file design_args} {
     set route_args [list -output_drc $drc_file]
     foreach mode $modes {
         set_mode $mode
-        repair_routed_timing -hold_margin $hold_margin -route_args $route_args \
+        repair_routed_timing -hold_margin $hold_margin -route_args $route_args -design_args $design_args \
             -extract_args [list -ext_model_file $rules_min]
     }
     foreach mode $modes {
         set_mode $mode
-        repair_routed_timing -skip_hold -route_args $route_args \
+        repair_routed_timing -skip_hold -route_args $route_args -design_args $design_args \
             -extract_args [list -ext_model_file $rules_max]
     }
     set_mode [lindex $modes 0]
