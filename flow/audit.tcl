@@ -87,6 +87,19 @@ foreach a $macros {
 note illegal_macros [llength $bad_macros] $bad_macros
 
 # ============================================================================
+# Names
+# ============================================================================
+
+# A netlist reader refuses a cell and a net of one name
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+note name_clashes [llength $clashes] [lrange $clashes 0 9]
+
+# ============================================================================
 # Report
 # ============================================================================
 

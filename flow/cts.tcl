@@ -178,11 +178,13 @@ estimate_parasitics -placement
 # Trunk
 # ============================================================================
 
-# New cell on a net that takes over all of the net's loads
+# New cell on a net that takes over all of the net's loads. The net that it
+# drives is named after it with a suffix, since a netlist reader refuses a
+# cell and a net of one name.
 proc insert_driver {cell net x y name} {
     set master [[ord::get_db] findMaster $cell]
     set inst   [odb::dbInst_create $::block $master $name]
-    set driven [odb::dbNet_create $::block $name]
+    set driven [odb::dbNet_create $::block ${name}_clock]
     $driven setSigType CLOCK
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -230,7 +232,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     }
     set inst [insert_driver $clock_trunk_cell $driven $x $y clk_core_trunk_$stage]
     lappend trunk_stages [$inst getName]
-    set driven [$block findNet clk_core_trunk_$stage]
+    set driven [$block findNet clk_core_trunk_${stage}_clock]
     puts [format "Trunk stage %-24s at %8.1f %8.1f" [$inst getName] $x $y]
 }
 
@@ -304,7 +306,7 @@ foreach name [dict keys $tree_inputs] {
                 break
             }
             set pad [get_full_name [insert_buffer -buffer_cell $cell -net [[tree_net $name] getName] \
-                                        -location $place -buffer_name clk_core_pad -net_name clk_core_pad]]
+                                        -location $place -buffer_name clk_core_pad -net_name clk_core_pad_clock]]
             estimate_parasitics -placement
             set later [tree_latency $name]
             dict set pad_delay $cell [expr {$later - $now}]
