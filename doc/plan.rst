@@ -544,7 +544,7 @@ banks, glue, gates   1,225   8,083
 Total                89,966  963,178
 ==================== ======= ============
 
-Of the 89,966 cells, 19,929 are registers. The scan swap adds about 9% to
+Of the 89,966 cells, 19,517 are registers. The scan swap adds about 9% to
 the cell area and placement repair about 10% more.
 
 13.2 Outline
@@ -660,7 +660,7 @@ chains are stitched by location after global placement. They snake through
 ======== ========== ======= ===============================================
 Chains   Clock      Flops   Notes
 ======== ========== ======= ===============================================
-0 to 13  clk_core   1,297   balanced within one flop
+0 to 13  clk_core   1,267   or 1,268, balanced within one flop
 14       clk_adc    1,133   the four falling-edge flops follow the first flop
 15       clk_mac    638
 ======== ========== ======= ===============================================

@@ -143,3 +143,81 @@ Global     shift 2.672      0.000      0.142     0.000
 Routed     func  0.220      0.000      0.125     0.000
 Routed     shift 3.091      0.000      0.128     0.000
 ========== ===== ========== ========== ========= =========
+
+2.8 Clock trunk and clock-pin slew (runs 13 and 14)
+--------------------------------------------------
+
+In run 12 the tree builder balanced every leaf to the latest one and left
+the gates where their leaves were, so the gate arrivals spread by 1.95 ns
+and the routed insertion delay was 6.45 ns. Run 13 placed a trunk of two
+``clkinv_16`` stages from the mux to one hub of all seven gates, built the
+leaf trees of inverters in large clusters, and put delay cells behind the
+faster gates. The sign-off of run 12 also failed the clock-pin slew at the
+typical corner (169 ps against 150 ps on 1,556 pins), and run 13's larger
+clusters made that worse. Run 14 aims at 0.20 ns of slew at the slow corner
+in clusters within 500 um.
+
+===== ============ ========== ============ ================ ===============
+Run   Insertion    Skew       Gate spread  Slew at typical  Pins over 150 ps
+      (slow, ns)   (slow, ns) (slow, ns)   (worst, ps)
+===== ============ ========== ============ ================ ===============
+12    6.448        0.611      1.947        169 (sign-off)   1,556
+13    4.333        0.471      0.001        273              994
+14    4.887        0.475      0.002        128              0
+===== ============ ========== ============ ================ ===============
+
+Figures are from the clock check on the routed database, and the slew from
+a timing run at the typical corner on the nominal extraction, except where
+the sign-off is named. Run 14 keeps the slew and misses the insertion bound
+by 0.39 ns, which stays open.
+
+2.9 First whole sign-off (run 12)
+---------------------------------
+
+The whole sign-off of run 12 (``signoff run signoff/danburite_rxb.toml``,
+75 minutes) passed 23 checks, among them slack in both modes at all
+corners, LVS, IR drop, power, routing, antennas and the gate-level bench.
+It failed seven, each mended in run 14 as follows.
+
+============= ============================================= ==============================================
+Check         Failure                                       Change
+============= ============================================= ==============================================
+structure     the old scan_out nets kept their tie          the tie buffers and their nets are removed
+              buffers, so each port had two drivers         when the chains are stitched
+crossings     no crossing was listed                        reset, synchronizer and qualified FIFO schemes
+                                                            listed with their reasons
+electrical    285 pins over the slew limit on the           scan enable left free in repair, 20% slew and
+              scan-enable tree, PSDU read data over its     30% load margins, PSDU buffer mirrored so its
+              load limit, two scan_out ports unbuffered     read port faces the die, scan_out buffers
+clocks        clock-pin slew at typical, see record 2.8     slew aim in the tree builder
+drc           six npc.2 spacings beside ``and2_0`` cells    a free site on both sides of ``and2_0`` and
+                                                            ``conb_1`` in every legalization
+rtl           431 registers of the RS decoder do not pair   listed as re-encoded; the equivalence check
+              with the RTL after synthesis                  proves the routed netlist equal at every output
+record        no recorded figures yet                       recorded with ``--record``
+============= ============================================= ==============================================
+
+3 Own checks seen to fail
+=========================
+
+Each of the project's own checks was run once on a bad input, and failed.
+
+================================ ======================================== ==========================================
+Check                            Bad input                                Result
+================================ ======================================== ==========================================
+``scripts/check_floorplan.py``   settings of a 3,000 um die with 50 um    outline, keep-out size and bank channels
+                                 channels against the placed DEF          FAIL, exit 1
+``scripts/check_flow.py``        copied reports with three unrouted       unmatched constraints, unrouted nets,
+                                 nets, a router short, -0.125 ns hold     router DRC and hold FAIL, exit 1
+                                 and an unmatched port in a log
+``flow/check_clock.tcl``         placed database without a tree, and a    all bounds missed; 12 faults listed,
+                                 copy without the STS gate                exit 1
+``tests/scan_shift``             netlist with two scan data pins of one   tracer and shift simulation both FAIL
+                                 chain swapped (``scan-shift-broken``)
+equivalence check                routed netlist with one and2 turned      NOT-EQUIVALENT, exit 1, the changed cell
+                                 into or2 (``equivalence-fault``)         named
+``tests/reset_check``            a planted reset fault                    FAIL (reset check record)
+================================ ======================================== ==========================================
+
+The GDS merge stops on a DEF cell without a layout, a truncated DEF, a DEF
+without components, a layer map without met3 and an SRAM layout left out.
