@@ -49,10 +49,10 @@ $(STAMPS)/pdn.sum: flow/pdn.tcl $(FLOW_BASE) $(FLOW_DIR)/1_floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/cts.sum: flow/cts.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/groute.sum: flow/groute.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.sum: flow/droute.tcl $(FLOW_BASE) $(FLOW_DIR)/5_groute.odb FORCE

@@ -6,6 +6,7 @@ set input_db $::env(FLOW_DIR)/3_place.odb
 set corners  {slow fast}
 set modes    {func shift}
 source flow/setup.tcl
+source flow/test_mode_repair.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -345,6 +346,7 @@ read_constraints
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_test_mode_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

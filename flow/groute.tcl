@@ -7,6 +7,7 @@ set corners          {slow fast}
 set modes            {func shift}
 set clock_tree_built 1
 source flow/setup.tcl
+source flow/test_mode_repair.tcl
 
 set block [[[ord::get_db] getChip] getBlock]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,6 +34,7 @@ check_antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_test_mode_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -end_incremental -congestion_report_file $congestion_file
