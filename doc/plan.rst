@@ -567,7 +567,7 @@ inside its edge. Its parts are set as follows.
   north-east corner 30 um from both edges.
 
 The 56% rule alone would allow a smaller die. Every region of this outline
-lies under 56% (section 13.3), and the densest one, the north band, at 41%.
+lies under 56% (section 13.3), and the densest one, the north band, at 40%.
 The outline is set by routing instead. At 50 um the array channels
 overflowed the global route by 17,572 tracks, because the placer keeps the
 two correlator halves together beside the write-back queue that both feed,
@@ -585,20 +585,20 @@ Utilization is the placed scan netlist's standard-cell area (taps, fill and
 decap excluded) over the region's free area, which excludes the macros with
 their 10 um halos and the keep-out. Placement is not fenced, so the table
 gives both the cells that the plan assigns to a region and the cells that
-were placed there, from the placement of the layout run with ``LANES`` = 32.
+were placed there, from the placement of layout run 14.
 
 ============ ============ ============ ======== ============ ========
 Region       Free (um2)   Planned      Planned  Placed       Placed
 ============ ============ ============ ======== ============ ========
-West strip   593,454      255,380      43.0%    197,524      33.3%
-Channels     560,475      52,545       9.4%     39,240       7.0%
-South band   697,124      378,542      54.3%    180,776      25.9%
-North band   1,667,523    294,432      17.7%    686,731      41.2%
-East strip   156,151      75,110       48.1%    52,449       33.6%
-Core         3,674,727    1,156,721    31.5%
+West strip   593,454      249,696      42.1%    208,933      35.2%
+Channels     560,475      52,529       9.4%     43,169       7.7%
+South band   697,124      377,137      54.1%    176,487      25.3%
+North band   1,667,523    294,558      17.7%    668,576      40.1%
+East strip   156,151      74,852       47.9%    54,739       35.1%
+Core         3,674,727    1,151,904    31.3%
 ============ ============ ============ ======== ============ ========
 
-Repair buffers, 100,712 um2, belong to no unit and are counted only in the
+Repair buffers, 103,133 um2, belong to no unit and are counted only in the
 core line.
 
 14 Clock plan

@@ -197,6 +197,33 @@ rtl           431 registers of the RS decoder do not pair   listed as re-encoded
 record        no recorded figures yet                       recorded with ``--record``
 ============= ============================================= ==============================================
 
+2.10 Whole sign-off of run 14 and the checks of run 15
+-----------------------------------------------------
+
+The whole sign-off of run 14 (75 minutes, ``--record``, figures in
+runs/signoff.csv, excerpts in runs/signoff_excerpts.txt) passed 27 checks,
+among them slack in both modes at all three corners (setup +0.133 ns, hold
++0.059 ns), clocks (clock-pin slew 120 ps), DRC and router checks with no
+violation, LVS, antennas, IR drop (2.13%), power (220 mW), the gate-level
+bench, equivalence, coverage (98.4% of lines, 96.7% of branches) and mutants
+(93.3%, control 85.0%). It failed two.
+
+* crossings: the core reset clears the capture side's two-stage chain
+  asynchronously, and no entry named it. A reset entry was added, and
+  ``--only crossings`` passed on the same layout.
+* electrical: six pins of the test-mode net were over the 1.5 ns slew limit
+  (2.33 ns at the clock mux of ``clk_adc``). Test mode is held by case
+  analysis in both modes, so no repair looked at its net. Run 15 frees it
+  for a repair of slew and load alone at the tree and at global route.
+
+On run 15 ``signoff run signoff/danburite_rxb.toml --only
+structure,crossings,electrical,slack,clocks,routing,antenna,placement,drc,lvs,equiv``
+passed structure, placement, crossings, antennas, equivalence, electrical
+and slack; the results of the rest are in the closing part of the README.
+The flow's own checks passed on run 15 (setup +0.026 ns, hold +0.077 ns, no
+router violation), and its clock check gave 4.882 ns of insertion, 0.467 ns
+of skew and 0.001 ns of gate spread at the slow corner.
+
 3 Own checks seen to fail
 =========================
 

@@ -50,11 +50,14 @@ Run   Change                           Stage   Setup          Hold           Ove
       repair margins, scan_out buffers
 14    clock slew aim 0.20 ns, npc.2    eco     0.049 / 2.420  0.068 / 0.068  378 (111)          0     1,141,247
       padding, PSDU buffer mirrored                                                                   (placed)
+15    slew and load repair of the      eco     0.026 / 1.933  0.077 / 0.077  377 (113)          0     1,141,247
+      test-mode net                                                                                   (placed)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
 2.6).
 
-Run 12 was the first to go through the whole sign-off, and run 14 the last
-(records 2.9 and 2.10).
+Run 12 was the first to go through the whole sign-off, and run 14 the last;
+run 15 went through the checks that its change can move (records 2.9 and
+2.10).
