@@ -65,6 +65,12 @@ from   = ["rst_core_n", "rst_adc_n", "rst_mac_n"]
 reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer of its own domain (plan 2)"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.stage2"]
+to     = ["u_ingress.u_capture.u_core_released.stage"]
+reason = "the core reset clears the capture side's two-stage chain asynchronously, which releases on clk_adc with a constant 1 as its data (plan 4.1)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset_core.stage2", "u_reset_mac.stage2"]
 reason = "the other side's synchronized reset enters a two-stage synchronizer and acts as a synchronous clear there (plan 2, review R13)"
