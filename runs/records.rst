@@ -218,8 +218,9 @@ bench, equivalence, coverage (98.4% of lines, 96.7% of branches) and mutants
 
 On run 15 ``signoff run signoff/danburite_rxb.toml --only
 structure,crossings,electrical,slack,clocks,routing,antenna,placement,drc,lvs,equiv``
-passed structure, placement, crossings, antennas, equivalence, electrical
-and slack; the results of the rest are in the closing part of the README.
+passed structure, placement, crossings, antennas, equivalence, electrical,
+slack, clocks, routing and LVS. Its DRC had not finished when this record
+was written.
 The flow's own checks passed on run 15 (setup +0.026 ns, hold +0.077 ns, no
 router violation), and its clock check gave 4.882 ns of insertion, 0.467 ns
 of skew and 0.001 ns of gate spread at the slow corner.

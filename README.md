@@ -120,9 +120,13 @@ The whole sign-off of run 14 ended in SIGNOFF FAIL with 27 checks passed.
 Its two failing checks were mended after it: a crossing of the core reset
 into the capture side's synchronizer was not listed (configuration,
 rechecked on the same layout with `--only crossings`), and six pins of the
-test-mode net were over the slew limit (layout run 15, commit e5d86e7,
-rechecked as record 2.10 says). No whole sign-off has run on run 15 yet, so
-the block is not signed off.
+test-mode net were over the slew limit (mended in layout run 15, commit
+e5d86e7). On run 15, `signoff run signoff/danburite_rxb.toml --only
+structure,crossings,electrical,slack,clocks,routing,antenna,placement,drc,lvs,equiv`
+passed structure, placement, crossings, antennas, equivalence, electrical,
+slack, clocks, routing and LVS; its DRC had not finished when this was
+written. No whole sign-off has run on run 15 yet, so the block is not
+signed off.
 
 ## RTL freeze
 
