@@ -16,7 +16,9 @@ module correlator #(
 
     // Sequencer
     input  logic          correlate_start,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]    correlate_rotation,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic          reception_stop,
     output logic          correlate_done,
     input  logic          lags_start,
@@ -55,9 +57,6 @@ module correlator #(
     // Control
     // ------------------------------------------------------------------------
 
-    logic                sts_mode;
-    logic [2:0]          rotation;
-    logic [119:0]        samples;
     logic [1:0]          phase;
     logic [2*WINDOW-1:0] window;
     logic                item_first;
@@ -82,7 +81,6 @@ module correlator #(
         .cfg_scaling_sts_shift (cfg_scaling_sts_shift),
         .correlate_start       (correlate_start),
         .reception_stop        (reception_stop),
-        .correlate_rotation    (correlate_rotation),
         .lags_start            (lags_start),
         .lags_first_sample     (lags_first_sample),
         .lags_pulses           (lags_pulses),
@@ -92,14 +90,9 @@ module correlator #(
         .bank_read_address     (bank_read_address),
         .sample_valid          (sample_valid),
         .sample_word           (sample_word),
-        .sample_i              (sample_i),
-        .sample_q              (sample_q),
         .sts_block             (sts_block),
         .sts_block_valid       (sts_block_valid),
         .sts_block_ready       (sts_block_ready),
-        .sts_mode              (sts_mode),
-        .rotation              (rotation),
-        .samples               (samples),
         .phase                 (phase),
         .window                (window),
         .item_first            (item_first),
@@ -118,12 +111,13 @@ module correlator #(
     // Halves
     // ------------------------------------------------------------------------
 
-    logic [HALF-1:0][47:0] snapshot_north;
-    logic [HALF-1:0][47:0] snapshot_south;
-
-    // Even positions go north and odd ones south, each half on its own gate
+    // Half h takes only positions of parity h: even banks and samples north,
+    // odd ones south, each half on its own gate
     for (genvar h = 0; h < 2; h++) begin : g_half
         logic                            clk_half;
+        logic [4:0][31:0]                bank_word;
+        logic [4:0][5:0]                 half_sample_i;
+        logic [4:0][5:0]                 half_sample_q;
         logic [LEAVES-1:0][3:0][31:0]    leaf_item_a;
         logic [LEAVES-1:0][31:0]         leaf_item_b;
         logic [HALF-1:0][3:0]            lane_coefficient;
@@ -133,28 +127,35 @@ module correlator #(
 
         assign clk_half = (h == 0) ? clk_north : clk_south;
 
+        for (genvar i = 0; i < 5; i++) begin : g_position
+            assign bank_word[i]     = bank_read_data[32 * (2 * i + h) +: 32];
+            assign half_sample_i[i] = sample_i[6 * (2 * i + h) +: 6];
+            assign half_sample_q[i] = sample_q[6 * (2 * i + h) +: 6];
+        end
+
         correlator_broadcast #(
-            .PARITY (h),
             .HALF   (HALF),
             .WINDOW (WINDOW),
             .LEAF   (LEAF)
         ) u_broadcast (
-            .clk              (clk_half),
-            .rst_n            (rst_n),
-            .sts_mode         (sts_mode),
-            .rotation         (rotation),
-            .bank_read_data   (bank_read_data),
-            .samples          (samples),
-            .phase            (phase),
-            .window           (window),
-            .item_first       (item_first),
-            .item_last        (item_last),
-            .item_mask        (item_mask),
-            .leaf_item_a      (leaf_item_a),
-            .leaf_item_b      (leaf_item_b),
-            .lane_coefficient (lane_coefficient),
-            .leaf_first       (leaf_first),
-            .leaf_last        (leaf_last)
+            .clk                (clk_half),
+            .rst_n              (rst_n),
+            .correlate_start    (correlate_start),
+            .correlate_rotation (correlate_rotation[3:1]),
+            .lags_start         (lags_start),
+            .bank_word          (bank_word),
+            .sample_i           (half_sample_i),
+            .sample_q           (half_sample_q),
+            .phase              (phase),
+            .window             (window),
+            .item_first         (item_first),
+            .item_last          (item_last),
+            .item_mask          (item_mask),
+            .leaf_item_a        (leaf_item_a),
+            .leaf_item_b        (leaf_item_b),
+            .lane_coefficient   (lane_coefficient),
+            .leaf_first         (leaf_first),
+            .leaf_last          (leaf_last)
         );
 
         // Lane m hangs off leaf m / LEAF and takes the item of class m mod 4
@@ -173,20 +174,29 @@ module correlator #(
         end
     end
 
-    assign snapshot_north = g_half[0].snapshot;
-    assign snapshot_south = g_half[1].snapshot;
+    // ------------------------------------------------------------------------
+    // Write-back queues
+    // ------------------------------------------------------------------------
 
-    // ------------------------------------------------------------------------
-    // Write-back queue
-    // ------------------------------------------------------------------------
+    // One queue a half, writing only its own five banks
+    logic [4:0]       write_enable_north;
+    logic [4:0][7:0]  write_address_north;
+    logic [4:0][31:0] write_data_north;
+    logic             correlate_done_north;
+    logic             lags_written_north;
+    logic [4:0]       write_enable_south;
+    logic [4:0][7:0]  write_address_south;
+    logic [4:0][31:0] write_data_south;
+    logic             correlate_done_south;
+    logic             lags_written_south;
 
     correlator_writeback #(
-        .LANES (LANES)
-    ) u_writeback (
+        .PARITY (0),
+        .HALF   (HALF)
+    ) u_writeback_north (
         .clk                (clk_north),
         .rst_n              (rst_n),
-        .snapshot_north     (snapshot_north),
-        .snapshot_south     (snapshot_south),
+        .snapshot           (g_half[0].snapshot),
         .start              (drain_start),
         .stop               (reception_stop),
         .address            (drain_address),
@@ -195,11 +205,48 @@ module correlator #(
         .shift              (drain_shift),
         .final_pass         (drain_final),
         .sts                (drain_sts),
-        .bank_write_enable  (bank_write_enable),
-        .bank_write_address (bank_write_address),
-        .bank_write_data    (bank_write_data),
-        .correlate_done     (correlate_done),
-        .lags_written       (lags_written)
+        .bank_write_enable  (write_enable_north),
+        .bank_write_address (write_address_north),
+        .bank_write_data    (write_data_north),
+        .correlate_done     (correlate_done_north),
+        .lags_written       (lags_written_north)
     );
+
+    correlator_writeback #(
+        .PARITY (1),
+        .HALF   (HALF)
+    ) u_writeback_south (
+        .clk                (clk_south),
+        .rst_n              (rst_n),
+        .snapshot           (g_half[1].snapshot),
+        .start              (drain_start),
+        .stop               (reception_stop),
+        .address            (drain_address),
+        .rotation           (drain_rotation),
+        .count              (drain_count),
+        .shift              (drain_shift),
+        .final_pass         (drain_final),
+        .sts                (drain_sts),
+        .bank_write_enable  (write_enable_south),
+        .bank_write_address (write_address_south),
+        .bank_write_data    (write_data_south),
+        .correlate_done     (correlate_done_south),
+        .lags_written       (lags_written_south)
+    );
+
+    for (genvar j = 0; j < 5; j++) begin : g_bank_pair
+        assign bank_write_enable[2 * j]                 = write_enable_north[j];
+        assign bank_write_enable[2 * j + 1]             = write_enable_south[j];
+        assign bank_write_address[8 * (2 * j) +: 8]     = write_address_north[j];
+        assign bank_write_address[8 * (2 * j + 1) +: 8] = write_address_south[j];
+        assign bank_write_data[32 * (2 * j) +: 32]      = write_data_north[j];
+        assign bank_write_data[32 * (2 * j + 1) +: 32]  = write_data_south[j];
+    end
+
+    // Both queues step together from the same pass parameters, so their done
+    // registers rise in the same cycle. The AND keeps either from ending the
+    // phase alone.
+    assign correlate_done = correlate_done_north & correlate_done_south;
+    assign lags_written   = lags_written_north & lags_written_south;
 
 endmodule

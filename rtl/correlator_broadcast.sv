@@ -3,7 +3,6 @@
 // ============================================================================
 
 module correlator_broadcast #(
-    parameter int PARITY = 0,
     parameter int HALF   = 32,
     parameter int WINDOW = 9,
     parameter int LEAF   = 8,
@@ -11,10 +10,12 @@ module correlator_broadcast #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
-    input  logic                         sts_mode,
-    input  logic [2:0]                   rotation,
-    input  logic [319:0]                 bank_read_data,
-    input  logic [119:0]                 samples,
+    input  logic                         correlate_start,
+    input  logic [2:0]                   correlate_rotation,
+    input  logic                         lags_start,
+    input  logic [4:0][31:0]             bank_word,
+    input  logic [4:0][5:0]              sample_i,
+    input  logic [4:0][5:0]              sample_q,
     input  logic [1:0]                   phase,
     input  logic [2*WINDOW-1:0]          window,
     input  logic                         item_first,
@@ -28,10 +29,41 @@ module correlator_broadcast #(
 );
 
     // ------------------------------------------------------------------------
+    // Mode and samples
+    // ------------------------------------------------------------------------
+
+    // The half keeps its own mode, rotation and sample registers, loaded from
+    // the sequencer and the ingress, so that none of them crosses the array
+    logic             sts_mode;
+    logic [2:0]       rotation;
+    logic [4:0][11:0] word_sample;
+    logic [4:0][11:0] sample;
+
+    // The rotation 6S mod 10 is even, so its half picks one of five banks
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sts_mode <= 1'b0;
+            rotation <= 3'd0;
+        end else begin
+            if (lags_start)
+                sts_mode <= 1'b1;
+            else if (correlate_start)
+                sts_mode <= 1'b0;
+            if (correlate_start)
+                rotation <= correlate_rotation;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 5; i++)
+            word_sample[i] <= {sample_q[i], sample_i[i]};
+        sample <= word_sample;
+    end
+
+    // ------------------------------------------------------------------------
     // Root
     // ------------------------------------------------------------------------
 
-    logic [4:0][31:0]    bank_word;
     logic [4:0][31:0]    root_next;
     logic [4:0][31:0]    root_item;
     logic [1:0]          root_phase;
@@ -39,16 +71,12 @@ module correlator_broadcast #(
     logic                root_first;
     logic                root_last;
 
-    // Item i is position 2i + PARITY of the address or word
+    // Item i is position 2i + h of the address or word in the half of parity h
     always_comb begin
-        for (int j = 0; j < 5; j++)
-            bank_word[j] = bank_read_data[32 * (2 * j + PARITY) +: 32];
         for (int i = 0; i < 5; i++) begin
             if (sts_mode) begin
-                root_next[i] = {{10{samples[60 + 6 * (2 * i + PARITY) + 5]}},
-                                samples[60 + 6 * (2 * i + PARITY) +: 6],
-                                {10{samples[6 * (2 * i + PARITY) + 5]}},
-                                samples[6 * (2 * i + PARITY) +: 6]};
+                root_next[i] = {{10{sample[i][11]}}, sample[i][11:6],
+                                {10{sample[i][5]}}, sample[i][5:0]};
             end else if (item_mask && i >= 3) begin
                 root_next[i] = 32'd0;
             end else begin

@@ -13,9 +13,6 @@ module correlator_control #(
     input  logic [2:0]          cfg_scaling_sts_shift,
     input  logic                correlate_start,
     input  logic                reception_stop,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [3:0]          correlate_rotation,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic                lags_start,
     input  logic [34:0]         lags_first_sample,
     input  logic [12:0]         lags_pulses,
@@ -25,14 +22,9 @@ module correlator_control #(
     output logic [7:0]          bank_read_address,
     input  logic                sample_valid,
     input  logic [31:0]         sample_word,
-    input  logic [59:0]         sample_i,
-    input  logic [59:0]         sample_q,
     input  logic [127:0]        sts_block,
     input  logic                sts_block_valid,
     output logic                sts_block_ready,
-    output logic                sts_mode,
-    output logic [2:0]          rotation,
-    output logic [119:0]        samples,
     output logic [1:0]          phase,
     output logic [2*WINDOW-1:0] window,
     output logic                item_first,
@@ -56,19 +48,15 @@ module correlator_control #(
     // Mode
     // ========================================================================
 
-    // The rotation 6S mod 10 is even, so its half picks one of five banks
+    logic sts_mode;
+
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             sts_mode <= 1'b0;
-            rotation <= 3'd0;
-        end else begin
-            if (lags_start)
-                sts_mode <= 1'b1;
-            else if (correlate_start)
-                sts_mode <= 1'b0;
-            if (correlate_start)
-                rotation <= correlate_rotation[3:1];
-        end
+        else if (lags_start)
+            sts_mode <= 1'b1;
+        else if (correlate_start)
+            sts_mode <= 1'b0;
     end
 
     // ========================================================================
@@ -221,15 +209,12 @@ module correlator_control #(
     logic         word_valid;
     logic         word_first;
     logic [34:0]  word_offset;
-    logic [119:0] word_samples;
     logic [34:0]  word_time;
 
     assign word_time = {sample_word, 3'b000} + {2'b00, sample_word, 1'b0};
 
-    always_ff @(posedge clk) begin
-        word_offset  <= word_time - sts_start_time;
-        word_samples <= {sample_q, sample_i};
-    end
+    always_ff @(posedge clk)
+        word_offset <= word_time - sts_start_time;
 
     // ------------------------------------------------------------------------
     // STS window and sign buffers
@@ -344,13 +329,14 @@ module correlator_control #(
     end
 
     // ========================================================================
-    // Root side band
+    // Side band
     // ========================================================================
 
-    // Idle cycles get a zero window, so the lanes add nothing in them
+    // Both halves take these registers straight into their roots, so the way
+    // to the far half is a whole cycle. Idle cycles get a zero window, so the
+    // lanes add nothing in them.
     always_ff @(posedge clk) begin
-        samples <= word_samples;
-        phase   <= sts_mode ? word_offset[2:1] : cir_phase;
+        phase <= sts_mode ? word_offset[2:1] : cir_phase;
         if (sts_mode)
             window <= word_take ? window_sts : '0;
         else

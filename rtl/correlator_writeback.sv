@@ -1,37 +1,36 @@
 // ============================================================================
-// correlator_writeback.sv : correlator write-back queue to the banks
+// correlator_writeback.sv : write-back queue of one correlator half
 // ============================================================================
 
 module correlator_writeback #(
-    parameter int LANES = 64
+    parameter int PARITY = 0,
+    parameter int HALF   = 32
 ) (
-    input  logic                     clk,
-    input  logic                     rst_n,
-    input  logic [LANES/2-1:0][47:0] snapshot_north,
-    input  logic [LANES/2-1:0][47:0] snapshot_south,
-    input  logic                     start,
-    input  logic                     stop,
-    input  logic [7:0]               address,
-    input  logic [2:0]               rotation,
-    input  logic [6:0]               count,
-    input  logic [2:0]               shift,
-    input  logic                     final_pass,
-    input  logic                     sts,
-    output logic [9:0]               bank_write_enable,
-    output logic [79:0]              bank_write_address,
-    output logic [319:0]             bank_write_data,
-    output logic                     correlate_done,
-    output logic                     lags_written
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic [HALF-1:0][47:0] snapshot,
+    input  logic                  start,
+    input  logic                  stop,
+    input  logic [7:0]            address,
+    input  logic [2:0]            rotation,
+    input  logic [6:0]            count,
+    input  logic [2:0]            shift,
+    input  logic                  final_pass,
+    input  logic                  sts,
+    output logic [4:0]            bank_write_enable,
+    output logic [4:0][7:0]       bank_write_address,
+    output logic [4:0][31:0]      bank_write_data,
+    output logic                  correlate_done,
+    output logic                  lags_written
 );
 
-    localparam int HALF   = LANES / 2;
     localparam int GROUPS = (HALF + 4) / 5;
 
     // ------------------------------------------------------------------------
     // Steps
     // ------------------------------------------------------------------------
 
-    // Step g writes results 10g to 10g + 9, lanes 5g to 5g + 4 of each half
+    // Step g writes lanes 5g to 5g + 4 of the half
     logic       busy;
     logic [3:0] step;
     logic [7:0] held_address;
@@ -86,36 +85,36 @@ module correlator_writeback #(
             return shifted[15:0];
     endfunction
 
-    logic [9:0][47:0] selected;
-    logic [9:0][31:0] slot_data;
-    logic [9:0]       bank_valid;
-    logic [9:0][7:0]  bank_address;
+    logic [4:0][47:0] selected;
+    logic [4:0][31:0] slot_data;
+    logic [4:0]       bank_valid;
+    logic [4:0][7:0]  bank_address;
 
-    // Slot r holds result 10g + r; bank b takes slot (b - 2 rotation) mod 10,
-    // one address further on where that slot has wrapped past bank 9
+    // Slot i holds result 10g + 2i + PARITY. Bank 2j + PARITY takes slot
+    // (j - rotation) mod 5, one address further on where that slot has
+    // wrapped past the last bank.
     always_comb begin
-        for (int r = 0; r < 10; r++) begin
-            selected[r] = 48'd0;
+        for (int i = 0; i < 5; i++) begin
+            selected[i] = 48'd0;
             for (int g = 0; g < GROUPS; g++) begin
-                if (5 * g + r / 2 < HALF && step == 4'(g))
-                    selected[r] = (r % 2 == 1) ? snapshot_south[5 * g + r / 2]
-                                               : snapshot_north[5 * g + r / 2];
+                if (5 * g + i < HALF && step == 4'(g))
+                    selected[i] = snapshot[5 * g + i];
             end
-            slot_data[r] = {scale(selected[r][47:24], held_shift), scale(selected[r][23:0], held_shift)};
+            slot_data[i] = {scale(selected[i][47:24], held_shift), scale(selected[i][23:0], held_shift)};
         end
-        for (int b = 0; b < 10; b++) begin
-            logic [3:0] slot;
-            slot = 4'(b) >= 4'(2 * held_rotation) ? 4'(b) - 4'(2 * held_rotation)
-                                                   : 4'(b + 10) - 4'(2 * held_rotation);
-            bank_valid[b]   = busy && (7'(10 * step) + 7'(slot) < held_count);
-            bank_address[b] = held_address + 8'(step)
-                              + ((4'(b) < 4'(2 * held_rotation)) ? 8'd1 : 8'd0);
+        for (int j = 0; j < 5; j++) begin
+            logic [2:0] slot;
+            slot = 3'(j) >= held_rotation ? 3'(j) - held_rotation
+                                          : 3'(j + 5) - held_rotation;
+            bank_valid[j]   = busy && (7'(10 * step) + 7'(2 * slot + PARITY) < held_count);
+            bank_address[j] = held_address + 8'(step)
+                              + ((3'(j) < held_rotation) ? 8'd1 : 8'd0);
         end
     end
 
-    logic [9:0][31:0] stage_data;
-    logic [9:0]       stage_valid;
-    logic [9:0][7:0]  stage_address;
+    logic [4:0][31:0] stage_data;
+    logic [4:0]       stage_valid;
+    logic [4:0][7:0]  stage_address;
     logic [2:0]       stage_rotation;
     logic             stage_last;
     logic             stage_final;
@@ -131,10 +130,10 @@ module correlator_writeback #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 10'd0;
+            stage_valid <= 5'd0;
             stage_last  <= 1'b0;
         end else if (stop) begin
-            stage_valid <= 10'd0;
+            stage_valid <= 5'd0;
             stage_last  <= 1'b0;
         end else begin
             stage_valid <= bank_valid;
@@ -146,14 +145,14 @@ module correlator_writeback #(
     // Bank writes
     // ------------------------------------------------------------------------
 
-    logic [9:0][31:0] bank_data;
+    logic [4:0][31:0] bank_data;
 
     always_comb begin
-        for (int b = 0; b < 10; b++) begin
-            bank_data[b] = 32'd0;
+        for (int j = 0; j < 5; j++) begin
+            bank_data[j] = 32'd0;
             for (int k = 0; k < 5; k++) begin
                 if (stage_rotation == 3'(k))
-                    bank_data[b] = stage_data[(b - 2 * k + 10) % 10];
+                    bank_data[j] = stage_data[(j - k + 5) % 5];
             end
         end
     end
@@ -170,14 +169,14 @@ module correlator_writeback #(
     // Done follows the last write by one cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_write_enable <= 10'd0;
+            bank_write_enable <= 5'd0;
             write_last        <= 1'b0;
             write_final       <= 1'b0;
             write_sts         <= 1'b0;
             correlate_done    <= 1'b0;
             lags_written      <= 1'b0;
         end else if (stop) begin
-            bank_write_enable <= 10'd0;
+            bank_write_enable <= 5'd0;
             write_last        <= 1'b0;
             correlate_done    <= 1'b0;
             lags_written      <= 1'b0;
