@@ -14,13 +14,15 @@ FUNC_SDC      := constraints/func.sdc
 SHIFT_SDC     := constraints/shift.sdc
 FLOW_BASE     := flow/setup.tcl flow/config.tcl tools/layout_hooks.tcl $(FUNC_SDC)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 
-.PHONY: all synth floorplan place cts groute route gds picture check-floorplan \
-	check-clock check-flow early bench mutants coverage cases ci tool-versions FORCE
+.PHONY: all synth floorplan place place-congestion cts groute route gds picture check-floorplan \
+	check-clock check-flow early bench mutants coverage cases tool-versions FORCE
 
 all: gds
 
@@ -52,7 +54,7 @@ $(STAMPS)/place.sum: flow/place.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
 $(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/groute.sum: flow/groute.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/congestion.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.sum: flow/droute.tcl $(FLOW_BASE) $(FLOW_DIR)/5_groute.odb FORCE
@@ -104,6 +106,12 @@ $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(STAMP
 	$(call layout,flow/place.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place.log)
 	@cat $(FLOW_DIR)/reports/3_place_regions.txt
 
+# Global route of the placement alone, to judge a floorplan before the trees
+place-congestion: $(FLOW_DIR)/3_place.odb flow/place_congestion.tcl flow/congestion.tcl
+	$(call layout,flow/place_congestion.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place_congestion.log)
+	@grep 'GRT-9038' $(FLOW_DIR)/logs/3_place_congestion.log | tail -1
+	@cat $(FLOW_DIR)/reports/3_place_congestion_areas.txt
+
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_shift.summary.txt
 
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sum
@@ -151,6 +159,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py $(GDS_LAYER_MA
 		--map $(GDS_LAYER_MAP) --top $(TOP) > $(FLOW_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -7 $(FLOW_DIR)/logs/gds.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+include views.mk
+
+.PHONY: views
+
+views: $(VIEWS_DONE)
 
 # ============================================================================
 # Clock check
@@ -212,9 +230,35 @@ tool-versions:
 # Continuous integration
 # ============================================================================
 
-# Every target runs, also after a failure, and the run fails if any did
-CI_TARGETS := mutants coverage synth route gds early check-floorplan check-flow \
-	check-clock scan-chains scan-shift reset-check reset-check-netlist equivalence
+# Every target runs, also after a failure, and the run fails if any did.
+# The bench checks and the layout share no file, so they run side by side.
+OWN_CHECKS := check-floorplan check-flow check-clock scan-chains scan-shift \
+	reset-check reset-check-netlist equivalence
+LAYOUT_CI  := synth route gds early $(OWN_CHECKS)
+
+.PHONY: ci ci-function ci-layout signoff
 
 ci:
-	$(MAKE) -k $(CI_TARGETS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) -k -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j 1 -k mutants coverage
+
+ci-layout:
+	$(MAKE) -j 1 -k $(LAYOUT_CI) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Rebuilds to GDS, builds the hand-off views, runs the project's own checks
+# and then the whole sign-off
+# command, which records its figures in runs/signoff.csv. Every part runs,
+# and the target fails if any part failed.
+signoff:
+	$(MAKE) gds
+	status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	signoff run $(SIGNOFF) -j 4 --record --out build/signoff/full || status=1; \
+	exit $$status
