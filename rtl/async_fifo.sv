@@ -8,6 +8,7 @@ module async_fifo #(
 ) (
     // Write side
     input  logic                  write_clk,
+    input  logic                  storage_clk,
     input  logic                  write_rst_n,
     input  logic                  write_enable,
     input  logic [WIDTH-1:0]      write_data,
@@ -131,8 +132,9 @@ module async_fifo #(
         end
     end
 
-    // Storage is qualified by the pointers and needs no reset
-    always_ff @(posedge write_clk) begin
+    // Storage is qualified by the pointers and needs no reset. Its clock may
+    // be a gated copy of the write clock that runs whenever a word is pushed.
+    always_ff @(posedge storage_clk) begin
         if (push) begin
             memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
         end

@@ -1,5 +1,5 @@
 // ============================================================================
-// config_registers.sv : staging, write buffer and working registers
+// config_registers.sv : write buffer and staging registers
 // ============================================================================
 
 module config_registers (
@@ -16,44 +16,41 @@ module config_registers (
     output logic [31:0]  config_read_data,
     input  logic [31:0]  timebase,
 
-    // Sequencer
-    input  logic         config_load,
-
-    // Working copy
-    output logic         cfg_control_automatic_gain,
-    output logic         cfg_control_sts_present,
-    output logic         cfg_control_carrier_tracking,
-    output logic         cfg_control_timing_tracking,
-    output logic         cfg_control_whole_cir,
-    output logic [10:0]  cfg_acquisition_symbols,
-    output logic [7:0]   cfg_acquisition_settling,
-    output logic [7:0]   cfg_acquisition_attempts,
-    output logic [5:0]   cfg_gain_manual,
-    output logic [7:0]   cfg_gain_step_down,
-    output logic [7:0]   cfg_gain_step_up,
-    output logic [15:0]  cfg_gain_window_low,
-    output logic [15:0]  cfg_gain_window_high,
-    output logic [15:0]  cfg_frequency,
-    output logic [3:0]   cfg_tracking_step,
-    output logic [2:0]   cfg_scaling_cir_shift,
-    output logic [2:0]   cfg_scaling_sts_shift,
-    output logic [3:0]   cfg_scaling_demodulator_shift,
-    output logic [7:0]   cfg_detection_multiplier,
-    output logic [7:0]   cfg_detection_first_path_multiplier,
-    output logic [15:0]  cfg_detection_floor,
-    output logic [3:0]   cfg_sfd_length,
-    output logic [7:0]   cfg_sfd_timeout,
-    output logic [31:0]  cfg_sfd_pattern,
-    output logic [5:0]   cfg_sts_blocks,
-    output logic [7:0]   cfg_sts_ratio,
-    output logic [7:0]   cfg_sts_tolerance,
-    output logic [16:0]  cfg_sts_minimum,
-    output logic [14:0]  cfg_scrambler_seed,
-    output logic [9:0]   cfg_psdu_limit,
-    output logic         cfg_adc_phase,
-    output logic [253:0] cfg_code,
-    output logic [127:0] cfg_sts_key,
-    output logic [127:0] cfg_sts_counter
+    // Staged fields
+    output logic         staged_control_automatic_gain,
+    output logic         staged_control_sts_present,
+    output logic         staged_control_carrier_tracking,
+    output logic         staged_control_timing_tracking,
+    output logic         staged_control_whole_cir,
+    output logic [10:0]  staged_acquisition_symbols,
+    output logic [7:0]   staged_acquisition_settling,
+    output logic [7:0]   staged_acquisition_attempts,
+    output logic [5:0]   staged_gain_manual,
+    output logic [7:0]   staged_gain_step_down,
+    output logic [7:0]   staged_gain_step_up,
+    output logic [15:0]  staged_gain_window_low,
+    output logic [15:0]  staged_gain_window_high,
+    output logic [15:0]  staged_frequency,
+    output logic [3:0]   staged_tracking_step,
+    output logic [2:0]   staged_scaling_cir_shift,
+    output logic [2:0]   staged_scaling_sts_shift,
+    output logic [3:0]   staged_scaling_demodulator_shift,
+    output logic [7:0]   staged_detection_multiplier,
+    output logic [7:0]   staged_detection_first_path_multiplier,
+    output logic [15:0]  staged_detection_floor,
+    output logic [3:0]   staged_sfd_length,
+    output logic [7:0]   staged_sfd_timeout,
+    output logic [31:0]  staged_sfd_pattern,
+    output logic [5:0]   staged_sts_blocks,
+    output logic [7:0]   staged_sts_ratio,
+    output logic [7:0]   staged_sts_tolerance,
+    output logic [16:0]  staged_sts_minimum,
+    output logic [14:0]  staged_scrambler_seed,
+    output logic [9:0]   staged_psdu_limit,
+    output logic         staged_adc_phase,
+    output logic [253:0] staged_code,
+    output logic [127:0] staged_sts_key,
+    output logic [127:0] staged_sts_counter
 );
 
     localparam int REGISTERS = 32;
@@ -133,7 +130,6 @@ module config_registers (
 
     logic [31:0]          buffered [REGISTERS];
     logic [31:0]          staging  [REGISTERS];
-    logic [31:0]          working  [REGISTERS];
     logic [REGISTERS-1:0] pending;
     logic [REGISTERS-1:0] write_hit;
     logic [REGISTERS-1:0] commit_hit;
@@ -184,18 +180,9 @@ module config_registers (
                         staging[r][b] <= commit_value[r][b];
                     end
                 end
-
-                always_ff @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        working[r][b] <= RESET_VALUE[r][b];
-                    end else if (config_load) begin
-                        working[r][b] <= staging[r][b];
-                    end
-                end
             end else begin : g_empty
                 assign buffered[r][b] = 1'b0;
                 assign staging[r][b]  = 1'b0;
-                assign working[r][b]  = 1'b0;
             end
         end
     end
@@ -215,54 +202,54 @@ module config_registers (
     end
 
     // ------------------------------------------------------------------------
-    // Working fields
+    // Staged fields
     // ------------------------------------------------------------------------
 
-    assign cfg_control_automatic_gain          = working[5'h00][0];
-    assign cfg_control_sts_present             = working[5'h00][1];
-    assign cfg_control_carrier_tracking        = working[5'h00][2];
-    assign cfg_control_timing_tracking         = working[5'h00][3];
-    assign cfg_control_whole_cir               = working[5'h00][4];
+    assign staged_control_automatic_gain          = staging[5'h00][0];
+    assign staged_control_sts_present             = staging[5'h00][1];
+    assign staged_control_carrier_tracking        = staging[5'h00][2];
+    assign staged_control_timing_tracking         = staging[5'h00][3];
+    assign staged_control_whole_cir               = staging[5'h00][4];
 
-    assign cfg_acquisition_symbols             = working[5'h01][10:0];
-    assign cfg_acquisition_settling            = working[5'h01][23:16];
-    assign cfg_acquisition_attempts            = working[5'h01][31:24];
+    assign staged_acquisition_symbols             = staging[5'h01][10:0];
+    assign staged_acquisition_settling            = staging[5'h01][23:16];
+    assign staged_acquisition_attempts            = staging[5'h01][31:24];
 
-    assign cfg_gain_manual                     = working[5'h02][5:0];
-    assign cfg_gain_step_down                  = working[5'h02][15:8];
-    assign cfg_gain_step_up                    = working[5'h02][23:16];
-    assign cfg_gain_window_low                 = working[5'h03][15:0];
-    assign cfg_gain_window_high                = working[5'h03][31:16];
+    assign staged_gain_manual                     = staging[5'h02][5:0];
+    assign staged_gain_step_down                  = staging[5'h02][15:8];
+    assign staged_gain_step_up                    = staging[5'h02][23:16];
+    assign staged_gain_window_low                 = staging[5'h03][15:0];
+    assign staged_gain_window_high                = staging[5'h03][31:16];
 
-    assign cfg_frequency                       = working[5'h04][15:0];
-    assign cfg_tracking_step                   = working[5'h05][3:0];
+    assign staged_frequency                       = staging[5'h04][15:0];
+    assign staged_tracking_step                   = staging[5'h05][3:0];
 
-    assign cfg_scaling_cir_shift               = working[5'h06][2:0];
-    assign cfg_scaling_sts_shift               = working[5'h06][10:8];
-    assign cfg_scaling_demodulator_shift       = working[5'h06][19:16];
+    assign staged_scaling_cir_shift               = staging[5'h06][2:0];
+    assign staged_scaling_sts_shift               = staging[5'h06][10:8];
+    assign staged_scaling_demodulator_shift       = staging[5'h06][19:16];
 
-    assign cfg_detection_multiplier            = working[5'h07][7:0];
-    assign cfg_detection_first_path_multiplier = working[5'h07][15:8];
-    assign cfg_detection_floor                 = working[5'h07][31:16];
+    assign staged_detection_multiplier            = staging[5'h07][7:0];
+    assign staged_detection_first_path_multiplier = staging[5'h07][15:8];
+    assign staged_detection_floor                 = staging[5'h07][31:16];
 
-    assign cfg_sfd_length                      = working[5'h08][3:0];
-    assign cfg_sfd_timeout                     = working[5'h08][23:16];
-    assign cfg_sfd_pattern                     = working[5'h09];
+    assign staged_sfd_length                      = staging[5'h08][3:0];
+    assign staged_sfd_timeout                     = staging[5'h08][23:16];
+    assign staged_sfd_pattern                     = staging[5'h09];
 
-    assign cfg_sts_blocks                      = working[5'h0A][5:0];
-    assign cfg_sts_ratio                       = working[5'h0A][15:8];
-    assign cfg_sts_tolerance                   = working[5'h0A][23:16];
-    assign cfg_sts_minimum                     = working[5'h0B][16:0];
+    assign staged_sts_blocks                      = staging[5'h0A][5:0];
+    assign staged_sts_ratio                       = staging[5'h0A][15:8];
+    assign staged_sts_tolerance                   = staging[5'h0A][23:16];
+    assign staged_sts_minimum                     = staging[5'h0B][16:0];
 
-    assign cfg_scrambler_seed                  = working[5'h0C][14:0];
-    assign cfg_psdu_limit                      = working[5'h0D][9:0];
-    assign cfg_adc_phase                       = working[5'h0E][0];
+    assign staged_scrambler_seed                  = staging[5'h0C][14:0];
+    assign staged_psdu_limit                      = staging[5'h0D][9:0];
+    assign staged_adc_phase                       = staging[5'h0E][0];
 
     // Chip j of the code sits in bits 2j+1:2j, sixteen chips a register
-    assign cfg_code = {working[5'h17][29:0], working[5'h16], working[5'h15], working[5'h14],
-                       working[5'h13], working[5'h12], working[5'h11], working[5'h10]};
+    assign staged_code = {staging[5'h17][29:0], staging[5'h16], staging[5'h15], staging[5'h14],
+                          staging[5'h13], staging[5'h12], staging[5'h11], staging[5'h10]};
 
-    assign cfg_sts_key     = {working[5'h1B], working[5'h1A], working[5'h19], working[5'h18]};
-    assign cfg_sts_counter = {working[5'h1F], working[5'h1E], working[5'h1D], working[5'h1C]};
+    assign staged_sts_key     = {staging[5'h1B], staging[5'h1A], staging[5'h19], staging[5'h18]};
+    assign staged_sts_counter = {staging[5'h1F], staging[5'h1E], staging[5'h1D], staging[5'h1C]};
 
 endmodule

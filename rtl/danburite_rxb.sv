@@ -54,6 +54,8 @@ module danburite_rxb #(
     logic         leading_edge_clk;
     logic         decoder_north_clk;
     logic         decoder_south_clk;
+    logic         configuration_clk;
+    logic         report_clk;
 
     // Region enables and bank owners
     logic         enable_accumulator;
@@ -63,47 +65,55 @@ module danburite_rxb #(
     logic         enable_leading_edge;
     logic         enable_decoder_north;
     logic         enable_decoder_south;
+    logic         enable_configuration;
+    logic         enable_report;
+    logic         ingress_clock_on;
     logic [1:0]   port1_owner;
     logic         port0_owner;
     logic         reception_stop;
     logic [31:0]  core_time;
 
-    // Working configuration
-    logic         cfg_control_automatic_gain;
-    logic         cfg_control_sts_present;
-    logic         cfg_control_carrier_tracking;
-    logic         cfg_control_timing_tracking;
-    logic         cfg_control_whole_cir;
-    logic [10:0]  cfg_acquisition_symbols;
-    logic [7:0]   cfg_acquisition_settling;
-    logic [7:0]   cfg_acquisition_attempts;
-    logic [5:0]   cfg_gain_manual;
-    logic [7:0]   cfg_gain_step_down;
-    logic [7:0]   cfg_gain_step_up;
-    logic [15:0]  cfg_gain_window_low;
-    logic [15:0]  cfg_gain_window_high;
-    logic [15:0]  cfg_frequency;
-    logic [3:0]   cfg_tracking_step;
+    // Staged configuration
+    logic         staged_control_automatic_gain;
+    logic         staged_control_sts_present;
+    logic         staged_control_carrier_tracking;
+    logic         staged_control_timing_tracking;
+    logic         staged_control_whole_cir;
+    logic [10:0]  staged_acquisition_symbols;
+    logic [7:0]   staged_acquisition_settling;
+    logic [7:0]   staged_acquisition_attempts;
+    logic [5:0]   staged_gain_manual;
+    logic [7:0]   staged_gain_step_down;
+    logic [7:0]   staged_gain_step_up;
+    logic [15:0]  staged_gain_window_low;
+    logic [15:0]  staged_gain_window_high;
+    logic [15:0]  staged_frequency;
+    logic [3:0]   staged_tracking_step;
+    logic [2:0]   staged_scaling_cir_shift;
+    logic [2:0]   staged_scaling_sts_shift;
+    logic [3:0]   staged_scaling_demodulator_shift;
+    logic [7:0]   staged_detection_multiplier;
+    logic [7:0]   staged_detection_first_path_multiplier;
+    logic [15:0]  staged_detection_floor;
+    logic [3:0]   staged_sfd_length;
+    logic [7:0]   staged_sfd_timeout;
+    logic [31:0]  staged_sfd_pattern;
+    logic [5:0]   staged_sts_blocks;
+    logic [7:0]   staged_sts_ratio;
+    logic [7:0]   staged_sts_tolerance;
+    logic [16:0]  staged_sts_minimum;
+    logic [14:0]  staged_scrambler_seed;
+    logic [9:0]   staged_psdu_limit;
+    logic         staged_adc_phase;
+    logic [253:0] staged_code;
+    logic [127:0] staged_sts_key;
+    logic [127:0] staged_sts_counter;
+    logic         config_load;
+
+    // Working copy of the correlator
+    logic [253:0] cfg_code;
     logic [2:0]   cfg_scaling_cir_shift;
     logic [2:0]   cfg_scaling_sts_shift;
-    logic [3:0]   cfg_scaling_demodulator_shift;
-    logic [7:0]   cfg_detection_multiplier;
-    logic [7:0]   cfg_detection_first_path_multiplier;
-    logic [15:0]  cfg_detection_floor;
-    logic [3:0]   cfg_sfd_length;
-    logic [7:0]   cfg_sfd_timeout;
-    logic [31:0]  cfg_sfd_pattern;
-    logic [5:0]   cfg_sts_blocks;
-    logic [7:0]   cfg_sts_ratio;
-    logic [7:0]   cfg_sts_tolerance;
-    logic [16:0]  cfg_sts_minimum;
-    logic [14:0]  cfg_scrambler_seed;
-    logic [9:0]   cfg_psdu_limit;
-    logic         cfg_adc_phase;
-    logic [253:0] cfg_code;
-    logic [127:0] cfg_sts_key;
-    logic [127:0] cfg_sts_counter;
-    logic         config_load;
 
     // Host link to configuration and sequencer
     logic         config_write_enable;
@@ -111,11 +121,14 @@ module danburite_rxb #(
     logic [31:0]  config_write_data;
     logic         config_commit;
     logic         config_discard;
+    logic         config_access;
     logic [6:0]   config_read_address;
     logic [31:0]  config_read_data;
     logic         rx_start_request;
     logic [31:0]  rx_start_word;
     logic         rx_stop_request;
+    logic         response_request;
+    logic         report_busy;
 
     // Sample stream
     logic         sample_valid;
@@ -124,6 +137,8 @@ module danburite_rxb #(
     logic [59:0]  sample_q;
 
     // Ingress control
+    logic         timebase_valid;
+    logic [31:0]  timebase;
     logic [31:0]  rx_word0;
     logic         derotator_load;
     logic         gain_run;
@@ -339,42 +354,61 @@ module danburite_rxb #(
         .gated_clk   (decoder_south_clk)
     );
 
+    clock_gate u_gate_configuration (
+        .clk         (core_clk),
+        .enable      (enable_configuration),
+        .test_enable (scan_en),
+        .gated_clk   (configuration_clk)
+    );
+
+    clock_gate u_gate_report (
+        .clk         (core_clk),
+        .enable      (enable_report),
+        .test_enable (scan_en),
+        .gated_clk   (report_clk)
+    );
+
     // ========================================================================
     // Ingress
     // ========================================================================
 
     ingress u_ingress (
-        .clk_adc                    (adc_clk),
-        .rst_adc_n                  (adc_rst_n),
-        .adc_i                      (adc_i),
-        .adc_q                      (adc_q),
-        .clk                        (core_clk),
-        .rst_n                      (core_rst_n),
-        .cfg_adc_phase              (cfg_adc_phase),
-        .cfg_control_automatic_gain (cfg_control_automatic_gain),
-        .cfg_gain_manual            (cfg_gain_manual),
-        .cfg_gain_step_down         (cfg_gain_step_down),
-        .cfg_gain_step_up           (cfg_gain_step_up),
-        .cfg_gain_window_low        (cfg_gain_window_low),
-        .cfg_gain_window_high       (cfg_gain_window_high),
-        .cfg_frequency              (cfg_frequency),
-        .rx_word0                   (rx_word0),
-        .derotator_load             (derotator_load),
-        .gain_run                   (gain_run),
-        .gain_freeze                (gain_freeze),
-        .core_time                  (core_time),
-        .gain_step                  (gain_step),
-        .ingress_restart            (ingress_restart),
-        .word0_time                 (word0_time),
-        .frequency                  (frequency),
-        .frequency_adjust           (frequency_adjust),
-        .frequency_adjust_delta     (frequency_adjust_delta),
-        .frequency_adjust_word      (frequency_adjust_word),
-        .sample_valid               (sample_valid),
-        .sample_word                (sample_word),
-        .sample_i                   (sample_i),
-        .sample_q                   (sample_q),
-        .agc_gain                   (agc_gain)
+        .clk_adc                       (adc_clk),
+        .rst_adc_n                     (adc_rst_n),
+        .adc_i                         (adc_i),
+        .adc_q                         (adc_q),
+        .clk                           (core_clk),
+        .clk_gated                     (accumulator_clk),
+        .rst_n                         (core_rst_n),
+        .config_load                   (config_load),
+        .staged_adc_phase              (staged_adc_phase),
+        .staged_control_automatic_gain (staged_control_automatic_gain),
+        .staged_gain_manual            (staged_gain_manual),
+        .staged_gain_step_down         (staged_gain_step_down),
+        .staged_gain_step_up           (staged_gain_step_up),
+        .staged_gain_window_low        (staged_gain_window_low),
+        .staged_gain_window_high       (staged_gain_window_high),
+        .staged_frequency              (staged_frequency),
+        .clock_on                      (ingress_clock_on),
+        .timebase_valid                (timebase_valid),
+        .timebase                      (timebase),
+        .rx_word0                      (rx_word0),
+        .derotator_load                (derotator_load),
+        .gain_run                      (gain_run),
+        .gain_freeze                   (gain_freeze),
+        .core_time                     (core_time),
+        .gain_step                     (gain_step),
+        .ingress_restart               (ingress_restart),
+        .word0_time                    (word0_time),
+        .frequency                     (frequency),
+        .frequency_adjust              (frequency_adjust),
+        .frequency_adjust_delta        (frequency_adjust_delta),
+        .frequency_adjust_word         (frequency_adjust_word),
+        .sample_valid                  (sample_valid),
+        .sample_word                   (sample_word),
+        .sample_i                      (sample_i),
+        .sample_q                      (sample_q),
+        .agc_gain                      (agc_gain)
     );
 
     // ========================================================================
@@ -521,6 +555,18 @@ module danburite_rxb #(
     // Correlator and STS generator
     // ========================================================================
 
+    // Working copy of the correlator's fields, on its north half's clock
+    config_copy #(
+        .WIDTH       (260),
+        .RESET_VALUE ({254'd0, 3'd3, 3'd3})
+    ) u_correlator_config (
+        .clk     (correlator_north_clk),
+        .rst_n   (core_rst_n),
+        .load    (config_load),
+        .staged  ({staged_code, staged_scaling_cir_shift, staged_scaling_sts_shift}),
+        .working ({cfg_code, cfg_scaling_cir_shift, cfg_scaling_sts_shift})
+    );
+
     correlator #(
         .LANES (LANES)
     ) u_correlator (
@@ -556,15 +602,16 @@ module danburite_rxb #(
     );
 
     sts_generator u_sts_generator (
-        .clk             (sts_clk),
-        .rst_n           (core_rst_n),
-        .cfg_sts_key     (cfg_sts_key),
-        .cfg_sts_counter (cfg_sts_counter),
-        .sts_start       (sts_start),
-        .sts_blocks      (sts_blocks),
-        .sts_block       (sts_block),
-        .sts_block_valid (sts_block_valid),
-        .sts_block_ready (sts_block_ready)
+        .clk                (sts_clk),
+        .rst_n              (core_rst_n),
+        .config_load        (config_load),
+        .staged_sts_key     (staged_sts_key),
+        .staged_sts_counter (staged_sts_counter),
+        .sts_start          (sts_start),
+        .sts_blocks         (sts_blocks),
+        .sts_block          (sts_block),
+        .sts_block_valid    (sts_block_valid),
+        .sts_block_ready    (sts_block_ready)
     );
 
     // ========================================================================
@@ -574,31 +621,32 @@ module danburite_rxb #(
     leading_edge #(
         .LANES (LANES)
     ) u_leading_edge (
-        .clk                                 (leading_edge_clk),
-        .rst_n                               (core_rst_n),
-        .cfg_detection_multiplier            (cfg_detection_multiplier),
-        .cfg_detection_first_path_multiplier (cfg_detection_first_path_multiplier),
-        .cfg_detection_floor                 (cfg_detection_floor),
-        .cfg_sts_ratio                       (cfg_sts_ratio),
-        .cfg_sts_tolerance                   (cfg_sts_tolerance),
-        .cfg_sts_minimum                     (cfg_sts_minimum),
-        .edge_start_cir                      (edge_start_cir),
-        .edge_start_lags                     (edge_start_lags),
-        .edge_start_divide                   (edge_start_divide),
-        .reception_stop                      (reception_stop),
-        .edge_done                           (edge_done),
-        .edge_detected                       (edge_detected),
-        .edge_peak_tap                       (edge_peak_tap),
-        .edge_first_tap                      (edge_first_tap),
-        .edge_peak_magnitude                 (edge_peak_magnitude),
-        .edge_noise                          (edge_noise),
-        .edge_lag_first                      (edge_lag_first),
-        .edge_lag_peak_magnitude             (edge_lag_peak_magnitude),
-        .edge_sts_ok                         (edge_sts_ok),
-        .edge_fraction                       (edge_fraction),
-        .bank_read_enable                    (edge_read_enable),
-        .bank_read_address                   (edge_read_address),
-        .bank_read_data                      (bank_read_data)
+        .clk                                    (leading_edge_clk),
+        .rst_n                                  (core_rst_n),
+        .config_load                            (config_load),
+        .staged_detection_multiplier            (staged_detection_multiplier),
+        .staged_detection_first_path_multiplier (staged_detection_first_path_multiplier),
+        .staged_detection_floor                 (staged_detection_floor),
+        .staged_sts_ratio                       (staged_sts_ratio),
+        .staged_sts_tolerance                   (staged_sts_tolerance),
+        .staged_sts_minimum                     (staged_sts_minimum),
+        .edge_start_cir                         (edge_start_cir),
+        .edge_start_lags                        (edge_start_lags),
+        .edge_start_divide                      (edge_start_divide),
+        .reception_stop                         (reception_stop),
+        .edge_done                              (edge_done),
+        .edge_detected                          (edge_detected),
+        .edge_peak_tap                          (edge_peak_tap),
+        .edge_first_tap                         (edge_first_tap),
+        .edge_peak_magnitude                    (edge_peak_magnitude),
+        .edge_noise                             (edge_noise),
+        .edge_lag_first                         (edge_lag_first),
+        .edge_lag_peak_magnitude                (edge_lag_peak_magnitude),
+        .edge_sts_ok                            (edge_sts_ok),
+        .edge_fraction                          (edge_fraction),
+        .bank_read_enable                       (edge_read_enable),
+        .bank_read_address                      (edge_read_address),
+        .bank_read_data                         (bank_read_data)
     );
 
     // ========================================================================
@@ -606,45 +654,46 @@ module danburite_rxb #(
     // ========================================================================
 
     decoder u_decoder (
-        .clk_north                     (decoder_north_clk),
-        .clk_south                     (decoder_south_clk),
-        .rst_n                         (core_rst_n),
-        .sfd_start                     (sfd_start),
-        .sfd_first_symbol              (sfd_first_symbol),
-        .rx_word0                      (rx_word0),
-        .data_tap                      (data_tap),
-        .reception_stop                (reception_stop),
-        .sfd_found                     (sfd_found),
-        .sfd_symbol                    (sfd_symbol),
-        .timing_offset                 (timing_offset),
-        .data_grant                    (data_grant),
-        .decode_done                   (decode_done),
-        .decode_status                 (decode_status),
-        .phr_bits                      (phr_bits),
-        .psdu_length                   (psdu_length),
-        .sample_valid                  (sample_valid),
-        .sample_word                   (sample_word),
-        .sample_i                      (sample_i),
-        .sample_q                      (sample_q),
-        .frequency                     (frequency),
-        .frequency_adjust              (frequency_adjust),
-        .frequency_adjust_delta        (frequency_adjust_delta),
-        .frequency_adjust_word         (frequency_adjust_word),
-        .cfg_code                      (cfg_code),
-        .cfg_sfd_pattern               (cfg_sfd_pattern),
-        .cfg_sfd_length                (cfg_sfd_length),
-        .cfg_sfd_timeout               (cfg_sfd_timeout),
-        .cfg_control_carrier_tracking  (cfg_control_carrier_tracking),
-        .cfg_control_timing_tracking   (cfg_control_timing_tracking),
-        .cfg_control_sts_present       (cfg_control_sts_present),
-        .cfg_tracking_step             (cfg_tracking_step),
-        .cfg_sts_blocks                (cfg_sts_blocks),
-        .cfg_scrambler_seed            (cfg_scrambler_seed),
-        .cfg_psdu_limit                (cfg_psdu_limit),
-        .cfg_scaling_demodulator_shift (cfg_scaling_demodulator_shift),
-        .psdu_write_enable             (psdu_write_enable),
-        .psdu_write_address            (psdu_write_address),
-        .psdu_write_data               (psdu_write_data)
+        .clk_north                        (decoder_north_clk),
+        .clk_south                        (decoder_south_clk),
+        .rst_n                            (core_rst_n),
+        .sfd_start                        (sfd_start),
+        .sfd_first_symbol                 (sfd_first_symbol),
+        .rx_word0                         (rx_word0),
+        .data_tap                         (data_tap),
+        .reception_stop                   (reception_stop),
+        .sfd_found                        (sfd_found),
+        .sfd_symbol                       (sfd_symbol),
+        .timing_offset                    (timing_offset),
+        .data_grant                       (data_grant),
+        .decode_done                      (decode_done),
+        .decode_status                    (decode_status),
+        .phr_bits                         (phr_bits),
+        .psdu_length                      (psdu_length),
+        .sample_valid                     (sample_valid),
+        .sample_word                      (sample_word),
+        .sample_i                         (sample_i),
+        .sample_q                         (sample_q),
+        .frequency                        (frequency),
+        .frequency_adjust                 (frequency_adjust),
+        .frequency_adjust_delta           (frequency_adjust_delta),
+        .frequency_adjust_word            (frequency_adjust_word),
+        .config_load                      (config_load),
+        .staged_code                      (staged_code),
+        .staged_sfd_pattern               (staged_sfd_pattern),
+        .staged_sfd_length                (staged_sfd_length),
+        .staged_sfd_timeout               (staged_sfd_timeout),
+        .staged_control_carrier_tracking  (staged_control_carrier_tracking),
+        .staged_control_timing_tracking   (staged_control_timing_tracking),
+        .staged_control_sts_present       (staged_control_sts_present),
+        .staged_tracking_step             (staged_tracking_step),
+        .staged_sts_blocks                (staged_sts_blocks),
+        .staged_scrambler_seed            (staged_scrambler_seed),
+        .staged_psdu_limit                (staged_psdu_limit),
+        .staged_scaling_demodulator_shift (staged_scaling_demodulator_shift),
+        .psdu_write_enable                (psdu_write_enable),
+        .psdu_write_address               (psdu_write_address),
+        .psdu_write_data                  (psdu_write_data)
     );
 
     psdu_sram u_psdu_buffer (
@@ -663,6 +712,7 @@ module danburite_rxb #(
 
     host_link u_host_link (
         .clk                   (core_clk),
+        .report_clk            (report_clk),
         .rst_n                 (core_rst_n),
         .clk_mac               (mac_clk),
         .rst_mac_n             (mac_rst_n),
@@ -679,6 +729,7 @@ module danburite_rxb #(
         .config_write_data     (config_write_data),
         .config_commit         (config_commit),
         .config_discard        (config_discard),
+        .config_access         (config_access),
         .config_read_address   (config_read_address),
         .config_read_data      (config_read_data),
         .rx_start_request      (rx_start_request),
@@ -707,6 +758,8 @@ module danburite_rxb #(
         .report_psdu_length    (report_psdu_length),
         .report_cir_done       (report_cir_done),
         .frame_released        (frame_released),
+        .response_request      (response_request),
+        .report_busy           (report_busy),
         .bank_read_enable      (host_read_enable),
         .bank_read_address     (host_read_address),
         .bank_read_data        (bank_read_data),
@@ -717,157 +770,164 @@ module danburite_rxb #(
 
     // The timebase read by the host is the word at the ingress output
     config_registers u_config (
-        .clk                                 (core_clk),
-        .rst_n                               (core_rst_n),
-        .config_write_enable                 (config_write_enable),
-        .config_write_address                (config_write_address),
-        .config_write_data                   (config_write_data),
-        .config_commit                       (config_commit),
-        .config_discard                      (config_discard),
-        .config_read_address                 (config_read_address),
-        .config_read_data                    (config_read_data),
-        .timebase                            (sample_word),
-        .config_load                         (config_load),
-        .cfg_control_automatic_gain          (cfg_control_automatic_gain),
-        .cfg_control_sts_present             (cfg_control_sts_present),
-        .cfg_control_carrier_tracking        (cfg_control_carrier_tracking),
-        .cfg_control_timing_tracking         (cfg_control_timing_tracking),
-        .cfg_control_whole_cir               (cfg_control_whole_cir),
-        .cfg_acquisition_symbols             (cfg_acquisition_symbols),
-        .cfg_acquisition_settling            (cfg_acquisition_settling),
-        .cfg_acquisition_attempts            (cfg_acquisition_attempts),
-        .cfg_gain_manual                     (cfg_gain_manual),
-        .cfg_gain_step_down                  (cfg_gain_step_down),
-        .cfg_gain_step_up                    (cfg_gain_step_up),
-        .cfg_gain_window_low                 (cfg_gain_window_low),
-        .cfg_gain_window_high                (cfg_gain_window_high),
-        .cfg_frequency                       (cfg_frequency),
-        .cfg_tracking_step                   (cfg_tracking_step),
-        .cfg_scaling_cir_shift               (cfg_scaling_cir_shift),
-        .cfg_scaling_sts_shift               (cfg_scaling_sts_shift),
-        .cfg_scaling_demodulator_shift       (cfg_scaling_demodulator_shift),
-        .cfg_detection_multiplier            (cfg_detection_multiplier),
-        .cfg_detection_first_path_multiplier (cfg_detection_first_path_multiplier),
-        .cfg_detection_floor                 (cfg_detection_floor),
-        .cfg_sfd_length                      (cfg_sfd_length),
-        .cfg_sfd_timeout                     (cfg_sfd_timeout),
-        .cfg_sfd_pattern                     (cfg_sfd_pattern),
-        .cfg_sts_blocks                      (cfg_sts_blocks),
-        .cfg_sts_ratio                       (cfg_sts_ratio),
-        .cfg_sts_tolerance                   (cfg_sts_tolerance),
-        .cfg_sts_minimum                     (cfg_sts_minimum),
-        .cfg_scrambler_seed                  (cfg_scrambler_seed),
-        .cfg_psdu_limit                      (cfg_psdu_limit),
-        .cfg_adc_phase                       (cfg_adc_phase),
-        .cfg_code                            (cfg_code),
-        .cfg_sts_key                         (cfg_sts_key),
-        .cfg_sts_counter                     (cfg_sts_counter)
+        .clk                                    (configuration_clk),
+        .rst_n                                  (core_rst_n),
+        .config_write_enable                    (config_write_enable),
+        .config_write_address                   (config_write_address),
+        .config_write_data                      (config_write_data),
+        .config_commit                          (config_commit),
+        .config_discard                         (config_discard),
+        .config_read_address                    (config_read_address),
+        .config_read_data                       (config_read_data),
+        .timebase                               (timebase),
+        .staged_control_automatic_gain          (staged_control_automatic_gain),
+        .staged_control_sts_present             (staged_control_sts_present),
+        .staged_control_carrier_tracking        (staged_control_carrier_tracking),
+        .staged_control_timing_tracking         (staged_control_timing_tracking),
+        .staged_control_whole_cir               (staged_control_whole_cir),
+        .staged_acquisition_symbols             (staged_acquisition_symbols),
+        .staged_acquisition_settling            (staged_acquisition_settling),
+        .staged_acquisition_attempts            (staged_acquisition_attempts),
+        .staged_gain_manual                     (staged_gain_manual),
+        .staged_gain_step_down                  (staged_gain_step_down),
+        .staged_gain_step_up                    (staged_gain_step_up),
+        .staged_gain_window_low                 (staged_gain_window_low),
+        .staged_gain_window_high                (staged_gain_window_high),
+        .staged_frequency                       (staged_frequency),
+        .staged_tracking_step                   (staged_tracking_step),
+        .staged_scaling_cir_shift               (staged_scaling_cir_shift),
+        .staged_scaling_sts_shift               (staged_scaling_sts_shift),
+        .staged_scaling_demodulator_shift       (staged_scaling_demodulator_shift),
+        .staged_detection_multiplier            (staged_detection_multiplier),
+        .staged_detection_first_path_multiplier (staged_detection_first_path_multiplier),
+        .staged_detection_floor                 (staged_detection_floor),
+        .staged_sfd_length                      (staged_sfd_length),
+        .staged_sfd_timeout                     (staged_sfd_timeout),
+        .staged_sfd_pattern                     (staged_sfd_pattern),
+        .staged_sts_blocks                      (staged_sts_blocks),
+        .staged_sts_ratio                       (staged_sts_ratio),
+        .staged_sts_tolerance                   (staged_sts_tolerance),
+        .staged_sts_minimum                     (staged_sts_minimum),
+        .staged_scrambler_seed                  (staged_scrambler_seed),
+        .staged_psdu_limit                      (staged_psdu_limit),
+        .staged_adc_phase                       (staged_adc_phase),
+        .staged_code                            (staged_code),
+        .staged_sts_key                         (staged_sts_key),
+        .staged_sts_counter                     (staged_sts_counter)
     );
 
     sequencer #(
         .LANES (LANES)
     ) u_sequencer (
-        .clk                         (core_clk),
-        .rst_n                       (core_rst_n),
-        .cfg_control_sts_present     (cfg_control_sts_present),
-        .cfg_control_timing_tracking (cfg_control_timing_tracking),
-        .cfg_control_whole_cir       (cfg_control_whole_cir),
-        .cfg_acquisition_symbols     (cfg_acquisition_symbols),
-        .cfg_acquisition_settling    (cfg_acquisition_settling),
-        .cfg_acquisition_attempts    (cfg_acquisition_attempts),
-        .cfg_frequency               (cfg_frequency),
-        .cfg_sts_blocks              (cfg_sts_blocks),
-        .config_load                 (config_load),
-        .rx_start_request            (rx_start_request),
-        .rx_start_word               (rx_start_word),
-        .rx_stop_request             (rx_stop_request),
-        .core_time                   (core_time),
-        .enable_accumulator          (enable_accumulator),
-        .enable_correlator_north     (enable_correlator_north),
-        .enable_correlator_south     (enable_correlator_south),
-        .enable_sts                  (enable_sts),
-        .enable_leading_edge         (enable_leading_edge),
-        .enable_decoder_north        (enable_decoder_north),
-        .enable_decoder_south        (enable_decoder_south),
-        .port1_owner                 (port1_owner),
-        .port0_owner                 (port0_owner),
-        .reception_stop              (reception_stop),
-        .sample_valid                (sample_valid),
-        .sample_word                 (sample_word),
-        .rx_word0                    (rx_word0),
-        .derotator_load              (derotator_load),
-        .gain_run                    (gain_run),
-        .gain_freeze                 (gain_freeze),
-        .gain_step                   (gain_step),
-        .ingress_restart             (ingress_restart),
-        .word0_time                  (word0_time),
-        .frequency                   (frequency),
-        .agc_gain                    (agc_gain),
-        .accumulate_start            (accumulate_start),
-        .accumulate_symbol           (accumulate_symbol),
-        .accumulate_count            (accumulate_count),
-        .accumulate_restart          (accumulate_restart),
-        .accumulate_done             (accumulate_done),
-        .accumulate_last_symbol      (accumulate_last_symbol),
-        .accumulate_taken            (accumulate_taken),
-        .correlate_start             (correlate_start),
-        .correlate_rotation          (correlate_rotation),
-        .correlate_done              (correlate_done),
-        .lags_start                  (lags_start),
-        .lags_first_sample           (lags_first_sample),
-        .lags_pulses                 (lags_pulses),
-        .lags_done                   (lags_done),
-        .lags_write                  (lags_write),
-        .lags_written                (lags_written),
-        .sts_start                   (sts_start),
-        .sts_blocks                  (sts_blocks),
-        .edge_start_cir              (edge_start_cir),
-        .edge_start_lags             (edge_start_lags),
-        .edge_start_divide           (edge_start_divide),
-        .edge_done                   (edge_done),
-        .edge_detected               (edge_detected),
-        .edge_peak_tap               (edge_peak_tap),
-        .edge_first_tap              (edge_first_tap),
-        .edge_peak_magnitude         (edge_peak_magnitude),
-        .edge_noise                  (edge_noise),
-        .edge_lag_first              (edge_lag_first),
-        .edge_lag_peak_magnitude     (edge_lag_peak_magnitude),
-        .edge_sts_ok                 (edge_sts_ok),
-        .edge_fraction               (edge_fraction),
-        .sfd_start                   (sfd_start),
-        .sfd_first_symbol            (sfd_first_symbol),
-        .data_tap                    (data_tap),
-        .data_grant                  (data_grant),
-        .sfd_found                   (sfd_found),
-        .sfd_symbol                  (sfd_symbol),
-        .timing_offset               (timing_offset),
-        .decode_done                 (decode_done),
-        .decode_status               (decode_status),
-        .phr_bits                    (phr_bits),
-        .psdu_length                 (psdu_length),
-        .report_start                (report_start),
-        .report_status               (report_status),
-        .report_word0                (report_word0),
-        .report_time                 (report_time),
-        .report_fraction             (report_fraction),
-        .report_gain                 (report_gain),
-        .report_symbols              (report_symbols),
-        .report_first_tap            (report_first_tap),
-        .report_peak_tap             (report_peak_tap),
-        .report_peak_magnitude       (report_peak_magnitude),
-        .report_noise                (report_noise),
-        .report_lag_first            (report_lag_first),
-        .report_lag_magnitude        (report_lag_magnitude),
-        .report_frequency            (report_frequency),
-        .report_attempts             (report_attempts),
-        .report_word0_time           (report_word0_time),
-        .report_window_valid         (report_window_valid),
-        .report_whole_cir            (report_whole_cir),
-        .report_frame                (report_frame),
-        .report_phr                  (report_phr),
-        .report_psdu_length          (report_psdu_length),
-        .report_cir_done             (report_cir_done),
-        .frame_released              (frame_released)
+        .clk                            (core_clk),
+        .rst_n                          (core_rst_n),
+        .staged_control_sts_present     (staged_control_sts_present),
+        .staged_control_timing_tracking (staged_control_timing_tracking),
+        .staged_control_whole_cir       (staged_control_whole_cir),
+        .staged_acquisition_symbols     (staged_acquisition_symbols),
+        .staged_acquisition_settling    (staged_acquisition_settling),
+        .staged_acquisition_attempts    (staged_acquisition_attempts),
+        .staged_frequency               (staged_frequency),
+        .staged_sts_blocks              (staged_sts_blocks),
+        .config_load                    (config_load),
+        .rx_start_request               (rx_start_request),
+        .rx_start_word                  (rx_start_word),
+        .rx_stop_request                (rx_stop_request),
+        .config_access                  (config_access),
+        .response_request               (response_request),
+        .report_busy                    (report_busy),
+        .core_time                      (core_time),
+        .enable_accumulator             (enable_accumulator),
+        .enable_correlator_north        (enable_correlator_north),
+        .enable_correlator_south        (enable_correlator_south),
+        .enable_sts                     (enable_sts),
+        .enable_leading_edge            (enable_leading_edge),
+        .enable_decoder_north           (enable_decoder_north),
+        .enable_decoder_south           (enable_decoder_south),
+        .enable_configuration           (enable_configuration),
+        .enable_report                  (enable_report),
+        .port1_owner                    (port1_owner),
+        .port0_owner                    (port0_owner),
+        .reception_stop                 (reception_stop),
+        .ingress_clock_on               (ingress_clock_on),
+        .timebase_valid                 (timebase_valid),
+        .timebase                       (timebase),
+        .sample_valid                   (sample_valid),
+        .sample_word                    (sample_word),
+        .rx_word0                       (rx_word0),
+        .derotator_load                 (derotator_load),
+        .gain_run                       (gain_run),
+        .gain_freeze                    (gain_freeze),
+        .gain_step                      (gain_step),
+        .ingress_restart                (ingress_restart),
+        .word0_time                     (word0_time),
+        .frequency                      (frequency),
+        .agc_gain                       (agc_gain),
+        .accumulate_start               (accumulate_start),
+        .accumulate_symbol              (accumulate_symbol),
+        .accumulate_count               (accumulate_count),
+        .accumulate_restart             (accumulate_restart),
+        .accumulate_done                (accumulate_done),
+        .accumulate_last_symbol         (accumulate_last_symbol),
+        .accumulate_taken               (accumulate_taken),
+        .correlate_start                (correlate_start),
+        .correlate_rotation             (correlate_rotation),
+        .correlate_done                 (correlate_done),
+        .lags_start                     (lags_start),
+        .lags_first_sample              (lags_first_sample),
+        .lags_pulses                    (lags_pulses),
+        .lags_done                      (lags_done),
+        .lags_write                     (lags_write),
+        .lags_written                   (lags_written),
+        .sts_start                      (sts_start),
+        .sts_blocks                     (sts_blocks),
+        .edge_start_cir                 (edge_start_cir),
+        .edge_start_lags                (edge_start_lags),
+        .edge_start_divide              (edge_start_divide),
+        .edge_done                      (edge_done),
+        .edge_detected                  (edge_detected),
+        .edge_peak_tap                  (edge_peak_tap),
+        .edge_first_tap                 (edge_first_tap),
+        .edge_peak_magnitude            (edge_peak_magnitude),
+        .edge_noise                     (edge_noise),
+        .edge_lag_first                 (edge_lag_first),
+        .edge_lag_peak_magnitude        (edge_lag_peak_magnitude),
+        .edge_sts_ok                    (edge_sts_ok),
+        .edge_fraction                  (edge_fraction),
+        .sfd_start                      (sfd_start),
+        .sfd_first_symbol               (sfd_first_symbol),
+        .data_tap                       (data_tap),
+        .data_grant                     (data_grant),
+        .sfd_found                      (sfd_found),
+        .sfd_symbol                     (sfd_symbol),
+        .timing_offset                  (timing_offset),
+        .decode_done                    (decode_done),
+        .decode_status                  (decode_status),
+        .phr_bits                       (phr_bits),
+        .psdu_length                    (psdu_length),
+        .report_start                   (report_start),
+        .report_status                  (report_status),
+        .report_word0                   (report_word0),
+        .report_time                    (report_time),
+        .report_fraction                (report_fraction),
+        .report_gain                    (report_gain),
+        .report_symbols                 (report_symbols),
+        .report_first_tap               (report_first_tap),
+        .report_peak_tap                (report_peak_tap),
+        .report_peak_magnitude          (report_peak_magnitude),
+        .report_noise                   (report_noise),
+        .report_lag_first               (report_lag_first),
+        .report_lag_magnitude           (report_lag_magnitude),
+        .report_frequency               (report_frequency),
+        .report_attempts                (report_attempts),
+        .report_word0_time              (report_word0_time),
+        .report_window_valid            (report_window_valid),
+        .report_whole_cir               (report_whole_cir),
+        .report_frame                   (report_frame),
+        .report_phr                     (report_phr),
+        .report_psdu_length             (report_psdu_length),
+        .report_cir_done                (report_cir_done),
+        .frame_released                 (frame_released)
     );
 
     // ========================================================================

@@ -5,11 +5,30 @@
 module dc_estimator (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic [31:0]       rx_word0,
+    input  logic              gain_step,
     input  logic              in_valid,
+    input  logic [31:0]       in_word,
     input  logic [59:0]       in_samples,
     output logic signed [6:0] estimate
 );
 
+    typedef enum logic [1:0] {
+        LOAD,
+        ACQUIRE,
+        TRACK
+    } rate_t;
+
+    // Words of acquisition after W0 and from a gain step
+    localparam logic signed [31:0] ACQUIRE_WORDS = 32'sd383;
+    localparam logic [8:0]         STEP_WORDS    = 9'd384;
+
+    logic signed [31:0] word_distance;
+    logic [8:0]         step_count;
+    logic [8:0]         word_count;
+    rate_t              rate_next;
+    rate_t              half_rate;
+    rate_t              sum_rate;
     logic signed [8:0]  half_sum_next [2];
     logic signed [8:0]  half_sum [2];
     logic               half_valid;
@@ -43,19 +62,52 @@ module dc_estimator (
         end
     end
 
+    // Rate by the word's place against W0 and the last gain step
+    // The word that enters in the cycle of a step pulse starts a new
+    // acquisition, because the front end's DC moves with the gain. The count
+    // rests at STEP_WORDS when no step is in reach.
+    assign word_distance = signed'(in_word - rx_word0);
+    assign word_count    = gain_step ? 9'd0 : step_count;
+
+    always_comb begin
+        if (word_distance <= 32'sd0) begin
+            rate_next = LOAD;
+        end else if (word_distance <= ACQUIRE_WORDS || word_count != STEP_WORDS) begin
+            rate_next = ACQUIRE;
+        end else begin
+            rate_next = TRACK;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_count <= STEP_WORDS;
+        end else if (in_valid && rate_next == LOAD) begin
+            step_count <= STEP_WORDS;
+        end else if (in_valid && word_count != STEP_WORDS) begin
+            step_count <= word_count + 9'd1;
+        end else begin
+            step_count <= word_count;
+        end
+    end
+
     always_ff @(posedge clk) begin
         half_sum[0] <= half_sum_next[0];
         half_sum[1] <= half_sum_next[1];
+        half_rate   <= rate_next;
         word_sum    <= 10'(half_sum[0]) + 10'(half_sum[1]);
+        sum_rate    <= half_rate;
     end
 
     // Level, ten times the DC with eight fraction bits
     assign level_error = (23'(word_sum) <<< 8) - 23'(level);
-    assign level_step  = 22'(level_error >>> 10);
+    assign level_step  = (sum_rate == ACQUIRE) ? 22'(level_error >>> 6) : 22'(level_error >>> 10);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level <= '0;
+        end else if (sum_valid && sum_rate == LOAD) begin
+            level <= 22'(word_sum) <<< 8;
         end else if (sum_valid) begin
             level <= level + level_step;
         end

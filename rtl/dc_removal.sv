@@ -5,6 +5,8 @@
 module dc_removal (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic [31:0] rx_word0,
+    input  logic        gain_step,
     input  logic        in_valid,
     input  logic [31:0] in_word,
     input  logic [59:0] in_i,
@@ -23,7 +25,10 @@ module dc_removal (
     dc_estimator u_estimator_i (
         .clk        (clk),
         .rst_n      (rst_n),
+        .rx_word0   (rx_word0),
+        .gain_step  (gain_step),
         .in_valid   (in_valid),
+        .in_word    (in_word),
         .in_samples (in_i),
         .estimate   (estimate_i)
     );
@@ -31,7 +36,10 @@ module dc_removal (
     dc_estimator u_estimator_q (
         .clk        (clk),
         .rst_n      (rst_n),
+        .rx_word0   (rx_word0),
+        .gain_step  (gain_step),
         .in_valid   (in_valid),
+        .in_word    (in_word),
         .in_samples (in_q),
         .estimate   (estimate_q)
     );

@@ -32,19 +32,20 @@ module decoder (
     output logic signed [15:0] frequency_adjust_delta,
     output logic [31:0]        frequency_adjust_word,
 
-    // Configuration
-    input  logic [253:0]       cfg_code,
-    input  logic [31:0]        cfg_sfd_pattern,
-    input  logic [3:0]         cfg_sfd_length,
-    input  logic [7:0]         cfg_sfd_timeout,
-    input  logic               cfg_control_carrier_tracking,
-    input  logic               cfg_control_timing_tracking,
-    input  logic               cfg_control_sts_present,
-    input  logic [3:0]         cfg_tracking_step,
-    input  logic [5:0]         cfg_sts_blocks,
-    input  logic [14:0]        cfg_scrambler_seed,
-    input  logic [9:0]         cfg_psdu_limit,
-    input  logic [3:0]         cfg_scaling_demodulator_shift,
+    // Staged configuration
+    input  logic               config_load,
+    input  logic [253:0]       staged_code,
+    input  logic [31:0]        staged_sfd_pattern,
+    input  logic [3:0]         staged_sfd_length,
+    input  logic [7:0]         staged_sfd_timeout,
+    input  logic               staged_control_carrier_tracking,
+    input  logic               staged_control_timing_tracking,
+    input  logic               staged_control_sts_present,
+    input  logic [3:0]         staged_tracking_step,
+    input  logic [5:0]         staged_sts_blocks,
+    input  logic [14:0]        staged_scrambler_seed,
+    input  logic [9:0]         staged_psdu_limit,
+    input  logic [3:0]         staged_scaling_demodulator_shift,
 
     // PSDU buffer port 0
     output logic               psdu_write_enable,
@@ -58,6 +59,49 @@ module decoder (
     logic signed [3:0] soft_l0;
     logic signed [3:0] soft_l1;
     logic              data_stop;
+
+    logic [253:0]      cfg_code;
+    logic [31:0]       cfg_sfd_pattern;
+    logic [3:0]        cfg_sfd_length;
+    logic [7:0]        cfg_sfd_timeout;
+    logic              cfg_control_carrier_tracking;
+    logic              cfg_control_timing_tracking;
+    logic              cfg_control_sts_present;
+    logic [3:0]        cfg_tracking_step;
+    logic [5:0]        cfg_sts_blocks;
+    logic [14:0]       cfg_scrambler_seed;
+    logic [9:0]        cfg_psdu_limit;
+    logic [3:0]        cfg_scaling_demodulator_shift;
+
+    // Working copies, one in each half
+    config_copy #(
+        .WIDTH       (330),
+        .RESET_VALUE ({254'd0, 32'h0000_0000, 4'h8, 8'h40, 1'b0, 1'b0, 1'b1, 4'h1, 6'h04,
+                       15'h7FFF, 4'h0})
+    ) u_south_config (
+        .clk     (clk_south),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  ({staged_code, staged_sfd_pattern, staged_sfd_length, staged_sfd_timeout,
+                   staged_control_carrier_tracking, staged_control_timing_tracking,
+                   staged_control_sts_present, staged_tracking_step, staged_sts_blocks,
+                   staged_scrambler_seed, staged_scaling_demodulator_shift}),
+        .working ({cfg_code, cfg_sfd_pattern, cfg_sfd_length, cfg_sfd_timeout,
+                   cfg_control_carrier_tracking, cfg_control_timing_tracking,
+                   cfg_control_sts_present, cfg_tracking_step, cfg_sts_blocks,
+                   cfg_scrambler_seed, cfg_scaling_demodulator_shift})
+    );
+
+    config_copy #(
+        .WIDTH       (10),
+        .RESET_VALUE (10'h3FF)
+    ) u_north_config (
+        .clk     (clk_north),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  (staged_psdu_limit),
+        .working (cfg_psdu_limit)
+    );
 
     decoder_south u_south (
         .clk                           (clk_south),

@@ -3,8 +3,9 @@
 // ============================================================================
 
 module host_link (
-    // Core side, ungated
+    // Core side, ungated and report region
     input  logic         clk,
+    input  logic         report_clk,
     input  logic         rst_n,
 
     // MAC side
@@ -25,6 +26,7 @@ module host_link (
     output logic [31:0]  config_write_data,
     output logic         config_commit,
     output logic         config_discard,
+    output logic         config_access,
     output logic [6:0]   config_read_address,
     input  logic [31:0]  config_read_data,
 
@@ -55,6 +57,8 @@ module host_link (
     input  logic [9:0]   report_psdu_length,
     output logic         report_cir_done,
     output logic         frame_released,
+    output logic         response_request,
+    output logic         report_busy,
 
     // Bank read bus
     output logic         bank_read_enable,
@@ -124,6 +128,7 @@ module host_link (
         .ADDRESS_BITS (4)
     ) u_inbound_fifo (
         .write_clk    (clk_mac),
+        .storage_clk  (clk_mac),
         .write_rst_n  (rst_mac_n),
         .write_enable (inbound_write_enable),
         .write_data   (inbound_write_data),
@@ -143,6 +148,7 @@ module host_link (
         .ADDRESS_BITS (4)
     ) u_outbound_fifo (
         .write_clk    (clk),
+        .storage_clk  (report_clk),
         .write_rst_n  (rst_n),
         .write_enable (outbound_write_enable),
         .write_data   (outbound_write_data),
@@ -173,6 +179,7 @@ module host_link (
         .config_write_data    (config_write_data),
         .config_commit        (config_commit),
         .config_discard       (config_discard),
+        .config_access        (config_access),
         .config_read_address  (config_read_address),
         .config_read_data     (config_read_data),
         .rx_start_request     (rx_start_request),
@@ -181,11 +188,13 @@ module host_link (
         .response_valid       (response_valid),
         .response_address     (response_address),
         .response_data        (response_data),
+        .response_request     (response_request),
         .response_taken       (response_taken)
     );
 
+    // Report, frame and read-data words are built on the report region's clock
     report_builder u_builder (
-        .clk                   (clk),
+        .clk                   (report_clk),
         .rst_n                 (rst_n),
         .mac_reset             (outbound_mac_reset),
         .outbound_write        (outbound_write_enable),
@@ -214,6 +223,7 @@ module host_link (
         .report_psdu_length    (report_psdu_length),
         .report_cir_done       (report_cir_done),
         .frame_released        (frame_released),
+        .busy                  (report_busy),
         .bank_read_enable      (bank_read_enable),
         .bank_read_address     (bank_read_address),
         .bank_read_data        (bank_read_data),

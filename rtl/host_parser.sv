@@ -18,6 +18,7 @@ module host_parser (
     output logic [31:0] config_write_data,
     output logic        config_commit,
     output logic        config_discard,
+    output logic        config_access,
     output logic [6:0]  config_read_address,
     input  logic [31:0] config_read_data,
 
@@ -30,6 +31,7 @@ module host_parser (
     output logic        response_valid,
     output logic [15:0] response_address,
     output logic [31:0] response_data,
+    output logic        response_request,
     input  logic        response_taken
 );
 
@@ -124,6 +126,11 @@ module host_parser (
     // Configuration writes
     // ------------------------------------------------------------------------
 
+    // Writes, commits and discards of the next cycle, for the gate of the
+    // staging registers
+    assign config_access = take & ~word_cut & ((state == WRITE)
+                         | ((state == HEADER) & (word_type == TYPE_WRITE) & ~word_last));
+
     // A packet longer than 65 words goes to DISCARD before its last word, so
     // the commit is never made and its buffered writes are dropped by the
     // next write packet.
@@ -195,6 +202,8 @@ module host_parser (
             end
         end
     end
+
+    assign response_request = read_capture;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

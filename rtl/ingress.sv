@@ -9,21 +9,26 @@ module ingress (
     input  logic [59:0]        adc_i,
     input  logic [59:0]        adc_q,
 
-    // Core side
+    // Core side, ungated and region clocks
     input  logic               clk,
+    input  logic               clk_gated,
     input  logic               rst_n,
 
-    // Configuration
-    input  logic               cfg_adc_phase,
-    input  logic               cfg_control_automatic_gain,
-    input  logic [5:0]         cfg_gain_manual,
-    input  logic [7:0]         cfg_gain_step_down,
-    input  logic [7:0]         cfg_gain_step_up,
-    input  logic [15:0]        cfg_gain_window_low,
-    input  logic [15:0]        cfg_gain_window_high,
-    input  logic signed [15:0] cfg_frequency,
+    // Staged configuration
+    input  logic               config_load,
+    input  logic               staged_adc_phase,
+    input  logic               staged_control_automatic_gain,
+    input  logic [5:0]         staged_gain_manual,
+    input  logic [7:0]         staged_gain_step_down,
+    input  logic [7:0]         staged_gain_step_up,
+    input  logic [15:0]        staged_gain_window_low,
+    input  logic [15:0]        staged_gain_window_high,
+    input  logic [15:0]        staged_frequency,
 
     // Sequencer
+    input  logic               clock_on,
+    output logic               timebase_valid,
+    output logic [31:0]        timebase,
     input  logic [31:0]        rx_word0,
     input  logic               derotator_load,
     input  logic               gain_run,
@@ -63,6 +68,46 @@ module ingress (
     logic [59:0] clean_q;
     logic        restart;
     logic        word0_armed;
+    logic        derotated_valid;
+    logic [2:0]  run_count;
+
+    logic               cfg_adc_phase;
+    logic               cfg_control_automatic_gain;
+    logic [5:0]         cfg_gain_manual;
+    logic [7:0]         cfg_gain_step_down;
+    logic [7:0]         cfg_gain_step_up;
+    logic [15:0]        cfg_gain_window_low;
+    logic [15:0]        cfg_gain_window_high;
+    logic signed [15:0] cfg_frequency;
+
+    // Working copies
+    // The phase choice serves the ungated lock of the FIFO, the rest the
+    // gated datapath.
+    config_copy #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_lock_config (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  (staged_adc_phase),
+        .working (cfg_adc_phase)
+    );
+
+    config_copy #(
+        .WIDTH       (71),
+        .RESET_VALUE ({1'b1, 6'h20, 8'h02, 8'h01, 16'h1900, 16'h3C00, 16'h0000})
+    ) u_datapath_config (
+        .clk     (clk_gated),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  ({staged_control_automatic_gain, staged_gain_manual, staged_gain_step_down,
+                   staged_gain_step_up, staged_gain_window_low, staged_gain_window_high,
+                   staged_frequency}),
+        .working ({cfg_control_automatic_gain, cfg_gain_manual, cfg_gain_step_down,
+                   cfg_gain_step_up, cfg_gain_window_low, cfg_gain_window_high,
+                   cfg_frequency})
+    );
 
     // ADC side
     ingress_capture u_capture (
@@ -79,28 +124,34 @@ module ingress (
 
     // Crossing, fixed latency
     ingress_fifo u_fifo (
-        .clk_adc       (clk_adc),
-        .rst_adc_n     (rst_adc_n),
-        .capture_valid (capture_valid),
-        .capture_count (capture_count),
-        .capture_i     (capture_i),
-        .capture_q     (capture_q),
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .cfg_adc_phase (cfg_adc_phase),
-        .read_valid    (raw_valid),
-        .read_word     (raw_word),
-        .read_i        (raw_i),
-        .read_q        (raw_q),
-        .restart       (restart)
+        .clk_adc        (clk_adc),
+        .rst_adc_n      (rst_adc_n),
+        .capture_valid  (capture_valid),
+        .capture_count  (capture_count),
+        .capture_i      (capture_i),
+        .capture_q      (capture_q),
+        .clk            (clk),
+        .clk_gated      (clk_gated),
+        .rst_n          (rst_n),
+        .cfg_adc_phase  (cfg_adc_phase),
+        .clock_on       (clock_on),
+        .timebase       (timebase),
+        .timebase_valid (timebase_valid),
+        .read_valid     (raw_valid),
+        .read_word      (raw_word),
+        .read_i         (raw_i),
+        .read_q         (raw_q),
+        .restart        (restart)
     );
 
     assign ingress_restart = restart;
 
     // DC removal
     dc_removal u_dc_removal (
-        .clk       (clk),
+        .clk       (clk_gated),
         .rst_n     (rst_n),
+        .rx_word0  (rx_word0),
+        .gain_step (gain_step),
         .in_valid  (raw_valid),
         .in_word   (raw_word),
         .in_i      (raw_i),
@@ -113,7 +164,7 @@ module ingress (
 
     // Derotation
     derotator u_derotator (
-        .clk                    (clk),
+        .clk                    (clk_gated),
         .rst_n                  (rst_n),
         .next_valid             (raw_valid),
         .next_word              (raw_word),
@@ -129,18 +180,33 @@ module ingress (
         .frequency_adjust_word  (frequency_adjust_word),
         .restart                (restart),
         .frequency              (frequency),
-        .out_valid              (sample_valid),
+        .out_valid              (derotated_valid),
         .out_word               (sample_word),
         .out_i                  (sample_i),
         .out_q                  (sample_q)
     );
 
-    // Gain
+    // Output held back until the region's clock has run through the pipeline
+    // The gated registers keep the words of the last reception while the
+    // region is stopped, and the first five edges after a start push them out.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_count <= 3'd0;
+        end else if (!clock_on) begin
+            run_count <= 3'd0;
+        end else if (run_count != 3'd5) begin
+            run_count <= run_count + 3'd1;
+        end
+    end
+
+    assign sample_valid = derotated_valid & (run_count == 3'd5);
+
+    // Gain, windows counted from W0
     gain_loop u_gain_loop (
-        .clk                        (clk),
+        .clk                        (clk_gated),
         .rst_n                      (rst_n),
         .in_valid                   (raw_valid),
-        .in_position                (raw_word[7:0]),
+        .in_position                (raw_word[7:0] - rx_word0[7:0]),
         .in_i                       (raw_i),
         .in_q                       (raw_q),
         .cfg_control_automatic_gain (cfg_control_automatic_gain),
@@ -156,7 +222,7 @@ module ingress (
     );
 
     // Core time of word W0 at the derotator output
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_gated or negedge rst_n) begin
         if (!rst_n) begin
             word0_armed <= 1'b0;
             word0_time  <= 32'd0;

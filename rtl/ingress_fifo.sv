@@ -11,10 +11,14 @@ module ingress_fifo (
     input  logic [59:0]  capture_i,
     input  logic [59:0]  capture_q,
 
-    // Core side
+    // Core side, ungated and region clocks
     input  logic         clk,
+    input  logic         clk_gated,
     input  logic         rst_n,
     input  logic         cfg_adc_phase,
+    input  logic         clock_on,
+    output logic [31:0]  timebase,
+    output logic         timebase_valid,
     output logic         read_valid,
     output logic [31:0]  read_word,
     output logic [59:0]  read_i,
@@ -101,6 +105,7 @@ module ingress_fifo (
     logic [119:0] hold_data;
     logic         fetch_enable;
     logic [2:0]   fetch_slot;
+    logic         data_fresh;
 
     // ADC side state, two stages
     sync_bit #(
@@ -163,7 +168,18 @@ module ingress_fifo (
     end
 
     // Count check
-    assign mismatch = fetch_valid & (fetch_data[123:120] != fetch_word[3:0]);
+    // The read register is on the region's clock, so it is checked only when
+    // that clock took it at the last edge. While the region is stopped the
+    // pointer distance alone watches the crossing.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_fresh <= 1'b0;
+        end else begin
+            data_fresh <= clock_on;
+        end
+    end
+
+    assign mismatch = fetch_valid & data_fresh & (fetch_data[123:120] != fetch_word[3:0]);
 
     // Distance check
     // A lost or extra clk_adc edge moves the read against the write without
@@ -256,14 +272,14 @@ module ingress_fifo (
     // Read register
     // The slot was written at least three clk_core edges before the pointer
     // that allows the read, so the crossing into this register is stable.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_gated) begin
         if (fetch_enable) begin
             fetch_data <= storage[fetch_slot];
         end
     end
 
     // Compensation register
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_gated or negedge rst_n) begin
         if (!rst_n) begin
             hold_valid <= 1'b0;
         end else begin
@@ -271,7 +287,7 @@ module ingress_fifo (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_gated) begin
         hold_word <= fetch_word;
         hold_data <= fetch_data[119:0];
     end
@@ -290,6 +306,12 @@ module ingress_fifo (
             read_q     = fetch_data[119:60];
         end
     end
+
+    // Timebase at the ingress output
+    // DC removal and the derotator's two stages follow the read, and the
+    // compensation register adds one more.
+    assign timebase       = fetch_word - 32'd3 - {31'd0, compensation};
+    assign timebase_valid = (lock_state == LOCKED);
 
     // Restart pulse
     always_ff @(posedge clk or negedge rst_n) begin

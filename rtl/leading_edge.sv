@@ -8,13 +8,14 @@ module leading_edge #(
     input  logic         clk,
     input  logic         rst_n,
 
-    // Configuration
-    input  logic [7:0]   cfg_detection_multiplier,
-    input  logic [7:0]   cfg_detection_first_path_multiplier,
-    input  logic [15:0]  cfg_detection_floor,
-    input  logic [7:0]   cfg_sts_ratio,
-    input  logic [7:0]   cfg_sts_tolerance,
-    input  logic [16:0]  cfg_sts_minimum,
+    // Staged configuration
+    input  logic         config_load,
+    input  logic [7:0]   staged_detection_multiplier,
+    input  logic [7:0]   staged_detection_first_path_multiplier,
+    input  logic [15:0]  staged_detection_floor,
+    input  logic [7:0]   staged_sts_ratio,
+    input  logic [7:0]   staged_sts_tolerance,
+    input  logic [16:0]  staged_sts_minimum,
 
     // Sequencer
     input  logic         edge_start_cir,
@@ -67,6 +68,29 @@ module leading_edge #(
     } phase_t;
 
     phase_t phase;
+
+    // Working copy
+    logic [7:0]  cfg_detection_multiplier;
+    logic [7:0]  cfg_detection_first_path_multiplier;
+    logic [15:0] cfg_detection_floor;
+    logic [7:0]  cfg_sts_ratio;
+    logic [7:0]  cfg_sts_tolerance;
+    logic [16:0] cfg_sts_minimum;
+
+    config_copy #(
+        .WIDTH       (65),
+        .RESET_VALUE ({8'h30, 8'h20, 16'h0020, 8'h40, 8'h04, 17'h00100})
+    ) u_working (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  ({staged_detection_multiplier, staged_detection_first_path_multiplier,
+                   staged_detection_floor, staged_sts_ratio, staged_sts_tolerance,
+                   staged_sts_minimum}),
+        .working ({cfg_detection_multiplier, cfg_detection_first_path_multiplier,
+                   cfg_detection_floor, cfg_sts_ratio, cfg_sts_tolerance,
+                   cfg_sts_minimum})
+    );
 
     // Results kept for the divide
     logic [21:0] first_path_threshold;

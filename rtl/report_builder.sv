@@ -36,6 +36,7 @@ module report_builder (
     input  logic [9:0]   report_psdu_length,
     output logic         report_cir_done,
     output logic         frame_released,
+    output logic         busy,
 
     // Bank read bus
     output logic         bank_read_enable,
@@ -471,6 +472,15 @@ module report_builder (
     assign push_frame_end  = push & stage[2].last & (stage[2].source == SOURCE_PHR || stage[2].source == SOURCE_BYTE);
     assign push_read_end   = push & (stage[2].source == SOURCE_READ_DATA);
     assign response_taken  = push_read_end;
+
+    // ------------------------------------------------------------------------
+    // Activity
+    // ------------------------------------------------------------------------
+
+    // Work in hand or a pulse still to clear, so the gate stays open
+    assign busy = (state != IDLE) | report_pending | report_open | frame_open | response_valid
+                | stage[0].valid | stage[1].valid | stage[2].valid
+                | report_cir_done | frame_released;
 
     // ------------------------------------------------------------------------
     // Releases

@@ -8,21 +8,24 @@ module sequencer #(
     input  logic         clk,
     input  logic         rst_n,
 
-    // Configuration, working copy
-    input  logic         cfg_control_sts_present,
-    input  logic         cfg_control_timing_tracking,
-    input  logic         cfg_control_whole_cir,
-    input  logic [10:0]  cfg_acquisition_symbols,
-    input  logic [7:0]   cfg_acquisition_settling,
-    input  logic [7:0]   cfg_acquisition_attempts,
-    input  logic [15:0]  cfg_frequency,
-    input  logic [5:0]   cfg_sts_blocks,
+    // Staged configuration
+    input  logic         staged_control_sts_present,
+    input  logic         staged_control_timing_tracking,
+    input  logic         staged_control_whole_cir,
+    input  logic [10:0]  staged_acquisition_symbols,
+    input  logic [7:0]   staged_acquisition_settling,
+    input  logic [7:0]   staged_acquisition_attempts,
+    input  logic [15:0]  staged_frequency,
+    input  logic [5:0]   staged_sts_blocks,
     output logic         config_load,
 
-    // Host link requests
+    // Host link requests and activity
     input  logic         rx_start_request,
     input  logic [31:0]  rx_start_word,
     input  logic         rx_stop_request,
+    input  logic         config_access,
+    input  logic         response_request,
+    input  logic         report_busy,
 
     // Timebase and region enables
     output logic [31:0]  core_time,
@@ -33,11 +36,16 @@ module sequencer #(
     output logic         enable_leading_edge,
     output logic         enable_decoder_north,
     output logic         enable_decoder_south,
+    output logic         enable_configuration,
+    output logic         enable_report,
     output logic [1:0]   port1_owner,
     output logic         port0_owner,
     output logic         reception_stop,
 
     // Ingress
+    output logic         ingress_clock_on,
+    input  logic         timebase_valid,
+    input  logic [31:0]  timebase,
     input  logic         sample_valid,
     input  logic [31:0]  sample_word,
     output logic [31:0]  rx_word0,
@@ -140,7 +148,8 @@ module sequencer #(
 
     // A start word must lie this many words ahead of the ingress output so
     // that the working copy, the accumulation length and the accumulator's
-    // own start word are ready before W0 arrives.
+    // own start word are ready before W0 arrives, and the stopped ingress has
+    // run through its pipeline.
     localparam logic [31:0] START_LEAD = 32'd48;
     localparam logic [31:0] LAUNCH_LEAD = 32'd24;
 
@@ -229,6 +238,36 @@ module sequencer #(
     assign starting = launch & ~finish;
 
     // ========================================================================
+    // Working configuration
+    // ========================================================================
+
+    logic        cfg_control_sts_present;
+    logic        cfg_control_timing_tracking;
+    logic        cfg_control_whole_cir;
+    logic [10:0] cfg_acquisition_symbols;
+    logic [7:0]  cfg_acquisition_settling;
+    logic [7:0]  cfg_acquisition_attempts;
+    logic [15:0] cfg_frequency;
+    logic [5:0]  cfg_sts_blocks;
+
+    config_copy #(
+        .WIDTH       (52),
+        .RESET_VALUE ({1'b1, 1'b0, 1'b0, 11'h010, 8'h04, 8'h04, 16'h0000, 6'h04})
+    ) u_working (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  ({staged_control_sts_present, staged_control_timing_tracking,
+                   staged_control_whole_cir, staged_acquisition_symbols,
+                   staged_acquisition_settling, staged_acquisition_attempts,
+                   staged_frequency, staged_sts_blocks}),
+        .working ({cfg_control_sts_present, cfg_control_timing_tracking,
+                   cfg_control_whole_cir, cfg_acquisition_symbols,
+                   cfg_acquisition_settling, cfg_acquisition_attempts,
+                   cfg_frequency, cfg_sts_blocks})
+    );
+
+    // ========================================================================
     // Core time
     // ========================================================================
 
@@ -253,7 +292,7 @@ module sequencer #(
     assign start_ignore = rx_start_request & ~start_direct & ~start_defer;
     assign start_now    = (phase == PHASE_IDLE) & (start_pending | rx_start_request);
     assign start_word   = start_pending ? pending_word : rx_start_word;
-    assign start_late   = sample_valid & (signed'(start_word - sample_word) < signed'(START_LEAD));
+    assign start_late   = timebase_valid & (signed'(start_word - timebase) < signed'(START_LEAD));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -594,20 +633,24 @@ module sequencer #(
         end
     end
 
+    // The ingress core side shares the accumulator's gate, so that region runs
+    // from the start to the end of the report
     always_comb begin
         regions_next = '0;
         case (phase_next)
+            PHASE_SETUP:           regions_next = '{accumulator: 1'b1, default: 1'b0};
+            PHASE_WAIT:            regions_next = '{accumulator: 1'b1, default: 1'b0};
             PHASE_ACCUMULATE:      regions_next = '{accumulator: 1'b1, default: 1'b0};
             PHASE_CORRELATE:       regions_next = '{accumulator: 1'b1, correlator: 1'b1, default: 1'b0};
             PHASE_FIRST_PATH:      regions_next = '{accumulator: 1'b1, leading_edge: 1'b1, default: 1'b0};
-            PHASE_PREAMBLE_DIVIDE: regions_next = '{leading_edge: 1'b1, default: 1'b0};
-            PHASE_SFD:             regions_next = '{decoder: 1'b1, default: 1'b0};
-            PHASE_FOUND:           regions_next = '{decoder: 1'b1, default: 1'b0};
-            PHASE_STS:             regions_next = '{correlator: 1'b1, sts: 1'b1, decoder: 1'b1, default: 1'b0};
+            PHASE_PREAMBLE_DIVIDE: regions_next = '{accumulator: 1'b1, leading_edge: 1'b1, default: 1'b0};
+            PHASE_SFD:             regions_next = '{accumulator: 1'b1, decoder: 1'b1, default: 1'b0};
+            PHASE_FOUND:           regions_next = '{accumulator: 1'b1, decoder: 1'b1, default: 1'b0};
+            PHASE_STS:             regions_next = '{accumulator: 1'b1, correlator: 1'b1, sts: 1'b1, decoder: 1'b1, default: 1'b0};
             PHASE_STS_END:         regions_next = '{accumulator: 1'b1, correlator: 1'b1, decoder: 1'b1, default: 1'b0};
             PHASE_STS_FIRST_PATH:  regions_next = '{accumulator: 1'b1, leading_edge: 1'b1, decoder: 1'b1, default: 1'b0};
-            PHASE_STS_DIVIDE:      regions_next = '{leading_edge: 1'b1, decoder: 1'b1, default: 1'b0};
-            PHASE_DATA:            regions_next = '{decoder: 1'b1, default: 1'b0};
+            PHASE_STS_DIVIDE:      regions_next = '{accumulator: 1'b1, leading_edge: 1'b1, decoder: 1'b1, default: 1'b0};
+            PHASE_DATA:            regions_next = '{accumulator: 1'b1, decoder: 1'b1, default: 1'b0};
             PHASE_REPORT:          regions_next = '{accumulator: 1'b1, default: 1'b0};
             default:               regions_next = '0;
         endcase
@@ -631,11 +674,21 @@ module sequencer #(
     // Region enables and bank owners
     // ========================================================================
 
-    // One register beside each gate, all loaded from the same next state. At
-    // the end of a reception the regions that are on stay on for one more
-    // cycle, in which reception_stop returns their units to idle. A gate that
-    // closed on a busy unit would freeze it, and it would run a stale edge
-    // when its region next came on.
+    // The regions of the phase are held apart from the enables, which add the
+    // cycle of a start command in which every working copy is loaded. At the
+    // end of a reception the regions that are on stay on for one more cycle,
+    // in which reception_stop returns their units to idle. A gate that closed
+    // on a busy unit would freeze it, and it would run a stale edge when its
+    // region next came on.
+    regions_t regions;
+    regions_t regions_hold;
+    logic     load_next;
+    logic     report_next;
+
+    assign load_next    = start_direct | start_defer;
+    assign report_next  = starting & (phase == PHASE_REPORT);
+    assign regions_hold = (enter || reception_stop) ? (regions_next | (finish ? regions : '0)) : regions;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reception_stop <= 1'b0;
@@ -644,8 +697,10 @@ module sequencer #(
         end
     end
 
+    // One register beside each gate, all loaded from the same next state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            regions                 <= '0;
             enable_accumulator      <= 1'b0;
             enable_correlator_north <= 1'b0;
             enable_correlator_south <= 1'b0;
@@ -653,16 +708,29 @@ module sequencer #(
             enable_leading_edge     <= 1'b0;
             enable_decoder_north    <= 1'b0;
             enable_decoder_south    <= 1'b0;
-            port1_owner             <= 2'd0;
-            port0_owner             <= 1'b0;
+            enable_configuration    <= 1'b0;
+            enable_report           <= 1'b0;
+            ingress_clock_on        <= 1'b0;
+        end else begin
+            regions                 <= regions_hold;
+            enable_accumulator      <= regions_hold.accumulator | load_next;
+            enable_correlator_north <= regions_hold.correlator | load_next;
+            enable_correlator_south <= regions_hold.correlator;
+            enable_sts              <= regions_hold.sts | load_next;
+            enable_leading_edge     <= regions_hold.leading_edge | load_next;
+            enable_decoder_north    <= regions_hold.decoder | load_next;
+            enable_decoder_south    <= regions_hold.decoder | load_next;
+            enable_configuration    <= config_access;
+            enable_report           <= report_busy | report_start | report_next | response_request;
+            ingress_clock_on        <= regions_hold.accumulator | load_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port1_owner <= 2'd0;
+            port0_owner <= 1'b0;
         end else if (enter || reception_stop) begin
-            enable_accumulator      <= regions_next.accumulator | (finish & enable_accumulator);
-            enable_correlator_north <= regions_next.correlator | (finish & enable_correlator_north);
-            enable_correlator_south <= regions_next.correlator | (finish & enable_correlator_south);
-            enable_sts              <= regions_next.sts | (finish & enable_sts);
-            enable_leading_edge     <= regions_next.leading_edge | (finish & enable_leading_edge);
-            enable_decoder_north    <= regions_next.decoder | (finish & enable_decoder_north);
-            enable_decoder_south    <= regions_next.decoder | (finish & enable_decoder_south);
             case (phase_next)
                 PHASE_CORRELATE: begin
                     port1_owner <= 2'd1;
@@ -723,7 +791,7 @@ module sequencer #(
             edge_start_lags    <= starting & (phase == PHASE_STS_FIRST_PATH);
             edge_start_divide  <= starting & (phase == PHASE_PREAMBLE_DIVIDE || phase == PHASE_STS_DIVIDE);
             sfd_start          <= starting & (phase == PHASE_SFD);
-            report_start       <= starting & (phase == PHASE_REPORT);
+            report_start       <= report_next;
 
             // The STS generator stops on a start with no blocks
             sts_start <= (starting & (phase == PHASE_STS)) | finish;

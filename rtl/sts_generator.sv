@@ -6,9 +6,10 @@ module sts_generator (
     input  logic         clk,
     input  logic         rst_n,
 
-    // Configuration
-    input  logic [127:0] cfg_sts_key,
-    input  logic [127:0] cfg_sts_counter,
+    // Staged configuration
+    input  logic         config_load,
+    input  logic [127:0] staged_sts_key,
+    input  logic [127:0] staged_sts_counter,
 
     // Sequencer
     input  logic         sts_start,
@@ -20,6 +21,8 @@ module sts_generator (
     input  logic         sts_block_ready
 );
 
+    logic [127:0] cfg_sts_key;
+    logic [127:0] cfg_sts_counter;
     logic         load_request;
     logic [5:0]   blocks_left;
     logic [31:0]  counter_low;
@@ -38,6 +41,17 @@ module sts_generator (
     logic [127:0] next_key;
     logic [127:0] mixed_state;
     logic [127:0] final_state;
+
+    // Working copy
+    config_copy #(
+        .WIDTH (256)
+    ) u_working (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .load    (config_load),
+        .staged  ({staged_sts_key, staged_sts_counter}),
+        .working ({cfg_sts_key, cfg_sts_counter})
+    );
 
     // Round datapath
     aes_round u_round (
