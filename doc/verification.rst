@@ -56,11 +56,12 @@ are compared, together with every frame word. All other words are exact.
 
 The model is run once at nominal figures and again over the figures that the
 specification leaves to the RTL: the first despread symbol (and a retry) at
-symbols S + 13 to S + 29, S being the last accumulated symbol, and, with
+symbols S + 29 to S + 45, S being the last accumulated symbol, and, with
 automatic gain, a new gain code from 3 to 20 words after its window ends.
-The nominal figures are S + 21 and 7 words. A word that changes across these
-runs is masked, and a status or frame that changes stops the generator, so
-every compared field holds for any RTL latency in these ranges.
+The nominal figures are S + 37, which is ceil(1,016 / ``LANES``) + 5 symbols
+at ``LANES`` = 32, and 7 words. A word that changes across these runs is
+masked, and a status or frame that changes stops the generator, so every
+compared field holds for any RTL latency in these ranges.
 
 Starts are offered 1,000 words after the last sample that the previous
 reception uses (3,000 words more after a 1,026-word report), and each start
@@ -97,8 +98,9 @@ Case          ADC words Status            Content
 ``agc``       33,213    00 00             automatic gain: 45 symbols of noise before
                                           a strong packet, and a burst 28 dB over
                                           the noise before a packet 12 dB over it
-``fullscale`` 109,315   02                1,024 symbols of -32 and +31 in every bin,
-                                          whole CIR at CIR shift 7
+``fullscale`` 109,722   02                1,024 symbols of -32 and +31 in every bin
+                                          after four settling symbols, whole CIR at
+                                          CIR shift 7
 ``errors``    66,572    02 03 04 05 00    wrong SFD pattern, wrong STS key, two PHR
                                           bit errors, five and four RS symbol errors
 ``drift``     49,398    00                a peer at +10 ppm with timing tracking, a
@@ -109,13 +111,32 @@ Case          ADC words Status            Content
                                           2,350 (loop step 15), a 40-block STS and an
                                           SFD pattern that ends in a zero chip
 ``marginal``  10,361    00                a 16-byte PSDU on one weak path with four
-                                          RS symbol errors, so that one more error
-                                          from the Viterbi decoder fails the block
+                                          RS symbol errors at demodulator shift 1,
+                                          so that one more error from the Viterbi
+                                          decoder fails the block
+``offset``    24,595    00 00             DC offsets of +4 and -3 LSB on I and Q,
+                                          then of -3 and +5 after 4,000 idle words,
+                                          weak first paths, four and two settling
+                                          symbols, no STS
+``gapstep``   17,635    00                timing tracking at a ``FREQUENCY`` word of
+                                          1,037, whose first step falls on the gap
+                                          after an SFD that ends in a zero chip, and
+                                          an inverted third path
 ============= ========= ================= =============================================
 
 Because a symbol is 1,016 samples, bin 0 of an accumulation's first symbol
 can only lie in an even lane, (6s) mod 10, so ``bankmap`` covers the five
 rotations that exist.
+
+The ``fullscale`` case settles for four symbols, because the DC estimate's
+acquisition (plan 4.3) would otherwise correct a few of its words by one LSB
+and keep some sums off the limits. The ``offset`` case places each first path
+just over its threshold. A DC residual raises the noise floor and with it
+the threshold, so the first path would then be missed. The drift register of
+``gapstep`` reaches one sample at its 104th add, which at the design's
+first-path delay is the add for the gap symbol, while the SFD's last chip, a
+0, is decided within a few cycles. The STS and the data must wait for that
+step. Data taken one sample late meets the inverted path and fails.
 
 1.4 Signals used by the cases
 -----------------------------
@@ -143,16 +164,19 @@ The testbench plays the cases in twelve runs, which ``design.json`` lists by
 their plusargs. Every run compares each ``host_out`` word with the expected
 stream under the masks of section 1.2, checks the handshake of both streams
 and that ``scan_out`` stays 0, and passes only when no word was wrong, late,
-missing or extra. A watchdog ends a run that stalls. A play that follows
-another without a core reset is relaxed, as the DC estimate runs on: it
-compares the report header, word 1 and the whole frame. The runs are listed
-below.
+missing or extra. A watchdog ends a run that stalls. Because the DC estimate
+is loaded at every start (plan 4.3), a play is exact after any earlier
+reception. Only the ``nosts`` replay with a first path threshold of 0 is
+relaxed: it compares the report header, word 1 and the whole frame. The runs
+are listed below.
 
 ======================== ==================== ==================================
 Run                      Cases                Content
 ======================== ==================== ==================================
-``workload``             ``workload``         four receptions from power-up, and
-                                              the sample rate figure
+``workload``             ``workload``         four receptions from power-up, the
+                                              sample rate figure, and with the
+                                              simulator's file list the enable
+                                              duty and the idle check
 ``bankmap``,             their own            the case from power-up
 ``carrier``, ``errors``
 ``fullscale``            ``fullscale``        the case from power-up, with its
@@ -161,19 +185,25 @@ Run                      Cases                Content
 ``agc``                  ``agc``              the case, the gain code bounds and
                                               a reception without a signal
 ``nosts``                ``nosts``,           ``nosts``, its replay with a first
-                         ``marginal``         path threshold of 0, then
-                                              ``marginal`` after a core reset
-``drift``                ``drift``,           ``drift``, then ``tracking`` after
-                         ``tracking``         a core reset
+                         ``marginal``,        path threshold of 0 and staging
+                         ``offset``           writes through it, then
+                                              ``marginal`` and ``offset``, each
+                                              after a core reset
+``drift``                ``drift``,           ``drift``, then ``tracking`` and
+                         ``tracking``,        ``gapstep``, each after a core
+                         ``gapstep``          reset
 ``resets``               ``basic``            each reset alone and the stop
-                                              packet at chosen points
+                                              packet at chosen points, then each
+                                              reset alone with every gate closed
 ``resetall +seed=7``     ``basic``            all resets together, the register
-                                              walk and malformed packets
+                                              walk, malformed packets and staging
+                                              writes in every phase
 ``backpressure +seed=3`` ``basic``            a host that stalls at random,
                                               writes and starts during
                                               receptions and reports
 ``phase``                ``basic``            report word 9 and the pin-to-bin
-                                              latency for both clock orders
+                                              latency for both clock orders,
+                                              after resets and after stops
 ======================== ==================== ==================================
 
 The ``resets`` run applies ``rst_core_n`` during a frame with a word waiting
@@ -182,7 +212,7 @@ packet, ``rst_mac_n`` during a report and inside a write of the STS key,
 ``rst_adc_n`` during accumulation and during the PSDU (status 0x06), and a
 stop packet during the PSDU (status 0x09). After each, reads show which
 registers kept their values, and a replay shows that the design serves the
-next reception.
+next reception. Section 1.10 gives the resets that follow.
 
 In the ``backpressure`` run ``host_out_ready`` is high in half the cycles at
 random, and ``host_in`` has random gaps. Writes during a reception must act
@@ -245,6 +275,151 @@ latency that report word 9 gives (interface datasheet, section 6) must be 12
 ``clk_core`` edges after the first reset and 11 after the second, and 10.5 to
 11.5 ``clk_core`` periods in time after both.
 
+Between receptions the ingress core side stands still, and every start locks
+it again. The run therefore also stops receptions of its own with a stop
+packet and starts the next one without a reset, three times with
+``ADC_PHASE`` = 0 after the first reception and three times with
+``ADC_PHASE`` = 1 at the end. In each set ``clk_adc`` stays in its order for
+the first restart, moves across the ``clk_core`` edge while the design is idle
+before the second, and moves back before the third. The edge counts that
+must follow are listed below, and the time must lie within 10.5 to 11.5
+periods. With ``ADC_PHASE`` = 0 and ``clk_adc`` before the edge the phase is
+not a calibrated one, and eleven edges are then ten periods and 0.3 ns, so
+the time is not checked there.
+
+============= ======================== ===== ============
+``ADC_PHASE`` ``clk_adc`` against edge Edges Time checked
+============= ======================== ===== ============
+0             0.3 ns before            11    no
+0             0.3 ns after             11    yes
+1             0.3 ns after             11    yes
+1             0.3 ns before            12    yes
+============= ======================== ===== ============
+
+1.9 Configuration writes in every phase
+---------------------------------------
+
+A start copies every staging register into every working copy in one cycle
+(interface datasheet, section 8), so a reception must never mix two
+configurations (design review, case R18). In the ``resetall`` run a write
+packet of one random word is offered whenever the host queue holds fewer than
+four words, from the start packet of a ``basic`` play until 500 words after
+its frame, stepping through addresses 0x00 to 0x1F. The reception must still
+be exact. The replay that follows writes the case's configuration while every
+gate is closed and must be exact as well. The writes committed in each
+sequencer phase of that reception are listed below.
+
+==================== ====== ======
+Phase                Cycles Writes
+==================== ====== ======
+setup                2      0
+wait                 286    54
+accumulate           1,855  357
+correlate            3,277  630
+first path           163    31
+SFD search           2,320  446
+found                6      2
+STS                  490    94
+STS end              10     2
+STS first path       38     7
+STS divide           31     6
+data                 3,053  587
+report               47     9
+==================== ====== ======
+
+The two-cycle setup is the copy itself, and no write can land in it, since a
+write packet of two words that follows the start packet commits at least five
+cycles after it. The ``nosts`` run sends the same writes through its replay
+with a first path threshold of 0, which adds the divide that only a reception
+without an STS has.
+
+1.10 Resets with every gate closed
+----------------------------------
+
+Every crossing end on the ``clk_core`` side must stay clocked, or a reset of
+the other domain would miss it while its gate is closed (design review, case
+R17). At the end of the ``resets`` run a ``basic`` play leaves the outbound
+pointers away from zero. Then ``rst_core_n``, ``rst_mac_n`` and ``rst_adc_n``
+are each applied alone, 300 words after the design went idle. Each is
+followed by a read of ``SCRAMBLER`` and a reception of the testbench's own,
+stopped at word 100 of it (status 0x09). No other word may arrive.
+
+1.11 DC offsets and idle time
+-----------------------------
+
+The DC estimate must settle at every start, after a core reset and after the
+ingress stood still between receptions (design review, case R20). The
+``nosts`` run plays the ``offset`` case after a core reset. Its first
+reception starts with the estimate cleared and an offset of +4 and -3 LSB,
+and its second follows 4,000 idle words later with an offset of -3 and +5
+LSB. Both must be exact, their weak first paths included. An estimate that
+only tracks, from zero after the reset and from its old value after the idle
+time, finds the first reception's first path three taps late and the
+second's four taps late.
+
+1.12 Enable duty
+----------------
+
+The regional enables are not ports, and the sign-off bench must not reach
+inside the design, so ``tb/enable_duty_monitor.sv`` is bound into
+``danburite_rxb`` only by the simulator's file list, ``tb/bench.f``
+(tools/README.rst names the simulator). In the ``workload`` run it counts the
+``clk_core`` cycles in which each enable is high, from the first host word to
+the last expected word, and prints the shares as ``FIGURE duty_<enable>``. In
+the idle time that follows every enable must be low, or the run fails. The
+shares of the ``workload`` run with the RTL of 2026-12-23 are listed below.
+
+============================ =====
+Enable                       Duty
+============================ =====
+``enable_accumulator``       0.950
+``enable_correlator_north``  0.288
+``enable_correlator_south``  0.288
+``enable_sts``               0.038
+``enable_leading_edge``      0.018
+``enable_decoder_north``     0.519
+``enable_decoder_south``     0.519
+``enable_configuration``     0.003
+``enable_report``            0.006
+============================ =====
+
+1.13 Run time
+-------------
+
+The twelve runs were timed by the sign-off command, run from the repository's
+root on a machine that was otherwise idle:
+
+.. code-block:: text
+
+   signoff run signoff/danburite_rxb.toml -j 4 --only lock,design,bench --out build/signoff/bench
+
+Each run's wall and CPU time below comes from its log. Four runs share the
+machine at a time, and the sum is what the sign-off reports as its RTL
+simulation time, against a bar of 40 s.
+
+================================ ======== =======
+Run                              Wall (s) CPU (s)
+================================ ======== =======
+``+test=workload``               2.01     2.00
+``+test=bankmap``                2.07     2.07
+``+test=fullscale``              3.78     3.78
+``+test=nosts``                  2.45     2.45
+``+test=carrier``                2.71     2.71
+``+test=errors``                 2.58     2.58
+``+test=agc``                    1.67     1.67
+``+test=drift``                  3.19     3.19
+``+test=resets``                 5.16     5.16
+``+test=resetall +seed=7``       3.21     3.21
+``+test=backpressure +seed=3``   2.22     2.22
+``+test=phase``                  1.72     1.72
+Total                            32.77    32.76
+================================ ======== =======
+
+The load average was 1.3 when the run started. Before the clock gating
+change the whole sign-off counted 55 s for fewer checks. The gated regions'
+logic is now evaluated only while their clocks run, so no run had to be
+shortened.
+
 2 Coverage
 ==========
 
@@ -253,19 +428,19 @@ command, run from the repository's root:
 
 .. code-block:: text
 
-   signoff run signoff/danburite_rxb.toml --only coverage -j 4
+   signoff run signoff/danburite_rxb.toml -j 4 --only coverage --out build/signoff/coverage
 
 The testbench is built in Verilator with line coverage. A module counts once
 over all its instances, and function bodies and code that parameters switch
 off are left out (32 points). Both arms of each if and ?: and each case item
-are branches. The bar is 90% of each. The run of 2026-12-23 gave the figures
-below.
+are branches. The bar is 90% of each. The run of 2026-12-23 on the gated RTL
+gave the figures below.
 
 ============ ======= ===== ========
 Measure      Covered Total Coverage
 ============ ======= ===== ========
-Lines        3,348   3,404 98.4%
-Branches     1,288   1,332 96.7%
+Lines        3,390   3,446 98.4%
+Branches     1,308   1,352 96.7%
 ============ ======= ===== ========
 
 2.1 Branches not reached
@@ -279,18 +454,19 @@ Unit                   Lines         Reason
 ====================== ============= ==========================================
 ``accumulator``        98, 100       the sequencer clamps the symbol count to
                                      1..1,024 before the accumulator sees it
-``sequencer``          930           an STS peak magnitude of 2^16 needs both
+``sequencer``          998           an STS peak magnitude of 2^16 needs both
                                      halves of the peak lag at -32,768
 ``decoder_north``      241           the PHR check answers in the first cycle
                                      of its state
-``decoder_north``,     251, 329      no case has a PSDU length of zero
+``decoder_north``,     251, 330      no case has a PSDU length of zero
 ``report_builder``
 ``decoder_sfd_detect`` 131           the decision count saturates at 511, and
                                      the SFD time-out ends the search within
                                      255 symbols
 ``decoder_south``,     281, 283,     a late timing step needs a peer whose
-``timing_tracker``     132           clock runs slow, and the ``drift`` and
-                                     ``tracking`` peers both run fast
+``timing_tracker``     132           clock runs slow, and the ``drift``,
+                                     ``tracking`` and ``gapstep`` peers all
+                                     run fast
 ``decoder_south``      279, 280      no early timing step of the cases falls
                                      on sample position 0
 ``decoder_south``      298, 299      an offset beyond 127 samples needs far
@@ -302,14 +478,14 @@ Unit                   Lines         Reason
                        32, 35, 39,   48, 49 and 53, values that the RS key
                        49, 61, 62,   solver's discrepancies never take in the
                        66            cases
-``ingress_fifo``       241           a relock finds a newer word in its first
+``ingress_fifo``       257           a relock finds a newer word in its first
                                      cycle
-``leading_edge``       140           a lag peak above 33 needs ``LANES`` above
+``leading_edge``       164           a lag peak above 33 needs ``LANES`` above
                                      33
-``leading_edge``       322           no case has its STS peak at lag 0
-``leading_edge``       349           no case has a preamble peak at or below
+``leading_edge``       346           no case has its STS peak at lag 0
+``leading_edge``       373           no case has a preamble peak at or below
                                      the first path threshold
-``leading_edge``       358           a quotient of 256 or more needs b <= T,
+``leading_edge``       382           a quotient of 256 or more needs b <= T,
                                      which the rule before the divide takes
 ``reset_sync``         26            the functional runs hold ``test_mode``
                                      at 0
@@ -322,47 +498,121 @@ Unit                   Lines         Reason
 ``rs_error_search``    167           no case's error locator has a zero
                                      derivative at a root
 several state          294, 502,     the default arm of a state case, which no
-machines               197, 249,     transition reaches (``decoder_sfd_detect``,
-                       159, 200,     ``decoder_south``, ``ingress_fifo``,
-                       573, 141      ``rs_error_search``, ``rs_key_solver``,
+machines               213, 265,     transition reaches (``decoder_sfd_detect``,
+                       159, 200,     ``decoder_south``, ``ingress_fifo`` twice,
+                       612, 141      ``rs_error_search``, ``rs_key_solver``,
                                      ``sequencer``, ``timing_tracker``)
 ====================== ============= ==========================================
 
+2.2 Branches that no check needs
+--------------------------------
+
 Coverage says only that a branch was taken, not that a run would fail
-without it. Two places are known where none would. The ``phase`` run takes
-the correlator's clears at the end of a reception, but gives the same
-``host_out`` stream with those clears removed. The ``fullscale`` run takes the
-sequencer's clamp of the symbol count, but passes without it, because the
-accumulator's own clamp then acts. It fails only when both clamps are
-removed.
+without it. Two such places were known, and neither can be given a check
+that fails without it, because each is redundant at the ports. Both stay
+open.
+
+The sequencer's clamp of the symbol count to 1..1,024, which ``fullscale``
+takes, feeds only the accumulator's count, and the accumulator applies the
+same clamp. With timing tracking the sequencer passes min(q, n), q being the
+drift quotient and n the clamped count, and the accumulator's clamp of
+min(q, n) equals its clamp of the unclamped min(q, n) for every q and every
+written count from 0 to 2,047. No run can fail without the sequencer's clamp
+unless the accumulator's goes too.
+
+The correlator's clears at the end of a reception, which ``phase`` takes,
+were removed in a scratch copy of the RTL (every ``reception_stop`` into the
+correlator control and both write-back queues tied low). All twelve runs
+still passed. A run of the testbench's own then applied ``rst_adc_n`` at 139
+words spread over the whole correlation of ``basic`` (every 37th word from
+2,250 to 5,520 and every 4th from 5,380 to 5,580), each followed by an
+exact replay, and every one passed too. The correlator's gate closes with
+the stop, and the next correlation start reloads the read pointer, the pass
+and the queues before any tap is written, so a stale state never reaches a
+bank word that the next reception reads.
 
 3 Mutants
 =========
 
 The sign-off command plants faults in the RTL and runs the twelve runs on
 each, in its ``mutants`` check. The whole sign-off run of 2026-12-23 at
-``LANES`` = 32 (``signoff run signoff/danburite_rxb.toml``, before the
-testbench checks of sections 1.5 to 1.7 were added) met both bars. Five
-mutants survived, and each is listed below with the reason and the test
-that would catch it.
+``LANES`` = 32, before the RTL's clock gating change, met both bars with five
+survivors. Each was then planted by hand in a scratch copy of the gated RTL,
+and the twelve runs were run on it in Verilator with the sign-off's build
+options. The outcome is listed below.
 
-============================ ============================================ ==========================================
-Mutant                       Why no run catches it                        Better test
-============================ ============================================ ==========================================
-``decoder_divider.sv:38``,   the divider is cleared only between          a PHR whose division leaves bit 3 of the
-remainder bit 3 held at 0    divisions whose remainder bit 3 is already   remainder set when the next clear comes
-on clear                     0 in every case
-``demodulator.sv:120``,      the position decision of every case is the   a data symbol whose two magnitudes differ
-``magnitude_1`` bit 1 at 0   same with bit 1 of the larger magnitude      by less than 4, at a low SNR
-                             cleared
-``sequencer.sv:323``,        the drift step is taken in the same cycle    a drift case whose step falls in the
-``drift_busy`` stuck at 1    whichever arm runs, as far as the cases      cycle after a symbol boundary, from the
-                             reach; not proved equivalent                 model
-``decoder_south.sv:366``,    the base symbol is always ready before it    a start of the data decoding in the cycle
-``base_ready`` stuck at 1    is used in the cases                         that the base symbol is written
-``despreader.sv:272``,       the register is written before it is first   a reset in the cycle between its write
-``result_half`` not reset    read in every run                            and its first read (``resetall``)
-============================ ============================================ ==========================================
+============================ ====================================== ==========================================
+Mutant                       Outcome                                Test or reason
+============================ ====================================== ==========================================
+``demodulator.sv:120``,      killed by ``nosts`` (``marginal`` ends ``marginal`` at demodulator shift 1, whose
+``magnitude_1`` bit 1 at 0   with status 0x05 and no frame)         soft position values lie within a few LSB,
+in the position value                                               so that one more Viterbi error fails its
+                                                                    block
+``decoder_south.sv:366``,    killed by ``drift`` (``gapstep`` ends  ``gapstep``, whose timing step falls on the
+``base_ready`` stuck at 1    with status 0x05 and no frame)         gap while the SFD decision is taken; the
+                                                                    STS divide then takes the base before the
+                                                                    step and the data one sample late
+``decoder_divider.sv:38``,   survives; proved unobservable          the decoder reads the remainder only with
+remainder bit 3 held at 0                                           ``done``, and ``done`` rises only after a
+on clear                                                            start, which loads the remainder again.
+                                                                    A k-induction proof of the divider against
+                                                                    its mutant shows ``done``, the quotient
+                                                                    and, with ``done``, the remainder equal
+``sequencer.sv:323``,        survives; unobservable                 outside a division ``drift_step`` is 15,
+``drift_busy`` stuck at 1                                           which indexes no quotient bit, or 0 from a
+in the quotient's logic                                             reset up to the first start, when a zero
+                                                                    divisor makes the quotient unused; every
+                                                                    start clears the quotient before use
+``despreader.sv:272``,       survives; unobservable                 the demodulator reads ``result_half`` only
+``result_half`` not reset                                           with ``result_valid``, and every edge
+                                                                    that raises ``result_valid`` also writes
+                                                                    ``result_half``, while a reset clears
+                                                                    ``result_valid``
+============================ ====================================== ==========================================
 
-None of these better tests is written yet. The mutants check runs in
-continuous integration on every change.
+The three survivors are equivalent at the ports, so no test can catch them.
+They stay listed here as misses. The divider's proof takes under a second
+(``sby`` with ``smtbmc yices`` on a miter of the divider and its mutant, with
+the invariant that the remainder agrees while a division runs or has just
+ended).
+
+The ``mutants`` check was then run again on the gated RTL with the testbench
+of this section:
+
+.. code-block:: text
+
+   signoff run signoff/danburite_rxb.toml -j 4 --only design,bench,mutants --out build/signoff/mutants
+
+It caught 29 of 30 mutants drawn over all modules (96.7%, bar 85%) and 18 of
+20 in control logic (90%, bar 70%). The demodulator's mutant was caught by
+``nosts`` and ``base_ready`` by ``drift``, and the divider's was proved
+equivalent by the check itself. Three survived: the ``drift_busy`` and
+``result_half`` mutants above, and a new one, ``ingress.sv:201``,
+``run_count`` bit 2 stuck at 1 in the compare with 5 that makes one bank
+slice's ``sample_valid``. That one lets a word of the ingress pipeline
+through four cycles early after a start, while the pipeline still holds
+words from before the stop. It has no better test yet.
+
+3.1 Checks against planted faults
+---------------------------------
+
+Every check added for the gated design was seen to fail once on a scratch
+copy of the RTL with one fault planted, while the same run passed on the
+RTL itself. The faults and the failures are listed below.
+
+==================================== ====================================== ===============================================
+Check                                Fault planted                          Failure
+==================================== ====================================== ===============================================
+resets alone with every gate closed  the outbound FIFO's write pointer      ``resets``: words that were never asked for
+(section 1.10)                       clocked by the report gate while the   on ``host_out`` after ``rst_mac_n``
+                                     clear from ``clk_mac`` is high
+writes in every phase (section 1.9)  each working copy loaded at the        ``resetall``: the report of the written
+                                     region's first clock edge after the    reception wrong from its header on; ``nosts``
+                                     start instead of at the start          fails in its replay the same way
+DC offsets (section 1.11)            the DC estimate never loaded or        ``nosts``: ``offset`` first paths three and
+                                     acquiring, only tracking               four taps late in report word 4
+restarts after a stop (section 1.8)  the ingress FIFO's relock keeping the  ``phase``: 11 edges where 12 are due, then 10
+                                     phase compensation of the last lock    where 11 are due
+idle enables (section 1.12)          ``enable_report`` held high            ``workload``: ``enable_report`` not low while
+                                                                            idle, duty 1.000
+==================================== ====================================== ===============================================

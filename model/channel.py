@@ -50,6 +50,10 @@ class Scene:
                                  + 1j * self.rng.standard_normal(count))
         self.samples += dc
 
+    def add_offset(self, dc, start=0, end=None):
+        """Front-end DC offset from sample start to end (exclusive)."""
+        self.samples[start:end] += dc
+
     def add_pattern(self, start, values):
         self.samples[start:start + len(values)] += values
 

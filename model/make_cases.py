@@ -37,6 +37,7 @@ CONFIG_LEAD = 150
 END_SLACK = 1000
 REPORT_SLACK = 2500
 MAC_WORDS = 3
+OFFSET_IDLE = 4000
 
 KEY = 0x5D4C3B2A19087F6E0D1C2B3A49586776
 COUNTER = 0x00000000F1E2D3C4B5A6978800000000
@@ -340,7 +341,9 @@ def case_fullscale():
     phase = (10 * word0) % phy.SYMBOL_SAMPLES
     signal = np.roll(np.tile(pattern, repeats), phase)[:10 * case.words]
     case.scene.add_pattern(0, signal + 1j * signal)
-    values = registers(control=0x10, symbols=1024, settling=0, cir_shift=7, sfd_timeout=2,
+    # Four settling symbols let the DC estimate's acquisition end before the
+    # accumulation, so that no word of it is corrected by one LSB
+    values = registers(control=0x10, symbols=1024, settling=4, cir_shift=7, sfd_timeout=2,
                        detection_multiplier=0x20)
     end = sfd_search_end(word0, values)
     case.schedule('1,024 symbols', values, word0, 0, 40, end)
@@ -433,18 +436,77 @@ def case_tracking():
     return case
 
 
+def case_gapstep():
+    case = Case('gapstep', 'timing tracking whose first step falls on the gap after an SFD that '
+                'ends in a zero chip', words=26000, seed=112)
+    case.new_scene()
+
+    # The drift register reaches one sample at the 104th add. With the RTL's
+    # first despread symbol 36 symbols after the last accumulated one, that
+    # is the add for the gap. The SFD's last chip, a 0, is decided a cycle or
+    # two before that step is taken, and the STS and data must wait for it.
+    # The third path is inverted, so that data taken a sample late fails.
+    word0 = 300
+    frequency = 1037
+    values = registers(control=0x0A, symbols=8, frequency=frequency, scrambler=0x6B2D,
+                       sts_blocks=2, sfd_pattern=SFD_QUICK_END, sfd_timeout=160)
+    fields = dict(payload=payload(8, 90), sts_blocks=2, sts_key=KEY, sts_counter=COUNTER,
+                  scrambler_seed=0x6B2D, phr_free=6, sfd_pattern=SFD_QUICK_END)
+    packet = transmitter.Packet(preamble_symbols=preamble_needed(2, 8) + 82, **fields)
+    waveform = transmitter.build(packet)
+    start = packet_start(word0, 2, 377)
+    case.scene.add_packet(waveform, start, 12 * np.exp(0.7j), ((0, 1.0), (1, 0.9), (2, -0.9)),
+                          drift_ppm(frequency), drift_ppm(frequency))
+    end = (start + waveform.length) // 10 + 1
+    case.scene.add_noise(2.5)
+    case.schedule('gap step', values, word0, 0, 40, end)
+    return case
+
+
 def case_marginal():
     case = Case('marginal', 'PSDU at a low SNR with four RS symbol errors, so that one more '
-                'Viterbi error fails it', words=13000, seed=300)
+                'Viterbi error fails it', words=13000, seed=323)
     case.new_scene()
     word0 = 300
-    values = registers(symbols=8, scrambler=0x3E5D, demodulator_shift=2, sts_minimum=0x40)
+    values = registers(symbols=8, scrambler=0x3E5D, demodulator_shift=1, sts_minimum=0x40)
     fields = dict(payload=payload(16, 70), sts_key=KEY, sts_counter=COUNTER,
                   scrambler_seed=0x3E5D, phr_free=3,
                   rs_symbol_errors=[(1, 0x09), (7, 0x23), (15, 0x34), (27, 0x27)])
-    end = place(case, word0, 2, 8, fields, 455, 2.6 * np.exp(0.35j), ((0, 1.0),))
+    end = place(case, word0, 2, 8, fields, 455, 2.4 * np.exp(0.35j), ((0, 1.0),))
     case.scene.add_noise(2.5)
     case.schedule('marginal', values, word0, 0, 40, end)
+    return case
+
+
+def case_offset():
+    case = Case('offset', 'DC offsets on I and Q that change between two receptions, weak '
+                'first paths', words=20000, seed=111)
+    case.new_scene()
+
+    # Each first path lies just over its threshold, so that a DC residual,
+    # which raises the noise floor, would hide it. The second offset starts
+    # as the first reception ends and holds through the idle time.
+    plans = (
+        ('offset +4, -3', 4, 4 - 3j, ((0, 0.045), (3, 1.0), (6, 0.35))),
+        ('offset -3, +5', 2, -3 + 5j, ((0, 0.08), (4, 1.0))),
+    )
+    start_time = 40
+    word0 = 300
+    previous_end = 0
+    for index, (label, settling, dc, paths) in enumerate(plans):
+        values = registers(control=0x00, settling=settling, scrambler=0x1A2B + index)
+        fields = dict(payload=payload(6, 80 + index), sts_blocks=0,
+                      scrambler_seed=0x1A2B + index, phr_free=index)
+        end = place(case, word0, settling, 16, fields, 301 + 412 * index,
+                    11 * np.exp(1j * (0.4 + 2.0 * index)), paths)
+        case.scene.add_offset(dc, 10 * previous_end, 10 * end)
+        case.schedule(label, values, word0, start_time=start_time, planned_end=end)
+        previous_end = end
+
+        # A long idle before the second reception
+        start_time = end + END_SLACK + OFFSET_IDLE
+        word0 = start_time + START_SLACK
+    case.scene.add_noise(2.5)
     return case
 
 
@@ -460,6 +522,8 @@ CASE_BUILDERS = {
     'drift': case_drift,
     'tracking': case_tracking,
     'marginal': case_marginal,
+    'offset': case_offset,
+    'gapstep': case_gapstep,
 }
 
 

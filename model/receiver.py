@@ -81,6 +81,14 @@ class Latency:
 # The DC estimate that corrects a word is the level after the fifth word before it
 DC_LAG = 5
 
+# Shift of the level update by place against W0: loaded up to W0, then
+# acquisition and tracking. Every gain step starts another acquisition at the
+# fifth word after the last word of its window, whatever the front end's delay.
+DC_ACQUISITION_WORDS = 384
+DC_ACQUISITION_SHIFT = 6
+DC_TRACKING_SHIFT = 10
+DC_RESTART_WORDS = 5
+
 
 class FrontEnd:
     """ADC words after the front-end gain and the DC removal, from word 0."""
@@ -102,6 +110,8 @@ class FrontEnd:
         self.dc_in_phase = 0
         self.dc_quadrature = 0
         self.dc_history = [(0, 0)] * DC_LAG
+        self.dc_word0 = None
+        self.dc_restarts = []
         self.energy = 0
         self.loop_from = None
         self.loop_until = None
@@ -110,6 +120,8 @@ class FrontEnd:
     def start_reception(self, word0, config):
         if word0 < self.done:
             raise ValueError('start word %d lies before generated word %d' % (word0, self.done))
+        self.dc_word0 = word0
+        self.dc_restarts = []
         self.advance(word0)
         self.config = config
         self.pending = [(word0, config.manual_gain)]
@@ -145,6 +157,15 @@ class FrontEnd:
             if stop == window_end:
                 self.window_decision(window_end - 1)
 
+    def dc_shift(self, word):
+        if self.dc_word0 is None or word <= self.dc_word0:
+            return 0
+        if word - self.dc_word0 < DC_ACQUISITION_WORDS:
+            return DC_ACQUISITION_SHIFT
+        if any(0 <= word - start < DC_ACQUISITION_WORDS for start in self.dc_restarts):
+            return DC_ACQUISITION_SHIFT
+        return DC_TRACKING_SHIFT
+
     def process(self, first, stop):
         for change_word, code in list(self.pending):
             if change_word <= first:
@@ -158,7 +179,9 @@ class FrontEnd:
         self.adc_quadrature[first:stop] = adc_quadrature
         self.energy += int(np.abs(adc_in_phase).sum() + np.abs(adc_quadrature).sum())
 
-        # DC removal, word w corrected by the level after word w - 5
+        # DC removal, word w corrected by the level after word w - 5. The
+        # words between receptions load the level too, although the ingress
+        # core side is stopped then, because only the five before W0 are used.
         sums_in_phase = adc_in_phase.sum(axis=1).tolist()
         sums_quadrature = adc_quadrature.sum(axis=1).tolist()
         estimates_in_phase = []
@@ -166,12 +189,14 @@ class FrontEnd:
         m_in_phase = self.dc_in_phase
         m_quadrature = self.dc_quadrature
         history = self.dc_history
-        for s_in_phase, s_quadrature in zip(sums_in_phase, sums_quadrature):
+        for word, (s_in_phase, s_quadrature) in enumerate(zip(sums_in_phase, sums_quadrature),
+                                                          first):
             lagged_in_phase, lagged_quadrature = history[-DC_LAG]
             estimates_in_phase.append((205 * lagged_in_phase + (1 << 18)) >> 19)
             estimates_quadrature.append((205 * lagged_quadrature + (1 << 18)) >> 19)
-            m_in_phase += ((s_in_phase << 8) - m_in_phase) >> 10
-            m_quadrature += ((s_quadrature << 8) - m_quadrature) >> 10
+            shift = self.dc_shift(word)
+            m_in_phase += ((s_in_phase << 8) - m_in_phase) >> shift
+            m_quadrature += ((s_quadrature << 8) - m_quadrature) >> shift
             history.append((m_in_phase, m_quadrature))
             del history[0]
         self.dc_in_phase = m_in_phase
@@ -200,6 +225,7 @@ class FrontEnd:
             change_word = last_word + 1 + self.latency.gain_words
             self.pending.append((change_word, code))
             self.steps.append(change_word)
+            self.dc_restarts.append(last_word + DC_RESTART_WORDS)
 
 
 # ============================================================================

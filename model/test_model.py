@@ -258,6 +258,55 @@ class ReceiverTest(unittest.TestCase):
 
 
 # ============================================================================
+# DC removal
+# ============================================================================
+
+def front_end_after(raw_in_phase, raw_quadrature, word0, symbols=16):
+    front_end = receiver.FrontEnd(raw_in_phase, raw_quadrature, receiver.Latency())
+    values = make_cases.registers(symbols=symbols)
+    front_end.start_reception(word0, reg.Config(values))
+    front_end.advance(raw_in_phase.shape[0])
+    return front_end
+
+
+class DcRemovalTest(unittest.TestCase):
+
+    def test_constant_offset_removed_from_w0(self):
+        words = 2000
+        in_phase = np.full((words, 10), 4, dtype=np.int64)
+        quadrature = np.full((words, 10), -3, dtype=np.int64)
+        front_end = front_end_after(in_phase, quadrature, 300)
+        self.assertEqual(front_end.dc_in_phase, 10240)
+        self.assertEqual(front_end.dc_quadrature, -7680)
+        self.assertFalse(np.any(front_end.clean_in_phase[10 * 300:]))
+        self.assertFalse(np.any(front_end.clean_quadrature[10 * 300:]))
+
+    def test_earlier_words_do_not_matter(self):
+        rng = np.random.default_rng(7)
+        words = 3000
+        word0 = 1200
+        in_phase = np.clip(np.rint(2 + 3 * rng.standard_normal((words, 10))), -32, 31).astype(np.int64)
+        quadrature = np.clip(np.rint(-1 + 3 * rng.standard_normal((words, 10))), -32, 31).astype(np.int64)
+        other_in_phase = in_phase.copy()
+        other_quadrature = quadrature.copy()
+        other_in_phase[:word0 - 5] = 25
+        other_quadrature[:word0 - 5] = -20
+        first = front_end_after(in_phase, quadrature, word0)
+        second = front_end_after(other_in_phase, other_quadrature, word0)
+        self.assertTrue(np.array_equal(first.clean_in_phase[10 * word0:],
+                                       second.clean_in_phase[10 * word0:]))
+        self.assertTrue(np.array_equal(first.clean_quadrature[10 * word0:],
+                                       second.clean_quadrature[10 * word0:]))
+
+    def test_acquisition_then_tracking(self):
+        front_end = receiver.FrontEnd(np.zeros((10, 10), dtype=np.int64),
+                                      np.zeros((10, 10), dtype=np.int64), receiver.Latency())
+        front_end.dc_word0 = 100
+        self.assertEqual([front_end.dc_shift(w) for w in (0, 100, 101, 483, 484, 5000)],
+                         [0, 0, 6, 6, 10, 10])
+
+
+# ============================================================================
 # Committed cases
 # ============================================================================
 
@@ -282,7 +331,7 @@ class CaseFilesTest(unittest.TestCase):
         plan = case.receptions[0]
         reception = receiver.Reception(front_end, reg.Config(plan.values), plan.word0)
         front_end.start_reception(plan.word0, reception.config)
-        _, sums_in_phase, sums_quadrature = reception.accumulate(0, 1024)
+        _, sums_in_phase, sums_quadrature = reception.accumulate(reception.config.settling, 1024)
         for sums in (sums_in_phase, sums_quadrature):
             self.assertEqual(int(sums.min()), -32768)
             self.assertEqual(int(sums.max()), 31744)

@@ -13,6 +13,7 @@ rtl/bank_slice.sv
 rtl/bank_sram.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
+rtl/config_copy.sv
 rtl/config_registers.sv
 rtl/correlator.sv
 rtl/correlator_broadcast.sv
@@ -59,3 +60,4 @@ rtl/sync_bit.sv
 rtl/timing_tracker.sv
 rtl/viterbi_decoder.sv
 tb/danburite_rxb_tb.sv
+tb/enable_duty_monitor.sv
