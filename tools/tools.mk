@@ -29,6 +29,11 @@ layout_timing = LAYOUT_HOOKS=tools/layout_hooks.tcl FLOW_DIR=$(1) STAGE=$(2) MOD
 four_state_sim = $(POPPY) sim --threads 1 --build-threads 4 --timescale 1ns/1ps -nospecify \
 	-f $(1) --top $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
+# Workload run of the testbench with the enable duty monitor bound in:
+# $(call duty_run,FILES,LOG)
+duty_run = $(POPPY) sim --threads 1 --build-threads 4 --timescale 1ns/1ps -nospecify \
+	-f $(1) --top danburite_rxb_tb +test=workload +period_ns=10.016 > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
 # Versions for the tools' README
 tool_versions = $(GATESYN) --version; $(LAYPNR) --version 2>&1 | head -1; \
 	$(POPPY) --version; $(EQCHECK) --version
