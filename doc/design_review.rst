@@ -9,15 +9,19 @@ Danburite-RXB design review
 1 Method
 ========
 
-The architecture plan was reviewed before design work by engineers who had no
-part in it, from the requirements and the plan alone. They worked concrete
-cases through it (area and pin counts against the floorplan, timing budgets
-across boundaries and corners, clock and power plans, and the design's own
-hazards) and reported only faults that they could show with a failing case.
-A second review of the same kind covered the plan again later, and its cases
-are entered as R11 to R16. Each fault below names the fix that is now in the
-Danburite-RXB design plan and the testbench run or flow run that covers it.
-The runs are those of the testbench (``+test=NAME``) and of the flow.
+Each review was made from the requirements and the plan alone, by a
+reviewer who had no part in the design and saw neither the RTL nor the
+testbench. The reviewer worked concrete cases through the plan (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+clock and power plans, and the design's own hazards), recomputed its budgets
+and reported only faults that could be shown with a failing case. The first
+review covered the plan before design work (R1 to R10), a second one the
+plan again later (R11 to R16), a third the change of the regional gating and
+floorplan after the first full pass (R17 to R21), and a fourth the points
+where the gating as built departs from the plan's clock plan (G1 to G8).
+Each fault below names the fix in the Danburite-RXB design plan and the
+testbench run or flow run that covers it. The runs are those of the
+testbench (``+test=NAME``) and of the flow.
 
 2 Findings
 ==========
@@ -80,4 +84,49 @@ R15   After a core reset between packets the next  medium   A packet-open flag o
 R16   A MAC reset during a report or frame leaves  medium   A frame or report dropped by a MAC reset      ``resets`` (MAC reset
       the CIR banks or the PSDU buffer reserved             counts as its last read and releases the      during a frame, then a
       for ever                                              memories (plan 8.4)                           further packet)
+R17   Idle after a report, the outbound pointers   high     Every crossing end on the ``clk_core`` side   ``resets`` (each reset
+      at 9: a MAC reset clears the ``clk_mac``              (pointers, synchronizers, the synchronous     alone with every gate
+      side, but ``u_gate_report`` is closed, the            clear) stays on the ungated tree; only FIFO   closed, then a read and a
+      write pointer gets no edge and the old                storage and datapath are gated (plan 14)      stopped reception)
+      report is sent again
+R18   Working copies loaded region by region: a    high     A start copies every staging register into    ``resetall``, ``nosts``
+      code written during the first-path phase              every working copy in one cycle, with every   (staging writes in every
+      reaches the despreader but not the                    gate that holds a copy opened for it (plan    phase, then an exact
+      correlator, and the packet fails its SFD              8.5)                                          replay)
+R19   The west strip at the 4.7 mm2 outline is     high     STS generator and leading edge moved to the   flow: per-region
+      about 340 um wide for both strips and                 west end of the north band (plan 13.2)        utilization, layout runs
+      would hold the sequencer, configuration,                                                            16 to 23
+      STS and leading edge at 83%
+R20   With the ingress stopped between receptions  medium   Fast acquisition at each start (plan 4.3)     ``nosts`` (case ``offset``
+      the DC estimate is stale; 4 LSB of offset                                                           after a core reset and
+      leaves about 23 in every accumulated bin                                                            after a long idle)
+R21   Gates at their regions pad every trunk       medium   All gates at one hub near the centre of the   flow: clock check on the
+      branch to the farthest (east edge), about             ``clk_core`` sinks, enable registers beside   routed layout (insertion,
+      5.7 ns of insertion                                   it (plan 14)                                  skew, gate spread)
+G1    Gain windows count from the start word W0    none     No fault found (start after a stop, return    ``agc``
+      instead of the free-running timebase                  to accumulation, resets of one domain)
+G2    FIFO pointer distance, lock and phase        low      No fault found in the cases worked; the       ``phase`` (stops and
+      choice decided once after reset and kept              pointer distance survives a stop. An ADC      restarts without a reset);
+      across stops                                          reset released just before a start must make  the ADC reset released in
+                                                            the start wait for the new lock               each cycle before a start
+                                                                                                          is not yet a test
+G3    A gain step after the fast acquisition       medium   The 384 words of fast acquisition start again ``agc`` and the model's DC
+      (word W0 + 500) moves the DC by D and the             at every gain step until the gain is frozen   checks; a case with a DC
+      slow loop leaves 0.91 D at the end of                 (plan 4.3)                                    that follows the gain code
+      settling                                                                                            is not yet written
+G4    A second copy of the accumulator enable      none     No fault found; the copy stands as its own    synthesis netlist
+      for the always-on FIFO logic could be                 register in the netlist                       (``ingress_clock_on``)
+      merged or disagree with the gate
+G5    The ingress shares ``u_gate_accumulator``,   low      None: power only, the gated share is met.     ``make duty``
+      so bank slices and the rotator are clocked            Duty 95% in the workload
+      in every phase but idle
+G6    Enable requests cross from the east strip    none     No fault found; about 3.9 ns of slack at the  flow: routed setup in both
+      to the sequencer in one cycle                         slow corner estimated                         modes
+G7    The correlator's working copy sits on the    none     Not a fault: the control in the north band    flow: nets with pins on
+      north clock, so the south lanes would take            derives a 15-bit code window each cycle for   both sides of the array
+      the code across the array                             the south half (plan 6.2)                     (4 in layout run 23)
+G8    The STS key can be read back by the host     low      None yet: the register map reads every        not covered
+                                                            register back (interface 8); making the key
+                                                            write-only is an interface change for the
+                                                            MAC's firmware
 ===== ============================================ ======== ============================================ ===========================

@@ -26,13 +26,14 @@ sky130_sram_macros). Its size parameter is ``LANES``, the correlator lane count
 ---------
 
 The units and their clock regions are listed below. Regions are the leaves of
-the clock plan in section 14.
+the clock plan in section 14. Each unit holds the working copy of the
+configuration fields that it uses, on its own region's clock (section 8.5).
 
 ==================== ======================= ====================================
 Instance             Region                  Function
 ==================== ======================= ====================================
-``u_ingress``        ADC side, ungated core, capture, FIFO, phase compensation,
-                     accumulator             DC removal, derotator, gain loop
+``u_ingress``        ADC side, accumulator,  capture, FIFO, phase compensation,
+                     ungated FIFO pointers   DC removal, derotator, gain loop
 ``u_accumulator``    accumulator             rotator, ten bank slices
 ``u_correlator``     correlator north, south two broadcast trees, ``LANES`` lanes,
                                              CIR write-back queue
@@ -40,8 +41,9 @@ Instance             Region                  Function
 ``u_leading_edge``   leading edge            peak, noise, back-search, divider
 ``u_decoder``        decoder north, south    despreader, SFD, demodulator,
                                              Viterbi, PHR, RS(63,55), PSDU writer
-``u_host_link``      MAC side, ungated core  FIFOs, parser, report and frame
-``u_config``         ungated core            staging and working registers
+``u_host_link``      MAC side, ungated core, FIFOs, parser, report and frame
+                     report
+``u_config``         configuration           write buffer, staging registers
 ``u_sequencer``      ungated core            phases, enables, bank ownership
 ``u_bank0..9``       ungated core            256x32 SRAM banks
 ``u_psdu_buffer``    ungated core            1024x8 SRAM
@@ -189,17 +191,68 @@ the board's calibrated phase. The timebase of the interface datasheet, section
 --------------
 
 For each of I and Q a 22-bit signed register M follows ten times the DC level
-with eight fraction bits. With s the sum of the ten samples of a word:
+with eight fraction bits. With s the sum of the ten samples of word w and k the
+shift that the table below gives for that word:
 
-* M becomes M + (((s << 8) - M) >>> 10), with >>> an arithmetic shift,
+* M becomes M + (((s << 8) - M) >>> k), with >>> an arithmetic shift,
 * the estimate is e = (205 M + 2^18) >>> 19,
 * each output sample is the input minus e, saturated to -32..31,
 
-where the e that corrects word w comes from M as it stands after word w - 5
-(zero before word 4), which leaves the update loop four words of pipeline.
+where the e that corrects word w comes from M as it stands after word w - 5,
+which leaves the update loop four words of pipeline.
 
-M is cleared by the core reset only, and runs on every word, so the estimate is
-settled before a reception starts.
+The estimate is clocked with the rest of the ingress core side, from the start
+of a reception to its end (section 14), so it acquires again at every start.
+It also acquires again at every gain step until the gain is frozen, because
+the DC that the front end adds moves with its gain. A step decided on window n
+(section 4.5), whose last word is L = W0 + 256n + 255, starts acquisition at
+word A = L + 5, which is the word that enters DC removal in the cycle in which
+``agc_gain`` takes the new code. The shift is set by the word's place against
+the start word W0 and against A as follows.
+
+====================== ===== ==============================================
+Words                  k     Use
+====================== ===== ==============================================
+up to and including W0 0     M is loaded with s << 8
+W0 + 1 to W0 + 383     6     acquisition during gain settling
+A to A + 383           6     acquisition after the gain step at word A
+other words after W0   10    tracking to the end of the reception
+====================== ===== ==============================================
+
+A word that lies in more than one range takes k = 6, so a step during an
+acquisition extends it to A + 383. The circuit counts the words from A, which
+gives the same range because the core side reads one word a cycle.
+
+Word W0 loads M outright, so M from W0 on depends only on the samples of the
+reception and never on an earlier reception or on the cycle in which the core
+side was last stopped. The estimates of words W0 to W0 + 4 come from words
+W0 - 5 to W0 - 1, each taken alone. These words always pass DC removal,
+because a start word lies at least 48 words ahead of the timebase. The core
+reset clears M.
+
+The 384 words of acquisition from W0 end within the default four settling
+symbols (406.4 words). With fewer settling symbols they run on into the
+accumulation. With a constant offset and no noise, M holds the offset exactly
+from W0 on, so the residual at the end of settling is zero whatever the
+earlier level: an offset of +4 LSB on I gives s = 40, M = 10,240 and e = 4
+from word W0 + 5. With noise of sigma LSB rms a sample, the weight of 1/64
+leaves a residual of about 0.028 sigma rms at the end of settling (0.14 LSB at
+5 LSB of noise), and the floor of the shift pulls M down by at most 63, which
+is 0.025 LSB.
+
+A step that moves the DC at the ADC by D leaves a residual of D (63/64)^m after
+m updates at the new gain. Steps lie at least 256 words apart, so at most 1.8%
+of the largest earlier D is left when a step lands, however many steps came
+before. The default four settling symbols hold one window end, so at most one
+step falls in settling. With the new code at the ADC 3 to 20 words after its
+window ends (Danburite-RXB verification, section 1.2), the estimate for the
+first accumulated word, W0 + 406, has had 126 to 143 updates at the new gain,
+and the residual at the end of settling is at most 0.14 D (0.11 D at the
+nominal 7 words). A step during the accumulation restarts it at the next symbol
+boundary, which the new gain can reach with nearly all of D left. The residual
+then falls with a time constant of 64 words, so an accumulation of N symbols
+carries on average at most 0.63 D / N into every bin. At 16 symbols that is
+0.04 D, where tracking at 1/1,024 would carry about 0.5 D.
 
 4.4 Derotator
 -------------
@@ -230,14 +283,17 @@ word must lie within this of the true offset.
 -------------
 
 In automatic mode the gain loop measures E, the sum of |I| + |Q| of the raw
-samples over windows of 256 words aligned to the timebase. At the end of a
-window, E above four times the high bound steps the gain code down by the step
-down, and E below four times the low bound steps it up by the step up, within
-0 to 63. The loop runs from the start word through settling, accumulation,
-correlation and first path, and the code freezes once a first path passes
-detection. In manual mode ``agc_gain`` is the manual code. Each step of the
-code restarts the accumulation at the next symbol boundary with a first-symbol
-write. A code step is 1.5 dB of front-end gain.
+samples over windows of 256 words counted from the start word, so window n
+holds words W0 + 256n to W0 + 256n + 255. The windows start at W0 because the
+ingress core side is stopped between receptions and a window that began before
+the start would be incomplete. At the end of a window, E above four times the
+high bound steps the gain code down by the step down, and E below four times
+the low bound steps it up by the step up, within 0 to 63. The loop runs from
+the start word through settling, accumulation, correlation and first path, and
+the code freezes once a first path passes detection. In manual mode
+``agc_gain`` is the manual code. Each step of the code restarts DC
+acquisition (section 4.3), and the accumulation at the next symbol boundary
+with a first-symbol write. A code step is 1.5 dB of front-end gain.
 
 5 Accumulator and bank map
 ==========================
@@ -285,15 +341,16 @@ The CIR is
 for I and Q alike, with c[j] the code chips and S the frozen sums. Each tap
 is stored as sat16(CIR[k] >>> ``CIR shift``) in each half of its bank word.
 
-The array is split by parity. The north half holds ``LANES``/2 lanes fed from
-the five even banks, the south half the same number fed from the odd banks,
-each by its own 160-bit broadcast tree. A pass reads addresses 0 to 101 from
-all banks, one address a cycle. In pass q, lane m of the half of parity h
-computes tap LANES q + 2m + h, and taps above 1,015 are dropped. A lane takes
-the one or two bins of its half's five that lie at k + 8j for some j, with its
-own chip pointer, and accumulates I and Q in 24 bits. At the end of a pass the
-taps enter the write-back queue, which writes each bank at most once a cycle
-on port 0. Correlation ends only when the queue is empty.
+The array is split by parity into two halves, each a complete correlator for
+the taps of its parity. The north half holds ``LANES``/2 lanes, a 160-bit
+broadcast tree and a write-back queue, all on ``clk_north``, and reads and
+writes only the five even banks. The south half holds the same on
+``clk_south`` and uses only the five odd banks. A pass reads addresses 0 to
+101 from all banks, one address a cycle, and the passes follow each other
+without a gap. In pass q, lane m of the half of parity h computes tap
+LANES q + 2m + h, and taps above 1,015 are dropped. A lane takes the one or
+two bins of its half's five that lie at k + 8j for some j, with its own chip
+pointer, and accumulates I and Q in 24 bits.
 
 In the STS the broadcasts carry the derotated ingress samples of their parity
 instead, and lane l (numbered over both halves so that lag l has the parity of
@@ -304,6 +361,61 @@ its half) accumulates
 where d0 = k_fp - LANES/2, lowered by one where t_sts + d0 would be odd, so
 that the parity of each lag's samples is that of its lane's half. The lags are
 stored as sat16(R[l] >>> ``STS shift``).
+
+6.1 Write-back
+--------------
+
+Each half writes its own taps through its own write-back queue. The pass base
+LANES q is even, so tap k of parity h lies in bank k mod 10 of the same
+parity, and a queue never writes the other row. A queue writes the results of
+five lanes a cycle, one to each of its banks on port 0, so a pass of ``LANES``
+taps is written in ``LANES``/10 cycles, rounded up. The first write of a pass
+comes 8 cycles after the pass reads address 101, while the next pass reads.
+
+Both queues are started by the same pass parameters in the same cycle, so
+they step together. Each has a done register that is set one cycle after its
+last write, and ``correlate_done`` and ``lags_written`` are the AND of the two
+queues' registers, sampled by the sequencer on ``clk_core``. Correlation
+therefore ends only when both queues are empty. The table gives the cycles of
+a correlation at ``LANES`` = 32 (32 passes), counted from its first read.
+
+=================================== ==============
+Event                               Cycle
+=================================== ==============
+first read, pass 0                  0
+first write of pass q               102 q + 109
+last read, pass 31, address 101     3,263
+last write, pass 31                 3,273
+``correlate_done``                  3,274
+=================================== ==============
+
+6.2 Signals between the halves
+------------------------------
+
+No signal passes from one half to the other. The pass control, which holds
+the CIR read address, the code window and the STS sign buffers, runs on
+``clk_north``. Its read address and enable (9 bits) go to the bank slices of
+both rows. The control sends each half the registers listed below, and each
+half takes them straight into registers of its own, so the way to the far
+half has a whole cycle. Each half also keeps its own mode and rotation
+registers, loaded from the sequencer, and its own two sample stages, loaded
+from the ingress. The table gives every input of one half besides its clock
+and the core reset.
+
+================ ========================================================= =====
+Source           Signals                                                   Bits
+================ ========================================================= =====
+own five banks   port 1 read data                                          160
+ingress          derotated samples of the half's parity, I and Q           60
+sequencer        ``correlate_start``, ``correlate_rotation`` bits 3:1,     6
+                 ``lags_start``, ``reception_stop``
+control          phase, coefficient window, first, last and mask flags     15
+control          pass start, address, rotation, count, shift, last pass,   24
+                 STS flag
+================ ========================================================= =====
+
+A half drives only the port 0 write bus of its own five banks (5 enables,
+40 address and 160 data bits) and its two done registers.
 
 7 Leading edge
 ==============
@@ -358,31 +470,36 @@ section 9.3.
 8.1 Phases
 ----------
 
+A reception runs through the phases below. The accumulator region, which
+holds the ingress core side, is on in every phase but idle, so the table lists
+only the other regions.
+
 ================= ==================================================== ==========
-Phase             Action                                               Regions on
+Phase             Action                                               Also on
 ================= ==================================================== ==========
 idle              wait for a start packet                              none
 wait              wait for word W0, gain loop not yet running          none
-settle            gain settling symbols                                acc.
-accumulate        sum symbols into the banks                           acc.
-correlate         CIR into the banks                                   acc., corr.
-first path        leading edge on the CIR; below the threshold, back   acc., l.e.
+settle            gain settling symbols                                none
+accumulate        sum symbols into the banks                           none
+correlate         CIR into the banks                                   corr.
+first path        leading edge on the CIR; below the threshold, back   l.e.
                   to accumulate, else freeze the gain
 SFD search        despread each symbol at k_pk                         dec.
-STS               lag correlation                                      corr., STS,
+STS               lag correlation                                      corr.,
+                                                                       STS, dec.
+STS end           lags into the banks                                  corr.,
                                                                        dec.
-STS end           lags into the banks                                  acc., corr.
-STS first path    leading edge on the lags, divide                     acc., l.e.,
-                                                                       dec.
+STS first path    leading edge on the lags, divide                     l.e., dec.
 data              PHR and PSDU into the PSDU buffer                    dec.
-report            report and CIR window to the host link               acc.
+report            report and CIR window to the host link               none
 frame             frame to the host link, in the background            none
 ================= ==================================================== ==========
 
 Without an STS the phases STS to STS first path are skipped and the divide
-runs on the CIR. The sequencer raises a region's enable one cycle before the
-region's first active cycle and lowers it only in a phase in which nothing
-reads the region's outputs.
+runs on the CIR, with the leading edge on. The sequencer raises a region's
+enable one cycle before the region's first active cycle and lowers it only in
+a phase in which nothing reads the region's outputs. The configuration and
+report regions follow the host link rather than the phase (section 8.5).
 
 8.2 Attempts
 ------------
@@ -418,6 +535,43 @@ The decoder writes the PSDU buffer on port 0, the host link reads it on port
 after the frame has been dropped by a MAC reset, which counts as its last read.
 A packet whose PSDU starts while the previous frame is still being read ends
 with status 0x07 and no frame.
+
+8.5 Region enables
+------------------
+
+Each gate takes its enable straight from its own register in the sequencer,
+and all nine registers are loaded at the same edge. The ingress core side gets
+one more copy of the accumulator enable (``ingress_clock_on``), which its
+ungated FIFO logic reads. The enables are set as follows.
+
+=========================== ============================================================
+Enable                      High in a cycle when
+=========================== ============================================================
+``enable_accumulator``      the phase is not idle, or a start loads the working copies
+``enable_correlator_north`` the phase uses the correlator, or a start loads the copies
+``enable_correlator_south`` the phase uses the correlator
+``enable_sts``              the phase is STS, or a start loads the copies
+``enable_leading_edge``     the phase uses the leading edge, or a start loads the copies
+``enable_decoder_north``    the phase uses the decoder, or a start loads the copies
+``enable_decoder_south``    the phase uses the decoder, or a start loads the copies
+``enable_configuration``    the parser writes, commits or discards staging registers
+``enable_report``           a report, frame or read response is being built, or was
+                            requested in the cycle before
+=========================== ============================================================
+
+A start packet copies every staging register into every working copy in one
+cycle (``config_load``), and that cycle's enables are raised for every region
+that holds a copy, so one reception never mixes two configurations. A start
+that waits for the previous report loads the copies when it arrives. The
+working copies sit in the sequencer (ungated), the ingress (accumulator region,
+and the ``ADC_PHASE`` bit on the ungated FIFO logic), the correlator's north
+half, the STS generator, the leading edge and both decoder halves.
+
+The parser asks for the configuration gate one cycle before each write,
+commit or discard. The report gate opens with the report start or a read
+request and stays open while the builder has work in hand or a release pulse
+to clear, so the builder never stops with a write to the outbound FIFO
+pending.
 
 9 SFD search and tracking
 =========================
@@ -517,6 +671,15 @@ the core reset. After a core reset the parser discards words up to the next
 last word only when that flag was set. When the core side can no longer
 complete a frame, the ``clk_mac`` side ends it with the 0xEE word.
 
+On the core side the parser and the read side of the inbound FIFO are
+ungated. The builder and the storage of the outbound FIFO run on the report
+region's clock, which is on only while a report, frame or read response is
+built. The outbound write pointer, both pointer synchronizers and the
+synchronous clear from the ``clk_mac`` reset stay on the ungated clock, because
+a clear needs an edge: a MAC reset while the report gate is closed must still
+return the write pointer to zero, or the ``clk_mac`` side would see the words
+of an old report again after its reset.
+
 13 Size and floorplan
 =====================
 
@@ -526,79 +689,94 @@ complete a frame, the ``clk_mac`` side ends it with the 0xEE word.
 The lane count was set from synthesis at the slow corner (ss, 100 C,
 1.60 V). At 34 lanes the block came to 91,540 cells, and each lane pair
 costs about 1,370 cells, so 32 lanes come nearest the planned 90,000. The
-table gives the cells by unit at ``LANES`` = 32, the SRAMs apart.
+write-back split by parity and the regional gating of the ingress,
+configuration and report builder brought the block to the figures below
+(synthesis of the RTL at its freeze), the SRAMs apart.
 
 ==================== ======= ============
 Unit                 Cells   Area (um2)
 ==================== ======= ============
-``u_correlator``     31,722  328,850
-``u_ingress``        14,522  157,145
-``u_decoder``        10,224  100,070
-``u_sts_generator``  6,814   58,467
-``u_leading_edge``   6,742   63,042
-``u_config``         5,262   82,763
-``u_accumulator``    4,651   57,104
-``u_host_link``      4,542   65,228
-``u_sequencer``      4,262   42,427
-banks, glue, gates   1,225   8,083
-Total                89,966  963,178
+``u_correlator``     32,050  331,148
+``u_ingress``        15,330  163,621
+``u_decoder``        11,101  111,454
+``u_sts_generator``  7,437   69,111
+``u_leading_edge``   7,021   65,723
+``u_accumulator``    4,636   56,965
+``u_sequencer``      4,410   44,528
+``u_host_link``      4,421   64,280
+``u_config``         3,777   56,523
+banks, copies, glue  2,473   20,039
+Total                92,656  983,392
 ==================== ======= ============
 
-Of the 89,966 cells, 19,517 are registers. The scan swap adds about 9% to
-the cell area and placement repair about 10% more.
+The scan swap adds about 9% to the cell area and placement repair about 12%
+more, so the placed scan netlist of layout run 23 holds 1,216,913 um2.
 
 13.2 Outline
 ------------
 
-The die is 3,020 x 2,120 um (6.40 mm2, aspect 1.42), with a core 10 um
+The die is 2,920 x 2,085 um (6.09 mm2, aspect 1.40), with a core 10 um
 inside its edge. Its parts are set as follows.
 
 * The bank array is two rows of five banks turned by 90 degrees (397.5 x
-  479.8 um each), even banks north, with 110 um channels between the
-  columns and a row pitch of 584.8 um (215 cell rows and eleven met5
-  pitches), so the array spans 2,428.9 x 1,064.6 um from x 425.0 and
-  y 250.2 um.
-* The south band below the array is 250 um high and holds the ADC pins and
-  the ingress.
-* The keep-out is a fifth of the width by a quarter of the height (604 x
-  530 um) in the north-west corner. The passage between it and the array is
-  275 um high.
-* The north band above the array is 805 um high, with the PSDU buffer in its
-  north-east corner 30 um from both edges.
+  479.8 um each), even banks north, all in one orientation with the write
+  side east and the read side west. The columns run in the order of the
+  accumulator's map, banks 0, 4, 8, 2 and 6 in the north row and 1, 5, 9, 3
+  and 7 below them, because bank b adds to the sum that bank b + 4 (mod 10)
+  read. Each channel then holds the read side of one bank and the write side
+  of the bank that takes its data. The channels are 110 um wide and the row
+  pitch is 584.8 um (215 cell rows and eleven met5 pitches), so the array
+  spans 2,428.9 x 1,064.6 um from x 310.0 and y 291.0 um.
+* The south band below the array is 280 um high and holds the ADC pins,
+  the ingress and the odd-tap half of the correlator, which is fenced in a
+  104 um strip along the south row.
+* The keep-out is a fifth of the width by a quarter of the height (584 x
+  521 um) in the north-west corner. The passage between it and the array is
+  208 um high.
+* The north band above the array is 710 um high, with the even-tap half of
+  the correlator fenced in a 162 um strip along the north row, the STS
+  generator and the leading edge at its west end, and the PSDU buffer flush
+  with the core in the north-east corner.
+* The west strip is 300 um wide and the east strip 171 um.
 
-The 56% rule alone would allow a smaller die. Every region of this outline
-lies under 56% (section 13.3), and the densest one, the north band, at 40%.
-The outline is set by routing instead. At 50 um the array channels
-overflowed the global route by 17,572 tracks, because the placer keeps the
-two correlator halves together beside the write-back queue that both feed,
-so the odd banks' read data cross the array in the channels. Fencing the
-halves into their bands doubled the wire length and was dropped. Channels of
-110 um and a passage of 275 um leave the global route under 500 tracks of
-overflow against the derated capacity, with no gcell edge short of tracks,
-and the detailed route closes with no violation. The layout runs record
-each step.
+The 56% rule asks for about 4.7 mm2: the placed scan netlist's 1.22 mm2 of
+cells over 56%, with the macros, their halos and the keep-out, which is the
+specification's die area goal. That outline does not route on met1 to met4.
+Each SRAM blocks all four signal layers over its area, so the signals of
+2.1 mm2 of macros pass only the channels, the row gap, the bands and the
+strips. A channel carries the read data of one bank and the write data of
+the next, about 290 signals at its mouths, against about 130 tracks of met2
+and met4 in 50 um after the router's reserve. At 56% the bands and strips
+also run at 57 to 72% before the tree. Four floorplans at the goal's area
+(layout runs 16 to 19: the plan's outline, the write-back split, the columns
+in the accumulator's order, and a wider aspect) left the global route 92,000
+to 128,000 tracks short, against 628 on the routed layout of run 14. The
+outline was then sized from the route (runs 20 to 23), and 2,920 x 2,085 um
+is the smallest tried whose placement came within the overflow of a layout
+that routed (985 tracks, no gcell edge short of tracks). Its detailed route
+closes with no violation. The layout runs record each step.
 
 13.3 Utilization by region
 --------------------------
 
 Utilization is the placed scan netlist's standard-cell area (taps, fill and
 decap excluded) over the region's free area, which excludes the macros with
-their 10 um halos and the keep-out. Placement is not fenced, so the table
-gives both the cells that the plan assigns to a region and the cells that
-were placed there, from the placement of layout run 14.
+their 10 um halos and the keep-out. Only the correlator halves are fenced,
+so the table gives both the cells that the plan assigns to a region and the
+cells that were placed there, from the placement of layout run 23.
 
 ============ ============ ============ ======== ============ ========
 Region       Free (um2)   Planned      Planned  Placed       Placed
 ============ ============ ============ ======== ============ ========
-West strip   593,454      249,696      42.1%    208,933      35.2%
-Channels     560,475      52,529       9.4%     43,169       7.7%
-South band   697,124      377,137      54.1%    176,487      25.3%
-North band   1,667,523    294,558      17.7%    668,576      40.1%
-East strip   156,151      74,852       47.9%    54,739       35.1%
-Core         3,674,727    1,151,904    31.3%
+West strip   426,095      116,679      27.4%    113,900      26.7%
+Channels     560,475      52,289       9.3%     52,696       9.4%
+South band   791,544      414,900      52.4%    340,256      43.0%
+North band   1,437,255    417,323      29.0%    654,341      45.5%
+East strip   172,311      73,651       42.7%    55,720       32.3%
+Core         3,387,681    1,216,913    35.9%
 ============ ============ ============ ======== ============ ========
 
-Repair buffers, 103,133 um2, belong to no unit and are counted only in the
+Repair buffers, 142,071 um2, belong to no unit and are counted only in the
 core line.
 
 14 Clock plan
@@ -608,33 +786,81 @@ Each functional clock enters at its pin and passes its scan clock mux, which
 stands beside the pin. A trunk of two placed ``clkinv_16`` stages carries
 ``clk_core`` from its mux to one hub at the centre of the ``clk_core``
 sinks, in the array channel between the second and third bank columns. The
-seven regional gates and the root of the ungated tree stand at the hub, so
-every gate takes the trunk at the same time. The leaves of most regions
-spread over much of the die, since placement is not fenced, so gates near
-their leaves would add the way to the farthest gate to every tree. Below each
-gate the tree builder balances the leaves, and delay cells right behind the
-faster gates bring every leaf tree to the latency of the slowest. The
-Danburite-RXB clock plan gives the measured arrivals, skew and insertion
-delay by region. The gates, their leaves and enables are listed below.
+nine regional gates and the root of the ungated tree stand at the hub, with
+the enable registers beside them, so every gate takes the trunk at the same
+time. The leaves of most regions spread over much of the die, since
+placement is not fenced, so gates near their leaves would add the way to the
+farthest gate to every tree. Below each gate the tree builder balances the
+leaves, and delay cells right behind the faster gates bring every leaf tree
+to the latency of the slowest. The Danburite-RXB clock plan gives the
+measured arrivals, skew and insertion delay by region. The gates, their
+leaves and enables are listed below, with the ``clk_core`` flops behind each
+in the synthesized netlist.
 
-============================== ============================ ======================
-Gate                           Leaves                       Enable
-============================== ============================ ======================
-``u_gate_accumulator``         rotator, bank slices         ``enable_accumulator``
-``u_gate_correlator_north``    correlator, even taps        ``enable_correlator_north``
-``u_gate_correlator_south``    correlator, odd taps         ``enable_correlator_south``
-``u_gate_sts``                 STS generator                ``enable_sts``
-``u_gate_leading_edge``        leading edge                 ``enable_leading_edge``
-``u_gate_decoder_north``       Viterbi, RS, PSDU writer     ``enable_decoder_north``
-``u_gate_decoder_south``       despreader, demodulator      ``enable_decoder_south``
-============================== ============================ ======================
+=========================== ======================================= =========================== =====
+Gate                        Leaves                                  Enable                      Flops
+=========================== ======================================= =========================== =====
+``u_gate_accumulator``      ingress core side, rotator, bank slices ``enable_accumulator``      3,309
+``u_gate_correlator_north`` correlator, even taps, working copy     ``enable_correlator_north`` 4,018
+``u_gate_correlator_south`` correlator, odd taps                    ``enable_correlator_south`` 3,263
+``u_gate_sts``              STS generator                           ``enable_sts``                693
+``u_gate_leading_edge``     leading edge                            ``enable_leading_edge``     1,082
+``u_gate_decoder_north``    Viterbi, RS, PSDU writer                ``enable_decoder_north``    1,221
+``u_gate_decoder_south``    despreader, demodulator                 ``enable_decoder_south``      991
+``u_gate_configuration``    write buffer, staging registers         ``enable_configuration``    1,565
+``u_gate_report``           report builder, outbound FIFO storage   ``enable_report``             701
+=========================== ======================================= =========================== =====
 
-The configuration, sequencer, ingress core side and host link core side are
-ungated. They hold 5,826 of the 17,746 ``clk_core`` flops, so 67.2% of the
-flops lie behind a regional gate, against a goal of 90%. The goal cannot be
-met while these units stay ungated, because it allows at most 1,775 ungated
-flops, and the configuration alone holds 2,332 in its staging and working
-copies.
+Always on are the sequencer with its working copy, the host parser, the
+crossing ends on the ``clk_core`` side (the FIFO pointers, their
+synchronizers and the synchronous clears from the other side's reset), the
+ingress FIFO's read pointer, lock and word count, and the core reset
+synchronizer. The SRAM clock pins are ungated too. These hold 1,245 of the
+18,088 ``clk_core`` flops, so 93.1% of the flops lie behind a regional gate,
+against a goal of 90%, and the ungated share of 6.9% stays under the 8% that
+the plan allows. The ungated flops are listed by unit below.
+
+================================ ======
+Unit                             Flops
+================================ ======
+sequencer                           917
+host parser                         158
+ingress FIFO, core side             110
+outbound FIFO, write side            27
+inbound FIFO, read side              27
+ingress output hold-back              3
+core reset synchronizer               2
+ingress ``ADC_PHASE`` copy            1
+================================ ======
+
+No enable is held high to raise the share. In the workload run of the
+testbench, four back-to-back receptions with frames, the enables are high for
+these shares of the ``clk_core`` cycles.
+
+=========================== ======
+Enable                      Duty
+=========================== ======
+``enable_accumulator``      93.2 %
+``enable_correlator_north`` 28.2 %
+``enable_correlator_south`` 28.2 %
+``enable_sts``               3.7 %
+``enable_leading_edge``      1.7 %
+``enable_decoder_north``    50.9 %
+``enable_decoder_south``    50.9 %
+``enable_configuration``     0.2 %
+``enable_report``            0.6 %
+=========================== ======
+
+The accumulator region is on for nearly the whole run because the ingress
+core side must run from each start to the end of its report, and the
+workload starts the next reception as soon as a report has gone.
+
+The ingress FIFO keeps its lock while the ingress core side is stopped, so a
+stop and a start change neither the pointer distance nor the compensation
+choice of section 4.2, and the pin-to-bin latency stays one figure. The gated
+read register is checked against the word count only after an edge of its
+own clock, and the words of the last reception that the gated pipeline still
+holds are not passed on until five edges after a start.
 
 15 Power grid
 =============

@@ -10,20 +10,24 @@ This document fixes the signals between the units of the Danburite-RXB design
 plan, section 1.1, so that each unit can be built and tested alone. Every unit
 has ``clk`` (its region's clock) and ``rst_n`` (its domain's synchronized
 reset, active low, asynchronous assertion). Units with two regions take
-``clk_north`` and ``clk_south``, and the ingress and host link take one clock
-for each side. All outputs between units are registered unless marked
-combinational. A pulse is one cycle of its clock.
+``clk_north`` and ``clk_south``. The ingress takes ``clk_adc``, ``clk`` (the
+ungated core clock of its FIFO pointers and lock) and ``clk_gated`` (the
+accumulator region's clock of its datapath). The host link takes ``clk_mac``,
+``clk`` (parser and FIFO pointers) and ``report_clk`` (the report region's
+clock of the builder and the outbound FIFO storage). All outputs between units
+are registered unless marked combinational. A pulse is one cycle of its clock.
 
 1 Common buses
 ==============
 
-The sample stream leaves the ingress on the ungated core clock, one word a
-cycle, with fixed latency.
+The sample stream leaves the ingress on the accumulator region's clock, one
+word a cycle, with fixed latency.
 
 ================== ===== ======================================================
 Signal             Width Meaning
 ================== ===== ======================================================
-``sample_valid``   1     a word is present (0 while the ingress restarts)
+``sample_valid``   1     a word is present (0 while the ingress restarts and
+                         for five edges after its region starts)
 ``sample_word``    32    timebase index of the word
 ``sample_i``       60    derotated, DC-free I, sample k in bits 6k+5:6k
 ``sample_q``       60    derotated, DC-free Q
@@ -55,14 +59,22 @@ Signal                  Width Meaning
 2 Configuration
 ===============
 
-``u_config`` drives the working copy of every register of the interface
-datasheet, section 8, as named fields. Field names are the register's in
-lower case followed by the field's, for example ``cfg_acquisition_symbols``
-(11 bits), ``cfg_code`` (254 bits, chip j in bits 2j+1:2j), ``cfg_sfd_pattern``
-(32 bits), ``cfg_sts_key`` (128), ``cfg_sts_counter`` (128),
-``cfg_frequency`` (16, signed) and ``cfg_control_sts_present``. They change
-only when ``config_load`` (a pulse from the sequencer at a start) copies the
-staging registers. The host link writes staging registers through
+``u_config`` holds the write buffer and the staging copy of every register of
+the interface datasheet, section 8, on the configuration region's clock. It
+drives the staging fields by name: the register's name in lower case, then
+the field's, after ``staged_``, for example ``staged_acquisition_symbols`` (11
+bits), ``staged_code`` (254 bits, chip j in bits 2j+1:2j),
+``staged_sfd_pattern`` (32), ``staged_sts_key`` (128), ``staged_sts_counter``
+(128), ``staged_frequency`` (16) and ``staged_control_sts_present``.
+
+Every unit that uses a field keeps its own working copy (module
+``config_copy``, reset to the register's reset value) on its own region's
+clock, and uses it under the name with ``cfg_`` in place of ``staged_``. The
+copies load only on ``config_load``, a pulse from the sequencer at a start,
+and every region that holds a copy is enabled in that cycle. The correlator's
+copy (``cfg_code``, ``cfg_scaling_cir_shift``, ``cfg_scaling_sts_shift``) is
+``u_correlator_config`` at the top, on the north half's clock. The host link
+writes staging registers through the signals below.
 
 ======================== ===== ================================================
 Signal                   Width Meaning
@@ -71,6 +83,9 @@ Signal                   Width Meaning
 ``config_write_address`` 6     register address
 ``config_write_data``    32    value
 ``config_commit``        1     make the packet's buffered writes visible
+``config_discard``       1     drop the writes of a cut packet
+``config_access``        1     combinational: a write, commit or discard
+                               follows in the next cycle
 ``config_read_address``  7     staging register (0x40: timebase) to read
 ``config_read_data``     32    combinational read data
 ======================== ===== ================================================
@@ -79,18 +94,23 @@ Signal                   Width Meaning
 =================
 
 The sequencer owns the phase, the timebase of the core (``core_time``, 32 bits,
-counting every ``clk_core`` cycle from the core reset) and the seven enable
+counting every ``clk_core`` cycle from the core reset) and the nine enable
 registers ``enable_accumulator``, ``enable_correlator_north``,
 ``enable_correlator_south``, ``enable_sts``, ``enable_leading_edge``,
-``enable_decoder_north`` and ``enable_decoder_south``, which go straight to the
-gates. It selects the bank port owners with ``port1_owner`` (2 bits:
+``enable_decoder_north``, ``enable_decoder_south``, ``enable_configuration``
+and ``enable_report``, which go straight to the gates, and
+``ingress_clock_on``, a copy of ``enable_accumulator`` for the ingress. It
+selects the bank port owners with ``port1_owner`` (2 bits:
 0 accumulator, 1 correlator, 2 leading edge, 3 host link) and ``port0_owner``
 (1 bit: 0 accumulator, 1 correlator).
 
 ================================ ====================================================
 Unit                             Start, done and results
 ================================ ====================================================
-ingress                          ``rx_word0`` (32), ``derotator_load`` pulse in the
+ingress                          ``ingress_clock_on``; back: ``timebase`` (32,
+                                 combinational, the word at the ingress output)
+                                 with ``timebase_valid``, both ungated;
+                                 ``rx_word0`` (32), ``derotator_load`` pulse in the
                                  cycle before word W0 enters the derotator,
                                  ``gain_run``, ``gain_freeze``; back:
                                  ``gain_step`` pulse, ``ingress_restart`` pulse,
@@ -134,8 +154,12 @@ all units above but ingress      ``reception_stop`` pulse in the first cycle of 
 host link                        ``report_start`` pulse with the report fields;
                                  back: ``report_cir_done`` (CIR window read),
                                  ``frame_released`` pulse (last PSDU read, or frame
-                                 dropped by a MAC reset); ``rx_start_request`` pulse
-                                 with ``rx_start_word`` (32), ``rx_stop_request``
+                                 dropped by a MAC reset), ``report_busy``
+                                 (combinational, builder has work or a pulse to
+                                 clear), ``response_request`` (a read response
+                                 follows); ``rx_start_request`` pulse with
+                                 ``rx_start_word`` (32), ``rx_stop_request``,
+                                 ``config_access``
 ================================ ====================================================
 
 4 Memories
