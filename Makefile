@@ -22,7 +22,7 @@ include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 
 .PHONY: all synth floorplan place place-congestion cts groute route gds picture check-floorplan \
-	check-clock check-flow early bench mutants coverage cases tool-versions FORCE
+	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
 
 all: gds
 
@@ -219,6 +219,14 @@ coverage:
 
 cases:
 	python3 model/make_cases.py
+
+# Share of cycles in which each regional enable is high over the workload.
+# The sign-off bench may not look inside the design, so the monitor runs
+# under the simulator alone.
+duty:
+	@mkdir -p build/duty
+	$(call duty_run,tb/bench.f,build/duty/workload.log)
+	@grep '^FIGURE' build/duty/workload.log
 
 tool-versions:
 	@$(tool_versions)

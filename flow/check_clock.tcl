@@ -56,6 +56,8 @@ set regional_gates {
     leading_edge     u_gate_leading_edge.u_cell
     decoder_north    u_gate_decoder_north.u_cell
     decoder_south    u_gate_decoder_south.u_cell
+    configuration    u_gate_configuration.u_cell
+    report           u_gate_report.u_cell
 }
 
 set faults {}

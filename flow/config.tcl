@@ -43,10 +43,11 @@ set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Floorplan
 # ============================================================================
 
-# Outline set by routing: the array channels and the passage between the
-# keep-out and the array (section 13 of the plan)
-set die_width   3020.0
-set die_height  2120.0
+# Outline set by routing, 1.40:1: the array channels of 110 um that the
+# banks' pins need and the bands that the global route needs (section 13 of
+# the plan, layout runs 16 to 23)
+set die_width   2920.0
+set die_height  2085.0
 set core_margin 10.0
 
 # Loop filter and guard ring of the synthesizer: no cells, no met1 to met4
@@ -55,21 +56,27 @@ set keepout_height [expr {$die_height / 4.0}]
 set keepout_layers {met1 met2 met3 met4}
 
 # Bank array: two rows of five banks turned by 90 degrees, even banks north.
-# The pitch between rows is eleven met5 pitches (see the power grid below),
-# so that both bank rows sit on the same strap phase.
+# The pitch between rows is 215 cell rows and eleven met5 pitches (see the
+# power grid below), so that both bank rows sit on the same strap phase.
+# Bank b adds to the sum that bank b + 4 (mod 10) read, so the columns run
+# in that order and every bank has its write side east and its read side
+# west: each channel holds the read side of one bank and the write side of
+# the bank that takes its data. Only the last column's data goes back to
+# the first, round the array.
+set bank_columns   {0 4 8 2 6}
 set bank_rotation  R90
-set bank_mirrored  MXR90
 set channel_width  110.0
-set array_west     425.0
-set array_bottom   250.0
+set array_west     310.0
+set array_bottom   290.0
 set row_pitch      584.8
 set macro_halo     10.0
 
 # PSDU buffer in the north-east corner, mirrored so that its read port faces
-# the die and not the edge 30 um away, where the read data wires went round
-# the macro and overloaded its outputs
+# the die and not the edge, where the read data wires went round the macro
+# and overloaded its outputs. It lies flush with the core, because rows of
+# less than 14 um beside it get no taps and caught stray cells.
 set psdu_orientation MX
-set psdu_edge_gap    30.0
+set psdu_edge_gap    10.0
 
 # Pins by interface and edge: {ports edge from to} in um along the edge
 set pin_layer_horizontal met3
@@ -157,11 +164,20 @@ set channel_density 20
 # Regions of the floorplan with the cells planned there, by instance name.
 # The first region whose pattern matches takes a cell.
 set regions {
-    west_strip  {u_sequencer.* u_config.* u_sts_generator.* u_leading_edge.* u_reset_* u_clock_mux_*}
+    west_strip  {u_sequencer.* u_config.* u_reset_* u_clock_mux_*}
     channels    {u_accumulator.g_bank* u_bank*}
-    south_band  {u_ingress.* u_accumulator.* {u_correlator.g_half\[1\].*} u_decoder.u_south.*}
-    north_band  {u_correlator.* u_decoder.* u_psdu_buffer*}
+    south_band  {u_ingress.* u_accumulator.* {u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.* u_decoder.u_south.*}
+    north_band  {u_correlator.* u_correlator_config.* u_sts_generator.* u_leading_edge.* u_decoder.* u_psdu_buffer*}
     east_strip  {u_host_link.*}
+}
+
+# Units fenced during placement, each in a strip along its own bank row
+# sized from the units' cell area at the utilization goal. Each correlator
+# half reads and writes only its own row. The placer closes a fence to all
+# other cells, so the rest of each band stays free for them.
+set region_guides {
+    correlator_north  north {{u_correlator.g_half\[0\].*} u_correlator.u_writeback_north.*}
+    correlator_south  south {{u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.*}
 }
 
 # Region boxes around the bank array {x0 y0 x1 y1}: the bands run above and
@@ -193,8 +209,9 @@ set clock_cluster_diameter 500
 set clock_max_skew         0.40
 
 # Slew aimed at on register clock pins at the slow corner, so that they
-# stay under 150 ps at the typical one
-set clock_max_slew         0.20
+# stay under 150 ps at the typical one. An aim of 0.20 ns left the routed
+# insertion at 4.520 ns and 120 to 128 ps at the typical corner.
+set clock_max_slew         0.22
 
 # Trunk from the clk_core mux to the gate hub. Stages stand up to 1,600 um
 # apart, because the wire adds far less delay than another stage would.

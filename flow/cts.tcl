@@ -109,6 +109,32 @@ foreach gate $gates {
     $gate setPlacementStatus PLACED
 }
 
+# Each gate's enable register moves beside it, because the enable path has
+# only the period less the trunk-to-leaf latency. A register that drives
+# more than its gate and the next scan flop stays where the placer put it.
+foreach gate $gates {
+    set enable_net [[$gate findITerm GATE] getNet]
+    if {$enable_net eq "NULL"} {
+        continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+            incr loads
+        }
+    }
+    if {$driver eq "" || $loads != 1 || [$driver findITerm CLK] eq "NULL"} {
+        puts "Enable of [$gate getName] stays: driver [expr {$driver eq {} ? {none} : [$driver getName]}], $loads loads"
+        continue
+    }
+    $driver setLocation $hub_x [expr {$hub_y + [[$gate getMaster] getHeight]}]
+    $driver setPlacementStatus PLACED
+    puts "Enable register [$driver getName] beside [$gate getName]"
+}
+
 # ============================================================================
 # Ungated root
 # ============================================================================

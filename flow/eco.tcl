@@ -52,6 +52,16 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# The placement fences have served their purpose and are no part of the
+# block that integration receives
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # The database and DEF are written before any extraction, which would drop
 # the router's patches
 write_db      $flow_dir/7_eco.odb

@@ -66,15 +66,13 @@ set array_x      [on_grid $array_west $core_x $site_step]
 set south_y      [on_grid $array_bottom $core_y $row_step]
 set north_y      [expr {$south_y + $row_pitch}]
 
-# Even banks in the north row, odd banks in the south row, bank 0 and 1 at
-# the west end. Neighbours are mirrored, so a channel sees either two write
-# sides or two read sides.
+# Even banks in the north row, odd banks in the south row, each odd bank
+# below the even bank one lower
 dict for {index inst} $banks {
-    set column [expr {$index / 2}]
+    set column [lsearch -exact $bank_columns [expr {$index - $index % 2}]]
     set x [expr {$array_x + $column * $column_pitch}]
     set y [expr {$index % 2 == 0 ? $north_y : $south_y}]
-    set orientation [expr {$column % 2 == 0 ? $bank_rotation : $bank_mirrored}]
-    place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $bank_rotation -status FIRM
 }
 
 # ============================================================================

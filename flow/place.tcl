@@ -60,6 +60,58 @@ lappend channel_blockages [create_blockage -max_density $channel_density -region
     [list $array_x0 [lindex $row_edges 1] $array_x1 [lindex $row_edges 2]]]
 
 # ============================================================================
+# Region guides
+# ============================================================================
+
+# A strip runs along the outer edge of its bank row, from the keep-out or
+# the core's edge to the PSDU buffer or the core's edge, and is as deep as
+# its cells need at the utilization goal
+set core_box [$block getCoreArea]
+set psdu_x0  [$core_box xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $psdu_master} {
+        set psdu_x0 [expr {[[$inst getBBox] xMin] - [to_dbu $macro_halo]}]
+    }
+}
+
+foreach {name side patterns} $region_guides {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                lappend members $inst
+                set master [$inst getMaster]
+                set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    if {$side eq "north"} {
+        set x0 [expr {max([to_dbu $keepout_width], [$core_box xMin])}]
+        set x1 [expr {min($psdu_x0, [$core_box xMax])}]
+        set y0 [to_dbu [expr {$array_y1 + $macro_halo}]]
+        set depth [to_dbu [expr {$area / ($utilization_goal * [microns [expr {$x1 - $x0}]])}]]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set x0 [$core_box xMin]
+        set x1 [$core_box xMax]
+        set y1 [to_dbu [expr {$array_y0 - $macro_halo}]]
+        set depth [to_dbu [expr {$area / ($utilization_goal * [microns [expr {$x1 - $x0}]])}]]
+        set y0 [expr {$y1 - $depth}]
+    }
+    set guide [odb::dbRegion_create $block $name]
+    odb::dbBox_create $guide $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $guide $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "Region guide %-18s %6d cells %9.0f um2 at %7.1f %7.1f to %7.1f %7.1f" $name [llength $members] $area \
+              [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

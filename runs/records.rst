@@ -225,6 +225,67 @@ The flow's own checks passed on run 15 (setup +0.026 ns, hold +0.077 ns, no
 router violation), and its clock check gave 4.882 ns of insertion, 0.467 ns
 of skew and 0.001 ns of gate spread at the slow corner.
 
+2.11 Outline at the 56% goal (runs 16 to 23)
+--------------------------------------------
+
+The die area goal of the specification is 4,700,000 um2, the outline that
+56% utilization gives. Three floorplans at that area were judged by a global
+route of the placement, and each overflowed by about 100 times what a
+routable layout shows on the same measure.
+
+Run 16 took the plan's outline (2,565 x 1,830 um, 50 um channels, a 53 um
+gap between the bank rows) with run 15's netlist. The core came to 57.0% and
+the strips to 69%, the global route lacked 106,929 tracks, and the router
+reported 34% of the die above what detailed routing can fill. The worst
+placed path (-4.161 ns) was a host-link net with 3.5 ns of slew in a 10 um
+sliver between the PSDU buffer and the core edge, so the buffer now sits
+flush with the core.
+
+Run 17 split the write-back queue by parity in the RTL and fenced each
+correlator half into a strip along its own bank row, sized at 56% from its
+cell area. Only 23 nets now have pins both above and below the array (about
+the same as before), and the overflow did not fall: 107,704 tracks, 23,489 of
+them in the channels and 13,418 between the rows. The congestion picture
+(runs/congestion_run17.png) shows every channel and the row gap over
+capacity along their whole length. The cause is the banks' own traffic. A
+sky130 SRAM of this size blocks met1 to met4 over its whole area, and each
+bank's write side takes the sum that the accumulator forms from the read
+data of bank b + 4 (mod 10), two columns away, so 320 bits ran across the
+array in the row gap.
+
+Run 18 orders the columns by that map (0 4 8 2 6 in the north row and 1 5 9
+3 7 below them) and turns every bank the same way, write side east and read
+side west. Each channel then holds the read side of one bank and the write
+side of the bank that takes its data, and only the last column's data go
+back round the array. The gap between the rows fell from 13,418 to 3,952
+tracks of overflow and placed setup from -2.115 to -0.672 ns, but the
+channels stayed at 23,177 and the whole die at 92,464. Run 19 widened the
+die to 1.45:1 (2,610 x 1,800 um) to give the strips, which were densest,
+45 um more: the bands lost height and the overflow rose to 128,230.
+
+============ ====== ============ ========== ============== ==========
+Run          Die    Channels     Core use   Overflow       Placed WNS
+============ ====== ============ ========== ============== ==========
+16           4.69   50 um        57.0%      106,929        -4.161
+17           4.69   50 um        57.1%      107,704        -2.115
+18           4.69   50 um        56.9%      92,464         -0.672
+19           4.70   50 um        56.9%      128,230        -2.569
+20           6.00   80 um        35.8%      6,201          -0.412
+21           5.40   70 um        43.4%      26,812         -1.194
+22           5.88   110 um       37.8%      4,235          -0.903
+23           6.09   110 um       35.9%      985            -0.145
+============ ====== ============ ========== ============== ==========
+
+The die is in mm2. A channel carries the read data of one bank and the
+write data of the next, about 290 signals at its mouths, and 50 um of met2
+and met4 offer about 130 tracks after the router's 20% reserve. At 56% the
+bands and strips between the blocked banks also run at 57 to 72% before the
+tree, where a flat sky130 block of this kind stops routing on four layers.
+The goal therefore stays open after runs 16 to 19. Runs 20 to 23 sized the
+outline from the route instead, and run 23 (2,920 x 2,085 um, 6.09 mm2,
+aspect 1.40) is the smallest that came within the overflow of run 14's
+routed layout, with 5% less area than run 15.
+
 3 Own checks seen to fail
 =========================
 

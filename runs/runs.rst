@@ -52,7 +52,38 @@ Run   Change                           Stage   Setup          Hold           Ove
       padding, PSDU buffer mirrored                                                                   (placed)
 15    slew and load repair of the      eco     0.026 / 1.933  0.077 / 0.077  377 (113)          0     1,141,247
       test-mode net                                                                                   (placed)
+16    die 2,565 x 1,830 um (4.69 mm2), place   -4.161         n/a            106,929 (20,847)   n/a   1,179,782
+      50 um channels, run 15's netlist
+17    write-back split by parity,      place   -2.115         n/a            107,704 (23,489)   n/a   1,186,044
+      halves fenced along their rows
+18    as 17, columns in read-to-write  place   -0.672         n/a            92,464 (23,177)    n/a   1,182,985
+      order, one orientation
+19    as 18, die 2,610 x 1,800 um      place   -2.569         n/a            128,230 (24,802)   n/a   1,184,432
+20    as 18, die 2,900 x 2,070 um,     place   -0.412         n/a            6,201 (2,793)      n/a   1,184,029
+      80 um channels
+21    as 18, die 2,750 x 1,965 um,     place   -1.194         n/a            26,812 (13,522)    n/a   1,191,535
+      70 um channels
+22    regional gating in the RTL, die  place   -0.903         n/a            4,235 (561)        n/a   1,208,095
+      2,920 x 2,015 um, 110 um
+      channels
+23    as 22, die 2,920 x 2,085 um      eco     0.175 / 1.536  0.114 / 0.114  985 (196) placed,   0     1,216,913
+                                                                             2,408 routed             (placed)
+24    clock slew aim 0.22 ns, enable   eco     0.030 / 4.762  0.104 / 0.048  8,844 (1,334)      0     1,210,736
+      registers at the hub, DC                                                                        (placed)
+      acquisition after gain steps
 ===== ================================ ======= ============== ============== ================== ===== ==========
+
+From run 16 on, a floorplan is judged by a global route of the placement
+before the trees (``make place-congestion``), and its overflow is given in
+the table. The same measure gave 628 tracks on the placement of run 14.
+Runs 16 to 21 used the netlist with the split write-back and without the
+regional gating of the configuration, report and ingress (90,654 cells; run
+16 the netlist of run 15), runs 22 and 23 the gated RTL (92,423 cells) and
+run 24 the RTL with DC acquisition after gain steps (92,656 cells). Run 24's
+global route left 8,844 tracks over the derated capacity where run 23 left
+2,408 on almost the same netlist; its detailed route still closed with no
+violation. Its clock check gave 4.515 ns of insertion (4.520 in run 23),
+0.585 ns of skew and 93.1% of the clk_core flops behind a regional gate.
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record

@@ -23,10 +23,15 @@ from collections import defaultdict
 # Targets
 # ============================================================================
 
-# Utilization may exceed the goal by this many points, and the densest region
-# must come within LOOSE_POINTS of it, or the outline is larger than needed
+# The core and the densest region must come within a point of the goal, and
+# no region may exceed it by more, or the outline is larger or smaller than
+# the goal asks
 OVER_POINTS = 1.0
-LOOSE_POINTS = 8.0
+LOOSE_POINTS = 1.0
+
+# Aspect of the outline, width over height
+ASPECT = 1.4
+ASPECT_TOLERANCE = 0.05
 
 CHANNEL_TOLERANCE = 1.0
 MIN_HALO = 10.0
@@ -45,7 +50,7 @@ CLOCK_ENTRY_SPAN = 100.0
 SETTING_NAMES = [
     "design_top", "tech_lef", "cell_lef", "pdk_ref", "bank_master", "psdu_master",
     "die_width", "die_height", "keepout_width", "keepout_height", "keepout_layers",
-    "macro_halo", "channel_width", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
+    "macro_halo", "channel_width", "bank_columns", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
     "regions",
 ]
 
@@ -362,9 +367,12 @@ def check_floorplan(design, masters, settings, report):
     components = design["components"]
 
     # Outline
-    report.item("outline", abs(die[2] - die[0] - width) < 0.01 and abs(die[3] - die[1] - height) < 0.01,
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.item("outline", abs(die[2] - die[0] - width) < 0.01 and abs(die[3] - die[1] - height) < 0.01
+                and abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                 "die %.1f x %.1f um, settings %.1f x %.1f um, aspect %.2f"
-                % (die[2] - die[0], die[3] - die[1], width, height, (die[2] - die[0]) / (die[3] - die[1])))
+                % (die[2] - die[0], die[3] - die[1], width, height, aspect)
+                + ", goal %.2f within %.2f" % (ASPECT, ASPECT_TOLERANCE))
 
     # Keep-out
     keep = (die[0], die[3] - float(settings["keepout_height"]), die[0] + float(settings["keepout_width"]), die[3])
@@ -414,34 +422,38 @@ def check_floorplan(design, masters, settings, report):
     report.item("bank_orientation", turned,
                 "orientations %s" % " ".join("%d:%s" % (i, orients[i]) for i in sorted(orients)))
 
-    north = [boxes[i] for i in range(0, BANK_COUNT, 2)]
-    south = [boxes[i] for i in range(1, BANK_COUNT, 2)]
-    rows_ok = (len({box[1] for box in north}) == 1 and len({box[1] for box in south}) == 1
-               and north[0][1] > south[0][3]
-               and all(a[2] <= b[0] for a, b in zip(north, north[1:]))
-               and all(a[2] <= b[0] for a, b in zip(south, south[1:]))
-               and all(abs(n[0] - s[0]) < 0.01 for n, s in zip(north, south)))
+    # Columns west to east in the order of the settings, each odd bank below
+    # the even bank one lower
+    order = [int(v) for v in tcl_list(settings["bank_columns"])]
+    north = sorted(range(0, BANK_COUNT, 2), key=lambda i: boxes[i][0])
+    south = sorted(range(1, BANK_COUNT, 2), key=lambda i: boxes[i][0])
+    rows_ok = (north == order and south == [i + 1 for i in order]
+               and len({boxes[i][1] for i in north}) == 1 and len({boxes[i][1] for i in south}) == 1
+               and boxes[north[0]][1] > boxes[south[0]][3]
+               and all(abs(boxes[n][0] - boxes[s][0]) < 0.01 for n, s in zip(north, south)))
     report.item("bank_rows", rows_ok,
-                "even banks north at y %.2f, odd banks south at y %.2f, columns west to east"
-                % (north[0][1], south[0][1]))
+                "north row %s, south row %s west to east, settings %s"
+                % (" ".join(map(str, north)), " ".join(map(str, south)), " ".join(map(str, order))))
 
-    # The write port sits on one side of each bank; a channel must face two
-    # write sides or two read sides, alternating across the array
+    # Bank b adds to what bank b + 4 (mod 10) read, so each bank must have
+    # its write side east and its read side west, and the bank east of it
+    # must be b + 4. Each channel then holds one read side and the write side
+    # that takes its data.
     channels_ok = True
     details = []
-    for column in range(4):
-        for row in (0, 1):
-            left = banks[2 * column + row][1]
-            right = banks[2 * column + 2 + row][1]
-            left_side = "write" if "east" in pin_side(left, masters, "din0") else "read"
-            right_side = "write" if "west" in pin_side(right, masters, "din0") else "read"
-            expected = "write" if column % 2 == 0 else "read"
-            gap = placed_box(right, masters)[0] - placed_box(left, masters)[2]
-            if left_side != expected or right_side != expected or abs(gap - float(settings["channel_width"])) > CHANNEL_TOLERANCE:
-                channels_ok = False
-            if row == 0:
-                details.append("%s/%s %.2f um" % (left_side, right_side, gap))
-    report.item("bank_channels", channels_ok, "channels west to east: " + ", ".join(details))
+    for row in (north, south):
+        for column, index in enumerate(row):
+            comp = banks[index][1]
+            sides_ok = pin_side(comp, masters, "din0") == {"east"} and pin_side(comp, masters, "dout1") == {"west"}
+            channels_ok &= sides_ok
+            if column + 1 < len(row):
+                neighbour = row[column + 1]
+                gap = boxes[neighbour][0] - boxes[index][2]
+                channels_ok &= neighbour == (index + 4) % BANK_COUNT
+                channels_ok &= abs(gap - float(settings["channel_width"])) <= CHANNEL_TOLERANCE
+                if row is north:
+                    details.append("%d->%d %.2f um" % (neighbour, index, gap))
+    report.item("bank_channels", channels_ok, "read side to write side, west to east: " + ", ".join(details))
 
     keep_clear = True
     grid_ok = True
@@ -520,8 +532,8 @@ def check_utilization(design, masters, settings, report, array, keep, blocked):
 
     core_free = area(core) - sum(area(overlap(b, core)) for b in blocked)
     core_use = 100.0 * total_cells / core_free
-    report.item("utilization", core_use <= goal + OVER_POINTS,
-                "%.1f%% (%.0f um2 of cells over %.0f um2), goal %.0f%%" % (core_use, total_cells, core_free, goal))
+    report.item("utilization", abs(core_use - goal) <= OVER_POINTS,
+                "%.1f%% (%.0f um2 of cells over %.0f um2), goal %.0f%% within %.0f point" % (core_use, total_cells, core_free, goal, OVER_POINTS))
 
     uses = {region: 100.0 * cells[region] / free[region] for region in boxes if free[region] > 0}
     for region in boxes:
@@ -530,7 +542,7 @@ def check_utilization(design, masters, settings, report, array, keep, blocked):
                     "%.1f%% (%.0f um2 of cells over %.0f um2)" % (use, cells[region], free[region]))
     densest = max(uses, key=uses.get)
     report.item("outline_fit", uses[densest] >= goal - LOOSE_POINTS,
-                "densest region %s at %.1f%%, within %.0f points of the goal" % (densest, uses[densest], LOOSE_POINTS))
+                "densest region %s at %.1f%%, within %.0f point of the goal" % (densest, uses[densest], LOOSE_POINTS))
 
 
 def check_pins(design, settings, report, keep):
