@@ -12,8 +12,9 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block: the bank array in the middle, the PSDU
-buffer in the north-east corner and the keep-out in the north-west corner.
+The picture shows the routed block of layout run 24: the bank array in the
+middle, the PSDU buffer in the north-east corner and the keep-out in the
+north-west corner.
 
 ## Documents
 
@@ -34,13 +35,15 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean checkout. It runs the sign-off bench and
-mutants, coverage, synthesis, the layout flow from floorplan to the routed
-repair, the GDS merge, the early sign-off on the placed design, the
+which `.ci/run` calls on a clean checkout. It runs the sign-off bench,
+mutants and coverage beside synthesis, the layout flow from floorplan to the
+routed repair, the GDS merge, the early sign-off on the placed design, the
 project's own floorplan, flow, clock, scan-chain, scan-shift and reset
 checks, and the equivalence check of the final netlist against the RTL.
-`make gds` alone builds the layout; `make bench` runs the testbench under
-sign-off.
+`make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
+netlists, SPEF, integration SDCs), `make duty` the enable duties of the
+workload, and `make signoff` rebuilds everything, makes the views, runs the
+own checks and the whole sign-off command.
 
 The project needs:
 
@@ -55,83 +58,65 @@ The project needs:
   and the sky130hd platform files in `$FLOW_HOME`.
 
 `build/` holds every output and is rebuilt from committed files. A stage is
-redone when the content of its inputs changes. On this machine `make ci`
-took 38 minutes from a clean checkout.
+redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 54aba33: layout run 14 of
-runs/runs.rst and the whole sign-off run of 2026-12-23 on it
-(`signoff run signoff/danburite_rxb.toml --record`), whose figures stand
-in runs/signoff.csv. Excerpts of its report are in runs/signoff_excerpts.txt.
+The block is not signed off. The layout figures below come from commit
+d9c96bb (layout run 24 of runs/runs.rst, RTL of commit 8f8e809); no whole
+sign-off has run on it, and `make signoff` has not been run. The last whole
+sign-off (`signoff run signoff/danburite_rxb.toml --record`, figures in
+runs/signoff.csv) ran on layout run 15 of the earlier RTL and outline
+(3,020 x 2,120 um): SIGNOFF FAIL with 28 checks passed, among them DRC, LVS,
+slack at all corners (setup +0.120 ns, hold +0.060 ns), crossings,
+electrical, antennas, IR drop, power (220 mW), gate-level bench, rtl and
+equivalence; it failed only the die area goal, which signoff/pending lists.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Synthesized cells, `LANES` nearest 90,000 | about 90,000 | 89,966 at `LANES` = 32 | synthesis, plan 13.1 |
-| Setup, routed, functional mode | 0 ns at ss 100 C | +0.049 ns | flow report, run 14 |
-| Hold, routed, both modes | 0 ns at ff | +0.068 ns | flow report, run 14 |
-| Setup, placed, both modes | -0.50 ns | -0.226 ns (func), +7.789 ns (shift) | flow report, run 14 |
-| Global route overflow in the array channels (R6) | none | 111 tracks over the derated capacity, no gcell edge short of tracks | run 14 |
-| Router DRC | 0 | 0 | run 14 |
-| Region utilization (R10) | 56% each | 40.1% at most (north band) | plan 13.3 |
-| Outline from the densest region at 56% | 56% | 40.1%: the outline is set by routing | plan 13.2 |
-| clk_core insertion delay | 4.5 ns | 4.887 ns (ss), 1.978 ns (ff) | clock check, run 14 |
-| clk_core skew | 0.6 ns | 0.475 ns (ss) | clock check, run 14 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | clock check, run 14 |
-| clk_core flops behind a regional gate | 90% | 67.2% | clock check, run 14 |
+| Synthesized cells | about 90,000 | 92,656 at `LANES` = 32 | synthesis, plan 13.1 |
+| Setup, routed, both modes | 0 ns at ss | +0.030 ns (func), +2.034 ns (shift) | flow audit, run 24 |
+| Hold, routed, both modes | 0 ns at ff | +0.104 ns (func), +0.103 ns (shift) | flow audit, run 24 |
+| Router DRC | 0 | 0 | run 24 |
+| clk_core insertion delay | 4.5 ns | 4.515 ns (ss), 1.883 ns (ff) | clock check, run 24 |
+| clk_core skew | 0.6 ns | 0.585 ns (ss) | clock check, run 24 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | clock check, run 24 |
+| clk_core flops behind a regional gate | 90% | 93.1% (16,843 of 18,088) | clock check, run 24 |
+| Die area | 4,700,000 um2 | 6,088,200 um2 (2,920 x 2,085 um, aspect 1.40) | plan 13.2 |
+| Utilization, core and densest region | 56% | 35.7%, north band 44.8% | floorplan check, run 24 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
-| Coverage, lines and branches | 90% | 98.4% of lines, 96.7% of branches | sign-off coverage |
-| Twelve bench runs in Verilator | under 40 s | 65 s on a loaded machine, not yet timed on a quiet one | sign-off bench |
-| Static IR drop | 3% | 2.13% (38.4 mV), 220 mW in the workload | sign-off ir |
-| Sign-off verdict | SIGNOFF PASS | FAIL on run 14: 27 checks passed, crossings and electrical failed (both mended since, see below) | whole sign-off |
+| Twelve bench runs in Verilator | under 40 s | 32.8 s | sign-off bench |
+| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off mutants |
+| Coverage, lines and branches | 90% | 98.4%, 96.7% | sign-off coverage |
 
 ## Closed and open
 
-Closed, each with the run or test named above:
-
-- The full-size RTL, the reference model, the testbench (twelve runs) and
-  the mutants check, all in CI.
-- Floorplan, placement, the planned clock trunk and gate hub, global and
-  detailed routing, the routed repair stage, the GDS merge and the routed
-  picture, with timing met in both modes at both corners.
-- The project's own checks: floorplan, flow pass rules, clock, scan-chain
-  trace and shift simulation through all sixteen chains, four-state reset
-  check on RTL and routed netlist, and the equivalence of the routed netlist
-  to the RTL. Each was seen to fail once on a bad input (runs/records.rst,
-  section 3).
+Closed: the regional gating (nine gates at one hub, 93.1% gated), the
+write-back split by parity, the DC acquisition at each start and gain step,
+the review findings R17 to R21 and G1 to G8 (doc/design_review.rst), the
+bench time, two of the five surviving mutants, the hand-off views and the
+`make signoff` target.
 
 Open, each listed in signoff/pending:
 
-- The clk_core insertion delay is 4.887 ns against 4.5 ns. It trades against
-  the sign-off's 150 ps clock-pin slew (records 2.8).
-- 67.2% of the clk_core flops lie behind a regional gate against 90%. The
-  units that the plan leaves ungated hold too many flops for the goal (plan
-  14), so the plan has to change for this to close.
-- The outline is set by routing, and the densest region is at 40.1%, far
-  under the 56% from which the outline was to be derived (plan 13.2).
-- The array channels still hold 111 tracks over the derated capacity of the
-  global router, though none is short of tracks and the detailed route is
-  clean.
-- The bench's run time under 40 s is not shown on a quiet machine.
-- Five mutants survive with their better tests not yet written, and some
-  coverage gaps need new cases (doc/verification.rst).
-
-The whole sign-off of run 14 ended in SIGNOFF FAIL with 27 checks passed.
-Its two failing checks were mended after it: a crossing of the core reset
-into the capture side's synchronizer was not listed (configuration,
-rechecked on the same layout with `--only crossings`), and six pins of the
-test-mode net were over the slew limit (mended in layout run 15, commit
-e5d86e7). On run 15, `signoff run signoff/danburite_rxb.toml --only
-structure,crossings,electrical,slack,clocks,routing,antenna,placement,drc,lvs,equiv`
-passed structure, placement, crossings, antennas, equivalence, electrical,
-slack, clocks, routing and LVS; its DRC had not finished when this was
-written. No whole sign-off has run on run 15 yet, so the block is not
-signed off.
+- The die area goal: four floorplans at 4.7 mm2 (layout runs 16 to 19)
+  overflowed the global route by 92,000 to 128,000 tracks, because the banks
+  block all four signal layers; the outline is set by routing at 6.09 mm2,
+  so utilization is 35.7% against 56% (runs/records.rst 2.11).
+- clk_core insertion 4.515 ns against 4.5 ns.
+- The flow audit reads the PSDU buffer, flush with the core corner, as
+  outside the core; not yet explained.
+- The shift-mode timing model at ss misses the views check by up to 60 ps.
+- No whole sign-off on layout run 24; three mutants survive with reasons
+  (doc/verification.rst), a case with a gain-dependent DC offset is not yet
+  written (review G3), and the model counts gain windows from multiples of
+  256 words where the RTL counts them from W0 (masked in the `agc` case).
 
 ## RTL freeze
 
-The RTL is frozen at commit a15403b, which set `LANES` to 32. From there an
-RTL change needs a reason from a report, a review or a failing test; the
-gated share above is such a report, and waits for a decision on the plan.
-The outline that the runs derive is 3,020 x 2,120 um (6.40 mm2), in
-doc/plan.rst section 13.2.
+The RTL was frozen at commit a15403b (`LANES` = 32) and changed since with
+reasons: commit 23a6f66 split the correlator's write-back by parity (the
+global-route overflow of layout runs 2 to 8 and the outline miss), and
+commit 8f8e809 added the regional gating and the DC acquisition (the clock
+check's 67.2% gated share of run 14 and review findings R17, R18, R20 and
+G3). The RTL is now frozen at commit 8f8e809.
