@@ -213,12 +213,17 @@ set clock_max_skew         0.40
 # insertion at 4.520 ns and 120 to 128 ps at the typical corner.
 set clock_max_slew         0.22
 
+# Levels of each leaf tree whose nets take the wide-spacing rule. The upper
+# half holds the long wires across the channels and bands.
+set clock_ndr_levels       half
+
 # Trunk from the clk_core mux to the gate hub. Stages stand up to 1,600 um
 # apart, because the wire adds far less delay than another stage would.
 set trunk_clock          clk_core
 set clock_trunk_cell     sky130_fd_sc_hd__clkinv_16
 set clock_trunk_distance 1600.0
 set clock_hub_clearance  20.0
+set scan_clock           clk_scan
 
 # Delay cells behind the faster leaf trees, longest first
 set clock_pad_cells {

@@ -196,7 +196,8 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew \
+    -apply_ndr $clock_ndr_levels
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -262,6 +263,31 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set driven [$block findNet clk_core_trunk_${stage}_clock]
     puts [format "Trunk stage %-24s at %8.1f %8.1f" [$inst getName] $x $y]
 }
+
+# The trunk's long wire to the hub takes the tree's wide-spacing rule, so
+# that coupling to its neighbours does not slow every gate's edge
+set clock_ndr [lindex [$block getNonDefaultRules] 0]
+if {$clock_ndr eq ""} {
+    error "the tree builder made no non-default rule for the trunk"
+}
+foreach net [concat [list $trunk_net] [lmap stage $trunk_stages {$block findNet ${stage}_clock}]] {
+    $net setNonDefaultRule $clock_ndr
+}
+
+# ============================================================================
+# Scan clock port
+# ============================================================================
+
+# clk_scan runs from its west port to the three clock muxes. A buffer at the
+# port keeps that wire inside the block, so the hand-off timing model, which
+# holds a port's load lumped, sees the same scan clock arrival as flat timing.
+set scan_net [$block findNet $scan_clock]
+set scan_port [lindex [$scan_net getBTerms] 0]
+lassign [$scan_port getFirstPinLocation] found scan_x scan_y
+set scan_buffer [insert_driver $clock_root_buffer $scan_net \
+                     [microns $scan_x] [microns $scan_y] ${scan_clock}_port_buffer]
+[$block findNet ${scan_clock}_port_buffer_clock] setNonDefaultRule $clock_ndr
+puts "Scan clock buffer [$scan_buffer getName] beside $scan_clock"
 
 # Cells made in the database itself get no supply pins until the grid's
 # connection rules are applied again
@@ -357,7 +383,7 @@ detailed_placement
 foreach name [concat $trunk_stages $clock_pads] {
     [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [concat $trunk_stages $clock_pads [list [$ungated_inst getName]] \
+set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $clock_pads [list [$ungated_inst getName]] \
                     [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement
 

@@ -91,12 +91,16 @@ if {[llength $psdu] != 1} {
 set psdu [lindex $psdu 0]
 set psdu_width  [microns [[$psdu getMaster] getWidth]]
 set psdu_height [microns [[$psdu getMaster] getHeight]]
-set psdu_x [on_grid [expr {$die_width - $psdu_edge_gap - $psdu_width}] $core_x $site_step]
-set psdu_y [on_grid [expr {$die_height - $psdu_edge_gap - $psdu_height}] $core_y $row_step]
-if {$psdu_x + $psdu_width > $die_width - $core_margin || $psdu_y + $psdu_height > $die_height - $core_margin} {
-    set psdu_x [expr {$psdu_x - $site_step}]
-    set psdu_y [expr {$psdu_y - $row_step}]
+# Snap down onto the site and row grid, so that the buffer ends inside the
+# core's last whole site and row (the core ends short of the margin by up to
+# one site and one row)
+proc down_grid {value origin step} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
 }
+set core_xmax [microns [$core_box xMax]]
+set core_ymax [microns [$core_box yMax]]
+set psdu_x [down_grid [expr {min($die_width - $psdu_edge_gap, $core_xmax) - $psdu_width}] $core_x $site_step]
+set psdu_y [down_grid [expr {min($die_height - $psdu_edge_gap, $core_ymax) - $psdu_height}] $core_y $row_step]
 place_inst -name [$psdu getName] -location [list $psdu_x $psdu_y] -orientation $psdu_orientation -status FIRM
 
 foreach inst [concat [dict values $banks] [list $psdu]] {
