@@ -28,105 +28,108 @@ testbench (``+test=NAME``) and of the flow.
 
 The table lists each fault with its failing case, severity, fix and cover.
 
-===== ============================================ ======== ============================================ ===========================
-Case  Failing case                                 Severity Fix                                          Test or run
-===== ============================================ ======== ============================================ ===========================
-R1    A fixed bin-to-bank map puts 102 bins in     high     Bins move with the symbol: bin n of symbol s  ``bankmap`` (lengths 1, 2,
-      six banks, which need 102 read-modify-writes          goes to bank (n + 6s) mod 10 and is read      5, 64 over the five
-      in 101.6 cycles; stalling gives 994.5 Msps            from bank (lane + 4) mod 10 (plan 5)           rotations, all taps),  
-                                                                                                          ``workload``
-R2    At 10 ppm the baseband turns 23.8 degrees a  high     Derotator after DC removal, frequency word    ``carrier`` (0, +20, -40
-      symbol and a 16-symbol sum keeps 0.87 of one          per packet from the host, tracking in the     ppm, and a residual past
-      symbol's amplitude                                    SFD, tolerance stated per length (plan 4.4)   the tolerance)
-R3    Gain settled on noise before the peer        high     Gain tracks until a first path passes, and    ``agc`` (noise lead-in,
-      transmits is frozen; a strong peer clips              each step restarts the accumulation           strong burst then weak)
-                                                            (plan 4.5)
-R4    1,025 symbols of -32 wrap a 16-bit sum       high     Accumulation limited to 1,024 symbols;        ``fullscale``
-                                                            samples saturated to 6 bits
-R5    A reset of one side cuts a host packet: the  high     Discard to the next last word, commit on      ``resets``
-      parser takes a data word as a header, or a            the last word, 0xEE word ends a cut frame
-      frame loses its last word                             (interface 7, plan 12)
-R6    Sending all 320 bits to both sides puts      high     Parity split in the RTL: each half's          flow: global route of each
-      about 480 nets through four 50 um channels            broadcast takes 160 bits. The placer keeps    layout run, overflow by
-                                                            both halves beside the shared write-back      channel and the count of
-                                                            queue, so the odd banks' data still cross;    nets crossing the array
-                                                            channels widened to 110 um (plan 13.2)        (layout runs 2 to 12)
-R7    The FIFO pointer distance can resolve to 3   medium   Phase compensation stage added or skipped     ``phase``
-      after a restart where it was 2 at power-up,           (plan 4.2)
+===== ============================================= ======== ============================================= ===========================
+Case  Failing case                                  Severity Fix                                           Test or run
+===== ============================================= ======== ============================================= ===========================
+R1    A fixed bin-to-bank map puts 102 bins in      high     Bins move with the symbol: bin n of symbol s  ``bankmap`` (lengths 1, 2,
+      six banks, which need 102 read-modify-writes           goes to bank (n + 6s) mod 10 and is read      5, 64 over the five
+      in 101.6 cycles; stalling gives 994.5 Msps             from bank (lane + 4) mod 10 (plan 5)          rotations, all taps),
+                                                                                                           ``workload``
+R2    At 10 ppm the baseband turns 23.8 degrees a   high     Derotator after DC removal, frequency word    ``carrier`` (0, +20, -40
+      symbol and a 16-symbol sum keeps 0.87 of one           per packet from the host, tracking in the     ppm, and a residual past
+      symbol's amplitude                                     SFD, tolerance stated per length (plan 4.4)   the tolerance)
+R3    Gain settled on noise before the peer         high     Gain tracks until a first path passes, and    ``agc`` (noise lead-in,
+      transmits is frozen; a strong peer clips               each step restarts the accumulation           strong burst then weak)
+                                                             (plan 4.5)
+R4    1,025 symbols of -32 wrap a 16-bit sum        high     Accumulation limited to 1,024 symbols;        ``fullscale``
+                                                             samples saturated to 6 bits
+R5    A reset of one side cuts a host packet: the   high     Discard to the next last word, commit on      ``resets``
+      parser takes a data word as a header, or a             the last word, 0xEE word ends a cut frame
+      frame loses its last word                              (interface 7, plan 12)
+R6    Sending all 320 bits to both sides puts       high     Parity split in the RTL: each half's          flow: global route of each
+      about 480 nets through four 50 um channels             broadcast takes 160 bits. The placer keeps    layout run, overflow by
+                                                             both halves beside the shared write-back      channel and the count of
+                                                             queue, so the odd banks' data still cross;    nets crossing the array
+                                                             channels widened to 110 um (plan 13.2)        (layout runs 2 to 12)
+R7    The FIFO pointer distance can resolve to 3    medium   Phase compensation stage added or skipped     ``phase``
+      after a restart where it was 2 at power-up,            (plan 4.2)
       moving every timestamp by 10.016 ns
-R8    The decoder overwrites the PSDU while the    medium   Buffer granted only after the frame's last    ``backpressure``
-      frame builder still reads the last frame              read, overrun status (plan 8.4)
-R9    The leading edge had no port for the STS     medium   STS first-path phase with port 1; the         ``bankmap``, ``workload``
-      lags, and taps 960 to 1,015 sat in the                correlation ends with an empty queue; word
-      write-back queue when correlation ended               101 masked (plan 5, 6, 8.3)
-R10   Half the lanes, leading edge and decoder in  medium   Every region box held to 56%; the densest     flow: per-region
-      the north band come to 69% before the tree            region is at 41%, since the outline is set    utilization at each
-                                                            by routing (plan 13.2, 13.3); leading edge    placement
-                                                            to the west strip
-R11   A 10 ppm peer's sample clock drifts 10.4     high     Timing tracking from the frequency word moves ``drift``
-      bins over 1,024 symbols and 12 samples over           the despreader, STS start and demodulator by
-      a 1,023-byte PSDU, which a rotation-only              whole samples; accumulation cut at half a
-      test does not show                                    sample of drift (plan 5, 9.3)
-R12   The phase compensation decision has its own  medium   Decision taken at the clock edge farther from ``phase``; the jump itself
-      jump point, which board jitter can straddle           the calibrated phase (``ADC_PHASE``), so the   is not shown by simulation,
-      from one start to the next                            jump lies half a cycle away (plan 4.2)         which resolves every phase
-                                                                                                          alike
-R13   A reset of one domain changes live logic of  high     The other side's reset is synchronized on     ``resets`` (all resets in
-      the other domain asynchronously, inside its           both edges and used as a synchronous clear;   each cycle of a transfer)
-      setup window                                          pointers cross through three stages, one more
-                                                            than the clear (plan 2)
-R14   A configuration packet that completes in the high     Writes go to staging registers; a start       ``backpressure`` (write
-      middle of a reception changes the code or key         copies them to the working registers          during a reception)
-      half way                                              (interface 8)
-R15   After a core reset between packets the next  medium   A packet-open flag on the ``clk_mac`` side,   ``resets`` (core reset
-      whole packet is discarded                             not cleared by the core reset, decides the    between packets, then a
-                                                            discard (plan 12)                             whole packet)
-R16   A MAC reset during a report or frame leaves  medium   A frame or report dropped by a MAC reset      ``resets`` (MAC reset
-      the CIR banks or the PSDU buffer reserved             counts as its last read and releases the      during a frame, then a
-      for ever                                              memories (plan 8.4)                           further packet)
-R17   Idle after a report, the outbound pointers   high     Every crossing end on the ``clk_core`` side   ``resets`` (each reset
-      at 9: a MAC reset clears the ``clk_mac``              (pointers, synchronizers, the synchronous     alone with every gate
-      side, but ``u_gate_report`` is closed, the            clear) stays on the ungated tree; only FIFO   closed, then a read and a
-      write pointer gets no edge and the old                storage and datapath are gated (plan 14)      stopped reception)
+R8    The decoder overwrites the PSDU while the     medium   Buffer granted only after the frame's last    ``backpressure``
+      frame builder still reads the last frame               read, overrun status (plan 8.4)
+R9    The leading edge had no port for the STS      medium   STS first-path phase with port 1; the         ``bankmap``, ``workload``
+      lags, and taps 960 to 1,015 sat in the                 correlation ends with an empty queue; word
+      write-back queue when correlation ended                101 masked (plan 5, 6, 8.3)
+R10   Half the lanes, leading edge and decoder in   medium   Every region box held to 56%; the densest     flow: per-region
+      the north band come to 69% before the tree             region is at 41%, since the outline is set    utilization at each
+                                                             by routing (plan 13.2, 13.3); leading edge    placement
+                                                             to the west strip
+R11   A 10 ppm peer's sample clock drifts 10.4      high     Timing tracking from the frequency word moves ``drift``
+      bins over 1,024 symbols and 12 samples over            the despreader, STS start and demodulator by
+      a 1,023-byte PSDU, which a rotation-only               whole samples; accumulation cut at half a
+      test does not show                                     sample of drift (plan 5, 9.3)
+R12   The phase compensation decision has its own   medium   Decision taken at the clock edge farther from ``phase``; the jump itself
+      jump point, which board jitter can straddle            the calibrated phase (``ADC_PHASE``), so the  is not shown by simulation,
+      from one start to the next                             jump lies half a cycle away (plan 4.2)        which resolves every phase
+                                                                                                           alike
+R13   A reset of one domain changes live logic of   high     The other side's reset is synchronized on     ``resets`` (all resets in
+      the other domain asynchronously, inside its            both edges and used as a synchronous clear;   each cycle of a transfer)
+      setup window                                           pointers cross through three stages, one more
+                                                             than the clear (plan 2)
+R14   A configuration packet that completes in the  high     Writes go to staging registers; a start       ``backpressure`` (write
+      middle of a reception changes the code or key          copies them to the working registers          during a reception)
+      half way                                               (interface 8)
+R15   After a core reset between packets the next   medium   A packet-open flag on the ``clk_mac`` side,   ``resets`` (core reset
+      whole packet is discarded                              not cleared by the core reset, decides the    between packets, then a
+                                                             discard (plan 12)                             whole packet)
+R16   A MAC reset during a report or frame leaves   medium   A frame or report dropped by a MAC reset      ``resets`` (MAC reset
+      the CIR banks or the PSDU buffer reserved              counts as its last read and releases the      during a frame, then a
+      for ever                                               memories (plan 8.4)                           further packet)
+R17   Idle after a report, the outbound pointers    high     Every crossing end on the ``clk_core`` side   ``resets`` (each reset
+      at 9: a MAC reset clears the ``clk_mac``               (pointers, synchronizers, the synchronous     alone with every gate
+      side, but ``u_gate_report`` is closed, the             clear) stays on the ungated tree; only FIFO   closed, then a read and a
+      write pointer gets no edge and the old                 storage and datapath are gated (plan 14)      stopped reception)
       report is sent again
-R18   Working copies loaded region by region: a    high     A start copies every staging register into    ``resetall``, ``nosts``
-      code written during the first-path phase              every working copy in one cycle, with every   (staging writes in every
-      reaches the despreader but not the                    gate that holds a copy opened for it (plan    phase, then an exact
-      correlator, and the packet fails its SFD              8.5)                                          replay)
-R19   The west strip at the 4.7 mm2 outline is     high     STS generator and leading edge moved to the   flow: per-region
-      about 340 um wide for both strips and                 west end of the north band (plan 13.2)        utilization, layout runs
-      would hold the sequencer, configuration,                                                            16 to 23
+R18   Working copies loaded region by region: a     high     A start copies every staging register into    ``resetall``, ``nosts``
+      code written during the first-path phase               every working copy in one cycle, with every   (staging writes in every
+      reaches the despreader but not the                     gate that holds a copy opened for it (plan    phase, then an exact
+      correlator, and the packet fails its SFD               8.5)                                          replay)
+R19   The west strip at the 4.7 mm2 outline is      high     STS generator and leading edge moved to the   flow: per-region
+      about 340 um wide for both strips and                  west end of the north band (plan 13.2)        utilization, layout runs
+      would hold the sequencer, configuration,                                                             16 to 23
       STS and leading edge at 83%
-R20   With the ingress stopped between receptions  medium   Fast acquisition at each start (plan 4.3)     ``nosts`` (case ``offset``
-      the DC estimate is stale; 4 LSB of offset                                                           after a core reset and
-      leaves about 23 in every accumulated bin                                                            after a long idle)
-R21   Gates at their regions pad every trunk       medium   All gates at one hub near the centre of the   flow: clock check on the
-      branch to the farthest (east edge), about             ``clk_core`` sinks, enable registers beside   routed layout (insertion,
-      5.7 ns of insertion                                   it (plan 14)                                  skew, gate spread)
-G1    Gain windows count from the start word W0    none     No fault found (start after a stop, return    ``agc``
-      instead of the free-running timebase                  to accumulation, resets of one domain)
-G2    FIFO pointer distance, lock and phase        low      No fault found in the cases worked; the       ``phase`` (stops and
-      choice decided once after reset and kept              pointer distance survives a stop. An ADC      restarts without a reset);
-      across stops                                          reset released just before a start must make  the ADC reset released in
-                                                            the start wait for the new lock               each cycle before a start
-                                                                                                          is not yet a test
-G3    A gain step after the fast acquisition       medium   The 384 words of fast acquisition start again ``agc`` and the model's DC
-      (word W0 + 500) moves the DC by D and the             at every gain step until the gain is frozen   checks; a case with a DC
-      slow loop leaves 0.91 D at the end of                 (plan 4.3)                                    that follows the gain code
-      settling                                                                                            is not yet written
-G4    A second copy of the accumulator enable      none     No fault found; the copy stands as its own    synthesis netlist
-      for the always-on FIFO logic could be                 register in the netlist                       (``ingress_clock_on``)
+R20   With the ingress stopped between receptions   medium   Fast acquisition at each start (plan 4.3)     ``nosts`` (case ``offset``
+      the DC estimate is stale; 4 LSB of offset                                                            after a core reset and
+      leaves about 23 in every accumulated bin                                                             after a long idle)
+R21   Gates at their regions pad every trunk        medium   All gates at one hub near the centre of the   flow: clock check on the
+      branch to the farthest (east edge), about              ``clk_core`` sinks, enable registers beside   routed layout (insertion,
+      5.7 ns of insertion                                    it (plan 14)                                  skew, gate spread)
+G1    Gain windows count from the start word W0     none     No fault found (start after a stop, return    ``agc``
+      instead of the free-running timebase                   to accumulation, resets of one domain)
+G2    FIFO pointer distance, lock and phase         low      No fault found in the cases worked; the       ``phase`` (stops and
+      choice decided once after reset and kept               pointer distance survives a stop. An ADC      restarts without a reset;
+      across stops                                           reset released just before a start must make  ``rst_adc_n`` released in
+                                                             the start wait for the new lock               each cycle from 12 before
+                                                                                                           to 8 after a start, in
+                                                                                                           both clock orders)
+G3    A gain step after the fast acquisition        medium   The 384 words of fast acquisition start again ``agc`` (case ``gainstep``:
+      (word W0 + 500) moves the DC by D and the              at every gain step until the gain is frozen   a DC offset ahead of the
+      slow loop leaves 0.91 D at the end of                  (plan 4.3)                                    gain, a step after the
+      settling                                                                                             fast acquisition, a weak
+                                                                                                           first path); the model's
+                                                                                                           gain loop tests
+G4    A second copy of the accumulator enable       none     No fault found; the copy stands as its own    synthesis netlist
+      for the always-on FIFO logic could be                  register in the netlist                       (``ingress_clock_on``)
       merged or disagree with the gate
-G5    The ingress shares ``u_gate_accumulator``,   low      None: power only, the gated share is met.     ``make duty``
-      so bank slices and the rotator are clocked            Duty 95% in the workload
+G5    The ingress shares ``u_gate_accumulator``,    low      None: power only, the gated share is met.     ``make duty``
+      so bank slices and the rotator are clocked             Duty 95% in the workload
       in every phase but idle
-G6    Enable requests cross from the east strip    none     No fault found; about 3.9 ns of slack at the  flow: routed setup in both
-      to the sequencer in one cycle                         slow corner estimated                         modes
-G7    The correlator's working copy sits on the    none     Not a fault: the control in the north band    flow: nets with pins on
-      north clock, so the south lanes would take            derives a 15-bit code window each cycle for   both sides of the array
-      the code across the array                             the south half (plan 6.2)                     (4 in layout run 23)
-G8    The STS key can be read back by the host     low      None yet: the register map reads every        not covered
-                                                            register back (interface 8); making the key
-                                                            write-only is an interface change for the
-                                                            MAC's firmware
-===== ============================================ ======== ============================================ ===========================
+G6    Enable requests cross from the east strip     none     No fault found; about 3.9 ns of slack at the  flow: routed setup in both
+      to the sequencer in one cycle                          slow corner estimated                         modes
+G7    The correlator's working copy sits on the     none     Not a fault: the control in the north band    flow: nets with pins on
+      north clock, so the south lanes would take             derives a 15-bit code window each cycle for   both sides of the array
+      the code across the array                              the south half (plan 6.2)                     (4 in layout run 23)
+G8    The STS key can be read back by the host      low      None yet: the register map reads every        not covered
+                                                             register back (interface 8); making the key
+                                                             write-only is an interface change for the
+                                                             MAC's firmware
+===== ============================================= ======== ============================================= ===========================

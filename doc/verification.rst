@@ -50,9 +50,9 @@ code is 32, where G is 1024, so the bus carries the raw values unchanged.
 -------------
 
 Report word 9 is never compared. Word 8 bits 15:0 are not compared where
-carrier tracking is on. In receptions with automatic gain, with more than one
-acquisition attempt, or with status 0x01, only the report header and word 1
-are compared, together with every frame word. All other words are exact.
+carrier tracking is on. In receptions with status 0x01 only the report header
+and word 1 are compared, together with every frame word. All other words are
+exact, except those that the latency runs below mask.
 
 The model is run once at nominal figures and again over the figures that the
 specification leaves to the RTL: the first despread symbol (and a retry) at
@@ -62,6 +62,13 @@ The nominal figures are S + 37, which is ceil(1,016 / ``LANES``) + 5 symbols
 at ``LANES`` = 32, and 7 words. A word that changes across these runs is
 masked, and a status or frame that changes stops the generator, so every
 compared field holds for any RTL latency in these ranges.
+
+The model counts the gain windows from W0 as the plan does (plan 4.5), and its
+automatic gain steps on from the code that ``agc_gain`` holds, which is 32
+after a core reset and the last code of the previous reception otherwise. The
+register's manual code acts only in manual mode. With both rules the gain
+codes of the automatic cases are exact, and their report words are compared
+wherever the latency runs agree.
 
 Starts are offered 1,000 words after the last sample that the previous
 reception uses (3,000 words more after a 1,026-word report), and each start
@@ -122,6 +129,10 @@ Case          ADC words Status            Content
                                           1,037, whose first step falls on the gap
                                           after an SFD that ends in a zero chip, and
                                           an inverted third path
+``gainstep``  11,075    00                automatic gain with a DC offset of +9 and
+                                          -7 raw LSB ahead of the gain, one step
+                                          from code 32 to 26 after the fast DC
+                                          acquisition, a weak first path, no STS
 ============= ========= ================= =============================================
 
 Because a symbol is 1,016 samples, bin 0 of an accumulation's first symbol
@@ -137,6 +148,17 @@ the threshold, so the first path would then be missed. The drift register of
 first-path delay is the add for the gap symbol, while the SFD's last chip, a
 0, is decided within a few cycles. The STS and the data must wait for that
 step. Data taken one sample late meets the inverted path and fails.
+
+In ``gainstep`` the offset is added to the raw samples, so the ADC sees it
+scaled by G[``agc_gain``], as a front end with its offset ahead of the gain
+would give it. Window 0 holds noise and the offset and stays within the
+bounds. The packet starts in window 1, whose energy steps the code down at
+word W0 + 511, 128 words after the acquisition from W0 has ended, and the
+offset at the ADC falls from 9 to about 3 LSB on I. The six settling symbols
+end about 90 words after the step. With the acquisition started again at the
+step (plan 4.3) the first path at tap 565 is found with a noise floor of 6.
+With tracking alone the residual stays in every bin, the noise floor rises to
+75 and the first path is taken at the peak, three taps late.
 
 1.4 Signals used by the cases
 -----------------------------
@@ -182,8 +204,10 @@ Run                      Cases                Content
 ``fullscale``            ``fullscale``        the case from power-up, with its
                                               symbol count of 1,024 written as
                                               2,047, which the design clamps
-``agc``                  ``agc``              the case, the gain code bounds and
-                                              a reception without a signal
+``agc``                  ``agc``,             the case after a second core
+                         ``gainstep``         reset, the gain code bounds,
+                                              ``gainstep`` after a core reset
+                                              and a reception without a signal
 ``nosts``                ``nosts``,           ``nosts``, its replay with a first
                          ``marginal``,        path threshold of 0 and staging
                          ``offset``           writes through it, then
@@ -203,7 +227,9 @@ Run                      Cases                Content
                                               receptions and reports
 ``phase``                ``basic``            report word 9 and the pin-to-bin
                                               latency for both clock orders,
-                                              after resets and after stops
+                                              after resets, after stops and
+                                              with ``rst_adc_n`` released in
+                                              each cycle around a start
 ======================== ==================== ==================================
 
 The ``resets`` run applies ``rst_core_n`` during a frame with a word waiting
@@ -226,12 +252,21 @@ one byte below the PSDU length (status 0x0C, no frame).
 1.6 Gain code bounds
 --------------------
 
-The ``agc`` case compares no gain code with the model (section 1.2), so the
-``agc`` run checks the code of report word 3 against bounds that the case's
-samples fix: 5 to 15 in the first reception and 12 to 21 in the second. A
-code outside these would leave the preamble's window energy beyond four
-times a ``GAIN_WINDOW`` bound at the end of accumulation, and the loop would
-have stepped again.
+The ``agc`` run first applies a second core reset. The gain loop is clocked
+behind the accumulator's gate, which stays closed until the first start, and
+a simulator that starts every register at zero sees no falling edge of the
+synchronized core reset at power-up, so ``agc_gain`` would keep that zero
+instead of the reset code 32. After the second reset both receptions start
+from code 32, and the model gives their gain codes, 14 in both. The run also
+checks the code of report word 3 against bounds that the case's samples fix:
+5 to 15 in the first reception and 12 to 21 in the second. A code outside
+these would leave the preamble's window energy beyond four times a
+``GAIN_WINDOW`` bound at the end of accumulation, and the loop would have
+stepped again.
+
+The ``gainstep`` case follows after a core reset, which also starts it from
+code 32 (section 1.3). Its report words 2, 4 and 6 are compared, which hold
+the first path time and tap and the noise floor.
 
 The run then applies a core reset, which also clears the DC estimate, and
 starts a reception of its own without a signal: automatic gain with a step
@@ -296,6 +331,21 @@ the time is not checked there.
 1             0.3 ns before            12    yes
 ============= ======================== ===== ============
 
+The run ends with ``rst_adc_n`` released around a start (design review, case
+G2). With ``ADC_PHASE`` = 1 the testbench asserts the reset, sends a start
+packet for W0 = 300 on the new timebase while the ADC side is held, and
+releases the reset at one ``clk_adc`` edge from twelve cycles before to eight
+cycles after the cycle in which the packet's last word moves. Each release
+is made once with ``clk_adc`` before the ``clk_core`` edge and once after it,
+42 receptions in all, each stopped at word 400. The new lock of the ingress
+FIFO then falls from ten ``clk_core`` cycles before the start in the core to
+twelve after it, every cycle from eight before to five after included (seen
+once with a probe bound into a scratch build). A start taken before the lock
+has no valid timebase, so it must not be judged late, and it must wait for
+the lock before it looks for W0. Every reception must end with status 0x09
+and keep the latency of its clock order, 12 edges before the edge and 11
+after, within 10.5 to 11.5 periods.
+
 1.9 Configuration writes in every phase
 ---------------------------------------
 
@@ -357,6 +407,11 @@ only tracks, from zero after the reset and from its old value after the idle
 time, finds the first reception's first path three taps late and the
 second's four taps late.
 
+The estimate must also settle again after every gain step until the gain is
+frozen, because an offset ahead of the gain moves with the code (design
+review, case G3). The ``agc`` run plays the ``gainstep`` case for this
+(section 1.3), whose only step comes after the acquisition from W0 has ended.
+
 1.12 Enable duty
 ----------------
 
@@ -387,38 +442,39 @@ Enable                       Duty
 -------------
 
 The twelve runs were timed by the sign-off command, run from the repository's
-root on a machine that was otherwise idle:
+root:
 
 .. code-block:: text
 
-   signoff run signoff/danburite_rxb.toml -j 4 --only lock,design,bench --out build/signoff/bench
+   signoff run signoff/danburite_rxb.toml -j 4 --only design,bench --out build/signoff/bench
 
 Each run's wall and CPU time below comes from its log. Four runs share the
-machine at a time, and the sum is what the sign-off reports as its RTL
-simulation time, against a bar of 40 s.
+machine at a time, and the sum of the CPU times is what the sign-off reports
+as its RTL simulation time, against a bar of 40 s.
 
 ================================ ======== =======
 Run                              Wall (s) CPU (s)
 ================================ ======== =======
-``+test=workload``               2.01     2.00
-``+test=bankmap``                2.07     2.07
-``+test=fullscale``              3.78     3.78
-``+test=nosts``                  2.45     2.45
-``+test=carrier``                2.71     2.71
-``+test=errors``                 2.58     2.58
-``+test=agc``                    1.67     1.67
-``+test=drift``                  3.19     3.19
-``+test=resets``                 5.16     5.16
-``+test=resetall +seed=7``       3.21     3.21
-``+test=backpressure +seed=3``   2.22     2.22
-``+test=phase``                  1.72     1.72
-Total                            32.77    32.76
+``+test=workload``               1.86     1.86
+``+test=bankmap``                1.49     1.49
+``+test=fullscale``              2.29     2.29
+``+test=nosts``                  2.08     2.08
+``+test=carrier``                1.75     1.75
+``+test=errors``                 1.38     1.38
+``+test=agc``                    0.91     0.91
+``+test=drift``                  1.72     1.72
+``+test=resets``                 2.60     2.60
+``+test=resetall +seed=7``       1.40     1.40
+``+test=backpressure +seed=3``   2.15     2.15
+``+test=phase``                  1.18     1.18
+Total                            20.82    20.81
 ================================ ======== =======
 
-The load average was 1.3 when the run started. Before the clock gating
-change the whole sign-off counted 55 s for fewer checks. The gated regions'
-logic is now evaluated only while their clocks run, so no run had to be
-shortened.
+All twelve runs passed. The load average was 7.8 when the run started, from
+other work on the machine. The ``gainstep`` play takes ``agc`` from 401 to
+523 us of simulated time, and the 42 receptions around a start take
+``phase`` from 495 to 764 us. The total stays well under the bar, so no run
+had to be shortened.
 
 2 Coverage
 ==========
@@ -428,20 +484,23 @@ command, run from the repository's root:
 
 .. code-block:: text
 
-   signoff run signoff/danburite_rxb.toml -j 4 --only coverage --out build/signoff/coverage
+   signoff run signoff/danburite_rxb.toml -j 4 --only design,bench,coverage --out build/signoff/coverage
 
 The testbench is built in Verilator with line coverage. A module counts once
 over all its instances, and function bodies and code that parameters switch
 off are left out (32 points). Both arms of each if and ?: and each case item
-are branches. The bar is 90% of each. The run of 2026-12-23 on the gated RTL
-gave the figures below.
+are branches. The bar is 90% of each. The run with the testbench of this
+revision gave the figures below.
 
 ============ ======= ===== ========
 Measure      Covered Total Coverage
 ============ ======= ===== ========
-Lines        3,390   3,446 98.4%
-Branches     1,308   1,352 96.7%
+Lines        3,400   3,456 98.4%
+Branches     1,314   1,358 96.8%
 ============ ======= ===== ========
+
+The 56 lines and 44 branches not reached are the same as in the run before
+it, which counted 3,446 lines and 1,352 branches in all.
 
 2.1 Branches not reached
 ------------------------
@@ -576,29 +635,57 @@ They stay listed here as misses. The divider's proof takes under a second
 the invariant that the remainder agrees while a division runs or has just
 ended).
 
-The ``mutants`` check was then run again on the gated RTL with the testbench
-of this section:
+The ``mutants`` check was run again with the testbench of this revision,
+which adds ``gainstep`` to ``agc`` and the releases around a start to
+``phase``:
 
 .. code-block:: text
 
    signoff run signoff/danburite_rxb.toml -j 4 --only design,bench,mutants --out build/signoff/mutants
 
-It caught 29 of 30 mutants drawn over all modules (96.7%, bar 85%) and 18 of
-20 in control logic (90%, bar 70%). The demodulator's mutant was caught by
-``nosts`` and ``base_ready`` by ``drift``, and the divider's was proved
-equivalent by the check itself. Three survived: the ``drift_busy`` and
-``result_half`` mutants above, and a new one, ``ingress.sv:201``,
-``run_count`` bit 2 stuck at 1 in the compare with 5 that makes one bank
-slice's ``sample_valid``. That one lets a word of the ingress pipeline
-through four cycles early after a start, while the pipeline still holds
-words from before the stop. It has no better test yet.
+The draw is the same as before. The check took 597 s, and its figures are
+listed below.
+
+================= ======== ===== ====== ==========
+Draw              Caught   Drawn Share  Bar
+================= ======== ===== ====== ==========
+All modules       29       30    96.7%  85%
+Control logic     18       20    90.0%  70%
+================= ======== ===== ====== ==========
+
+The check proved four more mutants equivalent and drew others in their place
+(``decoder_south.sv:395``, ``decoder_divider.sv:38``, ``leading_edge.sv:276``
+and ``sequencer.sv:961``). The ``workload`` run caught 34 of the 47 caught
+mutants, ``drift`` 5, ``nosts`` and ``agc`` 2 each, and ``resetall``,
+``bankmap``, ``resets`` and ``fullscale`` one each. Three survived: the
+``drift_busy`` and ``result_half`` mutants above, and ``ingress.sv:202``,
+``run_count`` bit 2 stuck at 1 in the compare with 5, in the logic of the
+``sample_valid`` input of bank slice 0.
+
+That mutant is equivalent at the ports too. It raises the slice's
+``sample_valid`` also while ``run_count`` is 1, which happens only in the
+first cycle after ``ingress_clock_on`` rises, that is at a start, when the
+pipeline still holds words from before the stop. The slice uses
+``sample_valid`` only for its ``lane_valid``, and writes its SRAM only where
+the accumulator's write enable is high as well. At a start the accumulator is
+not running, because the stop at the end of every reception clears it while
+the report phase keeps its clock on, and its write schedule has held only
+zero flags since. The slice therefore writes nothing more. The same fault on
+every consumer of ``sample_valid`` was planted in a scratch copy, and the
+twelve runs were made on it and on the RTL with a monitor of the bank SRAM
+writes bound in. Every run passed, and every write came at the same cycle
+with the same address and data in both, over the 90 starts at which a stale
+word reached the early cycle, 45 of them with that word at or past the new W0
+(after an ADC reset). No test can catch
+it, and it stays listed as a miss.
 
 3.1 Checks against planted faults
 ---------------------------------
 
-Every check added for the gated design was seen to fail once on a scratch
-copy of the RTL with one fault planted, while the same run passed on the
-RTL itself. The faults and the failures are listed below.
+Every check added for the gated design and for the review's cases G2 and G3
+was seen to fail once on a scratch copy of the RTL with one fault planted,
+while the same run passed on the RTL itself. The faults and the failures are
+listed below.
 
 ==================================== ====================================== ===============================================
 Check                                Fault planted                          Failure
@@ -615,4 +702,14 @@ restarts after a stop (section 1.8)  the ingress FIFO's relock keeping the  ``ph
                                      phase compensation of the last lock    where 11 are due
 idle enables (section 1.12)          ``enable_report`` held high            ``workload``: ``enable_report`` not low while
                                                                             idle, duty 1.000
+DC acquisition at a gain step        the DC estimate's step count never     ``agc``: ``gainstep`` report words 2, 4 and 6
+(case ``gainstep``, section 1.3)     cleared by ``gain_step``, so only the  wrong, first path at tap 568 for 565 and
+                                     acquisition from W0 is made            noise floor 75 for 6
+``rst_adc_n`` released around a      the ingress FIFO's timebase kept       ``phase``: the 24 of 42 receptions whose start
+start (section 1.8)                  valid with its last count until the    came before the new lock end with status 0x08
+                                     next lock                              for 0x09 and no W0 capture
 ==================================== ====================================== ===============================================
+
+Neither of the last two faults fails a run of the earlier testbench. Its
+``agc`` case has no DC offset, and each of its starts after an ADC reset
+reaches the core after the new lock.

@@ -510,6 +510,34 @@ def case_offset():
     return case
 
 
+def case_gainstep():
+    case = Case('gainstep', 'automatic gain stepped down after the fast DC acquisition, with a '
+                'DC offset ahead of the gain, weak first path', words=12000, seed=113,
+                exact=False)
+    case.new_scene()
+
+    # The offset enters ahead of the gain, so the ADC sees it scaled by the
+    # code. The packet starts in the second gain window, whose end steps the
+    # code from 32 down to 26, 128 words after the acquisition from W0 has
+    # ended. The accumulation starts about 90 words after the step. Without a
+    # new acquisition at the step, tracking keeps most of the 6 LSB change in
+    # every bin and the threshold climbs over the weak first path.
+    word0 = 300
+    settling = 6
+    values = registers(control=0x01, settling=settling, energy_low=10000, energy_high=43000,
+                       scrambler=0x2D4E)
+    fields = dict(payload=payload(10, 95), sts_blocks=0, scrambler_seed=0x2D4E, phr_free=5)
+    packet = transmitter.Packet(preamble_symbols=preamble_needed(settling, 16) + 4, **fields)
+    waveform = transmitter.build(packet)
+    start = 10 * (word0 + 256) + 37
+    case.scene.add_packet(waveform, start, 30 * np.exp(0.6j), ((0, 0.05), (3, 1.0)))
+    end = (start + waveform.length) // 10 + 1
+    case.scene.add_offset(9 - 7j)
+    case.scene.add_noise(2.5)
+    case.schedule('gain step', values, word0, 0, 40, end)
+    return case
+
+
 CASE_BUILDERS = {
     'basic': case_basic,
     'nosts': case_nosts,
@@ -524,6 +552,7 @@ CASE_BUILDERS = {
     'marginal': case_marginal,
     'offset': case_offset,
     'gapstep': case_gapstep,
+    'gainstep': case_gainstep,
 }
 
 
@@ -563,9 +592,7 @@ def expected_words(case, lanes):
         report_mask[9] = 0
         if config.carrier_tracking:
             report_mask[8] &= 0xFFFF0000
-        retried = config.automatic_gain or any(
-            other[index]['result']['attempts'] > 1 for other in [nominal] + variants)
-        if retried or result['status'] == receiver.STATUS_NO_DETECTION:
+        if result['status'] == receiver.STATUS_NO_DETECTION:
             for word in range(2, len(report_mask)):
                 report_mask[word] = 0
 

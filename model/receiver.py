@@ -112,6 +112,7 @@ class FrontEnd:
         self.dc_history = [(0, 0)] * DC_LAG
         self.dc_word0 = None
         self.dc_restarts = []
+        self.window_origin = 0
         self.energy = 0
         self.loop_from = None
         self.loop_until = None
@@ -122,9 +123,12 @@ class FrontEnd:
             raise ValueError('start word %d lies before generated word %d' % (word0, self.done))
         self.dc_word0 = word0
         self.dc_restarts = []
+        self.window_origin = word0
         self.advance(word0)
         self.config = config
-        self.pending = [(word0, config.manual_gain)]
+
+        # The loop steps on from the code it holds, 32 after a core reset
+        self.pending = [] if config.automatic_gain else [(word0, config.manual_gain)]
         self.steps = []
         self.loop_from = word0 if config.automatic_gain else None
         self.loop_until = None
@@ -148,7 +152,7 @@ class FrontEnd:
         if end_word > self.words:
             raise IndexError('case needs word %d beyond the %d generated' % (end_word, self.words))
         while self.done < end_word:
-            window_end = (self.done // GAIN_WINDOW_WORDS + 1) * GAIN_WINDOW_WORDS
+            window_end = self.window_end(self.done)
             stop = min(end_word, window_end)
             for change_word, _ in self.pending:
                 if self.done < change_word < stop:
@@ -156,6 +160,11 @@ class FrontEnd:
             self.process(self.done, stop)
             if stop == window_end:
                 self.window_decision(window_end - 1)
+
+    def window_end(self, word):
+        """First word after the gain window that holds word."""
+        windows = (word - self.window_origin) // GAIN_WINDOW_WORDS + 1
+        return self.window_origin + windows * GAIN_WINDOW_WORDS
 
     def dc_shift(self, word):
         if self.dc_word0 is None or word <= self.dc_word0:

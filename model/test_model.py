@@ -307,6 +307,59 @@ class DcRemovalTest(unittest.TestCase):
 
 
 # ============================================================================
+# Gain loop
+# ============================================================================
+
+def automatic_front_end(levels, word0, gain_words=7, **settings):
+    in_phase = np.repeat(np.array(levels, dtype=np.int64)[:, None], 10, axis=1)
+    quadrature = np.zeros_like(in_phase)
+    front_end = receiver.FrontEnd(in_phase, quadrature, receiver.Latency(gain_words=gain_words))
+    values = make_cases.registers(control=0x01, **settings)
+    front_end.start_reception(word0, reg.Config(values))
+    return front_end
+
+
+class GainLoopTest(unittest.TestCase):
+
+    def test_windows_count_from_word0(self):
+        word0 = 300
+        front_end = automatic_front_end([1] * 2000, word0, energy_low=60000, energy_high=200000)
+        front_end.advance(word0 + 3 * 256)
+        self.assertEqual(front_end.steps, [word0 + 256 * n + 255 + 1 + 7 for n in range(3)])
+        self.assertEqual(front_end.dc_restarts, [word0 + 256 * n + 255 + 5 for n in range(3)])
+
+    def test_automatic_gain_keeps_its_code(self):
+        front_end = automatic_front_end([1] * 400, 300, manual_gain=20)
+        front_end.advance(301)
+        self.assertEqual(front_end.current_code, 32)
+
+    def test_gain_step_restarts_acquisition(self):
+        # The offset rises from 4 to 8 in window 1, whose end steps the code
+        # from 32 to 26 after the acquisition from W0. The ADC then gives 3,
+        # which only a new acquisition removes within 200 words.
+        word0 = 300
+        levels = [4] * (word0 + 256) + [8] * 2000
+        change = word0 + 2 * 256 + 7
+        settle = range(10 * (change + 200), 10 * (change + 300))
+        for restart in (True, False):
+            front_end = automatic_front_end(levels, word0, energy_low=0, energy_high=16000,
+                                            step_down=6)
+            if not restart:
+                front_end.dc_restarts = NoRestarts()
+            front_end.advance(change + 300)
+            self.assertEqual(front_end.steps, [change])
+            self.assertTrue(np.all(front_end.adc_in_phase[change:change + 300] == 3))
+            self.assertEqual(not np.any(front_end.clean_in_phase[settle]), restart)
+
+
+class NoRestarts(list):
+    """Drops every restart of the DC acquisition."""
+
+    def append(self, word):
+        pass
+
+
+# ============================================================================
 # Committed cases
 # ============================================================================
 
