@@ -274,7 +274,7 @@ A change of F made by the tracking loop (section 9.2) takes effect from the
 word stated there.
 
 The carrier residual that an accumulation of N symbols tolerates is the one
-that turns the phase by a quarter turn over the accumulation, |dF| at most
+that turns the phase by a quarter turn over the accumulation, \|dF\| at most
 4,128 / N steps of 2^-24 turns a sample: 258 at 16 symbols, 64 at 64, and 4 at
 1,024. A larger residual loses more than 1 dB of the peak. The host's initial
 word must lie within this of the true offset.
@@ -282,7 +282,7 @@ word must lie within this of the true offset.
 4.5 Gain loop
 -------------
 
-In automatic mode the gain loop measures E, the sum of |I| + |Q| of the raw
+In automatic mode the gain loop measures E, the sum of \|I\| + \|Q\| of the raw
 samples over windows of 256 words counted from the start word, so window n
 holds words W0 + 256n to W0 + 256n + 255. The windows start at W0 because the
 ingress core side is stopped between receptions and a window that began before
@@ -318,7 +318,7 @@ masked as zero.
 
 The accumulation length is the ``ACQUISITION`` symbol count, cut short when
 timing tracking is on: it then takes n symbols, the largest n not over the
-count with n x 1016 x |F| at most 54,525,952 (half a sample of drift), and at
+count with n x 1016 x \|F\| at most 54,525,952 (half a sample of drift), and at
 least one.
 
 =========== =============================== ===================================
@@ -423,7 +423,7 @@ A half drives only the port 0 write bus of its own five banks (5 enables,
 7.1 Preamble first path
 -----------------------
 
-The magnitude of a stored tap is m[k] = |I| + |Q| (17 bits).
+The magnitude of a stored tap is m[k] = \|I\| + \|Q\| (17 bits).
 
 * The peak k_pk is the lowest k with the largest m.
 * The noise floor is the sum of m[(k_pk + 400 + i) mod 1016] for i = 0..127,
@@ -441,7 +441,7 @@ On the lag magnitudes the peak l_pk is the lowest lag with the largest
 magnitude, the threshold is T = (m[l_pk] x ratio) >> 8, and l_fp is the
 smallest lag in max(1, l_pk - 32)..l_pk with m[l] > T, or l_pk (which is 0
 when the peak is at lag 0). A peak equal to ``STS_MINIMUM`` passes. The STS fails
-(status 0x03) when |l_fp - LANES/2| exceeds the tolerance or m[l_pk] is below
+(status 0x03) when \|l_fp - LANES/2\| exceeds the tolerance or m[l_pk] is below
 ``STS_MINIMUM``.
 
 7.3 Interpolation
@@ -585,8 +585,8 @@ forms for each symbol s
    D_s = sum over j of c[j] x[10 W0 + 1016 s + k_pk + o + 8j]
 
 from the derotated samples. The first despread symbol sets the reference R
-and the reference magnitude A = |Re R| + |Im R|, with decision +1. For each
-later symbol the decision z_s is 0 when 2 (|Re D_s| + |Im D_s|) < A, else the
+and the reference magnitude A = \|Re R\| + \|Im R\|, with decision +1. For each
+later symbol the decision z_s is 0 when 2 (\|Re D_s\| + \|Im D_s\|) < A, else the
 sign of Re(D_s conj R), +1 for zero. A non-zero decision sets R to z_s D_s.
 The SFD is found at symbol s when the last L decisions, the reference's +1
 among them, equal the SFD pattern (an SFD length of 0 means 16). The search
@@ -641,9 +641,9 @@ symbol n and half h the demodulator forms
 
 with g_i the scrambler chips. With sI and sQ the signs of Re R and Im R (+1
 for zero), r_h = sI Re C_h + sQ Im C_h. The position decision is c0 = 1 when
-|r_1| > |r_0|, and r_sel is r_1 then, else r_0. The soft values are
+\|r_1\| > \|r_0\|, and r_sel is r_1 then, else r_0. The soft values are
 
-* L0 = sat4((|r_1| - |r_0|) >>> demodulator shift),
+* L0 = sat4((\|r_1\| - \|r_0\|) >>> demodulator shift),
 * L1 = sat4((-r_sel) >>> demodulator shift),
 
 signed 4-bit, positive for a coded 1. The Viterbi decoder has four states,
