@@ -11,92 +11,107 @@ Danburite-RXB clock plan
 
 ``clk_core`` enters at its port on the west edge, just below the keep-out,
 and passes the scan clock mux ``u_clock_mux_core`` (``mux2_4``, A0
-``clk_core``, A1 ``clk_scan``, S ``test_mode``), which stands beside the
-port. The trunk is two ``clkinv_16`` stages, placed by the clock tree stage:
-one beside the mux and one at the hub, 1,600 um at most apart. The hub lies
-at the centre of the ``clk_core`` sinks, in the array channel between the
-second and third bank columns, and holds the seven regional gates
-(``sdlclkp_4``) and the ``clkbuf_16`` root of the ungated tree. Every gate
-therefore takes the trunk at the same time.
+``clk_core``, A1 ``clk_scan``, S ``test_mode``) beside the port. A trunk of
+two ``clkinv_16`` stages, one beside the mux and one 1,535 um away at the
+hub, carries it to the centre of the ``clk_core`` sinks (1,412.7,
+1,385.6 um), in the array channel between the second and third bank
+columns. The trunk's long wire and the first level of every tree take the
+tree builder's wide-spacing rule. The nine regional gates (``sdlclkp_4``),
+their enable registers and the ``clkbuf_16`` root of the ungated tree stand
+at the hub, so every gate takes the trunk at the same time.
 
-Below each gate, and below the ungated root, the tree builder balances the
-leaves with ``clkinv_16`` and ``clkbuf_16`` cells in clusters of up to 64
-sinks within 500 um, aiming at 0.20 ns of clock-pin slew at the slow corner.
-Delay cells (``clkdlybuf4s``) right behind the faster gates bring every leaf
-tree to the latency of the slowest. The sequencer drives each GATE pin with
-the region's enable, and ``scan_en`` drives SCE, which holds every gate open
-while the chains shift. The ungated sinks are the core side of the ingress
-and of the host link, the configuration, the sequencer, the reset
-synchronizer and the clock pins of the eleven SRAMs. ``clk_adc`` and
-``clk_mac`` have trees of their own.
+Below each gate the tree builder balances the leaves with ``clkinv_16`` and
+``clkbuf_16`` cells, in clusters of up to 64 sinks within 500 um, aiming at
+0.22 ns of clock-pin slew at the slow corner. Delay cells (``clkdlybuf4s``)
+right behind the faster gates bring every leaf tree to the estimated latency
+of the slowest. ``scan_en`` drives each gate's SCE pin and holds it open
+while the chains shift. ``clk_adc`` and ``clk_mac`` have trees of their own
+below their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port.
 
-2 Bounds
-========
+2 Gates and enables
+===================
 
-The bounds below hold at the slow corner (ss, 100 C, 1.60 V) and at the fast
-corner (ff, -40 C, 1.95 V). Times are late arrivals of the rising
-``clk_core`` edge from the port, with the derates of the functional
-constraints.
+The gates, their leaves in layout run 29, and the duty of each enable in the
+testbench's workload run (four back-to-back receptions with frames, from
+``make duty``) are listed below.
 
-==================== ============= ===============================================
-Quantity             Bound         Taken over
-==================== ============= ===============================================
-Insertion delay      4.5 ns max.   every ``clk_core`` flop and SRAM clock pin
-Skew                 0.6 ns max.   the same pins, latest less earliest arrival
-Gate spread          0.25 ns max.  the CLK pins of the seven regional gates
-Gated share          90% min.      ``clk_core`` flops behind a regional gate
-==================== ============= ===============================================
+=========================== ====================================== ====== ======
+Gate                        Region                                 Leaves Duty
+=========================== ====================================== ====== ======
+``u_gate_accumulator``      ingress core side, rotator, bank       3,327  95.0%
+                            slices
+``u_gate_correlator_north`` correlator, even taps, working copy    4,018  28.8%
+``u_gate_correlator_south`` correlator, odd taps                   3,263  28.8%
+``u_gate_sts``              STS generator                          693    3.8%
+``u_gate_leading_edge``     leading edge                           1,082  1.8%
+``u_gate_decoder_north``    Viterbi, RS, PSDU writer               1,221  51.9%
+``u_gate_decoder_south``    despreader, demodulator                991    51.9%
+``u_gate_configuration``    write buffer, staging registers        1,565  0.3%
+``u_gate_report``           report builder, outbound FIFO storage  701    0.6%
+=========================== ====================================== ====== ======
 
-``make check-clock CLOCK_STAGE=7_eco`` measures them on the routed database,
-extracted with the maximum rules, and fails on a missed bound that the
-pending list does not name.
+Each enable is named after its gate (``enable_accumulator`` and so on) and
+comes from one sequencer register beside the gate. The leaves include the
+gates' own flops and the clock pins behind them.
+
+The ungated tree drives 1,267 sinks: the sequencer, the host parser, the
+crossing ends on the ``clk_core`` side (FIFO pointers, their synchronizers
+and the synchronous clears from the other side's reset), the ingress FIFO's
+read pointer, lock and word count, the core reset synchronizer and the 22
+clock pins of the eleven SRAMs. So 16,861 of the 18,106 ``clk_core`` flops
+(93.1%) lie behind a regional gate, against a goal of 90%.
 
 3 Measured figures
 ==================
 
-The figures come from the routed database ``7_eco.odb`` of layout run 14,
-written on 2026-12-23 at 15:32 UTC. Trunk is the arrival at the gate's CLK
-pin, and skew is taken among the leaves of the region, in ns.
+The figures come from ``make check-clock CLOCK_STAGE=7_eco`` on the routed
+database of layout run 29 (commit 1c4ab62), extracted with the maximum
+rules. Times are late arrivals of the rising ``clk_core`` edge from the port
+in ns, with the 5% late derate of the functional constraints. Trunk is the
+arrival at the gate's CLK pin, and skew is taken among the leaves of the
+region.
 
-================= ============================= ====== ====== ====== ====== ======
-Region            Gate                          Leaves Trunk  Trunk  Skew   Skew
-                                                       slow   fast   slow   fast
-================= ============================= ====== ====== ====== ====== ======
-Accumulator       ``u_gate_accumulator``        1,617  1.337  0.544  0.132  0.086
-Correlator north  ``u_gate_correlator_north``   4,287  1.338  0.545  0.322  0.151
-Correlator south  ``u_gate_correlator_south``   2,690  1.338  0.545  0.064  0.035
-STS               ``u_gate_sts``                437    1.338  0.546  0.016  0.012
-Leading edge      ``u_gate_leading_edge``       1,017  1.337  0.544  0.033  0.016
-Decoder north     ``u_gate_decoder_north``      1,211  1.338  0.546  0.078  0.044
-Decoder south     ``u_gate_decoder_south``      661    1.338  0.545  0.022  0.015
-Ungated           none                          5,848  \-     \-     0.261  0.127
-All sinks                                       17,768 \-     \-     0.475  0.228
-================= ============================= ====== ====== ====== ====== ======
+================= ===== ===== ===== ===== ===== ===== =====
+Region            Trunk Trunk Min   Max   Skew  Max   Skew
+                  slow  fast  slow  slow  slow  fast  fast
+================= ===== ===== ===== ===== ===== ===== =====
+Accumulator       1.143 0.476 4.340 4.704 0.364 1.954 0.166
+Correlator north  1.143 0.476 4.259 4.451 0.192 1.832 0.101
+Correlator south  1.143 0.476 4.364 4.525 0.162 1.851 0.074
+STS               1.145 0.478 4.320 4.348 0.028 1.736 0.018
+Leading edge      1.144 0.477 4.261 4.330 0.069 1.777 0.055
+Decoder north     1.145 0.478 4.351 4.404 0.053 1.778 0.027
+Decoder south     1.144 0.477 4.249 4.390 0.142 1.809 0.094
+Configuration     1.143 0.475 4.281 4.318 0.037 1.727 0.025
+Report            1.145 0.478 4.415 4.521 0.106 1.855 0.052
+Ungated           \-    \-    4.300 4.533 0.233 1.870 0.115
+All sinks         \-    \-    4.249 4.704 0.455 1.954 0.251
+================= ===== ===== ===== ===== ===== ===== =====
 
-The bounds were judged as follows.
+The bounds of the specification were judged as follows.
 
 ============= ====== ========= ========= ======
 Quantity      Corner Measured  Bound     Result
 ============= ====== ========= ========= ======
-Insertion     slow   4.887 ns  4.5 ns    missed
-Insertion     fast   1.978 ns  4.5 ns    met
-Skew          slow   0.475 ns  0.6 ns    met
-Skew          fast   0.228 ns  0.6 ns    met
+Insertion     slow   4.704 ns  4.5 ns    missed
+Insertion     fast   1.954 ns  4.5 ns    met
+Skew          slow   0.455 ns  0.6 ns    met
+Skew          fast   0.251 ns  0.6 ns    met
 Gate spread   slow   0.002 ns  0.25 ns   met
 Gate spread   fast   0.002 ns  0.25 ns   met
-Gated share   both   67.2%     90%       missed
+Gated share   both   93.1%     90%       met
 ============= ====== ========= ========= ======
 
-4 Open misses
-=============
+4 Open miss
+===========
 
-The insertion delay trades against clock-pin slew, which the sign-off holds
-to 150 ps at the typical corner. With clusters of 64 sinks within 1,200 um and
-no slew aim, the routed tree reached 4.33 ns but 273 ps of slew at the
-typical corner. With the present aim the slew is 128 ps and the latest leaf,
-a bank slice of the accumulator in the array channels, arrives at 4.887 ns.
-
-The gated share cannot reach 90% while the units listed as ungated stay so.
-They hold 5,826 of the 17,746 ``clk_core`` flops (configuration 2,332,
-ingress 1,722, host link 913, sequencer 857, reset 2), and the goal allows
-at most 1,775.
+The latest leaf is a bank slice of the accumulator in the second array
+channel (``u_accumulator.g_bank[2].u_slice``). Its way from the port is the
+mux (0.44 ns), the trunk (0.70 ns), the gate (0.33 ns), a delay cell
+(0.38 ns) and seven tree levels of 0.30 to 0.48 ns each. The tree stage
+balanced the accumulator's tree on a placement estimate that draws its
+upper wires straight across the banks, while the routed wires go round
+them through the channels and arrive up to 0.36 ns later. Without the 5%
+derate the latest leaf arrives at 4.48 ns. Balancing on a global route of
+the trees (layout runs 27 and 28) moved the worst leaf to another region
+without lowering it. The miss stays listed in signoff/pending.

@@ -710,7 +710,7 @@ Total                92,656  983,392
 ==================== ======= ============
 
 The scan swap adds about 9% to the cell area and placement repair about 12%
-more, so the placed scan netlist of layout run 23 holds 1,216,913 um2.
+more, so the placed scan netlist of layout run 29 holds 1,220,797 um2.
 
 13.2 Outline
 ------------
@@ -762,22 +762,24 @@ closes with no violation. The layout runs record each step.
 Utilization is the placed scan netlist's standard-cell area (taps, fill and
 decap excluded) over the region's free area, which excludes the macros with
 their 10 um halos and the keep-out. Only the correlator halves are fenced,
-so the table gives both the cells that the plan assigns to a region and the
-cells that were placed there, from the placement of layout run 23.
+so the table gives both the cells that the plan assigns to a region (from
+the synthesized units, with the repair buffers of layout run 23 in the core
+line) and the cells that were placed there, from the placement of layout
+run 29 (``make check-floorplan``).
 
 ============ ============ ============ ======== ============ ========
 Region       Free (um2)   Planned      Planned  Placed       Placed
 ============ ============ ============ ======== ============ ========
-West strip   426,095      116,679      27.4%    113,900      26.7%
-Channels     560,475      52,289       9.3%     52,696       9.4%
-South band   791,544      414,900      52.4%    340,256      43.0%
-North band   1,437,255    417,323      29.0%    654,341      45.5%
-East strip   172,311      73,651       42.7%    55,720       32.3%
-Core         3,387,681    1,216,913    35.9%
+West strip   426,095      116,679      27.4%    120,344      28.2%
+Channels     560,475      52,289       9.3%     49,294       8.8%
+South band   791,544      414,900      52.4%    361,265      45.6%
+North band   1,436,199    417,323      29.1%    655,359      45.6%
+East strip   172,311      73,651       42.7%    34,536       20.0%
+Core         3,386,625    1,216,913    35.9%    1,220,797    36.0%
 ============ ============ ============ ======== ============ ========
 
-Repair buffers, 142,071 um2, belong to no unit and are counted only in the
-core line.
+Repair buffers, 142,071 um2 in run 23, belong to no unit and are counted
+only in the core line of the planned columns.
 
 14 Clock plan
 =============
@@ -835,19 +837,20 @@ ingress ``ADC_PHASE`` copy            1
 
 No enable is held high to raise the share. In the workload run of the
 testbench, four back-to-back receptions with frames, the enables are high for
-these shares of the ``clk_core`` cycles.
+these shares of the ``clk_core`` cycles (``make duty`` on the RTL of commit
+8f8e809).
 
 =========================== ======
 Enable                      Duty
 =========================== ======
-``enable_accumulator``      93.2 %
-``enable_correlator_north`` 28.2 %
-``enable_correlator_south`` 28.2 %
-``enable_sts``               3.7 %
-``enable_leading_edge``      1.7 %
-``enable_decoder_north``    50.9 %
-``enable_decoder_south``    50.9 %
-``enable_configuration``     0.2 %
+``enable_accumulator``      95.0 %
+``enable_correlator_north`` 28.8 %
+``enable_correlator_south`` 28.8 %
+``enable_sts``               3.8 %
+``enable_leading_edge``      1.8 %
+``enable_decoder_north``    51.9 %
+``enable_decoder_south``    51.9 %
+``enable_configuration``     0.3 %
 ``enable_report``            0.6 %
 =========================== ======
 

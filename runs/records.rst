@@ -145,7 +145,7 @@ Routed     shift 3.091      0.000      0.128     0.000
 ========== ===== ========== ========== ========= =========
 
 2.8 Clock trunk and clock-pin slew (runs 13 and 14)
---------------------------------------------------
+---------------------------------------------------
 
 In run 12 the tree builder balanced every leaf to the latest one and left
 the gates where their leaves were, so the gate arrivals spread by 1.95 ns
@@ -198,7 +198,7 @@ record        no recorded figures yet                       recorded with ``--re
 ============= ============================================= ==============================================
 
 2.10 Whole sign-off of run 14 and the checks of run 15
------------------------------------------------------
+------------------------------------------------------
 
 The whole sign-off of run 14 (75 minutes, ``--record``, figures in
 runs/signoff.csv, excerpts in runs/signoff_excerpts.txt) passed 27 checks,
@@ -285,6 +285,78 @@ The goal therefore stays open after runs 16 to 19. Runs 20 to 23 sized the
 outline from the route instead, and run 23 (2,920 x 2,085 um, 6.09 mm2,
 aspect 1.40) is the smallest that came within the overflow of run 14's
 routed layout, with 5% less area than run 15.
+
+2.12 PSDU buffer on the grid and clk_core insertion (runs 25 to 29)
+-------------------------------------------------------------------
+
+Run 25 rebuilt run 24's flow on a new machine, with one change. The flow
+audit had read the PSDU buffer, flush with the core's north-east corner, as
+outside the core. The core ends where its last whole site and row end
+(x 2,909.96 and y 2,072.64 um), up to one site and one row short of the
+10 um margin, while the placement snapped the buffer to the nearest grid
+point and compared it with the margin. The buffer is now snapped down from
+the smaller of the two, and the audit passed (illegal macros 0).
+
+The clock check of run 25 read 4.758 ns of insertion at the slow corner,
+against 4.515 ns in run 24 on the same netlist and outline, so the latest
+leaf moves by about a quarter of a nanosecond with the placement. Its path
+was read stage by stage on the routed database:
+
+.. code-block:: text
+
+   u_clock_mux_core.u_cell/X  (mux2_4)              0.437  0.458
+   clk_core_trunk_0/Y         (clkinv_16, 0.354 pF) 0.370  0.828
+   clk_core_trunk_1/Y         (clkinv_16)           0.327  1.156
+   u_gate_accumulator.u_cell/GCLK                   0.335  1.490
+   clk_core_pad41847/X        (clkdlybuf4s18_2)     0.380  1.870
+   ... six tree levels, 0.13 to 0.34 pF each        0.30 to 0.46
+   u_accumulator.g_bank[2].u_slice.previous_sum[29]/CLK      4.758 (late)
+
+The accumulator's tree was padded by 0.38 ns at the tree stage to the
+estimate of the slowest tree, and then came out 0.36 ns later than its
+estimate once routed, because its upper-level wires run through the array
+channels and round the banks, which block met1 to met4. The trees whose
+leaves lie outside the array came within 0.06 ns of their estimates.
+
+Run 26 put the trunk's long wire and a little more of each tree on the
+tree builder's wide-spacing rule, and added a clkbuf_16 at the clk_scan
+port (section 2.13). Insertion fell to 4.704 ns. Run 27 routed the design
+globally once at the tree stage and balanced the trees on that estimate
+(each tree's detour added to its placement estimate). The accumulator came
+to 4.488 ns and every tree but one within 4.52 ns, but the decoder's north
+tree rose from 4.404 to 4.810 ns: its first net, 1,200 um from the hub to
+the next branch, was routed 2,600 um round the west strip and arrived with
+0.67 ns of slew. Skew reached 0.673 ns. Run 28 also moved the delay cells
+beside each tree's root buffer, and came to 4.814 ns with -0.001 ns of
+setup. Runs 27 and 28 were therefore dropped, and run 29 repeated run 26
+exactly (4.704 ns, skew 0.455 ns).
+
+=== ========================================= ========= ===== =========== ======
+Run Change                                    Insertion Skew  Latest      Setup
+=== ========================================= ========= ===== =========== ======
+25  PSDU buffer snapped down onto the grid    4.758     0.499 accumulator +0.078
+26  trunk and upper tree levels wide-spaced,  4.704     0.455 accumulator +0.041
+    clk_scan port buffer
+27  as 26, trees balanced on a global route   4.810     0.673 decoder N   +0.036
+28  as 27, delay cells beside the root buffer 4.814     0.599 decoder N   -0.001
+29  as 26                                     4.704     0.455 accumulator +0.041
+=== ========================================= ========= ===== =========== ======
+
+Insertion and skew are in ns at the slow corner with the 5% late derate
+of the functional constraints (4.704 ns is 4.48 ns without it), and setup
+is the flow audit's functional slack in ns after the routed repair. The
+insertion target stays open in signoff/pending. Neither a balance on the
+placement estimate nor one on a global route predicts the detailed route of
+the trees' long first nets within the 0.2 ns that would be needed.
+
+2.13 Scan clock port buffer (run 26)
+------------------------------------
+
+The views check held the shift-mode timing model at the slow corner to
+flat timing within 20 ps and missed by up to 60 ps in run 24: clk_scan ran
+from its west port to the three clock muxes, 0.23 pF of wire and pins ahead
+of the first cell, which the model holds as a lumped port load. A clkbuf_16
+now stands at the port, so that wire lies behind a cell in both views.
 
 3 Own checks seen to fail
 =========================

@@ -67,10 +67,21 @@ Run   Change                           Stage   Setup          Hold           Ove
       2,920 x 2,015 um, 110 um
       channels
 23    as 22, die 2,920 x 2,085 um      eco     0.175 / 1.536  0.114 / 0.114  985 (196) placed,   0     1,216,913
-                                                                             2,408 routed             (placed)
+                                                                             2,408 routed              (placed)
 24    clock slew aim 0.22 ns, enable   eco     0.030 / 4.762  0.104 / 0.048  8,844 (1,334)      0     1,210,736
       registers at the hub, DC                                                                        (placed)
       acquisition after gain steps
+25    PSDU buffer snapped down onto    eco     0.078          0.105          n/a                0     n/a
+      the core's grid
+26    trunk and upper tree levels      eco     0.041 / 2.538  0.105 / 0.105  n/a                0     n/a
+      wide-spaced, clk_scan port
+      buffer
+27    as 26, trees balanced on a       eco     0.036 / 2.758  0.113 / 0.113  n/a                0     n/a
+      global route
+28    as 27, delay cells beside the    eco     -0.001 / 0.882 0.100 / 0.100  n/a                0     n/a
+      tree roots
+29    as 26                            eco     0.041 / 2.538  0.105 / 0.105  5,347 (1,021)      0     1,210,859
+                                                                                                      (placed)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -84,6 +95,10 @@ global route left 8,844 tracks over the derated capacity where run 23 left
 2,408 on almost the same netlist; its detailed route still closed with no
 violation. Its clock check gave 4.515 ns of insertion (4.520 in run 23),
 0.585 ns of skew and 93.1% of the clk_core flops behind a regional gate.
+Runs 25 to 29 ran on a faster machine (about 8 minutes from synthesis to
+GDS at 4 threads, detailed routing at 8); their global-route overflow was
+kept only for run 29, and record 2.12 gives their clock figures. Runs 26
+and 29 are the same flow and gave the same figures.
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
