@@ -8,8 +8,8 @@ set_extraction_rules_file $rc_rules
 # Timing repair on a routed design, mode by mode: repair, route the changed
 # nets and extract again, in rounds that are undone where they lose. Hold
 # is judged on the minimum extraction rules, as at the fast corner, and
-# setup then on the maximum ones.
-proc repair_routed_design {hold_margin rules_max rules_min modes drc_file design_args} {
+# setup then on the maximum ones, aiming at the setup margin.
+proc repair_routed_design {hold_margin setup_margin rules_max rules_min modes drc_file design_args} {
     set route_args [list -output_drc $drc_file]
     foreach mode $modes {
         set_mode $mode
@@ -18,7 +18,8 @@ proc repair_routed_design {hold_margin rules_max rules_min modes drc_file design
     }
     foreach mode $modes {
         set_mode $mode
-        repair_routed_timing -skip_hold -route_args $route_args -design_args $design_args \
+        repair_routed_timing -skip_hold -setup_margin $setup_margin \
+            -route_args $route_args -design_args $design_args \
             -extract_args [list -ext_model_file $rules_max]
     }
     set_mode [lindex $modes 0]
