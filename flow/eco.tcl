@@ -8,30 +8,255 @@ set modes            {func shift}
 set clock_tree_built 1
 source flow/setup.tcl
 
+source flow/eco_plain.tcl
+
 set_thread_count $route_thread_count
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules -for_timing
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ============================================================================
+# Far leaves
+# ============================================================================
+
+# A leaf cluster of the tree may hold a flop on the far side of a bank, and
+# the leaf's wire then goes round the bank. Six such flops of a bank slice in
+# layout run 29 came to 206 ps of clock slew at the typical corner against
+# 150. A clk_core flop over 400 um from its leaf driver moves to the nearest
+# leaf driver at the same depth and polarity of the same tree, if one stands
+# within 200 um, and the nets that change are routed again. The new driver
+# must stand near, or the leaf that takes the flop gets a long wire in turn.
+set leaf_far    [expr {round(400.0 * [$block getDbUnitsPerMicron])}]
+set leaf_near   [expr {round(200.0 * [$block getDbUnitsPerMicron])}]
+
+# A leaf driver whose output slew at the slow corner exceeds this is split.
+# Clock slews at the typical corner came to about 0.68 of those at the slow
+# one, so 0.205 ns keeps the sign-off's 150 ps at the typical corner in hand.
+set leaf_slew   0.205
+set tree_cells  [concat $clock_buffers $clock_pad_cells]
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+remove_fillers
+
+set tree_roots {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $gate_master || [string match clk_core_ungated_root* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tree_roots [$iterm getNet]
+            }
+        }
+    }
+}
+
+global_route -start_incremental
+set changed_nets {}
+foreach root $tree_roots {
+    set leaves {}
+    set queue  [list [list $root 0 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth inverted
+        set queue [lrange $queue 1 end]
+        set sinks {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {$master in $tree_cells} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} {
+                        lappend queue [list [$term getNet] [expr {$depth + 1}] \
+                                           [expr {$inverted ^ [string match *clkinv* $master]}]]
+                    }
+                }
+            } elseif {![[$inst getMaster] isBlock] && [$iterm isClocked]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] && $driver ne ""} {
+            lappend leaves [list $net $depth $inverted [inst_centre $driver] $sinks $driver]
+        }
+    }
+    foreach leaf $leaves {
+        lassign $leaf net depth inverted place sinks
+        foreach iterm $sinks {
+            set here [inst_centre [$iterm getInst]]
+            if {[distance $here $place] <= $leaf_far} {
+                continue
+            }
+            set best ""
+            set best_distance $leaf_near
+            foreach other $leaves {
+                lassign $other other_net other_depth other_inverted other_place
+                set span [distance $here $other_place]
+                if {$other_net ne $net && $other_depth == $depth && $other_inverted == $inverted &&
+                    $span < $best_distance} {
+                    set best $other_net
+                    set best_distance $span
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                dict set changed_nets [$net getName] $net
+                dict set changed_nets [$best getName] $best
+                puts "Far leaf [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+            }
+        }
+    }
+
+    # A leaf whose driver's edge is slow gets a second driver of its kind
+    # on the same parent net, which takes the half of the flops away from it
+    foreach leaf $leaves {
+        lassign $leaf net depth inverted place sinks driver
+        set output ""
+        set input  ""
+        foreach term [$driver getITerms] {
+            if {[$term isOutputSignal]} {
+                set output $term
+            } elseif {[$term isInputSignal]} {
+                set input $term
+            }
+        }
+        set slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
+        set sinks [lmap term [$net getITerms] {
+            expr {[$term isInputSignal] && [$term isClocked] && ![[[$term getInst] getMaster] isBlock] ? $term : [continue]}
+        }]
+        if {$slew <= $leaf_slew || [llength $sinks] < 4} {
+            continue
+        }
+        set xs [lmap term $sinks {lindex [inst_centre [$term getInst]] 0}]
+        set ys [lmap term $sinks {lindex [inst_centre [$term getInst]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -real -index 1 [lmap term $sinks {list $term [lindex [inst_centre [$term getInst]] $axis]}]]
+        set half  [expr {[llength $order] / 2}]
+        if {[lindex $place $axis] < [lindex [lindex $order $half] 1]} {
+            set far [lrange $order $half end]
+        } else {
+            set far [lrange $order 0 [expr {$half - 1}]]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $far {
+            lassign [inst_centre [[lindex $item 0] getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name  [$driver getName]_split
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        set split [odb::dbNet_create $block ${name}_clock]
+        $split setSigType CLOCK
+        foreach term [$clone getITerms] {
+            if {[$term isOutputSignal]} {
+                $term connect $split
+            } elseif {[$term isInputSignal]} {
+                $term connect [$input getNet]
+            }
+        }
+        foreach item $far {
+            set term [lindex $item 0]
+            $term disconnect
+            $term connect $split
+        }
+        $clone setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+        $clone setPlacementStatus PLACED
+        dict set changed_nets [$net getName] $net
+        dict set changed_nets [$split getName] $split
+        dict set changed_nets [[$input getNet] getName] [$input getNet]
+        puts [format "Slow leaf %s (%.3f ns): %d of %d flops to %s" [$net getName] $slew [llength $far] [llength $sinks] $name]
+    }
+}
+global_connect
+detailed_placement
+foreach net [dict values $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "Leaf nets routed again: [dict size $changed_nets]"
+
+# The moves change clock arrivals, so they are routed and extracted ahead
+# of the timing repair
+detailed_route \
+    -output_drc $flow_dir/reports/7_eco_leaves_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+extract_parasitics -ext_model_file $rc_rules
+report_worst_slack -max -digits 3
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-remove_fillers
 file delete -force $flow_dir/reports/7_eco_drc.rpt
+
+# Setup is repaired to a small margin, because the sign-off's extraction
+# and timing can read up to about 20 ps worse than the flow's
+set setup_margin 0.02
 
 # The layout tool's own routed repair is used where the hooks give it;
 # otherwise the repair runs on an incremental global route, and the nets
 # that it touches are routed again in detail
 if {[info commands repair_routed_design] ne ""} {
-    repair_routed_design $hold_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
+    repair_routed_design $hold_margin $setup_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
         [list -slew_margin $slew_margin -cap_margin $cap_margin]
 } else {
-    source flow/eco_plain.tcl
+    repair_incremental {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+}
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+# The routed repair mends slew only where a limit is broken, and the
+# sign-off's extraction read an inverter of layout run 39 at 1.56 ns against
+# 1.5, where the flow read 1.36. A driver whose slew at the slow corner is
+# within the slew margin of the limit gets the next larger cell of its kind.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set slew_limit 1.5
+set crowded    {}
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    if {[get_property $pin slew_max] > $slew_limit * (1.0 - $slew_margin / 100.0)} {
+        lappend crowded [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+repair_incremental {
+    foreach name $crowded {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+            continue
+        }
+        set sizes [lsort -integer -unique [lmap cell [get_lib_cells */${stem}*] {
+            expr {[regexp "^${stem}(\\d+)\$" [get_name $cell] -> other] && $other > $size ? $other : [continue]}
+        }]]
+        if {[llength $sizes]} {
+            replace_cell $name ${stem}[lindex $sizes 0]
+            puts "Limits: $name from $master to ${stem}[lindex $sizes 0]"
+        }
+    }
 }
 
 # A last pass of the router routes what is left open and writes the

@@ -37,6 +37,39 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_test_mode_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Placement repair once moved the MAC reset synchronizer's first stage onto
+# the rst_mac_n port, ahead of the port's buffer. Every input must reach its
+# logic through a buffer, so a port net with any other load gets a buffer of
+# its own here. The clock ports feed their muxes and are left alone.
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffers     0
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+    set masters [lsort -unique [lmap cell $cells {get_property $cell ref_name}]]
+    if {$mux_master in $masters} {
+        continue
+    }
+    if {[llength $cells] == 1 && [get_property [get_lib_cells -of_objects $cells] is_buffer]} {
+        continue
+    }
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+    insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "Port buffer on [get_full_name $port] ahead of [llength $cells] loads"
+    incr port_buffers
+}
+if {$port_buffers > 0} {
+    detailed_placement
+}
+
 global_route -end_incremental -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
