@@ -24,14 +24,18 @@ Below each gate the tree builder balances the leaves with ``clkinv_16`` and
 ``clkbuf_16`` cells, in clusters of up to 64 sinks within 500 um, aiming at
 0.22 ns of clock-pin slew at the slow corner. Delay cells (``clkdlybuf4s``)
 right behind the faster gates bring every leaf tree to the estimated latency
-of the slowest. ``scan_en`` drives each gate's SCE pin and holds it open
+of the slowest. On the routed database the ECO stage moves a flop that lies
+over 400 um from its leaf driver to a nearer leaf of the same tree, depth
+and polarity, and gives a twin to each leaf driver whose slew at the slow
+corner passes 0.205 ns, so that no clock pin passes 150 ps at the typical
+corner (8 flops moved and 33 leaves split in layout run 41). ``scan_en`` drives each gate's SCE pin and holds it open
 while the chains shift. ``clk_adc`` and ``clk_mac`` have trees of their own
 below their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port.
 
 2 Gates and enables
 ===================
 
-The gates, their leaves in layout run 29, and the duty of each enable in the
+The gates, their leaves in layout run 41, and the duty of each enable in the
 testbench's workload run (four back-to-back receptions with frames, from
 ``make duty``) are listed below.
 
@@ -65,27 +69,27 @@ clock pins of the eleven SRAMs. So 16,861 of the 18,106 ``clk_core`` flops
 ==================
 
 The figures come from ``make check-clock CLOCK_STAGE=7_eco`` on the routed
-database of layout run 29 (commit 1c4ab62), extracted with the maximum
-rules. Times are late arrivals of the rising ``clk_core`` edge from the port
-in ns, with the 5% late derate of the functional constraints. Trunk is the
-arrival at the gate's CLK pin, and skew is taken among the leaves of the
-region.
+database of layout run 41 (the release, commit bb0a96d, identical to run
+40), extracted with the maximum rules. Times are late arrivals of the rising
+``clk_core`` edge from the port in ns, with the 5% late derate of the
+functional constraints. Trunk is the arrival at the gate's CLK pin, and skew
+is taken among the leaves of the region.
 
 ================= ===== ===== ===== ===== ===== ===== =====
 Region            Trunk Trunk Min   Max   Skew  Max   Skew
                   slow  fast  slow  slow  slow  fast  fast
 ================= ===== ===== ===== ===== ===== ===== =====
-Accumulator       1.143 0.476 4.340 4.704 0.364 1.954 0.166
-Correlator north  1.143 0.476 4.259 4.451 0.192 1.832 0.101
-Correlator south  1.143 0.476 4.364 4.525 0.162 1.851 0.074
-STS               1.145 0.478 4.320 4.348 0.028 1.736 0.018
-Leading edge      1.144 0.477 4.261 4.330 0.069 1.777 0.055
-Decoder north     1.145 0.478 4.351 4.404 0.053 1.778 0.027
-Decoder south     1.144 0.477 4.249 4.390 0.142 1.809 0.094
-Configuration     1.143 0.475 4.281 4.318 0.037 1.727 0.025
-Report            1.145 0.478 4.415 4.521 0.106 1.855 0.052
-Ungated           \-    \-    4.300 4.533 0.233 1.870 0.115
-All sinks         \-    \-    4.249 4.704 0.455 1.954 0.251
+Accumulator       1.147 0.478 4.349 4.571 0.222 1.888 0.092
+Correlator north  1.148 0.479 4.279 4.465 0.186 1.833 0.098
+Correlator south  1.148 0.478 4.377 4.563 0.186 1.869 0.089
+STS               1.149 0.480 4.324 4.352 0.028 1.738 0.018
+Leading edge      1.149 0.480 4.268 4.350 0.082 1.787 0.058
+Decoder north     1.149 0.480 4.354 4.400 0.046 1.780 0.027
+Decoder south     1.148 0.479 4.254 4.398 0.144 1.819 0.102
+Configuration     1.147 0.478 4.282 4.318 0.036 1.727 0.026
+Report            1.149 0.480 4.421 4.534 0.112 1.863 0.055
+Ungated           \-    \-    4.310 4.573 0.263 1.888 0.129
+All sinks         \-    \-    4.254 4.573 0.319 1.888 0.187
 ================= ===== ===== ===== ===== ===== ===== =====
 
 The bounds of the specification were judged as follows.
@@ -93,25 +97,30 @@ The bounds of the specification were judged as follows.
 ============= ====== ========= ========= ======
 Quantity      Corner Measured  Bound     Result
 ============= ====== ========= ========= ======
-Insertion     slow   4.704 ns  4.5 ns    missed
-Insertion     fast   1.954 ns  4.5 ns    met
-Skew          slow   0.455 ns  0.6 ns    met
-Skew          fast   0.251 ns  0.6 ns    met
+Insertion     slow   4.573 ns  4.5 ns    missed
+Insertion     fast   1.888 ns  4.5 ns    met
+Skew          slow   0.319 ns  0.6 ns    met
+Skew          fast   0.187 ns  0.6 ns    met
 Gate spread   slow   0.002 ns  0.25 ns   met
 Gate spread   fast   0.002 ns  0.25 ns   met
 Gated share   both   93.1%     90%       met
 ============= ====== ========= ========= ======
 
+The sign-off's clock check (``clocks``) passed on this layout, with every
+clock pin within 150 ps of slew at the typical corner.
+
 4 Open miss
 ===========
 
-The latest leaf is a bank slice of the accumulator in the second array
-channel (``u_accumulator.g_bank[2].u_slice``). Its way from the port is the
-mux (0.44 ns), the trunk (0.70 ns), the gate (0.33 ns), a delay cell
-(0.38 ns) and seven tree levels of 0.30 to 0.48 ns each. The tree stage
-balanced the accumulator's tree on a placement estimate that draws its
-upper wires straight across the banks, while the routed wires go round
-them through the channels and arrive up to 0.36 ns later. Without the 5%
-derate the latest leaf arrives at 4.48 ns. Balancing on a global route of
-the trees (layout runs 27 and 28) moved the worst leaf to another region
-without lowering it. The miss stays listed in signoff/pending.
+The latest sink is the clock pin ``clk0`` of ``u_bank5`` on the ungated tree
+(4.573 ns), and the latest flop a bank slice of the accumulator (4.571 ns).
+Without the 5% late derate they arrive at 4.36 ns. The trunk takes 1.15 ns
+(the mux 0.44 ns and two inverters), the gate 0.33 ns and the trees of
+seven levels about 3.1 ns. The tree stage balances the trees on a placement
+estimate that draws their upper wires straight across the banks, while the
+routed wires go round them through the channels and arrive up to 0.36 ns
+later. Balancing on a global route of the trees (layout runs 27 and 28)
+moved the worst leaf to another region without lowering it, and a lower
+slew aim (run 32) added a level. The SRAM pin's arrival rests on the
+typical-only SRAM view and is an estimate. The miss stays listed in
+signoff/pending.

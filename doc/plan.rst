@@ -884,12 +884,13 @@ bank and 3 mW for the PSDU buffer.
 
 Every flop is swapped for its scan flop after the floorplan, and sixteen
 chains are stitched by location after global placement. They snake through
-100 um bands, east and west in turn.
+100 um bands, east and west in turn. The chain lengths below are those of
+the routed netlist of layout run 29 (``make scan-chains``).
 
 ======== ========== ======= ===============================================
 Chains   Clock      Flops   Notes
 ======== ========== ======= ===============================================
-0 to 13  clk_core   1,267   or 1,268, balanced within one flop
+0 to 13  clk_core   1,293   or 1,294, balanced within one flop
 14       clk_adc    1,133   the four falling-edge flops follow the first flop
 15       clk_mac    638
 ======== ========== ======= ===============================================

@@ -358,6 +358,76 @@ from its west port to the three clock muxes, 0.23 pF of wire and pins ahead
 of the first cell, which the model holds as a lumped port load. A clkbuf_16
 now stands at the port, so that wire lies behind a cell in both views.
 
+2.14 Sign-off of run 29 and the routed ECO stage (runs 30 to 41)
+----------------------------------------------------------------
+
+The whole sign-off of layout run 29 (commit 71327a8, 47 minutes) gave
+SIGNOFF FAIL with 26 checks passed, DRC, LVS, slack, IR, gate-level bench
+and mutants among them, the die area goal open, and two failures:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_mac_n
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 206.54 ps (at most 150),
+              u_accumulator.g_bank[2].u_slice.previous_sum[29]$_DFF_P_/CLK; 6 of 19877 pins over
+
+The placement's timing repair had split the rst_mac_n net for the
+recovery path of the MAC reset synchronizer and left its first stage on the
+port. Run 30 kept every port's net to its buffer out of repair at the
+placement. That changed the placement, and with it the tree, and the clock
+check read 4.902 ns and 0.661 ns of skew, so run 31 instead puts a buffer
+ahead of such a net in the global-route stage, on the incremental route
+(rst_mac_n and test_mode). Its figures stayed those of run 29 within 22 ps.
+
+The six slow clock pins hang on one leaf of the accumulator's tree whose
+cluster held four flops beside the driver and two 450 um away on the far
+side of a bank, with 864 um of wire. Run 32 aimed the tree at 0.20 ns of
+slew: the slews fell under 132 ps but insertion rose to 5.115 ns with
+0.839 ns of skew. Run 33 moved far flops to a nearer leaf at the tree
+stage, which again changed every later stage (5.031 ns, 0.812 ns). Runs 34
+to 40 therefore make the change on the routed database, in the ECO stage:
+
+* A flop over 400 um from its leaf driver moves to the nearest driver at
+  the same depth and polarity of the same tree within 200 um (8 flops in
+  run 40). Runs 34 to 36 took 300 um for both limits, and a flop taken
+  into a crowded correlator leaf raised that leaf to 166 ps at the typical
+  corner.
+* A leaf driver whose slew at the slow corner exceeds 0.205 ns gets a twin
+  on the same parent net, which takes the half of its flops farther from
+  it (33 leaves). Clock slews at the typical corner came to about 0.68 of
+  those at the slow one.
+* Setup is repaired to a 20 ps margin (run 34 ended at -0.004 ns in the
+  flow audit) and drivers within 20% of the 1.5 ns slew limit get the next
+  size (two cells). Run 36's sign-off read an inv_4 at 373 fF against
+  360.7 fF where the flow read 1.36 ns of slew. A repair_design pass on the
+  incremental route in its place (run 38) buffered from estimates and left
+  -0.588 ns.
+
+====== ========================================== ========= ===== ======== ================
+Run    Change                                     Insertion Skew  Setup    Sign-off items
+====== ========================================== ========= ===== ======== ================
+29     (record 2.12)                              4.704     0.455 +0.041   port_buffers,
+                                                                           clock slew tt
+30     port nets kept out of placement repair     4.902     0.661 +0.015   not run
+31     port buffers at global route               4.682     0.428 +0.034   not run
+32     as 31, tree slew aim 0.20 ns               5.115     0.839 +0.044   not run
+33     as 31, far flops moved at the tree stage   5.031     0.812 +0.014   not run
+36     as 31, far flops moved in the ECO stage,   4.582     0.329 +0.023   clock slew tt
+       setup margin                                                        166 ps, cap
+                                                                           373 fF
+37     as 36, moves limited to 400 / 200 um       4.584     0.331 +0.034   not run
+39     as 37, slow leaves split                   4.585     0.330 +0.045   cap 373 fF
+40     as 39, drivers near the slew limit sized   4.573     0.319 +0.044   see 2.15
+====== ========================================== ========= ===== ======== ================
+
+Insertion and skew are the clock check's, in ns at the slow corner with
+derates, and setup is the flow audit's functional slack in ns. Runs 34 and
+35 differ from 36 only in the setup margin and the order of the steps, and
+run 38 is the repair_design pass above. The sign-off items are those that
+a partial run (``--only clocks,electrical,slack``) failed.
+
 3 Own checks seen to fail
 =========================
 

@@ -82,6 +82,25 @@ Run   Change                           Stage   Setup          Hold           Ove
       tree roots
 29    as 26                            eco     0.041 / 2.538  0.105 / 0.105  5,347 (1,021)      0     1,210,859
                                                                                                       (placed)
+30    port nets kept out of placement  eco     0.015 / 2.071  0.120 / 0.086  n/a                0     n/a
+      repair
+31    port buffers at global route     eco     0.034 / 2.533  0.108 / 0.108  n/a                0     n/a
+32    as 31, tree slew aim 0.20 ns     eco     0.044 / 1.318  0.045 / 0.045  n/a                0     n/a
+33    as 31, far flops moved at the    eco     0.014 / 2.100  0.121 / 0.056  n/a                0     n/a
+      tree stage
+34    as 31, far flops moved after     eco     -0.002 / 2.533 0.108 / 0.108  n/a                0     n/a
+      the routed repair
+35    as 34, moved before the repair   eco     -0.004 / 2.534 0.108 / 0.108  n/a                0     n/a
+36    as 35, setup margin 20 ps        eco     0.023 / 2.534  0.108 / 0.108  n/a                0     n/a
+37    as 36, moves limited to 400 /    eco     0.034 / 2.531  0.108 / 0.108  n/a                0     n/a
+      200 um
+38    as 37, slow leaves split,        eco     -0.588 / 2.371 0.108 / 0.108  n/a                0     n/a
+      repair_design pass
+39    as 37, slow leaves split         eco     0.045 / 2.377  0.108 / 0.108  n/a                0     n/a
+40    as 39, drivers near the slew     eco     0.044 / 2.375  0.108 / 0.108  n/a                0     n/a
+      limit sized
+41    as 40, clean checkout of commit  eco     0.044 / 2.375  0.108 / 0.108  5,352 (1,003)      0     1,210,859
+      bb0a96d (release)                                                                               (placed)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -95,7 +114,8 @@ global route left 8,844 tracks over the derated capacity where run 23 left
 2,408 on almost the same netlist; its detailed route still closed with no
 violation. Its clock check gave 4.515 ns of insertion (4.520 in run 23),
 0.585 ns of skew and 93.1% of the clk_core flops behind a regional gate.
-Runs 25 to 29 ran on a faster machine (about 8 minutes from synthesis to
+Runs 30 to 40 ran from scratch copies of the repository, and record 2.14
+gives their clock and sign-off figures. Runs 25 to 29 ran on a faster machine (about 8 minutes from synthesis to
 GDS at 4 threads, detailed routing at 8); their global-route overflow was
 kept only for run 29, and record 2.12 gives their clock figures. Runs 26
 and 29 are the same flow and gave the same figures.
