@@ -12,9 +12,9 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of layout run 24: the bank array in the
-middle, the PSDU buffer in the north-east corner and the keep-out in the
-north-west corner.
+The picture (made by `make picture`) shows the routed block of layout run 41,
+the release: the bank array in the middle, the PSDU buffer in the north-east
+corner and the keep-out in the north-west corner.
 
 ## Documents
 
@@ -24,6 +24,7 @@ north-west corner.
 | doc/interface.rst | ports, registers, host packets, report fields and status codes |
 | doc/units.rst | unit boundaries inside the block |
 | doc/clock_plan.rst | clock plan: gates, trunk arrivals and skew by region |
+| doc/integration.rst | integration datasheet: pins, supplies, keep-out, clocks, resets, port budgets, scan, SRAM models, views |
 | doc/design_review.rst | review findings with their fix and the test or run that covers each |
 | doc/verification.rst | testbench, cases, mutants and coverage |
 | runs/runs.rst, runs/records.rst | table of layout runs and their records |
@@ -62,55 +63,76 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The block is not signed off. The layout figures below come from commit
-d9c96bb (layout run 24 of runs/runs.rst, RTL of commit 8f8e809); no whole
-sign-off has run on it, and `make signoff` has not been run. The last whole
-sign-off (`signoff run signoff/danburite_rxb.toml --record`, figures in
-runs/signoff.csv) ran on layout run 15 of the earlier RTL and outline
-(3,020 x 2,120 um): SIGNOFF FAIL with 28 checks passed, among them DRC, LVS,
-slack at all corners (setup +0.120 ns, hold +0.060 ns), crossings,
-electrical, antennas, IR drop, power (220 mW), gate-level bench, rtl and
-equivalence; it failed only the die area goal, which signoff/pending lists.
+The block is not signed off. The release layout is layout run 41, a clean
+checkout of commit bb0a96d (RTL of commit 8f8e809), rebuilt and judged by
+`make signoff`: SIGNOFF OPEN, 27 checks passed (DRC, LVS, antennas, slack in
+both modes at every corner, clocks, electrical, IR, power, crossings,
+equivalence, rtl, gate-level bench, bench, coverage and mutants among them),
+and the make target passed with the project's own checks. The die area goal
+is open, and three targets that the sign-off command does not measure are
+missed and listed in signoff/pending (insertion delay, utilization and the
+outline's fit). Excerpts of the run are in runs/signoff_excerpts.txt and its
+figures in runs/signoff.csv.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | Synthesized cells | about 90,000 | 92,656 at `LANES` = 32 | synthesis, plan 13.1 |
-| Setup, routed, both modes | 0 ns at ss | +0.030 ns (func), +2.034 ns (shift) | flow audit, run 24 |
-| Hold, routed, both modes | 0 ns at ff | +0.104 ns (func), +0.103 ns (shift) | flow audit, run 24 |
-| Router DRC | 0 | 0 | run 24 |
-| clk_core insertion delay | 4.5 ns | 4.515 ns (ss), 1.883 ns (ff) | clock check, run 24 |
-| clk_core skew | 0.6 ns | 0.585 ns (ss) | clock check, run 24 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | clock check, run 24 |
-| clk_core flops behind a regional gate | 90% | 93.1% (16,843 of 18,088) | clock check, run 24 |
-| Die area | 4,700,000 um2 | 6,088,200 um2 (2,920 x 2,085 um, aspect 1.40) | plan 13.2 |
-| Utilization, core and densest region | 56% | 35.7%, north band 44.8% | floorplan check, run 24 |
+| Setup, all modes and corners | 0 ns | +0.054 (func, ss), +7.086 (shift, ss) ns | sign-off `slack`, run 41 |
+| Hold, all modes and corners | 0 ns | +0.098 (func and shift, ff) ns | sign-off `slack`, run 41 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | sign-off, run 41 |
+| Static IR drop | 3% a rail | 2.00% vccd1, 2.07% vssd1 (estimate) | sign-off `ir`, run 41 |
+| Power of the workload | none | 216.7 mW | sign-off `power`, run 41 |
+| clk_core insertion delay | 4.5 ns | 4.573 ns (ss, 5% derate), 1.888 ns (ff) | clock check, run 41 |
+| clk_core skew | 0.6 ns | 0.319 ns (ss), 0.187 ns (ff) | clock check, run 41 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | clock check, run 41 |
+| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106) | clock check, run 41 |
+| Clock-pin slew at tt | 150 ps | 131.8 ps | sign-off `clocks`, run 41 |
+| Die area | 4,700,000 um2 | 6,088,200 um2 (2,920 x 2,085 um, aspect 1.40) | sign-off `goals`, plan 13.2 |
+| Utilization, core and densest region | 56% | 36.0%, south band 45.6% | floorplan check, run 41 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 32.8 s | sign-off bench |
-| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 98.4%, 96.7% | sign-off coverage |
+| Twelve bench runs in Verilator | under 40 s | 20.8 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants`, run 41 |
+| Coverage, lines and branches | 90% | 98.4%, 96.8% | sign-off `coverage` |
+
+The layout figures are those of commit bb0a96d. Runs 40 and 41 gave the same
+DEF, and the sign-off configuration's lock check, which can only run beside
+the specification's folder, passed in the working copy (`signoff lock`).
 
 ## Closed and open
 
-Closed: the regional gating (nine gates at one hub, 93.1% gated), the
-write-back split by parity, the DC acquisition at each start and gain step,
-the review findings R17 to R21 and G1 to G8 (doc/design_review.rst), the
-bench time, two of the five surviving mutants, the hand-off views and the
-`make signoff` target.
+Closed in this release: the regional gating (nine gates at one hub, 93.1%
+gated), the write-back split by parity, the DC acquisition at each start and
+gain step with its tests (review G2 and G3), the clock-pin slew and port
+buffers that the sign-off of run 29 failed (routed ECO stage, records 2.14),
+the PSDU buffer's place on the core grid, the hand-off views (`make views`),
+doc/clock_plan.rst and doc/integration.rst.
 
-Open, each listed in signoff/pending:
+Open, each listed in signoff/pending with its best figure and cause:
 
-- The die area goal: four floorplans at 4.7 mm2 (layout runs 16 to 19)
-  overflowed the global route by 92,000 to 128,000 tracks, because the banks
-  block all four signal layers; the outline is set by routing at 6.09 mm2,
-  so utilization is 35.7% against 56% (runs/records.rst 2.11).
-- clk_core insertion 4.515 ns against 4.5 ns.
-- The flow audit reads the PSDU buffer, flush with the core corner, as
-  outside the core; not yet explained.
-- The shift-mode timing model at ss misses the views check by up to 60 ps.
-- No whole sign-off on layout run 24; three mutants survive with reasons
-  (doc/verification.rst), a case with a gain-dependent DC offset is not yet
-  written (review G3), and the model counts gain windows from multiples of
-  256 words where the RTL counts them from W0 (masked in the `agc` case).
+- Die area 6,088,200 um2 against 4,700,000. Four floorplans at the goal's
+  area (layout runs 16 to 19) overflowed the global route by 92,000 to
+  128,000 tracks, because the banks block all four signal layers; the
+  outline is set by routing, so utilization is 36.0% against 56%
+  (runs/records.rst 2.11).
+- clk_core insertion 4.573 ns against 4.5 ns at ss with the 5% late derate
+  (4.36 ns without it). Three approaches to the trees (records 2.12 and 2.14)
+  did not bring it under.
+- The shift-mode timing model at ss is 75 ps pessimistic on one hold arc
+  (host_in_valid) against the views check's 20 ps tolerance.
+- Three mutants survive, each shown unobservable at the ports
+  (doc/verification.rst section 3). No capture-mode constraints exist; only
+  the scan shift is timed. Review finding G8 (STS key readable by the host)
+  is open as an interface question.
+
+## Release 1.0
+
+Tag `v1.0` marks the release commit. It delivers the RTL, testbench and
+model, the layout flow that rebuilds the routed block of run 41 from a clean
+checkout, the hand-off views built by `make views`, and the documents above.
+`make signoff` from a clean checkout gave SIGNOFF OPEN (only the die area goal open), so
+`signoff run --release` was not run and the block is not signed off. Open:
+the die area goal, the insertion delay target, the utilization target and
+one arc of the shift-mode timing model.
 
 ## RTL freeze
 
