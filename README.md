@@ -129,10 +129,13 @@ Open, each listed in signoff/pending with its best figure and cause:
 Tag `v1.0` marks the release commit. It delivers the RTL, testbench and
 model, the layout flow that rebuilds the routed block of run 41 from a clean
 checkout, the hand-off views built by `make views`, and the documents above.
-`make signoff` from a clean checkout gave SIGNOFF OPEN (only the die area goal open), so
-`signoff run --release` was not run and the block is not signed off. Open:
-the die area goal, the insertion delay target, the utilization target and
-one arc of the shift-mode timing model.
+Its design, flow and sign-off files are those of commit bb0a96d, on which
+`make signoff` ran from a clean checkout and gave SIGNOFF OPEN (only the die
+area goal open); the commits after it change documents, records, the pin
+table script and the reasons in signoff/pending only. `signoff run --release`
+was therefore not run, and the block is not signed off. Open: the die area
+goal, the insertion delay target, the utilization target and one arc of
+the shift-mode timing model.
 
 ## RTL freeze
 
