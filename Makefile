@@ -21,7 +21,7 @@ include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 
-.PHONY: all synth floorplan place place-congestion cts groute route gds picture check-floorplan \
+.PHONY: all synth floorplan place place-congestion congestion-breakdown track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
 
 all: gds
@@ -111,6 +111,29 @@ place-congestion: $(FLOW_DIR)/3_place.odb flow/place_congestion.tcl flow/congest
 	$(call layout,flow/place_congestion.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place_congestion.log)
 	@grep 'GRT-9038' $(FLOW_DIR)/logs/3_place_congestion.log | tail -1
 	@cat $(FLOW_DIR)/reports/3_place_congestion_areas.txt
+
+# Overflow of that global route by area of the floorplan and by placed
+# density, and the routing resources that the power grid and macros take
+congestion-breakdown: place-congestion flow/congestion_breakdown.tcl flow/congestion_regions.tcl flow/congestion_tiles.tcl
+	$(call layout,flow/congestion_breakdown.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place_breakdown.log)
+	@cat $(FLOW_DIR)/reports/3_place_congestion_regions.txt
+	@sed -n '/^band/,$$p' $(FLOW_DIR)/reports/3_place_congestion_tiles.txt
+
+track-cost: $(FLOW_DIR)/3_place.odb flow/track_cost.tcl
+	@for case in full no_grid no_macros; do \
+		TRACK_COST_CASE=$$case $(call layout,flow/track_cost.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/track_cost_$$case.log); \
+		echo "$$case:"; grep -A8 'Routing resources analysis' $(FLOW_DIR)/logs/track_cost_$$case.log | tail -n 4; \
+	done
+
+# The logic alone, placed at set densities and routed globally (record 2.15)
+PROBE_DENSITIES := 50 55 60 65 70 75 80
+density-probe: $(SYNTH_NETLIST) flow/density_probe.tcl flow/congestion_tiles.tcl
+	@for density in $(PROBE_DENSITIES); do \
+		mkdir -p build/probe/$$density; \
+		PROBE_DENSITY=0.$$density $(call layout,flow/density_probe.tcl,build/probe/$$density,$(SYNTH_NETLIST),build/probe/$$density/probe.log); \
+		echo "$$density%: $$(grep 'Probe: placed' build/probe/$$density/probe.log)"; \
+		grep -E 'GRT-9038\] Overflow:' build/probe/$$density/probe.log | tail -n 1; \
+	done
 
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_shift.summary.txt
 

@@ -64,7 +64,8 @@ set keepout_layers {met1 met2 met3 met4}
 # the bank that takes its data. Only the last column's data goes back to
 # the first, round the array.
 set bank_columns   {0 4 8 2 6}
-set bank_rotation  R90
+set north_orientation R90
+set south_orientation R90
 set channel_width  110.0
 set array_west     310.0
 set array_bottom   290.0

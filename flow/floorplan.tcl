@@ -54,15 +54,18 @@ if {[dict size $banks] != 10} {
     error "expected ten instances of $bank_master, found [dict size $banks]"
 }
 
+# A bank turned by 90 degrees has its long edges upright
 set bank_master_db [[lindex [dict values $banks] 0] getMaster]
-set bank_width     [microns [$bank_master_db getHeight]]
-set bank_height    [microns [$bank_master_db getWidth]]
+set bank_width     [microns [$bank_master_db getWidth]]
+set bank_height    [microns [$bank_master_db getHeight]]
+if {$north_orientation in {R90 R270 MXR90 MYR90}} {
+    lassign [list $bank_height $bank_width] bank_width bank_height
+}
 
 # Column pitch is a whole number of sites, so the channels come out at
 # slightly over their nominal width
 set column_pitch [expr {ceil(($bank_width + $channel_width) / $site_step) * $site_step}]
-set array_width  [expr {4 * $column_pitch + $bank_width}]
-set array_x      [on_grid $array_west $core_x $site_step]
+set array_x      [expr {max($core_x, [on_grid $array_west $core_x $site_step])}]
 set south_y      [on_grid $array_bottom $core_y $row_step]
 set north_y      [expr {$south_y + $row_pitch}]
 
@@ -71,8 +74,11 @@ set north_y      [expr {$south_y + $row_pitch}]
 dict for {index inst} $banks {
     set column [lsearch -exact $bank_columns [expr {$index - $index % 2}]]
     set x [expr {$array_x + $column * $column_pitch}]
-    set y [expr {$index % 2 == 0 ? $north_y : $south_y}]
-    place_inst -name [$inst getName] -location [list $x $y] -orientation $bank_rotation -status FIRM
+    if {$index % 2 == 0} {
+        place_inst -name [$inst getName] -location [list $x $north_y] -orientation $north_orientation -status FIRM
+    } else {
+        place_inst -name [$inst getName] -location [list $x $south_y] -orientation $south_orientation -status FIRM
+    }
 }
 
 # ============================================================================

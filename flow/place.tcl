@@ -78,6 +78,9 @@ foreach {name side patterns} $region_guides {
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         set inst_name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} {
