@@ -291,5 +291,5 @@ signoff:
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	signoff run $(SIGNOFF) -j 4 --record --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF) -j 4 --out build/signoff/full || status=1; \
 	exit $$status

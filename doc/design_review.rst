@@ -18,7 +18,11 @@ and reported only faults that could be shown with a failing case. The first
 review covered the plan before design work (R1 to R10), a second one the
 plan again later (R11 to R16), a third the change of the regional gating and
 floorplan after the first full pass (R17 to R21), and a fourth the points
-where the gating as built departs from the plan's clock plan (G1 to G8).
+where the gating as built departs from the plan's clock plan (G1 to G8). A fifth review read the one-page plan of an unturned
+bank array at the goal's area before it was built (F1 to F5). That
+arrangement was built as layout runs 43 and 44 and dropped (layout runs,
+record 2.16), so its faults are closed by that decision, and the table says
+which of them also bear on the turned array that the block keeps.
 Each fault below names the fix in the Danburite-RXB design plan and the
 testbench run or flow run that covers it. The runs are those of the
 testbench (``+test=NAME``) and of the flow.
@@ -132,4 +136,21 @@ G8    The STS key can be read back by the host      low      None yet: the regis
                                                              register back (interface 8); making the key
                                                              write-only is an interface change for the
                                                              MAC's firmware
+F1    Unturned rows across the die leave five       high     Arrangement dropped; the turned array keeps   flow: runs 43 and 44 (1,227
+      37 um passages for every net between the               110 um channels and west and east strips      nets cross a row); run 53
+      north and south halves: at least 164 such              as passages                                   (13 nets cross the array,
+      nets plus about 50 a bank against about 475                                                          detailed route clean)
+      tracks
+F2    A bank flush with the west core edge puts its medium   Arrangement dropped; in the turned array no   flow: run 53 detailed route
+      short-edge pins (addr0, csb0, web0) 10 um              bank is flush with a core edge (west strip    (0 violations); the PSDU
+      from the die edge, and the west pins face              190 um). The PSDU buffer stays flush with     buffer has been flush since
+      the array                                              the core, as since run 16                     run 16
+F3    Channels of 38 um at a 54.4 um met4 strap     high     Arrangement dropped; 110 um channels hold two sign-off: grid and IR on
+      pitch leave some channels without a strap              strap pairs each                              the release layout
+      pair, so cells there have no supply
+F4    The gain code's output budget loses the       low      None: the port budget is timed against the    sign-off: slack, ports at
+      clk_core insertion delay                               propagated clock in both modes and corners    ss, tt and ff
+F5    The hub at the array's centre lands on a      medium   Arrangement dropped; in the turned array the  flow: clock check of run 53
+      bank's write-pin field, about 250 um from              hub stands in a 110 um channel near the
+      the nearest passage                                    centre of the sinks (plan 14)
 ===== ============================================= ======== ============================================= ===========================

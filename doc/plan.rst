@@ -741,20 +741,38 @@ inside its edge. Its parts are set as follows.
 
 The 56% rule asks for about 4.7 mm2: the placed scan netlist's 1.22 mm2 of
 cells over 56%, with the macros, their halos and the keep-out, which is the
-specification's die area goal. That outline does not route on met1 to met4.
-Each SRAM blocks all four signal layers over its area, so the signals of
-2.1 mm2 of macros pass only the channels, the row gap, the bands and the
-strips. A channel carries the read data of one bank and the write data of
-the next, about 290 signals at its mouths, against about 130 tracks of met2
-and met4 in 50 um after the router's reserve. At 56% the bands and strips
-also run at 57 to 72% before the tree. Four floorplans at the goal's area
-(layout runs 16 to 19: the plan's outline, the write-back split, the columns
-in the accumulator's order, and a wider aspect) left the global route 92,000
-to 128,000 tracks short, against 628 on the routed layout of run 14. The
-outline was then sized from the route (runs 20 to 23), and 2,920 x 2,085 um
-is the smallest tried whose placement came within the overflow of a layout
-that routed (985 tracks, no gcell edge short of tracks). Its detailed route
-closes with no violation. The layout runs record each step.
+specification's die area goal. That outline does not route on met1 to met4,
+and the cause was measured (layout runs, records 2.15 to 2.17):
+
+* The logic alone, placed without the SRAMs in an open core under the same
+  grid, routes globally on met1 to met4 at every placed density tried, up to
+  81%. Density in the bands is therefore not what limits the outline.
+* The SRAMs take 58, 48, 42 and 22% of the tracks of met1 to met4 on the
+  die, and the power grid another 1 to 9% a layer. Every signal of a bank
+  and every net between the two sides of the array must pass the channels,
+  the row gap, the strips or the band edges. On run 18's floorplan rebuilt
+  with this netlist (run 42) the channels held 45% of the overflow at 14%
+  cell density, and tiles at 75% density and over held almost none.
+* A channel of turned banks carries the read data of one bank and the write
+  data of the next, about 290 signals at its mouths, and needs about 110 um.
+  Banks turned back, with their long edges to the logic (runs 43 and 44),
+  need narrow channels for their own pins, but two rows of five then span
+  the core's width at the goal's area, and about 1,230 nets cross each row
+  through five passages of 37 um.
+* At the goal's area with 110 um channels (run 45) the bands held 74% of
+  their free area and the 190 um south band lacked tracks across, where the
+  ADC traffic and the channels' mouths meet.
+
+Outlines of 5.13 to 5.80 mm2 with 110 um channels came within a few gcell
+edges of routing (runs 46 to 56), but none closed every target: the
+detailed route failed at the channels' mouths along the north row in four
+of them, and the one that routed clean (5.61 mm2, run 53) missed setup at
+the slow corner by 0.168 ns on a net that the router took from the passage
+below the keep-out into the first channel. The passage between the array
+and the keep-out is 0.75 of the die height less the south band and the
+array, so a lower die narrows it (208 um at 2,085 um, 107 um in run 53).
+The outline therefore stays at 2,920 x 2,085 um, the smallest that has
+closed, and the die area goal is open.
 
 13.3 Utilization by region
 --------------------------

@@ -419,7 +419,7 @@ Run    Change                                     Insertion Skew  Setup    Sign-
                                                                            373 fF
 37     as 36, moves limited to 400 / 200 um       4.584     0.331 +0.034   not run
 39     as 37, slow leaves split                   4.585     0.330 +0.045   cap 373 fF
-40     as 39, drivers near the slew limit sized   4.573     0.319 +0.044   see 2.15
+40     as 39, drivers near the slew limit sized   4.573     0.319 +0.044   none (run 41)
 ====== ========================================== ========= ===== ======== ================
 
 Insertion and skew are the clock check's, in ns at the slow corner with
@@ -427,6 +427,207 @@ derates, and setup is the flow audit's functional slack in ns. Runs 34 and
 35 differ from 36 only in the setup margin and the order of the steps, and
 run 38 is the repair_design pass above. The sign-off items are those that
 a partial run (``--only clocks,electrical,slack``) failed.
+
+2.15 Causes of the overflow at the goal's area (run 42, density probe)
+----------------------------------------------------------------------
+
+Run 42 rebuilt run 18's floorplan with the release netlist and flow: die
+2,565 x 1,830 um, banks turned and in the accumulator's column order, 50 um
+channels, 53.3 um between the rows (196 cell rows, with the met5 pitch set
+to 53.31 um so that both rows keep the strap phase), west strip 210 um and
+east strip 147 um. Its placed global route lacked 57,342 tracks on 37,395
+gcell edges, 14,634 of them short of tracks, with placed setup at
+-1.769 ns. ``make congestion-breakdown`` sums the router's markers by area
+of the floorplan, with each area's free area and placed cells:
+
+.. code-block:: text
+
+   area                free_um2   cells_um2  density   H (m1,m3)   V (m2,m4)    overflow
+   west_strip            254634      170726    67.0%        4894         235        5129
+   south_band            588229      332979    56.6%       12756         733       13489
+   channels              190803       26518    13.9%        2028       21052       23080
+   north_band            904996      570417    63.0%        7030        2010        9040
+   east_strip            139243      107598    77.3%           0         601         601
+   between_rows_1         75348        8835    11.7%         534         228         762
+   psdu_ring              38568       25720    66.7%        2288         394        2682
+   keepout_ring           50003       30785    61.6%        2968        1001        3969
+   whole_die            2077905     1208239    58.1%       27128       24842       51970
+
+The markers name no layer, so the direction stands for the layers (met1
+and met3 run across, met2 and met4 up and down). The router's own table
+gives the whole die by layer: met1 13,227, met2 13,660, met3 18,123 and
+met4 11,182 tracks. The eight channel gaps lacked 778 to 3,466 tracks each,
+almost all upright, at 11 to 21% cell density; the keep-out ring, the PSDU
+ring and the south band lacked tracks across, where the channels' traffic
+turns along the bands (runs/congestion_run42.png). Summed over 100 um tiles
+by placed density, the overflow does not rise with density: tiles at 10 to
+20% held 9,835 tracks of it (the channels), tiles at 75% and over only 216.
+
+The density probe (``make density-probe``) places the synthesized logic
+alone, without the SRAMs, in an open core of the same aspect under the
+block's rails and straps, repairs slew and load, legalizes and routes it
+globally on met1 to met4 with the flow's 20% reserve. It has no scan swap,
+clock tree or timing repair.
+
+========= =========== =============== ================ ==================
+Set       Placed      First routes    Final overflow   Edges short
+========= =========== =============== ================ ==================
+50%       51.0%       6,580           1                0
+55%       56.0%       5,604           16               0
+60%       61.1%       6,609           15               0
+65%       66.1%       7,543           13               0
+70%       71.1%       8,928           48               0
+75%       76.2%       9,737           24               0
+80%       81.3%       9,296           59               0
+========= =========== =============== ================ ==================
+
+The netlist therefore routes on met1 to met4 under the grid as built up to
+at least 81% placed density. The assertion of plan 13.2 that a flat block of
+this kind stops routing on four layers at 57 to 72% does not hold for this
+netlist: the overflow at the goal's area comes from the macros, whose
+signals pass only the channels, the row gap and the band edges.
+
+``make track-cost`` routes run 42's placement with no reserve three times,
+as built, without the power grid, and without the grid and the macros.
+The router's resource table (track capacity summed over gcell edges) gives
+the cost of each:
+
+============ ============ ============ ============ ============
+Layer        As built     Grid cost    Macro cost   Macro share
+============ ============ ============ ============ ============
+met1         646,976      7,137        901,827      58%
+met2         684,889      48,204       665,315      48%
+met3         510,693      36,511       398,664      42%
+met4         500,585      47,120       151,245      22%
+============ ============ ============ ============ ============
+
+The grid's met4 straps and the via stacks from the rails to them take 6.6
+to 8.6% of met2 to met4. The halos (10 um, 198,000 um2 round the eleven
+macros) and the channels' 20% placement blockage act on placement only and
+take no tracks; in a 50 um channel the two halos hold cells out of 20 um.
+
+Placement repair adds about 12% of the cell area. On the release
+placement (6.09 mm2) slew and load repair inserted 1,452 buffers on 1,372
+nets (1,299 slew and 1,736 load faults on long nets, the scan enable and
+test-mode trees and tie cells) and 214 port buffers. Setup repair took
+858 failing endpoints: it resized 39,254 cells (28,910 up), inserted 4,011
+buffers and removed 3,896, and rebuilt 4,175 cones of logic. By name, the
+placed netlist holds 87,188 synthesized cells (1,073,963 um2), 15,286
+``rebuffer`` cells (85,792 um2, chains on the correlator's, ingress's and
+host link's nets above all), 8,451 ``remap`` cells (52,553 um2) and 1,039
+slew and load buffers (7,082 um2). The failing endpoints were not broken
+down by unit. A smaller outline did not shrink this repair: run 53 at 5.61
+mm2 met 934 failing endpoints and resized 34,705 cells. The resizer's own
+option for repairing only the
+cells of failing paths was tried on run 45 and changed no cell (its setup
+table ended with 611 endpoints untouched at -2.438 ns), so the flow keeps
+the full repair.
+
+2.16 Three attempts at the goal's area (runs 43 to 45)
+------------------------------------------------------
+
+Each attempt was judged on a global route of its placement (``make
+place-congestion``): no gcell edge short of tracks, and placed setup at the
+slow corner within 0.5 ns.
+
+Run 43 unturned the banks (die 2,609 x 1,800 um, aspect 1.45, 4.70 mm2).
+The even banks stand in R0 in the north row and the odd banks in MX in the
+south row, so each read port faces the correlator half that reads it and
+the two rows' write ports face each other across a 62 um middle gap. The
+columns keep the accumulator's order, 38 um channels, the array flush with
+the west core edge and 37 um from the east one. The channels were sized
+from the SRAM pins that must reach the write edge and the short edges
+(about 50 nets a bank) and the nets with pins on both sides of the array in
+run 42 (27). Before it was built the plan was reviewed from the
+requirements alone (design review F1 to F5). The global route lacked 91,807
+tracks, 58,065 edges short, at -0.999 ns placed: each 38 um channel lacked
+2,100 to 2,700 tracks upright, and the middle gap 5,182 across
+(runs/congestion_run43.png). Run 44 fenced the bank slices with the half
+that serves them, so that only the SRAM pins would pass a channel, and
+narrowed the middle gap to 40 um: 114,556 tracks, 65,360 edges short,
+-4.038 ns. The channels did not change (2,000 to 3,000 tracks each).
+
+The cause is the cut, not the slices. With the rows across the whole
+width, every net between the north and south halves of the die passes one
+of five passages of 37 to 38 um, about 95 tracks each. In run 44, 1,227
+nets cross the north row and 1,233 the south row (nets whose pins lie on
+both sides of a row's centre line): buffer chains of the repair, the host
+link, the leading edge's reads of the far row, the decoder and the
+sequencer. The five passages offer about 475 tracks. Reviewer's fault F1
+predicted at least 164 such nets; the placement made seven times that.
+Unturned rows across the die need about 500 um of passages, which the
+width at the goal's area does not hold.
+
+Run 45 went back to turned banks with the 110 um channels that routed in
+release 1.0, on the goal's area (2,610 x 1,800 um), and let the bands take
+what the channels leave: 74% of the free area outside the channels. The
+global route lacked 45,371 tracks, 2,905 edges short, with the south band
+(190 um high) lacking 17,844 tracks across and the channels 9,035. This run
+also tried the resizer's option for repairing only failing paths' cells at
+placement, which changed nothing (record 2.15), so its placed setup of
+-7.470 ns is that of an unrepaired placement.
+
+==== ============================ ========= ============== ======= ===========
+Run  Floorplan at 4.70 mm2        Overflow  Edges short    Placed  Crossing a
+                                                           WNS     bank row
+==== ============================ ========= ============== ======= ===========
+42   run 18's (turned, 50 um)     57,342    14,634         -1.769  27
+43   unturned rows, slices free   91,807    58,065         -0.999  117 (b)
+44   as 43, slices fenced         114,556   65,360         -4.038  1,227
+45   turned, 110 um channels      45,371    2,905          -7.470  29
+==== ============================ ========= ============== ======= ===========
+
+(b) Nets with pins both above and below the whole array; run 44's count is
+of nets crossing one row's centre line, which also counts the nets from a
+band to the middle gap.
+
+No attempt met the criteria, so the goal's area stays open and the outline
+was searched upward from it with the turned array (record 2.17).
+
+2.17 The smallest outline that routes (runs 46 to 56)
+-----------------------------------------------------
+
+With the turned array and 110 um channels kept, the outline was searched
+between the goal's area and release 1.0's 6.09 mm2, cutting the west and
+east strips (300 and 171 um in release 1.0, 28% and 20% used) and the north
+band (45.6% used), and keeping the south band at about 280 um, since run
+45's 190 um band lacked 17,844 tracks across. Placements were judged at
+global route (runs 46 to 51), then whole flows were run (runs 52 to 56).
+
+==== =================== ======= ============= ============== ======== ==================
+Run  Die (um)            mm2     Placed global Flow's global  Detailed Result
+                                 route, short  route, short   route
+==== =================== ======= ============= ============== ======== ==================
+46   2,700 x 1,900       5.13    1,935         not run        not run  overflow
+48   2,650 x 1,860       4.93    3,946         not run        not run  overflow
+47   2,760 x 1,950       5.38    117           not run        not run  near
+52   as 47               5.38    (run 47)      0              55       not closed
+53   2,820 x 1,990, y320 5.61    n/a           30             0        setup -0.168 ns
+54   2,820 x 1,990, y290 5.61    n/a           0              51       not closed
+55   2,870 x 2,020       5.80    n/a           6              14       not closed
+56   2,840 x 2,010       5.71    n/a           9              345      stopped
+==== =================== ======= ============= ============== ======== ==================
+
+"Short" counts gcell edges short of tracks; "y" is the south row's lower
+edge. Runs 49 to 51 (fences sized at 45%, the array 30 or 40 um higher) left
+94 to 2,185 edges short and were not taken further.
+
+The search did not converge on an outline. Outlines between 5.38 and 5.80
+mm2 came within a few edges of routing, and whether the detailed route closed
+depended on the placement more than on the area: run 54 (5.61 mm2) failed
+where run 53 (the same die, the array 30 um higher) closed, and run 55 (5.80
+mm2) failed too. Every failed route broke at the mouths of the channels
+along the north row's upper edge (y 1,353 to 1,368 um), where the traffic of
+the channels turns into the passage between the array and the keep-out, and
+ended with over 1,400 nets reported over the antenna rule. A second router
+call from run 54's wires brought its 51 violations to 21, not to 0. Run 53
+routed clean, with clk_core insertion of 4.462 ns (skew 0.349 ns, gate spread
+0.000 ns, 93.1% gated), but its routed repair stopped at -0.168 ns of setup at
+the slow corner: an accumulator adder path whose output net (0.521 pF, 1.31
+ns of slew) had been routed from the passage below the keep-out down into
+the first channel and back, where two antenna diodes of the global-route
+stage hold it. The passage was 107 um high in run 53 and 208 um in release
+1.0.
 
 3 Own checks seen to fail
 =========================

@@ -101,6 +101,30 @@ Run   Change                           Stage   Setup          Hold           Ove
       limit sized
 41    as 40, clean checkout of commit  eco     0.044 / 2.375  0.108 / 0.108  5,352 (1,003)      0     1,210,859
       bb0a96d (release)                                                                               (placed)
+42    run 18's floorplan on the        place   -1.769         n/a            57,342 (23,080)    n/a   1,208,239
+      release netlist (2,565 x 1,830)
+43    banks unturned, R0 north, MX     place   -0.999         n/a            91,807 (40,935)    n/a   1,212,948
+      south, 38 um channels, 4.70 mm2
+44    as 43, slices fenced with their  place   -4.038         n/a            114,556 (37,020)   n/a   1,210,303
+      half, 40 um middle gap
+45    turned, 110 um channels,         place   -7.470 (c)     n/a            45,371 (9,035)     n/a   1,192,686
+      2,610 x 1,800 um (4.70 mm2)
+46    turned, 2,700 x 1,900 um         place   -0.867         n/a            33,048 (8,469)     n/a   1,213,763
+      (5.13 mm2)
+47    2,760 x 1,950 um (5.38 mm2)      place   -0.481         n/a            7,119 (1,059)      n/a   1,210,207
+48    2,650 x 1,860 um (4.93 mm2)      place   -0.889         n/a            44,750 (13,435)    n/a   1,205,425
+49    as 47, fences sized at 45%       place   -1.096         n/a            9,399 (3,494)      n/a   1,213,222
+50    as 47, array 40 um higher        place   -0.912         n/a            22,643 (8,124)     n/a   1,212,081
+51    2,730 x 1,925 um, fences at 45%, place   -1.998         n/a            25,744 (15,787)    n/a   1,207,536
+      array 30 um higher
+52    as 47, whole flow                route   not reached    not reached    16,119 (groute)    55    n/a
+53    2,820 x 1,990 um (5.61 mm2),     eco     -0.168 / 2.610 0.109 / 0.109  9,262 (groute)     0     1,223,360
+      array at y 320 um                                                                               (placed)
+54    as 53, array at y 290 um         route   not reached    not reached    6,479 (groute)     51    1,216,774
+                                                                                                      (placed)
+55    2,870 x 2,020 um (5.80 mm2)      route   not reached    not reached    10,896 (groute)    14    1,214,228
+                                                                                                      (placed)
+56    2,840 x 2,010 um (5.71 mm2)      route   stopped        stopped        4,788 (groute)     345   n/a
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -119,6 +143,18 @@ gives their clock and sign-off figures. Runs 25 to 29 ran on a faster machine (a
 GDS at 4 threads, detailed routing at 8); their global-route overflow was
 kept only for run 29, and record 2.12 gives their clock figures. Runs 26
 and 29 are the same flow and gave the same figures.
+
+Runs 42 to 51 are placements judged by a global route of the placement
+(``make place-congestion``), with the channels' share of the overflow in
+brackets (for runs 43 and 44 the whole array box, with its middle gap).
+From run 52 on the overflow is that of the flow's global route after the
+tree. Run 52's detailed route ended with 55 violations (52 of them met1
+spacing against the keep-out's obstruction) and 1,469 nets over the
+antenna rule. Run 56 was stopped in detailed routing at 345 violations,
+falling by about 10 a round. Records 2.15 to 2.17 give the runs.
+
+(c) Placement with the resizer's failing-paths-only option, which repaired
+nothing (record 2.15).
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record

@@ -44,7 +44,12 @@ checks, and the equivalence check of the final netlist against the RTL.
 `make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
 netlists, SPEF, integration SDCs), `make duty` the enable duties of the
 workload, and `make signoff` rebuilds everything, makes the views, runs the
-own checks and the whole sign-off command.
+own checks and the whole sign-off command. The sign-off's record check
+compares the rebuilt figures with runs/signoff.csv. After a change that
+moves them, the file is renewed by hand (`signoff run
+signoff/danburite_rxb.toml --record`) and committed with the change.
+`make congestion-breakdown`, `make track-cost` and `make density-probe`
+give the floorplan measurements of runs/records.rst 2.15.
 
 The project needs:
 
@@ -76,7 +81,7 @@ figures in runs/signoff.csv.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Synthesized cells | about 90,000 | 92,656 at `LANES` = 32 | synthesis, plan 13.1 |
+| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,656 instances with the eleven SRAMs, as synthesis counts them) | sign-off `synth_cells`, plan 13.1 |
 | Setup, all modes and corners | 0 ns | +0.054 (func, ss), +7.086 (shift, ss) ns | sign-off `slack`, run 41 |
 | Hold, all modes and corners | 0 ns | +0.098 (func and shift, ff) ns | sign-off `slack`, run 41 |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | sign-off, run 41 |
@@ -109,14 +114,18 @@ doc/clock_plan.rst and doc/integration.rst.
 
 Open, each listed in signoff/pending with its best figure and cause:
 
-- Die area 6,088,200 um2 against 4,700,000. Four floorplans at the goal's
-  area (layout runs 16 to 19) overflowed the global route by 92,000 to
-  128,000 tracks, because the banks block all four signal layers; the
-  outline is set by routing, so utilization is 36.0% against 56%
-  (runs/records.rst 2.11).
+- Die area 6,088,200 um2 against 4,700,000. Seven floorplans at the goal's
+  area (layout runs 16 to 19 and 42 to 45), among them two with the banks'
+  long edges facing the logic, left the global route short of tracks. The
+  cause is measured: the logic alone routes at 81% placed density, and the
+  overflow lies in the channels between the banks, which take 22 to 58% of
+  the tracks of met1 to met4 (runs/records.rst 2.15 and 2.16). Outlines of
+  5.38 to 5.80 mm2 came close, but none closed every target (record 2.17).
+  Utilization is therefore 36.0% against 56%.
 - clk_core insertion 4.573 ns against 4.5 ns at ss with the 5% late derate
   (4.36 ns without it). Three approaches to the trees (records 2.12 and 2.14)
-  did not bring it under.
+  did not bring it under. The 5.61 mm2 outline of run 53 measured 4.462 ns,
+  but that layout missed setup.
 - The shift-mode timing model at ss is 75 ps pessimistic on one hold arc
   (host_in_valid) against the views check's 20 ps tolerance.
 - Three mutants survive, each shown unobservable at the ports
@@ -136,6 +145,20 @@ table script and the reasons in signoff/pending only. `signoff run --release`
 was therefore not run, and the block is not signed off. Open: the die area
 goal, the insertion delay target, the utilization target and one arc of
 the shift-mode timing model.
+
+## Area recovery (release 1.1, not released)
+
+The area-recovery work after release 1.0 measured the causes of the
+overflow at the goal's area and tried seven more floorplans at that area
+and ten smaller outlines (layout runs 42 to 56, runs/records.rst 2.15 to
+2.17, design review F1 to F5). The smallest outline that routed clean,
+2,820 x 1,990 um (5.61 mm2, run 53, insertion 4.462 ns, skew 0.349 ns, 93.1%
+gated), ended its routed repair at -0.168 ns of setup at the slow corner,
+and the others between 5.38 and 5.80 mm2 did not close their detailed
+route. No outline smaller than release 1.0's has kept every target, so
+there is no release 1.1 and no tag `v1.1`, and the layout settings remain
+those of release 1.0. The flow gained the congestion breakdown, the density
+probe and the track-cost run, and banks placed by row orientation.
 
 ## RTL freeze
 
