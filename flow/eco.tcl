@@ -259,6 +259,45 @@ repair_incremental {
     }
 }
 
+# ============================================================================
+# Slow drivers on failing paths
+# ============================================================================
+
+# Where setup still fails after the routed repair, a driver on a failing
+# path whose slew at the slow corner passes 1 ns is driving a wire that the
+# router took far round (layout run 53: 0.521 pF and 1.31 ns, held by two
+# antenna diodes in a channel). A strong buffer beside the driver takes the
+# whole wire, diodes included.
+set slow_driver_slew 1.0
+set slow_driver_buffer sky130_fd_sc_hd__buf_16
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set slow_drivers {}
+foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_driver_slew} {
+                dict set slow_drivers [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+}
+set_mode [lindex $modes 0]
+if {[dict size $slow_drivers]} {
+    repair_incremental {
+        dict for {name net} $::slow_drivers {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+            lassign [inst_centre $inst] x y
+            set dbu [$::block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::slow_driver_buffer -net $net \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_setup -net_name eco_setup
+            puts "Slow driver $name: net $net buffered beside it"
+        }
+    }
+}
+
 # A last pass of the router routes what is left open and writes the
 # violations that remain
 detailed_route \
