@@ -584,7 +584,7 @@ band to the middle gap.
 No attempt met the criteria, so the goal's area stays open and the outline
 was searched upward from it with the turned array (record 2.17).
 
-2.17 The smallest outline that routes (runs 46 to 56)
+2.17 The smallest outline that routes (runs 46 to 57)
 -----------------------------------------------------
 
 With the turned array and 110 um channels kept, the outline was searched
@@ -628,6 +628,22 @@ ns of slew) had been routed from the passage below the keep-out down into
 the first channel and back, where two antenna diodes of the global-route
 stage hold it. The passage was 107 um high in run 53 and 208 um in release
 1.0.
+
+Run 57 repeated run 53's ECO stage with one more step: after the routed
+repair, a driver on a failing setup path whose slew at the slow corner
+passes 1 ns gets a buf_16 beside it that takes its whole net, diodes
+included. Two drivers were buffered, the adder's nand2_8 and a bank slice's
+read-data register. A first try that put the buffer at the loads' centre
+left the long wire on the nand2_8 and read -0.389 ns. With the buffer beside
+the driver the detailed route stayed clean with no antenna fault, and setup
+rose from -0.168 to -0.041 ns (total -0.136 ns), hold +0.109 ns, shift mode
++2.610 ns. The clock check was unchanged (4.462 ns, 0.349 ns, 93.1%). The
+worst path left runs from a bank slice's read-data register through a
+buf_4 of slew repair that drives eleven loads at 0.72 ns of slew into the
+leading edge's magnitude adder, below the step's 1 ns bound. The step acts
+only where setup fails after the repair, so release 1.0's layout, which
+meets setup there, is not changed by it. The outline of run 53 is the
+candidate for the next attempt at release 1.1.
 
 3 Own checks seen to fail
 =========================

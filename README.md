@@ -154,11 +154,14 @@ and ten smaller outlines (layout runs 42 to 56, runs/records.rst 2.15 to
 2.17, design review F1 to F5). The smallest outline that routed clean,
 2,820 x 1,990 um (5.61 mm2, run 53, insertion 4.462 ns, skew 0.349 ns, 93.1%
 gated), ended its routed repair at -0.168 ns of setup at the slow corner,
-and the others between 5.38 and 5.80 mm2 did not close their detailed
-route. No outline smaller than release 1.0's has kept every target, so
+and -0.041 ns once the ECO stage buffered the slow drivers of the failing
+paths (run 57). The others between 5.38 and 5.80 mm2 did not close their
+detailed route. No outline smaller than release 1.0's has kept every target, so
 there is no release 1.1 and no tag `v1.1`, and the layout settings remain
 those of release 1.0. The flow gained the congestion breakdown, the density
-probe and the track-cost run, and banks placed by row orientation.
+probe and the track-cost run, banks placed by row orientation, and a step
+of the ECO stage that buffers a slow driver on a path that still fails
+setup after the routed repair (it acts on no path of release 1.0).
 
 ## RTL freeze
 
