@@ -236,6 +236,27 @@ if {[info commands repair_routed_design] ne ""} {
 # 1.5, where the flow read 1.36. A driver whose slew at the slow corner is
 # within the slew margin of the limit gets the next larger cell of its kind.
 extract_parasitics -ext_model_file $rc_rules -for_timing
+
+# Where setup still fails after the routed repair, a driver on a failing
+# path whose slew at the slow corner passes 1 ns is driving a wire that the
+# router took far round (layout run 53: 0.521 pF and 1.31 ns, held by two
+# antenna diodes in a channel). A strong buffer beside the driver takes the
+# whole wire, diodes included.
+set slow_driver_slew 1.0
+set slow_driver_buffer sky130_fd_sc_hd__buf_16
+set slow_drivers {}
+foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_driver_slew} {
+                dict set slow_drivers [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+}
+set_mode [lindex $modes 0]
 set slew_limit 1.5
 set crowded    {}
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
@@ -259,31 +280,7 @@ repair_incremental {
     }
 }
 
-# ============================================================================
-# Slow drivers on failing paths
-# ============================================================================
-
-# Where setup still fails after the routed repair, a driver on a failing
-# path whose slew at the slow corner passes 1 ns is driving a wire that the
-# router took far round (layout run 53: 0.521 pF and 1.31 ns, held by two
-# antenna diodes in a channel). A strong buffer beside the driver takes the
-# whole wire, diodes included.
-set slow_driver_slew 1.0
-set slow_driver_buffer sky130_fd_sc_hd__buf_16
-extract_parasitics -ext_model_file $rc_rules -for_timing
-set slow_drivers {}
-foreach mode $modes {
-    set_mode $mode
-    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_driver_slew} {
-                dict set slow_drivers [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
-            }
-        }
-    }
-}
-set_mode [lindex $modes 0]
+# Slow drivers found above get their buffers
 if {[dict size $slow_drivers]} {
     repair_incremental {
         dict for {name net} $::slow_drivers {

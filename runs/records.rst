@@ -640,9 +640,11 @@ rose from -0.168 to -0.041 ns (total -0.136 ns), hold +0.109 ns, shift mode
 +2.610 ns. The clock check was unchanged (4.462 ns, 0.349 ns, 93.1%). The
 worst path left runs from a bank slice's read-data register through a
 buf_4 of slew repair that drives eleven loads at 0.72 ns of slew into the
-leading edge's magnitude adder, below the step's 1 ns bound. The step acts
-only where setup fails after the repair, so release 1.0's layout, which
-meets setup there, is not changed by it. The outline of run 53 is the
+leading edge's magnitude adder, below the step's 1 ns bound. Run 57 found the drivers on an extraction of its own after the slew-limit
+sizing. That extra extraction alone changed a few wires of release 1.0's
+layout in the last router pass (setup +0.045 against +0.044 ns), so the
+committed stage finds them on the sizing step's extraction and acts only
+where setup fails, and release 1.0's layout is rebuilt unchanged. The outline of run 53 is the
 candidate for the next attempt at release 1.1.
 
 3 Own checks seen to fail
