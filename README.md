@@ -70,14 +70,20 @@ redone when the content of its inputs changes.
 
 The block is not signed off. The release layout is layout run 41, a clean
 checkout of commit bb0a96d (RTL of commit 8f8e809), rebuilt and judged by
-`make signoff`: SIGNOFF OPEN, 27 checks passed (DRC, LVS, antennas, slack in
-both modes at every corner, clocks, electrical, IR, power, crossings,
-equivalence, rtl, gate-level bench, bench, coverage and mutants among them),
-and the make target passed with the project's own checks. The die area goal
-is open, and three targets that the sign-off command does not measure are
-missed and listed in signoff/pending (insertion delay, utilization and the
-outline's fit). Excerpts of the run are in runs/signoff_excerpts.txt and its
-figures in runs/signoff.csv.
+`make signoff`: SIGNOFF OPEN, and the make target passed with the project's
+own checks. The same layout was rebuilt from a clean checkout of commit
+a023d53 beside the specification's folder, with `make signoff` comparing
+its figures against runs/signoff.csv: SIGNOFF OPEN with 29 checks passed
+(lock and record among them, with DRC, LVS, antennas, slack in both modes
+at every corner, clocks, electrical, IR, power, crossings, equivalence,
+rtl, gate-level bench, bench, coverage and mutants), the same figures as run
+41, and only the die area goal open. Three targets that the sign-off command
+does not measure are missed and listed in signoff/pending (insertion delay,
+utilization and the outline's fit). Excerpts of both runs are in
+runs/signoff_excerpts.txt and the figures in runs/signoff.csv. The commits
+after a023d53 add the ECO stage's slow-driver step, which acts on no path of
+this layout: continuous integration on commit 4b71767 (874 s, clean clone,
+empty HOME) rebuilt a DEF identical to that of the a023d53 sign-off run.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
