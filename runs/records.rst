@@ -584,7 +584,7 @@ band to the middle gap.
 No attempt met the criteria, so the goal's area stays open and the outline
 was searched upward from it with the turned array (record 2.17).
 
-2.17 The smallest outline that routes (runs 46 to 57)
+2.17 The smallest outline that routes (runs 46 to 58)
 -----------------------------------------------------
 
 With the turned array and 110 um channels kept, the outline was searched
@@ -644,8 +644,14 @@ leading edge's magnitude adder, below the step's 1 ns bound. Run 57 found the dr
 sizing. That extra extraction alone changed a few wires of release 1.0's
 layout in the last router pass (setup +0.045 against +0.044 ns), so the
 committed stage finds them on the sizing step's extraction and acts only
-where setup fails, and release 1.0's layout is rebuilt unchanged. The outline of run 53 is the
-candidate for the next attempt at release 1.1.
+where setup fails, and release 1.0's layout is rebuilt unchanged. Run 58 ran the committed stage on run 53's routed
+database with the bound lowered to 0.7 ns, to take in that buf_4: four
+drivers were buffered, the route stayed clean, and setup fell back to
+-0.133 ns, because a buf_16 now drives 0.741 pF at 1.11 ns of slew on an
+accumulator control net. A buffer beside the driver helps only where the
+wire is one long run to a group of loads. The outline of run 53 is the
+candidate for the next attempt at release 1.1, which needs a placement fix
+for the passage below the keep-out rather than more buffers.
 
 3 Own checks seen to fail
 =========================

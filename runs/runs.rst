@@ -127,6 +127,8 @@ Run   Change                           Stage   Setup          Hold           Ove
 56    2,840 x 2,010 um (5.71 mm2)      route   stopped        stopped        4,788 (groute)     345   n/a
 57    as 53, slow drivers on failing   eco     -0.041 / 2.610 0.109 / 0.109  9,262 (groute)     0     n/a
       paths buffered in the ECO stage
+58    as 57, committed step with its   eco     -0.133 / 2.610 0.109 / 0.109  9,262 (groute)     0     n/a
+      bound at 0.7 ns
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
