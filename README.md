@@ -161,7 +161,7 @@ and ten smaller outlines (layout runs 42 to 56, runs/records.rst 2.15 to
 2,820 x 1,990 um (5.61 mm2, run 53, insertion 4.462 ns, skew 0.349 ns, 93.1%
 gated), ended its routed repair at -0.168 ns of setup at the slow corner,
 and -0.041 ns once the ECO stage buffered the slow drivers of the failing
-paths (run 57). The others between 5.38 and 5.80 mm2 did not close their
+paths (run 57; -0.133 ns with that step's bound lowered, run 58). The others between 5.38 and 5.80 mm2 did not close their
 detailed route. No outline smaller than release 1.0's has kept every target, so
 there is no release 1.1 and no tag `v1.1`, and the layout settings remain
 those of release 1.0. The flow gained the congestion breakdown, the density
