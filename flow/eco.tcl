@@ -293,7 +293,99 @@ if {[dict size $slow_drivers]} {
             puts "Slow driver $name: net $net buffered beside it"
         }
     }
+
+    # The buffers change the paths that the routed repair judged, so the
+    # buffered nets are routed, and the routed repair runs once more on
+    # what they leave
+    detailed_route \
+        -output_drc $flow_dir/reports/7_eco_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -verbose 1
+    extract_parasitics -ext_model_file $rc_rules
+    report_worst_slack -max -digits 3
+    if {[info commands repair_routed_design] ne ""} {
+        repair_routed_design $hold_margin $setup_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
+            [list -slew_margin $slew_margin -cap_margin $cap_margin]
+    } else {
+        repair_incremental {
+            repair_timing -setup -setup_margin $setup_margin
+            repair_timing -hold -hold_margin $hold_margin
+        }
+    }
 }
+
+# ============================================================================
+# Useful skew at the last setup misses
+# ============================================================================
+
+# Where a few setup endpoints still fail after the routed repair, their
+# flops are clocked later through a small clock buffer on their leaf net,
+# one buffer for the failing flops of each leaf (layout run 59: four
+# accumulator offset flops on one leaf, 0.5 ns of clock arrival earlier than
+# their launch flops, hold at 0.31 ns or more). A flop takes the buffer only
+# if its hold slack at the fast corner and the setup slack of the paths
+# that it launches both leave room for the buffer's delay.
+set skew_buffer        sky130_fd_sc_hd__clkbuf_2
+set skew_endpoints_max 16
+set skew_room          0.25
+
+# Slack read on written parasitics, as the stage reports read it
+proc read_extraction {rules name} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::flow_dir/reports/$name.spef
+    read_spef $::flow_dir/reports/$name.spef
+}
+read_extraction $rc_rules 7_eco_skew_max
+
+# The stage leaves the scan enable free in the functional mode, and that
+# read the worst path of layout run 59 63 ps better than the sign-off's
+# view, which holds it low. The step judges on the sign-off's view.
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+set skew_ends [dict create]
+foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count [expr {$skew_endpoints_max + 1}] -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input"} {
+            dict set skew_ends [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+        }
+    }
+}
+set_mode [lindex $modes 0]
+if {[dict size $skew_ends] && [dict size $skew_ends] <= $skew_endpoints_max} {
+    set skew_launch [dict create]
+    dict for {cell pin} $skew_ends {
+        set outputs [get_pins -of_objects [get_cells $cell] -filter "direction==output"]
+        dict set skew_launch $cell [get_property [lindex [find_timing_paths -path_delay max -from $outputs] 0] slack]
+    }
+    read_extraction $rc_rules_min 7_eco_skew_min
+    set skew_leaves [dict create]
+    dict for {cell pin} $skew_ends {
+        set hold   [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0] slack]
+        set launch [dict get $skew_launch $cell]
+        set clock  [get_pins -of_objects [get_cells $cell] -filter "is_clock"]
+        if {[llength $clock] != 1 || $hold eq "" || $hold < $skew_room || ($launch ne "" && $launch < $skew_room)} {
+            puts "Useful skew: $cell left alone (hold $hold, launch $launch)"
+            continue
+        }
+        dict lappend skew_leaves [get_full_name [get_nets -of_objects $clock]] [get_full_name $clock]
+        puts [format "Useful skew: %s (hold %.3f ns, launch %.3f ns)" $cell $hold $launch]
+    }
+    read_extraction $rc_rules 7_eco_skew_max
+    if {[dict size $skew_leaves]} {
+        repair_incremental {
+            dict for {net pins} $::skew_leaves {
+                insert_buffer -buffer_cell $::skew_buffer -load_pins [get_pins $pins] \
+                    -buffer_name eco_skew -net_name eco_skew
+                puts "Useful skew: [llength $pins] clock pins of $net behind a $::skew_buffer"
+            }
+        }
+    }
+}
+set_mode func
+unset_case_analysis [get_ports scan_en]
 
 # A last pass of the router routes what is left open and writes the
 # violations that remain
