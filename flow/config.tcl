@@ -43,11 +43,11 @@ set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Floorplan
 # ============================================================================
 
-# Outline set by routing, 1.42:1: the array channels of 110 um that the
+# Outline set by routing, 1.40:1: the array channels of 110 um that the
 # banks' pins need and the bands that the global route needs (section 13 of
-# the plan, layout runs 46 to 61)
-set die_width   2820.0
-set die_height  1990.0
+# the plan, layout runs 16 to 23)
+set die_width   2920.0
+set die_height  2085.0
 set core_margin 10.0
 
 # Loop filter and guard ring of the synthesizer: no cells, no met1 to met4
@@ -67,8 +67,8 @@ set bank_columns   {0 4 8 2 6}
 set north_orientation R90
 set south_orientation R90
 set channel_width  110.0
-set array_west     200.0
-set array_bottom   320.0
+set array_west     310.0
+set array_bottom   290.0
 set row_pitch      584.8
 set macro_halo     10.0
 
@@ -269,5 +269,5 @@ set gated_share_goal      0.90
 # Ratio margin in percent kept below the technology's antenna limits
 set antenna_margin 30
 
-set route_thread_count 6
+set route_thread_count 8
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
