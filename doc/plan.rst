@@ -768,7 +768,10 @@ edges of routing (runs 46 to 56), but none closed every target: the
 detailed route failed at the channels' mouths along the north row in four
 of them, and the one that routed clean (5.61 mm2, run 53) missed setup at
 the slow corner by 0.168 ns on a net that the router took from the passage
-below the keep-out into the first channel. The passage between the array
+below the keep-out into the first channel. Further ECO-stage steps closed
+setup on that layout (+0.025 ns, run 61), but its routed clock tree came to
+4.998 ns of clk_core insertion and 0.790 ns of skew at ss, against 4.5 and
+0.6 ns, with the leading edge's region latest (records 2.17 and 2.18). The passage between the array
 and the keep-out is 0.75 of the die height less the south band and the
 array, so a lower die narrows it (208 um at 2,085 um, 107 um in run 53).
 The outline therefore stays at 2,920 x 2,085 um, the smallest that has

@@ -621,8 +621,10 @@ along the north row's upper edge (y 1,353 to 1,368 um), where the traffic of
 the channels turns into the passage between the array and the keep-out, and
 ended with over 1,400 nets reported over the antenna rule. A second router
 call from run 54's wires brought its 51 violations to 21, not to 0. Run 53
-routed clean, with clk_core insertion of 4.462 ns (skew 0.349 ns, gate spread
-0.000 ns, 93.1% gated), but its routed repair stopped at -0.168 ns of setup at
+routed clean, with a clock check of 4.462 ns of clk_core insertion (skew
+0.349 ns, gate spread 0.000 ns, 93.1% gated) on the tree stage's database,
+not the routed one (record 2.18 gives the routed figures), but its routed
+repair stopped at -0.168 ns of setup at
 the slow corner: an accumulator adder path whose output net (0.521 pF, 1.31
 ns of slew) had been routed from the passage below the keep-out down into
 the first channel and back, where two antenna diodes of the global-route
@@ -637,7 +639,7 @@ read-data register. A first try that put the buffer at the loads' centre
 left the long wire on the nand2_8 and read -0.389 ns. With the buffer beside
 the driver the detailed route stayed clean with no antenna fault, and setup
 rose from -0.168 to -0.041 ns (total -0.136 ns), hold +0.109 ns, shift mode
-+2.610 ns. The clock check was unchanged (4.462 ns, 0.349 ns, 93.1%). The
++2.610 ns. The clock check (again on the tree stage) was unchanged. The
 worst path left runs from a bank slice's read-data register through a
 buf_4 of slew repair that drives eleven loads at 0.72 ns of slew into the
 leading edge's magnitude adder, below the step's 1 ns bound. Run 57 found the drivers on an extraction of its own after the slew-limit
@@ -652,6 +654,73 @@ accumulator control net. A buffer beside the driver helps only where the
 wire is one long run to a group of loads. The outline of run 53 is the
 candidate for the next attempt at release 1.1, which needs a placement fix
 for the passage below the keep-out rather than more buffers.
+
+2.18 The 5.61 mm2 outline: setup closed, clock tree missed (runs 59 to 61)
+--------------------------------------------------------------------------
+
+Run 53's routed database (2,820 x 1,990 um) was taken through three more
+versions of the ECO stage, each from the same routed database, and once
+through the flow again with one change at global route.
+
+Run 59 routes the slow drivers' buffers of run 57 and then runs the routed
+repair once more, since the buffers change the paths that the first repair
+judged. Setup came to -0.038 ns (four endpoints, total -0.073 ns). The
+worst path runs from an accumulator sum register to ``word_offset[16]``
+through a clkbuf_16 of placement repair that drives 0.472 pF at 0.715 ns of
+slew, and its capture flop is clocked 0.50 ns earlier than its launch flop
+(4.021 against 4.523 ns). The four failing endpoints (``word_offset[13]``,
+``[15]``, ``[16]`` and ``[17]``) share one leaf net, with 0.31 ns or more of
+hold slack at their D pins and over 2.1 ns of setup slack on the paths that
+they launch.
+
+The stage's own view read that path 63 ps better (+0.025 ns), because the
+layout stages leave scan_en free in the functional mode, which the sign-off
+and the stage reports hold low. Its repair therefore stopped short.
+
+Run 60 repeated the flow from the global route with the repair there aiming
+at 0.1 ns of setup margin, for the detours of the detailed route. Its
+detailed route closed, but setup fell to -0.108 ns (derotator table index
+paths from ``load_now``) and hold to -0.080 ns, so the margin was dropped.
+
+Run 61 adds a last step to the ECO stage, judged on the sign-off's view
+(scan_en held low): where at most 16 setup endpoints still fail, the
+failing flops whose hold and launch slacks both exceed 0.25 ns are clocked
+later through a clkbuf_2 on their leaf net (useful skew). One buffer took
+the four ``word_offset`` flops. The table compares runs 53, 59 and 61.
+
+========================= =========== =========== ===========
+Figure (flow reports)     Run 53      Run 59      Run 61
+========================= =========== =========== ===========
+Setup func, ss            -0.168 ns   -0.038 ns   +0.025 ns
+Setup shift, ss           +2.610 ns   +2.603 ns   +2.603 ns
+Hold, both modes          +0.109 ns   +0.109 ns   +0.109 ns
+Router violations         0           0           0
+Antenna nets              0           0           0
+========================= =========== =========== ===========
+
+Commit 3074a0d put run 61's outline and stage into the flow, and a clean
+checkout of it rebuilt a DEF equal to run 61's. Its clock check on the
+routed database (``make check-clock CLOCK_STAGE=7_eco``, as for release
+1.0) then missed two bounds. The checks of runs 53 to 61 had run on the tree
+stage's database, whose placement estimates read the tree 0.54 ns faster.
+
+========================= ============ ============ ============
+clk_core at ss            Run 61, tree Run 61,      Release 1.0,
+                          stage        routed       routed
+========================= ============ ============ ============
+Insertion                 4.462 ns     4.998 ns     4.573 ns
+Skew                      0.349 ns     0.790 ns     0.319 ns
+Gate spread               0.000 ns     0.001 ns     0.002 ns
+Gated share               93.1%        93.1%        93.1%
+========================= ============ ============ ============
+
+The latest region is the leading edge's (4.842 to 4.998 ns over all its
+1,082 flops), then the south decoder's (up to 4.947 ns), while the trunk
+reaches every gate at 1.185 ns. The whole leaf tree of those regions is
+late, not a few far flops, so the ECO stage's far-leaf and slow-leaf steps
+do not reach it; it needs a tree built for this outline. No outline smaller
+than release 1.0's has therefore kept every target, and commit 33751d8
+returned the flow to release 1.0's outline and ECO stage.
 
 3 Own checks seen to fail
 =========================

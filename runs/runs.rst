@@ -129,6 +129,12 @@ Run   Change                           Stage   Setup          Hold           Ove
       paths buffered in the ECO stage
 58    as 57, committed step with its   eco     -0.133 / 2.610 0.109 / 0.109  9,262 (groute)     0     n/a
       bound at 0.7 ns
+59    as 57, the routed repair run     eco     -0.038 / 2.603 0.109 / 0.109  9,262 (groute)     0     n/a
+      again after the buffers
+60    as 59, global-route repair to    eco     -0.108 / 2.475 -0.08 / -0.08  9,262 (groute)     0     n/a
+      0.1 ns of setup margin
+61    as 59, four flops clocked later  eco     0.025 / 2.603  0.109 / 0.109  9,262 (groute)     0     n/a
+      through a clock buffer
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -155,7 +161,11 @@ From run 52 on the overflow is that of the flow's global route after the
 tree. Run 52's detailed route ended with 55 violations (52 of them met1
 spacing against the keep-out's obstruction) and 1,469 nets over the
 antenna rule. Run 56 was stopped in detailed routing at 345 violations,
-falling by about 10 a round. Records 2.15 to 2.17 give the runs.
+falling by about 10 a round. Runs 59 to 61 rerun the ECO stage on run 53's
+routed database, except run 60, which reran the flow from the global route.
+A clean checkout of run 61's flow (commit 3074a0d) rebuilt the same DEF, and
+its routed clock check read 4.998 ns of clk_core insertion and 0.790 ns of
+skew at ss. Records 2.15 to 2.18 give the runs.
 
 (c) Placement with the resizer's failing-paths-only option, which repaired
 nothing (record 2.15).

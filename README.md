@@ -126,12 +126,13 @@ Open, each listed in signoff/pending with its best figure and cause:
   cause is measured: the logic alone routes at 81% placed density, and the
   overflow lies in the channels between the banks, which take 22 to 58% of
   the tracks of met1 to met4 (runs/records.rst 2.15 and 2.16). Outlines of
-  5.38 to 5.80 mm2 came close, but none closed every target (record 2.17).
+  5.38 to 5.80 mm2 came close, but none closed every target (records 2.17
+  and 2.18).
   Utilization is therefore 36.0% against 56%.
 - clk_core insertion 4.573 ns against 4.5 ns at ss with the 5% late derate
   (4.36 ns without it). Three approaches to the trees (records 2.12 and 2.14)
-  did not bring it under. The 5.61 mm2 outline of run 53 measured 4.462 ns,
-  but that layout missed setup.
+  did not bring it under. The 5.61 mm2 outline came to 4.998 ns on its
+  routed database (run 61, record 2.18).
 - The shift-mode timing model at ss is 75 ps pessimistic on one hold arc
   (host_in_valid) against the views check's 20 ps tolerance.
 - Three mutants survive, each shown unobservable at the ports
@@ -156,18 +157,25 @@ the shift-mode timing model.
 
 The area-recovery work after release 1.0 measured the causes of the
 overflow at the goal's area and tried seven more floorplans at that area
-and ten smaller outlines (layout runs 42 to 56, runs/records.rst 2.15 to
-2.17, design review F1 to F5). The smallest outline that routed clean,
-2,820 x 1,990 um (5.61 mm2, run 53, insertion 4.462 ns, skew 0.349 ns, 93.1%
-gated), ended its routed repair at -0.168 ns of setup at the slow corner,
-and -0.041 ns once the ECO stage buffered the slow drivers of the failing
-paths (run 57; -0.133 ns with that step's bound lowered, run 58). The others between 5.38 and 5.80 mm2 did not close their
-detailed route. No outline smaller than release 1.0's has kept every target, so
-there is no release 1.1 and no tag `v1.1`, and the layout settings remain
-those of release 1.0. The flow gained the congestion breakdown, the density
-probe and the track-cost run, banks placed by row orientation, and a step
-of the ECO stage that buffers a slow driver on a path that still fails
-setup after the routed repair (it acts on no path of release 1.0).
+and ten smaller outlines (layout runs 42 to 61, runs/records.rst 2.15 to
+2.18, design review F1 to F5). The smallest outline that routed clean,
+2,820 x 1,990 um (5.61 mm2, run 53), ended its routed repair at -0.168 ns
+of setup at the slow corner. Later ECO-stage steps closed setup on it
+(+0.025 ns, hold +0.109 ns, run 61): the slow drivers of failing paths
+buffered, the routed repair run again, and four flops clocked later through
+a clock buffer. A clean checkout of that flow (commit 3074a0d) rebuilt the
+same DEF, but its clock check on the routed database read clk_core
+insertion 4.998 ns and skew 0.790 ns at ss, against 4.5 and 0.6 ns. The
+4.462 ns reported for runs 53 to 58 had been measured on the tree stage's
+database. The other outlines between 5.38 and 5.80 mm2 did not close their
+detailed route, and those of 4.93 and 5.13 mm2 overflowed. No outline
+smaller than release 1.0's has kept every target, so there is no release
+1.1 and no tag `v1.1`, and commit 33751d8 returned the layout settings and
+the ECO stage to those of release 1.0. The flow gained the congestion
+breakdown, the density probe and the track-cost run, banks placed by row
+orientation, and a step of the ECO stage that buffers a slow driver on a
+path that still fails setup after the routed repair (it acts on no path of
+release 1.0).
 
 ## RTL freeze
 
