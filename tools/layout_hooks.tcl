@@ -24,3 +24,8 @@ proc repair_routed_design {hold_margin setup_margin rules_max rules_min modes dr
     }
     set_mode [lindex $modes 0]
 }
+
+# The router cures antenna violations on every net of the block as it ends,
+# which on a routed release put a diode on a net that a late change did not
+# touch. The change's route leaves the cure out and is checked afterwards.
+set change_route_args {-skip_antennas}
