@@ -189,6 +189,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py $(GDS_LAYER_MA
 
 include views.mk
 
+# ============================================================================
+# Late change on the routed release
+# ============================================================================
+
+include eco.mk
+
 .PHONY: views
 
 views: $(VIEWS_DONE)
@@ -265,7 +271,7 @@ tool-versions:
 # The bench checks and the layout share no file, so they run side by side.
 OWN_CHECKS := check-floorplan check-flow check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
-LAYOUT_CI  := synth route gds early $(OWN_CHECKS)
+LAYOUT_CI  := synth route gds early $(OWN_CHECKS) eco eco-check
 
 .PHONY: ci ci-function ci-layout signoff
 
@@ -283,13 +289,16 @@ ci-layout:
 # ============================================================================
 
 # Rebuilds to GDS, builds the hand-off views, runs the project's own checks
-# and then the whole sign-off
-# command, which records its figures in runs/signoff.csv. Every part runs,
-# and the target fails if any part failed.
+# and the whole sign-off command on the release, then does the same for the
+# late change on its routed database. The sign-off compares its figures
+# with runs/signoff.csv. Every part runs, and the target fails if any part
+# failed.
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	signoff run $(SIGNOFF) -j 4 --out build/signoff/full || status=1; \
+	$(MAKE) -k eco eco-check eco-views || status=1; \
+	signoff run $(ECO_SIGNOFF) -j 4 --out build/signoff/eco || status=1; \
 	exit $$status

@@ -2,15 +2,16 @@
 # views.mk : hand-off views of the routed block
 # ============================================================================
 
-VIEWS_DIR     ?= build/views
-VIEWS_DB      := $(FLOW_DIR)/7_eco.odb
-VIEWS_MODES   := func shift
-VIEWS_CORNERS := ss ff
-VIEWS_CHECK   := $(VIEWS_DIR)/check
-VIEWS_LOGS    := $(VIEWS_DIR)/logs
-VIEWS_STEM    := $(VIEWS_DIR)/$(TOP)
-VIEWS_PENDING ?= signoff/pending
-VIEWS_CASES   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_DIR      ?= build/views
+VIEWS_FLOW_DIR ?= $(FLOW_DIR)
+VIEWS_DB       := $(VIEWS_FLOW_DIR)/7_eco.odb
+VIEWS_MODES    := func shift
+VIEWS_CORNERS  := ss ff
+VIEWS_CHECK    := $(VIEWS_DIR)/check
+VIEWS_LOGS     := $(VIEWS_DIR)/logs
+VIEWS_STEM     := $(VIEWS_DIR)/$(TOP)
+VIEWS_PENDING  ?= signoff/pending
+VIEWS_CASES    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 
 CORNER_LIB_ss  = $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CORNER_LIB_ff  = $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -49,7 +50,7 @@ $(VIEWS_DONE): $(VIEWS_ALL) $(VIEWS_RESULTS)
 # GDS and constraints
 # ============================================================================
 
-$(VIEWS_STEM).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_STEM).gds: $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	ln -sfn $(abspath $<) $@
 
@@ -64,10 +65,10 @@ $(VIEWS_DIR)/integration_%.sdc: constraints/integration_%.sdc
 $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views_layout.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	ROUTED_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-		$(call layout,flow/views_layout.tcl,$(VIEWS_DIR),$(FLOW_DIR)/final.v,$(VIEWS_LOGS)/layout.log)
+		$(call layout,flow/views_layout.tcl,$(VIEWS_DIR),$(VIEWS_FLOW_DIR)/final.v,$(VIEWS_LOGS)/layout.log)
 
-$(VIEWS_CHECK)/pins.txt: $(VIEWS_STEM).lef $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def scripts/check_views.py
-	$(call views_result,pins $(VIEWS_STEM).lef $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def)
+$(VIEWS_CHECK)/pins.txt: $(VIEWS_STEM).lef $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_FLOW_DIR)/final.def scripts/check_views.py
+	$(call views_result,pins $(VIEWS_STEM).lef $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_FLOW_DIR)/final.def)
 
 # ============================================================================
 # Timing models, one session for each mode and corner
@@ -82,7 +83,7 @@ $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.insertion.tcl $(VIEWS_CHECK)/$(TOP)_%.flat_p
 		flow/views_timing.tcl flow/views_ports.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	MODE=$(call views_mode,$*) CORNER=$(call views_corner,$*) ROUTED_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-		$(call layout,flow/views_timing.tcl,$(VIEWS_DIR),$(FLOW_DIR)/final.v,$(VIEWS_LOGS)/timing_$*.log)
+		$(call layout,flow/views_timing.tcl,$(VIEWS_DIR),$(VIEWS_FLOW_DIR)/final.v,$(VIEWS_LOGS)/timing_$*.log)
 
 $(VIEWS_CHECK)/$(TOP)_%.model_ports.txt: $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.insertion.tcl \
 		$(VIEWS_STEM).lef $(VIEWS_CHECK)/harness.v $(VIEWS_SDC) flow/views_check.tcl flow/views_ports.tcl
