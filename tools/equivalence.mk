@@ -2,7 +2,8 @@
 # equivalence.mk : equivalence check of a netlist against the RTL
 # ============================================================================
 #
-# make equivalence NETLIST=FILE proves FILE equal to the RTL, by default the
+# make equivalence NETLIST=FILE proves FILE equal to the RTL (EQ_RTL, with
+# the synthesis stages in EQ_STAGES), by default the
 # routed netlist. make equivalence-fault plants one fault in a copy of FILE
 # and passes only if eqcheck reports it.
 
@@ -10,7 +11,8 @@ NETLIST ?= $(FLOW_DIR)/final.v
 
 EQ_DIR       := build/eq
 EQ_WORK       = $(EQ_DIR)/$(basename $(notdir $(NETLIST)))
-EQ_STAGES    := $(SYNTH_DIR)/stages
+EQ_STAGES    ?= $(SYNTH_DIR)/stages
+EQ_RTL       ?= $(RTL)
 EQ_CLOCKS    := clk_core clk_adc clk_mac clk_scan
 EQ_CONSTANTS := scan_en=0 test_mode=0
 EQ_BUDGET_S  := 300
@@ -43,7 +45,7 @@ define equivalence_inputs
 		--budget $(EQ_BUDGET_S) --threads $(EQ_THREADS) $(2)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBRARIES)) \
 		--threads $(EQ_THREADS) --findings $(1)/in/ref.findings \
-		-o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+		-o $(1)/in/ref.v $(EQ_RTL) > $(1)/ref.log 2>&1 \
 		|| { tail -20 $(1)/ref.log; exit 1; }
 endef
 
