@@ -91,8 +91,13 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/merge_gds.py $(GDS_LAYER_MA
 # Equivalence of the changed database's netlist with the patched RTL, the
 # last stage's pass rules, and the hand-off views, whose abstract must equal
 # the release's
-eco-equivalence: $(ECO_FLOW)/final.v $(ECO_SRC)/sources.sum
-	$(MAKE) equivalence NETLIST=$(ECO_FLOW)/final.v RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH) EQ_DIR=$(ECO_DIR)/eq
+#
+# The equivalence run takes the patched sources by its own variables. The
+# synthesis and RTL variables of the release stay as they are, since the
+# release's stages would otherwise be rebuilt from the patched netlist.
+eco-equivalence: $(ECO_FLOW)/final.v $(ECO_NETLIST)
+	$(MAKE) equivalence NETLIST=$(ECO_FLOW)/final.v EQ_RTL="$(ECO_RTL)" EQ_STAGES=$(ECO_SYNTH)/stages \
+		EQ_DIR=$(ECO_DIR)/eq
 
 eco-views: $(ECO_FLOW)/final.gds $(ECO_FLOW)/7_eco.odb
 	$(MAKE) views VIEWS_FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
