@@ -132,10 +132,11 @@ G6    Enable requests cross from the east strip     none     No fault found; abo
 G7    The correlator's working copy sits on the     none     Not a fault: the control in the north band    flow: nets with pins on
       north clock, so the south lanes would take             derives a 15-bit code window each cycle for   both sides of the array
       the code across the array                              the south half (plan 6.2)                     (4 in layout run 23)
-G8    The STS key can be read back by the host      low      None yet: the register map reads every        not covered
-                                                             register back (interface 8); making the key
-                                                             write-only is an interface change for the
-                                                             MAC's firmware
+G8    The STS key can be read back by the host      low      Release 1.2: STS_KEY0 to STS_KEY3 read as     patched bench ``resetall``
+                                                             zero (interface 8), made as a late change on  (key written, read back as
+                                                             release 1.0's routed database; a tie cell     zero, then used by an STS
+                                                             holds the key selects of the read mux low     reception); fails on the
+                                                                                                           release's RTL
 F1    Unturned rows across the die leave five       high     Arrangement dropped; the turned array keeps   flow: runs 43 and 44 (1,227
       37 um passages for every net between the               110 um channels and west and east strips      nets cross a row); run 53
       north and south halves: at least 164 such              as passages                                   (13 nets cross the array,

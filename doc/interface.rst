@@ -243,7 +243,9 @@ the next accepted word starts a packet.
 Registers are 32 bits. A write stores the staging copy, and a start copies all
 staging registers to the working ones, so a reception runs with one
 consistent configuration. Reset values are given in hexadecimal. Unused bits
-read as zero.
+read as zero. From release 1.2 the four ``STS_KEY`` registers are
+write-only: a read of 0x18 to 0x1B returns 00000000, while the STS is still
+checked against the key that was written. Release 1.0 returns the key.
 
 ======== ================== ======== =======================================
 Address  Name               Reset    Fields
@@ -277,8 +279,8 @@ Address  Name               Reset    Fields
 0x0E     ``ADC_PHASE``      00000000 0: calibrated clock phase half
 0x10     ``CODE0``..        00000000 chip j of the preamble code in bits
 ..0x17   ``CODE7``                   2(j mod 16)+1:2(j mod 16) of CODE(j/16)
-0x18     ``STS_KEY0``..     00000000 AES-128 key, KEY0 holds bits 31:0
-..0x1B   ``STS_KEY3``
+0x18     ``STS_KEY0``..     00000000 AES-128 key, KEY0 holds bits 31:0;
+..0x1B   ``STS_KEY3``                write-only, reads as 00000000
 0x1C     ``STS_COUNTER0``.. 00000000 initial counter block, COUNTER0 holds
 ..0x1F   ``STS_COUNTER3``            bits 31:0
 0x40     ``TIMEBASE``       (read)   current word of the timebase

@@ -476,6 +476,43 @@ other work on the machine. The ``gainstep`` play takes ``agc`` from 401 to
 ``phase`` from 495 to 764 us. The total stays well under the bar, so no run
 had to be shortened.
 
+1.14 Write-only STS key (release 1.2)
+-------------------------------------
+
+Release 1.2 makes STS_KEY0 to STS_KEY3 write-only (interface section 8). The
+testbench in tb/ is held unchanged, so the change's bench is a patch,
+eco/tb.patch, that ``make eco`` applies to a copy under build/eco/src
+together with the RTL patch. The patched bench differs as follows.
+
+* Every register read expects 00000000 at 0x18 to 0x1B and the written value
+  elsewhere. The staging model still holds the written key, and reads of the
+  timebase compare only the packet header.
+* The ``resetall`` run ends with a new step: after a core reset, which clears
+  the key, the last case's map (0x00 to 0x1F) is written in one packet, all
+  32 addresses and the timebase are read back (the key as zero, the rest as
+  written), and a reception follows that sends no writes of its own, so its
+  STS passes only with the key of that packet. Flipping one key bit in a
+  scratch copy of the bench made that reception end with status 0x03 (STS
+  mismatch) and no frame.
+* In the ``resets`` run, the write packet cut by a core reset now starts at
+  STS_KEY3, so that a wrongly accepted second word would land in
+  STS_COUNTER0, where a read shows it. The write cut by a MAC reset is no
+  longer checked by reading the key back; its replay sends no writes, and
+  its STS check runs on the key that the cut packet left.
+
+Through the sign-off command's bench check, the patched bench passed all
+twelve runs on the patched RTL (12.9 s of simulation for the twelve) and
+failed ``resetall`` alone on release 1.0's RTL, with 32 mismatches: 24 in
+the register sweep, 4 in the discarded-packet reads and 4 in the new step,
+which read the case's key back. The change's sign-off configuration plants
+release 1.0's read port in the patched copy as a fault, which the bench must
+catch.
+
+The key is no longer observable by a read, so a fault in a key register is
+caught only by an STS reception, and every case uses the same key. The
+register sweep's writes to the key go unchecked, and in the ``resets`` run a
+stray write to STS_KEY3 cannot be seen.
+
 2 Coverage
 ==========
 
