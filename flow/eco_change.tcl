@@ -294,16 +294,16 @@ if {[info exists change_route_args]} {
     set route_args $change_route_args
 }
 detailed_route \
-    -output_drc $change_dir/reports/change_drc.rpt \
+    -output_drc $change_dir/reports/7_eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     {*}$route_args \
     -verbose 1
-set drc_file [open $change_dir/reports/change_drc.rpt]
+set drc_file [open $change_dir/reports/7_eco_drc.rpt]
 set drc_text [read $drc_file]
 close $drc_file
 if {[string trim $drc_text] ne ""} {
-    fail_change "the router left violations, see change_drc.rpt"
+    fail_change "the router left violations, see 7_eco_drc.rpt"
 }
 if {[check_antennas] != 0} {
     fail_change "antenna violations after the route"
