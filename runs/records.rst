@@ -722,6 +722,57 @@ do not reach it; it needs a tree built for this outline. No outline smaller
 than release 1.0's has therefore kept every target, and commit 33751d8
 returned the flow to release 1.0's outline and ECO stage.
 
+2.19 Late change: the STS key write-only (release 1.2, run 62)
+--------------------------------------------------------------
+
+Review finding G8 asked for STS_KEY0 to STS_KEY3 to read as zero. The
+change is made on release 1.0's routed database (layout run 41, rebuilt
+unchanged from this commit's flow), with the release's RTL, testbench,
+constraints and flow left as they are. eco/rtl.patch returns zero for reads
+of 0x18 to 0x1B in the configuration read port, and eco/tb.patch gives the
+bench its expectations (verification 1.14).
+
+Synthesis had folded the read mux into the host parser's response register
+as AND-OR terms. Bits 1 to 31 of each key register pair with a select of
+their own register, each select coming from one and2_4 (``_1394_``,
+``_1415_``, ``_1416_``, ``_1418_``), and bit 0 of each register pair goes
+through a 2:1 mux on address bit 0 whose output pairs with the pair's
+select in ``_1366_``. flow/eco_change.tcl finds these by structure from the
+staging registers, checks that every term of each select holds a key bit,
+and ties input A of the four AND gates and pins A2 and B2 of ``_1366_`` to a
+new conb_1. The table lists what changed.
+
+========================== ==================================================
+Item                       Change
+========================== ==================================================
+Cells added                ``eco_key_tie`` (conb_1); fill_1 and fill_4 in the
+                           rest of the fill cell's site
+Cells removed              ``FILLER_638_3809`` (fill_8), whose site the tie
+                           cell takes
+Cells moved or resized     none; every other cell was locked while the tie
+                           cell was legalized
+Pins moved to the tie net  ``_1394_/A``, ``_1415_/A``, ``_1416_/A``,
+                           ``_1418_/A``, ``_1366_/A2``, ``_1366_/B2``
+Nets routed again          ``eco_key_tie_low``, ``_0223_``, ``_0176_``,
+                           ``_0178_`` (all in ``u_host_link.u_parser``)
+========================== ==================================================
+
+The router's own antenna cure, which ends each detailed route, put a diode
+on an SRAM data net far from the change in a first try, although the
+release's wires pass the sign-off's antenna check. The change's route
+leaves that cure out and its antenna check then finds nothing. The stage
+took 17 s and the flow's reports read setup +0.044 ns (func) and +2.375 ns
+(shift) at ss and hold +0.108 ns, the release's figures. The change's
+netlist is equivalent to the patched RTL synthesized again (``make
+eco-check``), and its LEF abstract equals the release's (``make
+eco-views``).
+
+A first version of the change's equivalence target overrode the release's
+synthesis variables in a sub-make, and the release's layout was rebuilt
+from the patched netlist in the working copy before the change's script
+stopped on the unexpected netlist. The check now takes the patched sources
+by variables of its own.
+
 3 Own checks seen to fail
 =========================
 
@@ -742,6 +793,13 @@ Check                            Bad input                                Result
 equivalence check                routed netlist with one and2 turned      NOT-EQUIVALENT, exit 1, the changed cell
                                  into or2 (``equivalence-fault``)         named
 ``tests/reset_check``            a planted reset fault                    FAIL (reset check record)
+``flow/eco_change.tcl``          run 61's routed database, whose repair   FAIL, select of STS_KEY2 bit 1 is not an
+                                 had rebuilt two key selects as NAND      AND gate, exit 1, nothing written (the
+                                 gates behind inverters                   script then took that form too)
+patched testbench                release 1.0's read port in the patched   ``resetall`` fails with 32 mismatches
+                                 RTL (sign-off fault entry)               (sign-off ``faults`` passes)
+LEF compare of ``eco-views``     release LEF with one pin rectangle       ``cmp`` reports the difference, exit 1
+                                 moved
 ================================ ======================================== ==========================================
 
 The GDS merge stops on a DEF cell without a layout, a truncated DEF, a DEF

@@ -135,6 +135,8 @@ Run   Change                           Stage   Setup          Hold           Ove
       0.1 ns of setup margin
 61    as 59, four flops clocked later  eco     0.025 / 2.603  0.109 / 0.109  9,262 (groute)     0     n/a
       through a clock buffer
+62    release 1.0 (run 41) with the    change  0.044 / 2.375  0.108 / 0.108  n/a                0     n/a
+      STS key write-only
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
