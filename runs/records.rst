@@ -753,9 +753,14 @@ Cells moved or resized     none; every other cell was locked while the tie
                            cell was legalized
 Pins moved to the tie net  ``_1394_/A``, ``_1415_/A``, ``_1416_/A``,
                            ``_1418_/A``, ``_1366_/A2``, ``_1366_/B2``
-Nets routed again          ``eco_key_tie_low``, ``_0223_``, ``_0176_``,
+Nets whose pins changed    ``eco_key_tie_low``, ``_0223_``, ``_0176_``,
                            ``_0178_`` (all in ``u_host_link.u_parser``)
+Nets with new wires        those four and ``net7702``, a neighbour that the
+                           router moved
 ========================== ==================================================
+
+The sign-off's frozen check, which leaves fill cells out, counts 1 cell
+added, none removed, resized or moved, and 5 nets rerouted.
 
 The router's own antenna cure, which ends each detailed route, put a diode
 on an SRAM data net far from the change in a first try, although the

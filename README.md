@@ -28,6 +28,7 @@ corner and the keep-out in the north-west corner.
 | doc/design_review.rst | review findings with their fix and the test or run that covers each |
 | doc/verification.rst | testbench, cases, mutants and coverage |
 | runs/runs.rst, runs/records.rst | table of layout runs and their records |
+| eco/, eco.mk, flow/eco_change.tcl | the late change of release 1.2: patches, make rules and the change on the routed database |
 | tools/README.rst | the team's tools, their versions and the step that each runs |
 
 ## Build and test
@@ -40,11 +41,15 @@ which `.ci/run` calls on a clean checkout. It runs the sign-off bench,
 mutants and coverage beside synthesis, the layout flow from floorplan to the
 routed repair, the GDS merge, the early sign-off on the placed design, the
 project's own floorplan, flow, clock, scan-chain, scan-shift and reset
-checks, and the equivalence check of the final netlist against the RTL.
+checks, the equivalence check of the final netlist against the RTL, and
+the late change with its own checks.
 `make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
 netlists, SPEF, integration SDCs), `make duty` the enable duties of the
 workload, and `make signoff` rebuilds everything, makes the views, runs the
-own checks and the whole sign-off command. The sign-off's record check
+own checks and the whole sign-off command, then does the same for the late
+change of release 1.2 (`make eco` builds it on the release's routed
+database, `make eco-check` runs its equivalence and pass rules, `make
+eco-views` its views, whose LEF must equal the release's). The sign-off's record check
 compares the rebuilt figures with runs/signoff.csv. After a change that
 moves them, the file is renewed by hand (`signoff run
 signoff/danburite_rxb.toml --record`) and committed with the change.
@@ -68,7 +73,11 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The block is not signed off. The release layout is layout run 41, a clean
+The block is not signed off. The newest release is 1.2, release 1.0's
+routed block with the STS key write-only (section Release 1.2); its figures
+below are release 1.0's unless that section gives others. The area recovery
+found no smaller outline that kept every target, so there is no release 1.1.
+The release layout is layout run 41, a clean
 checkout of commit bb0a96d (RTL of commit 8f8e809), rebuilt and judged by
 `make signoff`: SIGNOFF OPEN, and the make target passed with the project's
 own checks. The same layout was rebuilt from a clean checkout of commit
@@ -138,7 +147,7 @@ Open, each listed in signoff/pending with its best figure and cause:
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). No capture-mode constraints exist; only
   the scan shift is timed. Review finding G8 (STS key readable by the host)
-  is open as an interface question.
+  is open in release 1.0 and closed by release 1.2.
 
 ## Release 1.0
 
@@ -152,6 +161,51 @@ table script and the reasons in signoff/pending only. `signoff run --release`
 was therefore not run, and the block is not signed off. Open: the die area
 goal, the insertion delay target, the utilization target and one arc of
 the shift-mode timing model.
+
+## Release 1.2
+
+Release 1.2 is release 1.0 with the STS key registers write-only: a read of
+0x18 to 0x1B returns 00000000, every other register reads as before, and
+the STS is checked against the key that was written (review G8, interface
+section 8). It is a late change on release 1.0's routed database (layout
+run 62, runs/records.rst 2.19): eco/rtl.patch and eco/tb.patch are applied
+by `make eco` to copies under build/eco, the release's RTL, testbench,
+constraints and flow stay as they are, and flow/eco_change.tcl ties the read
+mux's key selects low with one tie cell on the site of a fill cell, every
+other cell locked. Its sign-off configuration is
+signoff/danburite_rxb_eco.toml, with a frozen table against the release's
+routed DEF, the patched bench, the patched RTL synthesized again for the
+equivalence check, and a fault entry that puts release 1.0's read port back
+and must fail the bench. The hand-off database is build/eco/flow, and its
+LEF abstract equals release 1.0's (`make eco-views`).
+
+The figures below are from a clean checkout of commit b2a5f2b beside the
+specification's folder, running the steps of `make signoff` (release 1.0
+rebuilt with a DEF equal to run 41's, its views, own checks and sign-off,
+then the change, its checks and views, and its sign-off recording its
+figures for the first time, `--record`). The change's frozen table moved
+from the layout tool's database to the routed DEF after a first run of that
+checkout stopped on the database format (commit 79cc723), and the change's
+route report got the name that the pass rules read (commit 81dac47); neither
+touches the layout.
+
+| Item | Release 1.0 sign-off | Release 1.2 (change) sign-off |
+|---|---|---|
+| Verdict | SIGNOFF OPEN, 29 passed, only die area open | SIGNOFF OPEN, 30 passed (frozen and faults among them), only die area open |
+| Setup, func ss | +0.054 ns | +0.054 ns |
+| Hold, ff | +0.098 ns | +0.098 ns |
+| Power of the workload | 216.7 mW | 216.7 mW |
+| Frozen: ports, pins, outline, placement, clock tree | n/a | unchanged |
+| Cells added, removed, resized, moved | n/a | 1, 0, 0, 0 (fill not counted) |
+| Nets rerouted | n/a | 5 (four with changed pins, one neighbour) |
+| Bench on the release's RTL (fault entry) | n/a | fails, as it must (faults passed) |
+| Synthesized cells | 92,645 | 92,590 (patched RTL, for the equivalence check) |
+
+The release's configuration now takes its shared settings from
+signoff/danburite_rxb.common.toml. `signoff run --release` was not run on
+either configuration, since the die area goal stays open, and the block is
+not signed off. Tag `v1.2` marks the commit that holds the change and its
+recorded figures.
 
 ## Area recovery (release 1.1, not released)
 
