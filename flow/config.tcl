@@ -43,11 +43,10 @@ set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Floorplan
 # ============================================================================
 
-# Outline set by routing, 1.40:1: the array channels of 110 um that the
-# banks' pins need and the bands that the global route needs (section 13 of
-# the plan, layout runs 16 to 23)
-set die_width   2920.0
-set die_height  2085.0
+# Macros on the die's edges and the logic in one region between them (plan
+# 13.5). About 1.4:1 and within the die area goal.
+set die_width   2610.0
+set die_height  1800.0
 set core_margin 10.0
 
 # Loop filter and guard ring of the synthesizer: no cells, no met1 to met4
@@ -55,39 +54,66 @@ set keepout_width  [expr {$die_width / 5.0}]
 set keepout_height [expr {$die_height / 4.0}]
 set keepout_layers {met1 met2 met3 met4}
 
-# Bank array: two rows of five banks turned by 90 degrees, even banks north.
-# The pitch between rows is 215 cell rows and eleven met5 pitches (see the
-# power grid below), so that both bank rows sit on the same strap phase.
-# Bank b adds to the sum that bank b + 4 (mod 10) read, so the columns run
-# in that order and every bank has its write side east and its read side
-# west: each channel holds the read side of one bank and the write side of
-# the bank that takes its data. Only the last column's data goes back to
-# the first, round the array.
-set bank_columns   {0 4 8 2 6}
-set north_orientation R90
-set south_orientation R90
-set channel_width  110.0
-set array_west     310.0
-set array_bottom   290.0
-set row_pitch      584.8
-set macro_halo     10.0
+set macro_halo 10.0
 
-# PSDU buffer in the north-east corner, mirrored so that its read port faces
-# the die and not the edge, where the read data wires went round the macro
-# and overloaded its outputs. It lies flush with the core, because rows of
-# less than 14 um beside it get no taps and caught stray cells.
-set psdu_orientation MX
-set psdu_edge_gap    10.0
+# Macros by instance: orientation and nominal lower-left corner in um,
+# snapped onto the site and row grid. Port 1 (dout1, clk1) faces the logic,
+# because every bank read returns after the falling edge. Port 0 (din0,
+# clk0) faces the boundary and reaches the logic through the strip of
+# margin and halo and the gaps beside the bank. The two turned banks stand
+# 215 rows (eleven met5 pitches) apart, so that both lower ground bars lie
+# under a met5 strap. Bank b adds to the sum that bank b + 4 (mod 10)
+# reads, so each row is folded (4 6 8 2 and 5 7 9 3 west to east) and no
+# link of the rings 0 4 8 2 6 and 1 5 9 3 7 spans more than two places.
+set macro_places {
+    u_bank1.u_sram          R270 20.0    260.0
+    u_bank0.u_sram          R270 20.0    844.8
+    u_bank5.u_sram          R0   574.88  20.0
+    u_bank7.u_sram          R0   1086.66 20.0
+    u_bank9.u_sram          R0   1598.44 20.0
+    u_bank3.u_sram          R0   2110.22 20.0
+    u_bank4.u_sram          MX   574.88  1382.5
+    u_bank6.u_sram          MX   1086.66 1382.5
+    u_bank8.u_sram          MX   1598.44 1382.5
+    u_bank2.u_sram          MX   2110.22 1382.5
+    u_psdu_buffer.u_sram    MY   2134.7  655.0
+}
 
-# Pins by interface and edge: {ports edge from to} in um along the edge
+# Gaps between two banks of a row are closed by the boundary and carry only
+# those banks' pins, so they take no cells, nor does the gap between the
+# keep-out and the north row or the rows left between the upper turned bank
+# and the keep-out. The gap between the turned banks is filled only up to a
+# set density, because the pins of both banks leave through its mouth.
+set gap_blockages      1
+
+# Die edge of a bank: the edge within a halo and margin of it, the north
+# and south rows before the west edge
+proc bank_edge {box dbu} {
+    set reach [expr {round(($::core_margin + $::macro_halo + 5.0) * $dbu)}]
+    if {[$box yMax] >= round($::die_height * $dbu) - $reach} {
+        return north
+    }
+    if {[$box yMin] <= $reach} {
+        return south
+    }
+    if {[$box xMin] <= $reach} {
+        return west
+    }
+    return none
+}
+set turned_gap_density 40
+
+# Pins by interface and edge: {ports edge from to} in fractions of the edge.
+# The ADC bus enters between the west banks and the south row, the host
+# link above the PSDU buffer, and the scan pins below the west banks.
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 set pin_groups {
-    adc    {clk_adc rst_adc_n adc_i[*] adc_q[*]}  bottom {0.30 0.70}
-    agc    {agc_gain[*]}                           bottom {0.72 0.78}
-    host   {clk_mac rst_mac_n host_*}              right  {0.52 0.73}
-    clock  {clk_core}                              left   {0.73 0.74}
-    test   {rst_core_n test_mode scan_en clk_scan scan_in[*] scan_out[*]} left {0.20 0.70}
+    adc    {clk_adc rst_adc_n adc_i[*] adc_q[*]}  bottom {0.008 0.195}
+    agc    {agc_gain[*]}                           bottom {0.198 0.214}
+    host   {clk_mac rst_mac_n host_*}              right  {0.625 0.755}
+    clock  {clk_core}                              left   {0.7395 0.7475}
+    test   {rst_core_n test_mode scan_en clk_scan scan_in[*] scan_out[*]} left {0.020 0.135}
 }
 
 # The kit asks for a tap within 15 um of every cell, so taps stand 14 um
@@ -156,42 +182,38 @@ set bank_ground_bar 2.23
 # ============================================================================
 
 set utilization_goal 0.56
-set place_density    0.50
-
-# Global placement packs cells against the bank pins, so the channels get a
-# partial blockage while it runs
-set channel_density 20
+set place_density    0.60
+set sram_output_buffer sky130_fd_sc_hd__buf_4
 
 # Regions of the floorplan with the cells planned there, by instance name.
 # The first region whose pattern matches takes a cell.
 set regions {
-    west_strip  {u_sequencer.* u_config.* u_reset_* u_clock_mux_*}
-    channels    {u_accumulator.g_bank* u_bank*}
-    south_band  {u_ingress.* u_accumulator.* {u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.* u_decoder.u_south.*}
-    north_band  {u_correlator.* u_correlator_config.* u_sts_generator.* u_leading_edge.* u_decoder.* u_psdu_buffer*}
-    east_strip  {u_host_link.*}
+    ingress_corner {u_ingress.*}
+    east_strip     {u_host_link.* u_psdu_buffer*}
+    south_band     {u_accumulator.* u_bank* {u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.* u_decoder.u_south.*}
+    north_band     {u_correlator.* u_correlator_config.* u_sts_generator.* u_leading_edge.* u_decoder.* u_sequencer.* u_config.* u_reset_* u_clock_mux_*}
+}
+
+# Region boxes {x0 y0 x1 y1} in um. Macros with their halos and the keep-out
+# are taken off each region's area.
+set region_box_table {
+    ingress_corner {{0.0 0.0 565.0 427.5}}
+    south_band     {{565.0 0.0 2610.0 427.5} {0.0 427.5 1900.0 900.0}}
+    north_band     {{0.0 900.0 1900.0 1800.0} {1900.0 1372.5 2610.0 1800.0}}
+    east_strip     {{1900.0 427.5 2610.0 1372.5}}
 }
 
 # Units fenced during placement, each in a strip along its own bank row
 # sized from the units' cell area at the utilization goal. Each correlator
 # half reads and writes only its own row. The placer closes a fence to all
-# other cells, so the rest of each band stays free for them.
+# other cells, so the bank slices of the row's banks and the buffers at
+# their read data pins join it, or they would sit beyond it, 140 um and
+# more from their pins.
 set region_guides {
-    correlator_north  north {{u_correlator.g_half\[0\].*} u_correlator.u_writeback_north.*}
-    correlator_south  south {{u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.*}
-}
-
-# Region boxes around the bank array {x0 y0 x1 y1}: the bands run above and
-# below it, the strips beside it, and the west strip ends at the keep-out
-proc region_boxes {array_box} {
-    lassign $array_box ax0 ay0 ax1 ay1
-    set keepout_y [expr {$::die_height - $::keepout_height}]
-    return [list \
-        west_strip [list [list 0.0 $ay0 $ax0 $keepout_y] [list $ax0 $ay1 $::keepout_width $keepout_y]] \
-        south_band [list [list 0.0 0.0 $::die_width $ay0]] \
-        channels   [list [list $ax0 $ay0 $ax1 $ay1]] \
-        north_band [list [list $::keepout_width $ay1 $::die_width $::die_height]] \
-        east_strip [list [list $ax1 $ay0 $::die_width $ay1]]]
+    correlator_north  north {{u_correlator.g_half\[0\].*} u_correlator.u_writeback_north.*
+                             {u_accumulator.g_bank\[[2468]\].*} {u_bank[2468].*}}
+    correlator_south  south {{u_correlator.g_half\[1\].*} u_correlator.u_writeback_south.*
+                             {u_accumulator.g_bank\[[3579]\].*} {u_bank[3579].*}}
 }
 
 # ============================================================================

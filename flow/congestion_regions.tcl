@@ -43,7 +43,7 @@ proc report_congestion_regions {congestion_file report_file} {
     # Rows of banks by their lower edge, gaps between neighbours in a row,
     # and the gap between two rows over the array's width
     set areas {}
-    foreach {name boxes} [region_boxes $array_box] {
+    foreach {name boxes} $::region_box_table {
         dict set areas $name $boxes
     }
     set rows {}

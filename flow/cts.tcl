@@ -140,17 +140,24 @@ foreach gate $gates {
 # ============================================================================
 
 # The ungated sinks move to a root buffer of their own at the hub, so that
-# the trunk net carries the gate clock pins and this buffer alone
+# the trunk net carries the gate clock pins and this buffer alone. The SRAM
+# clock pins lie on the die's edges, far from the ungated flops, and get a
+# root and a tree of their own.
 set ungated_loads {}
+set sram_loads    {}
 foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
     if {[get_property $pin direction] ne "input"} {
         continue
     }
-    if {[get_property [get_property $pin liberty_port] name] eq "CLK" &&
-        [get_property [get_property $pin instance] ref_name] eq $gate_master} {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[get_property [get_property $pin liberty_port] name] eq "CLK" && $cell eq $gate_master} {
         continue
     }
-    lappend ungated_loads $pin
+    if {$cell in $sram_masters} {
+        lappend sram_loads $pin
+    } else {
+        lappend ungated_loads $pin
+    }
 }
 set ungated_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ungated_loads \
                       -location [list [microns $hub_x] [microns $hub_y]] \
@@ -158,8 +165,14 @@ set ungated_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $unga
 set ungated_inst [$block findInst [get_full_name $ungated_root]]
 puts "Ungated root [$ungated_inst getName] drives [llength $ungated_loads] sinks"
 
+set sram_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $sram_loads \
+                   -location [list [microns $hub_x] [microns $hub_y]] \
+                   -buffer_name clk_core_sram_root -net_name clk_core_sram]
+set sram_inst [$block findInst [get_full_name $sram_root]]
+puts "SRAM root [$sram_inst getName] drives [llength $sram_loads] clock pins"
+
 detailed_placement
-foreach inst [concat $gates [list $ungated_inst]] {
+foreach inst [concat $gates [list $ungated_inst $sram_inst]] {
     $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
@@ -178,6 +191,7 @@ foreach gate $gates {
     dict set tree_inputs [$gate getName] {CLK GCLK}
 }
 dict set tree_inputs [$ungated_inst getName] {A X}
+dict set tree_inputs [$sram_inst getName] {A X}
 
 proc tree_net {name} {
     set pins [dict get $::tree_inputs $name]
@@ -383,7 +397,7 @@ detailed_placement
 foreach name [concat $trunk_stages $clock_pads] {
     [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $clock_pads [list [$ungated_inst getName]] \
+set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
                     [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement
 

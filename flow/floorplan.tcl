@@ -40,80 +40,58 @@ proc on_grid {value origin step} {
 }
 
 # ============================================================================
-# Bank array
+# Macros
 # ============================================================================
 
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} {
-        regexp {u_bank([0-9]+)} [$inst getName] -> index
-        dict set banks $index $inst
-    }
-}
-if {[dict size $banks] != 10} {
-    error "expected ten instances of $bank_master, found [dict size $banks]"
-}
-
-# A bank turned by 90 degrees has its long edges upright
-set bank_master_db [[lindex [dict values $banks] 0] getMaster]
-set bank_width     [microns [$bank_master_db getWidth]]
-set bank_height    [microns [$bank_master_db getHeight]]
-if {$north_orientation in {R90 R270 MXR90 MYR90}} {
-    lassign [list $bank_height $bank_width] bank_width bank_height
-}
-
-# Column pitch is a whole number of sites, so the channels come out at
-# slightly over their nominal width
-set column_pitch [expr {ceil(($bank_width + $channel_width) / $site_step) * $site_step}]
-set array_x      [expr {max($core_x, [on_grid $array_west $core_x $site_step])}]
-set south_y      [on_grid $array_bottom $core_y $row_step]
-set north_y      [expr {$south_y + $row_pitch}]
-
-# Even banks in the north row, odd banks in the south row, each odd bank
-# below the even bank one lower
-dict for {index inst} $banks {
-    set column [lsearch -exact $bank_columns [expr {$index - $index % 2}]]
-    set x [expr {$array_x + $column * $column_pitch}]
-    if {$index % 2 == 0} {
-        place_inst -name [$inst getName] -location [list $x $north_y] -orientation $north_orientation -status FIRM
-    } else {
-        place_inst -name [$inst getName] -location [list $x $south_y] -orientation $south_orientation -status FIRM
-    }
-}
-
-# ============================================================================
-# PSDU buffer
-# ============================================================================
-
-set psdu {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $psdu_master} {
-        lappend psdu $inst
-    }
-}
-if {[llength $psdu] != 1} {
-    error "expected one instance of $psdu_master, found [llength $psdu]"
-}
-set psdu [lindex $psdu 0]
-set psdu_width  [microns [[$psdu getMaster] getWidth]]
-set psdu_height [microns [[$psdu getMaster] getHeight]]
-# Snap down onto the site and row grid, so that the buffer ends inside the
-# core's last whole site and row (the core ends short of the margin by up to
-# one site and one row)
+# Snap onto the site and row grid: up from the lower edges of the core, and
+# down where a macro would end past its upper edges
 proc down_grid {value origin step} {
     return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
 }
 set core_xmax [microns [$core_box xMax]]
 set core_ymax [microns [$core_box yMax]]
-set psdu_x [down_grid [expr {min($die_width - $psdu_edge_gap, $core_xmax) - $psdu_width}] $core_x $site_step]
-set psdu_y [down_grid [expr {min($die_height - $psdu_edge_gap, $core_ymax) - $psdu_height}] $core_y $row_step]
-place_inst -name [$psdu getName] -location [list $psdu_x $psdu_y] -orientation $psdu_orientation -status FIRM
 
-foreach inst [concat [dict values $banks] [list $psdu]] {
+set macro_count 0
+foreach {name orientation x y} $macro_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no macro $name in the netlist"
+    }
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        error "$name is no SRAM macro"
+    }
+    set width  [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    if {$orientation in {R90 R270 MXR90 MYR90}} {
+        lassign [list $height $width] width height
+    }
+    set x [expr {max($core_x, [on_grid $x $core_x $site_step])}]
+    set y [expr {max($core_y, [on_grid $y $core_y $row_step])}]
+    if {$x + $width > $core_xmax} {
+        set x [down_grid [expr {$core_xmax - $width}] $core_x $site_step]
+    }
+    if {$y + $height > $core_ymax} {
+        set y [down_grid [expr {$core_ymax - $height}] $core_y $row_step]
+    }
+    place_inst -name $name -location [list $x $y] -orientation $orientation -status FIRM
+    incr macro_count
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != $macro_count} {
+    error "[llength $macros] macros in the netlist, $macro_count placed"
+}
+
+foreach inst $macros {
     set halo [to_dbu $macro_halo]
     $inst setHalo $halo $halo $halo $halo 0
     set box [$inst getBBox]
-    puts [format "Macro %-16s %-6s at %8.2f %8.2f to %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+    puts [format "Macro %-24s %-6s at %8.2f %8.2f to %8.2f %8.2f" [$inst getName] [$inst getOrient] \
               [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
@@ -151,6 +129,73 @@ foreach layer_name $keepout_layers {
 }
 
 # ============================================================================
+# Gaps between banks
+# ============================================================================
+
+# Neighbouring banks of the north and south rows, each gap from the die
+# edge to the banks' edge that faces the logic
+set gap_boxes {}
+if {$gap_blockages} {
+    set rows {}
+    foreach inst $macros {
+        set edge [bank_edge [$inst getBBox] $dbu]
+        if {[[$inst getMaster] getName] ne $bank_master || $edge ni {north south}} {
+            continue
+        }
+        dict lappend rows $edge $inst
+    }
+    dict for {edge members} $rows {
+        set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            set west [[lindex $members [expr {$index - 1}]] getBBox]
+            set east [[lindex $members $index] getBBox]
+            set x0 [microns [$west xMax]]
+            set x1 [microns [$east xMin]]
+            if {$edge eq "north"} {
+                set y0 [microns [expr {min([$west yMin], [$east yMin])}]]
+                set y1 $die_height
+            } else {
+                set y0 0.0
+                set y1 [microns [expr {max([$west yMax], [$east yMax])}]]
+            }
+            create_blockage -region [list $x0 $y0 $x1 $y1]
+            lappend gap_boxes [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+            puts [format "Gap blockage %8.2f %8.2f to %8.2f %8.2f" $x0 $y0 $x1 $y1]
+        }
+    }
+}
+
+# Rows between the upper turned bank and the keep-out, and the gap between
+# the keep-out and the north row
+if {$gap_blockages} {
+    set turned {}
+    set north_x [microns [$core_box xMax]]
+    set north_y [microns [$core_box yMax]]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne $bank_master} {
+            continue
+        }
+        switch [bank_edge $box $dbu] {
+            west  { lappend turned $box }
+            north {
+                set north_x [expr {min($north_x, [microns [$box xMin]])}]
+                set north_y [expr {min($north_y, [microns [$box yMin]])}]
+            }
+        }
+    }
+    set turned [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $turned]
+    set upper [lindex $turned end]
+    set keepout_bottom [expr {$die_height - $keepout_height}]
+    create_blockage -region [list 0.0 [microns [$upper yMax]] $keepout_width $keepout_bottom]
+    lappend gap_boxes [list 0 [$upper yMax] [to_dbu $keepout_width] [to_dbu $keepout_bottom]]
+    puts [format "Keep-out blockage %8.2f %8.2f to %8.2f %8.2f" 0.0 [microns [$upper yMax]] $keepout_width $keepout_bottom]
+    create_blockage -region [list $keepout_width $north_y $north_x $die_height]
+    lappend gap_boxes [list [to_dbu $keepout_width] [to_dbu $north_y] [to_dbu $north_x] [to_dbu $die_height]]
+    puts [format "Keep-out gap blockage %8.2f %8.2f to %8.2f %8.2f" $keepout_width $north_y $north_x $die_height]
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 
@@ -169,6 +214,24 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Taps in the gaps between banks would sit under their blockages
+set gap_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach gap $gap_boxes {
+        lassign $gap x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbInst_destroy $inst
+            incr gap_taps
+            break
+        }
+    }
+}
+puts "Taps removed from the gaps between banks: $gap_taps"
 
 # ============================================================================
 # Scan flops

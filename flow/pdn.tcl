@@ -22,20 +22,25 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ============================================================================
 
-# The met5 pairs are put in step with the south bank row: the ground strap
-# of a pair lies on the ground bar along the lower edge of each turned bank,
-# and its power strap on the power bar 3.4 um above.
+# The met5 pairs are put in step with the turned banks: the ground strap
+# of a pair lies on the ground bar along the lower edge of each turned bank
+# (the bank's rings are symmetric, so R90 and R270 alike),
+# and its power strap on the power bar 3.4 um above. Unturned banks have
+# upright met4 bars, which every met5 strap crosses.
 set core_y   [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set south_y  {}
+set turned_y {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} {
+    if {[[$inst getMaster] getName] eq $bank_master && [$inst getOrient] in {R90 R270}} {
         set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
-        if {$south_y eq "" || $y < $south_y} {
-            set south_y $y
+        if {$turned_y eq "" || $y < $turned_y} {
+            set turned_y $y
         }
     }
 }
-set met5_offset [expr {fmod($south_y + $bank_ground_bar - $core_y, $met5_pitch)}]
+if {$turned_y eq ""} {
+    set turned_y $core_y
+}
+set met5_offset [expr {fmod($turned_y + $bank_ground_bar - $core_y, $met5_pitch)}]
 
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with GROUND
 

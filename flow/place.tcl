@@ -31,49 +31,39 @@ proc planned_region {inst} {
 
 
 # ============================================================================
-# Bank array
-# ============================================================================
-
-# Channels between the bank columns and between the rows
-set columns {}
-set rows    {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} {
-        set box [$inst getBBox]
-        dict set columns [microns [$box xMin]] [microns [$box xMax]]
-        dict set rows    [microns [$box yMin]] [microns [$box yMax]]
-    }
-}
-set column_edges [lsort -real -stride 2 -index 0 $columns]
-set row_edges    [lsort -real -stride 2 -index 0 $rows]
-set array_x0 [lindex $column_edges 0]
-set array_x1 [lindex $column_edges end]
-set array_y0 [lindex $row_edges 0]
-set array_y1 [lindex $row_edges end]
-
-set channel_blockages {}
-for {set index 1} {$index < [llength $column_edges] - 1} {incr index 2} {
-    lappend channel_blockages [create_blockage -max_density $channel_density -region \
-        [list [lindex $column_edges $index] $array_y0 [lindex $column_edges [expr {$index + 1}]] $array_y1]]
-}
-lappend channel_blockages [create_blockage -max_density $channel_density -region \
-    [list $array_x0 [lindex $row_edges 1] $array_x1 [lindex $row_edges 2]]]
-
-# ============================================================================
 # Region guides
 # ============================================================================
 
-# A strip runs along the outer edge of its bank row, from the keep-out or
-# the core's edge to the PSDU buffer or the core's edge, and is as deep as
-# its cells need at the utilization goal
-set core_box [$block getCoreArea]
-set psdu_x0  [$core_box xMax]
+# Bank rows by die edge
+set row_box {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $psdu_master} {
-        set psdu_x0 [expr {[[$inst getBBox] xMin] - [to_dbu $macro_halo]}]
+    if {[[$inst getMaster] getName] ne $bank_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edge [bank_edge $box $dbu]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $row_box $edge]} {
+        lassign [dict get $row_box $edge] x0 y0 x1 y1
+        set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set row_box $edge $edges
+}
+foreach edge {north south west} {
+    if {![dict exists $row_box $edge]} {
+        error "no bank on the $edge edge"
     }
 }
 
+# A strip runs along the logic side of its bank row, from the row's west
+# end to the core's east edge, and is as deep as its cells need at the
+# utilization goal
+set core_box [$block getCoreArea]
+set halo     [to_dbu $macro_halo]
+set west_x   [expr {[lindex [dict get $row_box north] 0] - $halo}]
+
+set row_guide {}
 foreach {name side patterns} $region_guides {
     set members {}
     set area 0.0
@@ -91,27 +81,48 @@ foreach {name side patterns} $region_guides {
             }
         }
     }
+    set x0 $west_x
+    set x1 [$core_box xMax]
+    set depth [to_dbu [expr {$area / ($utilization_goal * [microns [expr {$x1 - $x0}]])}]]
     if {$side eq "north"} {
-        set x0 [expr {max([to_dbu $keepout_width], [$core_box xMin])}]
-        set x1 [expr {min($psdu_x0, [$core_box xMax])}]
-        set y0 [to_dbu [expr {$array_y1 + $macro_halo}]]
-        set depth [to_dbu [expr {$area / ($utilization_goal * [microns [expr {$x1 - $x0}]])}]]
-        set y1 [expr {$y0 + $depth}]
-    } else {
-        set x0 [$core_box xMin]
-        set x1 [$core_box xMax]
-        set y1 [to_dbu [expr {$array_y0 - $macro_halo}]]
-        set depth [to_dbu [expr {$area / ($utilization_goal * [microns [expr {$x1 - $x0}]])}]]
+        set y1 [expr {[lindex [dict get $row_box north] 1] - $halo}]
         set y0 [expr {$y1 - $depth}]
+    } else {
+        set y0 [expr {[lindex [dict get $row_box south] 3] + $halo}]
+        set y1 [expr {$y0 + $depth}]
     }
     set guide [odb::dbRegion_create $block $name]
     odb::dbBox_create $guide $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $guide $name]
+    dict set row_guide $side $group
     foreach inst $members {
         $group addInst $inst
     }
     puts [format "Region guide %-18s %6d cells %9.0f um2 at %7.1f %7.1f to %7.1f %7.1f" $name [llength $members] $area \
               [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+# ============================================================================
+# Gap between the turned banks
+# ============================================================================
+
+# Both turned banks' short-edge pins and half their port 1 pins leave
+# through this gap's mouth, so global placement fills it only partly. The
+# blockage goes again before legalization, which would find the gap's taps
+# under it.
+set turned_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master && [bank_edge [$inst getBBox] $dbu] eq "west"} {
+        lappend turned_banks [$inst getBBox]
+    }
+}
+set turned_banks [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $turned_banks]
+set turned_gaps {}
+for {set index 1} {$index < [llength $turned_banks]} {incr index} {
+    set lower [lindex $turned_banks [expr {$index - 1}]]
+    set upper [lindex $turned_banks $index]
+    lappend turned_gaps [create_blockage -max_density $turned_gap_density -region \
+        [list 0.0 [microns [$lower yMax]] [microns [$lower xMax]] [microns [$upper yMin]]]]
 }
 
 # ============================================================================
@@ -123,8 +134,7 @@ foreach {name side patterns} $region_guides {
 # and wires four times as long as a placement from its own start.
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The taps in the channels would break the detailed placer's checks
-foreach blockage $channel_blockages {
+foreach blockage $turned_gaps {
     odb::dbBlockage_destroy $blockage
 }
 
@@ -294,6 +304,46 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# SRAM outputs
+# ============================================================================
+
+# The SRAM data outputs allow 0.028 pF, less than the wire to their first
+# loads. Repair put its buffers beside the loads, found the pin still over
+# its limit, and strung up to 16 buf_1 on one read data net over the
+# stages. A buffer at each output pin takes the wire instead, and joins
+# the fence along the pin's row.
+set sram_buffers 0
+set sram_output_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set edge [bank_edge [$inst getBBox] $dbu]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -net [get_full_name [get_nets [$net getName]]] -buffer_cell $sram_output_buffer \
+                        -location [list [microns $x] [microns $y]] -buffer_name sram_output]
+        if {[dict exists $row_guide $edge]} {
+            [dict get $row_guide $edge] addInst [$block findInst [get_full_name $buffer]]
+        }
+        lappend sram_output_buffers [get_full_name $buffer]
+        incr sram_buffers
+    }
+}
+puts "SRAM output buffers: $sram_buffers"
+
+# Timing repair removed 190 of them as needless in a first try, and strung
+# its own buffers on the pins again
+set_dont_touch $sram_output_buffers
+
+# ============================================================================
 # Repair at the slow corner
 # ============================================================================
 
@@ -330,9 +380,8 @@ proc overlap {a b} {
                 [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
 
-# Macro footprints with their halos, and the array's extent
+# Macro footprints with their halos
 set blocked {}
-set array_box {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -340,16 +389,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend blocked [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
                          [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
-    if {[[$inst getMaster] getName] eq $bank_master} {
-        set macro [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-        if {$array_box eq ""} {
-            set array_box $macro
-        }
-        set array_box [list [expr {min([lindex $array_box 0], [lindex $macro 0])}] \
-                           [expr {min([lindex $array_box 1], [lindex $macro 1])}] \
-                           [expr {max([lindex $array_box 2], [lindex $macro 2])}] \
-                           [expr {max([lindex $array_box 3], [lindex $macro 3])}]]
-    }
 }
 set keepout [list 0.0 [expr {$die_height - $keepout_height}] $keepout_width $die_height]
 lappend blocked $keepout
@@ -357,7 +396,7 @@ lappend blocked $keepout
 set core [$block getCoreArea]
 set core [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 
-set region_boxes [region_boxes $array_box]
+set region_boxes $region_box_table
 
 # Free area of each region: inside the core, less macros with halos and the
 # keep-out
