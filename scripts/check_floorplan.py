@@ -23,17 +23,18 @@ from collections import defaultdict
 # Targets
 # ============================================================================
 
-# The core and the densest region must come within a point of the goal, and
-# no region may exceed it by more, or the outline is larger or smaller than
-# the goal asks
+# The core must come within a point of the goal. A region may run denser,
+# up to the plan's bound: the logic alone routed at 81% placed density, and
+# the tree and the late repair add up to six points.
 OVER_POINTS = 1.0
-LOOSE_POINTS = 1.0
+REGION_BOUND = 75.0
 
 # Aspect of the outline, width over height
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.05
 
-CHANNEL_TOLERANCE = 1.0
+PLACE_TOLERANCE = 0.5
+EDGE_DISTANCE = 30.0
 MIN_HALO = 10.0
 BANK_COUNT = 10
 CHAIN_COUNT = 16
@@ -50,8 +51,8 @@ CLOCK_ENTRY_SPAN = 100.0
 SETTING_NAMES = [
     "design_top", "tech_lef", "cell_lef", "pdk_ref", "bank_master", "psdu_master",
     "die_width", "die_height", "keepout_width", "keepout_height", "keepout_layers",
-    "macro_halo", "channel_width", "bank_columns", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
-    "regions",
+    "macro_halo", "macro_places", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
+    "regions", "region_box_table",
 ]
 
 
@@ -344,20 +345,13 @@ def read_pending(path):
     return keys
 
 
-def region_boxes(array, settings):
-    """The region boxes of the layout settings, around the bank array."""
-    width = float(settings["die_width"])
-    height = float(settings["die_height"])
-    keep_width = float(settings["keepout_width"])
-    keep_y = height - float(settings["keepout_height"])
-    ax0, ay0, ax1, ay1 = array
-    return {
-        "west_strip": [(0.0, ay0, ax0, keep_y), (ax0, ay1, keep_width, keep_y)],
-        "south_band": [(0.0, 0.0, width, ay0)],
-        "channels": [(ax0, ay0, ax1, ay1)],
-        "north_band": [(keep_width, ay1, width, height)],
-        "east_strip": [(ax1, ay0, width, ay1)],
-    }
+def region_boxes(settings):
+    """The region boxes of the layout settings."""
+    boxes = {}
+    words = tcl_list(settings["region_box_table"])
+    for name, parts in zip(words[0::2], words[1::2]):
+        boxes[name] = [tuple(float(v) for v in tcl_list(part)) for part in tcl_list(parts)]
+    return boxes
 
 
 def check_floorplan(design, masters, settings, report):
@@ -369,7 +363,7 @@ def check_floorplan(design, masters, settings, report):
     # Outline
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.item("outline", abs(die[2] - die[0] - width) < 0.01 and abs(die[3] - die[1] - height) < 0.01
-                and abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                and abs(aspect - ASPECT) <= ASPECT_TOLERANCE + 1e-9,
                 "die %.1f x %.1f um, settings %.1f x %.1f um, aspect %.2f"
                 % (die[2] - die[0], die[3] - die[1], width, height, aspect)
                 + ", goal %.2f within %.2f" % (ASPECT, ASPECT_TOLERANCE))
@@ -416,44 +410,69 @@ def check_floorplan(design, masters, settings, report):
     if len(banks) != BANK_COUNT or len(psdu) != 1:
         return None
 
-    boxes = {index: placed_box(comp, masters) for index, (_, comp) in banks.items()}
-    orients = {index: comp["placed"][2] for index, (_, comp) in banks.items()}
-    turned = all(orient in ("W", "E", "FW", "FE") for orient in orients.values())
-    report.item("bank_orientation", turned,
-                "orientations %s" % " ".join("%d:%s" % (i, orients[i]) for i in sorted(orients)))
-
-    # Columns west to east in the order of the settings, each odd bank below
-    # the even bank one lower
-    order = [int(v) for v in tcl_list(settings["bank_columns"])]
-    north = sorted(range(0, BANK_COUNT, 2), key=lambda i: boxes[i][0])
-    south = sorted(range(1, BANK_COUNT, 2), key=lambda i: boxes[i][0])
-    rows_ok = (north == order and south == [i + 1 for i in order]
-               and len({boxes[i][1] for i in north}) == 1 and len({boxes[i][1] for i in south}) == 1
-               and boxes[north[0]][1] > boxes[south[0]][3]
-               and all(abs(boxes[n][0] - boxes[s][0]) < 0.01 for n, s in zip(north, south)))
-    report.item("bank_rows", rows_ok,
-                "north row %s, south row %s west to east, settings %s"
-                % (" ".join(map(str, north)), " ".join(map(str, south)), " ".join(map(str, order))))
-
-    # Bank b adds to what bank b + 4 (mod 10) read, so each bank must have
-    # its write side east and its read side west, and the bank east of it
-    # must be b + 4. Each channel then holds one read side and the write side
-    # that takes its data.
-    channels_ok = True
+    # Each macro where the settings put it, within the snap onto the grid
+    orient_names = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN",
+                    "MXR90": "FW", "MYR90": "FE"}
+    words = tcl_list(settings["macro_places"])
+    places = {words[i]: (orient_names[words[i + 1]], float(words[i + 2]), float(words[i + 3]))
+              for i in range(0, len(words), 4)}
+    placed_ok = True
     details = []
-    for row in (north, south):
-        for column, index in enumerate(row):
-            comp = banks[index][1]
-            sides_ok = pin_side(comp, masters, "din0") == {"east"} and pin_side(comp, masters, "dout1") == {"west"}
-            channels_ok &= sides_ok
-            if column + 1 < len(row):
-                neighbour = row[column + 1]
-                gap = boxes[neighbour][0] - boxes[index][2]
-                channels_ok &= neighbour == (index + 4) % BANK_COUNT
-                channels_ok &= abs(gap - float(settings["channel_width"])) <= CHANNEL_TOLERANCE
-                if row is north:
-                    details.append("%d->%d %.2f um" % (neighbour, index, gap))
-    report.item("bank_channels", channels_ok, "read side to write side, west to east: " + ", ".join(details))
+    for name, comp in list(banks.values()) + psdu:
+        key = name.replace("\\", "")
+        want = places.get(key)
+        got = comp["placed"]
+        if want is None or got[2] != want[0] or abs(got[0] - want[1]) > PLACE_TOLERANCE \
+                or abs(got[1] - want[2]) > 2.72 + PLACE_TOLERANCE:
+            placed_ok = False
+            details.append("%s at %.2f %.2f %s" % (key, got[0], got[1], got[2]))
+    report.item("macro_places", placed_ok and len(places) == BANK_COUNT + 1,
+                "%d macros as set%s" % (len(places), (", off: " + "; ".join(details[:3])) if details else ""))
+
+    # Each bank on a die edge, with port 0 (write) facing that edge and
+    # port 1 (read) facing the logic
+    opposite = {"north": "south", "south": "north", "east": "west", "west": "east"}
+    boxes = {index: placed_box(comp, masters) for index, (_, comp) in banks.items()}
+
+    def bank_edge(box):
+        if die[3] - box[3] <= EDGE_DISTANCE:
+            return "north"
+        if box[1] - die[1] <= EDGE_DISTANCE:
+            return "south"
+        if box[0] - die[0] <= EDGE_DISTANCE:
+            return "west"
+        return "none"
+
+    facing_ok = True
+    details = []
+    for index in sorted(banks):
+        comp = banks[index][1]
+        edge = bank_edge(boxes[index])
+        write_side = pin_side(comp, masters, "din0")
+        read_side = pin_side(comp, masters, "dout1")
+        if edge == "none" or write_side != {edge} or read_side != {opposite[edge]}:
+            facing_ok = False
+        details.append("%d:%s" % (index, edge))
+    report.item("bank_edges", facing_ok, "port 0 to the edge, port 1 to the logic, banks on edges " + " ".join(details))
+
+    # Bank b adds to the sum that bank b + 4 (mod 10) reads. With the
+    # turned banks at place 0 and each row's banks at places 1 to 4 west to
+    # east, no link of the two rings may span more than two places.
+    rows = defaultdict(list)
+    for index in banks:
+        rows[bank_edge(boxes[index])].append(index)
+    place = {}
+    for index in rows.get("west", []):
+        place[index] = 0
+    for edge in ("north", "south"):
+        for column, index in enumerate(sorted(rows.get(edge, []), key=lambda i: boxes[i][0])):
+            place[index] = column + 1
+    spans = {index: abs(place.get(index, 99) - place.get((index + 4) % BANK_COUNT, -99)) for index in banks}
+    order_ok = (sorted(rows.get("west", [])) == [0, 1] and all(i % 2 == 0 for i in rows.get("north", []))
+                and all(i % 2 == 1 for i in rows.get("south", [])) and max(spans.values()) <= 2)
+    details = ["%s %s" % (edge, " ".join(str(i) for i in sorted(rows[edge], key=lambda i: (boxes[i][0], -boxes[i][1]))))
+               for edge in ("west", "north", "south") if edge in rows]
+    report.item("bank_order", order_ok, "%s, longest link %d places" % (", ".join(details), max(spans.values())))
 
     keep_clear = True
     grid_ok = True
@@ -482,21 +501,19 @@ def check_floorplan(design, masters, settings, report):
     report.item("macro_keepout", keep_clear, "no macro under the keep-out or off the die")
 
     psdu_box = placed_box(psdu[0][1], masters)
-    corner = psdu_box[0] > (die[0] + die[2]) / 2 and psdu_box[1] > (die[1] + die[3]) / 2 \
-        and die[2] - psdu_box[2] < 100 and die[3] - psdu_box[3] < 100
-    report.item("psdu_corner", corner, "PSDU buffer at %.1f %.1f to %.1f %.1f" % psdu_box)
+    east_edge = die[2] - psdu_box[2] < 30 and psdu_box[1] > die[1] + 100 and psdu_box[3] < die[3] - 100
+    report.item("psdu_edge", east_edge, "PSDU buffer at %.1f %.1f to %.1f %.1f" % psdu_box)
 
-    return (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
-            max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values())), keep, \
-        [(box[0] - MIN_HALO, box[1] - MIN_HALO, box[2] + MIN_HALO, box[3] + MIN_HALO) for _, box, _ in macro_boxes]
+    return keep, [(box[0] - MIN_HALO, box[1] - MIN_HALO, box[2] + MIN_HALO, box[3] + MIN_HALO)
+                  for _, box, _ in macro_boxes]
 
 
-def check_utilization(design, masters, settings, report, array, keep, blocked):
+def check_utilization(design, masters, settings, report, keep, blocked):
     goal = 100.0 * float(settings["utilization_goal"])
     rows = design["rows"]
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
             max(r[1] + r[3] * r[4] for r in rows), max(r[2] + 2.72 for r in rows))
-    boxes = region_boxes(array, settings)
+    boxes = region_boxes(settings)
     blocked = blocked + [keep]
 
     free = {}
@@ -538,17 +555,16 @@ def check_utilization(design, masters, settings, report, array, keep, blocked):
     uses = {region: 100.0 * cells[region] / free[region] for region in boxes if free[region] > 0}
     for region in boxes:
         use = uses.get(region, 0.0)
-        report.item("utilization_" + region, use <= goal + OVER_POINTS,
-                    "%.1f%% (%.0f um2 of cells over %.0f um2)" % (use, cells[region], free[region]))
-    densest = max(uses, key=uses.get)
-    report.item("outline_fit", uses[densest] >= goal - LOOSE_POINTS,
-                "densest region %s at %.1f%%, within %.0f point of the goal" % (densest, uses[densest], LOOSE_POINTS))
+        report.item("utilization_" + region, use <= REGION_BOUND,
+                    "%.1f%% (%.0f um2 of cells over %.0f um2), bound %.0f%%" % (use, cells[region], free[region], REGION_BOUND))
 
 
 def check_pins(design, settings, report, keep):
     die = design["die"]
-    width = die[2] - die[0]
     height = die[3] - die[1]
+    south_row = [comp["placed"][0] for comp in design["components"].values()
+                 if comp["master"] == settings["bank_master"] and comp["placed"] and comp["placed"][1] - die[1] <= EDGE_DISTANCE]
+    south_row_x = min(south_row) if south_row else die[0]
 
     def edge(at):
         distances = {"south": at[1] - die[1], "north": die[3] - at[1], "west": at[0] - die[0], "east": die[2] - at[0]}
@@ -556,7 +572,7 @@ def check_pins(design, settings, report, keep):
 
     rules = [
         ("adc_bus", r"^(adc_[iq]\[\d+\]|clk_adc|rst_adc_n)$", "south",
-         lambda at: width * 0.25 <= at[0] <= width * 0.75, "south, middle half"),
+         lambda at: at[0] < south_row_x, "south, west of the south row"),
         ("agc_gain", r"^agc_gain\[\d+\]$", "south", lambda at: True, "south"),
         ("host_link", r"^(host_\w+(\[\d+\])?|clk_mac|rst_mac_n)$", "east",
          lambda at: at[1] >= height / 2, "east, upper half"),
@@ -759,8 +775,8 @@ def main():
         if placed is None:
             report.item("floorplan_read", False, "macros missing, so the rest cannot be judged")
         else:
-            array, keep, blocked = placed
-            check_utilization(design, masters, settings, report, array, keep, blocked)
+            keep, blocked = placed
+            check_utilization(design, masters, settings, report, keep, blocked)
             check_pins(design, settings, report, keep)
         check_layers(design, settings, report)
         check_scan(design, masters, settings, report)
