@@ -112,7 +112,11 @@ report_worst_slack -min -digits 3
 # path to the STS generator as it is. The key bits' other loads are the
 # staging copy logic and the STS generator, and every other gate that they
 # reach is a read-mux gate, some of them rebuilt by placement repair under
-# names of their own.
+# names of their own. Repair may also pass a key bit through inverters that
+# it shares with the staging copy logic, or copy a read-mux gate, so a key
+# bit can reach several read-mux gates and a register several select gates.
+# A gate counts as staging copy or STS logic when its name or its output
+# net's name is in those units.
 set staging [dict create]
 set address [dict create]
 foreach inst [$block getInsts] {
@@ -134,42 +138,47 @@ foreach register {24 25 26 27} {
         if {![dict exists $staging $register $bit]} {
             fail_change "staging register $register bit $bit not found"
         }
-        set loads [logic_loads [output_net [dict get $staging $register $bit]]]
+        set loads [logic_loads [output_net [dict get $staging $register $bit]] 1]
         set loads [lmap load $loads {
-            set name [[lindex $load 0] getName]
-            expr {[string match u_config.* $name] || [string match u_sts_generator.* $name] ? [continue] : $load}
+            set load_inst [lindex $load 0]
+            set name [$load_inst getName]
+            set out  [[output_net $load_inst] getName]
+            expr {[regexp {^u_(config|sts_generator)\.} $name] || [regexp {^u_(config|sts_generator)\.} $out] ? [continue] : $load}
         }]
-        if {[llength $loads] != 1} {
-            fail_change "staging $register/$bit enters [llength $loads] read-mux gates"
+        if {[llength $loads] == 0} {
+            fail_change "staging $register/$bit enters no read-mux gate"
         }
-        lassign [lindex $loads 0] gate pin
-        lassign [net_root [pin_net $gate [term_partner $gate $pin]]] select inversions
-        if {$select ne "" && [dict exists $address [output_net $select]]} {
-            # Address bit 0 picks one register of the pair, and the mux
-            # output meets the pair's select in the next gate
-            set mux_loads [logic_loads [output_net $gate]]
-            if {[llength $mux_loads] != 1} {
-                fail_change "bit 0 mux [$gate getName] has [llength $mux_loads] loads"
+        foreach load $loads {
+            lassign $load gate pin
+            lassign [net_root [pin_net $gate [term_partner $gate $pin]]] select inversions
+            if {$select ne "" && [dict exists $address [output_net $select]]} {
+                # Address bit 0 picks one register of the pair, and the mux
+                # output meets the pair's select in the next gate
+                set mux_loads [logic_loads [output_net $gate]]
+                if {[llength $mux_loads] != 1} {
+                    fail_change "bit 0 mux [$gate getName] has [llength $mux_loads] loads"
+                }
+                lassign [lindex $mux_loads 0] pair_gate pair_pin
+                dict set tie_pins [$pair_gate getName]/[term_partner $pair_gate $pair_pin] \
+                    [list $pair_gate [term_partner $pair_gate $pair_pin]]
+            } elseif {$select ne "" && (([string match *__and2_* [[$select getMaster] getName]] && $inversions % 2 == 0) ||
+                                         ([string match *__nand2_* [[$select getMaster] getName]] && $inversions % 2 == 1))} {
+                # An input held low then holds the select low, whether an AND
+                # gate drives it or a NAND gate behind an inverter
+                lappend selects $select
+            } else {
+                fail_change "select of staging $register/$bit is not an AND function of two inputs"
             }
-            lassign [lindex $mux_loads 0] pair_gate pair_pin
-            dict set tie_pins [$pair_gate getName]/[term_partner $pair_gate $pair_pin] \
-                [list $pair_gate [term_partner $pair_gate $pair_pin]]
-        } elseif {$select ne "" && (([string match *__and2_* [[$select getMaster] getName]] && $inversions % 2 == 0) ||
-                                     ([string match *__nand2_* [[$select getMaster] getName]] && $inversions % 2 == 1))} {
-            # An input held low then holds the select low, whether an AND
-            # gate drives it or a NAND gate behind an inverter
-            lappend selects $select
-        } else {
-            fail_change "select of staging $register/$bit is not an AND function of two inputs"
         }
     }
     set selects [lsort -unique $selects]
-    if {[llength $selects] != 1} {
-        fail_change "register $register has [llength $selects] select gates"
+    if {[llength $selects] == 0} {
+        fail_change "register $register has no select gate"
     }
-    set gate [lindex $selects 0]
-    dict set tie_pins [$gate getName]/A [list $gate A]
-    puts "ECO change: select of [format 0x%02X $register] from [$gate getName]"
+    foreach gate $selects {
+        dict set tie_pins [$gate getName]/A [list $gate A]
+        puts "ECO change: select of [format 0x%02X $register] from [$gate getName]"
+    }
 }
 
 # Every term of a tied select must hold a key bit, so that no other
@@ -186,9 +195,10 @@ dict for {name pair} $tie_pins {
         }
     }
 }
-if {[dict size $tie_pins] != 6} {
-    fail_change "[dict size $tie_pins] select pins to tie, not 6"
+if {[dict size $tie_pins] < 6} {
+    fail_change "[dict size $tie_pins] select pins to tie, fewer than 6"
 }
+puts "ECO change: [dict size $tie_pins] select pins to tie"
 
 # ============================================================================
 # Tie cell
