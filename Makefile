@@ -21,7 +21,7 @@ include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 
-.PHONY: all synth floorplan place place-congestion congestion-breakdown track-cost density-probe cts groute route gds picture check-floorplan \
+.PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
 
 all: gds
@@ -118,6 +118,10 @@ congestion-breakdown: place-congestion flow/congestion_breakdown.tcl flow/conges
 	$(call layout,flow/congestion_breakdown.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/3_place_breakdown.log)
 	@cat $(FLOW_DIR)/reports/3_place_congestion_regions.txt
 	@sed -n '/^band/,$$p' $(FLOW_DIR)/reports/3_place_congestion_tiles.txt
+
+# Cells that placement repair added, by unit
+repair-by-unit: $(FLOW_DIR)/3_place.v scripts/repair_by_unit.py
+	python3 scripts/repair_by_unit.py $(FLOW_DIR)/3_place.v $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 track-cost: $(FLOW_DIR)/3_place.odb flow/track_cost.tcl
 	@for case in full no_grid no_macros; do \
@@ -292,13 +296,15 @@ ci-layout:
 # and the whole sign-off command on the release, then does the same for the
 # late change on its routed database. The sign-off compares its figures
 # with runs/signoff.csv. Every part runs, and the target fails if any part
-# failed.
+# failed. SIGNOFF_FLAGS passes --release or --record to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	signoff run $(SIGNOFF) -j 4 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k eco eco-check eco-views || status=1; \
-	signoff run $(ECO_SIGNOFF) -j 4 --out build/signoff/eco || status=1; \
+	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	exit $$status
