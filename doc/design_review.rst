@@ -22,7 +22,9 @@ where the gating as built departs from the plan's clock plan (G1 to G8). A fifth
 bank array at the goal's area before it was built (F1 to F5). That
 arrangement was built as layout runs 43 and 44 and dropped (layout runs,
 record 2.16), so its faults are closed by that decision, and the table says
-which of them also bear on the turned array that the block keeps.
+which of them also bear on the turned array that the block keeps. A sixth
+review read the one-page plan of the second floorplan, with the macros on
+the die's edges (plan 13.4), as first written (E1 to E4).
 Each fault below names the fix in the Danburite-RXB design plan and the
 testbench run or flow run that covers it. The runs are those of the
 testbench (``+test=NAME``) and of the flow.
@@ -154,4 +156,21 @@ F4    The gain code's output budget loses the       low      None: the port budg
 F5    The hub at the array's centre lands on a      medium   Arrangement dropped; in the turned array the  flow: clock check of run 53
       bank's write-pin field, about 250 um from              hub stands in a 110 um channel near the
       the nearest passage                                    centre of the sinks (plan 14)
+E1    Port 1 faced the boundary, but the bank       high     Banks turned over: port 1 (dout1, clk1)       flow: run 65 on (read data
+      reads of every phase, the accumulator's                faces the logic and port 0 the boundary; a    paths at place and route);
+      included, return on dout1 after the falling            gap then carries 55 nets on 82 tracks         floorplan check bank_edges
+      edge, and each dout1 bit first ran 564 to              (plan 13.4)
+      661 um round the bank
+E2    The ingress corner was planned over 100%      medium   The ingress fills the corner and spreads      floorplan check of run 65
+      while the check holds each region to 75%,              north through the 137 um ADC gap; the check   (placed density by region)
+      and the ADC gap is 137 um between halos,               measures cells by where they are placed, and
+      not 127                                                the page gives the placed figures
+E3    The order 0 4 8 2 6 leaves the links 6 to 0   medium   Rows folded, 4 6 8 2 north and 5 7 9 3        floorplan check bank_order
+      and 7 to 1 running about 1,750 um across               south: no link spans more than two places     of run 65
+      the die
+E4    The page gave port 0 five address pins on     low      Pin counts by edge corrected (plan 13.4); the  none (documentation)
+      the long edge and the PSDU buffer's pins               totals of 74, 34, 9 and 4 were right
+      facing the logic on three sides, but
+      addr1[7:4] sit on the port 0 edge and the
+      buffer's east pins face the die edge
 ===== ============================================= ======== ============================================= ===========================

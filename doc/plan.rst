@@ -715,8 +715,14 @@ more, so the placed scan netlist of layout run 29 holds 1,220,797 um2.
 13.2 Outline
 ------------
 
-The die is 2,920 x 2,085 um (6.09 mm2, aspect 1.40), with a core 10 um
-inside its edge. Its parts are set as follows.
+Release 1.3 takes the second floorplan of section 13.4, with the macros on
+the die's edges, on a die of 2,610 x 1,800 um (4.698 mm2), within the die
+area goal. This section gives the first floorplan, with the banks in an
+array across the middle of the die, which releases 1.0 and 1.2 keep, and
+the measurements that led to the second.
+
+The first floorplan's die is 2,920 x 2,085 um (6.09 mm2, aspect 1.40),
+with a core 10 um inside its edge. Its parts are set as follows.
 
 * The bank array is two rows of five banks turned by 90 degrees (397.5 x
   479.8 um each), even banks north, all in one orientation with the write
@@ -774,8 +780,10 @@ setup on that layout (+0.025 ns, run 61), but its routed clock tree came to
 0.6 ns, with the leading edge's region latest (records 2.17 and 2.18). The passage between the array
 and the keep-out is 0.75 of the die height less the south band and the
 array, so a lower die narrows it (208 um at 2,085 um, 107 um in run 53).
-The outline therefore stays at 2,920 x 2,085 um, the smallest that has
-closed, and the die area goal is open.
+The first floorplan therefore stays at 2,920 x 2,085 um, the smallest of
+its kind that has closed. The cause, every net between the north and the
+south logic passing between two macros, is removed by the second
+floorplan.
 
 13.3 Utilization by region
 --------------------------
@@ -802,14 +810,137 @@ Core         3,386,625    1,216,913    35.9%    1,220,797    36.0%
 Repair buffers, 142,071 um2 in run 23, belong to no unit and are counted
 only in the core line of the planned columns.
 
+13.4 Second floorplan
+---------------------
+
+Every outline of section 13.2 kept the banks in the middle of the die, so
+every net between the north and the south logic passed between two macros.
+The second floorplan puts the eleven macros on the die's edges and the logic
+in one region between them, so that no net passes between two macros except
+their own pins. It is laid out on a die of 2,610 x 1,800 um (4.698 mm2,
+aspect 1.45), with the core 10 um inside the edge and the keep-out of
+522 x 450 um in the north-west corner.
+
+The macros are placed as follows (lower-left corners in um before they are
+snapped onto the site and row grid; ``make floorplan`` prints the placed
+boxes).
+
+============== ============ ============ ================= ========================
+Macro          Orientation  Corner       Edge              Faces the logic
+============== ============ ============ ================= ========================
+bank 1         R270         20.0, 260.0  west, lower       port 1, east
+bank 0         R270         20.0, 844.8  west, upper       port 1, east
+banks 5 7 9 3  R0           574.9, 20.0  south, in a row   port 1, north
+                            step 511.8
+banks 4 6 8 2  MX           574.9,       north, in a row   port 1, south
+                            1,382.5
+                            step 511.8
+PSDU buffer    MY           2,134.7,     east, middle      read port's address,
+                            655.0                          clock and data
+============== ============ ============ ================= ========================
+
+Bank b adds to the sum that bank b + 4 (mod 10) reads, so the banks form
+the rings 0, 4, 8, 2, 6 and 1, 5, 9, 3, 7. The turned banks take place 0
+and each row is folded (4, 6, 8, 2 and 5, 7, 9, 3 west to east), so that
+no link spans more than two places (about 1,030 um). The two turned banks
+stand 584.8 um apart (215 cell rows, eleven met5 pitches), so that the met5
+pairs lie on the lower ground and power bars of both.
+
+Every bank read returns on dout1 after the falling edge, in every phase
+(section 8.3), so port 1 faces the logic. Its long edge carries dout1, clk1
+and addr1[0] (34 pins). The other long edge carries din0, wmask0, clk0,
+addr0[0] and addr1[7:4] (42 connected pins, and the unused dout0), and it
+faces the boundary. Those pins reach the logic through a strip of 20 um
+(the core margin and the halo, no cells) between the bank and the die
+edge, and then through the gaps beside the bank. The short edges carry
+addr0[7:1], csb0 and web0 (nine pins) and addr1[3:1] and csb1 (four). The
+widths follow from those counts, with 80% of each layer's tracks.
+
+=============================== ======== ============ ====================
+Passage                         Width    Nets across  Tracks (80%)
+=============================== ======== ============ ====================
+strip behind a bank             20.0 um  21 at most   70 (met1, met3)
+gap between two banks of a row  31.7 um  55           82 (met2, met4)
+keep-out to bank 4              42.9 um  30           110 (met2, met4)
+gap between the turned banks    105 um   55           cells at 40% at most
+=============================== ======== ============ ====================
+
+The gaps between two banks of a row, the gap between the keep-out and
+bank 4 and the rows between bank 0 and the keep-out are closed by the
+boundary or the keep-out, carry only their banks' pins and take no cells
+(placement blockages, with their taps removed).
+
+The pins keep the specification's edges. The ADC bus (122 pins) and the
+gain code (six) enter on the south edge west of the south row, between x 21
+and 559 um, below bank 1 and in the 137 um gap between the halos of bank 1
+and bank 5 (the ADC gap). The host link's 72 pins enter on the east edge
+above the PSDU buffer (y 1,125 to 1,359 um), the 36 scan and test pins on
+the west edge below bank 1 (y 36 to 243 um), and clk_core on the west edge
+between bank 0 and the keep-out (y 1,331 to 1,346 um). The PSDU buffer is
+mirrored so that its read port's address, chip select and clock face the
+logic, and its write port's face the die edge.
+
+The units lie along the data flow. The ingress (164,000 um2 synthesized,
+more than the corner's free area) fills the south-west corner below bank 1
+and the ADC gap and spreads north from the gap's mouth. Each correlator
+half is fenced in a strip along its own bank row, from the row's west end
+to the core's east edge, sized at 56%. The accumulator's bank slices sit
+at the port 1 edge of their banks. The STS generator and the leading edge
+take the west of the middle beside banks 0 and 1, the decoder the middle
+and east, and the host link the east beside its pins and the PSDU buffer.
+The sequencer and the configuration stay free, and the tree hub is placed
+at the centre of the clk_core sinks.
+
+The regions below are those of ``make check-floorplan`` and the placement
+report. Their free area excludes the macros with their halos and the
+keep-out, and the check counts the cells whose centres lie in a region.
+The placed densities are those of the first attempt (run 63), set against
+the density probe (record 2.15), under which the logic alone routed
+globally at up to 81% placed density.
+
+=============== ============ ============== =========================
+Region          Free (um2)   Placed, run 63 Holds
+=============== ============ ============== =========================
+ingress corner  157,595      62.4%          ingress
+south band      748,161      56.4%          accumulator, odd half,
+                                            south decoder, ingress
+north band      732,604      55.7%          even half, STS, leading
+                                            edge, decoder, control
+east strip      439,319      58.3%          host link, decoder's east
+core            2,077,679    57.0%          all
+=============== ============ ============== =========================
+
+A region's density bound is a plan figure and no requirement. The rule that
+held each region to 56% rested on the assertion that a band at 74% does not
+route on met1 to met4, which the density probe disproved. The floorplan
+check holds each region to 75% at placement, six points under the probe's
+81% for the tree's and the repair's share, and the core to the goal of 56%
+within a point.
+
+The clock enters at the west edge below the keep-out. Its trunk runs east
+along the row of the port and then to the hub at the centre of the clk_core
+sinks, with the nine regional gates and the ungated root together there as
+in section 14. The 22 SRAM clock pins lie on the die's edges, the eleven
+clk0 pins on the edges that face the boundary, and take a root and a tree
+of their own, balanced to the gated leaves.
+
+The grid is that of section 15. The met5 straps run across the banks of
+both rows and join their upright met4 bars at every crossing, and the pairs
+over the turned banks join their lower bars. The block is fed at the met5
+strap ends on the west and east edges and at the met4 strap ends on the
+south and north edges, which lie below bank 1, in the ADC gap and between
+the banks. Each bank is fed along its met5 straps from the nearer of the
+west and east edges.
+
 14 Clock plan
 =============
 
 Each functional clock enters at its pin and passes its scan clock mux, which
 stands beside the pin. A trunk of two placed ``clkinv_16`` stages carries
 ``clk_core`` from its mux to one hub at the centre of the ``clk_core``
-sinks, in the array channel between the second and third bank columns. The
-nine regional gates and the root of the ungated tree stand at the hub, with
+sinks, which lies near the middle of the die in the second floorplan. The
+nine regional gates, the root of the ungated tree and the root of the SRAM
+clock pins' tree stand at the hub, with
 the enable registers beside them, so every gate takes the trunk at the same
 time. The leaves of most regions spread over much of the die, since
 placement is not fenced, so gates near their leaves would add the way to the
@@ -892,10 +1023,12 @@ holds are not passed on until five edges after a start.
 Supplies are ``vccd1`` and ``vssd1``. Met1 rails run along the cell rows.
 Met4 straps, 1.6 um wide at a 54.4 um pitch, run north and south, and stay
 out of the keep-out. Met5 straps, pairs of 1.6 um with 1.8 um between them,
-run east and west at a 53.165 um pitch, which is one eleventh of the bank
-row pitch, so both bank rows take the same strap phase and each bank's
-supply bars along its lower edge get a via row for their full length. The
-SRAM rings join the met5 straps through macro grids. The grid is fed only at
+run east and west at a 53.165 um pitch, which is one eleventh of the
+584.8 um between the two turned banks, so both take the same strap phase
+and each turned bank's supply bars along its lower edge get a via row for
+their full length. The banks of the north and south rows keep their met4
+bars upright, and every met5 strap that crosses them joins them. The SRAM
+rings join the met5 straps through macro grids. The grid is fed only at
 the strap ends on the die boundary, where the block has its supply pins.
 Static drop is held to 3% of the supply on each rail, with 6 mW for each
 bank and 3 mW for the PSDU buffer.

@@ -137,6 +137,15 @@ Run   Change                           Stage   Setup          Hold           Ove
       through a clock buffer
 62    release 1.0 (run 41) with the    change  0.044 / 2.375  0.108 / 0.108  n/a                0     n/a
       STS key write-only
+63    second floorplan (plan 13.4),    place   -1.109         n/a            631                n/a   1,185,015
+      2,610 x 1,800 um, port 0 to the
+      logic
+64    as 63, rows by the keep-out      eco     0.055 (d)      0.071 (d)      542                0     1,181,133
+      blocked, fences from the rows'
+      west end, whole flow
+65    banks turned over (port 1 to the eco     -0.043 / 3.940 0.048 / 0.048  795                0     1,186,255
+      logic), rows folded, keep-out
+      gap blocked, whole flow
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -171,6 +180,10 @@ skew at ss. Records 2.15 to 2.18 give the runs.
 
 (c) Placement with the resizer's failing-paths-only option, which repaired
 nothing (record 2.15).
+
+(d) The ECO stage's own estimate after its routed repair. The stage report
+and the clock check were not run on run 64, whose working copy was rebuilt
+with run 65's settings first. Its placed setup read -0.356 ns.
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
