@@ -710,7 +710,9 @@ Total                92,656  983,392
 ==================== ======= ============
 
 The scan swap adds about 9% to the cell area and placement repair about 12%
-more, so the placed scan netlist of layout run 29 holds 1,220,797 um2.
+more, so the placed scan netlist of layout run 29 holds 1,220,797 um2. On
+the second floorplan of release 1.3 repair adds about 9%, and the placed
+scan netlist of layout run 68 holds 1,184,806 um2.
 
 13.2 Outline
 ------------
@@ -894,21 +896,24 @@ at the centre of the clk_core sinks.
 The regions below are those of ``make check-floorplan`` and the placement
 report. Their free area excludes the macros with their halos and the
 keep-out, and the check counts the cells whose centres lie in a region.
-The placed densities are those of the first attempt (run 63), set against
+The placed densities are those of release 1.3 (layout run 68), set against
 the density probe (record 2.15), under which the logic alone routed
 globally at up to 81% placed density.
 
 =============== ============ ============== =========================
-Region          Free (um2)   Placed, run 63 Holds
+Region          Free (um2)   Placed, run 68 Holds
 =============== ============ ============== =========================
-ingress corner  157,595      62.4%          ingress
-south band      748,161      56.4%          accumulator, odd half,
+ingress corner  157,595      67.1%          ingress
+south band      748,161      55.9%          accumulator, odd half,
                                             south decoder, ingress
-north band      732,604      55.7%          even half, STS, leading
+north band      732,604      55.3%          even half, STS, leading
                                             edge, decoder, control
 east strip      439,319      58.3%          host link, decoder's east
 core            2,077,679    57.0%          all
 =============== ============ ============== =========================
+
+The core's figure (57.02%) lies just over a point above the goal of 56%. The
+die area goal rules, and the figure is listed with its cause.
 
 A region's density bound is a plan figure and no requirement. The rule that
 held each region to 56% rested on the assertion that a band at 74% does not

@@ -146,6 +146,11 @@ Run   Change                           Stage   Setup          Hold           Ove
 65    banks turned over (port 1 to the eco     -0.043 / 3.940 0.048 / 0.048  795                0     1,186,255
       logic), rows folded, keep-out
       gap blocked, whole flow
+66    as 65, a buffer at each SRAM     eco     0.028 (d)      0.085 (d)      800 (groute)       0     1,182,821
+      read output
+67    as 66, row's slices and read     eco     -1.046 / 4.922 0.077 / 0.077  2,756 (groute)     0     1,190,956
+      buffers in the row's fence
+68    as 67, read buffers dont-touch   eco     0.027 / 4.439  0.070 / 0.070  2,248 (groute)     0     1,184,806
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -183,7 +188,9 @@ nothing (record 2.15).
 
 (d) The ECO stage's own estimate after its routed repair. The stage report
 and the clock check were not run on run 64, whose working copy was rebuilt
-with run 65's settings first. Its placed setup read -0.356 ns.
+with run 65's settings first, nor the stage report on run 66, whose clock
+check read 4.431 ns of insertion and 0.492 ns of skew at ss. Run 64's
+placed setup read -0.356 ns.
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
