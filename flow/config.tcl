@@ -247,6 +247,12 @@ set clock_trunk_cell     sky130_fd_sc_hd__clkinv_16
 set clock_trunk_distance 1600.0
 set clock_hub_clearance  20.0
 set scan_clock           clk_scan
+set adc_clock            clk_adc
+set scan_adc_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 
 # Delay cells behind the faster leaf trees, longest first
 set clock_pad_cells {

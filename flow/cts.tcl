@@ -303,6 +303,32 @@ set scan_buffer [insert_driver $clock_root_buffer $scan_net \
 [$block findNet ${scan_clock}_port_buffer_clock] setNonDefaultRule $clock_ndr
 puts "Scan clock buffer [$scan_buffer getName] beside $scan_clock"
 
+# The ADC pins and their clock mux lie near the scan port, so in shift mode
+# the ADC capture registers took clk_scan 2.1 ns before the mean of the
+# port registers, against 1.2 ns allowed. Delay cells ahead of the mux's
+# scan input act in shift mode only.
+set scan_delays {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $mux_master} {
+        continue
+    }
+    set ports [[[$inst findITerm A0] getNet] getBTerms]
+    if {[llength $ports] == 0 || [[lindex $ports 0] getName] ne $adc_clock} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach cell $scan_adc_delay_cells {
+        set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A1] \
+                       -location [list [microns [$box xMin]] [microns [$box yMax]]] \
+                       -buffer_name clk_scan_adc_delay -net_name clk_scan_adc_delay]
+        lappend scan_delays [get_full_name $delay]
+    }
+    puts "Scan clock delay ahead of [$inst getName]: [llength $scan_delays] cells"
+}
+if {[llength $scan_delays] != [llength $scan_adc_delay_cells]} {
+    error "no clock mux takes $adc_clock"
+}
+
 # Cells made in the database itself get no supply pins until the grid's
 # connection rules are applied again
 global_connect
@@ -394,10 +420,10 @@ foreach name [dict keys $tree_inputs] {
 # root, because the balance rests on them and the clock check wants the
 # gates' own master
 detailed_placement
-foreach name [concat $trunk_stages $clock_pads] {
+foreach name [concat $trunk_stages $clock_pads $scan_delays] {
     [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
+set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $scan_delays $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
                     [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement
 

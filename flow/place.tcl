@@ -362,6 +362,48 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# ============================================================================
+# Rows under the blockages
+# ============================================================================
+
+# The rows left in the gaps between banks and beside the keep-out lost
+# their taps in the floorplan and hold no cells. They are cut away, so that
+# no row stands without taps.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set cut_rows 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] ||
+            [$row_box xMin] >= [$box xMax] || [$row_box xMax] <= [$box xMin]} {
+            continue
+        }
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set x0     [$row_box xMin]
+        set x1     [$row_box xMax]
+        set y      [$row_box yMin]
+        set west   [expr {([$box xMin] - $x0) / $site_width}]
+        set east   [expr {($x1 - [$box xMax]) / $site_width}]
+        set east_x [expr {$x1 - $east * $site_width}]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west $site_width
+        }
+        if {$east > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east $site_width
+        }
+        incr cut_rows
+    }
+}
+puts "Rows cut under blockages: $cut_rows"
+check_placement
+
 estimate_parasitics -placement
 
 # ============================================================================
