@@ -13,6 +13,7 @@ as LISTED. The exit status is 1 when any other check fails or cannot run.
 """
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -34,6 +35,8 @@ ASPECT = 1.4
 ASPECT_TOLERANCE = 0.05
 
 PLACE_TOLERANCE = 0.5
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
 EDGE_DISTANCE = 30.0
 MIN_HALO = 10.0
 BANK_COUNT = 10
@@ -50,7 +53,7 @@ CLOCK_ENTRY_SPAN = 100.0
 
 SETTING_NAMES = [
     "design_top", "tech_lef", "cell_lef", "pdk_ref", "bank_master", "psdu_master",
-    "die_width", "die_height", "keepout_width", "keepout_height", "keepout_layers",
+    "die_width", "die_height", "core_margin", "keepout_width", "keepout_height", "keepout_layers",
     "macro_halo", "macro_places", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
     "regions", "region_box_table",
 ]
@@ -511,8 +514,15 @@ def check_floorplan(design, masters, settings, report):
 def check_utilization(design, masters, settings, report, keep, blocked):
     goal = 100.0 * float(settings["utilization_goal"])
     rows = design["rows"]
-    core = (min(r[1] for r in rows), min(r[2] for r in rows),
-            max(r[1] + r[3] * r[4] for r in rows), max(r[2] + 2.72 for r in rows))
+    # The core starts at the first site and row and ends a margin inside the
+    # die, on whole sites and rows. The rows alone would not show it, since
+    # those under blockages are cut away.
+    die = design["die"]
+    margin = float(settings["core_margin"])
+    core_x, core_y = min(r[1] for r in rows), min(r[2] for r in rows)
+    core = (core_x, core_y,
+            core_x + math.floor((die[2] - margin - core_x) / SITE_WIDTH + 1e-6) * SITE_WIDTH,
+            core_y + math.floor((die[3] - margin - core_y) / ROW_HEIGHT + 1e-6) * ROW_HEIGHT)
     boxes = region_boxes(settings)
     blocked = blocked + [keep]
 
