@@ -14,7 +14,7 @@ Danburite-RXB clock plan
 (``mux2_4``, A0 ``clk_core``, A1 ``clk_scan``, S ``test_mode``) beside the
 port. A trunk of two ``clkinv_16`` stages, one beside the mux and one at the
 hub, carries it 1,390 um along an L to the centre of the ``clk_core`` sinks
-(1,355.7, 866.4 um in layout run 68), near the middle of the logic region of
+(1,355.7, 866.4 um in layout runs 68 and 69), near the middle of the logic region of
 the second floorplan. The nine regional gates (``sdlclkp_4``), their enable
 registers, the ``clkbuf_16`` root of the ungated tree and the ``clkbuf_16``
 root of the SRAM clock pins' tree stand at the hub, so every gate and root
@@ -61,12 +61,16 @@ from its leaf driver to a nearer leaf of the same tree, depth and polarity,
 and gives a twin to each leaf driver whose slew at the slow corner passes
 0.205 ns. ``scan_en`` drives each gate's SCE pin and holds it open while the
 chains shift. ``clk_adc`` and ``clk_mac`` have trees of their own below
-their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port.
+their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port. Three
+``clkdlybuf4s50_2`` cells stand ahead of the scan input of the ``clk_adc``
+mux, which lies near the scan port. They bring the ADC capture registers to
+within 0.3 ns of the mean clock arrival of the port registers in shift mode
+(the sign-off allows 1.2 ns), and act in shift mode only.
 
 2 Gates and enables
 ===================
 
-The gates, their leaves in layout run 68, and the duty of each enable in the
+The gates, their leaves in layout run 69, and the duty of each enable in the
 testbench's workload run (four back-to-back receptions with frames, from
 ``make duty``) are listed below.
 
@@ -100,7 +104,7 @@ synchronizer and the 22 clock pins of the eleven SRAMs. So 16,861 of the 18,106 
 ==================
 
 The figures come from ``make check-clock CLOCK_STAGE=7_eco`` on the routed
-database of layout run 68 (release 1.3), extracted with the maximum rules.
+database of layout run 69 (release 1.3), extracted with the maximum rules.
 Times are late arrivals of the rising ``clk_core`` edge from the port in
 ns, with the 5% late derate of the functional constraints. Trunk is the
 arrival at the gate's CLK pin, and skew is taken among the leaves of the
@@ -110,17 +114,17 @@ region.
 Region            Trunk Trunk Min   Max   Skew  Max   Skew
                   slow  fast  slow  slow  slow  fast  fast
 ================= ===== ===== ===== ===== ===== ===== =====
-Accumulator       1.461 0.596 3.990 4.219 0.228 1.730 0.124
-Correlator north  1.462 0.596 3.921 4.070 0.149 1.666 0.081
-Correlator south  1.462 0.596 4.124 4.259 0.135 1.737 0.084
-STS               1.461 0.596 4.239 4.270 0.032 1.692 0.016
-Leading edge      1.461 0.596 4.211 4.252 0.041 1.712 0.024
-Decoder north     1.462 0.596 4.095 4.197 0.103 1.711 0.053
-Decoder south     1.462 0.596 4.058 4.146 0.088 1.698 0.056
-Configuration     1.461 0.595 4.199 4.244 0.045 1.665 0.026
-Report            1.461 0.596 4.171 4.210 0.040 1.646 0.020
-Ungated and SRAM  \-    \-    3.872 4.305 0.433 1.775 0.200
-All sinks         \-    \-    3.872 4.305 0.433 1.775 0.200
+Accumulator       1.475 0.609 4.021 4.202 0.181 1.728 0.103
+Correlator north  1.475 0.609 3.926 4.076 0.150 1.676 0.085
+Correlator south  1.475 0.609 4.131 4.266 0.135 1.744 0.086
+STS               1.475 0.608 4.253 4.277 0.024 1.706 0.019
+Leading edge      1.475 0.609 4.246 4.293 0.048 1.736 0.025
+Decoder north     1.475 0.609 4.103 4.178 0.075 1.704 0.038
+Decoder south     1.475 0.609 4.086 4.174 0.088 1.716 0.054
+Configuration     1.474 0.608 4.221 4.258 0.037 1.683 0.030
+Report            1.475 0.608 4.197 4.233 0.035 1.662 0.017
+Ungated and SRAM  \-    \-    3.873 4.305 0.432 1.788 0.199
+All sinks         \-    \-    3.873 4.305 0.432 1.788 0.199
 ================= ===== ===== ===== ===== ===== ===== =====
 
 The bounds of the specification were judged as follows.
@@ -129,15 +133,15 @@ The bounds of the specification were judged as follows.
 Quantity      Corner Measured  Bound     Result
 ============= ====== ========= ========= ======
 Insertion     slow   4.305 ns  4.5 ns    met
-Insertion     fast   1.775 ns  4.5 ns    met
-Skew          slow   0.433 ns  0.6 ns    met
-Skew          fast   0.200 ns  0.6 ns    met
+Insertion     fast   1.788 ns  4.5 ns    met
+Skew          slow   0.432 ns  0.6 ns    met
+Skew          fast   0.199 ns  0.6 ns    met
 Gate spread   slow   0.001 ns  0.25 ns   met
 Gate spread   fast   0.001 ns  0.25 ns   met
 Gated share   both   93.1%     90%       met
 ============= ====== ========= ========= ======
 
-The earliest sink is the PSDU buffer's ``clk0`` (3.872 ns) and the latest a
+The earliest sink is the PSDU buffer's ``clk0`` (3.873 ns) and the latest a
 sequencer flop on the ungated tree (4.305 ns). The SRAM pins' arrivals rest
 on the typical-only SRAM view and are estimates.
 

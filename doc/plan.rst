@@ -712,7 +712,7 @@ Total                92,656  983,392
 The scan swap adds about 9% to the cell area and placement repair about 12%
 more, so the placed scan netlist of layout run 29 holds 1,220,797 um2. On
 the second floorplan of release 1.3 repair adds about 9%, and the placed
-scan netlist of layout run 68 holds 1,184,806 um2.
+scan netlist of layout runs 68 and 69 holds 1,184,806 um2.
 
 13.2 Outline
 ------------
@@ -896,12 +896,12 @@ at the centre of the clk_core sinks.
 The regions below are those of ``make check-floorplan`` and the placement
 report. Their free area excludes the macros with their halos and the
 keep-out, and the check counts the cells whose centres lie in a region.
-The placed densities are those of release 1.3 (layout run 68), set against
+The placed densities are those of release 1.3 (layout run 69), set against
 the density probe (record 2.15), under which the logic alone routed
 globally at up to 81% placed density.
 
 =============== ============ ============== =========================
-Region          Free (um2)   Placed, run 68 Holds
+Region          Free (um2)   Placed, run 69 Holds
 =============== ============ ============== =========================
 ingress corner  157,595      67.1%          ingress
 south band      748,161      55.9%          accumulator, odd half,

@@ -151,6 +151,8 @@ Run   Change                           Stage   Setup          Hold           Ove
 67    as 66, row's slices and read     eco     -1.046 / 4.922 0.077 / 0.077  2,756 (groute)     0     1,190,956
       buffers in the row's fence
 68    as 67, read buffers dont-touch   eco     0.027 / 4.439  0.070 / 0.070  2,248 (groute)     0     1,184,806
+69    as 68, blocked rows cut, scan    eco     0.105 / 4.947  0.084 / 0.071  2,248 (groute)     0     1,184,806
+      clock delayed into clk_adc
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
