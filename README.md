@@ -12,9 +12,9 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture (made by `make picture`) shows the routed block of layout run 41,
-the release: the bank array in the middle, the PSDU buffer in the north-east
-corner and the keep-out in the north-west corner.
+The picture (made by `make picture`) shows the routed block of layout run 69,
+release 1.3: the ten banks and the PSDU buffer on the die's edges, the logic
+in one region between them, and the keep-out in the north-west corner.
 
 ## Documents
 
@@ -51,10 +51,11 @@ change of release 1.2 (`make eco` builds it on the release's routed
 database, `make eco-check` runs its equivalence and pass rules, `make
 eco-views` its views, whose LEF must equal the release's). The sign-off's record check
 compares the rebuilt figures with runs/signoff.csv. After a change that
-moves them, the file is renewed by hand (`signoff run
-signoff/danburite_rxb.toml --record`) and committed with the change.
-`make congestion-breakdown`, `make track-cost` and `make density-probe`
-give the floorplan measurements of runs/records.rst 2.15.
+moves them, the file is renewed (`make signoff SIGNOFF_FLAGS=--record`)
+and committed with the change; `SIGNOFF_FLAGS=--release` applies the
+release bars. `make congestion-breakdown`, `make track-cost`, `make
+density-probe` and `make repair-by-unit` give the floorplan measurements of
+runs/records.rst 2.15 and 2.20.
 
 The project needs:
 
@@ -73,163 +74,141 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The block is not signed off. The newest release is 1.2, release 1.0's
-routed block with the STS key write-only (section Release 1.2); its figures
-below are release 1.0's unless that section gives others. The area recovery
-found no smaller outline that kept every target, so there is no release 1.1.
-The release layout is layout run 41, a clean
-checkout of commit bb0a96d (RTL of commit 8f8e809), rebuilt and judged by
-`make signoff`: SIGNOFF OPEN, and the make target passed with the project's
-own checks. The same layout was rebuilt from a clean checkout of commit
-a023d53 beside the specification's folder, with `make signoff` comparing
-its figures against runs/signoff.csv: SIGNOFF OPEN with 29 checks passed
-(lock and record among them, with DRC, LVS, antennas, slack in both modes
-at every corner, clocks, electrical, IR, power, crossings, equivalence,
-rtl, gate-level bench, bench, coverage and mutants), the same figures as run
-41, and only the die area goal open. Three targets that the sign-off command
-does not measure are missed and listed in signoff/pending (insertion delay,
-utilization and the outline's fit). Excerpts of both runs are in
-runs/signoff_excerpts.txt and the figures in runs/signoff.csv. The commits
-after a023d53 add the ECO stage's slow-driver step, which acts on no path of
-this layout: continuous integration on commit 4b71767 (874 s, clean clone,
-empty HOME) rebuilt a DEF identical to that of the a023d53 sign-off run.
+Release 1.3 is the newest: the RTL of release 1.0 with release 1.2's late
+change, on a second floorplan that puts the macros on the die's edges and
+meets the die area goal (2,610 x 1,800 um, 4,698,000 um2). Its layout is
+layout run 69 (runs/records.rst 2.20 to 2.22), and its figures come from
+`make signoff SIGNOFF_FLAGS='-j 8 --record'` in a clean checkout of commit
+3fd747c beside the specification's folder. Releases 1.0 and 1.2 keep the
+first floorplan on 6,088,200 um2 and are described below with the commits
+that rebuild them.
 
-| Target | Bound | Measured | Source |
+| Target | Bound | Measured, release 1.3 | Source |
 |---|---|---|---|
-| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,656 instances with the eleven SRAMs, as synthesis counts them) | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | +0.054 (func, ss), +7.086 (shift, ss) ns | sign-off `slack`, run 41 |
-| Hold, all modes and corners | 0 ns | +0.098 (func and shift, ff) ns | sign-off `slack`, run 41 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | sign-off, run 41 |
-| Static IR drop | 3% a rail | 2.00% vccd1, 2.07% vssd1 (estimate) | sign-off `ir`, run 41 |
-| Power of the workload | none | 216.7 mW | sign-off `power`, run 41 |
-| clk_core insertion delay | 4.5 ns | 4.573 ns (ss, 5% derate), 1.888 ns (ff) | clock check, run 41 |
-| clk_core skew | 0.6 ns | 0.319 ns (ss), 0.187 ns (ff) | clock check, run 41 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | clock check, run 41 |
-| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106) | clock check, run 41 |
-| Clock-pin slew at tt | 150 ps | 131.8 ps | sign-off `clocks`, run 41 |
-| Die area | 4,700,000 um2 | 6,088,200 um2 (2,920 x 2,085 um, aspect 1.40) | sign-off `goals`, plan 13.2 |
-| Utilization, core and densest region | 56% | 36.0%, south band 45.6% | floorplan check, run 41 |
+| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,590 for the late change's RTL) | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | +0.370 (func, ss), +4.997 (shift, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | +0.084 (func and shift, ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | sign-off |
+| Static IR drop | 3% a rail | 0.86% vccd1, 0.87% vssd1 (estimate) | sign-off `ir` |
+| Power of the workload | none | 205.0 mW | sign-off `power` |
+| Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | sign-off `goals`, plan 13.4 |
+| clk_core insertion delay | 4.5 ns | 4.305 ns (ss, 5% derate), 1.788 ns (ff) | clock check on the routed database, run 69 |
+| clk_core skew | 0.6 ns | 0.432 ns (ss), 0.199 ns (ff) | clock check, run 69 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.001 ns | clock check, run 69 |
+| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106) | clock check, run 69 |
+| Clock-pin slew at tt | 150 ps | 128.5 ps | sign-off `clocks` |
+| Utilization of the core | 56% | 57.0% (listed, the die area goal rules) | floorplan check, run 69 |
+| Utilization by region | plan bound 75% | ingress corner 67.1%, south band 55.9%, north band 55.3%, east strip 58.3% | floorplan check, run 69 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 20.8 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants`, run 41 |
+| Twelve bench runs in Verilator | under 40 s | 23.8 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 98.4%, 96.8% | sign-off `coverage` |
-
-The layout figures are those of commit bb0a96d. Runs 40 and 41 gave the same
-DEF, and the sign-off configuration's lock check, which can only run beside
-the specification's folder, passed in the working copy (`signoff lock`).
 
 ## Closed and open
 
-Closed in this release: the regional gating (nine gates at one hub, 93.1%
-gated), the write-back split by parity, the DC acquisition at each start and
-gain step with its tests (review G2 and G3), the clock-pin slew and port
-buffers that the sign-off of run 29 failed (routed ECO stage, records 2.14),
-the PSDU buffer's place on the core grid, the hand-off views (`make views`),
-doc/clock_plan.rst and doc/integration.rst.
+Closed in release 1.3:
 
-Open, each listed in signoff/pending with its best figure and cause:
+- The die area goal, with the macros on the die's edges (plan 13.4, review
+  E1 to E4).
+- The clk_core insertion delay, with a tree sized for the outline and the
+  SRAM clock pins on a root of their own (doc/clock_plan.rst).
+- The repair's share of the placed cell area, down from about 12% to 8.7%
+  (runs 68 and 69).
+- The SRAM read data nets, each behind a buffer at its pin.
+- The late change of release 1.2, made again on the new routed database.
 
-- Die area 6,088,200 um2 against 4,700,000. Seven floorplans at the goal's
-  area (layout runs 16 to 19 and 42 to 45), among them two with the banks'
-  long edges facing the logic, left the global route short of tracks. The
-  cause is measured: the logic alone routes at 81% placed density, and the
-  overflow lies in the channels between the banks, which take 22 to 58% of
-  the tracks of met1 to met4 (runs/records.rst 2.15 and 2.16). Outlines of
-  5.38 to 5.80 mm2 came close, but none closed every target (records 2.17
-  and 2.18).
-  Utilization is therefore 36.0% against 56%.
-- clk_core insertion 4.573 ns against 4.5 ns at ss with the 5% late derate
-  (4.36 ns without it). Three approaches to the trees (records 2.12 and 2.14)
-  did not bring it under. The 5.61 mm2 outline came to 4.998 ns on its
-  routed database (run 61, record 2.18).
-- The shift-mode timing model at ss is 75 ps pessimistic on one hold arc
-  (host_in_valid) against the views check's 20 ps tolerance.
+Open, each listed in signoff/pending with its figure and cause:
+
+- Utilization of the core 57.0% against 56% within a point. At the die
+  area goal the macros with their halos and the keep-out leave 2.08 mm2,
+  and the placed scan netlist holds 1.18 mm2. The die area goal rules.
+- The shift-mode timing model at ss is 35 ps pessimistic on one hold arc
+  (host_in_valid, 1.039 ns in the model against 1.075 ns flat) against the
+  views check's 20 ps tolerance. It read 75 ps in release 1.0, and its cause
+  is not found.
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). No capture-mode constraints exist; only
-  the scan shift is timed. Review finding G8 (STS key readable by the host)
-  is open in release 1.0 and closed by release 1.2.
+  the scan shift is timed. With the STS key write-only, a fault in a key
+  register shows only through an STS reception (doc/verification.rst 1.14).
 
-## Release 1.0
+## Releases
 
-Tag `v1.0` marks the release commit. It delivers the RTL, testbench and
-model, the layout flow that rebuilds the routed block of run 41 from a clean
-checkout, the hand-off views built by `make views`, and the documents above.
-Its design, flow and sign-off files are those of commit bb0a96d, on which
-`make signoff` ran from a clean checkout and gave SIGNOFF OPEN (only the die
-area goal open); the commits after it change documents, records, the pin
-table script and the reasons in signoff/pending only. `signoff run --release`
-was therefore not run, and the block is not signed off. Open: the die area
-goal, the insertion delay target, the utilization target and one arc of
-the shift-mode timing model.
+A checkout holds no tags, so each release is named by its commit. Each is
+rebuilt from its commit with `make signoff`, which builds the layout, the
+views and the late change, runs the own checks and judges both sign-off
+configurations that the commit holds.
 
-## Release 1.2
+### Release 1.3
 
-Release 1.2 is release 1.0 with the STS key registers write-only: a read of
-0x18 to 0x1B returns 00000000, every other register reads as before, and
-the STS is checked against the key that was written (review G8, interface
-section 8). It is a late change on release 1.0's routed database (layout
-run 62, runs/records.rst 2.19): eco/rtl.patch and eco/tb.patch are applied
-by `make eco` to copies under build/eco, the release's RTL, testbench,
-constraints and flow stay as they are, and flow/eco_change.tcl ties the read
-mux's key selects low with one tie cell on the site of a fill cell, every
-other cell locked. Its sign-off configuration is
-signoff/danburite_rxb_eco.toml, with a frozen table against the release's
-routed DEF, the patched bench, the patched RTL synthesized again for the
-equivalence check, and a fault entry that puts release 1.0's read port back
-and must fail the bench. The hand-off database is build/eco/flow, and its
-LEF abstract equals release 1.0's (`make eco-views`).
+Commit 364a335, whose design, flow and sign-off files equal those of commit
+3fd747c and which adds the recorded figures (runs/signoff.csv). The layout of
+run 69 on the second floorplan, release 1.2's change made on its routed
+database by `make eco`, and the hand-off views of both (`make views`, `make
+eco-views`). The hand-off database is the changed one, build/eco/flow.
 
-The figures below are from a clean checkout of commit b2a5f2b beside the
-specification's folder, running the steps of `make signoff` (release 1.0
-rebuilt with a DEF equal to run 41's, its views, own checks and sign-off,
-then the change, its checks and views, and its sign-off recording its
-figures for the first time, `--record`). The change's frozen table moved
-from the layout tool's database to the routed DEF after a first run of that
-checkout stopped on the database format (commit 79cc723), and the change's
-route report got the name that the pass rules read (commit 81dac47); neither
-touches the layout.
+`make signoff SIGNOFF_FLAGS='-j 8 --record'` in a clean checkout of commit
+3fd747c beside the specification's folder rebuilt the layout (a DEF equal to
+that of the working copy's run 69), built and checked the views, passed
+every own check (floorplan with the utilization listed, flow audit, clock,
+scan chains, scan shift, reset on RTL and netlist, equivalence), made the
+late change and its checks, and judged both configurations. The same
+checkout, brought to commit 364a335, then ran `signoff run --release` on
+each configuration. The release configuration passed the release bars. The
+late change's release run stopped at its frozen check when the machine's disk
+filled (every check before it had passed) and was not completed, so the late
+change is signed off by its `--record` run's SIGNOFF PASS only.
 
-| Item | Release 1.0 sign-off | Release 1.2 (change) sign-off |
+| Item | Release configuration | Late change configuration |
 |---|---|---|
-| Verdict | SIGNOFF OPEN, 29 passed, only die area open | SIGNOFF OPEN, 30 passed (frozen and faults among them), only die area open |
-| Setup, func ss | +0.054 ns | +0.054 ns |
-| Hold, ff | +0.098 ns | +0.098 ns |
-| Power of the workload | 216.7 mW | 216.7 mW |
-| Frozen: ports, pins, outline, placement, clock tree | n/a | unchanged |
-| Cells added, removed, resized, moved | n/a | 1, 0, 0, 0 (fill not counted) |
-| Nets rerouted | n/a | 5 (four with changed pins, one neighbour) |
+| Verdict, `--record` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed (frozen, goals and faults among them) |
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | not completed (stopped by a full disk after 22 checks had passed) |
+| Setup, func ss | +0.370 ns | +0.370 ns |
+| Hold, ff | +0.084 ns | +0.084 ns |
+| Die area | 4,698,000 um2 | 4,698,000 um2 |
+| Static IR drop | 0.86% vccd1, 0.87% vssd1 | 0.87% |
+| Power of the workload | 205.0 mW | 205.0 mW |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | n/a | 0 changes |
+| Cells added, removed, resized, moved | n/a | 1, 0, 0, 0 (fill not counted; goals at most 1, 0, 0, 0) |
+| Nets rerouted | n/a | 8 |
 | Bench on the release's RTL (fault entry) | n/a | fails, as it must (faults passed) |
 | Synthesized cells | 92,645 | 92,590 (patched RTL, for the equivalence check) |
 
-The release's configuration now takes its shared settings from
-signoff/danburite_rxb.common.toml. `signoff run --release` was not run on
-either configuration, since the die area goal stays open, and the block is
-not signed off. Tag `v1.2` marks the commit that holds the change and its
-recorded figures.
+Excerpts of the runs are in runs/signoff_excerpts.txt.
 
-## Area recovery (release 1.1, not released)
+### Release 1.2
 
-The area-recovery work after release 1.0 measured the causes of the
-overflow at the goal's area and tried seven more floorplans at that area
-and ten smaller outlines (layout runs 42 to 61, runs/records.rst 2.15 to
-2.18, design review F1 to F5). The smallest outline that routed clean,
-2,820 x 1,990 um (5.61 mm2, run 53), ended its routed repair at -0.168 ns
-of setup at the slow corner. Later ECO-stage steps closed setup on it
-(+0.025 ns, hold +0.109 ns, run 61): the slow drivers of failing paths
-buffered, the routed repair run again, and four flops clocked later through
-a clock buffer. A clean checkout of that flow (commit 3074a0d) rebuilt the
-same DEF, but its clock check on the routed database read clk_core
-insertion 4.998 ns and skew 0.790 ns at ss, against 4.5 and 0.6 ns. The
-4.462 ns reported for runs 53 to 58 had been measured on the tree stage's
-database. The other outlines between 5.38 and 5.80 mm2 did not close their
-detailed route, and those of 4.93 and 5.13 mm2 overflowed. No outline
-smaller than release 1.0's has kept every target, so there is no release
-1.1 and no tag `v1.1`, and commit 33751d8 returned the layout settings and
-the ECO stage to those of release 1.0. The flow gained the congestion
-breakdown, the density probe and the track-cost run, banks placed by row
-orientation, and a step of the ECO stage that buffers a slow driver on a
-path that still fails setup after the routed repair (it acts on no path of
-release 1.0).
+Commit a245561. Release 1.0 with the STS key registers write-only: a read of
+0x18 to 0x1B returns 00000000, every other register reads as before, and the
+STS is checked against the key that was written (review G8, interface
+section 8). The change was made on release 1.0's routed database (layout run
+62, runs/records.rst 2.19). From a clean checkout of commit b2a5f2b beside
+the specification's folder, running the steps of `make signoff`: the release
+SIGNOFF OPEN with 29 checks passed and record 16/16, the change SIGNOFF OPEN
+with 30 passed (frozen: 1 cell added, none removed, resized or moved, 5 nets
+rerouted; faults: the bench fails on release 1.0's read port), each with only
+the die area goal open (6,088,200 um2). Setup +0.054 ns (func, ss), hold
++0.098 ns, power 216.7 mW for both. `signoff run --release` was not run.
+
+### Release 1.0
+
+Commit 481fffd, whose design, flow and sign-off files equal commit bb0a96d.
+The first floorplan, with the bank array across the middle of a 2,920 x
+2,085 um die (layout run 41). `make signoff` from a clean checkout gave
+SIGNOFF OPEN with 27 checks passed and only the die area goal open: setup
++0.054 ns (func, ss), hold +0.098 ns (ff), DRC 0, LVS clean, antennas 0,
+IR 2.00% and 2.07%, power 216.7 mW. The own checks missed clk_core insertion
+(4.573 ns at ss), utilization (36.0%) and one arc of the shift-mode timing
+model. `signoff run --release` was not run.
+
+### Area recovery (no release 1.1)
+
+The area-recovery work after release 1.0 measured the causes of the overflow
+at the goal's area and tried seven more floorplans at that area and ten
+smaller outlines, all with the bank array in the middle (layout runs 42 to
+61, runs/records.rst 2.15 to 2.18, design review F1 to F5). None smaller
+than release 1.0's kept every target: the smallest that routed clean (5.61
+mm2, run 61) closed setup but its routed clock came to 4.998 ns of insertion
+and 0.790 ns of skew. Those measurements led to the second floorplan.
 
 ## RTL freeze
 
