@@ -153,15 +153,15 @@ every own check (floorplan with the utilization listed, flow audit, clock,
 scan chains, scan shift, reset on RTL and netlist, equivalence), made the
 late change and its checks, and judged both configurations. The same
 checkout, brought to commit 364a335, then ran `signoff run --release` on
-each configuration. The release configuration passed the release bars. The
-late change's release run stopped at its frozen check when the machine's disk
-filled (every check before it had passed) and was not completed, so the late
-change is signed off by its `--record` run's SIGNOFF PASS only.
+each configuration, and both passed the release bars: release 1.3 is signed
+off. A first release run of the late change had stopped after its frozen
+check when the machine's disk filled, and gave no verdict. It was run again
+from the start.
 
 | Item | Release configuration | Late change configuration |
 |---|---|---|
 | Verdict, `--record` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed (frozen, goals and faults among them) |
-| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | not completed (stopped by a full disk after 22 checks had passed) |
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | SIGNOFF PASS, 32 passed (record 16 of 16 among them) |
 | Setup, func ss | +0.370 ns | +0.370 ns |
 | Hold, ff | +0.084 ns | +0.084 ns |
 | Die area | 4,698,000 um2 | 4,698,000 um2 |
