@@ -156,6 +156,32 @@ set scan_out_gate    sky130_fd_sc_hd__and2_1
 set scan_out_buffer  sky130_fd_sc_hd__buf_4
 
 # ============================================================================
+# Spare groups
+# ============================================================================
+
+# Two abutting rows a group, with the tie cell kept a site clear of its
+# neighbours (plan 14). Every input is tied low but the register's reset,
+# which is tied high.
+set spare_prefix spare_
+set spare_rows {
+    {sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4}
+    {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__conb_1
+     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2}
+}
+set spare_high_pins  {RESET_B}
+set spare_pitch      150.0
+set spare_reach      104.0
+set spare_search     40.0
+set spare_sample     10.0
+set spare_sample_rows 2
+set spare_grid_offsets {{75 75} {40 40} {110 110} {40 110} {110 40} {75 40} {40 75} {110 75} {75 110}}
+set spare_clearance  10.0
+set spare_pin_strip  20.0
+set spare_span_slack 6.0
+
+# ============================================================================
 # Power grid
 # ============================================================================
 

@@ -1,0 +1,417 @@
+# ============================================================================
+# spares.tcl : spare groups on a grid over the logic region
+# ============================================================================
+
+# Sourced by the placement stage once the scan chains are stitched. Each
+# group stands on two abutting rows, its inputs on its own tie cell and its
+# outputs open, and every cell is fixed before detailed placement, so that
+# repair, the tree and the ECO stages leave it where it is.
+
+proc spare_box_hits {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_grow {box margin} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# First free x at or after a cursor in one row, or -1
+proc spare_fit {row_key cursor width segment_end} {
+    set x $cursor
+    set moved 1
+    while {$moved} {
+        set moved 0
+        if {[dict exists $::spare_taken $row_key]} {
+            foreach span [dict get $::spare_taken $row_key] {
+                lassign $span sx0 sx1
+                if {$x < $sx1 && $x + $width > $sx0} {
+                    set x $sx1
+                    set moved 1
+                }
+            }
+        }
+    }
+    if {$x + $width > $segment_end} {
+        return -1
+    }
+    return $x
+}
+
+# Places one row of a group from a start x, or returns an empty list
+proc spare_pack {row cells start} {
+    lassign $row row_key x0 x1 y orient
+    set site  $::spare_site
+    set start [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+    if {$start < $x0 + $::spare_end_clearance} {
+        return {}
+    }
+    set limit  [expr {$x1 - $::spare_end_clearance}]
+    set cursor $start
+    set placed {}
+    foreach master $cells {
+        set width [dict get $::spare_widths $master]
+        set gap   [expr {$master in $::npc_padded_cells ? $site : 0}]
+        set x [spare_fit $row_key $cursor [expr {$width + 2 * $gap}] $limit]
+        if {$x < 0 || $x + $width + 2 * $gap - $start > $::spare_span_limit} {
+            return {}
+        }
+        set box [list [expr {$x + $gap}] $y [expr {$x + $gap + $width}] [expr {$y + $::spare_row_height}]]
+        if {[spare_box_hits $box $::spare_blocked]} {
+            return {}
+        }
+        lappend placed [list $master [expr {$x + $gap}] $y $orient]
+        set cursor [expr {$x + $width + 2 * $gap}]
+    }
+    return $placed
+}
+
+# Legal place for a group nearest to a point, or an empty list
+proc spare_site_near {x y reach} {
+    set step [expr {round(5.0 * $::dbu)}]
+    set candidates {}
+    foreach {lower upper} $::spare_row_pairs {
+        set row_y [lindex $lower 3]
+        if {abs($row_y - $y) > $reach} {
+            continue
+        }
+        lappend candidates [list [expr {abs($row_y - $y)}] $lower $upper]
+    }
+    set best {}
+    set best_cost 1e18
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate dy lower upper
+        if {$dy >= $best_cost} {
+            break
+        }
+        for {set offset 0} {$offset <= $reach && $offset < $best_cost} {incr offset $step} {
+            foreach sign {1 -1} {
+                set centre [expr {$x + $sign * $offset}]
+                set cost [expr {hypot($offset, $dy)}]
+                if {$cost >= $best_cost} {
+                    continue
+                }
+                set first  [spare_pack $lower [lindex $::spare_rows 0] [expr {$centre - $::spare_half_width}]]
+                if {$first eq ""} {
+                    continue
+                }
+                set second [spare_pack $upper [lindex $::spare_rows 1] [expr {$centre - $::spare_half_width}]]
+                if {$second eq ""} {
+                    continue
+                }
+                set best [list [list [lindex $lower 0] $first] [list [lindex $upper 0] $second]]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+proc spare_take {group} {
+    foreach row $group {
+        lassign $row row_key cells
+        foreach cell $cells {
+            lassign $cell master x
+            dict lappend ::spare_taken $row_key [list $x [expr {$x + [dict get $::spare_widths $master]}]]
+        }
+    }
+}
+
+proc spare_centre {group} {
+    set xs {}
+    set ys {}
+    foreach row $group {
+        foreach cell [lindex $row 1] {
+            lassign $cell master x y
+            lappend xs $x [expr {$x + [dict get $::spare_widths $master]}]
+            lappend ys $y
+        }
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+                 [expr {[tcl::mathfunc::min {*}$ys] + $::spare_row_height}]]
+}
+
+proc spare_arrangement {offset_x offset_y} {
+    # Grid first, then a group where a point is still out of reach
+    set dbu    $::dbu
+    set block  $::block
+    set points $::spare_points
+    set cell_blocked $::spare_cell_blocked
+    set pitch  [expr {round($::spare_pitch * $dbu)}]
+    set search [expr {round($::spare_search * $dbu)}]
+    set groups {}
+    set core [$block getCoreArea]
+    for {set y [expr {[$core yMin] + round($offset_y * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
+        for {set x [expr {[$core xMin] + round($offset_x * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+            if {[spare_box_hits [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $cell_blocked]} {
+                continue
+            }
+            set group [spare_site_near $x $y $search]
+            if {$group ne ""} {
+                spare_take $group
+                lappend groups $group
+            }
+        }
+    }
+    set grid_groups [llength $groups]
+
+    set reach [expr {$::spare_reach * $dbu}]
+    set nearest {}
+    foreach point $points {
+        lappend nearest 1e18
+    }
+    set added $groups
+    set unreachable {}
+    while 1 {
+        foreach group $added {
+            lassign [spare_centre $group] gx gy
+            set updated {}
+            foreach point $points distance $nearest {
+                lassign $point px py
+                lappend updated [expr {min($distance, hypot($px - $gx, $py - $gy))}]
+            }
+            set nearest $updated
+        }
+        set added {}
+        set worst -1.0
+        set worst_point {}
+        foreach point $points distance $nearest {
+            if {$distance > $worst && $point ni $unreachable} {
+                set worst $distance
+                set worst_point $point
+            }
+        }
+        if {$worst <= $reach || $worst_point eq ""} {
+            break
+        }
+        set group [spare_site_near {*}$worst_point [expr {2 * $search}]]
+        if {$group eq ""} {
+            lappend unreachable $worst_point
+            continue
+        }
+        spare_take $group
+        lappend groups $group
+        lappend added $group
+    }
+    return [list $groups $grid_groups $worst $unreachable]
+}
+
+proc place_spare_groups {} {
+    set block $::block
+    set dbu   $::dbu
+    set ::spare_taken {}
+
+    # Cell widths and the group's half width
+    set ::spare_widths {}
+    set row_widths {}
+    foreach cells $::spare_rows {
+        set width 0
+        foreach master $cells {
+            set db_master [[ord::get_db] findMaster $master]
+            if {$db_master eq "NULL"} {
+                error "spare cell $master not in the library"
+            }
+            dict set ::spare_widths $master [$db_master getWidth]
+            incr width [$db_master getWidth]
+        }
+        lappend row_widths $width
+    }
+    set ::spare_half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2}]
+    set ::spare_span_limit [expr {[tcl::mathfunc::max {*}$row_widths] + round($::spare_span_slack * $dbu)}]
+    set ::spare_end_clearance [expr {round($::spare_clearance * $dbu)}]
+
+    # Places that no group may take: macros with their halos, the keep-out,
+    # blockages and the pin strips, each with a clearance
+    set clearance [expr {round($::spare_clearance * $dbu)}]
+    set ::spare_blocked {}
+    set cell_blocked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo_box [spare_grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [expr {round($::macro_halo * $dbu)}]]
+            lappend ::spare_blocked [spare_grow $halo_box $clearance]
+            lappend cell_blocked $halo_box
+        }
+    }
+    set die_x [expr {round($::die_width * $dbu)}]
+    set die_y [expr {round($::die_height * $dbu)}]
+    set keepout [list 0 [expr {$die_y - round($::keepout_height * $dbu)}] [expr {round($::keepout_width * $dbu)}] $die_y]
+    lappend ::spare_blocked [spare_grow $keepout $clearance]
+    lappend cell_blocked $keepout
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set blockage_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend ::spare_blocked [spare_grow $blockage_box $clearance]
+        if {![$blockage isSoft]} {
+            lappend cell_blocked $blockage_box
+        }
+    }
+    set depth [expr {round($::spare_pin_strip * $dbu)}]
+    foreach {name ports side span} $::pin_groups {
+        lassign $span from to
+        switch $side {
+            bottom { set box [list [expr {round($from * $die_x)}] 0 [expr {round($to * $die_x)}] $depth] }
+            top    { set box [list [expr {round($from * $die_x)}] [expr {$die_y - $depth}] [expr {round($to * $die_x)}] $die_y] }
+            left   { set box [list 0 [expr {round($from * $die_y)}] $depth [expr {round($to * $die_y)}]] }
+            right  { set box [list [expr {$die_x - $depth}] [expr {round($from * $die_y)}] $die_x [expr {round($to * $die_y)}]] }
+        }
+        lappend ::spare_blocked [spare_grow $box $clearance]
+    }
+
+    # Rows by height, and the fixed cells (taps) in each
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ::spare_site [[$row getSite] getWidth]
+        set ::spare_row_height [expr {[$box yMax] - [$box yMin]}]
+        set key "[$box yMin]:[$box xMin]"
+        lappend rows [list $key [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
+    }
+    set by_y {}
+    foreach row $rows {
+        dict lappend by_y [lindex $row 3] $row
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {![dict exists $by_y [$box yMin]]} {
+            continue
+        }
+        foreach row [dict get $by_y [$box yMin]] {
+            lassign $row key x0 x1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+                dict lappend ::spare_taken $key [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    # Pairs of abutting row segments
+    set ::spare_row_pairs {}
+    foreach row $rows {
+        lassign $row key x0 x1 y
+        set above [expr {$y + $::spare_row_height}]
+        if {![dict exists $by_y $above]} {
+            continue
+        }
+        foreach upper [dict get $by_y $above] {
+            lassign $upper upper_key ux0 ux1
+            set lo [expr {max($x0, $ux0)}]
+            set hi [expr {min($x1, $ux1)}]
+            if {$hi - $lo > 2 * $::spare_end_clearance + $::spare_span_limit} {
+                lappend ::spare_row_pairs [list $key $lo $hi $y [lindex $row 4]] [list $upper_key $lo $hi $above [lindex $upper 4]]
+            }
+        }
+    }
+
+    # Points where a cell can stand, for the reach of the groups
+    set sample [expr {round($::spare_sample * $dbu)}]
+    set points {}
+    set row_index 0
+    foreach row [lsort -integer -index 3 $rows] {
+        if {[incr row_index] % $::spare_sample_rows != 0} {
+            continue
+        }
+        lassign $row key x0 x1 y
+        for {set x [expr {$x0 + $sample / 2}]} {$x < $x1} {incr x $sample} {
+            if {![spare_box_hits [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $cell_blocked]} {
+                lappend points [list $x [expr {$y + $::spare_row_height / 2}]]
+            }
+        }
+    }
+
+    # Grid first, then a group where a point is still out of reach. Of
+    # the grid's offsets, the one that needs the fewest groups is kept.
+    set ::spare_points $points
+    set ::spare_cell_blocked $cell_blocked
+    set fixed_taken $::spare_taken
+    set best {}
+    foreach offset $::spare_grid_offsets {
+        set ::spare_taken $fixed_taken
+        lassign [spare_arrangement {*}$offset] groups grid_groups worst unreachable
+        puts [format "Spare groups: grid offset %s, %d groups (%d on the grid), farthest point %.1f um" \
+                  $offset [llength $groups] $grid_groups [expr {$worst / double($dbu)}]]
+        if {$best eq "" || [llength $groups] < [llength [lindex $best 0]]} {
+            set best [list $groups $grid_groups $worst $unreachable $offset]
+        }
+    }
+    lassign $best groups grid_groups worst unreachable offset
+    foreach point $unreachable {
+        puts [format "Spare groups: no place for a group near %.1f %.1f um" \
+                  [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+    set pitch [expr {round($::spare_pitch * $dbu)}]
+
+    # Instances, numbered from the south-west corner by bands of the pitch
+    set ordered {}
+    foreach group $groups {
+        lassign [spare_centre $group] gx gy
+        lappend ordered [list [expr {int($gy / $pitch)}] $gx $group]
+    }
+    set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
+    set high_pins $::spare_high_pins
+    set number 0
+    set cell_count 0
+    set cell_area 0.0
+    foreach entry $ordered {
+        set group [lindex $entry 2]
+        set prefix [format "%sg%02d" $::spare_prefix $number]
+        set low  [odb::dbNet_create $block ${prefix}_lo]
+        set high [odb::dbNet_create $block ${prefix}_hi]
+        set counts {}
+        set members {}
+        foreach row $group {
+            foreach cell [lindex $row 1] {
+                lassign $cell master x y orient
+                set short [string map {sky130_fd_sc_hd__ {}} $master]
+                set index [expr {[dict exists $counts $short] ? [dict get $counts $short] : 0}]
+                dict set counts $short [expr {$index + 1}]
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_${short}_$index]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                lappend members $inst
+                incr cell_count
+                set cell_area [expr {$cell_area + ([[$inst getMaster] getWidth] / double($dbu)) * \
+                                         ([[$inst getMaster] getHeight] / double($dbu))}]
+            }
+        }
+        foreach inst $members {
+            set master [$inst getMaster]
+            if {[$master getName] eq $::tie_master} {
+                [$inst findITerm LO] connect $low
+                [$inst findITerm HI] connect $high
+                continue
+            }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                [$inst findITerm [$mterm getName]] connect [expr {[$mterm getName] in $high_pins ? $high : $low}]
+            }
+        }
+
+        # Repair would size or remove cells whose outputs are open. The
+        # register stays free, since the tree builder stops at a register
+        # that it may not touch.
+        foreach inst $members {
+            if {[$inst findITerm CLK] eq "NULL"} {
+                $inst setDoNotTouch 1
+            }
+        }
+        $low  setDoNotTouch 1
+        $high setDoNotTouch 1
+        incr number
+    }
+    global_connect
+    puts [format "Spare groups: %d (%d on the %.0f um grid), %d cells, %.0f um2" \
+              $number $grid_groups $::spare_pitch $cell_count $cell_area]
+}
