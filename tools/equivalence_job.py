@@ -33,7 +33,89 @@ def parse_arguments():
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--fault", metavar="INSTANCE:FROM:TO")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--antenna-prefix", default="antload")
     return parser.parse_args()
+
+
+# Output pins of every cell in the libraries
+def output_pins(libraries):
+    outputs = {}
+    cell = None
+    pin = None
+    for path in libraries:
+        with open(path) as reader:
+            for line in reader:
+                found = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                    pin = None
+                    outputs.setdefault(cell, set())
+                    continue
+                found = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1).split("[")[0]
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                    outputs[cell].add(pin)
+    return outputs
+
+
+# eqcheck passes a cell that nothing reads without a word, since its outputs
+# are no compare point. Only spare cells and the gate loads that laypnr's
+# antenna repair hangs on long nets may be unread: any other one would be
+# logic lost between synthesis and layout, so it stops the job.
+def check_unread(netlist, libraries, prefix, antenna_prefix):
+    outputs = output_pins(libraries)
+    with open(netlist) as reader:
+        text = reader.read()
+    body = text[text.index("module "):]
+    ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]+\]\s*)?(\S+?)\s*;", body, re.M))
+    instances = []
+    for found in re.finditer(r"^\s*(\S+)\s+(\\\S+\s|[A-Za-z_]\S*)\s*\((.*?)\);", body, re.M | re.S):
+        cell, name, pins = found.group(1), found.group(2).strip().lstrip("\\"), found.group(3)
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = dict(re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", pins, re.S))
+        instances.append((cell, name, connections))
+    read = set()
+
+    def add_read(expression):
+        for net in re.split(r"[{},]", expression):
+            net = net.strip()
+            if net:
+                read.add(net)
+                read.add(net.split("[")[0].strip())
+
+    for target, source in re.findall(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", body, re.M):
+        add_read(source)
+    for cell, name, connections in instances:
+        for pin, net in connections.items():
+            if pin not in outputs.get(cell, ()):
+                add_read(net)
+    unread = []
+    spares = 0
+    antenna_loads = 0
+    for cell, name, connections in instances:
+        if cell not in outputs and not any(connections.values()):
+            continue
+        if cell not in outputs:
+            raise SystemExit(f"equivalence_job: cell {cell} of {name} is in no library")
+        driven = [connections.get(pin, "") for pin in outputs[cell]]
+        if not outputs[cell]:
+            continue
+        nets = [net.strip() for expression in driven for net in re.split(r"[{},]", expression) if net.strip()]
+        if any(net in read or net in ports or net.split("[")[0].strip() in ports for net in nets):
+            continue
+        if name.startswith(prefix):
+            spares += 1
+        elif name.startswith(antenna_prefix):
+            antenna_loads += 1
+        else:
+            unread.append(f"{name} ({cell})")
+    if unread:
+        fail(f"{len(unread)} unread cells without the prefix {prefix}: " + ", ".join(unread))
+    print(f"Unread cells, which eqcheck leaves out: {spares} spare, {antenna_loads} antenna loads")
 
 
 # Instances without connections (taps, fill) carry no logic and are left out,
@@ -93,6 +175,7 @@ def main():
     shutil.rmtree(inputs, ignore_errors=True)
     os.makedirs(inputs)
     copy_netlist(arguments.netlist, os.path.join(inputs, "net.v"), arguments.fault)
+    check_unread(arguments.netlist, libraries, arguments.spare_prefix, arguments.antenna_prefix)
     shutil.copytree(arguments.stages, os.path.join(inputs, "stages"),
                     copy_function=link_or_copy)
 
