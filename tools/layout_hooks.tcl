@@ -27,5 +27,6 @@ proc repair_routed_design {hold_margin setup_margin rules_max rules_min modes dr
 
 # The router cures antenna violations on every net of the block as it ends,
 # which on a routed release put a diode on a net that a late change did not
-# touch. The change's route leaves the cure out and is checked afterwards.
-set change_route_args {-skip_antennas}
+# touch. A late change's route cures them with metal bridges alone, which
+# adds no cell, and is checked afterwards.
+set change_route_args {-bridge_antennas}
