@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_change.tcl : write-only STS key on the routed release database
+# eco_change.tcl : write-only STS key on the routed base database
 # ============================================================================
 
 set input_db         $::env(RELEASE_DB)
@@ -201,12 +201,11 @@ if {[dict size $tie_pins] < 6} {
 puts "ECO change: [dict size $tie_pins] select pins to tie"
 
 # ============================================================================
-# Tie cell
+# Tie net of the nearest spare group
 # ============================================================================
 
-# The tie cell goes on the site of a fill cell near the tied pins. Every
-# other cell is locked while it is legalized, so that nothing else moves.
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+# The low net of the spare group whose tie cell lies nearest the tied pins
+# takes them, so that the change adds no cell and takes out no fill.
 set sum_x 0.0
 set sum_y 0.0
 dict for {name pair} $tie_pins {
@@ -217,53 +216,37 @@ dict for {name pair} $tie_pins {
 set centre_x [expr {$sum_x / [dict size $tie_pins]}]
 set centre_y [expr {$sum_y / [dict size $tie_pins]}]
 
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set needed     [expr {[$tie_master getWidth] + 2 * $site_width}]
-set best       ""
-set best_span  1e12
+set tie       ""
+set best_span 1e12
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sky130_fd_sc_hd__fill_* [$master getName]] || [$master getWidth] < $needed} {
+    if {![string match "${spare_prefix}g*" [$inst getName]] || [[$inst getMaster] getName] ne $tie_master} {
         continue
     }
     set box  [$inst getBBox]
     set span [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
     if {$span < $best_span} {
-        set best      $inst
+        set tie       $inst
         set best_span $span
     }
 }
-if {$best eq ""} {
-    fail_change "no fill cell of [expr {$needed / double($dbu)}] um near the read mux"
+if {$tie eq ""} {
+    fail_change "no spare group's tie cell in the database"
 }
-lassign [$best getLocation] fill_x fill_y
-set fill_orient [$best getOrient]
-set fill_name   [$best getName]
-set fill_master [[$best getMaster] getName]
-odb::dbInst_destroy $best
-puts [format "ECO change: fill cell %s (%s) at %.2f %.2f um taken out, %.1f um from the tied pins" \
-          $fill_name $fill_master [expr {$fill_x / double($dbu)}] [expr {$fill_y / double($dbu)}] \
-          [expr {$best_span / double($dbu)}]]
+set low [[$tie findITerm LO] getNet]
+if {$low eq "NULL"} {
+    fail_change "[$tie getName] drives no low net"
+}
+puts [format "ECO change: tie cell %s of a spare group, %.1f um from the tied pins, net %s" \
+          [$tie getName] [expr {$best_span / double($dbu)}] [$low getName]]
 
-set placement_status [dict create]
-set start_location   [dict create]
+set start_location [dict create]
 foreach inst [$block getInsts] {
-    dict set placement_status [$inst getName] [$inst getPlacementStatus]
     dict set start_location [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[$inst isPlaced]} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
 global_route -start_incremental
 
-set tie  [odb::dbInst_create $block $tie_master eco_key_tie]
-set low  [odb::dbNet_create $block eco_key_tie_low]
-[$tie findITerm LO] connect $low
-$tie setOrient    $fill_orient
-$tie setLocation  [expr {$fill_x + $site_width}] $fill_y
-$tie setPlacementStatus PLACED
-
+$low setDoNotTouch 0
 set changed_nets [dict create [$low getName] $low]
 dict for {name pair} $tie_pins {
     lassign $pair gate pin
@@ -274,16 +257,7 @@ dict for {name pair} $tie_pins {
     $iterm connect $low
     puts "ECO change: $name moved from [$old getName] to [$low getName]"
 }
-
-global_connect
-detailed_placement
-check_placement
-dict for {name status} $placement_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] ne $status} {
-        $inst setPlacementStatus $status
-    }
-}
+$low setDoNotTouch 1
 
 foreach net [dict values $changed_nets] {
     if {[$net getWire] ne "NULL"} {
@@ -293,7 +267,7 @@ foreach net [dict values $changed_nets] {
 global_route -end_incremental
 
 # ============================================================================
-# Route, fill and save
+# Route and save
 # ============================================================================
 
 # Where the router would add cells to nets that the change does not touch,
@@ -319,11 +293,9 @@ if {[check_antennas] != 0} {
     fail_change "antenna violations after the route"
 }
 
-filler_placement $filler_cells
-global_connect
 check_placement
 
-# Cells added, removed and moved against the release, fill included
+# Cells added, removed and moved against the base, fill included
 set added   {}
 set present [dict create]
 set moved   {}
@@ -336,7 +308,7 @@ foreach inst [$block getInsts] {
         lappend moved "$name [dict get $start_location $name]"
     }
 }
-set removed [list "$fill_name $fill_master"]
+set removed {}
 dict for {name start} $start_location {
     if {![dict exists $present $name]} {
         lappend removed "$name [lindex $start 0]"

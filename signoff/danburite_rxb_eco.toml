@@ -16,8 +16,8 @@ gds   = "build/eco/flow/final.gds"
 # What the change keeps
 # ----------------------------------------------------------------------------
 
-# The release's routed database, read as its DEF, since the sign-off's
-# layout tool cannot read the flow's database format
+# The base's routed database, read as its DEF, since the sign-off's layout
+# tool cannot read the flow's database format
 [frozen]
 start = "build/flow/final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -26,11 +26,11 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Goals of the change
 # ----------------------------------------------------------------------------
 
-# One tie cell, no cell of the release removed, moved or resized. The fill
-# cell under the tie cell is not counted by the frozen check.
+# The tie cell of the nearest spare group holds the selects, so no cell is
+# added, and none of the base is removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max    = 1
+max    = 0
 
 [[goal]]
 figure = "cells_removed"
