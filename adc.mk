@@ -1,0 +1,104 @@
+# ============================================================================
+# adc.mk : offset-binary ADC change, metal only, on the late change
+# ============================================================================
+
+ADC_DIR      := build/adc
+ADC_SRC      := $(ADC_DIR)/src
+ADC_SYNTH    := $(ADC_DIR)/synth
+ADC_FLOW     := $(ADC_DIR)/flow
+ADC_STAMPS   := $(ADC_DIR)/stamps
+ADC_VIEWS    := $(ADC_DIR)/views
+ADC_PATCHES  := adc/rtl.patch adc/tb.patch
+ADC_RTL      := $(patsubst rtl/%,$(ADC_SRC)/rtl/%,$(RTL))
+ADC_NETLIST  := $(ADC_SYNTH)/$(TOP).v
+ADC_SIGNOFF  := signoff/$(TOP)_adc.toml
+
+ADC_GDS_LEFS := $(filter-out $(FLOW_DIR)/lib/%,$(GDS_LEFS)) \
+                $(foreach master,$(SRAM_MASTERS),$(ADC_FLOW)/lib/$(master).lef)
+
+.PHONY: adc adc-sources adc-synth adc-check adc-views adc-equivalence
+
+adc: $(ADC_FLOW)/final.gds $(ADC_FLOW)/reports/7_eco_shift.summary.txt $(ADC_NETLIST)
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The ADC change stacks on the late change of release 1.2: both pairs of
+# patches are applied to copies of the release's RTL and testbench.
+$(ADC_STAMPS)/sources.sum: $(ECO_PATCHES) $(ADC_PATCHES) $(RTL) $(ECO_TB_FILES) FORCE
+	$(content_stamp)
+
+$(ADC_SRC)/sources.sum: $(ADC_STAMPS)/sources.sum
+	rm -rf $(ADC_SRC)
+	mkdir -p $(ADC_SRC)
+	cp -r rtl tb $(ADC_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ADC_SRC) < eco/rtl.patch
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ADC_SRC) < eco/tb.patch
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ADC_SRC) < adc/rtl.patch
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ADC_SRC) < adc/tb.patch
+	cp $< $@
+
+adc-sources: $(ADC_SRC)/sources.sum
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# The equivalence checks prove the changed database against this netlist.
+# The layout keeps the base's cells with the change made in metal.
+$(ADC_STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(ADC_SRC)/sources.sum FORCE
+	$(content_stamp)
+
+$(ADC_NETLIST): $(ADC_STAMPS)/synth.sum
+	@mkdir -p $(ADC_SYNTH)
+	$(call synthesize,$(TOP),$(ADC_SYNTH),$(FUNC_SDC),$(ADC_RTL))
+
+adc-synth: $(ADC_NETLIST)
+
+# ============================================================================
+# Change on the routed late change
+# ============================================================================
+
+$(ADC_STAMPS)/change.sum: flow/eco_adc.tcl $(FLOW_BASE) $(ECO_FLOW)/7_eco.odb FORCE
+	$(content_stamp)
+
+$(ADC_FLOW)/7_eco.odb $(ADC_FLOW)/final.def $(ADC_FLOW)/final.v &: $(ADC_STAMPS)/change.sum
+	@mkdir -p $(ADC_FLOW)/logs
+	BASE_DB=$(ECO_FLOW)/7_eco.odb \
+		$(call layout,flow/eco_adc.tcl,$(ADC_FLOW),$(SYNTH_NETLIST),$(ADC_FLOW)/logs/change.log)
+	@cat $(ADC_FLOW)/reports/change_paths.txt
+
+$(ADC_STAMPS)/timing.sum: flow/report.tcl $(FLOW_BASE) $(SHIFT_SDC) $(ADC_FLOW)/7_eco.odb FORCE
+	$(content_stamp)
+
+$(ADC_FLOW)/reports/7_eco_shift.summary.txt: $(ADC_STAMPS)/timing.sum
+	$(call layout_timing,$(ADC_FLOW),7_eco,func,$(ADC_FLOW)/logs/7_eco_func.log)
+	$(call layout_timing,$(ADC_FLOW),7_eco,shift,$(ADC_FLOW)/logs/7_eco_shift.log)
+	@cat $(ADC_FLOW)/reports/7_eco_func.summary.txt $(ADC_FLOW)/reports/7_eco_shift.summary.txt
+
+$(ADC_FLOW)/final.gds: $(ADC_FLOW)/final.def scripts/merge_gds.py $(GDS_LAYER_MAP)
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(ADC_GDS_LEFS) $(addprefix --gds ,$(GDS_CELLS)) \
+		--map $(GDS_LAYER_MAP) --top $(TOP) > $(ADC_FLOW)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ADC_FLOW)/logs/gds.log; exit 1; }
+	@tail -7 $(ADC_FLOW)/logs/gds.log
+
+# ============================================================================
+# Own checks of the change
+# ============================================================================
+
+# Equivalence with the patched RTL, the last stage's pass rules, and the
+# hand-off views, whose abstract must equal the base's
+adc-equivalence: $(ADC_FLOW)/final.v $(ADC_NETLIST)
+	$(MAKE) equivalence NETLIST=$(ADC_FLOW)/final.v EQ_RTL="$(ADC_RTL)" EQ_STAGES=$(ADC_SYNTH)/stages \
+		EQ_DIR=$(ADC_DIR)/eq
+
+adc-views: $(ADC_FLOW)/final.gds $(ADC_FLOW)/7_eco.odb
+	$(MAKE) views VIEWS_FLOW_DIR=$(ADC_FLOW) VIEWS_DIR=$(ADC_VIEWS)
+	$(MAKE) views
+	cmp $(VIEWS_DIR)/$(TOP).lef $(ADC_VIEWS)/$(TOP).lef
+	@echo "LEF abstract of the ADC change equals the base's"
+
+adc-check: $(ADC_FLOW)/reports/7_eco_shift.summary.txt adc-equivalence
+	STAGE=7_eco $(call layout,flow/audit.tcl,$(ADC_FLOW),$(SYNTH_NETLIST),$(ADC_FLOW)/logs/audit.log)
+	python3 scripts/check_flow.py $(ADC_FLOW) --stage 7_eco
