@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
+include tests/spares/spares.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
@@ -48,7 +49,7 @@ $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(FLOW_BASE) $(SYNTH_NETLIST) FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl $(FLOW_BASE) $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/place.sum: flow/place.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
+$(STAMPS)/place.sum: flow/place.tcl flow/spares.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
@@ -199,6 +200,12 @@ include views.mk
 
 include eco.mk
 
+# ============================================================================
+# Metal-only change on the late change
+# ============================================================================
+
+include adc.mk
+
 .PHONY: views
 
 views: $(VIEWS_DONE)
@@ -215,7 +222,7 @@ CLOCK_CHECK ?= fail
 
 check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/logs
-	CLOCK_CHECK=$(CLOCK_CHECK) STAGE=$(CLOCK_STAGE) \
+	CLOCK_CHECK=$(CLOCK_CHECK) STAGE=$(CLOCK_STAGE) SPARE_USED='$(SPARE_USED)' \
 		$(call layout,flow/check_clock.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/$(CLOCK_STAGE)_clock.log)
 	@cat $(FLOW_DIR)/reports/$(CLOCK_STAGE)_clock.txt
 
@@ -230,7 +237,7 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/3_place.def
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --spare-used '$(SPARE_USED)'
 
 # Pass rules of the last stage: constraints, wiring, supplies, macros, router
 # violations and slack in both modes
@@ -275,7 +282,7 @@ tool-versions:
 # The bench checks and the layout share no file, so they run side by side.
 OWN_CHECKS := check-floorplan check-flow check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
-LAYOUT_CI  := synth route gds early $(OWN_CHECKS) eco eco-check
+LAYOUT_CI  := synth route gds early $(OWN_CHECKS) spare-check-faults eco eco-check adc adc-check
 
 .PHONY: ci ci-function ci-layout signoff
 
@@ -293,10 +300,11 @@ ci-layout:
 # ============================================================================
 
 # Rebuilds to GDS, builds the hand-off views, runs the project's own checks
-# and the whole sign-off command on the release, then does the same for the
-# late change on its routed database. The sign-off compares its figures
-# with runs/signoff.csv. Every part runs, and the target fails if any part
-# failed. SIGNOFF_FLAGS passes --release or --record to both runs.
+# and the whole sign-off command on the base, then does the same for the
+# late change on its routed database and for the ADC change on the late
+# change's. The sign-off compares its figures with runs/signoff.csv. Every
+# part runs, and the target fails if any part failed. SIGNOFF_FLAGS passes
+# --release or --record to all three runs.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -307,4 +315,6 @@ signoff:
 	signoff run $(SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k eco eco-check eco-views || status=1; \
 	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	$(MAKE) -k adc adc-check adc-views || status=1; \
+	signoff run $(ADC_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/adc || status=1; \
 	exit $$status

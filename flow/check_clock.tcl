@@ -63,11 +63,233 @@ set regional_gates {
 set faults {}
 
 # ============================================================================
+# Spare registers
+# ============================================================================
+
+# A spare register stays off the tree and the chains until a change uses it:
+# CLK, SCD and SCE on its group's low tie net and Q open. SPARE_USED names
+# the spare registers that a change has put to work, and these count as
+# working registers.
+set spare_used {}
+if {[info exists ::env(SPARE_USED)]} {
+    set spare_used [regexp -all -inline {\S+} $::env(SPARE_USED)]
+}
+set known_roots    [dict keys $scan_chains]
+set buffer_cells   {__(clk)?buf_\d+$|__bufbuf_\d+$|__dlygate\w+$|__dlymetal\w+$|__clkdlybuf\w+$}
+set inverter_cells {__(clk)?inv_\d+$|__bufinv_\d+$|__clkinvlp_\d+$}
+set block [ord::get_db_block]
+
+proc net_name {net} {
+    return [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+}
+
+# Driver of a net behind buffers and inverters: {port NAME INVERTED},
+# {cell INSTANCE PIN INVERTED} or {none TEXT INVERTED}
+proc net_source {net} {
+    set inverted 0
+    for {set step 0} {$step < 64} {incr step} {
+        if {$net eq "NULL"} {
+            return [list none "no net" $inverted]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inverted]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return [list none "undriven net [$net getName]" $inverted]
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $::buffer_cells $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp $::inverter_cells $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } else {
+            return [list cell $inst [[$driver getMTerm] getName] $inverted]
+        }
+    }
+    return [list none "buffer loop" $inverted]
+}
+
+# Loads of a net behind buffers and inverters: {port NAME} or {cell INSTANCE PIN}
+proc net_loads {net} {
+    set found   {}
+    set pending [list $net]
+    set seen    {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {$pin eq "A" && [regexp $::buffer_cells $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {$pin eq "A" && [regexp $::inverter_cells $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend found [list cell $inst $pin]
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_clocks {inst pin} {
+    set names {}
+    foreach sta_pin [get_pins -quiet [$inst getName]/$pin] {
+        foreach clock [get_property $sta_pin clocks] {
+            lappend names [get_name $clock]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Free spare: CLK, SCD and SCE on the group's low tie net, Q open, no clock
+proc free_spare_faults {inst} {
+    set name [$inst getName]
+    if {![regexp "^(${::spare_prefix}g\\d+)_" $name -> group]} {
+        return [list "spare register $name belongs to no group"]
+    }
+    set low [$::block findNet ${group}_lo]
+    set tie ""
+    if {$low ne "NULL"} {
+        foreach iterm [$low getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set tie [$iterm getInst]
+            }
+        }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne $::tie_master || ![string match ${group}_* [$tie getName]]} {
+        return [list "spare register $name: net ${group}_lo is not driven by its group's tie cell"]
+    }
+    set broken {}
+    set clocks [pin_clocks $inst CLK]
+    if {[llength $clocks] > 0} {
+        lappend broken "clocked by [join $clocks {, }]"
+    }
+    foreach pin {CLK SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne $low} {
+            lappend broken "$pin on [net_name $net]"
+        }
+    }
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL" && [llength [net_loads $q_net]] > 0} {
+        lappend broken "Q driving [llength [net_loads $q_net]] pins"
+    }
+    if {[llength $broken] == 0} {
+        return {}
+    }
+    return [list "spare register $name is not in SPARE_USED: [join $broken {, }]"]
+}
+
+# Used spare: clocked from a known root, on a chain of its clock's domain
+# and SCE from scan_en
+proc used_spare_faults {inst} {
+    set name   [$inst getName]
+    set clocks [pin_clocks $inst CLK]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni $::known_roots} {
+        return [list "used spare register $name is clocked by [expr {[llength $clocks] ? [join $clocks {, }] : {no clock}}],\
+                      not by one of [join $::known_roots {, }]"]
+    }
+    set clock [lindex $clocks 0]
+    set broken {}
+
+    lassign [net_source [[$inst findITerm SCE] getNet]] kind source inverted
+    if {$kind ne "port" || $source ne "scan_en" || $inverted} {
+        lappend broken "SCE not from scan_en"
+    }
+
+    lassign [net_source [[$inst findITerm SCD] getNet]] kind source pin
+    if {$kind eq "cell" && [$source findITerm CLK] eq "NULL"} {
+        lappend broken "SCD from [$source getName], no flop"
+    } elseif {$kind eq "cell"} {
+        set before [pin_clocks $source CLK]
+        if {$before ne $clock} {
+            lappend broken "SCD from [$source getName] of [expr {[llength $before] ? [join $before {, }] : {no clock}}]"
+        }
+    } elseif {$kind ne "port" || ![string match scan_in* $source]} {
+        lappend broken "SCD from no flop and no scan input"
+    }
+
+    set next {}
+    foreach load [net_loads [[$inst findITerm Q] getNet]] {
+        lassign $load kind load_inst pin
+        if {$kind eq "cell" && ($pin eq "SCD" || [string match scan_out_gate_* [$load_inst getName]])} {
+            lappend next $load_inst
+        }
+    }
+    if {[llength $next] != 1} {
+        lappend broken "Q on [llength $next] scan data pins or scan-out gates"
+    } elseif {[[lindex $next 0] findITerm SCD] ne "NULL"} {
+        set after [pin_clocks [lindex $next 0] CLK]
+        if {$after ne $clock} {
+            lappend broken "Q into [[lindex $next 0] getName] of [expr {[llength $after] ? [join $after {, }] : {no clock}}]"
+        }
+    }
+    if {[llength $broken] == 0} {
+        return {}
+    }
+    return [list "used spare register $name on $clock is not fully working: [join $broken {, }]"]
+}
+
+set free_spares {}
+set used_spares {}
+set sound_spares 0
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![string match ${spare_prefix}* $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$name in $spare_used} {
+        lappend used_spares $name
+        lappend faults {*}[used_spare_faults $inst]
+        continue
+    }
+    dict set free_spares $name 1
+    set found [free_spare_faults $inst]
+    if {[llength $found] == 0} {
+        incr sound_spares
+    }
+    lappend faults {*}$found
+}
+foreach name $spare_used {
+    if {$name ni $used_spares} {
+        lappend faults "SPARE_USED names $name, which is no spare register of the design"
+    }
+}
+
+# ============================================================================
 # Sinks
 # ============================================================================
 
 set flop_count 0
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if {[dict exists $free_spares [get_full_name [get_property $pin instance]]]} {
+        continue
+    }
     set name [get_full_name $pin]
     set sink($name)   $pin
     set region($name) ungated
@@ -83,6 +305,9 @@ if {$flop_count == 0} {
 # A register that lost its clock drops out of the clk_core sinks unseen
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
+    if {[string match ${spare_prefix}* [get_full_name [get_property $pin instance]]]} {
+        continue
+    }
     if {[llength [get_property $pin clocks]] == 0} {
         incr unclocked
         if {$unclocked <= 10} {
@@ -358,6 +583,10 @@ foreach corner $corners {
 lappend lines ""
 lappend lines "Gated flops: $gated_flops of $flop_count clk_core flops."
 lappend lines "SRAM clock pins: $macro_pin_count, of which $gated_macros behind a regional gate."
+lappend lines "Spare registers: $sound_spares free of [dict size $free_spares], counted apart from the sinks. A spare"
+lappend lines "register stays off the tree and the chains until a change uses it, with CLK, SCD"
+lappend lines "and SCE on its group's tie net and Q open."
+lappend lines "Used spare registers (SPARE_USED): [expr {[llength $used_spares] ? [join $used_spares] : {none}}]."
 lappend lines ""
 lappend lines [format "%-12s %-7s %9s %9s  %s" Check Corner Value Limit Result]
 foreach check $checks result $results {

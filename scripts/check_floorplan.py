@@ -5,11 +5,12 @@
 """Holds a placed DEF and the layout settings to the floorplan targets.
 
 Usage: check_floorplan.py PLACED_DEF [--settings flow/config.tcl]
-                          [--pending signoff/pending]
+                          [--pending signoff/pending] [--spare-used NAMES]
 
 Every finding is printed as PASS or FAIL, and the run ends with a count.
 A failure whose key (floorplan/NAME) stands in the pending list is printed
 as LISTED. The exit status is 1 when any other check fails or cannot run.
+Spare registers named with --spare-used count as working registers.
 """
 
 import argparse
@@ -19,6 +20,8 @@ import re
 import subprocess
 import sys
 from collections import defaultdict
+
+import numpy
 
 # ============================================================================
 # Targets
@@ -51,11 +54,22 @@ INVERTER_CELLS = r"__(clk)?inv_\d+$|__bufinv_\d+$|__clkinvlp_\d+$"
 # Distance from the keep-out within which clk_core must enter
 CLOCK_ENTRY_SPAN = 100.0
 
+# Spare groups. Placement holds points 10 um apart on every other row to the
+# reach setting of the layout, so the bound for every cell lies a few
+# microns above it. A free inverting spare is an inverter, NAND2 or NOR2
+# whose inputs are still on its tie.
+SPARE_REACH = 110.0
+SPARE_INVERTER_RADIUS = 150.0
+SPARE_INVERTER_COUNT = 8
+SPARE_INVERTERS = r"__(inv|nand2|nor2)_2$"
+SPARE_REASON = "a spare register stays off the tree and the chains until a change uses it"
+
 SETTING_NAMES = [
     "design_top", "tech_lef", "cell_lef", "pdk_ref", "bank_master", "psdu_master",
     "die_width", "die_height", "core_margin", "keepout_width", "keepout_height", "keepout_layers",
     "macro_halo", "macro_places", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
-    "regions", "region_box_table",
+    "regions", "region_box_table", "pin_groups", "tie_master",
+    "spare_prefix", "spare_rows", "spare_high_pins", "spare_pin_strip",
 ]
 
 
@@ -180,6 +194,7 @@ def read_def(path):
             raise RuntimeError("DEF: unread component: " + statement[:80])
         components[match.group(1)] = {
             "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
             "placed": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
             "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
         }
@@ -625,7 +640,7 @@ def check_layers(design, settings, report):
                 % (routed, len(high), (", such as %s on %s" % high[0]) if high else ""))
 
 
-def check_scan(design, masters, settings, report):
+def check_scan(design, masters, settings, report, spares):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -660,27 +675,65 @@ def check_scan(design, masters, settings, report):
     flops = [(name, comp["master"]) for name, comp in components.items()
              if re.search(r"__(s?e?df|sdf|sedf)\w*_\d+$", comp["master"])]
     plain = [name for name, master in flops if not re.search(r"__s(e)?df", master)]
+    spare_flops = {name for name, _ in flops if name.startswith(spares["prefix"])}
+    free_flops = {name for name in spare_flops if name not in spares["used"]}
     report.item("scan_flops", flops and not plain,
-                "%d flops, %d without scan%s" % (len(flops), len(plain), (", such as " + plain[0]) if plain else ""))
+                "%d flops, %d of them spare, %d without scan%s"
+                % (len(flops), len(spare_flops), len(plain), (", such as " + plain[0]) if plain else ""))
 
+    # Working registers and used spares take scan_en. A free spare keeps
+    # CLK, SCD and SCE on its group's low tie net and Q open.
     buffers = {BUFFER_CELLS: "A", INVERTER_CELLS: "A"}
+    clock_path = dict(buffers)
+    clock_path[r"__sdlclkp_\d+$"] = "CLK"
+    clock_path[r"__mux2_\d+$"] = "A0"
     enables = defaultdict(int)
+    spare_faults = defaultdict(list)
     for name, master in flops:
         if not re.search(r"__s(e)?df", master):
             continue
-        enables[source(pin_net.get((name, "SCE")), buffers)] += 1
-    report.item("scan_enable", set(enables) == {"scan_en"},
-                "scan enables driven from: %s" % ", ".join("%s (%d)" % item for item in sorted(enables.items(), key=str)))
+        if name not in free_flops:
+            enables[source(pin_net.get((name, "SCE")), buffers)] += 1
+            continue
+        cell = spares["cells"].get(name)
+        if cell is None or not spares["ties"].get(cell["group"]):
+            spare_faults[name].append("no tie cell of its own group")
+            continue
+        low = spares["prefix"] + cell["group"] + "_lo"
+        if pin_net.get((name, "CLK")) != low:
+            spare_faults[name].append("CLK from %s" % source(pin_net.get((name, "CLK")), clock_path))
+        if pin_net.get((name, "SCD")) != low:
+            spare_faults[name].append("SCD on net %s" % pin_net.get((name, "SCD")))
+        if pin_net.get((name, "SCE")) != low:
+            spare_faults[name].append("SCE from %s" % source(pin_net.get((name, "SCE")), buffers))
+        if (name, "Q") in pin_net:
+            spare_faults[name].append("Q on net %s" % pin_net[(name, "Q")])
+    for name in sorted(spares["used"] - spare_flops):
+        spare_faults[name].append("named in SPARE_USED, but no spare register")
+    for name in sorted(spares["used"] & spare_flops):
+        if source(pin_net.get((name, "SCE")), buffers) != "scan_en":
+            spare_faults[name].append("SCE not from scan_en")
+
+    def report_enables(chained):
+        used = sorted(spares["used"] & spare_flops)
+        detail = "scan enables driven from: %s" % ", ".join(
+            "%s (%d)" % item for item in sorted(enables.items(), key=str))
+        sound = len(free_flops - set(spare_faults))
+        detail += "; spare registers counted apart, %d of %d free with CLK, SCD and SCE on their own tie net%s (%s)" % (
+            sound, len(free_flops), " and on no chain" if chained else "", SPARE_REASON)
+        detail += ", %d used%s" % (len(used), (": " + " ".join(used[:4])) if used else "")
+        faults = ["%s %s: %s" % (name, "used" if name in spares["used"] else "not in SPARE_USED",
+                                 ", ".join(problems)) for name, problems in sorted(spare_faults.items())]
+        if faults:
+            detail += "; spare faults (%d): %s" % (len(faults), "; ".join(faults[:3]))
+        report.item("scan_enable", set(enables) == {"scan_en"} and not faults, detail)
 
     stitched = [pin for pin in design["pins"] if re.match(r"scan_in\[\d+\]", pin)
                 and any(inst != "PIN" for inst, _ in nets.get(design["pins"][pin]["net"], []))]
     if not stitched:
+        report_enables(False)
         print("SKIP  scan_chains            chains are not stitched in this database")
         return
-
-    clock_path = dict(buffers)
-    clock_path[r"__sdlclkp_\d+$"] = "CLK"
-    clock_path[r"__mux2_\d+$"] = "A0"
 
     def loads_through_buffers(net, pin_name, master_pattern=r""):
         """Cells whose pin_name hangs on the net, also behind repair buffers."""
@@ -728,6 +781,8 @@ def check_scan(design, masters, settings, report):
     chains = defaultdict(int)
     faults = []
     lengths = []
+    chain_of = {}
+    chain_clocks = defaultdict(set)
     for pin in sorted(stitched, key=lambda name: int(re.search(r"\d+", name).group())):
         index = re.search(r"\d+", pin).group()
         net = design["pins"][pin]["net"]
@@ -741,9 +796,14 @@ def check_scan(design, masters, settings, report):
                 break
             last = loads[0]
             visited.add(last)
-            length += 1
+            if last not in free_flops:
+                length += 1
             clock = pin_net.get((last, "CLK"), pin_net.get((last, "CLK_N")))
-            domains.add(source(clock, clock_path))
+            domain = source(clock, clock_path)
+            domains.add(domain)
+            chain_of[last] = int(index)
+            if not last.startswith(spares["prefix"]):
+                chain_clocks[int(index)].add(domain)
             net = pin_net.get((last, "Q"))
         lengths.append(length)
         gates = loads_through_buffers(net, "A", r"__and2_\d+$") + loads_through_buffers(net, "B", r"__and2_\d+$")
@@ -756,10 +816,211 @@ def check_scan(design, masters, settings, report):
             faults.append("%s mixes clocks %s" % (pin, sorted(map(str, domains))))
         else:
             chains[domains.pop()] += 1
+
+    # Free spares stay off the chains. A used one is clocked from a known
+    # root and sits on a chain of that clock's domain.
+    for name in sorted(free_flops & set(chain_of)):
+        spare_faults[name].append("on chain %d" % chain_of[name])
+    for name in sorted(spares["used"] & spare_flops):
+        clock = pin_net.get((name, "CLK"), pin_net.get((name, "CLK_N")))
+        domain = source(clock, clock_path)
+        if domain not in CHAINS_BY_DOMAIN:
+            spare_faults[name].append("clock from %s, not from a known root" % domain)
+        elif name not in chain_of:
+            spare_faults[name].append("on no chain")
+        elif chain_clocks[chain_of[name]] != {domain}:
+            spare_faults[name].append("on chain %d, whose clock is not %s" % (chain_of[name], domain))
+    report_enables(True)
+
     report.item("scan_chain_count", len(stitched) == CHAIN_COUNT,
                 "%d chains, lengths %d to %d" % (len(stitched), min(lengths), max(lengths)))
     report.item("scan_chain_domains", not faults and dict(chains) == CHAINS_BY_DOMAIN,
                 "chains by clock: %s%s" % (dict(chains), ("; " + "; ".join(faults[:3])) if faults else ""))
+
+
+# ============================================================================
+# Spare groups
+# ============================================================================
+
+def read_spares(design, masters, settings, used):
+    """Spare cells by group, each with its pins and whether it is still free."""
+    prefix = settings["spare_prefix"]
+    member = re.compile(re.escape(prefix) + r"(g\d+)_")
+    high_pins = set(tcl_list(settings["spare_high_pins"]))
+    tie_master = settings["tie_master"]
+    pins = defaultdict(dict)
+    tie_nets = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst.startswith(prefix):
+                pins[inst][pin] = net
+        if net.startswith(prefix):
+            tie_nets[net] = connections
+
+    cells = {}
+    groups = defaultdict(list)
+    loose = []
+    for name, comp in design["components"].items():
+        if not name.startswith(prefix):
+            continue
+        match = member.match(name)
+        if not match:
+            loose.append(name)
+            continue
+        group = match.group(1)
+        low, high = prefix + group + "_lo", prefix + group + "_hi"
+        tied = True
+        opened = True
+        for pin, (direction, _) in masters[comp["master"]]["pins"].items():
+            net = pins[name].get(pin)
+            if direction == "INPUT" and net != (high if pin in high_pins else low):
+                tied = False
+            elif direction == "OUTPUT" and comp["master"] != tie_master and net is not None:
+                opened = False
+        cells[name] = {"group": group, "master": comp["master"], "tied": tied, "open": opened,
+                       "free": tied and opened and name not in used}
+        groups[group].append(name)
+
+    # The group's own tie cell drives both tie nets. A late change may tie
+    # working pins to them as well.
+    ties = {}
+    for group, names in groups.items():
+        own = [name for name in names if cells[name]["master"] == tie_master]
+        ties[group] = len(own) == 1 and all(
+            (own[0], output) in tie_nets.get(prefix + group + suffix, [])
+            for suffix, output in (("_lo", "LO"), ("_hi", "HI")))
+    return {"prefix": prefix, "cells": cells, "groups": groups, "loose": loose, "ties": ties, "used": set(used)}
+
+
+def spare_centres(design, masters, spares):
+    """Group centres: the middle of the box round the group's cells."""
+    centres = {}
+    for group, names in spares["groups"].items():
+        boxes = [placed_box(design["components"][name], masters) for name in names
+                 if design["components"][name]["placed"]]
+        if boxes:
+            centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    return centres
+
+
+def logic_cells(design, masters, spares):
+    """Names and centres of the placed standard cells, less taps, fill and spares."""
+    skipped = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "CORE ENDCAP"}
+    names = []
+    points = []
+    for name, comp in design["components"].items():
+        master = masters[comp["master"]]
+        if (master["class"].startswith("BLOCK") or master["class"] in skipped or not comp["placed"]
+                or "fill" in comp["master"] or "decap" in comp["master"] or name.startswith(spares["prefix"])):
+            continue
+        box = placed_box(comp, masters)
+        names.append(name)
+        points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return names, numpy.array(points, dtype=float).reshape(-1, 2)
+
+
+def check_spares(design, masters, settings, report, spares):
+    components = design["components"]
+    groups = spares["groups"]
+    centres = spare_centres(design, masters, spares)
+    names, points = logic_cells(design, masters, spares)
+    chunk = 4096
+
+    # Reach of the groups
+    if centres and len(names):
+        targets = numpy.array(list(centres.values()))
+        labels = list(centres)
+        nearest = numpy.empty(len(names))
+        which = numpy.empty(len(names), dtype=int)
+        for start in range(0, len(names), chunk):
+            part = points[start:start + chunk]
+            distance = numpy.hypot(part[:, None, 0] - targets[None, :, 0], part[:, None, 1] - targets[None, :, 1])
+            which[start:start + chunk] = distance.argmin(axis=1)
+            nearest[start:start + chunk] = distance.min(axis=1)
+        worst = int(nearest.argmax())
+        report.item("spare_reach", nearest[worst] <= SPARE_REACH,
+                    "%d cells, %d groups, %d cells beyond %.0f um, farthest %s at %.1f um from the centre of %s%s"
+                    % (len(names), len(centres), (nearest > SPARE_REACH).sum(), SPARE_REACH, names[worst],
+                       nearest[worst], spares["prefix"], labels[which[worst]]))
+    else:
+        report.item("spare_reach", False, "%d cells, %d spare groups" % (len(names), len(centres)))
+
+    # Free inverting spares round every cell
+    gates = [name for name, cell in spares["cells"].items()
+             if cell["free"] and re.search(SPARE_INVERTERS, cell["master"]) and components[name]["placed"]]
+    if gates and len(names):
+        boxes = [placed_box(components[name], masters) for name in gates]
+        targets = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in boxes])
+        counts = numpy.empty(len(names), dtype=int)
+        for start in range(0, len(names), chunk):
+            part = points[start:start + chunk]
+            squared = (part[:, None, 0] - targets[None, :, 0]) ** 2 + (part[:, None, 1] - targets[None, :, 1]) ** 2
+            counts[start:start + chunk] = (squared <= SPARE_INVERTER_RADIUS ** 2).sum(axis=1)
+        fewest = int(counts.argmin())
+        report.item("spare_inverters", counts[fewest] >= SPARE_INVERTER_COUNT,
+                    "%d free inverting spares, %d cells with fewer than %d within %.0f um, fewest %d at %s"
+                    % (len(gates), (counts < SPARE_INVERTER_COUNT).sum(), SPARE_INVERTER_COUNT,
+                       SPARE_INVERTER_RADIUS, counts[fewest], names[fewest]))
+    else:
+        report.item("spare_inverters", False, "%d free inverting spares, %d cells" % (len(gates), len(names)))
+
+    # Contents, ties, inputs, outputs and status of each group
+    mix = defaultdict(int)
+    for row in tcl_list(settings["spare_rows"]):
+        for master in tcl_list(row):
+            mix[master] += 1
+    die = design["die"]
+    halo = float(settings["macro_halo"])
+    blocked = [("halo of " + name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+               for name, comp in components.items() if comp["placed"]
+               and masters[comp["master"]]["class"].startswith("BLOCK")
+               for box in [placed_box(comp, masters)]]
+    blocked.append(("keep-out", (die[0], die[3] - float(settings["keepout_height"]),
+                                 die[0] + float(settings["keepout_width"]), die[3])))
+    depth = float(settings["spare_pin_strip"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    words = tcl_list(settings["pin_groups"])
+    for label, side, span in zip(words[0::4], words[2::4], words[3::4]):
+        low, high = (float(value) for value in tcl_list(span))
+        strip = {"bottom": (die[0] + low * width, die[1], die[0] + high * width, die[1] + depth),
+                 "top": (die[0] + low * width, die[3] - depth, die[0] + high * width, die[3]),
+                 "left": (die[0], die[1] + low * height, die[0] + depth, die[1] + high * height),
+                 "right": (die[2] - depth, die[1] + low * height, die[2], die[1] + high * height)}[side]
+        blocked.append(("%s pin strip" % label, strip))
+
+    faults = ["%s belongs to no group" % name for name in sorted(spares["loose"])]
+    for group in sorted(groups, key=lambda name: int(name[1:])):
+        names_in = groups[group]
+        held = defaultdict(int)
+        for name in names_in:
+            held[spares["cells"][name]["master"]] += 1
+        label = spares["prefix"] + group
+        if held != mix:
+            wrong = sorted(set(held) | set(mix), key=str)
+            faults.append("%s holds %s" % (label, ", ".join(
+                "%d %s" % (held[master], master.split("__")[-1]) for master in wrong if held[master] != mix[master])))
+        if not spares["ties"][group]:
+            faults.append("%s has no tie cell of its own on %s_lo and %s_hi" % (label, label, label))
+        for name in sorted(names_in):
+            cell = spares["cells"][name]
+            comp = components[name]
+            if name not in spares["used"] and not cell["tied"]:
+                faults.append("%s has an input off its group's tie nets" % name)
+            if name not in spares["used"] and not cell["open"]:
+                faults.append("%s drives a net" % name)
+            if comp["status"] != "FIXED":
+                faults.append("%s is %s, not fixed" % (name, comp["status"].lower()))
+            if comp["placed"]:
+                box = placed_box(comp, masters)
+                for area_name, area_box in blocked:
+                    if overlaps(box, area_box):
+                        faults.append("%s lies in the %s" % (name, area_name))
+    counts = ", ".join("%d %s" % (count, master.split("__")[-1]) for master, count in mix.items())
+    report.item("spare_groups", bool(groups) and not faults,
+                "%d groups of %s, each with its own tie, inputs tied, outputs open, fixed, clear of halos, "
+                "keep-out and pin strips%s" % (len(groups), counts,
+                                               ("; faults (%d): %s" % (len(faults), "; ".join(faults[:4]))) if faults else ""))
 
 
 # ============================================================================
@@ -771,6 +1032,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/config.tcl")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--spare-used", default="", help="spare registers that a change has put to work")
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
@@ -789,7 +1051,9 @@ def main():
             check_utilization(design, masters, settings, report, keep, blocked)
             check_pins(design, settings, report, keep)
         check_layers(design, settings, report)
-        check_scan(design, masters, settings, report)
+        spares = read_spares(design, masters, settings, args.spare_used.split())
+        check_scan(design, masters, settings, report, spares)
+        check_spares(design, masters, settings, report, spares)
     except Exception as error:  # a check that cannot run fails
         report.item("check_ran", False, "%s: %s" % (type(error).__name__, error))
 

@@ -16,6 +16,9 @@ CLOCK_MUX_CELLS = re.compile(r"__mux2i?_\d+$")
 GATE_CELLS = re.compile(r"__and2_\d+$")
 
 GATE_PREFIX = "scan_out_gate_"
+SPARE_PREFIX = "spare_"
+SPARE_MEMBER = re.compile(r"%s(g\d+)_" % SPARE_PREFIX)
+TIE_CELLS = re.compile(r"__conb_\d+$")
 SHOWN_ERRORS = 12
 
 
@@ -586,6 +589,70 @@ def links_to_port(design, net, seen=None, inverted=False):
 
 
 # ============================================================================
+# Spare registers
+# ============================================================================
+
+def check_spares(design, flops, owner, chains, used, errors):
+    """Free spares stay off the chains with CLK, SCD and SCE on their group's
+    low tie net and Q open. A used spare is clocked from a known root, sits
+    on a chain of that clock's domain and takes SCE from scan_en."""
+    instances = design.netlist.instances
+    ties = {}
+    for instance in instances.values():
+        match = SPARE_MEMBER.match(instance.name)
+        if match and TIE_CELLS.search(instance.cell):
+            ties[match.group(1)] = design.pin_net(instance, "LO")
+
+    spares = [instance for instance in flops if instance.name.startswith(SPARE_PREFIX)]
+    free = [instance for instance in spares if instance.name not in used]
+    for name in sorted(used - {instance.name for instance in spares}):
+        errors.append("SPARE_USED names %s, which is no spare register" % name)
+
+    sound = 0
+    for instance in free:
+        match = SPARE_MEMBER.match(instance.name)
+        low = ties.get(match.group(1)) if match else None
+        broken = []
+        if low is None:
+            broken.append("no tie cell of its own group")
+        if instance.name in owner:
+            broken.append("on chain %d" % owner[instance.name])
+        for pin in ("CLK", "SCD", "SCE"):
+            net = design.pin_net(instance, pin)
+            if low is not None and net != low:
+                broken.append("%s on %s" % (pin, "net " + net if net else "no net"))
+        q_net = design.pin_net(instance, "Q")
+        if q_net is not None and design.sinks.get(q_net):
+            broken.append("Q on net %s" % q_net)
+        if broken:
+            errors.append("spare register %s is not in SPARE_USED: %s" % (instance.name, ", ".join(broken)))
+        else:
+            sound += 1
+
+    for instance in spares:
+        if instance.name not in used:
+            continue
+        root, _ = design.clock(design.pin_net(instance, "CLK"))
+        enable = design.source(design.pin_net(instance, "SCE"), True)
+        broken = []
+        if root is None:
+            broken.append("clocked from no port")
+        if instance.name not in owner:
+            broken.append("on no chain")
+        else:
+            chain = chains[owner[instance.name]]
+            working = {domain for flop, domain in zip(chain.flops, chain.domains)
+                       if not flop.name.startswith(SPARE_PREFIX)}
+            if root is not None and working != {root}:
+                broken.append("on chain %d of %s, not of %s" % (chain.index, ", ".join(sorted(working)), root))
+        if enable != ("scan_en", False):
+            broken.append("SCE from %s%s" % ("inverted " if enable[1] else "", enable[0]))
+        if broken:
+            errors.append("used spare register %s is not fully working: %s" % (instance.name, ", ".join(broken)))
+    return sound, len(free), sorted(used & {instance.name for instance in spares})
+
+
+# ============================================================================
 # Reports
 # ============================================================================
 
@@ -652,7 +719,10 @@ def run_trace(arguments):
 
     flops = [instance for instance in design.netlist.instances.values()
              if design.cell(instance) is not None and design.cell(instance).flop]
-    stray = sorted(instance.name for instance in flops if instance.name not in owner)
+    used = set(arguments.spare_used.split())
+    sound, free_count, used_spares = check_spares(design, flops, owner, chains, used, errors)
+    stray = sorted(instance.name for instance in flops if instance.name not in owner
+                   and not (instance.name.startswith(SPARE_PREFIX) and instance.name not in used))
     for name in stray[:SHOWN_ERRORS]:
         errors.append("flop %s is on no chain" % name)
     if len(stray) > SHOWN_ERRORS:
@@ -676,6 +746,11 @@ def run_trace(arguments):
     os.makedirs(arguments.out_dir, exist_ok=True)
     report = os.path.join(arguments.out_dir, "scan_chains.txt")
     write_report(report, chains, arguments.netlist)
+    with open(report, "a") as handle:
+        handle.write("\nSpare registers: %d free of %d, counted apart. A spare register stays off the\n"
+                     "tree and the chains until a change uses it, with CLK, SCD and SCE on its group's\n"
+                     "tie net and Q open.\nUsed spare registers (SPARE_USED): %s.\n"
+                     % (sound, free_count, " ".join(used_spares) or "none"))
     write_order(os.path.join(arguments.out_dir, "scan_chain_order.txt"), chains)
     parameters = os.path.join(arguments.out_dir, "scan_chain_params.sv")
     if os.path.exists(parameters):
@@ -742,6 +817,7 @@ def main():
     trace_command.add_argument("--rtl", default="rtl", help="RTL folder, for the synchronizer names")
     trace_command.add_argument("--out-dir", required=True)
     trace_command.add_argument("--domains", help="expected chains by domain, such as clk_core=14,clk_adc=1")
+    trace_command.add_argument("--spare-used", default="", help="spare registers that a change has put to work")
 
     break_command = commands.add_parser("break", help="write a copy with one chain broken")
     break_command.add_argument("netlist")

@@ -16,6 +16,10 @@ SCAN_SHIFT_TRACER  := tests/scan_shift/scan_chains.py
 SCAN_CHAIN_DOMAINS := clk_core=14,clk_adc=1,clk_mac=1
 SCAN_BROKEN_CHAIN  ?= 3
 
+# Spare registers that a change has put to work, by instance name. The
+# trace keeps every other spare register off the chains.
+SPARE_USED ?=
+
 SCAN_CHAINS = python3 $(SCAN_SHIFT_TRACER) --cells $(RESET_CHECK_CELLS)/sky130_fd_sc_hd.v
 
 .PHONY: scan-chains scan-shift scan-shift-broken
@@ -24,8 +28,9 @@ SCAN_CHAINS = python3 $(SCAN_SHIFT_TRACER) --cells $(RESET_CHECK_CELLS)/sky130_f
 # Trace
 # ============================================================================
 
-# $(call scan_trace,NETLIST,DIR)
-scan_trace = $(SCAN_CHAINS) trace $(1) --rtl rtl --out-dir $(2) --domains $(SCAN_CHAIN_DOMAINS)
+# $(call scan_trace,NETLIST,DIR[,SPARE_USED])
+scan_trace = $(SCAN_CHAINS) trace $(1) --rtl rtl --out-dir $(2) --domains $(SCAN_CHAIN_DOMAINS) \
+	--spare-used '$(if $(3),$(3),$(SPARE_USED))'
 
 scan-chains: $(SCAN_SHIFT_TRACER)
 	@mkdir -p $(SCAN_SHIFT_DIR)/netlist
