@@ -315,15 +315,18 @@ proc place_spare_groups {} {
     # Points where a cell can stand, for the reach of the groups
     set sample [expr {round($::spare_sample * $dbu)}]
     set points {}
+    # Rows are counted by height, since one height holds several segments
     set row_index 0
-    foreach row [lsort -integer -index 3 $rows] {
+    foreach y [lsort -integer [dict keys $by_y]] {
         if {[incr row_index] % $::spare_sample_rows != 0} {
             continue
         }
-        lassign $row key x0 x1 y
-        for {set x [expr {$x0 + $sample / 2}]} {$x < $x1} {incr x $sample} {
-            if {![spare_box_hits [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $cell_blocked]} {
-                lappend points [list $x [expr {$y + $::spare_row_height / 2}]]
+        foreach row [dict get $by_y $y] {
+            lassign $row key x0 x1
+            for {set x [expr {$x0 + $sample / 2}]} {$x < $x1} {incr x $sample} {
+                if {![spare_box_hits [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $cell_blocked]} {
+                    lappend points [list $x [expr {$y + $::spare_row_height / 2}]]
+                }
             }
         }
     }
