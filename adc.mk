@@ -102,3 +102,26 @@ adc-views: $(ADC_FLOW)/final.gds $(ADC_FLOW)/7_eco.odb
 adc-check: $(ADC_FLOW)/reports/7_eco_shift.summary.txt adc-equivalence
 	STAGE=7_eco $(call layout,flow/audit.tcl,$(ADC_FLOW),$(SYNTH_NETLIST),$(ADC_FLOW)/logs/audit.log)
 	python3 scripts/check_flow.py $(ADC_FLOW) --stage 7_eco
+
+# ============================================================================
+# Spare register on a scratch copy of the hand-off database
+# ============================================================================
+
+# Joins one spare register to the nearest gated clk_core leaf and chain,
+# then runs the clock and chain checks with the register named as used. It
+# is no release and writes only under build/spare_register.
+SPARE_RUN_REGISTER ?= spare_g52_sdfrtp_1_0
+SPARE_RUN          := build/spare_register
+
+.PHONY: spare-register-run
+
+spare-register-run: $(ADC_FLOW)/7_eco.odb flow/spare_register.tcl
+	@mkdir -p $(SPARE_RUN)/logs
+	HANDOFF_DB=$(ADC_FLOW)/7_eco.odb SPARE_REGISTER=$(SPARE_RUN_REGISTER) \
+		$(call layout,flow/spare_register.tcl,$(SPARE_RUN),$(SYNTH_NETLIST),$(SPARE_RUN)/logs/run.log)
+	@cat $(SPARE_RUN)/reports/spare_register.txt
+	CLOCK_CHECK=fail STAGE=7_eco SPARE_USED='$(SPARE_RUN_REGISTER)' \
+		$(call layout,flow/check_clock.tcl,$(SPARE_RUN),$(SYNTH_NETLIST),$(SPARE_RUN)/logs/7_eco_clock.log)
+	@cat $(SPARE_RUN)/reports/7_eco_clock.txt
+	@mkdir -p $(SPARE_RUN)/scan
+	$(call scan_trace,$(SPARE_RUN)/final.v,$(SPARE_RUN)/scan,$(SPARE_RUN_REGISTER))
