@@ -49,10 +49,10 @@ $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(FLOW_BASE) $(SYNTH_NETLIST) FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl $(FLOW_BASE) $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/place.sum: flow/place.tcl flow/spares.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
+$(STAMPS)/place.sum: flow/place.tcl flow/spares.tcl flow/sweep.tcl $(FLOW_BASE) $(FLOW_DIR)/2_pdn.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl flow/sweep.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/groute.sum: flow/groute.tcl flow/congestion.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
@@ -235,6 +235,14 @@ picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# The hand-off database's placement with the spare groups marked
+.PHONY: picture-spares
+
+picture-spares: doc/layout_spares.png
+
+doc/layout_spares.png: $(ADC_FLOW)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@ $(addprefix --lef ,$(ADC_GDS_LEFS))
 
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --spare-used '$(SPARE_USED)'

@@ -442,6 +442,9 @@ repair_test_mode_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
+source flow/sweep.tcl
+sweep_dead_cells
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -362,6 +362,9 @@ buffer_ports
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
+source flow/sweep.tcl
+sweep_dead_cells
+
 # ============================================================================
 # Detailed placement
 # ============================================================================
