@@ -24,7 +24,10 @@ arrangement was built as layout runs 43 and 44 and dropped (layout runs,
 record 2.16), so its faults are closed by that decision, and the table says
 which of them also bear on the turned array that the block keeps. A sixth
 review read the one-page plan of the second floorplan, with the macros on
-the die's edges (plan 13.4), as first written (E1 to E4).
+the die's edges (plan 13.4), as first written (E1 to E4). A seventh review
+read section 12 of the architecture plan, on spare groups and metal-only
+changes, against the requirements and the project as built at release 1.3,
+before the groups were built (M1 to M3).
 Each fault below names the fix in the Danburite-RXB design plan and the
 testbench run or flow run that covers it. The runs are those of the
 testbench (``+test=NAME``) and of the flow.
@@ -93,7 +96,7 @@ R16   A MAC reset during a report or frame leaves   medium   A frame or report d
 R17   Idle after a report, the outbound pointers    high     Every crossing end on the ``clk_core`` side   ``resets`` (each reset
       at 9: a MAC reset clears the ``clk_mac``               (pointers, synchronizers, the synchronous     alone with every gate
       side, but ``u_gate_report`` is closed, the             clear) stays on the ungated tree; only FIFO   closed, then a read and a
-      write pointer gets no edge and the old                 storage and datapath are gated (plan 14)      stopped reception)
+      write pointer gets no edge and the old                 storage and datapath are gated (plan 15)      stopped reception)
       report is sent again
 R18   Working copies loaded region by region: a     high     A start copies every staging register into    ``resetall``, ``nosts``
       code written during the first-path phase               every working copy in one cycle, with every   (staging writes in every
@@ -108,7 +111,7 @@ R20   With the ingress stopped between receptions   medium   Fast acquisition at
       leaves about 23 in every accumulated bin                                                             after a long idle)
 R21   Gates at their regions pad every trunk        medium   All gates at one hub near the centre of the   flow: clock check on the
       branch to the farthest (east edge), about              ``clk_core`` sinks, enable registers beside   routed layout (insertion,
-      5.7 ns of insertion                                    it (plan 14)                                  skew, gate spread)
+      5.7 ns of insertion                                    it (plan 15)                                  skew, gate spread)
 G1    Gain windows count from the start word W0     none     No fault found (start after a stop, return    ``agc``
       instead of the free-running timebase                   to accumulation, resets of one domain)
 G2    FIFO pointer distance, lock and phase         low      No fault found in the cases worked; the       ``phase`` (stops and
@@ -155,7 +158,7 @@ F4    The gain code's output budget loses the       low      None: the port budg
       clk_core insertion delay                               propagated clock in both modes and corners    ss, tt and ff
 F5    The hub at the array's centre lands on a      medium   Arrangement dropped; in the turned array the  flow: clock check of run 53
       bank's write-pin field, about 250 um from              hub stands in a 110 um channel near the
-      the nearest passage                                    centre of the sinks (plan 14)
+      the nearest passage                                    centre of the sinks (plan 15)
 E1    Port 1 faced the boundary, but the bank       high     Banks turned over: port 1 (dout1, clk1)       flow: run 65 on (read data
       reads of every phase, the accumulator's                faces the logic and port 0 the boundary; a    paths at place and route);
       included, return on dout1 after the falling            gap then carries 55 nets on 82 tracks         floorplan check bank_edges
@@ -173,4 +176,24 @@ E4    The page gave port 0 five address pins on     low      Pin counts by edge 
       facing the logic on three sides, but
       addr1[7:4] sit on the port 0 edge and the
       buffer's east pins face the die edge
+M1    Each group's sdfrtp_1 has its clock and scan  high     Every spare instance named spare_gNN_CELL_K;  flow: run 77 on; make
+      enable on the group's tie and stands on no             groups placed after the stitch; the clock,    spare-check-faults (a
+      chain, so the clock check reports about 90             floorplan, chain and shift checks count the   clocked spare, a chained
+      register clock pins with no clock, the                 prefix apart, expect no clock, no chain and a spare, a renamed working
+      floorplan check's scan-enable item finds a             tied scan enable, and fail on a spare that    register, a group taken
+      tie cell where scan_en should drive, and the           breaks it; the equivalence job accepts unread out)
+      chain check finds about 90 flops on no chain;          cells by the prefix only (plan 14.2, 14.3)
+      placed before the stitch, the stitch stops on
+      a scan flop with no clock
+M2    A fix that needs a register bit joins a       medium   Such a change lists the register under the    make spare-register-run on
+      spare's clock pin to a clk_core leaf, which            frozen check's exceptions, joins it to the    a copy of the hand-off
+      changes the tree's sinks, so the change's              nearest leaf of its region's gate and the     database, then the clock
+      frozen check fails; left off the chains, the           nearest chain of its domain in metal, and the and chain checks (no
+      chain check fails; a dont-touch spare                  clock check judges the tree again; spare      release)
+      register stops the tree builder                        registers are fixed, not dont-touch (plan
+                                                             14.4)
+M3    The groups take about 0.55% of the free core, low      Figure corrected; as built, 116 groups take   floorplan check of run 77
+      not 0.45%, and utilization moves to about              0.71% and the placed core reads 57.7% (plan   (utilization)
+      57.6%                                                  14.1); the utilization row of the pending
+                                                             list covers it
 ===== ============================================= ======== ============================================= ===========================

@@ -48,8 +48,25 @@ Port               Dir   Width Clock    Function
 ``scan_out``       out   16    clk_scan scan chain outputs, low when ``test_mode`` is 0
 ================== ===== ===== ======== ===========================================
 
-Samples are two's complement. Sample 0 of a word is the earliest in time.
-``test_mode`` changes only while all three resets are asserted.
+Sample 0 of a word is the earliest in time. ``test_mode`` changes only while
+all three resets are asserted.
+
+1.1 Sample format
+-----------------
+
+Each sample is six bits, ``adc_i[6k+5:6k]`` and ``adc_q[6k+5:6k]`` for sample
+``k``. The format that the block expects at the pins depends on the
+configuration, as the table shows. The ADC change inverts bit 5 of each sample
+between the capture registers and the FIFO, so everything behind the FIFO
+works in two's complement in every configuration.
+
+========================================== ================= ====== ====== ======
+Configuration                              Format            -32    0      +31
+========================================== ================= ====== ====== ======
+Releases 1.0 to 1.3, base of release 1.4,  two's complement  100000 000000 011111
+write-only STS key change
+ADC change (hand-off of release 1.4)       offset binary     000000 100000 111111
+========================================== ================= ====== ====== ======
 
 2 Streams
 =========

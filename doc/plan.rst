@@ -26,7 +26,7 @@ sky130_sram_macros). Its size parameter is ``LANES``, the correlator lane count
 ---------
 
 The units and their clock regions are listed below. Regions are the leaves of
-the clock plan in section 14. Each unit holds the working copy of the
+the clock plan in section 15. Each unit holds the working copy of the
 configuration fields that it uses, on its own region's clock (section 8.5).
 
 ==================== ======================= ====================================
@@ -202,7 +202,7 @@ where the e that corrects word w comes from M as it stands after word w - 5,
 which leaves the update loop four words of pipeline.
 
 The estimate is clocked with the rest of the ingress core side, from the start
-of a reception to its end (section 14), so it acquires again at every start.
+of a reception to its end (section 15), so it acquires again at every start.
 It also acquires again at every gain step until the gain is frozen, because
 the DC that the front end adds moves with its gain. A step decided on window n
 (section 4.5), whose last word is L = W0 + 256n + 255, starts acquisition at
@@ -925,11 +925,11 @@ within a point.
 The clock enters at the west edge below the keep-out. Its trunk runs east
 along the row of the port and then to the hub at the centre of the clk_core
 sinks, with the nine regional gates and the ungated root together there as
-in section 14. The 22 SRAM clock pins lie on the die's edges, the eleven
+in section 15. The 22 SRAM clock pins lie on the die's edges, the eleven
 clk0 pins on the edges that face the boundary, and take a root and a tree
 of their own, balanced to the gated leaves.
 
-The grid is that of section 15. The met5 straps run across the banks of
+The grid is that of section 16. The met5 straps run across the banks of
 both rows and join their upright met4 bars at every crossing, and the pairs
 over the turned banks join their lower bars. The block is fed at the met5
 strap ends on the west and east edges and at the met4 strap ends on the
@@ -937,7 +937,128 @@ south and north edges, which lie below bank 1, in the ADC gap and between
 the banks. Each bank is fed along its met5 straps from the nearer of the
 west and east edges.
 
-14 Clock plan
+14 Spare groups and late changes
+================================
+
+From release 1.4 the layout carries spare groups, so that a late change of
+function can be made in the metal layers alone. A group is a fixed set of
+cells with every input tied through the group's own tie cell and every
+output open. Its mix serves the common late fixes, and the levels below
+keep every cell quiet until a change uses it. The cells are those of
+``sky130_fd_sc_hd``.
+
+========================== ===== =============================== ===================================
+Cell                       Count Use                             Inputs
+========================== ===== =============================== ===================================
+``inv_2``                  4     polarity, inverting gates       low
+``nand2_2``, ``nor2_2``    2     conditions, or an inverter with low
+                           each  both inputs joined
+``a21oi_2``, ``o21ai_2``   1     a term added to a condition     low
+                           each
+``xor2_2``                 1     a conditional inversion         low
+``mux2_2``                 1     a select or a load enable       low
+``buf_4``                  1     a long or heavily loaded net    low
+``sdfrtp_1``               1     a register bit, scan-ready      ``CLK``, ``D``, ``SCD``, ``SCE`` low,
+                                                                 ``RESET_B`` high
+``conb_1``                 1     the group's tie                 none
+========================== ===== =============================== ===================================
+
+The spare register therefore has no clock, stands on no chain and has its
+scan enable tied. Its reset is released, as section 12 of the architecture
+plan gives, so it holds whatever state it powered up in.
+
+14.1 Shape, grid and count
+--------------------------
+
+A group stands on two abutting rows, 24.4 um long. The lower row holds the
+register, the XOR, the mux and the buffer; the upper row the eight
+inverting gates, the two complex gates and the tie cell, which keeps a free
+site on each side, since ``conb_1`` beside some cells breaks npc.2 in the
+GDS. Tap cells in the way are stepped over.
+
+Groups stand on a grid of 150 um over the core. No group cell stands within
+10 um of a macro's halo, the keep-out, a blockage or a row's end, nor in a
+pin strip (20 um deep along each pin group, and 10 um beyond it), so a grid
+point that falls there moves to the nearest legal place within 40 um or is
+left out. After the grid, a group is added at the point of the free core
+farthest from every group centre until none lies farther than 104 um. The
+points are sampled on every second row at 10 um. Of nine offsets of the
+grid, the one that needs the fewest groups is kept.
+
+The table gives the outcome in layout run 77.
+
+============================================ ============
+Figure                                       Run 77
+============================================ ============
+Groups (on the grid, added for reach)        116 (84, 32)
+Spare cells                                  1,740
+Spare cell area                              14,804 um2
+Share of the free core (2,077,679 um2)       0.71%
+Farthest placed cell from a group centre     106.6 um
+Fewest free inverting gates within 150 um    8
+============================================ ============
+
+Section 12 of the architecture plan expects about 90 groups and 0.55% of
+the free core. Grid points inside the macro rows' halos, the keep-out and
+the pin strips fall away, and the groups added along those edges and in
+the ingress corner bring every cell within the reach. The floorplan check
+bounds the distance from every placed cell to its nearest group centre at
+110 um, and counts at least eight free spare inverting gates (``inv_2``,
+``nand2_2``, ``nor2_2``) within 150 um of every placed cell.
+
+14.2 Stage
+----------
+
+The placement stage places the groups after the scan chains are stitched
+and before the SRAM read buffers, repair and detailed placement, and fixes
+every cell (``FIRM``). The combinational cells and the tie nets are
+dont-touch, so repair neither sizes nor buffers them. The register is not,
+since the tree builder stops at a register that it may not touch, and it is
+fixed in place instead. Every spare instance is named ``spare_gNN_CELL_K``
+(group ``NN`` numbered from the south-west corner by bands of the grid,
+``K`` counting that cell in the group), and its tie nets ``spare_gNN_lo``
+and ``spare_gNN_hi``.
+
+14.3 How the checks see them
+----------------------------
+
+Spare cells are instances of the layout netlist. LVS, the views' netlists
+and the power analysis include them, so their leakage is in the power
+figure and their outputs extract as nets with one pin. The equivalence
+check finds cells that the RTL lacks. Their outputs are no compare point,
+so eqcheck leaves them out, and the project's equivalence job refuses any
+unread cell that carries neither the spare prefix nor the antenna repair's
+load prefix. The project's clock check, the floorplan check's scan-enable
+item, and the chain and shift checks count spare registers apart from
+working registers, expect each to have no clock, no chain and a tied scan
+enable, and fail on a spare that breaks this. A change that uses a spare
+register names it to these checks as used, and they then judge it as a
+working register.
+
+14.4 Changes in the metal layers
+--------------------------------
+
+A metal-only change keeps the base layers: the same cells in the same
+places, fill and taps included, with the ports, pins, outline and clock
+tree. It takes the nearest free spare gates, moves their inputs from the
+tie to the signals, and routes only the nets whose pins changed, the tie
+nets of the groups used among them. No diode can be added, so the route
+runs without the antenna cure and the change stops if a net breaks the
+antenna rule. A change that needs a register bit joins the spare
+register's clock pin to the nearest leaf of its region's gate and stitches
+it into the nearest chain of its domain after a working flop, both in
+metal. Its sign-off configuration then lists the register under the frozen
+check's exceptions, since the tree's sinks and one chain change, and the
+clock check judges the tree again.
+
+Release 1.4 makes two changes on this base, each with a sign-off
+configuration of its own. Release 1.2's write-only STS key is made again
+with the nearest group's tie in place of an added tie cell. The ADC change
+(offset-binary samples, the Danburite-RXB interface datasheet, section 1.1)
+inverts bit 5 of each of the 20 samples on spare inverters between the
+capture registers and the FIFO.
+
+15 Clock plan
 =============
 
 Each functional clock enters at its pin and passes its scan clock mux, which
@@ -1022,7 +1143,7 @@ read register is checked against the word count only after an edge of its
 own clock, and the words of the last reception that the gated pipeline still
 holds are not passed on until five edges after a start.
 
-15 Power grid
+16 Power grid
 =============
 
 Supplies are ``vccd1`` and ``vssd1``. Met1 rails run along the cell rows.
@@ -1038,7 +1159,7 @@ the strap ends on the die boundary, where the block has its supply pins.
 Static drop is held to 3% of the supply on each rail, with 6 mW for each
 bank and 3 mW for the PSDU buffer.
 
-16 Scan
+17 Scan
 =======
 
 Every flop is swapped for its scan flop after the floorplan, and sixteen

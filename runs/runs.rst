@@ -153,6 +153,20 @@ Run   Change                           Stage   Setup          Hold           Ove
 68    as 67, read buffers dont-touch   eco     0.027 / 4.439  0.070 / 0.070  2,248 (groute)     0     1,184,806
 69    as 68, blocked rows cut, scan    eco     0.105 / 4.947  0.084 / 0.071  2,248 (groute)     0     1,184,806
       clock delayed into clk_adc
+70    as 69, 104 spare groups placed   eco     0.038 / 4.573  0.102 / 0.102  2,631 (groute)     0     1,198,189
+      and fixed after the scan stitch
+71    release 1.2's change on run 70,  change  n/a            n/a            n/a                0     1,198,189
+      route without the antenna cure
+      (e)
+72    as 71, antenna faults cured with change  0.038 / 4.575  0.102 / 0.102  n/a                0     1,198,189
+      metal bridges (e)
+73    ADC change on run 72, nearest    change  n/a            n/a            n/a                0     1,198,189
+      inverters first (e)
+74    as 73, NAND2 and NOR2 gates at   change  0.038 / 4.573  0.102 / 0.102  n/a                0     1,198,189
+      25 um more than an inverter (e)
+75    one spare register joined to a   change  n/a            n/a            n/a                0     1,198,189
+      clock leaf and chain on a copy
+      of run 74 (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -193,6 +207,13 @@ and the clock check were not run on run 64, whose working copy was rebuilt
 with run 65's settings first, nor the stage report on run 66, whose clock
 check read 4.431 ns of insertion and 0.492 ns of skew at ss. Run 64's
 placed setup read -0.356 ns.
+
+(e) A change on the routed database of the run before it, with no cell
+added, removed or moved (record 2.23). Run 71 stopped on two antenna nets;
+runs 73 and 75 were not timed by the stage report, and runs 73 and 74 give
+the changed paths' slack in record 2.23. Run 70 was built twice, since its
+stages read the router's hook, whose change concerns late changes only. The
+figures are those of the first build, and the second was not compared.
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
