@@ -167,6 +167,16 @@ Run   Change                           Stage   Setup          Hold           Ove
 75    one spare register joined to a   change  n/a            n/a            n/a                0     1,198,189
       clock leaf and chain on a copy
       of run 74 (e)
+76    as 70, the reach sampled on      eco     0.264 / 4.903  0.099 / 0.070  1,883 (groute)     0     1,199,458
+      every row segment (116 groups)
+77    as 76, cells that repair left    eco     0.045 / 5.236  0.102 / 0.102  1,804 (groute)     0     1,199,443
+      with no load removed
+78    release 1.2's change on run 77   change  0.045 / 5.236  0.102 / 0.102  n/a                0     1,199,443
+      (e)
+79    ADC change on run 78 (e)         change  0.045 / 5.236  0.102 / 0.102  n/a                0     1,199,443
+80    one spare register joined to a   change  n/a            n/a            n/a                0     1,199,443
+      clock leaf and chain on a copy
+      of run 79 (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -210,8 +220,9 @@ placed setup read -0.356 ns.
 
 (e) A change on the routed database of the run before it, with no cell
 added, removed or moved (record 2.23). Run 71 stopped on two antenna nets;
-runs 73 and 75 were not timed by the stage report, and runs 73 and 74 give
-the changed paths' slack in record 2.23. Run 70 was built twice, since its
+runs 73, 75 and 80 were not timed by the stage report, and record 2.23
+gives the changed paths' slack of runs 74 and 79. The changes were also
+made on run 76, where the equivalence job refused a cell left with no load. Run 70 was built twice, since its
 stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.
 

@@ -12,9 +12,13 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture (made by `make picture`) shows the routed block of layout run 69,
-release 1.3: the ten banks and the PSDU buffer on the die's edges, the logic
-in one region between them, and the keep-out in the north-west corner.
+The picture (made by `make picture`) shows the routed block of layout run 77,
+the base of release 1.4: the ten banks and the PSDU buffer on the die's
+edges, the logic in one region between them, and the keep-out in the
+north-west corner. The second picture (`make picture-spares`) marks the 116
+spare groups in red on the placement of the hand-off database.
+
+![Spare groups](doc/layout_spares.png)
 
 ## Documents
 
@@ -29,6 +33,8 @@ in one region between them, and the keep-out in the north-west corner.
 | doc/verification.rst | testbench, cases, mutants and coverage |
 | runs/runs.rst, runs/records.rst | table of layout runs and their records |
 | eco/, eco.mk, flow/eco_change.tcl | the late change of release 1.2: patches, make rules and the change on the routed database |
+| adc/, adc.mk, flow/eco_adc.tcl | the ADC change of release 1.4 in the metal layers: patches, make rules and the change on spare gates |
+| flow/spares.tcl, flow/spare_register.tcl | the spare groups' placement, and the procedure for a spare register |
 | tools/README.rst | the team's tools, their versions and the step that each runs |
 
 ## Build and test
@@ -41,15 +47,20 @@ which `.ci/run` calls on a clean checkout. It runs the sign-off bench,
 mutants and coverage beside synthesis, the layout flow from floorplan to the
 routed repair, the GDS merge, the early sign-off on the placed design, the
 project's own floorplan, flow, clock, scan-chain, scan-shift and reset
-checks, the equivalence check of the final netlist against the RTL, and
-the late change with its own checks.
+checks, the spare checks' failure runs (`make spare-check-faults`), the
+equivalence check of the final netlist against the RTL, and both late
+changes with their own checks.
 `make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
 netlists, SPEF, integration SDCs), `make duty` the enable duties of the
 workload, and `make signoff` rebuilds everything, makes the views, runs the
 own checks and the whole sign-off command, then does the same for the late
-change of release 1.2 (`make eco` builds it on the release's routed
+change of release 1.2 (`make eco` builds it on the base's routed
 database, `make eco-check` runs its equivalence and pass rules, `make
-eco-views` its views, whose LEF must equal the release's). The sign-off's record check
+eco-views` its views, whose LEF must equal the base's) and for the ADC
+change on the late change's database (`make adc`, `make adc-check`, `make
+adc-views`). `make spare-register-run` joins one spare register to a clock
+leaf and a chain on a scratch copy of the hand-off database and runs the
+clock and chain checks. The sign-off's record check
 compares the rebuilt figures with runs/signoff.csv. After a change that
 moves them, the file is renewed (`make signoff SIGNOFF_FLAGS=--record`)
 and committed with the change; `SIGNOFF_FLAGS=--release` applies the
@@ -74,73 +85,115 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is the newest: the RTL of release 1.0 with release 1.2's late
-change, on a second floorplan that puts the macros on the die's edges and
-meets the die area goal (2,610 x 1,800 um, 4,698,000 um2). Its layout is
-layout run 69 (runs/records.rst 2.20 to 2.22), and its figures come from
-`make signoff SIGNOFF_FLAGS='-j 8 --record'` in a clean checkout of commit
-3fd747c beside the specification's folder. Releases 1.0 and 1.2 keep the
-first floorplan on 6,088,200 um2 and are described below with the commits
-that rebuild them.
+Release 1.4 is the newest: release 1.3's floorplan and frozen RTL with 116
+spare groups in the layout (layout run 77, plan 14), release 1.2's change
+made again on it with a group's tie in place of an added cell, and the ADC
+change (offset-binary samples) made in the metal layers alone on spare
+gates. The hand-off database is the ADC change's (build/adc/flow). Its
+figures come from `make signoff SIGNOFF_FLAGS='-j 8 --record'` and then
+`signoff run --release` on each configuration, in a clean checkout of
+commit {COMMIT} beside the specification's folder (runs/records.rst 2.23,
+2.24). Releases 1.0 to 1.3 are described below with the commits that
+rebuild them.
 
-| Target | Bound | Measured, release 1.3 | Source |
+| Target | Bound | Measured, release 1.4 | Source |
 |---|---|---|---|
-| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,590 for the late change's RTL) | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | +0.370 (func, ss), +4.997 (shift, ss) ns | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | +0.084 (func and shift, ff) ns | sign-off `slack` |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | sign-off |
-| Static IR drop | 3% a rail | 0.86% vccd1, 0.87% vssd1 (estimate) | sign-off `ir` |
-| Power of the workload | none | 205.0 mW | sign-off `power` |
+| Synthesized cells | about 90,000 | {SYNTH_CELLS} | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | {SETUP} | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | {HOLD} | sign-off `slack` |
+| DRC, LVS, antennas | clean | {DECKS} | sign-off |
+| Static IR drop | 3% a rail | {IR} | sign-off `ir` |
+| Power of the workload | none | {POWER} | sign-off `power` |
 | Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | sign-off `goals`, plan 13.4 |
-| clk_core insertion delay | 4.5 ns | 4.305 ns (ss, 5% derate), 1.788 ns (ff) | clock check on the routed database, run 69 |
-| clk_core skew | 0.6 ns | 0.432 ns (ss), 0.199 ns (ff) | clock check, run 69 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.001 ns | clock check, run 69 |
-| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106) | clock check, run 69 |
-| Clock-pin slew at tt | 150 ps | 128.5 ps | sign-off `clocks` |
-| Utilization of the core | 56% | 57.0% (listed, the die area goal rules) | floorplan check, run 69 |
-| Utilization by region | plan bound 75% | ingress corner 67.1%, south band 55.9%, north band 55.3%, east strip 58.3% | floorplan check, run 69 |
-| Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 23.8 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 98.4%, 96.8% | sign-off `coverage` |
+| clk_core insertion delay | 4.5 ns | 4.205 ns (ss, 5% derate), 1.733 ns (ff) | clock check on the routed database, run 77 |
+| clk_core skew | 0.6 ns | 0.392 ns (ss), 0.175 ns (ff) | clock check, run 77 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.003 ns | clock check, run 77 |
+| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106; the 116 spare registers counted apart) | clock check, run 77 |
+| Clock-pin slew at tt | 150 ps | {SLEW} | sign-off `clocks` |
+| Utilization of the core | 56% | 57.7% (listed, the die area goal rules; 57.0% without the groups) | floorplan check, run 77 |
+| Utilization by region | plan bound 75% | ingress corner 67.8%, south band 56.4%, north band 55.9%, east strip 59.4% | floorplan check, run 77 |
+| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 1,740 cells, 14,804 um2; farthest cell 106.6 um; at least 8 | floorplan check, run 77 |
+| Sample rate of the workload | 998.0 Msps | {RATE} | sign-off bench |
+| Twelve bench runs in Verilator | under 40 s | {BENCH_TIME} | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | {MUTANTS} | sign-off `mutants` |
+| Coverage, lines and branches | 90% | {COVERAGE} | sign-off `coverage` |
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- The die area goal, with the macros on the die's edges (plan 13.4, review
-  E1 to E4).
-- The clk_core insertion delay, with a tree sized for the outline and the
-  SRAM clock pins on a root of their own (doc/clock_plan.rst).
-- The repair's share of the placed cell area, down from about 12% to 8.7%
-  (runs 68 and 69).
-- The SRAM read data nets, each behind a buffer at its pin.
-- The late change of release 1.2, made again on the new routed database.
+- Spare groups in the base layers (plan 14, review M1 to M3), placed and
+  fixed after the scan stitch, with the project's clock, floorplan, chain
+  and shift checks counting spare registers apart and each seen to fail on
+  a bad spare (`make spare-check-faults`). The equivalence job refuses any
+  unread cell that is neither a spare nor an antenna load of the router.
+- The block closed again on release 1.3's outline with the RTL and the
+  locked testbench unchanged (run 77).
+- Release 1.2's change on the new base with no cell added (a group's tie).
+- The ADC change in the metal layers alone: 20 free spare inverting gates,
+  no cell added, removed, moved or resized, the base layers, ports, pins,
+  outline and clock tree frozen.
+- The spare-register procedure of the integration datasheet (review M2),
+  shown on a scratch copy of the hand-off database (run 80).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- Utilization of the core 57.0% against 56% within a point. At the die
+- Utilization of the core 57.7% against 56% within a point. At the die
   area goal the macros with their halos and the keep-out leave 2.08 mm2,
-  and the placed scan netlist holds 1.18 mm2. The die area goal rules.
-- The shift-mode timing model at ss is 35 ps pessimistic on one hold arc
-  (host_in_valid, 1.039 ns in the model against 1.075 ns flat) against the
-  views check's 20 ps tolerance. It read 75 ps in release 1.0, and its cause
-  is not found.
+  the placed scan netlist holds 1.18 mm2, and the spare groups add 0.71
+  points. The die area goal rules.
+- Both slow-corner timing models read one hold arc (host_in_data[5]) 20.5
+  ps (functional) and 20.9 ps (shift) more optimistic than the flat block,
+  against the views check's 20 ps tolerance, with 1.9 and 1.8 ns of hold
+  slack. The fast models, where hold binds, agree within 7 ps. The cause is
+  not found. Release 1.3's shift-model arc of host_in_valid, 35 ps
+  pessimistic, now agrees.
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). No capture-mode constraints exist; only
   the scan shift is timed. With the STS key write-only, a fault in a key
   register shows only through an STS reception (doc/verification.rst 1.14).
+- Weaknesses that probes found: the bench notices a wrong idle level at the
+  ADC pins only in its `agc` test, and a wrong level during reset in none
+  of the five tests that were run on it; the own checks take a used spare
+  register's clock from any of the three domains, not from the leaf of its
+  own region's gate; the floorplan check's group item runs on the placed
+  base only, so it does not judge a changed database.
 
 ## Releases
 
 A checkout holds no tags, so each release is named by its commit. Each is
 rebuilt from its commit with `make signoff`, which builds the layout, the
-views and the late change, runs the own checks and judges both sign-off
-configurations that the commit holds.
+views and the late changes, runs the own checks and judges every sign-off
+configuration that the commit holds.
+
+### Release 1.4
+
+Commit {RELEASE_COMMIT}, whose design, flow and sign-off files equal those
+of commit {COMMIT} and which adds the recorded figures (runs/signoff.csv).
+Three configurations: the base (layout run 77, signoff/danburite_rxb.toml),
+release 1.2's change on it (run 78, signoff/danburite_rxb_eco.toml) and the
+ADC change on that (run 79, signoff/danburite_rxb_adc.toml), which is the
+hand-off. The ADC change expects offset-binary samples at the ADC pins; the
+base and release 1.2's change expect two's complement (interface section
+1.1).
+
+{RELEASE_TEXT}
+
+| Item | Base | Release 1.2's change | ADC change (hand-off) |
+|---|---|---|---|
+{RELEASE_TABLE}
+
+The ADC change's spare gates stand 35.4 to 80.2 um from their capture
+registers (15 inverters, 3 NAND2 and 2 NOR2 gates with joined inputs in
+four groups of the ingress corner), with 1,487 um of wire added over 44
+nets. Its changed paths' worst slacks are +6.935 ns setup at ss and +0.340
+ns hold at ff in the functional mode, +36.919 and +0.340 ns in shift mode
+(runs/records.rst 2.23). Excerpts of the sign-off runs are in
+runs/signoff_excerpts.txt.
 
 ### Release 1.3
 
-Commit 364a335, whose design, flow and sign-off files equal those of commit
+Commit 364a335 (no spare groups), whose design, flow and sign-off files equal those of commit
 3fd747c and which adds the recorded figures (runs/signoff.csv). The layout of
 run 69 on the second floorplan, release 1.2's change made on its routed
 database by `make eco`, and the hand-off views of both (`make views`, `make
@@ -217,4 +270,14 @@ reasons: commit 23a6f66 split the correlator's write-back by parity (the
 global-route overflow of layout runs 2 to 8 and the outline miss), and
 commit 8f8e809 added the regional gating and the DC acquisition (the clock
 check's 67.2% gated share of run 14 and review findings R17, R18, R20 and
-G3). The RTL is now frozen at commit 8f8e809.
+G3). The RTL is now frozen at commit 8f8e809, and rtl/ has not changed
+since.
+
+Two changes of function were made after the release, each as a patch to a
+copy of the frozen RTL and testbench, made on the routed database and
+judged by a sign-off configuration of its own. Release 1.2's change makes
+the STS key registers write-only (review G8, eco/). Release 1.4's ADC
+change takes the ADC's samples in offset binary, as the ADC delivers them,
+by inverting bit 5 of each of the 20 samples between the capture registers
+and the FIFO (architecture plan section 12, adc/), so that everything
+behind the FIFO sees two's complement as before.
