@@ -513,6 +513,31 @@ caught only by an STS reception, and every case uses the same key. The
 register sweep's writes to the key go unchecked, and in the ``resets`` run a
 stray write to STS_KEY3 cannot be seen.
 
+1.15 Offset-binary ADC samples (release 1.4)
+--------------------------------------------
+
+Release 1.4's ADC change takes the ADC's samples in offset binary
+(interface section 1.1). Its bench is the patch adc/tb.patch, which ``make
+adc`` applies after eco/tb.patch to a copy under build/adc/src. The patched
+bench inverts bit 5 of every sample that it drives on ``adc_i`` and
+``adc_q``, idle and reset values included, so a zero sample is 100000 at
+the pins. Its cases, checks and expectations are those of release 1.2's
+bench.
+
+The bench patch was written and run apart from the RTL patch. On the
+patched RTL, ``bankmap`` with the ``basic`` and ``gainstep`` cases,
+``fullscale``, ``agc`` and ``resetall`` (seed 7) passed in the simulator.
+On the RTL without the ADC patch they failed with 20, 5, 1,018, 8 and 121
+failures. The change's sign-off configuration plants that RTL as a fault,
+which the bench must catch, and its bench check runs all twelve runs on
+the patched RTL and its gate-level check on the changed netlist.
+
+Two weaknesses were found by probing scratch copies of the bench. A bench
+that kept 000000 while reset is asserted and before the first word passed
+all five runs above, so the level during reset is not checked. A bench that
+kept 000000 for every idle word was caught only by ``agc``, whose reception
+with no signal then ended with gain code 0 instead of 63.
+
 2 Coverage
 ==========
 
