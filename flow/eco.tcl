@@ -295,8 +295,54 @@ if {[dict size $slow_drivers]} {
     }
 }
 
+# The SRAM read outputs allow 0.028 pF. Routed repair can put a buffer of
+# its own far down the wire ahead of the buffer at the pin (layout run 77:
+# 195 um on bank 8's dout1[16], 40 fF at sign-off). A read net over 60 um
+# long gets one more buffer at its pin.
+set sram_read_wire 60.0
+set long_reads {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+        if {$length > $sram_read_wire} {
+            lassign [$iterm getAvgXY] found x y
+            lappend long_reads [list [get_full_name [get_nets [$net getName]]] $x $y $length]
+        }
+    }
+}
+if {[llength $long_reads]} {
+    repair_incremental {
+        foreach read $::long_reads {
+            lassign $read net x y length
+            set dbu [$::block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::sram_output_buffer -net $net \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name sram_read -net_name sram_read
+            puts [format "SRAM read %s: %.0f um of wire, buffered at the pin" $net $length]
+        }
+    }
+}
+
 # A last pass of the router routes what is left open and writes the
 # violations that remain
+detailed_route \
+    -output_drc $flow_dir/reports/7_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+
+# The sign-off's antenna check fails a ratio equal to its limit, which the
+# router's check passes (layout run 77: 400.00 on one met3 net). Nets within
+# the antenna margin of a limit are repaired on the routed design and
+# routed again.
+repair_antennas -ratio_margin $antenna_margin
 detailed_route \
     -output_drc $flow_dir/reports/7_eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
