@@ -296,10 +296,15 @@ if {[dict size $slow_drivers]} {
 }
 
 # The SRAM read outputs allow 0.028 pF. Routed repair can put a buffer of
-# its own far down the wire ahead of the buffer at the pin (layout run 77:
-# 195 um on bank 8's dout1[16], 40 fF at sign-off). A read net over 60 um
-# long gets one more buffer at its pin.
+# its own far down the wire ahead of the buffer at the pin, below the row's
+# fence, which takes only its members (layout run 77: 195 um on bank 8's
+# dout1[16], 40 fF at sign-off). A read net over 60 um long gets one more
+# buffer at its pin, in the fence of the pin's row.
 set sram_read_wire 60.0
+set row_fences [dict create]
+foreach {name side patterns} $region_guides {
+    dict set row_fences $side $name
+}
 set long_reads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -313,19 +318,24 @@ foreach inst [$block getInsts] {
         set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
         if {$length > $sram_read_wire} {
             lassign [$iterm getAvgXY] found x y
-            lappend long_reads [list [get_full_name [get_nets [$net getName]]] $x $y $length]
+            set edge [bank_edge [$inst getBBox] [$block getDbUnitsPerMicron]]
+            set fence [expr {[dict exists $row_fences $edge] ? [dict get $row_fences $edge] : ""}]
+            lappend long_reads [list [get_full_name [get_nets [$net getName]]] $x $y $length $fence]
         }
     }
 }
 if {[llength $long_reads]} {
     repair_incremental {
         foreach read $::long_reads {
-            lassign $read net x y length
+            lassign $read net x y length fence
             set dbu [$::block getDbUnitsPerMicron]
-            insert_buffer -buffer_cell $::sram_output_buffer -net $net \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name sram_read -net_name sram_read
-            puts [format "SRAM read %s: %.0f um of wire, buffered at the pin" $net $length]
+            set buffer [insert_buffer -buffer_cell $::sram_output_buffer -net $net \
+                            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                            -buffer_name sram_read -net_name sram_read]
+            if {$fence ne ""} {
+                [$::block findGroup $fence] addInst [$::block findInst [get_full_name $buffer]]
+            }
+            puts [format "SRAM read %s: %.0f um of wire, buffered at the pin (fence %s)" $net $length $fence]
         }
     }
 }
