@@ -177,6 +177,17 @@ Run   Change                           Stage   Setup          Hold           Ove
 80    one spare register joined to a   change  n/a            n/a            n/a                0     1,199,443
       clock leaf and chain on a copy
       of run 79 (e)
+81    as 77, routed repair buffers a   eco     0.052 / 5.236  0.102 / 0.102  1,804 (groute)     0     1,199,443
+      long SRAM read net, antenna
+      faults cured to the margin
+82    as 81, that buffer in the fence  eco     0.050 / 5.236  0.102 / 0.102  1,804 (groute)     0     1,199,443
+      of the pin's row
+83    release 1.2's change on run 82   change  0.050 / 5.236  0.102 / 0.102  n/a                0     1,199,443
+      (e)
+84    ADC change on run 83 (e)         change  0.050 / 5.236  0.102 / 0.102  n/a                0     1,199,443
+85    one spare register joined to a   change  n/a            n/a            n/a                0     1,199,443
+      clock leaf and chain on a copy
+      of run 84 (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -220,8 +231,8 @@ placed setup read -0.356 ns.
 
 (e) A change on the routed database of the run before it, with no cell
 added, removed or moved (record 2.23). Run 71 stopped on two antenna nets;
-runs 73, 75 and 80 were not timed by the stage report, and record 2.23
-gives the changed paths' slack of runs 74 and 79. The changes were also
+runs 73, 75, 80 and 85 were not timed by the stage report, and records
+2.23 and 2.24 give the changed paths' slack of runs 74, 79 and 84. The changes were also
 made on run 76, where the equivalence job refused a cell left with no load. Run 70 was built twice, since its
 stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.

@@ -12,7 +12,7 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture (made by `make picture`) shows the routed block of layout run 77,
+The picture (made by `make picture`) shows the routed block of layout run 82,
 the base of release 1.4: the ten banks and the PSDU buffer on the die's
 edges, the logic in one region between them, and the keep-out in the
 north-west corner. The second picture (`make picture-spares`) marks the 116
@@ -86,7 +86,7 @@ redone when the content of its inputs changes.
 ## Status
 
 Release 1.4 is the newest: release 1.3's floorplan and frozen RTL with 116
-spare groups in the layout (layout run 77, plan 14), release 1.2's change
+spare groups in the layout (layout run 82, placed as run 77, plan 14), release 1.2's change
 made again on it with a group's tie in place of an added cell, and the ADC
 change (offset-binary samples) made in the metal layers alone on spare
 gates. The hand-off database is the ADC change's (build/adc/flow). Its
@@ -105,14 +105,14 @@ rebuild them.
 | Static IR drop | 3% a rail | {IR} | sign-off `ir` |
 | Power of the workload | none | {POWER} | sign-off `power` |
 | Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | sign-off `goals`, plan 13.4 |
-| clk_core insertion delay | 4.5 ns | 4.205 ns (ss, 5% derate), 1.733 ns (ff) | clock check on the routed database, run 77 |
-| clk_core skew | 0.6 ns | 0.392 ns (ss), 0.175 ns (ff) | clock check, run 77 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.003 ns | clock check, run 77 |
-| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106; the 116 spare registers counted apart) | clock check, run 77 |
+| clk_core insertion delay | 4.5 ns | 4.205 ns (ss, 5% derate), 1.734 ns (ff) | clock check on the routed database, run 82 |
+| clk_core skew | 0.6 ns | 0.392 ns (ss), 0.175 ns (ff) | clock check, run 82 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.003 ns | clock check, run 82 |
+| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106; the 116 spare registers counted apart) | clock check, run 82 |
 | Clock-pin slew at tt | 150 ps | {SLEW} | sign-off `clocks` |
-| Utilization of the core | 56% | 57.7% (listed, the die area goal rules; 57.0% without the groups) | floorplan check, run 77 |
-| Utilization by region | plan bound 75% | ingress corner 67.8%, south band 56.4%, north band 55.9%, east strip 59.4% | floorplan check, run 77 |
-| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 1,740 cells, 14,804 um2; farthest cell 106.6 um; at least 8 | floorplan check, run 77 |
+| Utilization of the core | 56% | 57.7% (listed, the die area goal rules; 57.0% without the groups) | floorplan check, runs 77 and 82 (one placement) |
+| Utilization by region | plan bound 75% | ingress corner 67.8%, south band 56.4%, north band 55.9%, east strip 59.4% | floorplan check, runs 77 and 82 (one placement) |
+| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 1,740 cells, 14,804 um2; farthest cell 106.6 um; at least 8 | floorplan check, runs 77 and 82 (one placement) |
 | Sample rate of the workload | 998.0 Msps | {RATE} | sign-off bench |
 | Twelve bench runs in Verilator | under 40 s | {BENCH_TIME} | sign-off bench, doc/verification.rst |
 | Mutants | 85%, control 70% | {MUTANTS} | sign-off `mutants` |
@@ -128,13 +128,13 @@ Closed in release 1.4:
   a bad spare (`make spare-check-faults`). The equivalence job refuses any
   unread cell that is neither a spare nor an antenna load of the router.
 - The block closed again on release 1.3's outline with the RTL and the
-  locked testbench unchanged (run 77).
+  locked testbench unchanged (run 82).
 - Release 1.2's change on the new base with no cell added (a group's tie).
 - The ADC change in the metal layers alone: 20 free spare inverting gates,
   no cell added, removed, moved or resized, the base layers, ports, pins,
   outline and clock tree frozen.
 - The spare-register procedure of the integration datasheet (review M2),
-  shown on a scratch copy of the hand-off database (run 80).
+  shown on a scratch copy of the hand-off database (run 85).
 
 Open, each listed in signoff/pending with its figure and cause:
 
@@ -170,9 +170,9 @@ configuration that the commit holds.
 
 Commit {RELEASE_COMMIT}, whose design, flow and sign-off files equal those
 of commit {COMMIT} and which adds the recorded figures (runs/signoff.csv).
-Three configurations: the base (layout run 77, signoff/danburite_rxb.toml),
-release 1.2's change on it (run 78, signoff/danburite_rxb_eco.toml) and the
-ADC change on that (run 79, signoff/danburite_rxb_adc.toml), which is the
+Three configurations: the base (layout run 82, signoff/danburite_rxb.toml),
+release 1.2's change on it (run 83, signoff/danburite_rxb_eco.toml) and the
+ADC change on that (run 84, signoff/danburite_rxb_adc.toml), which is the
 hand-off. The ADC change expects offset-binary samples at the ADC pins; the
 base and release 1.2's change expect two's complement (interface section
 1.1).
