@@ -1028,7 +1028,10 @@ figure and their outputs extract as nets with one pin. The equivalence
 check finds cells that the RTL lacks. Their outputs are no compare point,
 so eqcheck leaves them out, and the project's equivalence job refuses any
 unread cell that carries neither the spare prefix nor the antenna repair's
-load prefix. The project's clock check, the floorplan check's scan-enable
+load prefix. The sign-off command gives no setting for such cells: its
+equivalence and structure checks passed on every configuration with no
+entry, comparing the 19,877 working registers, so the prefix rule rests on
+the project's job. The project's clock check, the floorplan check's scan-enable
 item, and the chain and shift checks count spare registers apart from
 working registers, expect each to have no clock, no chain and a tied scan
 enable, and fail on a spare that breaks this. A change that uses a spare

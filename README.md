@@ -90,33 +90,34 @@ spare groups in the layout (layout run 82, placed as run 77, plan 14), release 1
 made again on it with a group's tie in place of an added cell, and the ADC
 change (offset-binary samples) made in the metal layers alone on spare
 gates. The hand-off database is the ADC change's (build/adc/flow). Its
-figures come from `make signoff SIGNOFF_FLAGS='-j 8 --record'` and then
-`signoff run --release` on each configuration, in a clean checkout of
-commit {COMMIT} beside the specification's folder (runs/records.rst 2.23,
-2.24). Releases 1.0 to 1.3 are described below with the commits that
+figures come from `make signoff SIGNOFF_FLAGS='-j 8 --release'` in a clean
+checkout beside the specification's folder, which built the layout and the
+views at commit 41d0de0 and judged all three configurations at commit
+7091160, whose design, flow and sign-off files are the same and which adds
+the recorded figures (runs/records.rst 2.23 and 2.24). Releases 1.0 to 1.3 are described below with the commits that
 rebuild them.
 
 | Target | Bound | Measured, release 1.4 | Source |
 |---|---|---|---|
-| Synthesized cells | about 90,000 | {SYNTH_CELLS} | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | {SETUP} | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | {HOLD} | sign-off `slack` |
-| DRC, LVS, antennas | clean | {DECKS} | sign-off |
-| Static IR drop | 3% a rail | {IR} | sign-off `ir` |
-| Power of the workload | none | {POWER} | sign-off `power` |
+| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,590 and 92,660 for the changes' RTL) | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | +0.255 (func, ss), +7.385 (shift, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | +0.102 (func and shift, ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (292,316 instances), 0 antenna nets | sign-off |
+| Static IR drop | 3% a rail | 0.85% vccd1, 0.87% vssd1, at bank 5 (estimate) | sign-off `ir` |
+| Power of the workload | none | 203.8 mW | sign-off `power` |
 | Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | sign-off `goals`, plan 13.4 |
 | clk_core insertion delay | 4.5 ns | 4.205 ns (ss, 5% derate), 1.734 ns (ff) | clock check on the routed database, run 82 |
 | clk_core skew | 0.6 ns | 0.392 ns (ss), 0.175 ns (ff) | clock check, run 82 |
 | Trunk arrival spread at the gates | 0.25 ns | 0.003 ns | clock check, run 82 |
 | clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106; the 116 spare registers counted apart) | clock check, run 82 |
-| Clock-pin slew at tt | 150 ps | {SLEW} | sign-off `clocks` |
+| Clock-pin slew at tt | 150 ps | 129.5 ps | sign-off `clocks` |
 | Utilization of the core | 56% | 57.7% (listed, the die area goal rules; 57.0% without the groups) | floorplan check, runs 77 and 82 (one placement) |
 | Utilization by region | plan bound 75% | ingress corner 67.8%, south band 56.4%, north band 55.9%, east strip 59.4% | floorplan check, runs 77 and 82 (one placement) |
 | Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 1,740 cells, 14,804 um2; farthest cell 106.6 um; at least 8 | floorplan check, runs 77 and 82 (one placement) |
-| Sample rate of the workload | 998.0 Msps | {RATE} | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | {BENCH_TIME} | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | {MUTANTS} | sign-off `mutants` |
-| Coverage, lines and branches | 90% | {COVERAGE} | sign-off `coverage` |
+| Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
+| Twelve bench runs in Verilator | under 40 s | 13.0 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 98.4%, 96.8% | sign-off `coverage` |
 
 ## Closed and open
 
@@ -168,8 +169,8 @@ configuration that the commit holds.
 
 ### Release 1.4
 
-Commit {RELEASE_COMMIT}, whose design, flow and sign-off files equal those
-of commit {COMMIT} and which adds the recorded figures (runs/signoff.csv).
+Commit 7091160, whose design, flow and sign-off files equal those of commit
+41d0de0 and which adds the recorded figures (runs/signoff.csv).
 Three configurations: the base (layout run 82, signoff/danburite_rxb.toml),
 release 1.2's change on it (run 83, signoff/danburite_rxb_eco.toml) and the
 ADC change on that (run 84, signoff/danburite_rxb_adc.toml), which is the
@@ -177,11 +178,37 @@ hand-off. The ADC change expects offset-binary samples at the ADC pins; the
 base and release 1.2's change expect two's complement (interface section
 1.1).
 
-{RELEASE_TEXT}
+A clean checkout of commit 41d0de0 beside the specification's folder
+rebuilt the layout (a DEF equal to the working copy's run 82) and the views
+(`make gds views`, the two slow-corner arcs listed). Brought to commit
+7091160, which adds runs/signoff.csv, it ran `make signoff
+SIGNOFF_FLAGS='-j 8 --release'`: every own check passed (floorplan with the
+utilization listed, flow audit, clock, scan chains, scan shift, reset on RTL
+and netlist, equivalence), both changes were made with their checks and
+views (each LEF equal to the base's), and all three configurations passed
+the release bars. Release 1.4 is signed off. The record's figures were
+written before by `signoff run --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing` on each
+configuration in the working copy (runs/records.rst 2.24), so no separate
+`--record` run of the whole sign-off was made; the `--release` runs compare
+every figure with them.
 
 | Item | Base | Release 1.2's change | ADC change (hand-off) |
 |---|---|---|---|
-{RELEASE_TABLE}
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | SIGNOFF PASS, 32 passed (record 16 of 16) | SIGNOFF PASS, 32 passed (record 16 of 16) |
+| Setup, func ss | +0.255 ns | +0.255 ns | +0.255 ns |
+| Hold, ff | +0.102 ns | +0.102 ns | +0.102 ns |
+| DRC, LVS, antennas | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Static IR drop | 0.85% vccd1, 0.87% vssd1 | 0.85%, 0.87% | 0.85%, 0.87% |
+| Power of the workload | 203.8 mW | 203.8 mW | 203.8 mW |
+| Clock-pin slew at tt | 129.5 ps | 129.5 ps | 129.5 ps |
+| Frozen | n/a | ports, pins, pin order, outline, placement, clock tree: 0 changes | base layers, ports, pins, pin order, outline, clock tree: 0 changes |
+| Cells added, removed, resized, moved | n/a | 0, 0, 0, 0 (goals 0) | 0, 0, 0, 0 (goals 0) |
+| Nets rerouted | n/a | 16 | 45 |
+| Bench without the change's RTL patch (fault entry) | n/a | fails (resetall), as it must | fails (workload), as it must |
+| Equivalence with the synthesized RTL | 19,877 registers | 19,877 registers, patched RTL | 19,877 registers, patched RTL |
+| Synthesized cells | 92,645 | 92,590 | 92,660 |
+| Bench runs in Verilator | 13.0 s | 15.5 s | 19.3 s |
 
 The ADC change's spare gates stand 35.4 to 80.2 um from their capture
 registers (15 inverters, 3 NAND2 and 2 NOR2 gates with joined inputs in
