@@ -158,7 +158,10 @@ Open, each listed in signoff/pending with its figure and cause:
   of the five tests that were run on it; the own checks take a used spare
   register's clock from any of the three domains, not from the leaf of its
   own region's gate; the floorplan check's group item runs on the placed
-  base only, so it does not judge a changed database.
+  base only, so it does not judge a changed database; the stop conditions
+  of flow/eco_adc.tcl (too few free spares, a scan pin behind a buffer, a
+  moved or added cell) were not seen to fail on a bad input, while those of
+  flow/eco_change.tcl (antenna nets) were.
 
 ## Releases
 
@@ -215,7 +218,9 @@ registers (15 inverters, 3 NAND2 and 2 NOR2 gates with joined inputs in
 four groups of the ingress corner), with 1,487 um of wire added over 44
 nets. Its changed paths' worst slacks are +6.935 ns setup at ss and +0.340
 ns hold at ff in the functional mode, +36.919 and +0.340 ns in shift mode
-(runs/records.rst 2.23). Excerpts of the sign-off runs are in
+(runs/records.rst 2.23 and 2.24). `.ci/run` passed on a clean clone of
+commit 92f9ee5 with an empty HOME (1,215 s), and `make ci-layout` on one of
+commit 7091160 (1,028 s); later commits change documents only. Excerpts of the sign-off runs are in
 runs/signoff_excerpts.txt.
 
 ### Release 1.3
