@@ -99,9 +99,48 @@ adc-views: $(ADC_FLOW)/final.gds $(ADC_FLOW)/7_eco.odb
 	cmp $(VIEWS_DIR)/$(TOP).lef $(ADC_VIEWS)/$(TOP).lef
 	@echo "LEF abstract of the ADC change equals the base's"
 
-adc-check: $(ADC_FLOW)/reports/7_eco_shift.summary.txt adc-equivalence
+adc-check: $(ADC_FLOW)/reports/7_eco_shift.summary.txt adc-equivalence adc-spares adc-spares-faults
 	STAGE=7_eco $(call layout,flow/audit.tcl,$(ADC_FLOW),$(SYNTH_NETLIST),$(ADC_FLOW)/logs/audit.log)
 	python3 scripts/check_flow.py $(ADC_FLOW) --stage 7_eco
+	$(MAKE) check-capture CAPTURE_FLOW=$(ADC_FLOW)
+
+# ============================================================================
+# Spare groups of the changed database
+# ============================================================================
+
+# The gates that the change used, from its report. The floorplan check's
+# spare items judge the routed database with these named, and give the
+# free inverting gates left round each cell as a figure.
+ADC_SPARE_DIR   := $(ADC_DIR)/spares
+adc_spare_gates  = awk '/^  capture_/ {print $$3}' $(ADC_FLOW)/reports/change.txt
+adc_spare_check  = python3 scripts/check_floorplan.py $(ADC_FLOW)/final.def --spares-only --changed
+
+.PHONY: adc-spares adc-spares-faults
+
+adc-spares: $(ADC_FLOW)/final.def
+	@mkdir -p $(ADC_SPARE_DIR)
+	gates=$$($(adc_spare_gates)); test $$(echo $$gates | wc -w) -eq 20 || \
+		{ echo 'ADC spares: the change report does not name 20 spare gates'; exit 1; }; \
+	status=0; $(adc_spare_check) --spare-gates "$$gates" > $(ADC_SPARE_DIR)/spares.txt || status=$$?; \
+	cat $(ADC_SPARE_DIR)/spares.txt; exit $$status
+
+# Each bad list of used gates must fail the group item: one used gate left
+# out, one free gate named as used, and a spare register named as a gate.
+# $(call adc_spare_fault,NAME,GATES EXPRESSION,PATTERN)
+define adc_spare_fault
+	@gates=$$($(adc_spare_gates)); \
+	if $(adc_spare_check) --spare-gates "$(2)" > $(ADC_SPARE_DIR)/$(1).txt 2>&1; then \
+		echo 'ADC spares: $(1): the check passed a bad list'; exit 1; fi; \
+	grep -E -e '$(3)' $(ADC_SPARE_DIR)/$(1).txt || \
+		{ cat $(ADC_SPARE_DIR)/$(1).txt; echo 'ADC spares: $(1): failed, but not with the expected message'; exit 1; }; \
+	echo 'ADC spares: $(1): the check failed, as it must'
+endef
+
+adc-spares-faults: $(ADC_FLOW)/final.def
+	@mkdir -p $(ADC_SPARE_DIR)
+	$(call adc_spare_fault,gate_left_out,$$(echo $$gates | cut -d' ' -f2-),^FAIL +spare_groups .*has an input off its group)
+	$(call adc_spare_fault,free_gate_named,$$gates spare_g60_inv_2_0,^FAIL +spare_groups .*spare_g60_inv_2_0 is named as used)
+	$(call adc_spare_fault,register_named,$$gates spare_g60_sdfrtp_1_0,^FAIL +spare_groups .*spare_g60_sdfrtp_1_0 is named as a used gate)
 
 # ============================================================================
 # Spare register on a scratch copy of the hand-off database

@@ -108,3 +108,5 @@ eco-views: $(ECO_FLOW)/final.gds $(ECO_FLOW)/7_eco.odb
 eco-check: $(ECO_FLOW)/reports/7_eco_shift.summary.txt eco-equivalence
 	STAGE=7_eco $(call layout,flow/audit.tcl,$(ECO_FLOW),$(SYNTH_NETLIST),$(ECO_FLOW)/logs/audit.log)
 	python3 scripts/check_flow.py $(ECO_FLOW) --stage 7_eco
+	$(MAKE) check-capture CAPTURE_FLOW=$(ECO_FLOW)
+	python3 scripts/check_floorplan.py $(ECO_FLOW)/final.def --spares-only

@@ -6,11 +6,16 @@
 
 Usage: check_floorplan.py PLACED_DEF [--settings flow/config.tcl]
                           [--pending signoff/pending] [--spare-used NAMES]
+                          [--spare-gates NAMES] [--spares-only] [--changed]
 
 Every finding is printed as PASS or FAIL, and the run ends with a count.
 A failure whose key (floorplan/NAME) stands in the pending list is printed
 as LISTED. The exit status is 1 when any other check fails or cannot run.
-Spare registers named with --spare-used count as working registers.
+Spare registers named with --spare-used count as working registers, and
+spare gates named with --spare-gates may leave their tie. With --changed the DEF is a
+change's database: its count of free inverting spares is printed as a
+FIGURE and not judged, since the bound holds for the base and a change uses
+gates up. --spares-only leaves out the floorplan and layer items.
 """
 
 import argparse
@@ -336,6 +341,7 @@ class Report:
         self.failed = 0
         self.listed = set(listed)
         self.known = 0
+        self.figures = 0
 
     def item(self, name, ok, detail):
         key = "floorplan/" + name
@@ -349,6 +355,10 @@ class Report:
             verdict = "FAIL"
             self.failed += 1
         print("%-6s %-22s %s" % (verdict, name, detail))
+
+    def figure(self, name, detail):
+        self.figures += 1
+        print("%-6s %-22s %s" % ("FIGURE", name, detail))
 
 
 def read_pending(path):
@@ -842,7 +852,7 @@ def check_scan(design, masters, settings, report, spares):
 # Spare groups
 # ============================================================================
 
-def read_spares(design, masters, settings, used):
+def read_spares(design, masters, settings, used, gates=()):
     """Spare cells by group, each with its pins and whether it is still free."""
     prefix = settings["spare_prefix"]
     member = re.compile(re.escape(prefix) + r"(g\d+)_")
@@ -878,7 +888,7 @@ def read_spares(design, masters, settings, used):
             elif direction == "OUTPUT" and comp["master"] != tie_master and net is not None:
                 opened = False
         cells[name] = {"group": group, "master": comp["master"], "tied": tied, "open": opened,
-                       "free": tied and opened and name not in used}
+                       "free": tied and opened and name not in used and name not in gates}
         groups[group].append(name)
 
     # The group's own tie cell drives both tie nets. A late change may tie
@@ -889,7 +899,8 @@ def read_spares(design, masters, settings, used):
         ties[group] = len(own) == 1 and all(
             (own[0], output) in tie_nets.get(prefix + group + suffix, [])
             for suffix, output in (("_lo", "LO"), ("_hi", "HI")))
-    return {"prefix": prefix, "cells": cells, "groups": groups, "loose": loose, "ties": ties, "used": set(used)}
+    return {"prefix": prefix, "cells": cells, "groups": groups, "loose": loose, "ties": ties, "used": set(used),
+            "gates": set(gates)}
 
 
 def spare_centres(design, masters, spares):
@@ -920,7 +931,7 @@ def logic_cells(design, masters, spares):
     return names, numpy.array(points, dtype=float).reshape(-1, 2)
 
 
-def check_spares(design, masters, settings, report, spares):
+def check_spares(design, masters, settings, report, spares, changed=False):
     components = design["components"]
     groups = spares["groups"]
     centres = spare_centres(design, masters, spares)
@@ -958,10 +969,14 @@ def check_spares(design, masters, settings, report, spares):
             squared = (part[:, None, 0] - targets[None, :, 0]) ** 2 + (part[:, None, 1] - targets[None, :, 1]) ** 2
             counts[start:start + chunk] = (squared <= SPARE_INVERTER_RADIUS ** 2).sum(axis=1)
         fewest = int(counts.argmin())
-        report.item("spare_inverters", counts[fewest] >= SPARE_INVERTER_COUNT,
-                    "%d free inverting spares, %d cells with fewer than %d within %.0f um, fewest %d at %s"
-                    % (len(gates), (counts < SPARE_INVERTER_COUNT).sum(), SPARE_INVERTER_COUNT,
-                       SPARE_INVERTER_RADIUS, counts[fewest], names[fewest]))
+        detail = ("%d free inverting spares, %d cells with fewer than %d within %.0f um, fewest %d at %s"
+                  % (len(gates), (counts < SPARE_INVERTER_COUNT).sum(), SPARE_INVERTER_COUNT,
+                     SPARE_INVERTER_RADIUS, counts[fewest], names[fewest]))
+        if changed:
+            report.figure("spare_inverters", detail + " (not judged on a change's database: the bound "
+                          "holds for the base, and a change uses gates up)")
+        else:
+            report.item("spare_inverters", counts[fewest] >= SPARE_INVERTER_COUNT, detail)
     else:
         report.item("spare_inverters", False, "%d free inverting spares, %d cells" % (len(gates), len(names)))
 
@@ -990,6 +1005,10 @@ def check_spares(design, masters, settings, report, spares):
         blocked.append(("%s pin strip" % label, strip))
 
     faults = ["%s belongs to no group" % name for name in sorted(spares["loose"])]
+    used = spares["used"] | spares["gates"]
+    faults += ["%s is named as a used gate, but is no spare gate of the design" % name
+               for name in sorted(spares["gates"]) if name not in spares["cells"]
+               or "sdf" in spares["cells"][name]["master"]]
     for group in sorted(groups, key=lambda name: int(name[1:])):
         names_in = groups[group]
         held = defaultdict(int)
@@ -1005,10 +1024,12 @@ def check_spares(design, masters, settings, report, spares):
         for name in sorted(names_in):
             cell = spares["cells"][name]
             comp = components[name]
-            if name not in spares["used"] and not cell["tied"]:
+            if name not in used and not cell["tied"]:
                 faults.append("%s has an input off its group's tie nets" % name)
-            if name not in spares["used"] and not cell["open"]:
+            if name not in used and not cell["open"]:
                 faults.append("%s drives a net" % name)
+            if name in used and cell["tied"] and cell["open"]:
+                faults.append("%s is named as used, but is still on its tie" % name)
             if comp["status"] != "FIXED":
                 faults.append("%s is %s, not fixed" % (name, comp["status"].lower()))
             if comp["placed"]:
@@ -1033,6 +1054,9 @@ def main():
     parser.add_argument("--settings", default="flow/config.tcl")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spare-used", default="", help="spare registers that a change has put to work")
+    parser.add_argument("--spare-gates", default="", help="spare gates that a change has put to work")
+    parser.add_argument("--spares-only", action="store_true", help="judge the scan and spare items alone")
+    parser.add_argument("--changed", action="store_true", help="the DEF is a change's database")
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
@@ -1043,21 +1067,24 @@ def main():
                  for name in (settings["bank_master"], settings["psdu_master"])]
         masters = read_lef(lefs)
         design = read_def(args.def_file)
-        placed = check_floorplan(design, masters, settings, report)
-        if placed is None:
-            report.item("floorplan_read", False, "macros missing, so the rest cannot be judged")
-        else:
-            keep, blocked = placed
-            check_utilization(design, masters, settings, report, keep, blocked)
-            check_pins(design, settings, report, keep)
-        check_layers(design, settings, report)
-        spares = read_spares(design, masters, settings, args.spare_used.split())
+        if not args.spares_only:
+            placed = check_floorplan(design, masters, settings, report)
+            if placed is None:
+                report.item("floorplan_read", False, "macros missing, so the rest cannot be judged")
+            else:
+                keep, blocked = placed
+                check_utilization(design, masters, settings, report, keep, blocked)
+                check_pins(design, settings, report, keep)
+            check_layers(design, settings, report)
+        spares = read_spares(design, masters, settings, args.spare_used.split(), args.spare_gates.split())
         check_scan(design, masters, settings, report, spares)
-        check_spares(design, masters, settings, report, spares)
+        check_spares(design, masters, settings, report, spares, args.changed)
     except Exception as error:  # a check that cannot run fails
         report.item("check_ran", False, "%s: %s" % (type(error).__name__, error))
 
-    print("%d passed, %d failed, %d listed as open" % (report.passed, report.failed, report.known))
+    print("%d passed, %d failed, %d listed as open, %d %s not judged"
+          % (report.passed, report.failed, report.known, report.figures,
+             "figure" if report.figures == 1 else "figures"))
     return 1 if report.failed or report.passed == 0 else 0
 
 
