@@ -206,6 +206,12 @@ include eco.mk
 
 include adc.mk
 
+# ============================================================================
+# Scan capture timing
+# ============================================================================
+
+include capture.mk
+
 .PHONY: views
 
 views: $(VIEWS_DONE)
@@ -288,9 +294,10 @@ tool-versions:
 
 # Every target runs, also after a failure, and the run fails if any did.
 # The bench checks and the layout share no file, so they run side by side.
-OWN_CHECKS := check-floorplan check-flow check-clock scan-chains scan-shift \
+OWN_CHECKS := check-floorplan check-flow check-capture check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
-LAYOUT_CI  := synth route gds early $(OWN_CHECKS) spare-check-faults eco eco-check adc adc-check
+LAYOUT_CI  := synth route gds early $(OWN_CHECKS) check-capture-faults spare-check-faults eco eco-check \
+	adc adc-check
 
 .PHONY: ci ci-function ci-layout signoff
 
