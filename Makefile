@@ -21,6 +21,7 @@ include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 include tests/spares/spares.mk
+include tests/adc_faults/adc_faults.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
@@ -297,7 +298,7 @@ tool-versions:
 OWN_CHECKS := check-floorplan check-flow check-capture check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
 LAYOUT_CI  := synth route gds early $(OWN_CHECKS) check-capture-faults spare-check-faults eco eco-check \
-	adc adc-check
+	adc adc-check adc-check-faults
 
 .PHONY: ci ci-function ci-layout signoff
 
