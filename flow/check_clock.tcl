@@ -69,7 +69,8 @@ set faults {}
 # A spare register stays off the tree and the chains until a change uses it:
 # CLK, SCD and SCE on its group's low tie net and Q open. SPARE_USED names
 # the spare registers that a change has put to work, and these count as
-# working registers.
+# working registers. They are judged after the leaves of the gates, which
+# their clock rule needs.
 set spare_used {}
 if {[info exists ::env(SPARE_USED)]} {
     set spare_used [regexp -all -inline {\S+} $::env(SPARE_USED)]
@@ -265,7 +266,6 @@ foreach cell [all_registers -cells] {
     set inst [$block findInst $name]
     if {$name in $spare_used} {
         lappend used_spares $name
-        lappend faults {*}[used_spare_faults $inst]
         continue
     }
     dict set free_spares $name 1
@@ -378,6 +378,113 @@ foreach name [array names region] {
 }
 set leaves(all) [array size sink]
 set gated_share [expr {$flop_count > 0 ? double($gated_flops) / $flop_count : 0.0}]
+
+# ============================================================================
+# Used spare registers
+# ============================================================================
+
+# A used spare register must share its leaf with working registers of its
+# clock, and on clk_core that leaf must hang from the regional gate of the
+# nearest gated register. Spare registers are never taken as neighbours,
+# so that two used spares cannot make a private branch together.
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Nearest working flop to a spare among register clock pins, by cell
+# centre: {PIN_NAME INSTANCE DISTANCE_UM}, or an empty list
+proc nearest_register {spare pins} {
+    lassign [centre $spare] spare_x spare_y
+    set best {}
+    set best_distance 1e18
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {[string match ${::spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] in $::sram_masters} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
+        if {$distance < $best_distance} {
+            set best [list [get_full_name $pin] $inst]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    return [list {*}$best [expr {$best_distance / [$::block getDbUnitsPerMicron]}]]
+}
+
+# Working registers of a clock whose clock pins are on a net
+proc leaf_registers {net clock} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[string match ${::spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] in $::sram_masters} {
+            continue
+        }
+        set sta_pin [get_pins -quiet [$inst getName]/$pin]
+        if {$sta_pin ne "" && [get_property $sta_pin is_register_clock] && $clock in [pin_clocks $inst $pin]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc gate_name {group} {
+    return [expr {[dict exists $::regional_gates $group] ? [dict get $::regional_gates $group] : "no regional gate"}]
+}
+
+proc used_spare_leaf_faults {inst clock} {
+    set name [$inst getName]
+    if {$clock eq "clk_core"} {
+        set pins {}
+        foreach sink_name [array names ::region] {
+            if {$::region($sink_name) ne "ungated" && !$::is_macro($sink_name)} {
+                lappend pins $::sink($sink_name)
+            }
+        }
+        set kind "gated register"
+    } else {
+        set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+        set kind "$clock register"
+    }
+    set nearest [nearest_register $inst $pins]
+    if {[llength $nearest] == 0} {
+        return [list "used spare register $name on $clock finds no working $kind to join"]
+    }
+    lassign $nearest neighbour_pin neighbour distance
+    set neighbour_text [format "%s (%.1f um)" [$neighbour getName] $distance]
+
+    set found {}
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[llength [leaf_registers $leaf $clock]] == 0} {
+        lappend found "used spare register $name on $clock has CLK on [net_name $leaf], which clocks no working\
+                       register, not on a leaf such as [net_name [[$neighbour findITerm CLK] getNet]] of $neighbour_text"
+    }
+    if {$clock eq "clk_core"} {
+        set spare_pin [get_full_name [get_pins $name/CLK]]
+        set group [expr {[info exists ::region($spare_pin)] ? $::region($spare_pin) : "ungated"}]
+        set expected $::region($neighbour_pin)
+        if {$group ne $expected} {
+            lappend found "used spare register $name is behind [gate_name $group], not behind\
+                           [gate_name $expected] of its nearest gated register $neighbour_text"
+        }
+    }
+    return $found
+}
+
+foreach name $used_spares {
+    set inst   [$block findInst $name]
+    set clocks [pin_clocks $inst CLK]
+    lappend faults {*}[used_spare_faults $inst]
+    if {[llength $clocks] == 1 && [lindex $clocks 0] in $known_roots} {
+        lappend faults {*}[used_spare_leaf_faults $inst [lindex $clocks 0]]
+    }
+}
 
 # ============================================================================
 # Arrivals at both corners
@@ -587,6 +694,9 @@ lappend lines "Spare registers: $sound_spares free of [dict size $free_spares], 
 lappend lines "register stays off the tree and the chains until a change uses it, with CLK, SCD"
 lappend lines "and SCE on its group's tie net and Q open."
 lappend lines "Used spare registers (SPARE_USED): [expr {[llength $used_spares] ? [join $used_spares] : {none}}]."
+lappend lines "A used spare register must join a leaf of working registers of its clock, on"
+lappend lines "clk_core one behind the regional gate of its nearest gated register, so that it"
+lappend lines "keeps the insertion and skew of its neighbours and stays in their gate's enable."
 lappend lines ""
 lappend lines [format "%-12s %-7s %9s %9s  %s" Check Corner Value Limit Result]
 foreach check $checks result $results {

@@ -38,7 +38,8 @@ proc driver {net} {
 }
 
 # A clk_core leaf behind a regional gate: the flop's clock net is driven
-# by a tree buffer or inverter, and a gate lies on the way to the port
+# by a tree buffer or inverter, and a gate lies on the way to the port.
+# The delay cells that pad the faster gates' trees count as tree cells.
 proc gated_leaf {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set inst [driver $net]
@@ -49,7 +50,7 @@ proc gated_leaf {net} {
         if {$master eq $::gate_master} {
             return 1
         }
-        if {![regexp {__clk(buf|inv)_[0-9]+$} $master]} {
+        if {![regexp {__clk(buf|inv|dlybuf4s[0-9]+)_[0-9]+$} $master]} {
             return 0
         }
         set net [[$inst findITerm A] getNet]

@@ -17,11 +17,11 @@ SPARE_NETLIST    ?= $(SCAN_SHIFT_NETLIST)
 SPARE_CLOCK_STAGE ?= 4_cts
 SPARE_CLOCK_DB    ?= $(FLOW_DIR)/$(SPARE_CLOCK_STAGE).odb
 
-SPARE_FAULT_TARGETS := spare-fault-clock-joined spare-fault-clock-renamed \
+SPARE_FAULT_TARGETS := spare-fault-clock-joined spare-fault-clock-renamed spare-fault-clock-gate \
 	spare-fault-floorplan-group spare-fault-floorplan-enable spare-fault-floorplan-renamed \
 	spare-fault-chain-stitched spare-fault-chain-renamed
 
-.PHONY: spare-check-faults spare-check-used $(SPARE_FAULT_TARGETS)
+.PHONY: spare-check-faults spare-check-used spare-check-leaf $(SPARE_FAULT_TARGETS)
 
 # $(call spare_input,FILE)
 define spare_input
@@ -84,6 +84,24 @@ spare-fault-clock-renamed:
 	$(call spare_expect,clock_renamed,$(call spare_clock_check,clock_renamed,$(SPARE_USED)),\
 		$(SPARE_FAULT_DIR)/clock_renamed/reports/$(SPARE_CLOCK_STAGE)_clock.txt,\
 		^FAULT spare register $(SPARE_RENAMED) is not in SPARE_USED: clocked by)
+
+# The spare is fully joined, but on the leaf of a register behind another
+# regional gate than its nearest gated register's. Group 52's register
+# stands 5.6 um from a register of the configuration gate and 18.1 um from
+# one of the north correlator's, the mistake that the spare-register
+# procedure once made.
+SPARE_GATE_REGISTER ?= spare_g52_sdfrtp_1_0
+
+spare-fault-clock-gate spare-check-leaf: SPARE_REGISTER = $(SPARE_GATE_REGISTER)
+
+spare-fault-clock-gate:
+	$(call spare_input,$(SPARE_CLOCK_DB))
+	$(call spare_folder,clock_gate)
+	$(call spare_database,clock_gate,gate)
+	@grep '^Spare fault' $(SPARE_FAULT_DIR)/clock_gate/edit.log
+	$(call spare_expect,clock_gate,$(call spare_clock_check,clock_gate,$(SPARE_USED) $(SPARE_REGISTER)),\
+		$(SPARE_FAULT_DIR)/clock_gate/reports/$(SPARE_CLOCK_STAGE)_clock.txt,\
+		^FAULT used spare register $(SPARE_REGISTER) is behind u_gate_[a-z_]+\.u_cell. not behind u_gate_)
 
 # ============================================================================
 # Floorplan check
@@ -179,3 +197,14 @@ spare-check-used:
 		> $(SPARE_FAULT_DIR)/used/trace.log || { tail -20 $(SPARE_FAULT_DIR)/used/trace.log; exit 1; }
 	@grep -E '^(Spare|Used) |^SCAN CHAINS' $(SPARE_FAULT_DIR)/used/trace.log
 	@echo 'spare use: every check passed the used spare register'
+
+# The same join as spare-fault-clock-gate, on the leaf of the nearest gated
+# register, must pass the clock check
+spare-check-leaf:
+	$(call spare_input,$(SPARE_CLOCK_DB))
+	$(call spare_folder,leaf)
+	$(call spare_database,leaf,leaf)
+	@grep '^Spare use' $(SPARE_FAULT_DIR)/leaf/edit.log
+	$(call spare_clock_check,leaf,$(SPARE_USED) $(SPARE_REGISTER))
+	@grep -E '^(Spare|Used) |^Result' $(SPARE_FAULT_DIR)/leaf/reports/$(SPARE_CLOCK_STAGE)_clock.txt
+	@echo 'spare use: the clock check passed the spare register on its nearest leaf'
