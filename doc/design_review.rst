@@ -188,10 +188,11 @@ M1    Each group's sdfrtp_1 has its clock and scan  high     Every spare instanc
 M2    A fix that needs a register bit joins a       medium   Such a change lists the register under the    make spare-register-run on
       spare's clock pin to a clk_core leaf, which            frozen check's exceptions, joins it to the    a copy of the hand-off
       changes the tree's sinks, so the change's              nearest leaf of its region's gate and the     database, then the clock
-      frozen check fails; left off the chains, the           nearest chain of its domain in metal, and the and chain checks (no
-      chain check fails; a dont-touch spare                  clock check judges the tree again; spare      release)
-      register stops the tree builder                        registers are fixed, not dont-touch (plan
-                                                             14.4)
+      frozen check fails; left off the chains, the           nearest chain of its domain in metal, and the and chain checks (run 86,
+      chain check fails; a dont-touch spare                  clock check judges the tree again and wants   no release); the clock
+      register stops the tree builder                        the gate of the nearest gated register;       check's gate rule fails
+                                                             spare registers are fixed, not dont-touch     a join to another gate
+                                                             (plan 14.4)                                   (spare-fault-clock-gate)
 M3    The groups take about 0.55% of the free core, low      Figure corrected; as built, 116 groups take   floorplan check of run 77
       not 0.45%, and utilization moves to about              0.71% and the placed core reads 57.7% (plan   (utilization)
       57.6%                                                  14.1); the utilization row of the pending

@@ -1036,7 +1036,11 @@ item, and the chain and shift checks count spare registers apart from
 working registers, expect each to have no clock, no chain and a tied scan
 enable, and fail on a spare that breaks this. A change that uses a spare
 register names it to these checks as used, and they then judge it as a
-working register.
+working register, which on ``clk_core`` must hang from the gate of its
+nearest gated register. The floorplan check's group items also judge each
+change's routed database, with the gates that the change used named. The
+count of free inverting gates round each cell is then a figure, since a
+change uses gates up.
 
 14.4 Changes in the metal layers
 --------------------------------
@@ -1184,3 +1188,10 @@ chain shifts in 1,132 cycles. Each chain end reaches ``scan_out`` through an
 and2 gate with ``test_mode``, so ``scan_out`` is 0 in the functional mode.
 In shift mode every clock mux selects ``clk_scan`` and every regional gate
 is open through its test enable.
+
+In a capture cycle the muxes still select ``clk_scan`` while ``scan_en`` is
+0, so the crossings between the three domains become paths of one clock
+and the regional gates follow their enables. The sign-off modes are the
+functional and shift modes. The project's capture check times this cycle
+at 40 ns on the routed database at ss and ff, and release 1.4 meets it with
++0.102 ns of hold (the Danburite-RXB integration datasheet, section 8).

@@ -188,6 +188,9 @@ Run   Change                           Stage   Setup          Hold           Ove
 85    one spare register joined to a   change  n/a            n/a            n/a                0     1,199,443
       clock leaf and chain on a copy
       of run 84 (e)
+86    as 85, the procedure's walk to   change  n/a            n/a            n/a                0     1,199,443
+      the gate through delay cells
+      too (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -233,7 +236,11 @@ placed setup read -0.356 ns.
 added, removed or moved (record 2.23). Run 71 stopped on two antenna nets;
 runs 73, 75, 80 and 85 were not timed by the stage report, and records
 2.23 and 2.24 give the changed paths' slack of runs 74, 79 and 84. The changes were also
-made on run 76, where the equivalence job refused a cell left with no load. Run 70 was built twice, since its
+made on run 76, where the equivalence job refused a cell left with no load.
+Runs 80 and 85 joined the spare register to a gated leaf that was not the
+nearest gated register's, which the clock check's later rule rejects
+(record 2.25). Run 75 used the same procedure and was not judged again. Run
+86 joins the nearest. Run 70 was built twice, since its
 stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.
 

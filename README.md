@@ -46,10 +46,12 @@ The test command is
 which `.ci/run` calls on a clean checkout. It runs the sign-off bench,
 mutants and coverage beside synthesis, the layout flow from floorplan to the
 routed repair, the GDS merge, the early sign-off on the placed design, the
-project's own floorplan, flow, clock, scan-chain, scan-shift and reset
-checks, the spare checks' failure runs (`make spare-check-faults`), the
-equivalence check of the final netlist against the RTL, and both late
-changes with their own checks.
+project's own floorplan, flow, scan-capture, clock, scan-chain, scan-shift
+and reset checks, the failure runs of the capture and spare checks (`make
+check-capture-faults`, `make spare-check-faults`), the equivalence check of
+the final netlist against the RTL, and both late changes with their own
+checks, the ADC change's stop conditions on bad inputs among them (`make
+adc-check-faults`).
 `make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
 netlists, SPEF, integration SDCs), `make duty` the enable duties of the
 workload, and `make signoff` rebuilds everything, makes the views, runs the
@@ -137,6 +139,28 @@ Closed in release 1.4:
 - The spare-register procedure of the integration datasheet (review M2),
   shown on a scratch copy of the hand-off database (run 85).
 
+Closed after release 1.4, from commit 6490399 on, in the own checks and
+the spare-register procedure alone, with no layout changed (records 2.25):
+
+- Scan capture timing: `make check-capture` times a capture cycle at 40 ns
+  on the base and both changes, setup +5.236 ns at ss, hold +0.102 ns at ff
+  (integration datasheet section 8). Sign-off still times the functional
+  and shift modes only.
+- The clock check wants a used spare register on a leaf of working
+  registers of its clock, and on `clk_core` behind its nearest gated
+  register's gate. That rule found that the spare-register procedure of
+  runs 80 and 85 had joined group 52's register to a north-correlator leaf
+  18.1 um away, where a configuration-gate register stood 5.6 um away: its
+  walk to the gate stopped at the tree's delay cells. The procedure now
+  walks through them, and run 86 joins the nearest leaf with the clock
+  bounds and chains met.
+- The floorplan check's spare items judge both changes' routed databases.
+  After the ADC change 908 free inverting gates remain, and 407 cells of
+  the ingress corner have fewer than eight within 150 um (fewest two),
+  given as a figure.
+- Each stop condition of the ADC change was seen to fail on a bad input
+  (`make adc-check-faults`, ten cases).
+
 Open, each listed in signoff/pending with its figure and cause:
 
 - Utilization of the core 57.7% against 56% within a point. At the die
@@ -150,18 +174,17 @@ Open, each listed in signoff/pending with its figure and cause:
   not found. Release 1.3's shift-model arc of host_in_valid, 35 ps
   pessimistic, now agrees.
 - Three mutants survive, each shown unobservable at the ports
-  (doc/verification.rst section 3). No capture-mode constraints exist; only
-  the scan shift is timed. With the STS key write-only, a fault in a key
-  register shows only through an STS reception (doc/verification.rst 1.14).
+  (doc/verification.rst section 3). Sign-off times no capture mode; the
+  own capture check stands in. With the STS key write-only, a fault in a
+  key register shows only through an STS reception (doc/verification.rst
+  1.14).
 - Weaknesses that probes found: the bench notices a wrong idle level at the
   ADC pins only in its `agc` test, and a wrong level during reset in none
-  of the five tests that were run on it; the own checks take a used spare
-  register's clock from any of the three domains, not from the leaf of its
-  own region's gate; the floorplan check's group item runs on the placed
-  base only, so it does not judge a changed database; the stop conditions
-  of flow/eco_adc.tcl (too few free spares, a scan pin behind a buffer, a
-  moved or added cell) were not seen to fail on a bad input, while those of
-  flow/eco_change.tcl (antenna nets) were.
+  of the five tests that were run on it. The ADC change's router-violation
+  case plants a line in the router's report rather than a real violation.
+  Run 75's spare-register join, made by the old procedure, was not judged
+  again. The clock check takes the nearest gated register by cell centre,
+  and an exact tie in distance is broken in no set order.
 
 ## Releases
 
