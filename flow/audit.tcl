@@ -31,6 +31,25 @@ foreach net [$block getNets] {
 }
 note unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]
 
+# An input pin reaches its first cell within 100 um, about 20 fF of wire,
+# so that the top drives a small pin and the timing model, which lumps the
+# wire into the pin, keeps to the flat timing. Repair can replace a port
+# buffer by one far away and leave the wire on the pin.
+set port_wire_limit 100.0
+set long_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+    if {$length > $port_wire_limit} {
+        lappend long_ports [format "%s %.0f um" [$bterm getName] $length]
+    }
+}
+note long_input_port_nets [llength $long_ports] [lrange $long_ports 0 9]
+
 # ============================================================================
 # Supplies
 # ============================================================================

@@ -7,10 +7,11 @@
 Usage: check_flow.py FLOW_DIR [--stage 7_eco] [--pending signoff/pending]
 
 The rules: no unconstrained endpoint, no constraint that matches nothing, no
-illegal macro, no unconnected supply pin, no unrouted net, no cell and net
-of one name, no router DRC violation, and no negative setup or hold slack in either mode. A failure
-whose key (flow/NAME) stands in the pending list is printed as LISTED. The
-exit status is 1 when any other rule fails or cannot be judged.
+input port net over 100 um, no illegal macro, no unconnected supply pin, no
+unrouted net, no cell and net of one name, no router DRC violation, and no
+negative setup or hold slack in either mode. A failure whose key
+(flow/NAME) stands in the pending list is printed as LISTED. The exit
+status is 1 when any other rule fails or cannot be judged.
 """
 
 import argparse
@@ -115,7 +116,8 @@ def check_audit(flow_dir, stage, report):
         if len(words) < 2 or not words[1].isdigit():
             raise RuntimeError("audit line not understood: %r" % line)
         found[words[0]] = (int(words[1]), words[2] if len(words) > 2 else "")
-    for item in ("unrouted_nets", "unconnected_supply_pins", "illegal_macros", "name_clashes"):
+    for item in ("unrouted_nets", "long_input_port_nets", "unconnected_supply_pins", "illegal_macros",
+                 "name_clashes"):
         if item not in found:
             raise RuntimeError("audit has no %s line" % item)
         count, detail = found[item]
