@@ -167,12 +167,16 @@ Open, each listed in signoff/pending with its figure and cause:
   area goal the macros with their halos and the keep-out leave 2.08 mm2,
   the placed scan netlist holds 1.18 mm2, and the spare groups add 0.71
   points. The die area goal rules.
-- Both slow-corner timing models read one hold arc (host_in_data[5]) 20.5
+- Both slow-corner timing models read one hold arc (host_in_data[5]) 20.6
   ps (functional) and 20.9 ps (shift) more optimistic than the flat block,
   against the views check's 20 ps tolerance, with 1.9 and 1.8 ns of hold
-  slack. The fast models, where hold binds, agree within 7 ps. The cause is
-  not found. Release 1.3's shift-model arc of host_in_valid, 35 ps
-  pessimistic, now agrees.
+  slack. The fast models, where hold binds, agree within 7 ps. The cause,
+  found after the release: placement repair replaced that pin's port
+  buffer by a buffer 294 um inside, so 379 um of wire (82 fF, against about
+  3 fF on its neighbours) hang on the pin, which the model lumps into the
+  pin's capacitance. The flow audit now bounds every input pin's net at
+  100 um and lists this one (`flow/long_input_port_nets`). A fix reopens
+  the base layers.
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). Sign-off times no capture mode; the
   own capture check stands in. With the STS key write-only, a fault in a
