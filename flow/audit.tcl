@@ -33,8 +33,9 @@ note unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]
 
 # An input pin reaches its first cell within 100 um, about 20 fF of wire,
 # so that the top drives a small pin and the timing model, which lumps the
-# wire into the pin, keeps to the flat timing. Repair can replace a port
-# buffer by one far away and leave the wire on the pin.
+# wire into the pin, keeps to the flat timing. A buffer that placement put
+# on a port net ahead of the port buffers passes for the port's buffer
+# however far from the pin it stands.
 set port_wire_limit 100.0
 set long_ports {}
 foreach bterm [$block getBTerms] {

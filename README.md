@@ -171,9 +171,10 @@ Open, each listed in signoff/pending with its figure and cause:
   ps (functional) and 20.9 ps (shift) more optimistic than the flat block,
   against the views check's 20 ps tolerance, with 1.9 and 1.8 ns of hold
   slack. The fast models, where hold binds, agree within 7 ps. The cause,
-  found after the release: placement repair replaced that pin's port
-  buffer by a buffer 294 um inside, so 379 um of wire (82 fF, against about
-  3 fF on its neighbours) hang on the pin, which the model lumps into the
+  found after the release: the timing-driven placement put a buffer 294 um
+  inside on that pin's net before the port buffers were added, and the
+  port buffer steps took it for the pin's buffer, so 379 um of wire (82 fF,
+  against about 3 fF on its neighbours) hang on the pin, which the model lumps into the
   pin's capacitance. The flow audit now bounds every input pin's net at
   100 um and lists this one (`flow/long_input_port_nets`). A fix reopens
   the base layers.
