@@ -161,6 +161,11 @@ the spare-register procedure alone, with no layout changed (records 2.25):
 - Each stop condition of the ADC change was seen to fail on a bad input
   (`make adc-check-faults`, ten cases).
 
+`.ci/run` passed on a clean clone of commit 3eb4b5d (1,689 s) and of commit
+a6cc457, which adds the audit's port-net item (1,732 s), both with an empty
+HOME. Later commits change documents, a comment and the pending list's
+wording only.
+
 Open, each listed in signoff/pending with its figure and cause:
 
 - Utilization of the core 57.7% against 56% within a point. At the die
