@@ -24,7 +24,7 @@ include tests/spares/spares.mk
 include tests/adc_faults/adc_faults.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
-	check-clock check-flow early bench mutants coverage cases duty tool-versions FORCE
+	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown FORCE
 
 all: gds
 
@@ -67,6 +67,25 @@ $(STAMPS)/eco.sum: flow/eco.tcl $(FLOW_BASE) $(FLOW_DIR)/6_route.odb FORCE
 
 $(STAMPS)/%_timing.sum: flow/report.tcl $(FLOW_BASE) $(SHIFT_SDC) $(FLOW_DIR)/%.odb FORCE
 	$(content_stamp)
+
+# Workload power by group, unit and region, and cell area by kind, from the
+# power folder of a sign-off run on the routed base (POWER_RUN)
+POWER_RUN ?= build/signoff/power
+POWER_DIR := build/power
+
+power-run:
+	signoff run $(SIGNOFF) -j 4 --only power --out $(POWER_RUN)
+
+power-breakdown: $(FLOW_DIR)/7_eco.odb flow/power_split.tcl scripts/power_breakdown.py
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "no power table in $(POWER_RUN): make power-run"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	POWER_DB=$(FLOW_DIR)/7_eco.odb POWER_SPEF=$(POWER_RUN)/parasitics/tt_025C_1v80.spef \
+		POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_OUT=$(POWER_DIR) \
+		$(call layout,flow/power_split.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(POWER_DIR)/power_split.log)
+	@grep -E '^(TOTAL_MW|REGISTERS|CLOCK_CELLS)' $(POWER_DIR)/power_split.log
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --split $(POWER_DIR) \
+		--activity $(POWER_RUN)/activity/activity.tcl --placed-def $(FLOW_DIR)/3_place.def \
+		--limits signoff/$(TOP).limits.toml --out $(POWER_DIR)/breakdown.txt
 
 # ============================================================================
 # Synthesis
