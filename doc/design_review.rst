@@ -25,8 +25,8 @@ record 2.16), so its faults are closed by that decision, and the table says
 which of them also bear on the turned array that the block keeps. A sixth
 review read the one-page plan of the second floorplan, with the macros on
 the die's edges (plan 13.4), as first written (E1 to E4). A seventh review
-read section 12 of the architecture plan, on spare groups and metal-only
-changes, against the requirements and the project as built at release 1.3,
+read the plan for spare groups and metal-only changes (now plan section
+14), against the requirements and the project as built at release 1.3,
 before the groups were built (M1 to M3).
 Each fault below names the fix in the Danburite-RXB design plan and the
 testbench run or flow run that covers it. The runs are those of the

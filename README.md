@@ -344,5 +344,5 @@ judged by a sign-off configuration of its own. Release 1.2's change makes
 the STS key registers write-only (review G8, eco/). Release 1.4's ADC
 change takes the ADC's samples in offset binary, as the ADC delivers them,
 by inverting bit 5 of each of the 20 samples between the capture registers
-and the FIFO (architecture plan section 12, adc/), so that everything
+and the FIFO (plan 14.4, adc/), so that everything
 behind the FIFO sees two's complement as before.
