@@ -964,8 +964,8 @@ Cell                       Count Use                             Inputs
 ========================== ===== =============================== ===================================
 
 The spare register therefore has no clock, stands on no chain and has its
-scan enable tied. Its reset is released, as section 12 of the architecture
-plan gives, so it holds whatever state it powered up in.
+scan enable tied. Its reset is released, so it holds whatever state it
+powered up in.
 
 14.1 Shape, grid and count
 --------------------------
@@ -998,8 +998,7 @@ Farthest placed cell from a group centre     106.6 um
 Fewest free inverting gates within 150 um    8
 ============================================ ============
 
-Section 12 of the architecture plan expects about 90 groups and 0.55% of
-the free core. Grid points inside the macro rows' halos, the keep-out and
+About 90 groups and 0.55% of the free core were first expected. Grid points inside the macro rows' halos, the keep-out and
 the pin strips fall away, and the groups added along those edges and in
 the ingress corner bring every cell within the reach. The floorplan check
 bounds the distance from every placed cell to its nearest group centre at
@@ -1195,3 +1194,91 @@ and the regional gates follow their enables. The sign-off modes are the
 functional and shift modes. The project's capture check times this cycle
 at 40 ns on the routed database at ss and ff, and release 1.4 meets it with
 +0.102 ns of hold (the Danburite-RXB integration datasheet, section 8).
+
+18 Area and power recovery
+==========================
+
+Release 1.4's base (layout run 82) places 1,199,443 um2 of cells, 57.7% of
+the free core, and its workload draws 203.8 mW. Records 2.26 splits both.
+The changes below were chosen from that split. Each was weighed by what it
+recovers and by what it costs the clock, timing and test targets.
+
+18.1 SRAM port clock gates
+--------------------------
+
+The 22 SRAM clock pins draw 42.05 mW, 1.91 mW each, whether or not their
+port is selected. The workload selects a bank's write port in 12.9% of its
+cycles, its read port in 36.8% and the PSDU buffer's ports in 0.2%. Each
+port therefore gets a clock gate of its own (``sdlclkp_4``, ``u_gate_write``
+and ``u_gate_read`` inside each SRAM wrapper) whose enable is the port's
+select of the same cycle, the signal that drives its ``csb`` pin. The port
+is then clocked exactly in the cycles in which it is selected.
+
+The macro registers its select on the rising edge. With a stopped clock it
+would keep a write select from the last write and its model would flag a
+read of that address on the other port as a collision. The write port's
+gate is therefore also open in the cycle after each write, from a register
+(``write_last``) that follows the write enable. Both gates are open through
+reset, so the macro leaves reset deselected just as with a free clock. Read
+data stays on ``dout`` while the clock is stopped. The design samples it in
+the cycle after the read, as before.
+
+The recovery is about 32 mW: 16.6 mW on the write ports, 12.1 mW on the
+read ports and 3.8 mW on the PSDU buffer, less the gates' own power of under
+0.5 mW. A bank's enables pass the select of its bank slice from registers
+of the accumulator and the correlator, and the PSDU buffer's come from
+registers of the PSDU writer and the report builder. Each gate is placed
+beside its clock pin, so the path to the gate's enable pin has the budget of
+the path to ``csb`` less the gate's own delay. The
+SRAM root keeps its own tree, now ending at the 22 gates. Each gate adds
+its delay (about 0.3 ns at ss) to its SRAM pin alone, and the SRAM pins were
+the earliest sinks of the tree (3.873 ns against 4.305 ns in run 69), so
+insertion and skew are not expected to grow. Hold into the SRAM pins is
+repaired as before, with the later clock at the pin. ``scan_en`` holds every
+port gate open in shift mode, as it does the regional gates, so the macros
+see the same edges in test as before. The 22 new registers hang on the SRAM
+root, and the share of ``clk_core`` flops behind a regional gate falls by
+about 0.1 point.
+
+18.2 Clock gates inferred by synthesis
+--------------------------------------
+
+Synthesis maps 6,190 registers with an enable to ``edfxtp_1``, which the
+scan swap turns into ``sedfxtp_1`` (36.3 um2) against ``sdfxtp_1`` (26.3
+um2) for a flop without the enable. Their feedback muxes take 61,959 um2,
+5.2% of the placed area and more than the 36,000 um2 that separate the core
+from 56%. Synthesis now turns enables shared by several registers into
+clock gates with a test enable (``sdlclkp``), under the regional gates.
+Each inferred gate drives its registers directly, with no tree behind it,
+so a gate holds at most a leaf cluster's worth of registers, and it takes
+the place of a leaf driver rather than adding a level. The tree builder
+treats the gate's clock pin as a sink, so each gate adds its own delay to
+its registers, which the skew bound (0.6 ns) must absorb. Every inferred
+gate's test enable is joined to ``scan_en`` in the layout's scan swap, so
+the chains shift through them. The equivalence check takes the synthesis
+hints for the gates. The clock check counts a register behind an inferred
+gate under a regional gate as behind that regional gate.
+
+The recovery is about 10 um2 for each gated register, less the gates, and
+the clock pins of idle registers stop toggling. Registers behind the
+accumulator's gate (93% duty) gain little power. Those of the correlator,
+decoder and ingress gain most, since their register clock pins and leaf
+wire draw 36 mW.
+
+18.3 Input pin buffers
+----------------------
+
+Every input pin gets a port buffer of the flow's own at its edge, whatever
+cells placement put on its net before. This takes up the pin net of
+host_in_data[5] (379 um in run 82, records 2.25). It costs one ``buf_4``
+for each such pin.
+
+18.4 Changes not taken
+----------------------
+
+Resizing repair buffers with slack, and clock tree cells sized by load, were
+weighed too. Placement repair buffers take 68,841 um2, but the block
+closes setup by 0.255 ns at ss, and every downsized cell on a critical path
+would cost that margin again. The tree cells draw 3.96 mW and the clock
+wire 20.32 mW, and a smaller driver saves a part of the first alone. Both
+stay candidates if the two gating changes fall short.

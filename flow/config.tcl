@@ -247,6 +247,11 @@ set region_guides {
 # ============================================================================
 
 set gate_master sky130_fd_sc_hd__sdlclkp_4
+
+# Regional gates stand at the hub. The SRAM wrappers' port gates and their
+# two registers hang on the SRAM root instead.
+set regional_gate_pattern {u_gate_*}
+set sram_side_patterns    {u_bank* u_psdu_buffer.*}
 set mux_master  sky130_fd_sc_hd__mux2_4
 
 # At the slow corner a clkinv_16 stage takes about half the time of a

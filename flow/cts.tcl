@@ -60,7 +60,7 @@ set trunk_net [[$trunk_mux findITerm X] getNet]
 set gates {}
 foreach iterm [$trunk_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $gate_master} {
+    if {[[$inst getMaster] getName] eq $gate_master && [string match $regional_gate_pattern [$inst getName]]} {
         lappend gates $inst
     }
 }
@@ -150,10 +150,18 @@ foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
         continue
     }
     set cell [get_property [get_property $pin instance] ref_name]
-    if {[get_property [get_property $pin liberty_port] name] eq "CLK" && $cell eq $gate_master} {
+    set name [get_full_name [get_property $pin instance]]
+    if {[get_property [get_property $pin liberty_port] name] eq "CLK" && $cell eq $gate_master
+        && [string match $regional_gate_pattern $name]} {
         continue
     }
-    if {$cell in $sram_masters} {
+    set sram_side 0
+    foreach pattern $sram_side_patterns {
+        if {[string match $pattern $name]} {
+            set sram_side 1
+        }
+    }
+    if {$sram_side} {
         lappend sram_loads $pin
     } else {
         lappend ungated_loads $pin
@@ -170,6 +178,31 @@ set sram_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $sram_lo
                    -buffer_name clk_core_sram_root -net_name clk_core_sram]
 set sram_inst [$block findInst [get_full_name $sram_root]]
 puts "SRAM root [$sram_inst getName] drives [llength $sram_loads] clock pins"
+
+# Each SRAM port gate drives its macro's clock pin alone, with no tree
+# behind it, so it stands at that pin and detailed placement takes it to
+# the nearest free site outside the halo.
+set port_gates 0
+foreach pin $sram_loads {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {[[$inst getMaster] getName] ne $gate_master} {
+        continue
+    }
+    set macro_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $sram_masters} {
+            set macro_pin $iterm
+        }
+    }
+    if {$macro_pin eq ""} {
+        error "SRAM port gate [$inst getName] drives no SRAM clock pin"
+    }
+    lassign [$macro_pin getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr port_gates
+}
+puts "SRAM port gates placed at their pins: $port_gates"
 
 detailed_placement
 foreach inst [concat $gates [list $ungated_inst $sram_inst]] {

@@ -53,7 +53,8 @@ remove_fillers
 set tree_roots {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $gate_master || [string match clk_core_ungated_root* [$inst getName]]} {
+    if {($master eq $gate_master && [string match $regional_gate_pattern [$inst getName]])
+        || [string match clk_core_ungated_root* [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend tree_roots [$iterm getNet]

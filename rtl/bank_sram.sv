@@ -4,6 +4,8 @@
 
 module bank_sram (
     input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        write_enable,
     input  logic [7:0]  write_address,
     input  logic [31:0] write_data,
@@ -14,16 +16,53 @@ module bank_sram (
 
     logic [31:0] port0_data;
 
+    // ========================================================================
+    // Port clock gates
+    // ========================================================================
+
+    // Each port is clocked only in the cycles in which it is selected. The
+    // write port also gets the edge after a write, and both ports tick
+    // through reset, so that the macro's registered select is cleared just
+    // as a free-running clock would leave it.
+    logic write_clk;
+    logic read_clk;
+    logic write_last;
+    logic in_reset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_last <= 1'b1;
+            in_reset   <= 1'b1;
+        end else begin
+            write_last <= write_enable;
+            in_reset   <= 1'b0;
+        end
+    end
+
+    clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (write_enable | write_last),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_enable | in_reset),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
     // Port 0 is used only for writes, port 1 only for reads
     sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
-        .clk0   (clk),
+        .clk0   (write_clk),
         .csb0   (~write_enable),
         .web0   (~write_enable),
         .wmask0 (4'hF),
         .addr0  (write_address),
         .din0   (write_data),
         .dout0  (port0_data),
-        .clk1   (clk),
+        .clk1   (read_clk),
         .csb1   (~read_enable),
         .addr1  (read_address),
         .dout1  (read_data)

@@ -453,6 +453,8 @@ module danburite_rxb #(
 
     bank_sram u_bank0 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[0]),
         .write_address (bank_sram_write_address[7:0]),
         .write_data    (bank_sram_write_data[31:0]),
@@ -463,6 +465,8 @@ module danburite_rxb #(
 
     bank_sram u_bank1 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[1]),
         .write_address (bank_sram_write_address[15:8]),
         .write_data    (bank_sram_write_data[63:32]),
@@ -473,6 +477,8 @@ module danburite_rxb #(
 
     bank_sram u_bank2 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[2]),
         .write_address (bank_sram_write_address[23:16]),
         .write_data    (bank_sram_write_data[95:64]),
@@ -483,6 +489,8 @@ module danburite_rxb #(
 
     bank_sram u_bank3 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[3]),
         .write_address (bank_sram_write_address[31:24]),
         .write_data    (bank_sram_write_data[127:96]),
@@ -493,6 +501,8 @@ module danburite_rxb #(
 
     bank_sram u_bank4 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[4]),
         .write_address (bank_sram_write_address[39:32]),
         .write_data    (bank_sram_write_data[159:128]),
@@ -503,6 +513,8 @@ module danburite_rxb #(
 
     bank_sram u_bank5 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[5]),
         .write_address (bank_sram_write_address[47:40]),
         .write_data    (bank_sram_write_data[191:160]),
@@ -513,6 +525,8 @@ module danburite_rxb #(
 
     bank_sram u_bank6 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[6]),
         .write_address (bank_sram_write_address[55:48]),
         .write_data    (bank_sram_write_data[223:192]),
@@ -523,6 +537,8 @@ module danburite_rxb #(
 
     bank_sram u_bank7 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[7]),
         .write_address (bank_sram_write_address[63:56]),
         .write_data    (bank_sram_write_data[255:224]),
@@ -533,6 +549,8 @@ module danburite_rxb #(
 
     bank_sram u_bank8 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[8]),
         .write_address (bank_sram_write_address[71:64]),
         .write_data    (bank_sram_write_data[287:256]),
@@ -543,6 +561,8 @@ module danburite_rxb #(
 
     bank_sram u_bank9 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (bank_sram_write_enable[9]),
         .write_address (bank_sram_write_address[79:72]),
         .write_data    (bank_sram_write_data[319:288]),
@@ -698,6 +718,8 @@ module danburite_rxb #(
 
     psdu_sram u_psdu_buffer (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .write_enable  (psdu_write_enable),
         .write_address (psdu_write_address),
         .write_data    (psdu_write_data),
