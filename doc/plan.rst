@@ -1214,23 +1214,27 @@ and ``u_gate_read`` inside each SRAM wrapper) whose enable is the port's
 select of the same cycle, the signal that drives its ``csb`` pin. The port
 is then clocked exactly in the cycles in which it is selected.
 
-The macro registers its select on the rising edge. With a stopped clock it
-would keep a write select from the last write and its model would flag a
-read of that address on the other port as a collision. The write port's
-gate is therefore also open in the cycle after each write, from a register
-(``write_last``) that follows the write enable. Both gates are open through
-reset, so the macro leaves reset deselected just as with a free clock. Read
-data stays on ``dout`` while the clock is stopped. The design samples it in
-the cycle after the read, as before.
+The macro registers its select on the rising edge, and while the clock is
+low a selected port holds its row's wordline on. With a stopped clock a
+port would keep the last row of a burst open, and the accumulator writes
+back into the row it has just read. Each gate is therefore also open in the
+cycle after its port was selected, from a register (``write_last``,
+``read_last``) that follows the port's enable, so the port deselects just as
+with a free clock. Both registers are set in reset, so both ports tick
+through reset and leave it deselected. Read data is valid until just after
+the next edge of the port, as before, and every reader samples it in the
+cycle after the read.
 
-The recovery is about 32 mW: 16.6 mW on the write ports, 12.1 mW on the
-read ports and 3.8 mW on the PSDU buffer, less the gates' own power of under
-0.5 mW. A bank's enables pass the select of its bank slice from registers
+The recovery is at most 32 mW: 16.6 mW on the write ports, 12.1 mW on the
+read ports and 3.8 mW on the PSDU buffer, less an edge after each burst and
+the gates' own power of under 0.5 mW. A bank's enables pass the select of its bank slice from registers
 of the accumulator and the correlator, and the PSDU buffer's come from
 registers of the PSDU writer and the report builder. Each gate is placed
-beside its clock pin, so the path to the gate's enable pin has the budget of
-the path to ``csb`` less the gate's own delay. The
-SRAM root keeps its own tree, now ending at the 22 gates. Each gate adds
+beside its clock pin. The gate's enable has to settle before the rising
+edge by the latch's setup (about 0.43 ns at ss, against 0.10 ns for the
+``csb`` pin), and passes an OR gate, so its path has about 0.8 ns less than
+the path to ``csb``. The flow and sign-off time it as the gate's setup
+check. The SRAM root keeps its own tree, now ending at the 22 gates. Each gate adds
 its delay (about 0.3 ns at ss) to its SRAM pin alone, and the SRAM pins were
 the earliest sinks of the tree (3.873 ns against 4.305 ns in run 69), so
 insertion and skew are not expected to grow. Hold into the SRAM pins is

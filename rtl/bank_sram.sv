@@ -20,22 +20,23 @@ module bank_sram (
     // Port clock gates
     // ========================================================================
 
-    // Each port is clocked only in the cycles in which it is selected. The
-    // write port also gets the edge after a write, and both ports tick
-    // through reset, so that the macro's registered select is cleared just
-    // as a free-running clock would leave it.
+    // Each port is clocked only in the cycles in which it is selected, and
+    // in the cycle after, and through reset. The macro registers its select
+    // on the rising edge and holds a selected row's wordline while the clock
+    // is low, so each port needs that trailing edge to deselect before its
+    // clock stops.
     logic write_clk;
     logic read_clk;
     logic write_last;
-    logic in_reset;
+    logic read_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_last <= 1'b1;
-            in_reset   <= 1'b1;
+            read_last  <= 1'b1;
         end else begin
             write_last <= write_enable;
-            in_reset   <= 1'b0;
+            read_last  <= read_enable;
         end
     end
 
@@ -48,7 +49,7 @@ module bank_sram (
 
     clock_gate u_gate_read (
         .clk         (clk),
-        .enable      (read_enable | in_reset),
+        .enable      (read_enable | read_last),
         .test_enable (test_enable),
         .gated_clk   (read_clk)
     );
