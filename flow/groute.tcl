@@ -39,9 +39,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # Placement repair once moved the MAC reset synchronizer's first stage onto
-# the rst_mac_n port, ahead of the port's buffer. Every input must reach its
-# logic through a buffer, so a port net with any other load gets a buffer of
-# its own here. The clock ports feed their muxes and are left alone.
+# the rst_mac_n port, ahead of the port's buffer. Only a port buffer of the
+# flow counts (input_port_buffer, or clk_scan_port_buffer of the clock tree
+# stage), so a port net with any other load gets one here. The clock ports
+# feed their muxes and are left alone.
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set port_buffers     0
 foreach port [get_ports -quiet *] {
@@ -57,12 +58,14 @@ foreach port [get_ports -quiet *] {
     if {$mux_master in $masters} {
         continue
     }
-    if {[llength $cells] == 1 && [get_property [get_lib_cells -of_objects $cells] is_buffer]} {
+    if {[llength $cells] == 1 && [string match *port_buffer* [get_full_name $cells]]} {
         continue
     }
     lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
-    insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer_cell \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer_cell \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name input_port_buffer -net_name input_port]
+    set_dont_touch [list [get_full_name $buffer] [get_full_name $net]]
     puts "Port buffer on [get_full_name $port] ahead of [llength $cells] loads"
     incr port_buffers
 }

@@ -351,6 +351,41 @@ puts "SRAM output buffers: $sram_buffers"
 set_dont_touch $sram_output_buffers
 
 # ============================================================================
+# Input port buffers
+# ============================================================================
+
+# Timing-driven placement puts buffers of its own on port nets, one of them
+# 294 um inside its pin, and buffer_ports takes such a net as buffered.
+# Every input but a clock (clk_scan gets its buffer with the clock tree)
+# therefore gets a buffer at its pin, and repair may change neither that
+# buffer nor the pin's net.
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffers {}
+set port_nets    {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set clock_port [expr {[$bterm getName] eq $scan_clock}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $mux_master && [[$iterm getMTerm] getName] eq "A0"} {
+            set clock_port 1
+        }
+    }
+    if {$clock_port} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+                    -location [list [microns $x] [microns $y]] -buffer_name input_port_buffer -net_name input_port]
+    lappend port_buffers [get_full_name $buffer]
+    lappend port_nets [$net getName]
+}
+set_dont_touch [concat $port_buffers $port_nets]
+puts "Input port buffers: [llength $port_buffers]"
+
+# ============================================================================
 # Repair at the slow corner
 # ============================================================================
 
@@ -358,7 +393,7 @@ estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis, but their nets still need
 # a buffer tree for their thousands of loads
-buffer_ports
+buffer_ports -outputs
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
