@@ -24,7 +24,7 @@ include tests/spares/spares.mk
 include tests/adc_faults/adc_faults.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
-	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown FORCE
+	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown power-placed FORCE
 
 all: gds
 
@@ -86,6 +86,24 @@ power-breakdown: $(FLOW_DIR)/7_eco.odb flow/power_split.tcl scripts/power_breakd
 	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --split $(POWER_DIR) \
 		--activity $(POWER_RUN)/activity/activity.tcl --placed-def $(FLOW_DIR)/3_place.def \
 		--limits signoff/$(TOP).limits.toml --out $(POWER_DIR)/breakdown.txt
+
+# Estimate of a placed design (PLACED_DEF) with the workload's activity on
+# its own netlist. The sign-off's power check runs the workload on it and
+# then stops at extraction, since nothing is routed; only its activity file
+# is used, with wires estimated from the placement.
+PLACED_DEF ?= $(FLOW_DIR)/3_place.def
+PLACED_RUN ?= build/signoff/placed
+PLACED_DIR ?= build/power_placed
+
+power-placed: $(PLACED_DEF) flow/power_split.tcl scripts/power_breakdown.py
+	@mkdir -p $(PLACED_DIR)
+	-signoff run signoff/$(TOP)_placed.toml -j 4 --only power --out $(PLACED_RUN) -D placed=$(PLACED_DEF)
+	@test -s $(PLACED_RUN)/activity/activity.tcl || { echo "no workload activity in $(PLACED_RUN)"; exit 1; }
+	POWER_DB=$(PLACED_DEF) POWER_SPEF= POWER_ACTIVITY=$(PLACED_RUN)/activity/activity.tcl POWER_OUT=$(PLACED_DIR) \
+		$(call layout,flow/power_split.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(PLACED_DIR)/power_split.log)
+	python3 scripts/power_breakdown.py --instances $(PLACED_DIR)/instances.tsv --split $(PLACED_DIR) \
+		--activity $(PLACED_RUN)/activity/activity.tcl --placed-def $(PLACED_DEF) \
+		--limits signoff/$(TOP).limits.toml --out $(PLACED_DIR)/breakdown.txt
 
 # ============================================================================
 # Synthesis

@@ -17,9 +17,25 @@ read_liberty $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 foreach master $sram_masters {
     read_liberty $pdk_ref/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
 }
-read_db $database
-read_spef $spef
+if {[file extension $database] eq ".def"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $pdk_ref/sky130_sram_macros/lef/$master.lef
+    }
+    read_def $database
+} else {
+    read_db $database
+}
 read_sdc constraints/func.sdc
+
+# A placed design has no wires yet, so its nets are estimated from the
+# placement
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # The activity file holds the transition density (per second) and duty of
 # every pin and port from the workload's gate-level run. Only its table is
