@@ -24,7 +24,7 @@ include tests/spares/spares.mk
 include tests/adc_faults/adc_faults.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
-	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown power-placed FORCE
+	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown power-placed signoff-excerpts FORCE
 
 all: gds
 
@@ -359,6 +359,13 @@ ci-layout:
 # part runs, and the target fails if any part failed. SIGNOFF_FLAGS passes
 # --release or --record to all three runs.
 SIGNOFF_FLAGS ?=
+
+# Excerpts of the three configurations' last sign-off runs, with the paths
+# of the machine that ran them made relative to build/
+signoff-excerpts:
+	python3 scripts/signoff_excerpts.py build/signoff/full/report.json build/signoff/eco/report.json \
+		build/signoff/adc/report.json > build/signoff/excerpts.txt
+	@echo "build/signoff/excerpts.txt"
 
 signoff:
 	$(MAKE) gds

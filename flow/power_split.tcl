@@ -135,13 +135,13 @@ set outputs {X Y GCLK}
 set network [open $out_dir/clock_network.tsv w]
 puts $network "instance\tcell\trole\tdomain"
 set sinks [open $out_dir/clock_sinks.tsv w]
-puts $sinks "instance\tcell\tpin\tdomain"
+puts $sinks "instance\tcell\tpin\tdomain\tdriver"
 set seen {}
 foreach {port role} {clk_core trunk clk_adc tree clk_mac tree clk_scan tree} {
-    set queue [list [list [[$block findBTerm $port] getNet] $port $role]]
+    set queue [list [list [[$block findBTerm $port] getNet] $port $role $port]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net domain role
+        lassign $item net domain role driver
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -153,7 +153,7 @@ foreach {port role} {clk_core trunk clk_adc tree clk_mac tree clk_scan tree} {
             set passes [expr {[regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|mux2|sdlclkp|dlclkp)} $master]
                               && $pin ni {S GATE SCE}}]
             if {!$passes} {
-                puts $sinks [join [list $name $master $pin $domain] \t]
+                puts $sinks [join [list $name $master $pin $domain $driver] \t]
                 continue
             }
             if {[dict exists $seen $name]} {
@@ -180,7 +180,7 @@ foreach {port role} {clk_core trunk clk_adc tree clk_mac tree clk_scan tree} {
             puts $network [join [list $name $master $cell_role $domain] \t]
             foreach out_term [$inst getITerms] {
                 if {[$out_term isOutputSignal] && [$out_term getNet] ne "NULL"} {
-                    lappend queue [list [$out_term getNet] $next_domain $next_role]
+                    lappend queue [list [$out_term getNet] $next_domain $next_role $name]
                 }
             }
         }

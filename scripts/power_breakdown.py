@@ -236,7 +236,23 @@ def main():
             sorted(by_region.items(), key=lambda item: -sum(item[1].values()))]
     table("Power by region (mW)", ["region"] + columns, rows, out)
 
-    # SRAM ports
+    # SRAM ports. The model charges the same energy on every edge of either
+    # clock pin, so an instance's internal power splits by clocked share.
+    clock_pin_mw = {}
+    for row in power:
+        if SRAM.search(row["cell"]):
+            name = row["instance"]
+            shares = {}
+            for port in ("0", "1"):
+                driver = ""
+                for sink in sinks.get(name, []):
+                    if sink["pin"] == "clk" + port:
+                        driver = sink.get("driver", "").replace("\\", "")
+                enable = duties.get(driver + ".GATE")
+                shares[port] = enable[1] if enable and driver.startswith(name.rsplit(".", 1)[0]) else 1.0
+            total_share = sum(shares.values()) or 1.0
+            for port in ("0", "1"):
+                clock_pin_mw[(name, port)] = float(row["internal_w"]) * 1e3 * shares[port] / total_share
     rows = []
     for row in power:
         if not SRAM.search(row["cell"]):
@@ -252,9 +268,15 @@ def main():
                     clocked = sink
             if clocked is None:
                 raise RuntimeError("no clock sink for %s clk%s" % (name, port))
-            rows.append([name, "port " + port, "%.1f%%" % (100 * (1 - duties[key][1])), clocked["domain"]])
-    table("SRAM ports: share of the workload's cycles selected, and the clock that reaches them "
-          "(every cycle on an ungated clock)", ["SRAM", "port", "selected", "clock"], rows, out)
+            # A port behind a gate of its own is clocked while the gate's
+            # enable is high, else in every cycle
+            driver = clocked.get("driver", "").replace("\\", "")
+            enable = duties.get(driver + ".GATE")
+            share = "%.1f%%" % (100 * enable[1]) if enable and driver.startswith(name.rsplit(".", 1)[0]) else "100.0%"
+            rows.append([name, "port " + port, "%.1f%%" % (100 * (1 - duties[key][1])), share,
+                         "%.3f" % clock_pin_mw.get((name, port), 0.0)])
+    table("SRAM ports: share of the workload's cycles in which each is selected and clocked, and its "
+          "clock pin's power (mW)", ["SRAM", "port", "selected", "clocked", "clock pin mW"], rows, out)
 
     rows = []
     for domain in sorted(by_domain, key=lambda d: -by_domain[d]):

@@ -21,6 +21,16 @@ SELECTED = [
     ("record", r""),
 ]
 
+POWER_GROUPS = ["macro", "clock", "sequential", "combinational", "internal", "switching", "leakage"]
+
+# An absolute path into a build folder, as the sign-off writes it
+BUILD_PATH = re.compile(r"/\S*?/(signoff|flow|eco|adc|synth)/")
+
+
+def relative(text):
+    """Paths of the machine that ran the sign-off, made relative to build/."""
+    return BUILD_PATH.sub(lambda match: "build/" + match.group(1) + "/", text)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Prints selected items of sign-off reports.")
@@ -40,6 +50,10 @@ def main():
         print(f"{report.get('name')}: {report.get('verdict')}")
         passed = sum(1 for check in checks.values() if check.get("status") == "pass")
         print(f"  checks passed: {passed} of {len(checks)}")
+        for name, check in checks.items():
+            items = check.get("items", [])
+            good = sum(1 for item in items if item.get("status") == "pass")
+            print(f"  {check.get('status', '?'):<6s} {name:<12s} {good} of {len(items)} items passed")
         for name, pattern in SELECTED:
             check = checks.get(name)
             if check is None:
@@ -49,7 +63,14 @@ def main():
             if not items:
                 print(f"  {name:<10s} {check.get('status')}, no item")
             for item in items:
-                print(f"  {name:<10s} {item.get('name', ''):<32s} {item.get('status', ''):<5s} {item.get('text', '')}")
+                text = relative(item.get("text", ""))
+                print(f"  {name:<10s} {item.get('name', ''):<32s} {item.get('status', ''):<5s} {text}")
+        figures = report.get("figures", {})
+        groups = [f"{group} {figures[group + '_power_mw']:.2f}" for group in POWER_GROUPS
+                  if isinstance(figures.get(group + "_power_mw"), (int, float))]
+        if "power_mw" not in figures or not groups:
+            sys.exit(f"signoff_excerpts: {path} holds no power figures")
+        print(f"  power by group (mW): total {figures['power_mw']:.2f}; " + ", ".join(groups))
         print()
 
 
