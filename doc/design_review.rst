@@ -27,7 +27,10 @@ review read the one-page plan of the second floorplan, with the macros on
 the die's edges (plan 13.4), as first written (E1 to E4). A seventh review
 read the plan for spare groups and metal-only changes (now plan section
 14), against the requirements and the project as built at release 1.3,
-before the groups were built (M1 to M3).
+before the groups were built (M1 to M3). An eighth review read plan
+section 18, on the area and power recovery of release 1.5, with the RTL of
+the SRAM wrappers, before the layout was built on it (P1 to P9), and
+showed three of its faults in simulation or with the tools.
 Each fault below names the fix in the Danburite-RXB design plan and the
 testbench run or flow run that covers it. The runs are those of the
 testbench (``+test=NAME``) and of the flow.
@@ -197,4 +200,33 @@ M3    The groups take about 0.55% of the free core, low      Figure corrected; a
       not 0.45%, and utilization moves to about              0.71% and the placed core reads 57.7% (plan   (utilization)
       57.6%                                                  14.1); the utilization row of the pending
                                                              list covers it
+P1    The read port's clock stopped with the port   high     A trailing edge for the read port too         review bench: 163 cycles
+      still selected, and the macro holds a                  (``read_last``, set in reset), as for the     with the wordline on and 6
+      selected row's wordline on while its clock             write port (plan 18.1)                        writes into the open row
+      is low; the accumulator writes back into                                                             before, 0 after; locked
+      the row that port 1 holds open                                                                       bench, 12 runs
+P2    Inferred gates add a clock level: registers   high     Not built: synthesis inferred no gate on the  trial of the inferred gates
+      behind a gate arrive later by its delay                release RTL, and a trial without the reset's  (records 2.27): insertion
+      (0.40 to 0.89 ns at ss), past the 4.5 ns               test bypass placed at 53.3% but missed the    5.208 ns at ss
+      insertion bound                                        insertion bound (plan 18.2)
+P3    A port gate's enable has about 0.8 ns less    high     The gate's setup check is timed in both       flow and sign-off timing of
+      than the path to ``csb`` (latch setup and              modes at every corner by the flow and the     runs 90 on (setup at ss)
+      the OR gate), not 0.3 ns                               sign-off; plan 18.1 gives the budget
+P4    Equivalence gives no answer on inferred       medium   No inferred gate is built; the equivalence    make equivalence on the
+      gates unless the job accepts a library gate            job is unchanged                              routed netlist
+      for an enable
+P5    Scan links into gated registers lose hold     low      No inferred gate is built                     none
+      by the gate's delay
+P6    The write ports' recovery leaves out the      low      Plan 18.1 gives the recovery as at most 32    power breakdown of the
+      trailing edge after each burst                         mW, less an edge after each burst             routed run (records 2.27)
+P7    Reset assertion reaches the port gates'       low      None: the function holds at every phase       review bench: power-up and
+      enables untimed, and can cut a clock pulse             tried, the contents after reset are not       7 assertion phases, 0
+      short                                                  read, and the regional gates share the        errors
+                                                             exposure
+P8    A register change on spare cells finds no     low      No inferred gate is built, so every enable    none
+      enable pin on a register behind an                     register keeps its enable pin
+      inferred gate
+P9    The ADC change's inversion must stay behind   low      The ADC change inverts bit 5 between the      make adc on the new base
+      the new input pin buffers                              capture registers and the FIFO, away from     (records 2.27)
+                                                             the pins
 ===== ============================================= ======== ============================================= ===========================

@@ -209,6 +209,8 @@ set bank_ground_bar 2.23
 
 set utilization_goal 0.56
 set place_density    0.60
+set recover_power_share 100
+set place_keep_resize   0
 set sram_output_buffer sky130_fd_sc_hd__buf_4
 
 # Regions of the floorplan with the cells planned there, by instance name.

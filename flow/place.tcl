@@ -131,8 +131,11 @@ for {set index 1} {$index < [llength $turned_banks]} {incr index} {
 
 # The regions of the plan are not fenced. Cells started at random points of
 # their regions left the placer nothing to spread, so it kept their scatter
-# and wires four times as long as a placement from its own start.
-global_placement -timing_driven -routability_driven -density $place_density
+# and wires four times as long as a placement from its own start. The
+# placer's own buffering and sizing stay virtual: kept, they added about
+# 36,000 um2 that the repair below did not need.
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow $place_keep_resize
 
 foreach blockage $turned_gaps {
     odb::dbBlockage_destroy $blockage
@@ -396,6 +399,10 @@ estimate_parasitics -placement
 buffer_ports -outputs
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
+
+# Cells on paths with slack to spare go down in size, which gives back area
+# and power that the repair and the synthesis spent where no path needed it
+repair_timing -recover_power $recover_power_share
 
 source flow/sweep.tcl
 sweep_dead_cells

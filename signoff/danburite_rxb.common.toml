@@ -96,3 +96,12 @@ reason = "FIFO words, read only at entries that the synchronized Gray write poin
 [[retimed]]
 registers = ["u_decoder.u_north.u_rs_decoder.*"]
 reason    = "unused symbol-buffer bits removed by synthesis; the routed netlist is proved equal to the RTL at every output by the equivalence check"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.5
+# ----------------------------------------------------------------------------
+
+# The workload's power a tenth below release 1.4's 203.8 mW (plan 18)
+[[goal]]
+figure = "power_mw"
+max    = 183.4
