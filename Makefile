@@ -56,7 +56,7 @@ $(STAMPS)/place.sum: flow/place.tcl flow/spares.tcl flow/sweep.tcl $(FLOW_BASE) 
 $(STAMPS)/cts.sum: flow/cts.tcl flow/test_mode_repair.tcl flow/sweep.tcl $(FLOW_BASE) $(FLOW_DIR)/3_place.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/groute.sum: flow/groute.tcl flow/congestion.tcl flow/test_mode_repair.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/congestion.tcl flow/test_mode_repair.tcl flow/sweep.tcl $(FLOW_BASE) $(FLOW_DIR)/4_cts.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.sum: flow/droute.tcl $(FLOW_BASE) $(FLOW_DIR)/5_groute.odb FORCE

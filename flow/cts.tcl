@@ -414,6 +414,7 @@ proc tree_latency {name} {
 set latency {}
 foreach name [dict keys $tree_inputs] {
     dict set latency $name [tree_latency $name]
+    puts [format "Leaf tree of %-36s %.3f ns before padding" $name [dict get $latency $name]]
 }
 set target [tcl::mathfunc::max {*}[dict values $latency]]
 puts [format "Leaf latency target %.3f ns" $target]

@@ -69,9 +69,12 @@ foreach port [get_ports -quiet *] {
     puts "Port buffer on [get_full_name $port] ahead of [llength $cells] loads"
     incr port_buffers
 }
-if {$port_buffers > 0} {
-    detailed_placement
-}
+
+# Repair on the global routes can leave a buffer whose loads it moved
+# elsewhere, which the equivalence check refuses
+source flow/sweep.tcl
+sweep_dead_cells
+detailed_placement
 
 global_route -end_incremental -congestion_report_file $congestion_file
 
