@@ -179,30 +179,16 @@ set sram_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $sram_lo
 set sram_inst [$block findInst [get_full_name $sram_root]]
 puts "SRAM root [$sram_inst getName] drives [llength $sram_loads] clock pins"
 
-# Each SRAM port gate drives its macro's clock pin alone, with no tree
-# behind it, so it stands at that pin and detailed placement takes it to
-# the nearest free site outside the halo.
+# The SRAM port gates were fixed beside their macros before placement and
+# drive their clock pins with no tree behind them
 set port_gates 0
 foreach pin $sram_loads {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    if {[[$inst getMaster] getName] ne $gate_master} {
-        continue
+    if {[[$inst getMaster] getName] eq $gate_master} {
+        incr port_gates
     }
-    set macro_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] in $sram_masters} {
-            set macro_pin $iterm
-        }
-    }
-    if {$macro_pin eq ""} {
-        error "SRAM port gate [$inst getName] drives no SRAM clock pin"
-    }
-    lassign [$macro_pin getAvgXY] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr port_gates
 }
-puts "SRAM port gates placed at their pins: $port_gates"
+puts "SRAM port gates on the SRAM root: $port_gates"
 
 detailed_placement
 foreach inst [concat $gates [list $ungated_inst $sram_inst]] {

@@ -233,6 +233,45 @@ foreach inst [$block getInsts] {
 }
 puts "Taps removed from the gaps between banks: $gap_taps"
 
+# Taps alternate between rows, so a row beside the keep-out, whose
+# neighbour across its shared well is blocked, can have its first cell
+# almost two tap distances from a tap of its own. Such a row gets a tap at
+# its start.
+set tap_master_db [[ord::get_db] findMaster $tap_master]
+set row_taps {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master_db} {
+        dict lappend row_taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+}
+set end_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $row_taps [$box yMin]]} {
+        continue
+    }
+    if {[$box xMin] != [to_dbu $row_start] || [microns [$box yMax]] <= $keepout_y0 - $tap_distance} {
+        continue
+    }
+    set xs [lsort -integer [dict get $row_taps [$box yMin]]]
+    set in_row [lmap x $xs {expr {$x >= [$box xMin] && $x < [$box xMax] ? $x : [continue]}}]
+    if {[llength $in_row] == 0} {
+        continue
+    }
+    set width [$tap_master_db getWidth]
+    set ends {}
+    if {[lindex $in_row 0] - [$box xMin] > [to_dbu $tap_distance]} {
+        lappend ends [$box xMin]
+    }
+    foreach x $ends {
+        set tap [odb::dbInst_create $block $tap_master_db TAP_ROW_END_[incr end_taps]]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x [$box yMin]
+        $tap setPlacementStatus LOCKED
+    }
+}
+puts "Taps added at row starts beside the keep-out: $end_taps"
+
 # ============================================================================
 # Scan flops
 # ============================================================================

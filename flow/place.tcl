@@ -126,6 +126,111 @@ for {set index 1} {$index < [llength $turned_banks]} {incr index} {
 }
 
 # ============================================================================
+# SRAM port gates
+# ============================================================================
+
+# Each port gate drives its macro's clock pin alone. Left to the placer, a
+# write port's gate went to the end of its macro, towards its pin on the
+# far side, and drew the bank slice's enable register and its neighbours
+# after it, which deepened the accumulator's tree by a level. The gates
+# therefore stand fixed before placement, beside the macro's halo on the
+# side towards the core, level with their pin.
+proc free_site {row x width} {
+    set box   [$row getBBox]
+    set site  [[$row getSite] getWidth]
+    set x     [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    set x     [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    set y     [$box yMin]
+    while {$x + $width <= [$box xMax]} {
+        set clear 1
+        foreach other $::fixed_boxes {
+            lassign $other x0 y0 x1 y1
+            if {$y0 <= $y && $y1 > $y && $x0 < $x + $width && $x1 > $x} {
+                set clear 0
+                set x [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site)) * $site}]
+                break
+            }
+        }
+        if {$clear} {
+            return $x
+        }
+    }
+    return ""
+}
+
+# Row segment nearest to a point, among those that lie clear of a box
+# grown by the halo
+proc row_near {x y clear halo} {
+    set best ""
+    set best_distance 0
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > [$clear yMin] - $halo && [$box yMin] < [$clear yMax] + $halo &&
+            [$box xMax] > [$clear xMin] - $halo && [$box xMin] < [$clear xMax] + $halo} {
+            continue
+        }
+        set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+        set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+        set distance [expr {$dx + $dy}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        set other [$inst getBBox]
+        lappend fixed_boxes [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+    }
+}
+
+set port_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master || [string match $regional_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set macro_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $sram_masters} {
+            set macro_pin $iterm
+        }
+    }
+    if {$macro_pin eq ""} {
+        error "clock gate [$inst getName] drives no SRAM clock pin"
+    }
+    set box    [[$macro_pin getInst] getBBox]
+    set halo   [to_dbu $macro_halo]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$macro_pin getAvgXY] found x y
+    switch [bank_edge $box $dbu] {
+        north   { set y [expr {[$box yMin] - $halo - $height}] }
+        south   { set y [expr {[$box yMax] + $halo}] }
+        west    { set x [expr {[$box xMax] + $halo}] }
+        default { set x [expr {[$box xMin] - $halo - $width}] }
+    }
+    set row [row_near $x $y $box $halo]
+    if {$row eq ""} {
+        error "no row beside [[$macro_pin getInst] getName] for [$inst getName]"
+    }
+    set x [free_site $row $x $width]
+    if {$x eq ""} {
+        error "no free site beside [[$macro_pin getInst] getName] for [$inst getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set other [$inst getBBox]
+    lappend fixed_boxes [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+    incr port_gates
+}
+puts "SRAM port gates fixed beside their macros: $port_gates"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
