@@ -207,18 +207,18 @@ P1    The read port's clock stopped with the port   high     A trailing edge for
       the row that port 1 holds open                                                                       bench, 12 runs
 P2    Inferred gates add a clock level: registers   high     Not built: synthesis inferred no gate on the  trial of the inferred gates
       behind a gate arrive later by its delay                release RTL, and a trial without the reset's  (records 2.27): insertion
-      (0.40 to 0.89 ns at ss), past the 4.5 ns               test bypass placed at 53.3% but missed the    5.208 ns at ss
-      insertion bound                                        insertion bound (plan 18.2)
+      (0.40 to 0.89 ns at ss), past the 4.5 ns               test bypass placed at 53.3% but missed the    5.208 to 5.716 ns at ss
+      insertion bound                                        insertion bound (plan 18.2, 18.5)             (runs 97 to 100)
 P3    A port gate's enable has about 0.8 ns less    high     The gate's setup check is timed in both       flow and sign-off timing of
-      than the path to ``csb`` (latch setup and              modes at every corner by the flow and the     runs 90 on (setup at ss)
-      the OR gate), not 0.3 ns                               sign-off; plan 18.1 gives the budget
+      than the path to ``csb`` (latch setup and              modes at every corner by the flow and the     run 95 and release 1.5
+      the OR gate), not 0.3 ns                               sign-off; plan 18.1 gives the budget          (setup at ss)
 P4    Equivalence gives no answer on inferred       medium   No inferred gate is built; the equivalence    make equivalence on the
       gates unless the job accepts a library gate            job is unchanged                              routed netlist
       for an enable
 P5    Scan links into gated registers lose hold     low      No inferred gate is built                     none
       by the gate's delay
-P6    The write ports' recovery leaves out the      low      Plan 18.1 gives the recovery as at most 32    power breakdown of the
-      trailing edge after each burst                         mW, less an edge after each burst             routed run (records 2.27)
+P6    The write ports' recovery leaves out the      low      Plan 18.1 gives the recovery as at most 32    power breakdown of run 95
+      trailing edge after each burst                         mW, less an edge after each burst             (records 2.28)
 P7    Reset assertion reaches the port gates'       low      None: the function holds at every phase       review bench: power-up and
       enables untimed, and can cut a clock pulse             tried, the contents after reset are not       7 assertion phases, 0
       short                                                  read, and the regional gates share the        errors
@@ -226,7 +226,7 @@ P7    Reset assertion reaches the port gates'       low      None: the function 
 P8    A register change on spare cells finds no     low      No inferred gate is built, so every enable    none
       enable pin on a register behind an                     register keeps its enable pin
       inferred gate
-P9    The ADC change's inversion must stay behind   low      The ADC change inverts bit 5 between the      make adc on the new base
-      the new input pin buffers                              capture registers and the FIFO, away from     (records 2.27)
+P9    The ADC change's inversion must stay behind   low      The ADC change inverts bit 5 between the      make adc on run 95
+      the new input pin buffers                              capture registers and the FIFO, away from     (records 2.28)
                                                              the pins
 ===== ============================================= ======== ============================================= ===========================

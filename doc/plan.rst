@@ -1251,23 +1251,17 @@ Synthesis maps 6,190 registers with an enable to ``edfxtp_1``, which the
 scan swap turns into ``sedfxtp_1`` (36.3 um2) against ``sdfxtp_1`` (26.3
 um2) for a flop without the enable. Their feedback muxes take 61,959 um2,
 5.2% of the placed area and more than the 36,000 um2 that separate the core
-from 56%. Synthesis now turns enables shared by several registers into
-clock gates with a test enable (``sdlclkp``), under the regional gates.
-Each inferred gate drives its registers directly, with no tree behind it,
-so a gate holds at most a leaf cluster's worth of registers, and it takes
-the place of a leaf driver rather than adding a level. The tree builder
-treats the gate's clock pin as a sink, so each gate adds its own delay to
-its registers, which the skew bound (0.6 ns) must absorb. Every inferred
-gate's test enable is joined to ``scan_en`` in the layout's scan swap, so
-the chains shift through them. The equivalence check takes the synthesis
-hints for the gates. The clock check counts a register behind an inferred
-gate under a regional gate as behind that regional gate.
+from 56%. Clock gates with a test enable (``sdlclkp``) inferred by
+synthesis under the regional gates would save about 10 um2 for each gated
+register, less the gates, and stop the clock pins of idle registers, whose
+pins and leaf wire draw 36 mW in the correlator, decoder and ingress.
 
-The recovery is about 10 um2 for each gated register, less the gates, and
-the clock pins of idle registers stop toggling. Registers behind the
-accumulator's gate (93% duty) gain little power. Those of the correlator,
-decoder and ingress gain most, since their register clock pins and leaf
-wire draw 36 mW.
+Each inferred gate adds its own delay (0.40 to 0.62 ns at ss) between a
+regional tree and its registers, since the tree builder balances the
+gate's clock pin as a sink, and the routed tree has about 0.3 ns of
+insertion margin. An inferred gate's test enable would have to be joined
+to ``scan_en`` in the scan swap, and the equivalence job would need the
+resets named to prove the gated netlist. Section 18.5 gives the outcome.
 
 18.3 Input pin buffers
 ----------------------
@@ -1277,12 +1271,29 @@ cells placement put on its net before. This takes up the pin net of
 host_in_data[5] (379 um in run 82, records 2.25). It costs one ``buf_4``
 for each such pin.
 
-18.4 Changes not taken
-----------------------
+18.4 Placement repair
+---------------------
 
 Resizing repair buffers with slack, and clock tree cells sized by load, were
-weighed too. Placement repair buffers take 68,841 um2, but the block
-closes setup by 0.255 ns at ss, and every downsized cell on a critical path
-would cost that margin again. The tree cells draw 3.96 mW and the clock
-wire 20.32 mW, and a smaller driver saves a part of the first alone. Both
-stay candidates if the two gating changes fall short.
+weighed too. The block closes setup by about 0.1 ns at ss, so placement
+gives back only the slack that is left after the setup repair
+(``repair_timing -recover_power``), and the placer's own buffering and
+sizing stays virtual, since the repair after it chooses its own. The tree
+cells draw 3.96 mW and the clock wire 20.32 mW, and a smaller driver would
+save part of the first alone, so the trees are kept.
+
+18.5 As built
+-------------
+
+Release 1.5 builds the SRAM port gates (18.1), the input pin buffers (18.3)
+and the placement repair of 18.4. The inferred gates of 18.2 were not
+built. Synthesis inferred none on the RTL, because every register's clear
+passes the reset synchronizers' test bypass, and with the bypass removed in
+a trial the gates added 0.7 to 1.2 ns of insertion at ss against the 4.5 ns
+bound (records 2.27). Left to the placer, the write ports' gates went to
+their macros' ends and drew bank-slice registers after them, which
+deepened the accumulator's tree, so each port gate is fixed before
+placement beside its macro's halo on the core side, level with its pin.
+
+The core places at 57.3% against the 56% target, which stays listed. The
+workload's power falls from 203.8 mW to about 174 mW.

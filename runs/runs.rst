@@ -191,6 +191,33 @@ Run   Change                           Stage   Setup          Hold           Ove
 86    as 85, the procedure's walk to   change  n/a            n/a            n/a                0     1,199,443
       the gate through delay cells
       too (e)
+87    SRAM port gates, read port       cts     0.217 / 4.849  0.070 / 0.070  n/a                n/a   1,202,019
+      enabled through reset (f)
+88    input pin buffers at the edge    eco     0.029 / 4.089  0.083 / 0.083  n/a                0     n/a
+      on release 1.4's netlist (f)
+89    SRAM port gates with trailing    cts     0.120 / 4.159  0.072 / 0.072  n/a                n/a   1,211,617
+      edges, input pin buffers (f)
+90    as 89, power recovery at         place   -0.185         0.547          n/a                n/a   1,201,691
+      placement (f)
+91    as 90, placer's own buffering    eco     0.020 / 3.413  0.068 / 0.068  1,272 (groute)     0     1,196,628
+      virtual (f)
+92    as 89, sweep after global route  cts     n/a            n/a            n/a                n/a   1,211,617
+      (f)
+93    as 90, with that sweep (f)       cts     0.038 / 2.359  0.058 / 0.066  n/a                n/a   1,201,691
+94    as 91, taps at every row end     place   n/a            n/a            n/a                n/a   n/a
+      (f)
+95    as 91, SRAM port gates fixed     eco     0.027 / 6.168  0.067 / 0.056  3,310 (groute)     0     1,191,458
+      before placement, taps beside
+      the keep-out (f)
+96    inferred clock gates on the      cts     -0.123 / 5.241 0.065 / 0.065  n/a                n/a   1,198,469
+      release RTL (f)
+97    inferred gates, reset bypass     cts     0.202 / 12.791 0.051 / 0.051  n/a                n/a   1,106,391
+      removed, 16 a gate (f)
+98    as 97, 32 a gate (f)             cts     0.101 / n/a    0.047 / n/a    n/a                n/a   n/a
+99    as 97, trees behind the gates    cts     0.048 / 13.288 0.048 / 0.048  n/a                n/a   n/a
+      (f)
+100   inferred gates, synchronizer     cts     -0.163 / 8.592 0.000 / -0.237 n/a                n/a   n/a
+      set by test_mode (f)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -243,6 +270,14 @@ nearest gated register's, which the clock check's later rule rejects
 86 joins the nearest. Run 70 was built twice, since its
 stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.
+
+(f) Area and power recovery of release 1.5 (record 2.27). Runs 88 and 92
+were made in a second copy of the repository and runs 96 to 100 in a third;
+runs 97 to 100 used a scratch copy of the RTL without the reset test bypass
+(run 100 with the synchronizers set by ``test_mode``), and none of them was
+routed. Area is at placement. Run 94 stopped at placement with taps under
+blockages. The routed clock of run 91 missed the insertion bound, and that
+of runs 92 and 96 to 100 at the tree stage; run 95 met it (4.461 ns).
 
 (a) The stage report of runs 9 to 11 ran an extraction that the timer never
 read, so its routed slacks are those of wires without parasitics (record
