@@ -67,7 +67,7 @@ proc net_root {net} {
 }
 
 # Logic pins that a net reaches through buffers, and through inverters too
-# if asked, scan data pins left out
+# if asked, scan data pins and the router's antenna diodes left out
 proc logic_loads {net {through_inverters 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -75,6 +75,9 @@ proc logic_loads {net {through_inverters 0}} {
             continue
         }
         set inst [$iterm getInst]
+        if {[string match *__diode_* [[$inst getMaster] getName]]} {
+            continue
+        }
         set pin  [[$iterm getMTerm] getName]
         if {[is_buffer $inst] || ($through_inverters && [is_repeater $inst])} {
             lappend loads {*}[logic_loads [output_net $inst] $through_inverters]
@@ -85,10 +88,15 @@ proc logic_loads {net {through_inverters 0}} {
     return $loads
 }
 
-set partner_pins [dict create A1 A2 A2 A1 B1 B2 B2 B1 C1 C2 C2 C1]
+# Input pairs of an AND term. An o2bb2ai's A1_N and A2_N are ANDed as they
+# are, since the gate inverts their NAND, so a low on either ends the term.
+set partner_pins [dict create A1 A2 A2 A1 B1 B2 B2 B1 C1 C2 C2 C1 A1_N A2_N A2_N A1_N]
 
 # The other input of the AND term that a pin belongs to
 proc term_partner {gate pin} {
+    if {[string match *_N $pin] && ![string match *__o2bb2ai_* [[$gate getMaster] getName]]} {
+        fail_change "[$gate getName]/$pin ([[$gate getMaster] getName]) is no AND-term input"
+    }
     if {![dict exists $::partner_pins $pin]} {
         fail_change "[$gate getName]/$pin ([[$gate getMaster] getName]) is no AND-term input"
     }
