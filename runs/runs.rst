@@ -218,6 +218,9 @@ Run   Change                           Stage   Setup          Hold           Ove
       (f)
 100   inferred gates, synchronizer     cts     -0.163 / 8.592 0.000 / -0.237 n/a                n/a   n/a
       set by test_mode (f)
+101   release 1.2's change on run 95   change  0.027 / 6.168  0.067 / 0.056  n/a                0     1,191,458
+      (e)
+102   ADC change on run 101 (e)        change  0.027 / 6.168  0.067 / 0.056  n/a                0     1,191,458
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement

@@ -335,8 +335,14 @@ reasons: commit 23a6f66 split the correlator's write-back by parity (the
 global-route overflow of layout runs 2 to 8 and the outline miss), and
 commit 8f8e809 added the regional gating and the DC acquisition (the clock
 check's 67.2% gated share of run 14 and review findings R17, R18, R20 and
-G3). The RTL is now frozen at commit 8f8e809, and rtl/ has not changed
-since.
+G3). Release 1.5 changed it twice more, with the power breakdown of
+release 1.4's base as the reason (runs/records.rst 2.26: the 22 SRAM clock
+pins drew 42.05 mW whether or not their port was selected): commit 5dd6eed
+gave each SRAM port a clock gate of its own (plan 18.1), and commit 7eb7ab5
+gave the read port the trailing edge that the write port had (review P1).
+No function is cut or added, `LANES` stays 32, and the locked testbench is
+unchanged. The RTL is now frozen at commit 7eb7ab5, and rtl/ has not
+changed since.
 
 Two changes of function were made after the release, each as a patch to a
 copy of the frozen RTL and testbench, made on the routed database and
