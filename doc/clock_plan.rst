@@ -60,7 +60,11 @@ On the routed database the ECO stage moves a flop that lies over 400 um
 from its leaf driver to a nearer leaf of the same tree, depth and polarity,
 and gives a twin to each leaf driver whose slew at the slow corner passes
 0.205 ns. ``scan_en`` drives each gate's SCE pin and holds it open while the
-chains shift. ``clk_adc`` and ``clk_mac`` have trees of their own below
+chains shift. From release 1.5 the SRAM root drives a gate for each SRAM
+port (``u_bankN.u_gate_write`` and ``u_gate_read``, plan 18.1) instead of
+the clock pin itself, each fixed beside its macro before placement, and
+the two registers of each SRAM wrapper that open those gates for a
+trailing edge. ``clk_adc`` and ``clk_mac`` have trees of their own below
 their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port. Three
 ``clkdlybuf4s50_2`` cells stand ahead of the scan input of the ``clk_adc``
 mux, which lies near the scan port. They bring the ADC capture registers to
@@ -102,6 +106,12 @@ synchronizer and the 22 clock pins of the eleven SRAMs. So 16,861 of the 18,106 
 
 3 Measured figures
 ==================
+
+The tables below are those of release 1.3 (layout run 69). Release 1.5's
+routed clock (layout run 95) reads 4.461 ns of insertion and 0.479 ns of
+skew at ss, 1.836 and 0.240 ns at ff, a gate spread of 0.002 ns and a
+gated share of 93.0% (16,861 of 18,128 flops), in the Danburite-RXB layout
+records, section 2.28.
 
 The figures come from ``make check-clock CLOCK_STAGE=7_eco`` on the routed
 database of layout run 69 (release 1.3), extracted with the maximum rules.

@@ -221,6 +221,9 @@ Run   Change                           Stage   Setup          Hold           Ove
 101   release 1.2's change on run 95   change  0.027 / 6.168  0.067 / 0.056  n/a                0     1,191,458
       (e)
 102   ADC change on run 101 (e)        change  0.027 / 6.168  0.067 / 0.056  n/a                0     1,191,458
+103   one spare register joined to a   change  n/a            n/a            n/a                0     1,191,458
+      clock leaf and chain on a copy
+      of run 102 (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
