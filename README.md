@@ -68,7 +68,12 @@ moves them, the file is renewed (`make signoff SIGNOFF_FLAGS=--record`)
 and committed with the change; `SIGNOFF_FLAGS=--release` applies the
 release bars. `make congestion-breakdown`, `make track-cost`, `make
 density-probe` and `make repair-by-unit` give the floorplan measurements of
-runs/records.rst 2.15 and 2.20.
+runs/records.rst 2.15 and 2.20. `make power-breakdown POWER_RUN=DIR` splits
+the workload's power of a sign-off run (`make power-run`) by group, unit,
+region and clock domain, with the cell area by kind (records 2.26), `make
+power-placed` estimates a placement's power with the workload's activity,
+and `make signoff-excerpts` gathers the three configurations' sign-off
+reports with paths relative to build/.
 
 The project needs:
 
@@ -338,10 +343,13 @@ check's 67.2% gated share of run 14 and review findings R17, R18, R20 and
 G3). Release 1.5 changed it twice more, with the power breakdown of
 release 1.4's base as the reason (runs/records.rst 2.26: the 22 SRAM clock
 pins drew 42.05 mW whether or not their port was selected): commit 5dd6eed
-gave each SRAM port a clock gate of its own (plan 18.1), and commit 7eb7ab5
-gave the read port the trailing edge that the write port had (review P1).
-No function is cut or added, `LANES` stays 32, and the locked testbench is
-unchanged. The RTL is now frozen at commit 7eb7ab5, and rtl/ has not
+gave each SRAM port a clock gate of its own (plan 18.1), commit 7eb7ab5
+gave the read port the trailing edge that the write port had (review P1),
+and commit f264142 clocks the two registers that hold each gate open by
+that gate's own output, since on the SRAM root four of them, at the two
+ends of a macro, broke the clock-pin slew bound at tt (records 2.28). No
+function is cut or added, `LANES` stays 32, and the locked testbench is
+unchanged. The RTL is now frozen at commit f264142, and rtl/ has not
 changed since.
 
 Two changes of function were made after the release, each as a patch to a
