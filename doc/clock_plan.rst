@@ -62,9 +62,9 @@ and gives a twin to each leaf driver whose slew at the slow corner passes
 0.205 ns. ``scan_en`` drives each gate's SCE pin and holds it open while the
 chains shift. From release 1.5 the SRAM root drives a gate for each SRAM
 port (``u_bankN.u_gate_write`` and ``u_gate_read``, plan 18.1) instead of
-the clock pin itself, each fixed beside its macro before placement. Each
-gate also clocks the register of its SRAM wrapper that holds it open for
-a trailing edge. ``clk_adc`` and ``clk_mac`` have trees of their own below
+the clock pin itself, each fixed beside its macro before placement, and
+the two registers of each SRAM wrapper that open those gates for a
+trailing edge. ``clk_adc`` and ``clk_mac`` have trees of their own below
 their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port. Three
 ``clkdlybuf4s50_2`` cells stand ahead of the scan input of the ``clk_adc``
 mux, which lies near the scan port. They bring the ADC capture registers to

@@ -1220,10 +1220,8 @@ port would keep the last row of a burst open, and the accumulator writes
 back into the row it has just read. Each gate is therefore also open in the
 cycle after its port was selected, from a register (``write_last``,
 ``read_last``) that follows the port's enable, so the port deselects just as
-with a free clock. Each register is clocked by its own port's gated clock,
-which its trailing edge keeps running for the one cycle that it needs, so
-it sits beside its gate and off the SRAM root. Both registers are set in
-reset, so both ports tick through reset and leave it deselected. Read data is valid until just after
+with a free clock. Both registers are set in reset, so both ports tick
+through reset and leave it deselected. Read data is valid until just after
 the next edge of the port, as before, and every reader samples it in the
 cycle after the read.
 
@@ -1242,8 +1240,8 @@ the earliest sinks of the tree (3.873 ns against 4.305 ns in run 69), so
 insertion and skew are not expected to grow. Hold into the SRAM pins is
 repaired as before, with the later clock at the pin. ``scan_en`` holds every
 port gate open in shift mode, as it does the regional gates, so the macros
-see the same edges in test as before. The 22 new registers hang on the port
-gates, and the share of ``clk_core`` flops behind a regional gate falls by
+see the same edges in test as before. The 22 new registers hang on the SRAM
+root, and the share of ``clk_core`` flops behind a regional gate falls by
 about 0.1 point.
 
 18.2 Clock gates inferred by synthesis

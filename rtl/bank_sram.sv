@@ -30,21 +30,13 @@ module bank_sram (
     logic write_last;
     logic read_last;
 
-    // Each register is clocked by its own port's gated clock, which its
-    // trailing edge keeps running one cycle past the last access
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_last <= 1'b1;
+            read_last  <= 1'b1;
         end else begin
             write_last <= write_enable;
-        end
-    end
-
-    always_ff @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_last <= 1'b1;
-        end else begin
-            read_last <= read_enable;
+            read_last  <= read_enable;
         end
     end
 
