@@ -185,6 +185,67 @@ foreach root $tree_roots {
         puts [format "Slow leaf %s (%.3f ns): %d of %d flops to %s" [$net getName] $slew [llength $far] [llength $sinks] $name]
     }
 }
+# A leaf of the SRAM root can hold the two wrapper registers of one macro,
+# which stand at its two ends, about 470 um apart. In run 95 four of them,
+# 350 to 480 um from their leaf driver, read up to 164 ps of slew at tt
+# after detailed routing, above this stage's estimate. Each such register
+# but the nearest gets a twin of the leaf driver beside it, on the same
+# parent net, so that each driver carries one long wire. A twin beside the
+# register, or a driver below the leaf, made it the block's latest sink.
+set sram_leaf_reach [expr {round(300.0 * [$block getDbUnitsPerMicron])}]
+foreach driver [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_core_sram* [$driver getName]]} {
+        continue
+    }
+    set output ""
+    set input  ""
+    foreach term [$driver getITerms] {
+        if {[$term isOutputSignal]} {
+            set output $term
+        } elseif {[$term isInputSignal]} {
+            set input $term
+        }
+    }
+    set net   [$output getNet]
+    set place [inst_centre $driver]
+    set far   {}
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {![$term isInputSignal] || ![$term isClocked] || [$master isBlock] || [$master getName] eq $gate_master} {
+            continue
+        }
+        set span [distance [inst_centre [$term getInst]] $place]
+        if {$span > $sram_leaf_reach} {
+            lappend far [list $term $span]
+        }
+    }
+    set far [lrange [lsort -real -index 1 $far] 1 end]
+    set count 0
+    foreach item $far {
+        lassign $item term span
+        set name  [$driver getName]_twin[incr count]
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        set split [odb::dbNet_create $block ${name}_clock]
+        $split setSigType CLOCK
+        foreach clone_term [$clone getITerms] {
+            if {[$clone_term isOutputSignal]} {
+                $clone_term connect $split
+            } elseif {[$clone_term isInputSignal]} {
+                $clone_term connect [$input getNet]
+            }
+        }
+        $term disconnect
+        $term connect $split
+        $clone setLocation [expr {round([lindex $place 0])}] [expr {round([lindex $place 1])}]
+        $clone setPlacementStatus PLACED
+        dict set changed_nets [$net getName] $net
+        dict set changed_nets [$split getName] $split
+        dict set changed_nets [[$input getNet] getName] [$input getNet]
+        puts [format "SRAM leaf %s: %s, %.0f um away, to twin %s" [$net getName] [[$term getInst] getName] \
+                  [expr {$span / [$block getDbUnitsPerMicron]}] $name]
+    }
+}
+
 global_connect
 detailed_placement
 foreach net [dict values $changed_nets] {
