@@ -224,6 +224,11 @@ Run   Change                           Stage   Setup          Hold           Ove
 103   one spare register joined to a   change  n/a            n/a            n/a                0     1,191,458
       clock leaf and chain on a copy
       of run 102 (e)
+104   as 95, wrapper registers         cts     n/a            n/a            n/a                n/a   1,193,958
+      clocked by their port gates
+      (f)
+105   as 95, routed repair twins far   eco     0.029 / 6.158  0.067 / 0.056   n/a                0     1,191,458
+      SRAM-root leaves (f)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement

@@ -343,14 +343,15 @@ check's 67.2% gated share of run 14 and review findings R17, R18, R20 and
 G3). Release 1.5 changed it twice more, with the power breakdown of
 release 1.4's base as the reason (runs/records.rst 2.26: the 22 SRAM clock
 pins drew 42.05 mW whether or not their port was selected): commit 5dd6eed
-gave each SRAM port a clock gate of its own (plan 18.1), commit 7eb7ab5
-gave the read port the trailing edge that the write port had (review P1),
-and commit f264142 clocks the two registers that hold each gate open by
-that gate's own output, since on the SRAM root four of them, at the two
-ends of a macro, broke the clock-pin slew bound at tt (records 2.28). No
-function is cut or added, `LANES` stays 32, and the locked testbench is
-unchanged. The RTL is now frozen at commit f264142, and rtl/ has not
-changed since.
+gave each SRAM port a clock gate of its own (plan 18.1), and commit 7eb7ab5
+gave the read port the trailing edge that the write port had (review P1).
+Commit f264142 clocked the two registers that hold each gate open by that
+gate's own output, to take them off the SRAM root, where four of them broke
+the clock-pin slew bound at tt. Its netlist placed with a slower tree and
+missed clk_core insertion (run 104), so commit aeb2c22 reverted it, and the
+routed repair mends the slew instead (records 2.28). No function is cut or
+added, `LANES` stays 32, and the locked testbench is unchanged. The RTL is
+now frozen at commit 7eb7ab5, and rtl/ has not changed since.
 
 Two changes of function were made after the release, each as a patch to a
 copy of the frozen RTL and testbench, made on the routed database and
