@@ -22,6 +22,7 @@ include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 include tests/spares/spares.mk
 include tests/adc_faults/adc_faults.mk
+include tests/sram_ports/sram_ports.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown power-placed signoff-excerpts FORCE
@@ -335,7 +336,7 @@ tool-versions:
 OWN_CHECKS := check-floorplan check-flow check-capture check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
 LAYOUT_CI  := synth route gds early $(OWN_CHECKS) check-capture-faults spare-check-faults eco eco-check \
-	adc adc-check adc-check-faults
+	adc adc-check adc-check-faults sram-port-check sram-port-check-faults
 
 .PHONY: ci ci-function ci-layout signoff
 

@@ -200,11 +200,12 @@ M3    The groups take about 0.55% of the free core, low      Figure corrected; a
       not 0.45%, and utilization moves to about              0.71% and the placed core reads 57.7% (plan   (utilization)
       57.6%                                                  14.1); the utilization row of the pending
                                                              list covers it
-P1    The read port's clock stopped with the port   high     A trailing edge for the read port too         review bench: 163 cycles
-      still selected, and the macro holds a                  (``read_last``, set in reset), as for the     with the wordline on and 6
-      selected row's wordline on while its clock             write port (plan 18.1)                        writes into the open row
-      is low; the accumulator writes back into                                                             before, 0 after; locked
-      the row that port 1 holds open                                                                       bench, 12 runs
+P1    The read port's clock stopped with the port   high     A trailing edge for the read port too         ``make sram-port-check``
+      still selected, and the macro holds a                  (``read_last``, set in reset), as for the     and its fault runs: no
+      selected row's wordline on while its clock             write port (plan 18.1)                        held row on the RTL, 17
+      is low; the accumulator writes back into                                                             writes into a held row
+      the row that port 1 holds open                                                                       without the edge; locked
+                                                                                                           bench, 12 runs
 P2    Inferred gates add a clock level: registers   high     Not built: synthesis inferred no gate on the  trial of the inferred gates
       behind a gate arrive later by its delay                release RTL, and a trial without the reset's  (records 2.27): insertion
       (0.40 to 0.89 ns at ss), past the 4.5 ns               test bypass placed at 53.3% but missed the    5.208 to 5.716 ns at ss

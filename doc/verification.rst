@@ -538,6 +538,34 @@ all five runs above, so the level during reset is not checked. A bench that
 kept 000000 for every idle word was caught only by ``agc``, whose reception
 with no signal then ended with gain code 0 instead of 63.
 
+1.16 SRAM port clocks (release 1.5)
+-----------------------------------
+
+Release 1.5 gates each SRAM port's clock by the port's select, with a
+trailing edge and an open gate through reset (plan 18.1). The locked
+testbench runs unchanged on it, and its twelve runs pass. The testbench
+cannot see a row that a stopped read clock holds open, because the SRAM
+model returns the right data there, so tests/sram_ports checks the two
+wrappers by themselves (``make sram-port-check``). A harness drives each
+wrapper through reset synchronizer, gates and the project's SRAM models with
+write and read bursts of 1 to 32 words and gaps of 0 to 10 cycles,
+read-modify-write bursts that write each word back five cycles after the
+read, write-then-read of one address after 0 to 3 idle cycles, and the
+core reset asserted at six phases in four places of a burst. It applies the
+macro's wordline condition (``!clk & cs``) to the model's registered
+selects, and fails on a row held open while its port was not selected, on a
+write into a row that port 1 holds open, on a read that differs from a
+reference copy, and on a port left selected after reset. On the RTL it
+checks 574 reads and 25 resets of each wrapper with no fault.
+
+``make sram-port-check-faults`` runs the same harness on two copies of the
+RTL whose read or write port lacks its trailing edge. Both fail with the
+harness's own fault messages, the read variant with port 0 writes into a
+held row and the write variant with reads of X, which is what the review
+showed (review P1). Shift mode, with every port gate held open by
+``scan_en``, is not exercised, and the harness has no delays, so a clock
+pulse cut short by a reset assertion (review P7) cannot show there.
+
 2 Coverage
 ==========
 
