@@ -12,11 +12,12 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture (made by `make picture`) shows the routed block of layout run 82,
-the base of release 1.4: the ten banks and the PSDU buffer on the die's
-edges, the logic in one region between them, and the keep-out in the
+The picture (made by `make picture`) shows the routed block of layout run
+105, the base of release 1.5: the ten banks and the PSDU buffer on the
+die's edges, the logic in one region between them, and the keep-out in the
 north-west corner. The second picture (`make picture-spares`) marks the 116
-spare groups in red on the placement of the hand-off database.
+spare groups in red on the placement of the hand-off database, which run
+105 shares with run 95.
 
 ![Spare groups](doc/layout_spares.png)
 
@@ -92,102 +93,82 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.4 is the newest: release 1.3's floorplan and frozen RTL with 116
-spare groups in the layout (layout run 82, placed as run 77, plan 14), release 1.2's change
-made again on it with a group's tie in place of an added cell, and the ADC
-change (offset-binary samples) made in the metal layers alone on spare
-gates. The hand-off database is the ADC change's (build/adc/flow). Its
-figures come from `make signoff SIGNOFF_FLAGS='-j 8 --release'` in a clean
-checkout beside the specification's folder, which built the layout and the
-views at commit 41d0de0 and judged all three configurations at commit
-7091160, whose design, flow and sign-off files are the same and which adds
-the recorded figures (runs/records.rst 2.23 and 2.24). Releases 1.0 to 1.3 are described below with the commits that
-rebuild them.
+Release 1.5 is the newest: release 1.4's outline, floorplan, macro places,
+pins and spare groups, with each SRAM port clocked only in the cycles it is
+selected (plan 18.1, RTL frozen again at commit 7eb7ab5), every input pin
+buffered at its edge, and placement repair that gives spare slack back
+(layout run 105, runs/records.rst 2.26 to 2.28). Release 1.2's change and the
+ADC change are made again on it, and the hand-off
+database is the ADC change's (build/adc/flow). Its figures come from `make
+signoff SIGNOFF_FLAGS='-j 8 --release'` in a clean checkout of commit
+@@RELCOMMIT@@ beside the specification's folder. Releases 1.0 to 1.4 are
+described below with the commits that rebuild them.
 
-| Target | Bound | Measured, release 1.4 | Source |
-|---|---|---|---|
-| Synthesized cells | about 90,000 | 92,645 standard cells at `LANES` = 32 (92,590 and 92,660 for the changes' RTL) | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | +0.255 (func, ss), +7.385 (shift, ss) ns | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | +0.102 (func and shift, ff) ns | sign-off `slack` |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (292,316 instances), 0 antenna nets | sign-off |
-| Static IR drop | 3% a rail | 0.85% vccd1, 0.87% vssd1, at bank 5 (estimate) | sign-off `ir` |
-| Power of the workload | none | 203.8 mW | sign-off `power` |
-| Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | sign-off `goals`, plan 13.4 |
-| clk_core insertion delay | 4.5 ns | 4.205 ns (ss, 5% derate), 1.734 ns (ff) | clock check on the routed database, run 82 |
-| clk_core skew | 0.6 ns | 0.392 ns (ss), 0.175 ns (ff) | clock check, run 82 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.003 ns | clock check, run 82 |
-| clk_core flops behind a regional gate | 90% | 93.1% (16,861 of 18,106; the 116 spare registers counted apart) | clock check, run 82 |
-| Clock-pin slew at tt | 150 ps | 129.5 ps | sign-off `clocks` |
-| Utilization of the core | 56% | 57.7% (listed, the die area goal rules; 57.0% without the groups) | floorplan check, runs 77 and 82 (one placement) |
-| Utilization by region | plan bound 75% | ingress corner 67.8%, south band 56.4%, north band 55.9%, east strip 59.4% | floorplan check, runs 77 and 82 (one placement) |
-| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 1,740 cells, 14,804 um2; farthest cell 106.6 um; at least 8 | floorplan check, runs 77 and 82 (one placement) |
-| Sample rate of the workload | 998.0 Msps | 998.4 Msps | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 13.0 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 98.4%, 96.8% | sign-off `coverage` |
+| Target | Bound | Measured, release 1.5 | Release 1.4 | Source |
+|---|---|---|---|---|
+| Synthesized cells | about 90,000 | @@SYNTH@@ standard cells at `LANES` = 32 | 92,645 | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | @@SETUP@@ | +0.255 (func, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | @@HOLD@@ | +0.102 (ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | @@DRC@@ | clean | sign-off |
+| Static IR drop | 3% a rail | @@IR@@ | 0.85%, 0.87% | sign-off `ir` |
+| Power of the workload | 183.4 mW (goal of release 1.5) | @@POWER@@ | 203.8 mW | sign-off `power`, `goals` |
+| Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | the same | sign-off `goals`, plan 13.4 |
+| clk_core insertion delay | 4.5 ns | 4.464 ns (ss, 5% derate), 1.839 ns (ff) | 4.205, 1.734 ns | clock check on the routed database, run 105 |
+| clk_core skew | 0.6 ns | 0.468 ns (ss), 0.239 ns (ff) | 0.392, 0.175 ns | clock check, run 105 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | 0.003 ns | clock check, run 105 |
+| clk_core flops behind a regional gate | 90% | 93.0% (16,861 of 18,128; spare registers counted apart) | 93.1% | clock check, run 105 |
+| Clock-pin slew at tt | 150 ps | @@SLEW@@ | 129.5 ps | sign-off `clocks` |
+| Utilization of the core | 56% | 57.3% (listed, three attempts missed it) | 57.7% | floorplan check, runs 95 and 105 (one placement) |
+| Utilization by region | plan bound 75% | ingress corner 68.0%, south band 55.9%, north band 55.9%, east strip 58.5% | 67.8, 56.4, 55.9, 59.4% | floorplan check, runs 95 and 105 (one placement) |
+| Input pin nets | flow audit, 100 um | every input within 100 um (host_in_data[5] 379 um in release 1.4) | listed | flow audit, run 105 |
+| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 14,804 um2; farthest cell 105.9 um; at least 8 | 106.6 um; at least 8 | floorplan check, runs 95 and 105 (one placement) |
+| Capture timing (own check) | 0 ns | setup +6.158 ns (ss), hold +0.056 ns (ff) | +5.236, +0.102 ns | `make check-capture`, run 105 |
+| Sample rate of the workload | 998.0 Msps | 998.4 Msps | 998.4 | sign-off bench |
+| Twelve bench runs in Verilator | under 40 s | @@BENCH@@ | 13.0 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | @@MUTANTS@@ | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | @@COVERAGE@@ | 98.4%, 96.8% | sign-off `coverage` |
 
 ## Closed and open
 
-Closed in release 1.4:
+Closed in release 1.5 (runs/records.rst 2.26 to 2.28, plan 18, review P1 to
+P9):
 
-- Spare groups in the base layers (plan 14, review M1 to M3), placed and
-  fixed after the scan stitch, with the project's clock, floorplan, chain
-  and shift checks counting spare registers apart and each seen to fail on
-  a bad spare (`make spare-check-faults`). The equivalence job refuses any
-  unread cell that is neither a spare nor an antenna load of the router.
-- The block closed again on release 1.3's outline with the RTL and the
-  locked testbench unchanged (run 82).
-- Release 1.2's change on the new base with no cell added (a group's tie).
-- The ADC change in the metal layers alone: 20 free spare inverting gates,
-  no cell added, removed, moved or resized, the base layers, ports, pins,
-  outline and clock tree frozen.
-- The spare-register procedure of the integration datasheet (review M2),
-  shown on a scratch copy of the hand-off database (run 85).
+- The power and area of release 1.4's base measured and split by group,
+  unit, region and clock domain before any change (`make power-breakdown`,
+  runs/power_run82.txt): the SRAM clock pins drew 42.05 mW of 203.8 mW,
+  while the workload selects a bank's write port in 12.9% of its cycles and
+  its read port in 36.8%.
+- Each SRAM port clocked only when selected, in the cycle after and
+  through reset (RTL commits 5dd6eed and 7eb7ab5). The SRAM clock pins fall
+  to 9.62 mW and the workload's power to 176.24 mW, 13.5% less, against the
+  goal of 183.4 mW. A review of the plan found that a stopped read clock
+  held the last row's wordline open while the accumulator wrote back into
+  it (P1), which the trailing edge cures.
+- Every input pin buffered at its edge by the flow's own buffer. The views'
+  two slow-corner rows and the audit's long pin net leave the pending list,
+  and all four timing models agree with the flat block within 15.5 ps.
+- Both late changes made again on the new base, with no cell added,
+  removed, moved or resized, and the spare-register procedure shown on a
+  copy of the new hand-off database (runs 101 to 103 on run 95's base, and
+  the release run on run 105's).
+- The clock-pin slew at tt held after a miss: run 95's sign-off found four
+  SRAM wrapper registers at up to 164 ps, and the routed repair now twins
+  their leaf drivers (run 105, 130.6 ps).
 
-Closed after release 1.4, from commit 6490399 on, in the own checks and
-the spare-register procedure alone, with no layout changed (records 2.25):
+`.ci/run` passed on a clean clone of commit @@CICOMMIT@@ with an empty HOME
+(@@CITIME@@ s).
 
-- Scan capture timing: `make check-capture` times a capture cycle at 40 ns
-  on the base and both changes, setup +5.236 ns at ss, hold +0.102 ns at ff
-  (integration datasheet section 8). Sign-off still times the functional
-  and shift modes only.
-- The clock check wants a used spare register on a leaf of working
-  registers of its clock, and on `clk_core` behind its nearest gated
-  register's gate. That rule found that the spare-register procedure of
-  runs 80 and 85 had joined group 52's register to a north-correlator leaf
-  18.1 um away, where a configuration-gate register stood 5.6 um away: its
-  walk to the gate stopped at the tree's delay cells. The procedure now
-  walks through them, and run 86 joins the nearest leaf with the clock
-  bounds and chains met.
-- The floorplan check's spare items judge both changes' routed databases.
-  After the ADC change 908 free inverting gates remain, and 407 cells of
-  the ingress corner have fewer than eight within 150 um (fewest two),
-  given as a figure.
-- Each stop condition of the ADC change was seen to fail on a bad input
-  (`make adc-check-faults`, ten cases).
+Open, each listed in signoff/pending with its figure and cause, or below:
 
-`.ci/run` passed on a clean clone of commit 3eb4b5d (1,689 s) and of commit
-a6cc457, which adds the audit's port-net item (1,732 s), both with an empty
-HOME. Later commits change documents, a comment and the pending list's
-wording only.
-
-Open, each listed in signoff/pending with its figure and cause:
-
-- Utilization of the core 57.7% against 56% within a point. At the die
-  area goal the macros with their halos and the keep-out leave 2.08 mm2,
-  the placed scan netlist holds 1.18 mm2, and the spare groups add 0.71
-  points. The die area goal rules.
-- Both slow-corner timing models read one hold arc (host_in_data[5]) 20.6
-  ps (functional) and 20.9 ps (shift) more optimistic than the flat block,
-  against the views check's 20 ps tolerance, with 1.9 and 1.8 ns of hold
-  slack. The fast models, where hold binds, agree within 7 ps. The cause,
-  found after the release: the timing-driven placement put a buffer 294 um
-  inside on that pin's net before the port buffers were added, and the
-  port buffer steps took it for the pin's buffer, so 379 um of wire (82 fF,
-  against about 3 fF on its neighbours) hang on the pin, which the model lumps into the
-  pin's capacitance. The flow audit now bounds every input pin's net at
-  100 um and lists this one (`flow/long_input_port_nets`). A fix reopens
-  the base layers.
+- Utilization of the core 57.3% against 56% within a point. Three attempts
+  were made (records 2.27): clock gates inferred by synthesis placed at
+  53.3%, but synthesis infers none unless the reset synchronizers' test
+  bypass is changed, and the gates added 0.7 to 1.2 ns of insertion against
+  the 4.5 ns bound; placement repair that gives slack back reached 57.6%;
+  the SRAM port gates fixed before placement 57.3%. What limits it is the
+  repair that the clock needs at this outline (about 120,000 um2 over the
+  synthesized scan netlist) and the tree's 0.04 ns of insertion margin.
+  The die area goal rules.
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). Sign-off times no capture mode; the
   own capture check stands in. With the STS key write-only, a fault in a
@@ -200,6 +181,13 @@ Open, each listed in signoff/pending with its figure and cause:
   Run 75's spare-register join, made by the old procedure, was not judged
   again. The clock check takes the nearest gated register by cell centre,
   and an exact tie in distance is broken in no set order.
+- The power by phase of a reception in the integration datasheet (section
+  4.1) is an estimate from the workload's average and the enables' duties,
+  not a measurement in windows of the run. An SRAM port gate's enable has
+  about 0.8 ns less than the path to its `csb` pin (review P3); it is timed,
+  and met, as the gate's setup check. A reset asserted inside a port gate's
+  setup window can cut one SRAM clock pulse short (review P7); the function
+  holds at every phase tried.
 
 ## Releases
 
@@ -209,6 +197,12 @@ views and the late changes, runs the own checks and judges every sign-off
 configuration that the commit holds.
 
 ### Release 1.4
+
+Release 1.4 closed the spare groups in the base layers (plan 14, review M1
+to M3), the block on release 1.3's outline with the RTL unchanged (run 82),
+release 1.2's change on a group's tie, the ADC change in the metal layers
+alone, and the spare-register procedure (run 85). The own checks added
+after it, the capture timing among them, are in runs/records.rst 2.25.
 
 Commit 7091160, whose design, flow and sign-off files equal those of commit
 41d0de0 and which adds the recorded figures (runs/signoff.csv).
