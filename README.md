@@ -101,32 +101,32 @@ buffered at its edge, and placement repair that gives spare slack back
 ADC change are made again on it, and the hand-off
 database is the ADC change's (build/adc/flow). Its figures come from `make
 signoff SIGNOFF_FLAGS='-j 8 --release'` in a clean checkout of commit
-@@RELCOMMIT@@ beside the specification's folder. Releases 1.0 to 1.4 are
+92934ec beside the specification's folder. Releases 1.0 to 1.4 are
 described below with the commits that rebuild them.
 
 | Target | Bound | Measured, release 1.5 | Release 1.4 | Source |
 |---|---|---|---|---|
-| Synthesized cells | about 90,000 | @@SYNTH@@ standard cells at `LANES` = 32 | 92,645 | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | @@SETUP@@ | +0.255 (func, ss) ns | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | @@HOLD@@ | +0.102 (ff) ns | sign-off `slack` |
-| DRC, LVS, antennas | clean | @@DRC@@ | clean | sign-off |
-| Static IR drop | 3% a rail | @@IR@@ | 0.85%, 0.87% | sign-off `ir` |
-| Power of the workload | 183.4 mW (goal of release 1.5) | @@POWER@@ | 203.8 mW | sign-off `power`, `goals` |
+| Synthesized cells | about 90,000 | 92,692 standard cells at `LANES` = 32 | 92,645 | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | +0.149 (func, ss), +5.984 (shift, ss) ns | +0.255 (func, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | +0.073 (func, ff), +0.100 (shift, ff) ns | +0.102 (ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (288,429 instances), 0 antenna nets | clean | sign-off |
+| Static IR drop | 3% a rail | 0.76% vccd1, 0.79% vssd1, at a clock buffer near the centre (estimate) | 0.85%, 0.87% | sign-off `ir` |
+| Power of the workload | 183.4 mW (goal of release 1.5) | 176.1 mW (13.6% below release 1.4) | 203.8 mW | sign-off `power`, `goals` |
 | Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | the same | sign-off `goals`, plan 13.4 |
 | clk_core insertion delay | 4.5 ns | 4.464 ns (ss, 5% derate), 1.839 ns (ff) | 4.205, 1.734 ns | clock check on the routed database, run 105 |
 | clk_core skew | 0.6 ns | 0.468 ns (ss), 0.239 ns (ff) | 0.392, 0.175 ns | clock check, run 105 |
 | Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | 0.003 ns | clock check, run 105 |
 | clk_core flops behind a regional gate | 90% | 93.0% (16,861 of 18,128; spare registers counted apart) | 93.1% | clock check, run 105 |
-| Clock-pin slew at tt | 150 ps | @@SLEW@@ | 129.5 ps | sign-off `clocks` |
+| Clock-pin slew at tt | 150 ps | 130.6 ps | 129.5 ps | sign-off `clocks` |
 | Utilization of the core | 56% | 57.3% (listed, three attempts missed it) | 57.7% | floorplan check, runs 95 and 105 (one placement) |
 | Utilization by region | plan bound 75% | ingress corner 68.0%, south band 55.9%, north band 55.9%, east strip 58.5% | 67.8, 56.4, 55.9, 59.4% | floorplan check, runs 95 and 105 (one placement) |
 | Input pin nets | flow audit, 100 um | every input within 100 um (host_in_data[5] 379 um in release 1.4) | listed | flow audit, run 105 |
 | Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 14,804 um2; farthest cell 105.9 um; at least 8 | 106.6 um; at least 8 | floorplan check, runs 95 and 105 (one placement) |
 | Capture timing (own check) | 0 ns | setup +6.158 ns (ss), hold +0.056 ns (ff) | +5.236, +0.102 ns | `make check-capture`, run 105 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | 998.4 | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | @@BENCH@@ | 13.0 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | @@MUTANTS@@ | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | @@COVERAGE@@ | 98.4%, 96.8% | sign-off `coverage` |
+| Twelve bench runs in Verilator | under 40 s | 17.6 s | 13.0 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 98.4%, 96.8% | 98.4%, 96.8% | sign-off `coverage` |
 
 ## Closed and open
 
@@ -148,15 +148,15 @@ P9):
   two slow-corner rows and the audit's long pin net leave the pending list,
   and all four timing models agree with the flat block within 15.5 ps.
 - Both late changes made again on the new base, with no cell added,
-  removed, moved or resized, and the spare-register procedure shown on a
-  copy of the new hand-off database (runs 101 to 103 on run 95's base, and
-  the release run on run 105's).
+  removed, moved or resized (runs 101 and 102 on run 95, and again by the
+  release run on run 105), and the spare-register procedure shown on a copy
+  of run 95's hand-off database (run 103).
 - The clock-pin slew at tt held after a miss: run 95's sign-off found four
   SRAM wrapper registers at up to 164 ps, and the routed repair now twins
   their leaf drivers (run 105, 130.6 ps).
 
-`.ci/run` passed on a clean clone of commit @@CICOMMIT@@ with an empty HOME
-(@@CITIME@@ s).
+`.ci/run` passed on a clean clone of commit db84763 with an empty HOME
+(1,515 s).
 
 Open, each listed in signoff/pending with its figure and cause, or below:
 
