@@ -229,6 +229,10 @@ Run   Change                           Stage   Setup          Hold           Ove
       (f)
 105   as 95, routed repair twins far   eco     0.029 / 6.158  0.067 / 0.056   n/a                0     1,191,458
       SRAM-root leaves (f)
+106   release 1.2's change on run 105  change  0.029 / 6.158  0.067 / 0.056  n/a                0     1,191,458
+      in the release run's checkout
+      (e)
+107   ADC change on run 106 (e)        change  0.029 / 6.158  0.067 / 0.056  n/a                0     1,191,458
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement

@@ -196,6 +196,53 @@ rebuilt from its commit with `make signoff`, which builds the layout, the
 views and the late changes, runs the own checks and judges every sign-off
 configuration that the commit holds.
 
+### Release 1.5
+
+Commit 92934ec, which holds the recorded figures (runs/signoff.csv) and
+which the release run built and judged. Later commits add documents, the
+sign-off excerpts and the SRAM port checks, and change no design, flow or
+sign-off file. Three configurations: the base (layout run 105,
+signoff/danburite_rxb.toml), release 1.2's change on it (run 106,
+signoff/danburite_rxb_eco.toml) and the ADC change on that (run 107,
+signoff/danburite_rxb_adc.toml), which is the hand-off. The recorded figures (runs/signoff.csv) were written by
+`signoff run --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing` on each
+configuration in the working copy on layout run 95, which run 105 differs
+from only by six clock buffers of the routed repair, and the release runs
+compared run 105 with them within the 2% of the record check
+(runs/records.rst 2.28).
+
+A clean checkout of commit 92934ec beside the specification's folder ran
+`make signoff SIGNOFF_FLAGS='-j 8 --release'` (7,098 s, exit
+0): it rebuilt the layout, the views and both changes, ran every
+own check, and judged all three configurations with the release bars.
+
+| Item | Base | Release 1.2's change | ADC change (hand-off) |
+|---|---|---|---|
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | SIGNOFF PASS, 32 passed (record 16 of 16) | SIGNOFF PASS, 32 passed (record 16 of 16) |
+| Setup, ss (func, shift) | +0.149, +5.984 ns | +0.149, +5.984 ns | +0.149, +5.984 ns |
+| Hold, ff (func, shift) | +0.073, +0.100 ns | +0.073, +0.100 ns | +0.073, +0.100 ns |
+| DRC, LVS, antennas | 0, clean (288,429 instances), 0 | 0, clean, 0 | 0, clean, 0 |
+| Static IR drop | 0.76% vccd1, 0.79% vssd1 | 0.76%, 0.79% | 0.76%, 0.79% |
+| Power of the workload (goal 183.4 mW) | 176.11 mW | 176.11 mW | 176.15 mW |
+| Clock-pin slew at tt | 130.6 ps | 130.6 ps | 130.6 ps |
+| Frozen | n/a | ports, pins, pin order, outline, placement, clock tree: 0 changes | base layers, ports, pins, pin order, outline, clock tree: 0 changes |
+| Cells added, removed, resized, moved | n/a | 0, 0, 0, 0 (goals 0) | 0, 0, 0, 0 (goals 0) |
+| Nets rerouted | n/a | 9 | 47 |
+| Bench without the change's RTL patch (fault entry) | n/a | fails (resetall), as it must | fails (workload), as it must |
+| Synthesized cells | 92,692 | 93,122 | 92,732 |
+| Bench runs in Verilator | 17.6 s | 17.7 s | 16.5 s |
+
+All three configurations passed the release bars, so release 1.5 is signed
+off by the sign-off command. The project's own floorplan check still lists
+the core's utilization, 57.3% against 56% (the pending list's
+`floorplan/utilization`, three attempts in runs/records.rst 2.27), so
+release 1.5 misses that target of the specification. Against release 1.4 it closes the
+workload's power goal (176.11 mW against 183.4 mW, 13.6% below 203.8 mW),
+the input pin nets and both views rows, and leaves the utilization as
+open as before but 0.4 points lower. Excerpts of the runs are in
+runs/signoff_excerpts.txt.
+
 ### Release 1.4
 
 Release 1.4 closed the spare groups in the base layers (plan 14, review M1
