@@ -109,8 +109,8 @@ adc-check: $(ADC_FLOW)/reports/7_eco_shift.summary.txt adc-equivalence adc-spare
 # ============================================================================
 
 # The gates that the change used, from its report. The floorplan check's
-# spare items judge the routed database with these named, and give the
-# free inverting gates left round each cell as a figure.
+# spare items judge the routed database with these named, the free
+# inverting gates left round each cell among them.
 ADC_SPARE_DIR   := $(ADC_DIR)/spares
 adc_spare_gates  = awk '/^  capture_/ {print $$3}' $(ADC_FLOW)/reports/change.txt
 adc_spare_check  = python3 scripts/check_floorplan.py $(ADC_FLOW)/final.def --spares-only --changed
@@ -124,8 +124,9 @@ adc-spares: $(ADC_FLOW)/final.def
 	status=0; $(adc_spare_check) --spare-gates "$$gates" > $(ADC_SPARE_DIR)/spares.txt || status=$$?; \
 	cat $(ADC_SPARE_DIR)/spares.txt; exit $$status
 
-# Each bad list of used gates must fail the group item: one used gate left
-# out, one free gate named as used, and a spare register named as a gate.
+# Each bad list of used gates must fail its item: one used gate left out,
+# one free gate named as used and a spare register named as a gate fail the
+# group item, and a reserve too short the free inverting gates round a cell.
 # $(call adc_spare_fault,NAME,GATES EXPRESSION,PATTERN)
 define adc_spare_fault
 	@gates=$$($(adc_spare_gates)); \
@@ -136,11 +137,22 @@ define adc_spare_fault
 	echo 'ADC spares: $(1): the check failed, as it must'
 endef
 
+# A reserve too short: the inverting gates of the reserve's groups and of
+# the ten full groups numbered first, those nearest the south-west corner,
+# counted as taken as well, as a change that took them would leave the
+# hand-off database
+adc_reserve_numbers = 00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17 18 19
+adc_reserve_taken = $(foreach group,$(wordlist 1,10,$(adc_reserve_numbers)),$(foreach gate,inv_2_0 inv_2_1 \
+	inv_2_2 inv_2_3 nand2_2_0 nand2_2_1 nor2_2_0 nor2_2_1,spare_g$(group)_$(gate))) \
+	$(foreach group,$(adc_reserve_numbers),$(foreach gate,$(addprefix inv_2_,0 1 2 3 4 5 6 7) \
+	$(addprefix nand2_2_,0 1 2 3) $(addprefix nor2_2_,0 1 2 3),spare_r$(group)_$(gate)))
+
 adc-spares-faults: $(ADC_FLOW)/final.def
 	@mkdir -p $(ADC_SPARE_DIR)
 	$(call adc_spare_fault,gate_left_out,$$(echo $$gates | cut -d' ' -f2-),^FAIL +spare_groups .*has an input off its group)
 	$(call adc_spare_fault,free_gate_named,$$gates spare_g60_inv_2_0,^FAIL +spare_groups .*spare_g60_inv_2_0 is named as used)
 	$(call adc_spare_fault,register_named,$$gates spare_g60_sdfrtp_1_0,^FAIL +spare_groups .*spare_g60_sdfrtp_1_0 is named as a used gate)
+	$(call adc_spare_fault,reserve_short,$$gates $(adc_reserve_taken),^FAIL +spare_inverters .* [1-9][0-9]* cells with fewer than 8 within 150 um)
 
 # ============================================================================
 # Spare register on a scratch copy of the hand-off database

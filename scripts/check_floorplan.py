@@ -13,9 +13,10 @@ A failure whose key (floorplan/NAME) stands in the pending list is printed
 as LISTED. The exit status is 1 when any other check fails or cannot run.
 Spare registers named with --spare-used count as working registers, and
 spare gates named with --spare-gates may leave their tie. With --changed the DEF is a
-change's database: its count of free inverting spares is printed as a
-FIGURE and not judged, since the bound holds for the base and a change uses
-gates up. --spares-only leaves out the floorplan and layer items.
+change's database, on which the free inverting spares left round every cell
+are judged against the same bound as on the base, since the groups stand so
+that the known late change leaves it met. --spares-only leaves out the
+floorplan and layer items.
 """
 
 import argparse
@@ -32,7 +33,8 @@ import numpy
 # Targets
 # ============================================================================
 
-# The core must come within a point of the goal. A region may run denser,
+# The core must come within a point below the goal and not over it. A
+# region may run denser,
 # up to the plan's bound: the logic alone routed at 81% placed density, and
 # the tree and the late repair add up to six points.
 OVER_POINTS = 1.0
@@ -74,7 +76,7 @@ SETTING_NAMES = [
     "die_width", "die_height", "core_margin", "keepout_width", "keepout_height", "keepout_layers",
     "macro_halo", "macro_places", "utilization_goal", "signal_layers", "clock_layers", "tap_master",
     "regions", "region_box_table", "pin_groups", "tie_master",
-    "spare_prefix", "spare_rows", "spare_high_pins", "spare_pin_strip",
+    "spare_prefix", "spare_rows", "spare_reserve_rows", "spare_high_pins", "spare_pin_strip",
 ]
 
 
@@ -402,7 +404,11 @@ def check_floorplan(design, masters, settings, report):
     report.item("keepout_size", big_enough,
                 "%.1f x %.1f um in the north-west corner" % (keep[2] - keep[0], keep[3] - keep[1]))
 
-    covered = {kind for kind, box in design["blockages"] if overlap(box, keep) == keep}
+    # A blockage covers the keep-out to the database's unit: the settings
+    # give its size as a fifth and a quarter of the die, which a decimal
+    # outline need not hold exactly in binary
+    covered = {kind for kind, box in design["blockages"]
+               if all(abs(a - b) < 0.0005 for a, b in zip(overlap(box, keep), keep))}
     needed = {"PLACEMENT"} | set(tcl_list(settings["keepout_layers"]))
     report.item("keepout_blockages", needed <= covered,
                 "blockages over the keep-out: %s" % (", ".join(sorted(covered)) or "none"))
@@ -584,8 +590,9 @@ def check_utilization(design, masters, settings, report, keep, blocked):
 
     core_free = area(core) - sum(area(overlap(b, core)) for b in blocked)
     core_use = 100.0 * total_cells / core_free
-    report.item("utilization", abs(core_use - goal) <= OVER_POINTS,
-                "%.1f%% (%.0f um2 of cells over %.0f um2), goal %.0f%% within %.0f point" % (core_use, total_cells, core_free, goal, OVER_POINTS))
+    report.item("utilization", goal - OVER_POINTS <= core_use <= goal,
+                "%.2f%% (%.0f um2 of cells over %.0f um2), goal at most %.0f%% and within %.0f point below"
+                % (core_use, total_cells, core_free, goal, OVER_POINTS))
 
     uses = {region: 100.0 * cells[region] / free[region] for region in boxes if free[region] > 0}
     for region in boxes:
@@ -855,7 +862,8 @@ def check_scan(design, masters, settings, report, spares):
 def read_spares(design, masters, settings, used, gates=()):
     """Spare cells by group, each with its pins and whether it is still free."""
     prefix = settings["spare_prefix"]
-    member = re.compile(re.escape(prefix) + r"(g\d+)_")
+    # Full groups are named gNN, the reserve's groups of inverting gates rNN
+    member = re.compile(re.escape(prefix) + r"([gr]\d+)_")
     high_pins = set(tcl_list(settings["spare_high_pins"]))
     tie_master = settings["tie_master"]
     pins = defaultdict(dict)
@@ -972,19 +980,20 @@ def check_spares(design, masters, settings, report, spares, changed=False):
         detail = ("%d free inverting spares, %d cells with fewer than %d within %.0f um, fewest %d at %s"
                   % (len(gates), (counts < SPARE_INVERTER_COUNT).sum(), SPARE_INVERTER_COUNT,
                      SPARE_INVERTER_RADIUS, counts[fewest], names[fewest]))
-        if changed:
-            report.figure("spare_inverters", detail + " (not judged on a change's database: the bound "
-                          "holds for the base, and a change uses gates up)")
-        else:
-            report.item("spare_inverters", counts[fewest] >= SPARE_INVERTER_COUNT, detail)
+        # The bound holds on a change's database too: the groups stand so
+        # that the known late change leaves it met
+        report.item("spare_inverters", counts[fewest] >= SPARE_INVERTER_COUNT,
+                    detail + (" after the change" if changed else ""))
     else:
         report.item("spare_inverters", False, "%d free inverting spares, %d cells" % (len(gates), len(names)))
 
     # Contents, ties, inputs, outputs and status of each group
-    mix = defaultdict(int)
-    for row in tcl_list(settings["spare_rows"]):
-        for master in tcl_list(row):
-            mix[master] += 1
+    mixes = {}
+    for kind, setting in (("g", "spare_rows"), ("r", "spare_reserve_rows")):
+        mixes[kind] = defaultdict(int)
+        for row in tcl_list(settings[setting]):
+            for master in tcl_list(row):
+                mixes[kind][master] += 1
     die = design["die"]
     halo = float(settings["macro_halo"])
     blocked = [("halo of " + name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
@@ -1009,8 +1018,9 @@ def check_spares(design, masters, settings, report, spares, changed=False):
     faults += ["%s is named as a used gate, but is no spare gate of the design" % name
                for name in sorted(spares["gates"]) if name not in spares["cells"]
                or "sdf" in spares["cells"][name]["master"]]
-    for group in sorted(groups, key=lambda name: int(name[1:])):
+    for group in sorted(groups, key=lambda name: (name[0], int(name[1:]))):
         names_in = groups[group]
+        mix = mixes[group[0]]
         held = defaultdict(int)
         for name in names_in:
             held[spares["cells"][name]["master"]] += 1
@@ -1037,10 +1047,12 @@ def check_spares(design, masters, settings, report, spares, changed=False):
                 for area_name, area_box in blocked:
                     if overlaps(box, area_box):
                         faults.append("%s lies in the %s" % (name, area_name))
-    counts = ", ".join("%d %s" % (count, master.split("__")[-1]) for master, count in mix.items())
-    report.item("spare_groups", bool(groups) and not faults,
-                "%d groups of %s, each with its own tie, inputs tied, outputs open, fixed, clear of halos, "
-                "keep-out and pin strips%s" % (len(groups), counts,
+    counts = {kind: ", ".join("%d %s" % (count, master.split("__")[-1]) for master, count in mix.items())
+              for kind, mix in mixes.items()}
+    full = sum(1 for group in groups if group[0] == "g")
+    report.item("spare_groups", bool(full) and not faults,
+                "%d groups of %s and %d reserve groups of %s, each with its own tie, inputs tied, outputs open, "
+                "fixed, clear of halos, keep-out and pin strips%s" % (full, counts["g"], len(groups) - full, counts["r"],
                                                ("; faults (%d): %s" % (len(faults), "; ".join(faults[:4]))) if faults else ""))
 
 

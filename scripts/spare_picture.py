@@ -12,7 +12,7 @@ import zlib
 import numpy
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-SPARE = re.compile(r"^spare_g(\d+)_")
+SPARE = re.compile(r"^spare_([gr]\d+)_")
 
 
 def read_sizes(paths):
