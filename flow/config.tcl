@@ -44,9 +44,10 @@ set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # ============================================================================
 
 # Macros on the die's edges and the logic in one region between them (plan
-# 13.5). About 1.4:1 and within the die area goal.
-set die_width   2610.0
-set die_height  1800.0
+# 13.4). The outline of plan 19 holds the placed netlist at the utilization
+# goal: 1.43:1 and within the die area goal.
+set die_width   2610.3
+set die_height  1823.5
 set core_margin 10.0
 
 # Loop filter and guard ring of the synthesizer: no cells, no met1 to met4
@@ -66,17 +67,17 @@ set macro_halo 10.0
 # reads, so each row is folded (4 6 8 2 and 5 7 9 3 west to east) and no
 # link of the rings 0 4 8 2 6 and 1 5 9 3 7 spans more than two places.
 set macro_places {
-    u_bank1.u_sram          R270 20.0    260.0
-    u_bank0.u_sram          R270 20.0    844.8
+    u_bank1.u_sram          R270 20.0    265.68
+    u_bank0.u_sram          R270 20.0    850.48
     u_bank5.u_sram          R0   574.88  20.0
     u_bank7.u_sram          R0   1086.66 20.0
     u_bank9.u_sram          R0   1598.44 20.0
     u_bank3.u_sram          R0   2110.22 20.0
-    u_bank4.u_sram          MX   574.88  1382.5
-    u_bank6.u_sram          MX   1086.66 1382.5
-    u_bank8.u_sram          MX   1598.44 1382.5
-    u_bank2.u_sram          MX   2110.22 1382.5
-    u_psdu_buffer.u_sram    MY   2134.7  655.0
+    u_bank4.u_sram          MX   574.88  1405.36
+    u_bank6.u_sram          MX   1086.66 1405.36
+    u_bank8.u_sram          MX   1598.44 1405.36
+    u_bank2.u_sram          MX   2110.22 1405.36
+    u_psdu_buffer.u_sram    MY   2134.7  665.52
 }
 
 # Gaps between two banks of a row are closed by the boundary and carry only
@@ -112,7 +113,7 @@ set pin_groups {
     adc    {clk_adc rst_adc_n adc_i[*] adc_q[*]}  bottom {0.008 0.195}
     agc    {agc_gain[*]}                           bottom {0.198 0.214}
     host   {clk_mac rst_mac_n host_*}              right  {0.625 0.755}
-    clock  {clk_core}                              left   {0.7395 0.7475}
+    clock  {clk_core}                              left   {0.7335 0.7475}
     test   {rst_core_n test_mode scan_en clk_scan scan_in[*] scan_out[*]} left {0.020 0.135}
 }
 
@@ -171,7 +172,7 @@ set spare_rows {
      sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2}
 }
 set spare_high_pins  {RESET_B}
-set spare_pitch      150.0
+set spare_pitch      175.0
 set spare_reach      104.0
 set spare_search     40.0
 set spare_sample     10.0
@@ -180,6 +181,29 @@ set spare_grid_offsets {{75 75} {40 40} {110 110} {40 110} {110 40} {75 40} {40 
 set spare_clearance  10.0
 set spare_pin_strip  20.0
 set spare_span_slack 6.0
+
+# The known late change, to the ADC sample format, takes 20 inverting gates
+# from the groups nearest the ADC capture registers in the ingress corner.
+# Groups stand denser there, so that every place of the box within reach of
+# the change keeps the floorplan check's eight free inverting gates within
+# 150 um after it (plan 19.4). The radius is taken a little short of 150 um
+# for the sampling of the places.
+# The reserve takes groups of inverting gates alone (16 of them and the
+# tie), named spare_rNN, which hold twice a group's inverting gates in two
+# thirds of its area. The change to the ADC format takes the gates of the
+# full groups only, so the reserve stays for the change after it.
+set spare_reserve_box    {0.0 0.0 740.0 430.0}
+set spare_reserve_rows {
+    {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}
+    {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__conb_1
+     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}
+}
+set spare_reserve_count  28
+set spare_reserve_radius 144.0
+set spare_reserve_step   60.0
+set spare_inverting      {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}
 
 # ============================================================================
 # Power grid
@@ -208,7 +232,11 @@ set bank_ground_bar 2.23
 # ============================================================================
 
 set utilization_goal 0.56
-set place_density    0.60
+
+# Target density of global placement. On the outline of plan 19 the spread
+# of 0.60 left the placement repair about 5,000 um2 over release 1.5's, from
+# longer wires; 0.66 keeps the units closer (plan 19.3, records 2.29)
+set place_density    0.66
 set recover_power_share 100
 set place_keep_resize   0
 set sram_output_buffer sky130_fd_sc_hd__buf_4
@@ -226,9 +254,9 @@ set regions {
 # are taken off each region's area.
 set region_box_table {
     ingress_corner {{0.0 0.0 565.0 427.5}}
-    south_band     {{565.0 0.0 2610.0 427.5} {0.0 427.5 1900.0 900.0}}
-    north_band     {{0.0 900.0 1900.0 1800.0} {1900.0 1372.5 2610.0 1800.0}}
-    east_strip     {{1900.0 427.5 2610.0 1372.5}}
+    south_band     {{565.0 0.0 2610.0 427.5} {0.0 427.5 1900.0 911.75}}
+    north_band     {{0.0 911.75 1900.0 1823.5} {1900.0 1395.36 2610.0 1823.5}}
+    east_strip     {{1900.0 427.5 2610.0 1395.36}}
 }
 
 # Units fenced during placement, each in a strip along its own bank row
@@ -273,11 +301,17 @@ set clock_max_slew         0.22
 # half holds the long wires across the channels and bands.
 set clock_ndr_levels       half
 
-# Trunk from the clk_core mux to the gate hub. Stages stand up to 1,600 um
-# apart, because the wire adds far less delay than another stage would.
+# Trunk from the clk_core mux to the gate hub. Stages stand up to 2,000 um
+# apart, because the wire adds far less delay than another stage would, so
+# that the mux at the port and the hub take two stages (clock plan 5).
 set trunk_clock          clk_core
 set clock_trunk_cell     sky130_fd_sc_hd__clkinv_16
-set clock_trunk_distance 1600.0
+set clock_trunk_distance 2000.0
+
+# Width from the die's west edge of the window at the clock port that the
+# blockage between the upper turned bank and the keep-out leaves open for
+# the clock mux and the trunk's first stage
+set clock_mux_window 80.0
 set clock_hub_clearance  20.0
 set scan_clock           clk_scan
 set adc_clock            clk_adc

@@ -35,9 +35,12 @@ foreach inst [$block getInsts] {
     if {$port eq ""} {
         continue
     }
-    lassign [$port getFirstPinLocation] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    # A mux that placement fixed at its port stays where it is
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lassign [$port getFirstPinLocation] found x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
     puts [format "Clock mux %-40s beside %s" [$inst getName] [$port getName]]
     if {[$port getName] eq $trunk_clock} {
         set trunk_mux $inst

@@ -267,6 +267,130 @@ extract_parasitics -ext_model_file $rc_rules
 report_worst_slack -max -digits 3
 
 # ============================================================================
+# Early sinks on the routed wires
+# ============================================================================
+
+# The tree stage pads every leaf tree to the slowest by the placement's wire
+# estimate. On the routed wires the trees come out up to about 0.15 ns from
+# that estimate each way, and the SRAM root's tree, whose branches run to
+# the die's edges, spreads most: in run 116 its sinks spanned 3.701 to
+# 4.272 ns, and the PSDU buffer's read clock pin stood 0.603 ns before the
+# block's latest flop against the 0.6 ns bound. Each clk_core sink that
+# lies more than the skew aim before the latest sink gets a delay cell
+# ahead of its clock pin, of the first kind, shortest first, that brings it
+# within the aim and leaves it before the latest sink. The nets that change
+# are routed again and the wires extracted before the next sink is judged.
+set clock_skew_aim   0.55
+set clock_early_most 24
+
+# The nets whose wires the repair took out are laid again in detail
+proc route_changed_nets {} {
+    detailed_route \
+        -output_drc $::flow_dir/reports/7_eco_early_drc.rpt \
+        -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer [lindex [split $::signal_layers -] 1] \
+        -verbose 0
+}
+
+proc routed_arrival {pin} {
+    tee -variable ::arrival_text -quiet [list report_arrival -scene func_slow -digits 4 $pin]
+    foreach line [split [string trim $::arrival_text] \n] {
+        if {[regexp {^\(clk_core \^\) r \S+:(\S+) } $line -> late] && [string is double -strict $late]} {
+            return $late
+        }
+    }
+    return ""
+}
+
+# Clock pins of the clk_core sinks and their arrivals, spare registers apart
+proc clock_sink_arrivals {} {
+    set arrivals {}
+    foreach pin [get_fanout -from [get_ports $::trunk_clock] -endpoints_only] {
+        set name [get_full_name $pin]
+        if {[string match ${::spare_prefix}* $name]} {
+            continue
+        }
+        set value [routed_arrival $pin]
+        if {$value ne ""} {
+            dict set arrivals $name $value
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        error "early sinks: no clk_core arrival at any sink"
+    }
+    return $arrivals
+}
+
+set_mode func
+set arrivals [clock_sink_arrivals]
+set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early    {}
+dict for {name value} $arrivals {
+    if {$latest - $value > $clock_skew_aim} {
+        lappend early [list $value $name]
+    }
+}
+set early [lsort -real -index 0 $early]
+puts [format "Early sinks: %d of %d more than %.3f ns before the latest, %.3f ns" \
+          [llength $early] [dict size $arrivals] $clock_skew_aim $latest]
+if {[llength $early] > $clock_early_most} {
+    error "early sinks: [llength $early] sinks to pad, more than $clock_early_most: the trees need balancing again"
+}
+set early_pads {}
+set balance_cells [lreverse $clock_pad_cells]
+foreach entry $early {
+    lassign $entry value name
+    set inst [get_cells -of_objects [get_pins $name]]
+    set driver_pins [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    set drivers [lmap pin $driver_pins {get_cells -of_objects $pin}]
+    # The delay cell stands at the sink's clock pin
+    set db_inst [sta::sta_to_db_inst $inst]
+    lassign [[$db_inst findITerm [get_property [get_pins $name] lib_pin_name]] getAvgXY] found pin_x pin_y
+    set dbu [$block getDbUnitsPerMicron]
+    set kept ""
+    # The sink's driver may be kept from repair; the pad is put in by hand
+    set kept_drivers {}
+    foreach driver $drivers {
+        set db_driver [sta::sta_to_db_inst $driver]
+        lappend kept_drivers [list $db_driver [$db_driver isDoNotTouch]]
+        $db_driver setDoNotTouch 0
+    }
+    foreach cell $balance_cells {
+        repair_incremental {
+            set ::pad [get_full_name [insert_buffer -buffer_cell $::cell -load_pins [get_pins $::name] \
+                -location [list [expr {$::pin_x / double($::dbu)}] [expr {$::pin_y / double($::dbu)}]] \
+                -buffer_name clk_core_early -net_name clk_core_early_clock]]
+        }
+        route_changed_nets
+        extract_parasitics -ext_model_file $rc_rules -for_timing
+        set now [routed_arrival [get_pins $name]]
+        if {$now ne "" && $latest - $now <= $clock_skew_aim - 0.02 && $now <= $latest - 0.01} {
+            set kept $pad
+            puts [format "Early sinks: %s from %.3f to %.3f ns behind %s" $name $value $now $cell]
+            break
+        }
+        repair_incremental {
+            remove_buffers [get_cells $::pad]
+        }
+        route_changed_nets
+        extract_parasitics -ext_model_file $rc_rules -for_timing
+    }
+    foreach entry $kept_drivers {
+        lassign $entry db_driver was
+        $db_driver setDoNotTouch $was
+    }
+    if {$kept eq ""} {
+        puts "Early sinks: no delay cell brings $name within the aim"
+    } else {
+        lappend early_pads $kept
+    }
+}
+if {[llength $early_pads]} {
+    set_dont_touch $early_pads
+}
+puts "Early sinks: [llength $early_pads] delay cells"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -330,6 +454,12 @@ repair_incremental {
     foreach name $crowded {
         set master [get_property [get_cells $name] ref_name]
         if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+            continue
+        }
+        # Cells that the flow keeps as they are, such as the buffers at the
+        # SRAM outputs, keep their size
+        if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} {
+            puts "Limits: $name ($master) kept, since it may not be touched"
             continue
         }
         set sizes [lsort -integer -unique [lmap cell [get_lib_cells */${stem}*] {

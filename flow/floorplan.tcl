@@ -187,9 +187,12 @@ if {$gap_blockages} {
     set turned [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $turned]
     set upper [lindex $turned end]
     set keepout_bottom [expr {$die_height - $keepout_height}]
-    create_blockage -region [list 0.0 [microns [$upper yMax]] $keepout_width $keepout_bottom]
-    lappend gap_boxes [list 0 [$upper yMax] [to_dbu $keepout_width] [to_dbu $keepout_bottom]]
-    puts [format "Keep-out blockage %8.2f %8.2f to %8.2f %8.2f" 0.0 [microns [$upper yMax]] $keepout_width $keepout_bottom]
+    # The west end stays open for the clock mux and the trunk's first stage,
+    # beside the clock port
+    set strip_x [expr {$core_x + ceil(($clock_mux_window - $core_x) / $site_step) * $site_step}]
+    create_blockage -region [list $strip_x [microns [$upper yMax]] $keepout_width $keepout_bottom]
+    lappend gap_boxes [list [to_dbu $strip_x] [$upper yMax] [to_dbu $keepout_width] [to_dbu $keepout_bottom]]
+    puts [format "Keep-out blockage %8.2f %8.2f to %8.2f %8.2f" $strip_x [microns [$upper yMax]] $keepout_width $keepout_bottom]
     create_blockage -region [list $keepout_width $north_y $north_x $die_height]
     lappend gap_boxes [list [to_dbu $keepout_width] [to_dbu $north_y] [to_dbu $north_x] [to_dbu $die_height]]
     puts [format "Keep-out gap blockage %8.2f %8.2f to %8.2f %8.2f" $keepout_width $north_y $north_x $die_height]

@@ -231,6 +231,59 @@ foreach inst [$block getInsts] {
 puts "SRAM port gates fixed beside their macros: $port_gates"
 
 # ============================================================================
+# Clock mux at the clock port
+# ============================================================================
+
+# The rows between the upper turned bank and the keep-out are blocked but
+# for a window at the clock port. Placed freely, the mux stood east of the
+# turned bank, so the port drove some 430 um of wire into it and the mux
+# took a slow edge (0.33 ns of slew, 0.57 ns through the mux in run 105).
+# It stands fixed in the window instead, in the row nearest the port.
+set clock_mux ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $mux_master} {
+        continue
+    }
+    set ports [[[$inst findITerm A0] getNet] getBTerms]
+    if {[llength $ports] && [[lindex $ports 0] getName] eq $trunk_clock} {
+        set clock_mux $inst
+    }
+}
+if {$clock_mux eq ""} {
+    error "no clock mux takes $trunk_clock"
+}
+lassign [[lindex [[[$clock_mux findITerm A0] getNet] getBTerms] 0] getFirstPinLocation] found port_x port_y
+set window_end [to_dbu $clock_mux_window]
+set mux_width  [[$clock_mux getMaster] getWidth]
+set mux_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] + $mux_width > $window_end} {
+        continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+    if {$mux_row eq "" || $distance < $mux_distance} {
+        set mux_row $row
+        set mux_distance $distance
+    }
+}
+if {$mux_row eq ""} {
+    error "no row in the clock port's window"
+}
+set mux_x [free_site $mux_row [[$mux_row getBBox] xMin] $mux_width]
+if {$mux_x eq "" || $mux_x + $mux_width > $window_end} {
+    error "no free site in the clock port's window"
+}
+$clock_mux setOrient [$mux_row getOrient]
+$clock_mux setLocation $mux_x [[$mux_row getBBox] yMin]
+$clock_mux setPlacementStatus FIRM
+set other [$clock_mux getBBox]
+lappend fixed_boxes [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+puts [format "Clock mux %s fixed at %.2f %.2f, %.1f um from the port" [$clock_mux getName] \
+          [microns $mux_x] [microns [[$mux_row getBBox] yMin]] \
+          [microns [expr {abs($mux_x - $port_x) + abs([[$mux_row getBBox] yMin] - $port_y)}]]]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

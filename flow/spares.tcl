@@ -46,7 +46,10 @@ proc spare_fit {row_key cursor width segment_end} {
 }
 
 # Places one row of a group from a start x, or returns an empty list
-proc spare_pack {row cells start} {
+proc spare_pack {row cells start {span_limit ""}} {
+    if {$span_limit eq ""} {
+        set span_limit $::spare_span_limit
+    }
     lassign $row row_key x0 x1 y orient
     set site  $::spare_site
     set start [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
@@ -60,7 +63,7 @@ proc spare_pack {row cells start} {
         set width [dict get $::spare_widths $master]
         set gap   [expr {$master in $::npc_padded_cells ? $site : 0}]
         set x [spare_fit $row_key $cursor [expr {$width + 2 * $gap}] $limit]
-        if {$x < 0 || $x + $width + 2 * $gap - $start > $::spare_span_limit} {
+        if {$x < 0 || $x + $width + 2 * $gap - $start > $span_limit} {
             return {}
         }
         set box [list [expr {$x + $gap}] $y [expr {$x + $gap + $width}] [expr {$y + $::spare_row_height}]]
@@ -73,8 +76,10 @@ proc spare_pack {row cells start} {
     return $placed
 }
 
-# Legal place for a group nearest to a point, or an empty list
-proc spare_site_near {x y reach} {
+# Legal place for a group of a kind (full or reserve) nearest to a point,
+# or an empty list
+proc spare_site_near {x y reach {kind full}} {
+    lassign [dict get $::spare_kinds $kind] kind_rows half_width span_limit
     set step [expr {round(5.0 * $::dbu)}]
     set candidates {}
     foreach {lower upper} $::spare_row_pairs {
@@ -98,11 +103,11 @@ proc spare_site_near {x y reach} {
                 if {$cost >= $best_cost} {
                     continue
                 }
-                set first  [spare_pack $lower [lindex $::spare_rows 0] [expr {$centre - $::spare_half_width}]]
+                set first  [spare_pack $lower [lindex $kind_rows 0] [expr {$centre - $half_width}] $span_limit]
                 if {$first eq ""} {
                     continue
                 }
-                set second [spare_pack $upper [lindex $::spare_rows 1] [expr {$centre - $::spare_half_width}]]
+                set second [spare_pack $upper [lindex $kind_rows 1] [expr {$centre - $half_width}] $span_limit]
                 if {$second eq ""} {
                     continue
                 }
@@ -144,12 +149,20 @@ proc spare_arrangement {offset_x offset_y} {
     set block  $::block
     set points $::spare_points
     set cell_blocked $::spare_cell_blocked
+    # Grid rows stand sqrt(3)/2 of the pitch apart and every second row is
+    # shifted by half the pitch, so that the points lie on a triangular
+    # lattice, which covers the core to a given reach with fewer groups
+    # than a square grid of the same reach
     set pitch  [expr {round($::spare_pitch * $dbu)}]
+    set row_pitch [expr {round($::spare_pitch * sqrt(3.0) / 2.0 * $dbu)}]
     set search [expr {round($::spare_search * $dbu)}]
     set groups {}
     set core [$block getCoreArea]
-    for {set y [expr {[$core yMin] + round($offset_y * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
-        for {set x [expr {[$core xMin] + round($offset_x * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+    set grid_row 0
+    for {set y [expr {[$core yMin] + round($offset_y * $dbu)}]} {$y < [$core yMax]} {incr y $row_pitch} {
+        set shift [expr {($grid_row % 2) * $pitch / 2}]
+        incr grid_row
+        for {set x [expr {[$core xMin] + round($offset_x * $dbu) + $shift}]} {$x < [$core xMax]} {incr x $pitch} {
             if {[spare_box_hits [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $cell_blocked]} {
                 continue
             }
@@ -162,12 +175,17 @@ proc spare_arrangement {offset_x offset_y} {
     }
     set grid_groups [llength $groups]
 
+    # The reserve for the known late change comes before the groups for
+    # reach, since its groups bring the places round them within reach too
+    lassign [spare_reserve $groups] reserve_groups reserve_fewest reserve_unreachable reserve_points
+    set ::spare_reserve_outcome [list $reserve_groups $reserve_fewest $reserve_unreachable $reserve_points]
+
     set reach [expr {$::spare_reach * $dbu}]
     set nearest {}
     foreach point $points {
         lappend nearest 1e18
     }
-    set added $groups
+    set added [concat $groups $reserve_groups]
     set unreachable {}
     while 1 {
         foreach group $added {
@@ -203,6 +221,144 @@ proc spare_arrangement {offset_x offset_y} {
     return [list $groups $grid_groups $worst $unreachable]
 }
 
+# Centres of a group's inverting gates
+proc spare_inverting_centres {group} {
+    set centres {}
+    foreach row $group {
+        foreach cell [lindex $row 1] {
+            lassign $cell master x y
+            if {$master in $::spare_inverting} {
+                lappend centres [list [expr {$x + [dict get $::spare_widths $master] / 2.0}] \
+                                     [expr {$y + $::spare_row_height / 2.0}]]
+            }
+        }
+    }
+    return $centres
+}
+
+# Adds groups in the reserve box until every place there has the reserve
+# count of inverting gates within the reserve radius. Returns the groups
+# added, the fewest gates at a place and the places without a legal site.
+proc spare_reserve {groups} {
+    set dbu $::dbu
+    lassign $::spare_reserve_box bx0 by0 bx1 by1
+    set radius [expr {$::spare_reserve_radius * $dbu}]
+    set box [list [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+                  [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]]
+    lassign $box x0 y0 x1 y1
+    set points {}
+    foreach point $::spare_points {
+        lassign $point px py
+        if {$px >= $x0 && $px < $x1 && $py >= $y0 && $py < $y1} {
+            lappend points $point
+        }
+    }
+    # Gates that can reach a place of the box
+    set gates {}
+    foreach group $groups {
+        foreach centre [spare_inverting_centres $group] {
+            lassign $centre gx gy
+            if {$gx > $x0 - $radius && $gx < $x1 + $radius && $gy > $y0 - $radius && $gy < $y1 + $radius} {
+                lappend gates $centre
+            }
+        }
+    }
+    set counts {}
+    foreach point $points {
+        lassign $point px py
+        set count 0
+        foreach gate $gates {
+            lassign $gate gx gy
+            if {hypot($px - $gx, $py - $gy) <= $radius} {
+                incr count
+            }
+        }
+        lappend counts $count
+    }
+    set added {}
+    set unreachable {}
+    while 1 {
+        set fewest 1000000
+        set worst_point {}
+        foreach point $points count $counts {
+            if {$count < $fewest && $point ni $unreachable} {
+                set fewest $count
+                set worst_point $point
+            }
+        }
+        if {$worst_point eq "" || $fewest >= $::spare_reserve_count} {
+            break
+        }
+        # Of the legal sites near the worst place and round it, the one that
+        # makes up the most of the places' shortfall is taken
+        lassign $worst_point wx wy
+        set step [expr {round($::spare_reserve_step * $dbu)}]
+        set group {}
+        set best_gain -1
+        foreach {ox oy} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+            set candidate [spare_site_near [expr {$wx + $ox * $step}] [expr {$wy + $oy * $step}] \
+                               [expr {2 * round($::spare_search * $dbu)}] reserve]
+            if {$candidate eq ""} {
+                continue
+            }
+            set centres [spare_inverting_centres $candidate]
+            if {$ox != 0 || $oy != 0} {
+                # A site round the place must still serve it
+                set serves 0
+                foreach gate $centres {
+                    lassign $gate gx gy
+                    if {hypot($wx - $gx, $wy - $gy) <= $radius} {
+                        incr serves
+                    }
+                }
+                if {$serves == 0} {
+                    continue
+                }
+            }
+            set gain 0
+            foreach point $points count $counts {
+                if {$count >= $::spare_reserve_count} {
+                    continue
+                }
+                lassign $point px py
+                set more 0
+                foreach gate $centres {
+                    lassign $gate gx gy
+                    if {hypot($px - $gx, $py - $gy) <= $radius} {
+                        incr more
+                    }
+                }
+                incr gain [expr {min($more, $::spare_reserve_count - $count)}]
+            }
+            if {$gain > $best_gain} {
+                set best_gain $gain
+                set group $candidate
+            }
+        }
+        if {$group eq ""} {
+            lappend unreachable $worst_point
+            continue
+        }
+        spare_take $group
+        lappend added $group
+        set centres [spare_inverting_centres $group]
+        set updated {}
+        foreach point $points count $counts {
+            lassign $point px py
+            foreach gate $centres {
+                lassign $gate gx gy
+                if {hypot($px - $gx, $py - $gy) <= $radius} {
+                    incr count
+                }
+            }
+            lappend updated $count
+        }
+        set counts $updated
+    }
+    set fewest [expr {[llength $counts] ? [tcl::mathfunc::min {*}$counts] : 0}]
+    return [list $added $fewest $unreachable [llength $points]]
+}
+
 proc place_spare_groups {} {
     set block $::block
     set dbu   $::dbu
@@ -225,6 +381,22 @@ proc place_spare_groups {} {
     }
     set ::spare_half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2}]
     set ::spare_span_limit [expr {[tcl::mathfunc::max {*}$row_widths] + round($::spare_span_slack * $dbu)}]
+    set ::spare_kinds [dict create full [list $::spare_rows $::spare_half_width $::spare_span_limit]]
+    set reserve_widths {}
+    foreach cells $::spare_reserve_rows {
+        set width 0
+        foreach master $cells {
+            set db_master [[ord::get_db] findMaster $master]
+            if {$db_master eq "NULL"} {
+                error "spare cell $master not in the library"
+            }
+            dict set ::spare_widths $master [$db_master getWidth]
+            incr width [$db_master getWidth]
+        }
+        lappend reserve_widths $width
+    }
+    dict set ::spare_kinds reserve [list $::spare_reserve_rows [expr {[tcl::mathfunc::max {*}$reserve_widths] / 2}] \
+        [expr {[tcl::mathfunc::max {*}$reserve_widths] + round($::spare_span_slack * $dbu)}]]
     set ::spare_end_clearance [expr {round($::spare_clearance * $dbu)}]
 
     # Places that no group may take: macros with their halos, the keep-out,
@@ -340,33 +512,55 @@ proc place_spare_groups {} {
     foreach offset $::spare_grid_offsets {
         set ::spare_taken $fixed_taken
         lassign [spare_arrangement {*}$offset] groups grid_groups worst unreachable
-        puts [format "Spare groups: grid offset %s, %d groups (%d on the grid), farthest point %.1f um" \
-                  $offset [llength $groups] $grid_groups [expr {$worst / double($dbu)}]]
-        if {$best eq "" || [llength $groups] < [llength [lindex $best 0]]} {
-            set best [list $groups $grid_groups $worst $unreachable $offset]
+        set reserve_count [llength [lindex $::spare_reserve_outcome 0]]
+        puts [format "Spare groups: grid offset %s, %d groups (%d on the grid), %d reserve groups, farthest point %.1f um" \
+                  $offset [llength $groups] $grid_groups $reserve_count [expr {$worst / double($dbu)}]]
+        # A reserve group holds two thirds of a group's area
+        set cost [expr {[llength $groups] + 2.0 / 3.0 * $reserve_count}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $groups $grid_groups $worst $unreachable $offset $::spare_reserve_outcome]
+            set best_cost $cost
         }
     }
-    lassign $best groups grid_groups worst unreachable offset
+    lassign $best groups grid_groups worst unreachable offset reserve
     foreach point $unreachable {
         puts [format "Spare groups: no place for a group near %.1f %.1f um" \
                   [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+
+    lassign $reserve reserve_groups reserve_fewest reserve_unreachable reserve_points
+    puts [format "Spare groups: reserve box %s, %d places, %d reserve groups, fewest %d inverting gates within %.0f um (%d asked)" \
+              $::spare_reserve_box $reserve_points [llength $reserve_groups] $reserve_fewest \
+              $::spare_reserve_radius $::spare_reserve_count]
+    foreach point $reserve_unreachable {
+        puts [format "Spare groups: no place for a reserve group near %.1f %.1f um" \
+                  [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+    # The floorplan check judges the outcome on the base and on the changed
+    # database, so a place that the reserve cannot serve is only reported
+    if {$reserve_fewest < $::spare_reserve_count} {
+        puts "Spare groups: reserve not met at every place ($reserve_fewest of $::spare_reserve_count)"
     }
     set pitch [expr {round($::spare_pitch * $dbu)}]
 
     # Instances, numbered from the south-west corner by bands of the pitch
     set ordered {}
-    foreach group $groups {
-        lassign [spare_centre $group] gx gy
-        lappend ordered [list [expr {int($gy / $pitch)}] $gx $group]
+    foreach kind {g r} members [list $groups $reserve_groups] {
+        set part {}
+        foreach group $members {
+            lassign [spare_centre $group] gx gy
+            lappend part [list [expr {int($gy / $pitch)}] $gx $group $kind]
+        }
+        lappend ordered {*}[lsort -integer -index 0 [lsort -real -index 1 $part]]
     }
-    set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
     set high_pins $::spare_high_pins
-    set number 0
+    set numbers {g 0 r 0}
     set cell_count 0
     set cell_area 0.0
     foreach entry $ordered {
-        set group [lindex $entry 2]
-        set prefix [format "%sg%02d" $::spare_prefix $number]
+        lassign $entry - - group kind
+        set prefix [format "%s%s%02d" $::spare_prefix $kind [dict get $numbers $kind]]
+        dict incr numbers $kind
         set low  [odb::dbNet_create $block ${prefix}_lo]
         set high [odb::dbNet_create $block ${prefix}_hi]
         set counts {}
@@ -412,9 +606,8 @@ proc place_spare_groups {} {
         }
         $low  setDoNotTouch 1
         $high setDoNotTouch 1
-        incr number
     }
     global_connect
-    puts [format "Spare groups: %d (%d on the %.0f um grid), %d cells, %.0f um2" \
-              $number $grid_groups $::spare_pitch $cell_count $cell_area]
+    puts [format "Spare groups: %d (%d on the %.0f um grid) and %d reserve groups, %d cells, %.0f um2" \
+              [dict get $numbers g] $grid_groups $::spare_pitch [dict get $numbers r] $cell_count $cell_area]
 }
