@@ -190,8 +190,8 @@ set spare_span_slack 6.0
 # for the sampling of the places.
 # The reserve takes groups of inverting gates alone (16 of them and the
 # tie), named spare_rNN, which hold twice a group's inverting gates in two
-# thirds of its area. The change to the ADC format takes the gates of the
-# full groups only, so the reserve stays for the change after it.
+# thirds of its area. Any 20 gates that the change takes leave every place of
+# the box its eight.
 set spare_reserve_box    {0.0 0.0 740.0 430.0}
 set spare_reserve_rows {
     {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2

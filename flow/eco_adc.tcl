@@ -78,10 +78,12 @@ proc free_spare {inst} {
     return 1
 }
 
+# Gates of the full groups and of the reserve's groups of inverting gates,
+# which stand denser round the capture registers for this change (plan 19.4)
 set spares {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match "${spare_prefix}g*" $name]} {
+    if {![string match "${spare_prefix}g*" $name] && ![string match "${spare_prefix}r*" $name]} {
         continue
     }
     switch -glob -- [[$inst getMaster] getName] {
