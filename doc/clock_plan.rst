@@ -163,3 +163,73 @@ routed clock (layout run 41) missed the insertion bound: 4.573 ns at ss
 with the derate, skew 0.319 ns. Its tree wires detoured round the bank
 array through the channels and arrived up to 0.36 ns later than the
 placement estimate, and its trunk and gates stood 1.15 ns from the port.
+
+5 Release 1.6: stage budget and margin
+=============================== ========== =========== ======================================
+Stage                           South half Accumulator Load
+=============================== ========== =========== ======================================
+port (driving cell, input wire) 0.250      0.250       0.073 pF: 430 um to the mux
+scan clock mux ``mux2_4``       0.567      0.567       input slew 0.327 ns
+trunk stage ``clkinv_16``       0.341      0.341       0.312 pF of trunk wire
+trunk stage at the hub          0.319      0.319       nine gates and two roots
+at the gates                    1.477      1.477
+regional gate ``sdlclkp_4``     0.330      0.433       tree root
+delay cell ``clkdlybuf4s18_2``  0.417      \-          pads the tree to the slowest
+tree root ``clkbuf_16``         0.340      0.419
+tree levels                     1.888      2.093       five levels (six in the accumulator's)
+leaf wire                       0.011      0.008
+latest sink                     4.464      4.430
+=============================== ========== =========== ======================================
+
+Two stages set the insertion. The accumulator's leaves lie along all ten
+banks, and its tree, the slowest before padding (2.831 ns at the tree
+stage), sets the latency that every other tree is padded to; the south
+half's delay cell shows that padding. The port and the mux take 0.82 ns
+before the trunk: the rows between bank 0 and the keep-out were blocked,
+so the mux stood east of bank 0 and the port drove 430 um of wire into it
+with a slow edge.
+
+The margin therefore comes from the port. From release 1.6 the blockage of
+those rows leaves a window of 80 um at the west edge open (plan 19.2),
+placement fixes the mux in the window's row nearest the port, and the
+trunk's first stage stands beside it, so that one ``clkinv_16`` drives the
+whole L of about 1,830 um to the hub (two stages, with stages up to
+2,000 um apart). The port then drives about 15 um, and the mux a sharp
+edge; the expected gain is about 0.25 ns, less what the longer trunk wire
+costs the first stage. The accumulator's tree is left as it is: a tree
+split by region would need more gates, which the frozen RTL does not
+have. The aim is 0.1 ns or more below the bound; section 6 gives what was
+reached.
+
+6 Release 1.6: figures reached
+==============================
+
+Layout run 121 (records 2.29), which the release run rebuilt, gives the
+stages below along the path to its latest sink, a flop of the south
+correlator half, at ss with the derate.
+
+================================== ======= =========================================
+Stage                              Delay   Note
+================================== ======= =========================================
+port (driving cell, input wire)    0.024   0.005 pF: the mux 14.8 um from the port
+scan clock mux ``mux2_4``          0.439   input slew 0.049 ns
+trunk stage beside the mux         0.357   0.357 pF of trunk wire to the hub
+trunk stage at the hub             0.366   nine gates and two roots
+at the gates                       1.187   1.477 in run 105
+regional gate ``sdlclkp_4``        0.326
+delay cells (two)                  0.621   ``clkbuf_4`` and ``clkdlybuf4s18_2``
+tree root ``clkbuf_16``            0.371
+tree levels                        1.780   four levels
+leaf wire                          0.022
+latest sink                        4.307
+================================== ======= =========================================
+
+The routed clock check reads 4.307 ns of insertion at ss (1.772 ns at ff),
+0.193 ns under the 4.5 ns bound against the aim of 0.1 ns, 0.536 ns of
+skew (0.240 ns at ff), a gate spread of 0.001 ns and 93.0% of the
+clk_core flops behind a regional gate. The trees still vary by up to
+0.15 ns from one placement to the next; a tighter skew aim for all trees
+and the SRAM root's tree built apart were tried and not kept (runs 118
+and 119). The routed repair gives a sink that lies more than 0.55 ns before
+the latest a delay cell at its clock pin; in run 121 that is the PSDU
+buffer's read clock pin alone (one ``clkbuf_16``).

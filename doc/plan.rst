@@ -1297,3 +1297,161 @@ placement beside its macro's halo on the core side, level with its pin.
 
 The core places at 57.3% against the 56% target, which stays listed. The
 workload's power falls from 203.8 mW to about 174 mW.
+
+19 Outline at the utilization target
+====================================
+
+Release 1.5 placed 1,191,458 um2 of cells, 57.3% of the free core of the
+2,610 x 1,800 um outline, against the specification's 56%. Its die area
+goal (4,700,000 um2) came from the placed netlist of the first RTL freeze;
+the RTL freeze of release 1.5 (commit 7eb7ab5) with the SRAM port gates and
+116 spare groups needs more core, and the specification's limit now holds
+the die area at most 4,760,000 um2. Release 1.6 keeps release 1.5's RTL and
+netlist and places them on the outline derived below.
+
+19.1 Outline
+------------
+
+The figures are those of release 1.5's placement (layout run 95, the base
+of run 105) and of the floorplan check's free core (plan 13.3: the core
+less the macros with their 10 um halos and the keep-out).
+
+========================================== ============== =============================================================================================================================
+Item                                       um2            Source
+========================================== ============== =============================================================================================================================
+Cells at placement, run 95                 1,191,458      ``make check-floorplan``, run 95
+of which the synthesized units' cells      1,069,054      placement report, cells by unit
+of which the rest                          122,404        repair buffers 61,867, cells remapped by repair 35,210, spare groups 14,804, port and SRAM output buffers, port gates, sizing
+Free core at 56%                           2,127,604      cells over 0.56
+Ten banks with halos (499.78 x 417.50 um)  2,086,582      macro size and ``macro_halo``
+PSDU buffer with halo (475.30 x 466.46 um) 221,708        macro size and ``macro_halo``
+Keep-out in the core                       about 0.05 die a fifth of the width by a quarter of the height, less the margin
+Core margin                                10 um          all round
+========================================== ============== =============================================================================================================================
+
+The free core of an outline W x H is then about (W - 20)(H - 20) less
+2,308,290 um2 of macros and halos and (W/5 - 10)(H/4 - 10) of keep-out, on
+whole sites (0.46 um) and rows (2.72 um). The north row needs the keep-out,
+the 43 um gap beside it and four banks at the 511.78 um pitch, so W is at
+least 2,598 um, and the floorplan check holds the aspect to 1.4 within
+0.05. The outline keeps release 1.5's columns and grows in height only:
+
+* W = 2,610.3 um, 5,631 sites (release 1.5 had 5,630), so the east
+  column and every x place of the macros, fences and pins stay as they
+  were;
+* (W - 20)(H - 20) - 512.06 (H/4 - 10) = 2,127,604 + 2,308,290 gives
+  H = 1,820.5 um; on whole rows and within the goal the outline takes
+  H = 1,823.5 um, 663 rows.
+
+The outline is 2,610.3 x 1,823.5 um, 4,759,882 um2 (goal 4,760,000),
+aspect 1.43. The floorplan check reads a free core of 2,136,328 um2
+(2,077,679 in release 1.5), which holds run 95's cells at 55.77% and
+leaves 4,960 um2, 0.23 points, for the spread of the placement repair and
+the spare reserve of section 19.4.
+
+The closed gaps (the six gaps between the banks of a row, the rows
+between bank 0 and the keep-out and the gap between the keep-out and
+bank 4, 59,244 um2 outside the halos) count as free core under the
+specification's rule but take no cells, so the cells have 2,077,084 um2
+to stand on.
+
+19.2 Floorplan on the new outline
+---------------------------------
+
+Every macro keeps its x place and orientation of plan 13.4. The north row
+moves up with the outline (24.48 um on the rows), the PSDU buffer by about
+half of it and the turned banks by two rows, keeping their 215 rows
+between them, so the met5 straps stay on their lower ground bars and the
+faces, gaps, strips and rings of plan 13.4 are unchanged (``make
+floorplan`` prints the placed boxes).
+
+============== ============ =================== ============================
+Macro          Orientation  Placed corner (um)  Release 1.5
+============== ============ =================== ============================
+bank 1         R270         19.78, 266.56       19.78, 261.12
+bank 0         R270         19.78, 851.36       19.78, 845.92
+banks 5 7 9 3  R0           575.00, 19.04       the same
+banks 4 6 8 2  MX           575.00, 1,406.24    575.00, 1,381.76
+PSDU buffer    MY           2,134.86, 666.40    2,134.86, 655.52
+============== ============ =================== ============================
+
+The rows between bank 0 and the keep-out stay blocked, but for a window of
+80 um at the west edge beside the clock port, where placement fixes the
+clock mux in the row nearest the port and the trunk's first stage stands
+beside it (clock plan 5). The turned banks stand four rows lower than the
+outline's growth would put them (run 110), so that the window holds a
+spare group with its 10 um clearances (section 19.4): the window's cells
+lay 444 um from every group otherwise. The keep-out is 522.06 x 455.88 um, from
+y 1,367.62 um to the north edge; nothing else of it changes.
+
+The regions follow the rows: the ingress corner is x 0 to 565, y 0 to
+427.5 um; the south band the south row's strip and the middle below
+y 911.75 um (half the height); the north band the middle above it and the
+north-east corner above the north row's halo (y 1,395.36 um); the east
+strip x 1,900 to 2,610.3 between the rows' halos. The fences of the
+correlator halves (section 13.4) are sized by placement from their cells
+at the goal and stand as before, the northern one from y 1,229 to 1,396 um.
+The pins keep their groups and fractions of their edges; clk_core lies at
+0.7335 to 0.7475 of the west edge (y 1,337.5 to 1,363.0 um), inside the
+window. The hub of the regional gates stands at the centre of the
+clk_core sinks as before (1,364.0, 877.5 um in run 121). The spare grid
+is that of section 19.4.
+
+The added 58,649 um2 of free core is spread over the middle of the die
+along the whole width: the south band gains 17,305 um2, the north band
+22,566, the east strip 16,509 and the ingress corner 2,270.
+
+19.3 The added room and the placement repair
+--------------------------------------------
+
+The added room lowers the mean density by 1.5 points but moves no unit
+nearer its neighbours, so the placement repair was expected to stay at
+release 1.5's 122,000 um2 or to grow a little with the middle's longer
+north-south wires. On the new outline at release 1.5's placement density
+of 0.60 the repair read 126,987 to 127,941 um2 in runs 109 to 114, and the
+core 56.0% to 56.1%. A denser global placement (0.66) keeps the units'
+cells closer and shortens the wires that the repair buffers: run 116
+placed 125,226 um2 of repair and 55.87% of the core, with its placed setup
+at -0.206 ns against -0.276 ns at 0.60 (run 114). At 0.70 (run 117, a
+placement only) the core read 55.64% but the placed setup fell to
+-0.424 ns (TNS -18.3 ns), so 0.66 is kept. Giving slack beyond the target
+to area in placement and its repair (run 112) read 56.00% at a placed
+setup of -0.871 ns, and a smaller slew and capacitance margin in the
+placement repair (run 113) 56.09%; neither is kept.
+
+19.4 Spare groups and the reserve for the known late change
+-----------------------------------------------------------
+
+Release 1.4's ADC change took all 20 of its gates from groups 00, 02, 04
+and 05 in the ingress corner, and left 407 cells with fewer than eight
+free inverting spares within 150 um (the fewest 2). On release 1.5's
+hand-off database (run 107) the floorplan check reads 908 free inverting
+spares after the change, 183 cells with fewer than eight within 150 um,
+the fewest 4 (at ``hold83882``). The check now judges that bound on a
+change's database as on the base, and fails run 107's.
+
+Release 1.6 places its groups in three passes:
+
+* a grid of full groups (plan 14.1) on a triangular lattice of 175 um,
+  rows 151.6 um apart and every second row shifted by half the pitch,
+  which covers the core to the reach with fewer groups than the square
+  grid of 150 um (its points lie at most 101 um from a grid point, against
+  106 um);
+* a reserve for the known change, in the box x 0 to 740 um, y 0 to 430 um
+  that holds the ADC capture registers (y 11 to 27 um along the south
+  edge), every gate that the change takes (within 75 um of its register in
+  run 107) and every cell within 150 um of those: each sampled place of
+  the box keeps 28 inverting gates (the check's eight and the change's 20)
+  within 144 um, the radius short of 150 um by the sampling of places on
+  every second row at 10 um. Reserve groups hold inverting gates alone
+  (eight ``inv_2``, four ``nand2_2``, four ``nor2_2`` and their tie,
+  83.8 um2), twice a full group's inverting gates in two thirds of its
+  area, and are named ``spare_rNN``; a reserve group goes to the legal
+  site, at or round the worst place, that makes up most of the places'
+  shortfall;
+* full groups where a place still lies beyond the 104 um reach, as
+  before.
+
+The ADC change takes its gates from the full groups only, so the reserve
+stays for a change after it. Of the nine grid offsets the one with the
+least spare area is kept.

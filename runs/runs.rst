@@ -233,6 +233,27 @@ Run   Change                           Stage   Setup          Hold           Ove
       in the release run's checkout
       (e)
 107   ADC change on run 106 (e)        change  0.029 / 6.158  0.067 / 0.056  n/a                0     1,191,458
+108   outline 2,610 x 1,823.5 um,      place   -0.177         0.451          n/a                n/a   1,196,878
+      reserve of full groups (g)
+109   as 108, reserve before reach (g) place   -0.228         0.477          n/a                n/a   1,196,970
+110   triangular spare grid, clock     place   n/a            n/a            n/a                n/a   1,195,827
+      window of 50 um (g)
+111   turned banks 4 rows lower,       place   -0.358         0.501          n/a                n/a   1,198,392
+      window of 80 um (g)
+112   as 111, slack given to area (g)  place   -0.871         0.323          n/a                n/a   1,196,400
+113   as 111, repair margins 10/20 (g) place   -0.595         0.497          n/a                n/a   1,198,174
+114   reserve groups of inverting      eco     0.060          0.068          n/a                0     1,198,382
+      gates (g)
+115   as 114, turned banks up (g)      place   -0.353         0.330          n/a                n/a   1,196,857
+116   as 114, placement density 0.66   eco     0.047          0.098          n/a                0     1,193,468
+      (g)
+117   as 114, density 0.70 (g)         place   -0.424         0.384          n/a                n/a   1,188,560
+118   as 116, tree skew aim 0.30 (g)   eco     n/a            n/a            n/a                n/a   1,193,468
+119   as 116, SRAM tree apart (g)      eco     n/a            n/a            n/a                n/a   1,193,468
+120   as 116, routed early-sink pad,   eco     n/a            n/a            n/a                n/a   1,193,468
+      first form (g)
+121   as 120, pad routed at the pin    eco     0.026          0.098          n/a                0     1,193,468
+      (g)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -285,6 +306,14 @@ nearest gated register's, which the clock check's later rule rejects
 86 joins the nearest. Run 70 was built twice, since its
 stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.
+
+(g) Release 1.6's outline (record 2.29). Area is at placement, with the
+spare groups. Runs 115, 116 and 118 to 121 were made in a second copy of the
+repository and run 117 in a third. Runs 118 to 120 missed a clock bound on
+the routed database and run 121 met all seven; runs 110 and 115 left cells
+of the clock window out of the spare groups' reach. Setup and hold of the
+routed runs are the routed repair's own at its end; run 121 is the layout
+that the release run rebuilt (record 2.29).
 
 (f) Area and power recovery of release 1.5 (record 2.27). Runs 88 and 92
 were made in a second copy of the repository and runs 96 to 100 in a third;
