@@ -60,8 +60,9 @@ proc scan_pin {iterm} {
 
 # A spare inverting gate is free while its inputs sit on its group's tie
 # nets and its output is open
+# The change takes gates of the full groups and of the reserve's groups
 proc free_spare {inst} {
-    if {![string match "${::spare_prefix}g*" [$inst getName]]} {
+    if {![string match "${::spare_prefix}g*" [$inst getName]] && ![string match "${::spare_prefix}r*" [$inst getName]]} {
         return 0
     }
     if {![regexp {__(inv_2|nand2_2|nor2_2)$} [[$inst getMaster] getName]]} {
