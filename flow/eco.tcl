@@ -189,9 +189,9 @@ foreach root $tree_roots {
 # which stand at its two ends, about 470 um apart. In run 95 four of them,
 # 350 to 480 um from their leaf driver, read up to 164 ps of slew at tt
 # after detailed routing, above this stage's estimate. Each such register
-# but the nearest gets a twin of the leaf driver beside it, on the same
-# parent net, so that each driver carries one long wire. A twin beside the
-# register, or a driver below the leaf, made it the block's latest sink.
+# but the nearest gets a twin of the leaf driver, on the same parent net,
+# so that each driver carries one long wire. A twin beside the register, or
+# a driver below the leaf, made it the block's latest sink in run 95.
 set sram_leaf_reach [expr {round(300.0 * [$block getDbUnitsPerMicron])}]
 foreach driver [$block getInsts] {
     if {![string match clkbuf_leaf_*_clk_core_sram* [$driver getName]]} {
@@ -234,9 +234,14 @@ foreach driver [$block getInsts] {
                 $clone_term connect [$input getNet]
             }
         }
+        # The twin stands halfway to the register: at the driver's place its
+        # wire to u_bank8.write_last (369 um) read 150.57 ps at tt in the
+        # release rebuild of run 121, and beside the register it made the
+        # register the latest sink in run 95
+        lassign [inst_centre [$term getInst]] reg_x reg_y
         $term disconnect
         $term connect $split
-        $clone setLocation [expr {round([lindex $place 0])}] [expr {round([lindex $place 1])}]
+        $clone setLocation [expr {round(([lindex $place 0] + $reg_x) / 2.0)}] [expr {round(([lindex $place 1] + $reg_y) / 2.0)}]
         $clone setPlacementStatus PLACED
         dict set changed_nets [$net getName] $net
         dict set changed_nets [$split getName] $split
