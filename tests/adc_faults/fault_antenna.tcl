@@ -2,9 +2,12 @@
 # fault_antenna.tcl : antenna fault on a routed net of the change
 # ============================================================================
 
-# The longest routed net with one driver and one load loses its driver, so
-# that its wire is left on a gate with no diffusion to drain it. Sourced
-# by a copy of the change script after the route.
+# The longest routed net with one driver and one standard-cell load loses
+# its driver, so that its wire is left on a gate with no diffusion to drain
+# it. A macro pin is passed over: the SRAM abstracts state no gate area, so
+# a wire left on one is no antenna fault to the checker (on release 1.6's
+# hand-off the longest such net ends at an SRAM address pin). Sourced by a
+# copy of the change script after the route.
 proc adc_fault_open_driver {block} {
     set chosen NULL
     set chosen_driver NULL
@@ -21,6 +24,9 @@ proc adc_fault_open_driver {block} {
                 lappend drivers $iterm
             } elseif {[$iterm isInputSignal]} {
                 incr loads
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    incr loads 100
+                }
             }
         }
         if {[llength $drivers] == 1 && $loads == 1 && [$wire getLength] > $chosen_length} {
