@@ -477,6 +477,52 @@ repair_incremental {
     }
 }
 
+# An SRAM input at the far end of a long wire can pass the slew limit while
+# its driver's own slew stays under the margin: in the release rebuild of
+# run 123, repair buffers 700 to 1,000 um away drove addr1[6] of bank 9 and
+# addr1[5] of bank 3 over 1,795 and 2,105 um of wire, 1.548 and 1.524 ns at
+# the sign-off's slow corner. Each macro input whose slew passes the margin
+# gets a buffer halfway along its wire, between its driver and the pin.
+set far_buffer sky130_fd_sc_hd__buf_16
+set far_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= $slew_limit * (1.0 - $slew_margin / 100.0)} {
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver ne ""} {
+            lappend far_inputs [list [get_full_name $pin] $driver $iterm [get_property $pin slew_max]]
+        }
+    }
+}
+if {[llength $far_inputs]} {
+    repair_incremental {
+        foreach entry $::far_inputs {
+            lassign $entry name driver iterm slew
+            lassign [$driver getAvgXY] found dx dy
+            lassign [$iterm getAvgXY] found px py
+            set dbu [$::block getDbUnitsPerMicron]
+            set buffer [insert_buffer -buffer_cell $::far_buffer -load_pins [get_pins $name] \
+                            -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
+                            -buffer_name far_input -net_name far_input]
+            puts [format "Limits: %s at %.3f ns gets %s halfway along its wire" $name $slew [get_full_name $buffer]]
+        }
+    }
+}
+
 # Slow drivers found above get their buffers
 if {[dict size $slow_drivers]} {
     repair_incremental {
