@@ -204,9 +204,12 @@ reached.
 6 Release 1.6: figures reached
 ==============================
 
-Layout run 121 (records 2.29), which the release run rebuilt, gives the
-stages below along the path to its latest sink, a flop of the south
-correlator half, at ss with the derate.
+Layout run 121 (records 2.29) gives the stages below along the path to
+its latest sink, a flop of the south correlator half, at ss with the
+derate. Run 127, which the release run rebuilt, differs from it only in
+the routed repair: the twins of five far SRAM-root leaf drivers stand
+halfway to their registers, and 17 SRAM inputs have a buffer halfway along
+their wires.
 
 ================================== ======= =========================================
 Stage                              Delay   Note
@@ -224,12 +227,13 @@ leaf wire                          0.022
 latest sink                        4.307
 ================================== ======= =========================================
 
-The routed clock check reads 4.307 ns of insertion at ss (1.772 ns at ff),
-0.193 ns under the 4.5 ns bound against the aim of 0.1 ns, 0.536 ns of
-skew (0.240 ns at ff), a gate spread of 0.001 ns and 93.0% of the
-clk_core flops behind a regional gate. The trees still vary by up to
+The routed clock check reads 4.307 ns of insertion at ss (1.772 ns at ff)
+on run 121 and 4.313 ns (1.780 ns) on run 127: 0.187 ns under the 4.5 ns
+bound against the aim of 0.1 ns, with 0.543 ns of skew (0.249 ns at ff), a
+gate spread of 0.001 ns and 93.0% of the clk_core flops behind a regional
+gate. The trees still vary by up to
 0.15 ns from one placement to the next; a tighter skew aim for all trees
 and the SRAM root's tree built apart were tried and not kept (runs 118
 and 119). The routed repair gives a sink that lies more than 0.55 ns before
-the latest a delay cell at its clock pin; in run 121 that is the PSDU
-buffer's read clock pin alone (one ``clkbuf_16``).
+the latest a delay cell at its clock pin; in runs 121 and 127 that is the
+PSDU buffer's read clock pin alone (one ``clkbuf_16``).

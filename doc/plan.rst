@@ -1394,7 +1394,7 @@ at the goal and stand as before, the northern one from y 1,229 to 1,396 um.
 The pins keep their groups and fractions of their edges; clk_core lies at
 0.7335 to 0.7475 of the west edge (y 1,337.5 to 1,363.0 um), inside the
 window. The hub of the regional gates stands at the centre of the
-clk_core sinks as before (1,364.0, 877.5 um in run 121). The spare grid
+clk_core sinks as before (1,362.1, 880.1 um in runs 121 and 127). The spare grid
 is that of section 19.4.
 
 The added 58,649 um2 of free core is spread over the middle of the die

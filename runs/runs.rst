@@ -254,6 +254,17 @@ Run   Change                           Stage   Setup          Hold           Ove
       first form (g)
 121   as 120, pad routed at the pin    eco     0.026          0.098          n/a                0     1,193,468
       (g)
+122   run 121 rebuilt by the first     eco     0.026          0.098          n/a                0     1,193,468
+      release run (g)
+123   as 121, far SRAM-root twins      eco     0.047          0.098          n/a                0     1,193,468
+      halfway to their register (g)
+124   run 123 rebuilt by the second    eco     0.047          0.098          n/a                0     1,193,468
+      release run (g)
+125   not built: the second release    n/a     n/a            n/a            n/a                n/a   n/a
+      run's changes (g)
+126   not built, as 125 (g)            n/a     n/a            n/a            n/a                n/a   n/a
+127   as 123, a buffer halfway along   eco     0.039          0.098          n/a                0     1,193,468
+      far SRAM inputs (g)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -308,12 +319,17 @@ stages read the router's hook, whose change concerns late changes only. The
 figures are those of the first build, and the second was not compared.
 
 (g) Release 1.6's outline (record 2.29). Area is at placement, with the
-spare groups. Runs 115, 116 and 118 to 121 were made in a second copy of the
+spare groups. Runs 115, 116, 118 to 121, 123 and 127 were made in a second copy of the
 repository and run 117 in a third. Runs 118 to 120 missed a clock bound on
-the routed database and run 121 met all seven; runs 110 and 115 left cells
-of the clock window out of the spare groups' reach. Setup and hold of the
-routed runs are the routed repair's own at its end; run 121 is the layout
-that the release run rebuilt (record 2.29).
+the routed database and runs 121 and 123 met all seven; runs 110 and 115
+left cells of the clock window out of the spare groups' reach. Setup and
+hold of the routed runs are the routed repair's own at its end. Run 122 is
+run 121 as the first release run rebuilt it, whose sign-off failed the
+clock-pin slew at tt by 0.57 ps, and run 124 is run 123 as the second
+rebuilt it, whose sign-off failed the slew at two SRAM inputs at ss; both
+runs were stopped in the base's sign-off, so runs 125 and 126 were never
+built. Run 127 is the layout that the third release run rebuilt (record
+2.29).
 
 (f) Area and power recovery of release 1.5 (record 2.27). Runs 88 and 92
 were made in a second copy of the repository and runs 96 to 100 in a third;
