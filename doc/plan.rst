@@ -1455,3 +1455,15 @@ Release 1.6 places its groups in three passes:
 The ADC change takes its gates from the full groups only, so the reserve
 stays for a change after it. Of the nine grid offsets the one with the
 least spare area is kept.
+
+19.5 As built
+-------------
+
+Release 1.6 builds the outline of 19.1 with the floorplan of 19.2, global
+placement at density 0.66, the spare groups and reserve of 19.4 and the
+clock of clock plan 5. Its base (layout run 128, the release run's rebuild
+of run 127) places 1,193,468 um2 of cells, 55.87% of the free core
+(regions 65.9, 55.3, 54.0 and 56.4%), routes with 4.313 ns of clk_core
+insertion and 0.543 ns of skew at ss, and draws 175.35 mW in the workload.
+The routed repair gives the early sinks and the far SRAM inputs their own
+buffers (records 2.29).

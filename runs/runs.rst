@@ -265,6 +265,13 @@ Run   Change                           Stage   Setup          Hold           Ove
 126   not built, as 125 (g)            n/a     n/a            n/a            n/a                n/a   n/a
 127   as 123, a buffer halfway along   eco     0.039          0.098          n/a                0     1,193,468
       far SRAM inputs (g)
+128   run 127 rebuilt by the third     eco     0.039          0.098          n/a                0     1,193,468
+      release run, release 1.6's base
+      (g)
+129   release 1.2's change on run 128  change  0.039          0.098          n/a                0     1,193,468
+      (e)
+130   ADC change on run 129, the       change  0.039          0.098          n/a                0     1,193,468
+      hand-off (e)
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement

@@ -13,11 +13,12 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 ![Routed layout](doc/layout.png)
 
 The picture (made by `make picture`) shows the routed block of layout run
-105, the base of release 1.5: the ten banks and the PSDU buffer on the
-die's edges, the logic in one region between them, and the keep-out in the
-north-west corner. The second picture (`make picture-spares`) marks the 116
-spare groups in red on the placement of the hand-off database, which run
-105 shares with run 95.
+121, whose placement release 1.6's base (run 128) shares: the ten banks and
+the PSDU buffer on the die's edges, the logic in one region between them,
+and the keep-out in the north-west corner. The second picture (`make
+picture-spares`) marks the 95 spare groups and the 16 reserve groups in red
+on the placement of the hand-off database; the reserve stands denser in the
+ingress corner, round the ADC capture registers.
 
 ![Spare groups](doc/layout_spares.png)
 
@@ -93,82 +94,73 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.5 is the newest: release 1.4's outline, floorplan, macro places,
-pins and spare groups, with each SRAM port clocked only in the cycles it is
-selected (plan 18.1, RTL frozen again at commit 7eb7ab5), every input pin
-buffered at its edge, and placement repair that gives spare slack back
-(layout run 105, runs/records.rst 2.26 to 2.28). Release 1.2's change and the
-ADC change are made again on it, and the hand-off
-database is the ADC change's (build/adc/flow). Its figures come from `make
-signoff SIGNOFF_FLAGS='-j 8 --release'` in a clean checkout of commit
-92934ec beside the specification's folder. Releases 1.0 to 1.4 are
-described below with the commits that rebuild them.
+Release 1.6 is the newest: release 1.5's RTL (frozen at commit 7eb7ab5)
+and netlist on an outline derived at the specification's 56% utilization,
+2,610.3 x 1,823.5 um (plan 19), with the clock mux fixed at its port, a
+spare reserve that the ADC change leaves whole, and the clock with 0.19 ns
+of insertion margin (layout run 128, the release run's rebuild of run 127,
+runs/records.rst 2.29). Release 1.2's change and the ADC change are made
+again on it, and the hand-off database is the ADC change's
+(build/adc/flow). Its figures come from `make signoff SIGNOFF_FLAGS='-j 8
+--release'` in a clean checkout of commit 6965baf beside the
+specification's folder. Releases 1.0 to 1.5 are described below
+with the commits that rebuild them.
 
-| Target | Bound | Measured, release 1.5 | Release 1.4 | Source |
+| Target | Bound | Measured, release 1.6 | Release 1.5 | Source |
 |---|---|---|---|---|
-| Synthesized cells | about 90,000 | 92,692 standard cells at `LANES` = 32 | 92,645 | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | +0.149 (func, ss), +5.984 (shift, ss) ns | +0.255 (func, ss) ns | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | +0.073 (func, ff), +0.100 (shift, ff) ns | +0.102 (ff) ns | sign-off `slack` |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (288,429 instances), 0 antenna nets | clean | sign-off |
-| Static IR drop | 3% a rail | 0.76% vccd1, 0.79% vssd1, at a clock buffer near the centre (estimate) | 0.85%, 0.87% | sign-off `ir` |
-| Power of the workload | 183.4 mW (goal of release 1.5) | 176.1 mW (13.6% below release 1.4) | 203.8 mW | sign-off `power`, `goals` |
-| Die area | 4,700,000 um2 | 4,698,000 um2 (2,610 x 1,800 um, aspect 1.45) | the same | sign-off `goals`, plan 13.4 |
-| clk_core insertion delay | 4.5 ns | 4.464 ns (ss, 5% derate), 1.839 ns (ff) | 4.205, 1.734 ns | clock check on the routed database, run 105 |
-| clk_core skew | 0.6 ns | 0.468 ns (ss), 0.239 ns (ff) | 0.392, 0.175 ns | clock check, run 105 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | 0.003 ns | clock check, run 105 |
-| clk_core flops behind a regional gate | 90% | 93.0% (16,861 of 18,128; spare registers counted apart) | 93.1% | clock check, run 105 |
-| Clock-pin slew at tt | 150 ps | 130.6 ps | 129.5 ps | sign-off `clocks` |
-| Utilization of the core | 56% | 57.3% (listed, three attempts missed it) | 57.7% | floorplan check, runs 95 and 105 (one placement) |
-| Utilization by region | plan bound 75% | ingress corner 68.0%, south band 55.9%, north band 55.9%, east strip 58.5% | 67.8, 56.4, 55.9, 59.4% | floorplan check, runs 95 and 105 (one placement) |
-| Input pin nets | flow audit, 100 um | every input within 100 um (host_in_data[5] 379 um in release 1.4) | listed | flow audit, run 105 |
-| Spare groups | plan 14: every cell within 110 um, 8 free inverting gates within 150 um | 116 groups, 14,804 um2; farthest cell 105.9 um; at least 8 | 106.6 um; at least 8 | floorplan check, runs 95 and 105 (one placement) |
-| Capture timing (own check) | 0 ns | setup +6.158 ns (ss), hold +0.056 ns (ff) | +5.236, +0.102 ns | `make check-capture`, run 105 |
+| Synthesized cells | about 90,000 | 92,692 standard cells at `LANES` = 32 | 92,692 | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | +0.182 (func, ss), +6.910 (shift, ss) ns | +0.149 (func, ss), +5.984 (shift, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | +0.097 (func, ff), +0.097 (shift, ff) ns | +0.073 (func, ff), +0.100 (shift, ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (295,991 instances), 0 antenna nets | clean | sign-off |
+| Static IR drop | 3% a rail | 0.72% vccd1, 0.72% vssd1, at clock buffers near the centre (estimate) | 0.76%, 0.79% | sign-off `ir` |
+| Power of the workload | 183.4 mW (goal of release 1.5) | 175.35 mW (4.4% below the goal) | 176.1 mW | sign-off `power`, `goals` |
+| Die area | 4,760,000 um2 (the limits of release 1.6) | 4,759,882 um2 (2,610.3 x 1,823.5 um, aspect 1.43) | 4,698,000 um2 against 4,700,000 | sign-off `goals`, plan 19.1 |
+| clk_core insertion delay | 4.5 ns | 4.313 ns (ss, 5% derate), 1.780 ns (ff) | 4.464, 1.839 ns | clock check on the routed database, run 128 |
+| clk_core skew | 0.6 ns | 0.543 ns (ss), 0.249 ns (ff) | 0.468, 0.239 ns | clock check, run 128 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.001 ns | 0.002 ns | clock check, run 128 |
+| clk_core flops behind a regional gate | 90% | 93.0% (16,861 of 18,128; spare registers counted apart) | 93.0% | clock check, run 128 |
+| Clock-pin slew at tt | 150 ps | 132.9 ps | 130.6 ps | sign-off `clocks` |
+| Utilization of the core | 56% | 55.87% (1,193,468 um2 over 2,136,328 um2) | 57.3% (listed) | floorplan check, runs 121 and 128 (one placement) |
+| Utilization by region | plan bound 75% | ingress corner 65.9%, south band 55.3%, north band 54.0%, east strip 56.4% | 68.0, 55.9, 55.9, 58.5% | floorplan check, runs 121 and 128 (one placement) |
+| Input pin nets | flow audit, 100 um | every input within 100 um | every input within 100 um | flow audit, run 128 |
+| Spare groups | plan 14 and 19.4: every cell within 110 um, 8 free inverting gates within 150 um, also after the ADC change | 95 groups and 16 reserve groups, 13,465 um2; farthest cell 107.7 um; at least 8 on the base and after the ADC change | 116 groups; after the ADC change 183 cells under 8 | floorplan check, run 128 and its hand-off |
+| Capture timing (own check) | 0 ns | setup +3.556 ns (ss), hold +0.056 ns (ff) | +6.158, +0.056 ns | `make check-capture`, run 128 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | 998.4 | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 17.6 s | 13.0 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | 29 of 30, control 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Twelve bench runs in Verilator | under 40 s | 14.5 s | 17.6 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 29 of 30, control 19 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 98.4%, 96.8% | 98.4%, 96.8% | sign-off `coverage` |
 
 ## Closed and open
 
-Closed in release 1.5 (runs/records.rst 2.26 to 2.28, plan 18, review P1 to
-P9):
+Closed in release 1.6 (plan 19, clock plan 5 and 6, runs/records.rst 2.29):
 
-- The power and area of release 1.4's base measured and split by group,
-  unit, region and clock domain before any change (`make power-breakdown`,
-  runs/power_run82.txt): the SRAM clock pins drew 42.05 mW of 203.8 mW,
-  while the workload selects a bank's write port in 12.9% of its cycles and
-  its read port in 36.8%.
-- Each SRAM port clocked only when selected, in the cycle after and
-  through reset (RTL commits 5dd6eed and 7eb7ab5). The SRAM clock pins fall
-  to 9.62 mW and the workload's power to 176.24 mW, 13.5% less, against the
-  goal of 183.4 mW. A review of the plan found that a stopped read clock
-  held the last row's wordline open while the accumulator wrote back into
-  it (P1), which the trailing edge cures.
-- Every input pin buffered at its edge by the flow's own buffer. The views'
-  two slow-corner rows and the audit's long pin net leave the pending list,
-  and all four timing models agree with the flat block within 15.5 ps.
-- Both late changes made again on the new base, with no cell added,
-  removed, moved or resized (runs 101 and 102 on run 95, and again by the
-  release run on run 105), and the spare-register procedure shown on a copy
-  of run 95's hand-off database (run 103).
-- The clock-pin slew at tt held after a miss: run 95's sign-off found four
-  SRAM wrapper registers at up to 164 ps, and the routed repair now twins
-  their leaf drivers (run 105, 130.6 ps).
+- The core's utilization at the specification's 56%: the outline derived
+  from release 1.5's placed netlist (plan 19.1), 2,610.3 x 1,823.5 um within
+  the die area goal of 4,760,000 um2, placed at 55.87% (run 121), every
+  region under 75%. The `floorplan/utilization` row has left the pending
+  list, and the floorplan check now wants the core at most at the goal.
+- The spare reserve after the known late change: on release 1.5's hand-off
+  183 cells had fewer than eight free inverting spares within 150 um; on
+  release 1.6's none has, and the floorplan check judges that bound on the
+  hand-off database (seen to fail on run 107's and on a copy with the
+  reserve counted as taken).
+- Margin on the clock: the clock mux stands at its port, so the gates take
+  the trunk at 1.187 ns against 1.477 ns, and the routed insertion is
+  4.313 ns, 0.187 ns under the bound (aim 0.1 ns). A routed delay cell
+  brings a sink more than 0.55 ns before the latest within the skew bound
+  (run 116 had missed it by 3 ps).
+- Both late changes made again on the new base, each with no cell added,
+  removed, resized or moved, and the spare-register procedure shown on the
+  new hand-off database (`make spare-register-run`).
 
-`.ci/run` passed on a clean clone of commit db84763 with an empty HOME
-(1,515 s).
+`.ci/run` passed on a clean clone of commit 6965baf with an empty HOME
+(1,465 s). Local runs on commits a800183 and b769571 had failed two fault
+cases of the ADC change (`make adc-check-faults`), whose bad inputs missed
+the reserve's gates and ended on an SRAM pin; the fixtures were corrected
+(records 2.29) and later commits change documents only.
 
-Open, each listed in signoff/pending with its figure and cause, or below:
+Open, each listed below (signoff/pending is empty):
 
-- Utilization of the core 57.3% against 56% within a point. Three attempts
-  were made (records 2.27): clock gates inferred by synthesis placed at
-  53.3%, but synthesis infers none unless the reset synchronizers' test
-  bypass is changed, and the gates added 0.7 to 1.2 ns of insertion against
-  the 4.5 ns bound; placement repair that gives slack back reached 57.6%;
-  the SRAM port gates fixed before placement 57.3%. What limits it is the
-  repair that the clock needs at this outline (about 120,000 um2 over the
-  synthesized scan netlist) and the tree's 0.04 ns of insertion margin.
-  The die area goal rules.
 - Three mutants survive, each shown unobservable at the ports
   (doc/verification.rst section 3). Sign-off times no capture mode; the
   own capture check stands in. With the STS key write-only, a fault in a
@@ -188,6 +180,15 @@ Open, each listed in signoff/pending with its figure and cause, or below:
   and met, as the gate's setup check. A reset asserted inside a port gate's
   setup window can cut one SRAM clock pulse short (review P7); the function
   holds at every phase tried.
+- The clock trees still vary by up to 0.15 ns from one placement to the
+  next, and the accumulator's tree, whose leaves lie along all ten banks,
+  sets the latency that the others are padded to (clock plan 5). The
+  routed early-sink step pads at most 24 sinks and stops the flow beyond
+  that; it padded one in runs 121 and 127.
+- The utilization margin is 0.13 points: the placement repair's spread
+  from one placement to the next is about 2,500 um2 (0.12 points), so a
+  change of netlist or floorplan settings can take the core over 56% again
+  (records 2.29).
 
 ## Releases
 
@@ -195,6 +196,72 @@ A checkout holds no tags, so each release is named by its commit. Each is
 rebuilt from its commit with `make signoff`, which builds the layout, the
 views and the late changes, runs the own checks and judges every sign-off
 configuration that the commit holds.
+
+### Release 1.6
+
+Commit 6965baf, which holds the recorded figures (runs/signoff.csv) and
+which the release run built and judged. Later commits add documents and
+the sign-off excerpts, and change no design, flow or sign-off file. Three
+configurations: the base (layout run 128, signoff/danburite_rxb.toml),
+release 1.2's change on it (run 129, signoff/danburite_rxb_eco.toml) and
+the ADC change on that (run 130, signoff/danburite_rxb_adc.toml), which is
+the hand-off. The recorded figures were written by `signoff run --record
+--only bench,size,placement,slack,exceptions,constrained,power,routing` on
+each configuration in a second copy of the repository, on run 121 and its
+two changes (commit a800183). Run 127 differs from run 121 only in the
+routed repair (five clock buffers moved and 17 buffers at SRAM inputs), and
+the release run compared it with them within the 2% of the record check.
+
+Two release runs before it failed the base's sign-off and were stopped
+there (records 2.29). The first, on commit a800183 (run 122), read 150.57
+ps of clock-pin slew at tt against 150 ps on `u_bank8.write_last`, with 29
+checks passed (record 16 of 16 among them); commit b769571 moves the
+routed repair's twins of far SRAM-root leaf drivers halfway to their
+registers. The second, on b769571 (run 124), read 1.548 and 1.524 ns of
+slew at ss against 1.5 ns on two SRAM address pins at the end of long
+wires; commit 6965baf gives each SRAM input over the slew margin a buffer
+halfway along its wire. The third run below reused the stages of the
+second's checkout whose inputs had not changed (the content stamps), and
+redid the routed repair and everything after it.
+
+A clean checkout of commit 6965baf beside the specification's folder ran
+`make signoff SIGNOFF_FLAGS='-j 8 --release'` (6,729 s, exit 0): it
+rebuilt the layout, the views and both changes, ran every own check, and
+judged all three configurations with the release bars.
+
+| Item | Base (run 128) | Release 1.2's change (run 129) | ADC change, hand-off (run 130) |
+|---|---|---|---|
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) | SIGNOFF PASS, 32 passed (record 16 of 16 among them) | SIGNOFF PASS, 32 passed (record 16 of 16 among them) |
+| Setup, ss (func, shift) | +0.182, +6.910 ns | +0.182, +6.911 ns | +0.183, +6.910 ns |
+| Hold, ff (func, shift) | +0.097, +0.097 ns | +0.097, +0.097 ns | +0.097, +0.097 ns |
+| DRC, LVS, antennas | 0, clean (295,991 instances), 0 | 0, clean (295,991 instances), 0 | 0, clean (295,991 instances), 0 |
+| Static IR drop | 0.72% vccd1, 0.72% vssd1 | 0.72% vccd1, 0.72% vssd1 | 0.72% vccd1, 0.72% vssd1 |
+| Power of the workload (goal 183.4 mW) | 175.35 mW | 175.35 mW | 175.39 mW |
+| Clock-pin slew at tt | 132.9 ps | 132.9 ps | 132.9 ps |
+| Frozen | n/a | ports, pins, pin order, outline, placement, clock tree: 0 changes | base layers, ports, pins, pin order, outline, clock tree: 0 changes |
+| Cells added, removed, resized, moved | n/a | 0, 0, 0, 0 (goals 0) | 0, 0, 0, 0 (goals 0) |
+| Nets rerouted | n/a | 311 | 56 |
+| Bench without the change's RTL patch (fault entry) | n/a | fails, as it must | fails, as it must |
+| Synthesized cells | 92,692 | 93,122 | 92,732 |
+| Bench runs in Verilator | 14.5 s | 19.8 s | 17.0 s |
+
+All three configurations passed the release bars, so release 1.6 is signed
+off by the sign-off command, and the project's own checks pass on it too:
+the floorplan check (core 55.87%, every region under 75%, the spare items
+on the base and on the hand-off), the clock check (4.313 ns, 0.543 ns), the
+flow audit, capture, chains, shift, reset and equivalence. Against release
+1.5 it closes the core's utilization (57.3% listed before), the spare
+reserve after the ADC change (183 cells under eight before) and the clock's
+insertion margin (36 ps before, 187 ps now), keeps every target that
+release 1.5 met, and leaves no pending row. Excerpts of the runs are in
+runs/signoff_excerpts.txt.
+
+Release 1.6 is judged against the die area goal of 4,760,000 um2 in the
+locked limits that it holds. Releases 1.0 to 1.5 were judged against
+4,700,000 um2, the goal that their commits hold; a sign-off of one of those
+commits against today's locked limits fails its `lock` item, since the
+limits file it holds differs from the lock, and its verdicts above are
+those of its own limits.
 
 ### Release 1.5
 
@@ -392,7 +459,8 @@ the clock-pin slew bound at tt. Its netlist placed with a slower tree and
 missed clk_core insertion (run 104), so commit aeb2c22 reverted it, and the
 routed repair mends the slew instead (records 2.28). No function is cut or
 added, `LANES` stays 32, and the locked testbench is unchanged. The RTL is
-now frozen at commit 7eb7ab5, and rtl/ has not changed since.
+now frozen at commit 7eb7ab5, and rtl/ has not changed since; release 1.6
+keeps it and changes the layout alone (plan 19).
 
 Two changes of function were made after the release, each as a patch to a
 copy of the frozen RTL and testbench, made on the routed database and
