@@ -56,6 +56,8 @@ module config_registers (
     localparam int REGISTERS = 32;
 
     localparam logic [6:0] TIMEBASE_ADDRESS = 7'h40;
+    localparam logic [6:0] STS_KEY_FIRST    = 7'h18;
+    localparam logic [6:0] STS_KEY_LAST     = 7'h1B;
 
     // Bits that hold a field, by address
     localparam logic [31:0] FIELD_MASK [REGISTERS] = '{
@@ -191,9 +193,12 @@ module config_registers (
     // Read port
     // ------------------------------------------------------------------------
 
+    // The STS key is write-only, so its four addresses read as zero
     always_comb begin
         if (config_read_address == TIMEBASE_ADDRESS) begin
             config_read_data = timebase;
+        end else if (config_read_address >= STS_KEY_FIRST && config_read_address <= STS_KEY_LAST) begin
+            config_read_data = '0;
         end else if (config_read_address < 7'(REGISTERS)) begin
             config_read_data = staging[config_read_address[4:0]];
         end else begin

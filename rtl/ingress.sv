@@ -58,6 +58,8 @@ module ingress (
     logic [3:0]  capture_count;
     logic [59:0] capture_i;
     logic [59:0] capture_q;
+    logic [59:0] converted_i;
+    logic [59:0] converted_q;
     logic        raw_valid;
     logic [31:0] raw_word;
     logic [59:0] raw_i;
@@ -122,14 +124,23 @@ module ingress (
         .capture_q     (capture_q)
     );
 
+    // Sample format
+    // The ADC delivers offset binary. Inverting the top bit of each of the
+    // ten samples a word gives two's complement, ahead of the FIFO so that
+    // the input budget at the ADC pins stays as it was.
+    localparam logic [59:0] SAMPLE_SIGN = {10{6'b100000}};
+
+    assign converted_i = capture_i ^ SAMPLE_SIGN;
+    assign converted_q = capture_q ^ SAMPLE_SIGN;
+
     // Crossing, fixed latency
     ingress_fifo u_fifo (
         .clk_adc        (clk_adc),
         .rst_adc_n      (rst_adc_n),
         .capture_valid  (capture_valid),
         .capture_count  (capture_count),
-        .capture_i      (capture_i),
-        .capture_q      (capture_q),
+        .capture_i      (converted_i),
+        .capture_q      (converted_q),
         .clk            (clk),
         .clk_gated      (clk_gated),
         .rst_n          (rst_n),
