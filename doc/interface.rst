@@ -72,7 +72,9 @@ ADC change (hand-off of release 1.4)       offset binary     000000 100000 11111
 =========
 
 Both host streams use the same handshake. A word moves on a rising edge of
-``clk_mac`` at which valid and ready are both 1. Once the receiver raises
+``clk_mac`` at which valid and ready are both 1. The host may lower
+``host_in_valid`` or change its word before the word moves, since only the word
+present at such an edge is taken. Once the receiver raises
 ``host_out_valid``, it holds the word, ``host_out_last`` and the valid until the
 word moves. The receiver never lowers ``host_out_valid`` before the transfer,
 including across a reset of ``clk_core`` (section 7). ``host_in_ready`` may
@@ -88,19 +90,21 @@ The host sends these packets on ``host_in``. Any other type, or a packet of the
 wrong length, is discarded up to and including its last word and has no
 effect.
 
-========= ======= ============================= ==================================
-Type      Words   Header bits 23:0              Words after the header
-========= ======= ============================= ==================================
-``0x01``  2..65   bits 15:0: first address      data for consecutive registers
-``0x02``  1       bits 15:0: address            none
-``0x03``  2       zero                          start word (section 6)
-``0x04``  1       zero                          none
-========= ======= ============================= ==================================
+========= ======= ===================================== ==================================
+Type      Words   Header bits 23:0                      Words after the header
+========= ======= ===================================== ==================================
+``0x01``  2..65   15:0 first address, 23:16 ignored     data for consecutive registers
+``0x02``  1       15:0 address, 23:16 ignored           none
+``0x03``  2       zero                                  start word (section 6)
+``0x04``  1       zero                                  none
+========= ======= ===================================== ==================================
 
 Type 0x01 (write) stores each data word into the staging register at the next
 address. The words are held until the last word of the packet is accepted,
 and the whole packet then takes effect in one cycle, so a packet that is cut
-short changes nothing. An address above 0x3F is ignored.
+short changes nothing. A word whose address is above 0x3F is ignored.
+Addresses do not wrap at 0xFFFF, so a word whose address passes 0xFFFF is
+ignored too.
 
 Type 0x02 (read) returns one read-data packet with the staging register at the
 address, or the timebase for address 0x40.
@@ -108,10 +112,16 @@ address, or the timebase for address 0x40.
 Type 0x03 (start) copies every staging register into the working registers and
 arms a reception that begins at the given word of the timebase. A start word
 less than 48 words ahead of the timebase (or behind it, by up to 2^31 words)
-ends at once with a report of status 0x08. A start that arrives while the
-previous reception's report is still taking its CIR window is held until the
-window is taken. A start that arrives while a reception runs is ignored, and
-that reception's report then carries status 0x0B and no frame follows.
+ends at once with a report of status 0x08. The check uses the timebase at the
+ingress output (section 6) in the cycle in which the start is taken. A start
+that arrives while the previous reception's report is still taking its CIR
+window is held until the window is taken, and is checked when it leaves the
+hold. A start that arrives while a reception runs is ignored, and that
+reception's report then carries status 0x0B in place of its own status (0x09
+of a stop included) and no frame follows. A reception runs for at most 241
+words after the word that holds its last PSDU sample, the last that the
+demodulator takes (design plan section 11), so a start that arrives later is
+held or taken, never ignored.
 
 Type 0x04 (stop) ends the reception in progress with a report of status 0x09.
 With no reception in progress it has no effect.
@@ -139,9 +149,13 @@ bits 15:0 carry the address read, and it is always two words.
 ------------------
 
 Every reception ends with one report. Fields of phases that were not reached
-are zero. The first path time (words 2 and 3) is zero unless the divide ran,
-which needs a detected first path, and the SFD where there is no STS. Times are in samples of 1.0016 ns, counted on the timebase of
-section 6.
+are zero. When a stop or an ingress restart ends a reception, the report
+holds complete fields for the finished phases, and those of the phase in
+progress may hold any value. The first path time (words 2 and 3) is zero
+unless the divide ran and, without an STS, the SFD was found. With an STS the
+divide runs only after the STS passes, so a report of status 0x03 has a first
+path time of zero. Times are in samples of 1.0016 ns, counted on the timebase
+of section 6.
 
 ====== ======= ==========================================================
 Word   Bits    Field
@@ -158,7 +172,8 @@ Word   Bits    Field
 6      16:0    preamble noise floor
 7      23:16   STS first path lag (0..LANES-1)
 7      15:0    STS peak magnitude, saturated to 16 bits
-8      15:0    frequency word at the end of the reception (signed)
+8      15:0    frequency word at the end of the reception (signed), zero
+               if the reception ended before W0 left the ingress
 8      31:16   acquisition attempts
 9      31:0    core time at which word W0 left the ingress
 10..25 31:0    CIR window: taps fp-8 to fp+7 (modulo 1016), Q in 31:16, I in 15:0
@@ -167,8 +182,11 @@ Word   Bits    Field
 With ``CONTROL`` bit 4 set, words 10 to 1025 hold all 1,016 taps from tap 0
 in place of the window, and the header gives 1026 words. Here fp is the
 preamble first path tap of word 4. A reception that ended before a first path
-passed still sends the window, as zero words. Word 3 bits 15:11 and 23:22, and
-word 4 bits 31:26 and 15:10 are zero.
+passed sends zero words in place of the taps, 16 of them or, with bit 4 set,
+all 1,016. The report of a start that was late on arrival (status 0x08, never
+held) follows bit 4 of the last start before it that was not ignored, or 0
+after a core reset.
+Word 3 bits 15:11 and 23:22, and word 4 bits 31:26 and 15:10 are zero.
 
 4.2 Frame
 ---------
@@ -195,7 +213,8 @@ Code    Meaning
 0x08    start word already passed
 0x09    stopped by the host
 0x0A    frame cut by a core reset (type 0xEE only)
-0x0B    start ignored because a reception was running
+0x0B    start ignored because a reception was running, reported in place of
+        every other status of that reception
 0x0C    PSDU longer than the configured maximum
 ======= ==================================================================
 
@@ -206,9 +225,9 @@ The timebase counts ADC words. Word 0 is the word on the ADC bus at the first
 rising edge of ``clk_adc`` at which the ADC side is out of reset, and the
 count then rises by one each ``clk_adc`` cycle. The ADC side leaves reset on
 the second rising edge of ``clk_adc`` after both ``rst_adc_n`` is high and the
-core reset has been released, and word 0 is on the bus at the third. Sample k
-of word w has the sample time 10w+k. A reset of either the core or the ADC side
-restarts the timebase at 0.
+core reset's synchronized release (below) has happened, and word 0 is on the
+bus at the third. Sample k of word w has the sample time 10w+k. A reset of
+either the core or the ADC side restarts the timebase at 0.
 
 The core side reads one word each ``clk_core`` cycle. The pin-to-bin latency,
 from the ``clk_adc`` edge that captures a word to the ``clk_core`` edge that
@@ -220,6 +239,9 @@ synchronized release happens at the second ``clk_core`` edge after
 Report word 9 holds the core time of the edge at which word W0 leaves the
 ingress, the eighth ``clk_core`` edge after the ``clk_adc`` edge that captured
 it (plan section 4.2), so a host can check that the latency never moves.
+``TIMEBASE`` and the start word check read the timebase at that point, the
+ingress output, and not at the pins. Until word 0 reaches it, ``TIMEBASE``
+reads a count below zero, FFFFFFFC to FFFFFFFF.
 
 7 Resets
 ========
@@ -239,9 +261,12 @@ Reset          Minimum       Effect of this reset alone
 ``rst_adc_n``  4 clk_adc     ADC side and ingress FIFO cleared, timebase
                cycles        restarted; a reception in progress ends with
                              status 0x06
-``rst_mac_n``  4 clk_mac     MAC side and both host FIFOs cleared; a report or
-               cycles        frame in flight is dropped and its memories are
-                             released, a host packet in flight is discarded
+``rst_mac_n``  4 clk_mac     MAC side and both host FIFOs cleared. A packet
+               cycles        still in the inbound FIFO is discarded. Packets
+                             taken from it before the reset still act, a held
+                             start included. A report, frame or read data sent
+                             while the MAC side is in reset is dropped, and the
+                             memories of a report or frame are released.
 ============== ============= =============================================
 
 The minimum of four ``clk_mac`` cycles (104 ns) covers three cycles of the
@@ -300,7 +325,8 @@ Address  Name               Reset    Fields
 ..0x1B   ``STS_KEY3``                write-only, reads as 00000000
 0x1C     ``STS_COUNTER0``.. 00000000 initial counter block, COUNTER0 holds
 ..0x1F   ``STS_COUNTER3``            bits 31:0
-0x40     ``TIMEBASE``       (read)   current word of the timebase
+0x40     ``TIMEBASE``       (read)   current word of the timebase at the
+                                     ingress output (section 6)
 ======== ================== ======== =======================================
 
 A chip of the preamble code or the SFD pattern is two bits: 00 for 0, 01 for
@@ -312,7 +338,6 @@ A chip of the preamble code or the SFD pattern is two bits: 00 for 0, 01 for
 ============================================== ==============================
 Case                                           Outcome
 ============================================== ==============================
-two writes to one address in one packet        the later word wins
 write packet and start packet back to back     the start sees the write
 write during a reception                       staging only; the running
                                                reception keeps its copy
@@ -321,6 +346,8 @@ read of an address written in the same cycle   the old value (reads see only
 start while a reception runs                   ignored, status 0x0B is set in
                                                the running reception's report
 stop and the end of reception in one cycle     the reception's own status wins
+stop while a start is held behind a report     no effect, the held start then
+                                               runs
 report or frame and read data both ready       report and frame first, then
                                                read data; packets never mix
 accumulator write and correlator read of a     never in one phase; the bank

@@ -248,11 +248,12 @@ step falls in settling. With the new code at the ADC 3 to 20 words after its
 window ends (Danburite-RXB verification, section 1.2), the estimate for the
 first accumulated word, W0 + 406, has had 126 to 143 updates at the new gain,
 and the residual at the end of settling is at most 0.14 D (0.11 D at the
-nominal 7 words). A step during the accumulation restarts it at the next symbol
-boundary, which the new gain can reach with nearly all of D left. The residual
-then falls with a time constant of 64 words, so an accumulation of N symbols
-carries on average at most 0.63 D / N into every bin. At 16 symbols that is
-0.04 D, where tracking at 1/1,024 would carry about 0.5 D.
+nominal 7 words). A step during the accumulation restarts it at a nearby
+symbol boundary (section 4.5), which the new gain can reach with nearly all of
+D left. The residual then falls with a time constant of 64 words, so an
+accumulation of N symbols carries on average at most 0.63 D / N into every
+bin. At 16 symbols that is 0.04 D, where tracking at 1/1,024 would carry about
+0.5 D.
 
 4.4 Derotator
 -------------
@@ -288,12 +289,15 @@ holds words W0 + 256n to W0 + 256n + 255. The windows start at W0 because the
 ingress core side is stopped between receptions and a window that began before
 the start would be incomplete. At the end of a window, E above four times the
 high bound steps the gain code down by the step down, and E below four times
-the low bound steps it up by the step up, within 0 to 63. The loop runs from
-the start word through settling, accumulation, correlation and first path, and
-the code freezes once a first path passes detection. In manual mode
+the low bound steps it up by the step up, within 0 to 63. Where E is both, the
+code steps down. A decision that leaves the code as it was (at 0 or 63, or
+with a step of 0) is no step and restarts nothing. The loop runs from the
+start word through settling, accumulation, correlation and first path, and the
+code freezes once a first path passes detection. In manual mode
 ``agc_gain`` is the manual code. Each step of the code restarts DC
-acquisition (section 4.3), and the accumulation at the next symbol boundary
-with a first-symbol write. A code step is 1.5 dB of front-end gain.
+acquisition at word A (section 4.3). A step while the accumulation runs also
+restarts it, with a first-symbol write, at the first symbol that begins in
+word A + 2 or later. A code step is 1.5 dB of front-end gain.
 
 5 Accumulator and bank map
 ==========================
@@ -489,7 +493,7 @@ STS               lag correlation                                      corr.,
                                                                        STS, dec.
 STS end           lags into the banks                                  corr.,
                                                                        dec.
-STS first path    leading edge on the lags, divide                     l.e., dec.
+STS first path    leading edge on the lags, divide if the STS passes   l.e., dec.
 data              PHR and PSDU into the PSDU buffer                    dec.
 report            report and CIR window to the host link               none
 frame             frame to the host link, in the background            none
@@ -507,9 +511,12 @@ report regions follow the host link rather than the phase (section 8.5).
 A first path below the threshold starts a new accumulation at the first symbol
 boundary at least 30 words ahead. After the allowed attempts the reception ends
 with status 0x01. The SFD search starts at the first symbol boundary at least 40
-words ahead of the first path decision. Without an STS the divide runs right
-after detection. A gain step restarts the accumulation only while it runs. The
-symbol count is clamped to 1..1024.
+words ahead of the first path decision, or of the divide's end where there is
+no STS. Without an STS the divide runs right after detection. Counted from the
+last accumulated symbol S, the first despread symbol and the first symbol of a
+retry are both S + ceil(1,016 / ``LANES``) + 4 (S + 36 at 32 lanes), for every
+lane count, peak tap and STS setting. A gain step restarts the accumulation
+only while it runs. The symbol count is clamped to 1..1024.
 
 8.3 Bank ports
 --------------
@@ -601,9 +608,9 @@ status 0x02.
 
 With carrier tracking on, each non-zero decision after the first computes
 e = Im(z_s D_s conj R), with R taken before its update, and adds the loop step
-to F when e > 0, or subtracts it when e < 0 (no change when e is 0). A change made on symbol s takes
-effect from word W0 + ceil(1016 (s + 3) / 10). The STS and the data hold the
-last F.
+to F when e > 0, or subtracts it when e < 0 (no change when e is 0). F wraps
+at the ends of its 16-bit range. A change made on symbol s takes effect from
+word W0 + ceil(1016 (s + 3) / 10). The STS and the data hold the last F.
 
 9.3 Timing tracking
 -------------------
@@ -629,7 +636,7 @@ The STS starts at t_sts = 10 W0 + 1016 s_sts + o. The generator runs one AES
 round a cycle, so a block of 128 signs takes 11 cycles against the 102.4
 cycles that its pulses last. The lanes correlate as section 6 states. After the
 last pulse the lanes write the lags, and the leading edge finds the STS first
-path and runs the divide.
+path. The divide runs only if the STS passes.
 
 11 Data decoding
 ================
@@ -647,16 +654,17 @@ for zero), r_h = sI Re C_h + sQ Im C_h. The position decision is c0 = 1 when
 * L1 = sat4((-r_sel) >>> demodulator shift),
 
 signed 4-bit, positive for a coded 1. The Viterbi decoder has four states,
-branch metric sum of (c ? L : -L), and keeps the path with the largest metric.
-Its traceback is 24 symbols, ties go to the predecessor with b_n-2 = 0, bits
-are streamed from the best state (the lowest on ties), and the last 22 bits of
-a part come from state zero. Input without errors decodes exactly. The PHR check follows section
-3.2 and the RS decoder corrects up to four symbol errors a block; a block with
-more fails the packet (status 0x05). A block fails when the error locator has
-a degree above four, fewer roots among the block's positions than its degree,
-or a zero derivative at a root. Decoding stops at the first failing block. The
-PHR checks are made in this order: 0x04, 0x0C, then 0x07 (no grant once the
-PHR is decoded). A length of zero ends with status 0x00 and no PSDU symbols.
+numbered 2 b_n + b_n-1 after bit b_n. Its branch metric is the sum of
+(c ? L : -L), and it keeps the path with the largest metric. Its traceback is
+24 symbols and ties go to the predecessor with b_n-2 = 0. After data symbol n
+of the PSDU it streams bit b_n-23 from the best state (the lowest on ties),
+and the last 22 bits of a part come from state zero. Input without errors
+decodes exactly. The PHR check follows section 3.2 and the RS decoder corrects
+up to four symbol errors a block; a block with more fails the packet (status
+0x05). A block fails when the error locator has a degree above four, fewer
+roots among the block's positions than its degree, or a zero derivative at a
+root. Decoding stops at the first failing block. The PHR checks are made in
+this order: 0x04, 0x0C, then 0x07 (no grant once the PHR is decoded). A length of zero ends with status 0x00 and no PSDU symbols.
 The PSDU writer stores byte i at address i of the PSDU buffer.
 
 12 Host link
