@@ -429,12 +429,14 @@ module sequencer #(
     // STS start and first path time
     // ========================================================================
 
-    // t_sts = 10 W0 + 1016 s_sts + o with s_sts two symbols after the SFD, and
-    // the lags start at t_sts + d0, d0 = k_fp - LANES/2, kept even. These
-    // registers run freely from held inputs and settle within three cycles.
+    // t_sts = 10 W0 + 1016 s_sts + o with s_sts two symbols after the SFD. The
+    // first path is counted from the peak's symbol boundary as k_pk - i, which
+    // is negative when it lies before tap 0, and the lags start at t_sts + d0,
+    // d0 = k_pk - i - LANES/2, kept even. These registers run freely from held
+    // inputs and settle within three cycles.
     logic [11:0]        found_symbol;
     logic signed [7:0]  found_offset;
-    logic [9:0]         first_tap;
+    logic signed [10:0] first_offset;
     logic [9:0]         peak_tap;
     logic [22:0]        symbol_samples;
     logic [34:0]        sts_time;
@@ -443,7 +445,7 @@ module sequencer #(
     logic [31:0]        preamble_time;
     logic [2:0]         found_wait;
 
-    assign lag_shift = signed'({1'b0, first_tap}) - LAG_CENTRE;
+    assign lag_shift = first_offset - LAG_CENTRE;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -459,7 +461,7 @@ module sequencer #(
             sts_time          <= word0_samples + 35'(symbol_samples) + 35'(found_offset);
             lag_start         <= sts_time + 35'(lag_shift);
             lags_first_sample <= lag_start - 35'(lag_start[0]);
-            preamble_time     <= sts_time[31:0] + 32'(first_tap) - 32'd1;
+            preamble_time     <= sts_time[31:0] + 32'(first_offset) - 32'd1;
         end
     end
 
@@ -844,7 +846,7 @@ module sequencer #(
             fraction_held  <= '0;
             found_symbol   <= '0;
             found_offset   <= '0;
-            first_tap      <= '0;
+            first_offset   <= '0;
             peak_tap       <= '0;
             found_wait     <= '0;
             status         <= '0;
@@ -856,7 +858,7 @@ module sequencer #(
                 detected       <= 1'b0;
                 decode_seen    <= 1'b0;
                 fraction_ready <= 1'b0;
-                first_tap      <= '0;
+                first_offset   <= '0;
                 peak_tap       <= '0;
             end
 
@@ -867,10 +869,13 @@ module sequencer #(
                 attempts_made <= attempts_made + 1'b1;
             end
 
+            // The back-search wraps at tap 0, so a first path tap above the
+            // peak's lies 1016 samples earlier than its tap number.
             if (phase == PHASE_FIRST_PATH && listen && edge_done) begin
-                detected  <= edge_detected;
-                first_tap <= edge_first_tap;
-                peak_tap  <= edge_peak_tap;
+                detected     <= edge_detected;
+                first_offset <= (edge_first_tap > edge_peak_tap) ? signed'({1'b0, edge_first_tap}) - 11'sd1016
+                                                                 : signed'({1'b0, edge_first_tap});
+                peak_tap     <= edge_peak_tap;
             end
 
             if (phase == PHASE_PREAMBLE_DIVIDE && listen && edge_done) begin
