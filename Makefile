@@ -21,7 +21,6 @@ include tools/equivalence.mk
 include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 include tests/spares/spares.mk
-include tests/adc_faults/adc_faults.mk
 include tests/sram_ports/sram_ports.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
@@ -234,18 +233,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py $(GDS_LAYER_MA
 include views.mk
 
 # ============================================================================
-# Late change on the routed release
-# ============================================================================
-
-include eco.mk
-
-# ============================================================================
-# Metal-only change on the late change
-# ============================================================================
-
-include adc.mk
-
-# ============================================================================
 # Scan capture timing
 # ============================================================================
 
@@ -281,13 +268,36 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# The hand-off database's placement with the spare groups marked
+# The routed placement with the spare groups marked
 .PHONY: picture-spares
 
 picture-spares: doc/layout_spares.png
 
-doc/layout_spares.png: $(ADC_FLOW)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< $@ $(addprefix --lef ,$(ADC_GDS_LEFS))
+doc/layout_spares.png: $(FLOW_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@ $(addprefix --lef ,$(GDS_LEFS))
+
+# ============================================================================
+# Spare register on a scratch copy of the routed database
+# ============================================================================
+
+# Joins one spare register to the nearest gated clk_core leaf and chain,
+# then runs the clock and chain checks with the register named as used. It
+# is no release and writes only under build/spare_register.
+SPARE_RUN_REGISTER ?= spare_g52_sdfrtp_1_0
+SPARE_RUN          := build/spare_register
+
+.PHONY: spare-register-run
+
+spare-register-run: $(FLOW_DIR)/7_eco.odb flow/spare_register.tcl
+	@mkdir -p $(SPARE_RUN)/logs
+	HANDOFF_DB=$(FLOW_DIR)/7_eco.odb SPARE_REGISTER=$(SPARE_RUN_REGISTER) \
+		$(call layout,flow/spare_register.tcl,$(SPARE_RUN),$(SYNTH_NETLIST),$(SPARE_RUN)/logs/run.log)
+	@cat $(SPARE_RUN)/reports/spare_register.txt
+	CLOCK_CHECK=fail STAGE=7_eco SPARE_USED='$(SPARE_RUN_REGISTER)' \
+		$(call layout,flow/check_clock.tcl,$(SPARE_RUN),$(SYNTH_NETLIST),$(SPARE_RUN)/logs/7_eco_clock.log)
+	@cat $(SPARE_RUN)/reports/7_eco_clock.txt
+	@mkdir -p $(SPARE_RUN)/scan
+	$(call scan_trace,$(SPARE_RUN)/final.v,$(SPARE_RUN)/scan,$(SPARE_RUN_REGISTER))
 
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --spare-used '$(SPARE_USED)'
@@ -335,8 +345,8 @@ tool-versions:
 # The bench checks and the layout share no file, so they run side by side.
 OWN_CHECKS := check-floorplan check-flow check-capture check-clock scan-chains scan-shift \
 	reset-check reset-check-netlist equivalence
-LAYOUT_CI  := synth route gds early $(OWN_CHECKS) check-capture-faults spare-check-faults eco eco-check \
-	adc adc-check adc-check-faults sram-port-check sram-port-check-faults
+LAYOUT_CI  := synth route gds early $(OWN_CHECKS) check-capture-faults spare-check-faults \
+	sram-port-check sram-port-check-faults
 
 .PHONY: ci ci-function ci-layout signoff
 
@@ -354,18 +364,15 @@ ci-layout:
 # ============================================================================
 
 # Rebuilds to GDS, builds the hand-off views, runs the project's own checks
-# and the whole sign-off command on the base, then does the same for the
-# late change on its routed database and for the ADC change on the late
-# change's. The sign-off compares its figures with runs/signoff.csv. Every
-# part runs, and the target fails if any part failed. SIGNOFF_FLAGS passes
-# --release or --record to all three runs.
+# and the whole sign-off command. The sign-off compares its figures with
+# runs/signoff.csv. Every part runs, and the target fails if any part
+# failed. SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_FLAGS ?=
 
-# Excerpts of the three configurations' last sign-off runs, with the paths
-# of the machine that ran them made relative to build/
+# Excerpts of the last sign-off run, with the paths of the machine that ran
+# it made relative to build/
 signoff-excerpts:
-	python3 scripts/signoff_excerpts.py build/signoff/full/report.json build/signoff/eco/report.json \
-		build/signoff/adc/report.json > build/signoff/excerpts.txt
+	python3 scripts/signoff_excerpts.py build/signoff/full/report.json > build/signoff/excerpts.txt
 	@echo "build/signoff/excerpts.txt"
 
 signoff:
@@ -374,8 +381,4 @@ signoff:
 	$(MAKE) views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	signoff run $(SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k eco eco-check eco-views || status=1; \
-	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	$(MAKE) -k adc adc-check adc-views || status=1; \
-	signoff run $(ADC_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/adc || status=1; \
 	exit $$status
