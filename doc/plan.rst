@@ -362,9 +362,10 @@ its half) accumulates
 
    R[l] = sum over p of sign[p] x[t_sts + 8p + d0 + l],   l = 0..LANES-1,
 
-where d0 = k_fp - LANES/2, lowered by one where t_sts + d0 would be odd, so
-that the parity of each lag's samples is that of its lane's half. The lags are
-stored as sat16(R[l] >>> ``STS shift``).
+where d0 = f - LANES/2, with f the signed first path offset of section 7.1,
+lowered by one where t_sts + d0 would be odd, so that the parity of each lag's
+samples is that of its lane's half. The lags are stored as sat16(R[l] >>>
+``STS shift``).
 
 6.1 Write-back
 --------------
@@ -435,8 +436,12 @@ The magnitude of a stored tap is m[k] = \|I\| + \|Q\| (17 bits).
 * Detection passes when m[k_pk] > max(floor, (noise x detection multiplier)
   >> 3), with the floor from ``DETECTION`` bits 31:16.
 * The first path threshold is T = (noise x first path multiplier) >> 3. The
-  first path k_fp is (k_pk - i) mod 1016 for the largest i in 0..64 with
-  m[(k_pk - i) mod 1016] > T, or k_pk where there is none.
+  back-search distance i is the largest i in 0..64 with m[(k_pk - i) mod 1016]
+  > T, or 0 where there is none. The first path tap is k_fp = (k_pk - i) mod
+  1016, and the first path offset is the signed f = k_pk - i (-64 to 1015),
+  which is negative when the first path lies before tap 0, in the symbol before
+  the peak's. Report word 4 and the CIR window use k_fp, and the first path
+  time and the STS lags use f.
 
 7.2 STS first path
 ------------------
@@ -452,7 +457,8 @@ when the peak is at lag 0). A peak equal to ``STS_MINIMUM`` passes. The STS fail
 -----------------
 
 The final first path is the STS one where an STS is present, else the
-preamble one. With a = m[fp - 1], b = m[fp] and T its threshold, the fraction
+preamble one. With a = m[fp - 1], b = m[fp] (preamble taps modulo 1,016) and T
+its threshold, the fraction
 is 0 when a >= T, 255 when b <= T, and else min(255, ((T - a) << 8) / (b - a)).
 The second rule covers b <= a and keeps the dividend within 25 bits. For an STS
 first path at lag 0, a is taken as 0. The divide uses the T, a and b of the
@@ -464,9 +470,11 @@ trial subtraction borrows.
 
 The reported time (interface datasheet, report words 2 and 3) is
 10 W0 + 1016 s_sts + o + d0 + l_fp - 1 plus the fraction over 256 with an STS,
-and 10 W0 + 1016 s_sts + o + k_fp - 1 plus the fraction without one. Here s_sts
-is the symbol after the gap that follows the SFD, and o the timing offset of
-section 9.3.
+and 10 W0 + 1016 s_sts + o + f - 1 plus the fraction without one. Here s_sts
+is the symbol after the gap that follows the SFD, o the timing offset of
+section 9.3, d0 the lag offset of section 6 and f the first path offset of
+section 7.1. A peak at tap 3 with its first path at tap 1013 has f = -3, so
+its time lies 3 samples before the peak's symbol boundary.
 
 8 Sequencer
 ===========
