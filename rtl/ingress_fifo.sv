@@ -38,8 +38,11 @@ module ingress_fifo (
 
     logic [123:0] storage [8];
     logic [3:0]   write_pointer;
+    logic [3:0]   write_pointer_next;
     logic [3:0]   write_gray;
-    logic [3:0]   write_gray_late;
+    logic [3:0]   write_gray_early;
+
+    assign write_pointer_next = capture_valid ? write_pointer + 4'd1 : 4'd0;
 
     // Storage and pointer
     always_ff @(posedge clk_adc) begin
@@ -52,23 +55,23 @@ module ingress_fifo (
         if (!rst_adc_n) begin
             write_pointer <= 4'd0;
             write_gray    <= 4'd0;
-        end else if (!capture_valid) begin
-            write_pointer <= 4'd0;
-            write_gray    <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + 4'd1;
-            write_gray    <= (write_pointer + 4'd1) ^ ((write_pointer + 4'd1) >> 1);
+            write_pointer <= write_pointer_next;
+            write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
 
-    // Half-cycle copy of the pointer
-    // Sampling this copy moves the core's decision half a clk_adc period away
-    // from the clk_adc edge, for boards whose edges lie close to clk_core's.
+    // Early copy of the pointer
+    // The falling edge ahead of each write takes the pointer that the write
+    // will give, so this copy changes half a clk_adc period before the slot
+    // is written. With the clk_adc edge in the half period before the
+    // clk_core edge, the core still first sees it at the edge after the
+    // write, as it sees the direct pointer in the other half.
     always_ff @(negedge clk_adc or negedge rst_adc_n) begin
         if (!rst_adc_n) begin
-            write_gray_late <= 4'd0;
+            write_gray_early <= 4'd0;
         end else begin
-            write_gray_late <= write_gray;
+            write_gray_early <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
 
@@ -79,30 +82,26 @@ module ingress_fifo (
     logic         adc_running;
     logic         adc_running_previous;
     logic [3:0]   direct_gray;
-    logic [3:0]   late_gray;
+    logic [3:0]   early_gray;
     logic [3:0]   direct_pointer;
-    logic [3:0]   late_pointer;
+    logic [3:0]   early_pointer;
     logic [3:0]   decision_pointer;
-    logic [3:0]   direct_previous;
-    logic [3:0]   direct_step;
+    logic [3:0]   decision_previous;
+    logic [3:0]   decision_step;
+    logic         phase_previous;
+    logic         phase_change;
     logic [31:0]  write_count;
     logic [31:0]  write_count_now;
     lock_state_t  lock_state;
     logic [3:0]   read_pointer;
-    logic         compensation;
     logic         fetch_valid;
     logic [31:0]  fetch_word;
     logic [123:0] fetch_data;
     logic         mismatch;
     logic         drift;
     logic         lost;
-    logic         distance_known;
     logic [3:0]   distance;
-    logic [3:0]   lock_distance;
     logic         newer_word;
-    logic         hold_valid;
-    logic [31:0]  hold_word;
-    logic [119:0] hold_data;
     logic         fetch_enable;
     logic [2:0]   fetch_slot;
     logic         data_fresh;
@@ -133,35 +132,49 @@ module ingress_fifo (
         sync_bit #(
             .STAGES      (3),
             .RESET_VALUE (1'b0)
-        ) u_late_sync (
+        ) u_early_sync (
             .clk      (clk),
             .rst_n    (rst_n),
-            .data_in  (write_gray_late[bit_index]),
-            .data_out (late_gray[bit_index])
+            .data_in  (write_gray_early[bit_index]),
+            .data_out (early_gray[bit_index])
         );
     end
 
     // Gray to binary
     assign direct_pointer = direct_gray ^ (direct_gray >> 1) ^ (direct_gray >> 2) ^ (direct_gray >> 3);
-    assign late_pointer   = late_gray ^ (late_gray >> 1) ^ (late_gray >> 2) ^ (late_gray >> 3);
+    assign early_pointer  = early_gray ^ (early_gray >> 1) ^ (early_gray >> 2) ^ (early_gray >> 3);
 
-    assign decision_pointer = cfg_adc_phase ? late_pointer : direct_pointer;
-
-    // Words written, as seen through the direct pointer
-    assign direct_step     = direct_pointer - direct_previous;
-    assign write_count_now = write_count + {28'd0, direct_step};
+    // Decision pointer
+    // A start that changes the working phase moves the read to the newest
+    // word of the other copy in the next cycle. The two copies are caught at
+    // most one edge apart, so the read goes on, repeats its last word or
+    // skips one, and the distance check sits out that cycle.
+    assign decision_pointer = cfg_adc_phase ? early_pointer : direct_pointer;
+    assign phase_change     = cfg_adc_phase != phase_previous;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            direct_previous      <= 4'd0;
+            phase_previous <= 1'b0;
+        end else begin
+            phase_previous <= cfg_adc_phase;
+        end
+    end
+
+    // Words written, as seen through the decision pointer
+    assign decision_step   = decision_pointer - decision_previous;
+    assign write_count_now = write_count + {28'd0, decision_step};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decision_previous    <= 4'd0;
             write_count          <= 32'd0;
             adc_running_previous <= 1'b0;
         end else if (!adc_running) begin
-            direct_previous      <= 4'd0;
+            decision_previous    <= 4'd0;
             write_count          <= 32'd0;
             adc_running_previous <= 1'b0;
         end else begin
-            direct_previous      <= direct_pointer;
+            decision_previous    <= decision_pointer;
             write_count          <= write_count_now;
             adc_running_previous <= 1'b1;
         end
@@ -183,32 +196,35 @@ module ingress_fifo (
 
     // Distance check
     // A lost or extra clk_adc edge moves the read against the write without
-    // breaking the count, so the decision pointer's distance is held too.
+    // breaking the count, so the read must stay one word behind the decision
+    // pointer.
     assign distance = decision_pointer - read_pointer;
-    assign drift    = (lock_state == LOCKED) & distance_known & (distance != lock_distance);
+    assign drift    = (lock_state == LOCKED) & !phase_change & (distance != 4'd1);
     assign lost     = mismatch | drift;
 
     // A relock takes only a word newer than the last one read
     assign newer_word = signed'(write_count_now - fetch_word) > 32'sd1;
 
     // Lock and read
-    // A lock starts reading in the cycle after the direct pointer steps.
-    // Where the decision pointer still lags, the direct synchronizer caught
-    // the write a cycle early, and the compensation register adds it back.
+    // Each lock reads the newest word in the cycle in which the decision
+    // pointer steps, which fixes the latency for the working phase.
     always_comb begin
         fetch_enable = 1'b0;
         fetch_slot   = read_pointer[2:0];
         case (lock_state)
             WAIT_START: begin
-                fetch_enable = adc_running & (direct_pointer != 4'd0);
+                fetch_enable = adc_running & (decision_pointer != 4'd0);
                 fetch_slot   = 3'd0;
             end
             LOCKED: begin
                 fetch_enable = adc_running & !lost;
+                if (phase_change) begin
+                    fetch_slot = decision_pointer[2:0] - 3'd1;
+                end
             end
             RELOCK: begin
-                fetch_enable = adc_running & (direct_step != 4'd0) & newer_word;
-                fetch_slot   = direct_pointer[2:0] - 3'd1;
+                fetch_enable = adc_running & (decision_step != 4'd0) & newer_word;
+                fetch_slot   = decision_pointer[2:0] - 3'd1;
             end
             default: begin
                 fetch_enable = 1'b0;
@@ -218,48 +234,41 @@ module ingress_fifo (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lock_state     <= WAIT_START;
-            read_pointer   <= 4'd0;
-            compensation   <= 1'b0;
-            fetch_valid    <= 1'b0;
-            fetch_word     <= 32'd0;
-            distance_known <= 1'b0;
-            lock_distance  <= 4'd0;
+            lock_state   <= WAIT_START;
+            read_pointer <= 4'd0;
+            fetch_valid  <= 1'b0;
+            fetch_word   <= 32'd0;
         end else if (!adc_running) begin
-            lock_state     <= WAIT_START;
-            read_pointer   <= 4'd0;
-            fetch_valid    <= 1'b0;
-            fetch_word     <= 32'd0;
-            distance_known <= 1'b0;
+            lock_state   <= WAIT_START;
+            read_pointer <= 4'd0;
+            fetch_valid  <= 1'b0;
+            fetch_word   <= 32'd0;
         end else begin
             fetch_valid <= fetch_enable;
             case (lock_state)
                 WAIT_START: begin
                     if (fetch_enable) begin
-                        lock_state     <= LOCKED;
-                        read_pointer   <= 4'd1;
-                        fetch_word     <= 32'd0;
-                        compensation   <= decision_pointer != direct_pointer;
-                        distance_known <= 1'b0;
+                        lock_state   <= LOCKED;
+                        read_pointer <= 4'd1;
+                        fetch_word   <= 32'd0;
                     end
                 end
                 LOCKED: begin
                     if (lost) begin
                         lock_state <= RELOCK;
+                    end else if (phase_change) begin
+                        read_pointer <= decision_pointer;
+                        fetch_word   <= write_count_now - 32'd1;
                     end else begin
-                        read_pointer   <= read_pointer + 4'd1;
-                        fetch_word     <= fetch_word + 32'd1;
-                        distance_known <= 1'b1;
-                        lock_distance  <= distance;
+                        read_pointer <= read_pointer + 4'd1;
+                        fetch_word   <= fetch_word + 32'd1;
                     end
                 end
                 RELOCK: begin
                     if (fetch_enable) begin
-                        lock_state     <= LOCKED;
-                        read_pointer   <= direct_pointer;
-                        fetch_word     <= write_count_now - 32'd1;
-                        compensation   <= decision_pointer != direct_pointer;
-                        distance_known <= 1'b0;
+                        lock_state   <= LOCKED;
+                        read_pointer <= decision_pointer;
+                        fetch_word   <= write_count_now - 32'd1;
                     end
                 end
                 default: begin
@@ -270,47 +279,24 @@ module ingress_fifo (
     end
 
     // Read register
-    // The slot was written at least three clk_core edges before the pointer
-    // that allows the read, so the crossing into this register is stable.
+    // The slot was written at least two and a half clk_core periods before
+    // the read, three at the calibrated phase, so the crossing into this
+    // register is stable.
     always_ff @(posedge clk_gated) begin
         if (fetch_enable) begin
             fetch_data <= storage[fetch_slot];
         end
     end
 
-    // Compensation register
-    always_ff @(posedge clk_gated or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_valid <= 1'b0;
-        end else begin
-            hold_valid <= fetch_valid & !mismatch;
-        end
-    end
+    // Output
+    assign read_valid = fetch_valid & !mismatch;
+    assign read_word  = fetch_word;
+    assign read_i     = fetch_data[59:0];
+    assign read_q     = fetch_data[119:60];
 
-    always_ff @(posedge clk_gated) begin
-        hold_word <= fetch_word;
-        hold_data <= fetch_data[119:0];
-    end
-
-    // Output select
-    always_comb begin
-        if (compensation) begin
-            read_valid = hold_valid;
-            read_word  = hold_word;
-            read_i     = hold_data[59:0];
-            read_q     = hold_data[119:60];
-        end else begin
-            read_valid = fetch_valid & !mismatch;
-            read_word  = fetch_word;
-            read_i     = fetch_data[59:0];
-            read_q     = fetch_data[119:60];
-        end
-    end
-
-    // Timebase at the ingress output
-    // DC removal and the derotator's two stages follow the read, and the
-    // compensation register adds one more.
-    assign timebase       = fetch_word - 32'd3 - {31'd0, compensation};
+    // Timebase at the ingress output, after DC removal and the derotator's
+    // two stages
+    assign timebase       = fetch_word - 32'd3;
     assign timebase_valid = (lock_state == LOCKED);
 
     // Restart pulse
