@@ -4,7 +4,8 @@
 
 module async_fifo #(
     parameter int WIDTH = 32,
-    parameter int ADDRESS_BITS = 4
+    parameter int ADDRESS_BITS = 4,
+    parameter bit READ_RESET_CLEARS = 1'b1
 ) (
     // Write side
     input  logic                  write_clk,
@@ -34,11 +35,13 @@ module async_fifo #(
     logic [POINTER_BITS-1:0] write_gray;
     logic [POINTER_BITS-1:0] write_gray_seen;
     logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] read_pointer_next;
     logic [POINTER_BITS-1:0] read_gray;
     logic [POINTER_BITS-1:0] read_gray_seen;
     logic [POINTER_BITS-1:0] read_pointer_seen;
     logic [POINTER_BITS-1:0] write_used;
 
+    logic                    read_side_rst_n;
     logic                    read_side_alive;
     logic                    write_side_alive;
     logic                    write_full;
@@ -53,22 +56,43 @@ module async_fifo #(
     // Each side takes the other side's synchronized reset through two stages
     // and uses it as a synchronous clear, two stages being one fewer than the
     // pointers take.
-    sync_bit #(
-        .STAGES      (2),
-        .RESET_VALUE (1'b0)
-    ) u_read_reset_sync (
-        .clk      (write_clk),
-        .rst_n    (write_rst_n),
-        .data_in  (read_rst_n),
-        .data_out (read_side_alive)
-    );
+    //
+    // With READ_RESET_CLEARS at 0 the read reset reaches neither side, so the
+    // words wait through it. The read side then belongs to the write reset
+    // alone and leaves power-up through its clear, which acts while that
+    // reset is held. The write side still waits two edges after its own reset.
+    if (READ_RESET_CLEARS) begin : g_read_reset
+        sync_bit #(
+            .STAGES      (2),
+            .RESET_VALUE (1'b0)
+        ) u_read_reset_sync (
+            .clk      (write_clk),
+            .rst_n    (write_rst_n),
+            .data_in  (read_rst_n),
+            .data_out (read_side_alive)
+        );
+
+        assign read_side_rst_n = read_rst_n;
+    end else begin : g_write_release
+        sync_bit #(
+            .STAGES      (2),
+            .RESET_VALUE (1'b0)
+        ) u_write_release (
+            .clk      (write_clk),
+            .rst_n    (write_rst_n),
+            .data_in  (1'b1),
+            .data_out (read_side_alive)
+        );
+
+        assign read_side_rst_n = 1'b1;
+    end
 
     sync_bit #(
         .STAGES      (2),
         .RESET_VALUE (1'b0)
     ) u_write_reset_sync (
         .clk      (read_clk),
-        .rst_n    (read_rst_n),
+        .rst_n    (read_side_rst_n),
         .data_in  (write_rst_n),
         .data_out (write_side_alive)
     );
@@ -96,7 +120,7 @@ module async_fifo #(
             .RESET_VALUE (1'b0)
         ) u_write_gray_sync (
             .clk      (read_clk),
-            .rst_n    (read_rst_n),
+            .rst_n    (read_side_rst_n),
             .data_in  (write_gray[b]),
             .data_out (write_gray_seen[b])
         );
@@ -144,21 +168,29 @@ module async_fifo #(
     // Read side
     // ------------------------------------------------------------------------
 
-    assign read_empty = (read_gray == write_gray_seen);
-    assign read_valid = ~read_clear & ~read_empty;
-    assign read_data  = memory[read_pointer[ADDRESS_BITS-1:0]];
-    assign pop        = read_enable & read_valid;
+    // The read pointer is held in Gray code alone. A pop that the reset of
+    // the reading logic cuts at its assertion then changes one flop, which
+    // settles to the old pointer or the next, never to a mix of the two.
+    always_comb begin
+        read_pointer[POINTER_BITS-1] = read_gray[POINTER_BITS-1];
+        for (int b = POINTER_BITS - 2; b >= 0; b--) begin
+            read_pointer[b] = read_pointer[b+1] ^ read_gray[b];
+        end
+    end
 
-    always_ff @(posedge read_clk or negedge read_rst_n) begin
-        if (!read_rst_n) begin
-            read_pointer <= '0;
-            read_gray    <= '0;
+    assign read_pointer_next = read_pointer + 1'b1;
+    assign read_empty        = (read_gray == write_gray_seen);
+    assign read_valid        = ~read_clear & ~read_empty;
+    assign read_data         = memory[read_pointer[ADDRESS_BITS-1:0]];
+    assign pop               = read_enable & read_valid;
+
+    always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+        if (!read_side_rst_n) begin
+            read_gray <= '0;
         end else if (read_clear) begin
-            read_pointer <= '0;
-            read_gray    <= '0;
+            read_gray <= '0;
         end else if (pop) begin
-            read_pointer <= read_pointer + 1'b1;
-            read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+            read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         end
     end
 

@@ -74,7 +74,6 @@ module host_link (
     logic        inbound_write_enable;
     logic [33:0] inbound_write_data;
     logic        inbound_write_ready;
-    logic        inbound_core_reset;
     logic        inbound_read_enable;
     logic        inbound_read_valid;
     logic [33:0] inbound_read_data;
@@ -112,7 +111,6 @@ module host_link (
         .inbound_write_enable (inbound_write_enable),
         .inbound_write_data   (inbound_write_data),
         .inbound_write_ready  (inbound_write_ready),
-        .inbound_core_reset   (inbound_core_reset),
         .outbound_read_enable (outbound_read_enable),
         .outbound_read_valid  (outbound_read_valid),
         .outbound_read_data   (outbound_read_data),
@@ -123,9 +121,11 @@ module host_link (
     // Crossings
     // ------------------------------------------------------------------------
 
+    // Host words wait through a core reset and are parsed after it
     async_fifo #(
-        .WIDTH        (34),
-        .ADDRESS_BITS (4)
+        .WIDTH             (34),
+        .ADDRESS_BITS      (4),
+        .READ_RESET_CLEARS (1'b0)
     ) u_inbound_fifo (
         .write_clk    (clk_mac),
         .storage_clk  (clk_mac),
@@ -134,7 +134,7 @@ module host_link (
         .write_data   (inbound_write_data),
         .write_ready  (inbound_write_ready),
         .write_free   (),
-        .write_clear  (inbound_core_reset),
+        .write_clear  (),
         .read_clk     (clk),
         .read_rst_n   (rst_n),
         .read_enable  (inbound_read_enable),

@@ -20,7 +20,6 @@ module host_mac_side (
     output logic        inbound_write_enable,
     output logic [33:0] inbound_write_data,
     input  logic        inbound_write_ready,
-    input  logic        inbound_core_reset,
 
     // Outbound FIFO read side
     output logic        outbound_read_enable,
@@ -33,7 +32,6 @@ module host_mac_side (
 
     logic inbound_accept;
     logic packet_open;
-    logic packet_cut;
     logic output_free;
     logic load_cut_word;
     logic load_word;
@@ -48,26 +46,16 @@ module host_mac_side (
     assign inbound_accept       = host_in_valid & inbound_write_ready;
     assign inbound_write_enable = inbound_accept;
 
-    // Bit 33 marks the rest of a packet whose start was lost to a core reset
-    assign inbound_write_data = {packet_cut, host_in_last, host_in_data};
+    // Bit 33 marks the first word of a packet. After a core reset the parser
+    // drops words up to the next such word, which ends any packet that the
+    // reset cut.
+    assign inbound_write_data = {~packet_open, host_in_last, host_in_data};
 
-    // The open flag survives the core reset, so that the parser can be told
-    // to drop the tail of a packet that the reset cut.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_open <= 1'b0;
         end else if (inbound_accept) begin
             packet_open <= ~host_in_last;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            packet_cut <= 1'b0;
-        end else if (inbound_core_reset && packet_open) begin
-            packet_cut <= 1'b1;
-        end else if (inbound_accept && host_in_last) begin
-            packet_cut <= 1'b0;
         end
     end
 

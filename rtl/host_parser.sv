@@ -53,8 +53,10 @@ module host_parser (
 
     logic [31:0] word;
     logic        word_last;
-    logic        word_cut;
+    logic        word_first;
+    logic        word_tail;
     logic [7:0]  word_type;
+    logic        running;
     logic        read_header;
     logic        stall;
     logic        take;
@@ -63,15 +65,28 @@ module host_parser (
     logic [6:0]  write_count;
     logic        read_capture;
 
-    assign word      = inbound_data[31:0];
-    assign word_last = inbound_data[32];
-    assign word_cut  = inbound_data[33];
-    assign word_type = word[31:24];
+    assign word       = inbound_data[31:0];
+    assign word_last  = inbound_data[32];
+    assign word_first = inbound_data[33];
+    assign word_type  = word[31:24];
+
+    // A word that starts no packet reaches the header state only after a core
+    // reset. It belongs to a packet that the reset cut, and is dropped.
+    assign word_tail = (state == HEADER) & ~word_first;
+
+    // Words wait in the FIFO while the core side is in reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
 
     // A read waits while the previous read data is still unsent
-    assign read_header  = (state == HEADER) & ~word_cut & (word_type == TYPE_READ) & word_last;
+    assign read_header  = (state == HEADER) & word_first & (word_type == TYPE_READ) & word_last;
     assign stall        = read_header & (read_capture | response_valid);
-    assign take         = inbound_valid & ~stall & ~mac_reset;
+    assign take         = running & inbound_valid & ~stall & ~mac_reset;
     assign inbound_read = take;
 
     // ------------------------------------------------------------------------
@@ -85,7 +100,7 @@ module host_parser (
             write_count   <= '0;
         end else if (mac_reset) begin
             state <= HEADER;
-        end else if (take && !word_cut) begin
+        end else if (take && !word_tail) begin
             case (state)
                 HEADER: begin
                     write_address <= {1'b0, word[15:0]};
@@ -128,7 +143,7 @@ module host_parser (
 
     // Writes, commits and discards of the next cycle, for the gate of the
     // staging registers
-    assign config_access = take & ~word_cut & ((state == WRITE)
+    assign config_access = take & ~word_tail & ((state == WRITE)
                          | ((state == HEADER) & (word_type == TYPE_WRITE) & ~word_last));
 
     // A packet longer than 65 words goes to DISCARD before its last word, so
@@ -145,7 +160,7 @@ module host_parser (
             config_write_enable <= 1'b0;
             config_commit       <= 1'b0;
             config_discard      <= 1'b0;
-            if (take && !word_cut) begin
+            if (take && !word_tail) begin
                 if (state == HEADER && word_type == TYPE_WRITE && !word_last) begin
                     config_discard <= 1'b1;
                 end
@@ -171,7 +186,7 @@ module host_parser (
         end else begin
             rx_start_request <= 1'b0;
             rx_stop_request  <= 1'b0;
-            if (take && !word_cut) begin
+            if (take && !word_tail) begin
                 if (state == START && word_last) begin
                     rx_start_request <= 1'b1;
                     rx_start_word    <= word;
