@@ -194,6 +194,7 @@ module danburite_rxb #(
     // Decoder control and results
     logic         sfd_start;
     logic [11:0]  sfd_first_symbol;
+    logic [13:0]  sfd_span;
     logic [9:0]   data_tap;
     logic         data_grant;
     logic         sfd_found;
@@ -679,6 +680,7 @@ module danburite_rxb #(
         .rst_n                            (core_rst_n),
         .sfd_start                        (sfd_start),
         .sfd_first_symbol                 (sfd_first_symbol),
+        .sfd_span                         (sfd_span),
         .rx_word0                         (rx_word0),
         .data_tap                         (data_tap),
         .reception_stop                   (reception_stop),
@@ -918,6 +920,7 @@ module danburite_rxb #(
         .edge_fraction                  (edge_fraction),
         .sfd_start                      (sfd_start),
         .sfd_first_symbol               (sfd_first_symbol),
+        .sfd_span                       (sfd_span),
         .data_tap                       (data_tap),
         .data_grant                     (data_grant),
         .sfd_found                      (sfd_found),

@@ -10,6 +10,7 @@ module decoder (
     // Sequencer
     input  logic               sfd_start,
     input  logic [11:0]        sfd_first_symbol,
+    input  logic [13:0]        sfd_span,
     input  logic [31:0]        rx_word0,
     input  logic [9:0]         data_tap,
     input  logic               reception_stop,
@@ -108,6 +109,7 @@ module decoder (
         .rst_n                         (rst_n),
         .sfd_start                     (sfd_start),
         .sfd_first_symbol              (sfd_first_symbol),
+        .sfd_span                      (sfd_span),
         .rx_word0                      (rx_word0),
         .data_tap                      (data_tap),
         .reception_stop                (reception_stop),

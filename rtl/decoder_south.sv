@@ -9,6 +9,7 @@ module decoder_south (
     // Sequencer
     input  logic               sfd_start,
     input  logic [11:0]        sfd_first_symbol,
+    input  logic [13:0]        sfd_span,
     input  logic [31:0]        rx_word0,
     input  logic [9:0]         data_tap,
     input  logic               reception_stop,
@@ -114,7 +115,6 @@ module decoder_south (
     // Timing tracker
     // ------------------------------------------------------------------------
 
-    logic              tracker_clear;
     logic              add_symbol;
     logic              add_data;
     logic              add_sts;
@@ -124,19 +124,23 @@ module decoder_south (
     logic              tracker_busy;
 
     timing_tracker u_timing_tracker (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (tracker_clear),
-        .enable     (cfg_control_timing_tracking),
-        .frequency  (frequency),
-        .add_symbol (add_symbol),
-        .add_data   (add_data),
-        .add_sts    (add_sts),
-        .sts_blocks (cfg_sts_blocks),
-        .offset     (offset),
-        .step_early (step_early),
-        .step_late  (step_late),
-        .busy       (tracker_busy)
+        .clk                    (clk),
+        .rst_n                  (rst_n),
+        .clear                  (reception_stop),
+        .start                  (sfd_start),
+        .enable                 (cfg_control_timing_tracking),
+        .frequency              (frequency),
+        .start_span             (sfd_span),
+        .frequency_adjust       (frequency_adjust),
+        .frequency_adjust_delta (frequency_adjust_delta),
+        .add_symbol             (add_symbol),
+        .add_data               (add_data),
+        .add_sts                (add_sts),
+        .sts_blocks             (cfg_sts_blocks),
+        .offset                 (offset),
+        .step_early             (step_early),
+        .step_late              (step_late),
+        .busy                   (tracker_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -255,6 +259,7 @@ module decoder_south (
 
     logic        advance_pending;
     logic        settle_pending;
+    logic        add_waiting;
     logic [11:0] window_symbol;
     logic [11:0] decision_symbol;
     logic [4:0]  position_sum;
@@ -262,11 +267,18 @@ module decoder_south (
     logic [31:0] word_sum;
     logic [3:0]  position_next;
     logic        base_change;
+    logic [4:0]  setup_sum;
 
     // One adder serves every move of the base: a symbol (101.6 words in the
     // search, 12.8 in the data), a timing step, or a divided sample count
     assign position_sum = {1'b0, base_position} + (data_mode ? 5'd8 : 5'd6);
     assign word_sum     = base_word + word_addend;
+
+    // The tracker's start steps run beside the setup divide and may land in
+    // its last cycle, so both go into one move. The sum is kept one above
+    // the new position, which runs from -1 to 19.
+    assign setup_sum = 5'(base_position) + 5'(divide_remainder) + 5'd1
+                     + 5'(step_late) - 5'(step_early);
 
     always_comb begin
         word_addend   = '0;
@@ -275,13 +287,24 @@ module decoder_south (
         if (advance_pending) begin
             word_addend   = (data_mode ? 32'd12 : 32'd101) + 32'(position_sum >= 5'd10);
             position_next = (position_sum >= 5'd10) ? 4'(position_sum - 5'd10) : position_sum[3:0];
+        end else if (divide_done && state == SETUP) begin
+            if (setup_sum == 5'd0) begin
+                word_addend   = 32'(divide_quotient) - 32'd1;
+                position_next = 4'd9;
+            end else if (setup_sum > 5'd10) begin
+                word_addend   = 32'(divide_quotient) + 32'd1;
+                position_next = 4'(setup_sum - 5'd11);
+            end else begin
+                word_addend   = 32'(divide_quotient);
+                position_next = 4'(setup_sum - 5'd1);
+            end
         end else if (step_early) begin
             word_addend   = (base_position == 4'd0) ? 32'hFFFF_FFFF : 32'd0;
             position_next = (base_position == 4'd0) ? 4'd9 : base_position - 4'd1;
         end else if (step_late) begin
             word_addend   = 32'(base_position == 4'd9);
             position_next = (base_position == 4'd9) ? 4'd0 : base_position + 4'd1;
-        end else if (divide_done && (state == SETUP || state == STS_DIVIDE)) begin
+        end else if (divide_done && state == STS_DIVIDE) begin
             word_addend   = 32'(divide_quotient);
             position_next = divide_remainder;
         end else begin
@@ -302,7 +325,6 @@ module decoder_south (
     always_comb begin
         divide_start  = 1'b0;
         divide_value  = start_samples;
-        tracker_clear = 1'b0;
         picker_clear  = 1'b0;
         detect_clear  = 1'b0;
         add_symbol    = 1'b0;
@@ -312,7 +334,6 @@ module decoder_south (
         adjust_load   = change_pending && divide_done;
 
         if (sfd_start || reception_stop) begin
-            tracker_clear = 1'b1;
             picker_clear  = 1'b1;
             detect_clear  = 1'b1;
         end else begin
@@ -356,10 +377,10 @@ module decoder_south (
                 picker_clear = 1'b1;
             end
 
-            if (advance_pending) begin
-                add_symbol = !data_mode;
-                add_data   = data_mode;
-            end
+            // A despread symbol's add waits for the previous symbol's decision,
+            // so that it takes the F that decision leaves
+            add_symbol = add_waiting && (decision_symbol + 12'd1 == window_symbol);
+            add_data   = advance_pending && data_mode;
         end
     end
 
@@ -377,6 +398,7 @@ module decoder_south (
             base_position   <= '0;
             advance_pending <= 1'b0;
             settle_pending  <= 1'b0;
+            add_waiting     <= 1'b0;
             window_symbol   <= '0;
             decision_symbol <= '0;
             sfd_found       <= 1'b0;
@@ -395,6 +417,7 @@ module decoder_south (
             if (sfd_start) begin
                 state           <= SETUP;
                 base_word       <= rx_word0;
+                base_position   <= '0;
                 first_symbol    <= sfd_first_symbol;
                 tap             <= data_tap;
                 setup_start     <= 1'b1;
@@ -404,6 +427,7 @@ module decoder_south (
                 base_ready      <= 1'b0;
                 advance_pending <= 1'b0;
                 settle_pending  <= 1'b0;
+                add_waiting     <= 1'b0;
                 window_symbol   <= sfd_first_symbol - 12'd1;
                 decision_symbol <= sfd_first_symbol - 12'd1;
             end else if (reception_stop) begin
@@ -414,11 +438,16 @@ module decoder_south (
                 base_ready      <= 1'b0;
                 advance_pending <= 1'b0;
                 settle_pending  <= 1'b0;
+                add_waiting     <= 1'b0;
             end else begin
                 // Window base follows each window start
+                if (add_symbol) begin
+                    add_waiting <= 1'b0;
+                end
                 if (window_start) begin
                     base_ready      <= 1'b0;
                     advance_pending <= 1'b1;
+                    add_waiting     <= !data_mode;
                     window_symbol   <= window_symbol + 12'd1;
                 end
                 if (base_change) begin
@@ -429,7 +458,8 @@ module decoder_south (
                     advance_pending <= 1'b0;
                     settle_pending  <= 1'b1;
                 end
-                if (settle_pending && !advance_pending && !tracker_busy && !step_early && !step_late) begin
+                if (settle_pending && !advance_pending && !add_waiting && !tracker_busy
+                        && !step_early && !step_late) begin
                     settle_pending <= 1'b0;
                     base_ready     <= 1'b1;
                 end
@@ -438,9 +468,10 @@ module decoder_south (
                     IDLE: begin
                     end
 
+                    // The first window waits for the tracker's start value
                     SETUP: begin
                         if (divide_done) begin
-                            base_ready     <= 1'b1;
+                            settle_pending <= 1'b1;
                             running        <= 1'b1;
                             change_pending <= 1'b1;
                             state          <= SEARCH;

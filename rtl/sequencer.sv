@@ -98,6 +98,7 @@ module sequencer #(
     // Decoder
     output logic         sfd_start,
     output logic [11:0]  sfd_first_symbol,
+    output logic [13:0]  sfd_span,
     output logic [9:0]   data_tap,
     output logic         data_grant,
     input  logic         sfd_found,
@@ -424,6 +425,12 @@ module sequencer #(
     assign boundary_lead        = 11'd1016 - track_offset;
     assign symbol_after_restart = (boundary_lead >= RESTART_MARGIN) ? track_symbol + 12'd1 : track_symbol + 12'd2;
     assign symbol_after_sfd     = (boundary_lead >= SFD_MARGIN) ? track_symbol + 12'd1 : track_symbol + 12'd2;
+
+    // Half symbols from the middle of the accumulation, S - (N - 1) / 2, to
+    // the first despread symbol, where timing tracking starts its drift
+    logic [11:0] sfd_distance;
+
+    assign sfd_distance = symbol_after_sfd - accumulate_last_symbol;
 
     // ========================================================================
     // STS start and first path time
@@ -779,6 +786,7 @@ module sequencer #(
             edge_start_divide  <= 1'b0;
             sfd_start          <= 1'b0;
             sfd_first_symbol   <= '0;
+            sfd_span           <= '0;
             report_start       <= 1'b0;
         end else begin
             derotator_load     <= starting & (phase == PHASE_ACCUMULATE) & (attempts_made == '0);
@@ -805,6 +813,7 @@ module sequencer #(
 
             if (enter && phase_next == PHASE_SFD) begin
                 sfd_first_symbol <= symbol_after_sfd;
+                sfd_span         <= {1'b0, sfd_distance, 1'b0} + 14'(accumulate_taken) - 14'd1;
             end
 
             // 6 S mod 10, from S mod 5 with 16 = 1 mod 5
