@@ -9,6 +9,10 @@ import numpy as np
 CARRIER_OVER_SAMPLE_RATE = 6.5
 TURN_STEPS = 1 << 24
 
+# Band-limited pulse, the main lobe of sinc(t / 2). Its tails would stand
+# over the first path threshold for tens of taps ahead of the pulse.
+PULSE_SPAN = 2
+
 
 def frequency_word(ppm):
     """Derotator word matching a carrier offset in ppm of 6,489.6 MHz."""
@@ -24,8 +28,11 @@ class Scene:
         self.rng = np.random.default_rng(seed)
 
     def add_packet(self, waveform, start, gain=1.0, paths=((0, 1.0),),
-                   carrier_ppm=0.0, clock_ppm=0.0):
+                   carrier_ppm=0.0, clock_ppm=0.0, band_limited=False):
         """Places a packet at sample time start (integer)."""
+        if band_limited:
+            self.add_shaped_packet(waveform, start, gain, paths, carrier_ppm, clock_ppm)
+            return
         positions = waveform.positions
         if clock_ppm:
             positions = np.rint(positions / (1.0 + clock_ppm * 1e-6)).astype(np.int64)
@@ -36,6 +43,20 @@ class Scene:
             times = times[keep]
             rotation = np.exp(2j * math.pi * turns_per_sample * times)
             np.add.at(self.samples, times, gain * amplitude * waveform.values[keep] * rotation)
+
+    def add_shaped_packet(self, waveform, start, gain, paths, carrier_ppm, clock_ppm):
+        """Packet of sinc pulses at their exact times, for a 499.2 MHz channel."""
+        positions = waveform.positions / (1.0 + clock_ppm * 1e-6)
+        turns_per_sample = carrier_ppm * 1e-6 * CARRIER_OVER_SAMPLE_RATE
+        spread = np.arange(-PULSE_SPAN + 1, PULSE_SPAN + 1)
+        for delay, amplitude in paths:
+            exact = start + positions + delay
+            times = np.floor(exact).astype(np.int64)[:, None] + spread[None, :]
+            shape = np.sinc((times - exact[:, None]) / 2.0)
+            keep = (times >= 0) & (times < len(self.samples))
+            rotation = np.exp(2j * math.pi * turns_per_sample * times)
+            values = gain * amplitude * waveform.values[:, None] * shape * rotation
+            np.add.at(self.samples, times[keep], values[keep])
 
     def add_burst(self, start, length, sigma):
         """Wideband interference as a Gaussian burst."""

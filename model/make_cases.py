@@ -414,11 +414,10 @@ def case_tracking():
                 'FREQUENCY word 150 below, 40-block STS', words=18000, seed=110)
     case.new_scene()
 
-    # One sample of drift every 42.7 symbols. With the first despread symbol
-    # the nominal first-path delay after the last accumulated one, the offset
-    # steps as the gap starts, while the last SFD chip, a 0, is decided. The
-    # data tolerates neither the carrier residual nor the 0.75 sample that the
-    # STS adds.
+    # One sample of drift every 42.9 symbols. The offset steps with the start
+    # value at the first despread symbol, once in the SFD search and with the
+    # add for the STS. Without carrier tracking the residual of 150 steps
+    # fails the data.
     word0 = 300
     frequency = 2500
     values = registers(control=0x0E, symbols=8, frequency=frequency - 150, loop_step=15,
@@ -441,21 +440,23 @@ def case_gapstep():
                 'ends in a zero chip', words=26000, seed=112)
     case.new_scene()
 
-    # The drift register reaches one sample at the 104th add. With the RTL's
-    # first despread symbol 36 symbols after the last accumulated one, that
-    # is the add for the gap. The SFD's last chip, a 0, is decided a cycle or
-    # two before that step is taken, and the STS and data must wait for it.
-    # The third path is inverted, so that data taken a sample late fails.
+    # The drift register passes half a sample at the add for the gap, for
+    # every first despread symbol. The SFD's last chip, a 0, is decided a
+    # cycle or two before that step is taken, and the STS and data must wait
+    # for it. The packet starts in symbol 6, after the middle of the
+    # accumulation, so that its pulses move a sample earlier only after the
+    # step. The second path is inverted, so that data taken a sample late
+    # fails.
     word0 = 300
-    frequency = 1037
+    frequency = 840
     values = registers(control=0x0A, symbols=8, frequency=frequency, scrambler=0x6B2D,
                        sts_blocks=2, sfd_pattern=SFD_QUICK_END, sfd_timeout=160)
     fields = dict(payload=payload(8, 90), sts_blocks=2, sts_key=KEY, sts_counter=COUNTER,
                   scrambler_seed=0x6B2D, phr_free=6, sfd_pattern=SFD_QUICK_END)
-    packet = transmitter.Packet(preamble_symbols=preamble_needed(2, 8) + 82, **fields)
+    packet = transmitter.Packet(preamble_symbols=56, **fields)
     waveform = transmitter.build(packet)
-    start = packet_start(word0, 2, 377)
-    case.scene.add_packet(waveform, start, 12 * np.exp(0.7j), ((0, 1.0), (1, 0.9), (2, -0.9)),
+    start = 10 * word0 + 6 * phy.SYMBOL_SAMPLES + 377
+    case.scene.add_packet(waveform, start, 12 * np.exp(0.7j), ((0, 1.0), (1, -0.9), (2, 0.4)),
                           drift_ppm(frequency), drift_ppm(frequency))
     end = (start + waveform.length) // 10 + 1
     case.scene.add_noise(2.5)
@@ -603,7 +604,7 @@ def expected_words(case, lanes):
                     or len(alternative['report']) != len(output['report'])):
                 raise RuntimeError('%s reception %d depends on latency' % (case.name, index))
             for word, (a, b) in enumerate(zip(alternative['report'], output['report'])):
-                if a != b:
+                if (a ^ b) & report_mask[word]:
                     report_mask[word] = 0
         expected.append(dict(report=output['report'], report_mask=report_mask,
                              frame=output['frame'], result=result, config=config))

@@ -347,13 +347,16 @@ def preamble_edge(magnitude, config):
     detected = peak_magnitude > max(config.detection_floor,
                                     (noise * config.detection_multiplier) >> 3)
     threshold = (noise * config.first_path_multiplier) >> 3
-    first = peak
+
+    # The place is signed, negative for a first path before tap 0 of the
+    # peak's symbol. Only the reported tap wraps.
+    place = peak
     for back in range(64, -1, -1):
         if magnitude[(peak - back) % TAPS] > threshold:
-            first = (peak - back) % TAPS
+            place = peak - back
             break
     return dict(peak=peak, noise=noise, peak_magnitude=peak_magnitude,
-                detected=detected, threshold=threshold, first=first)
+                detected=detected, threshold=threshold, place=place, first=place % TAPS)
 
 
 def sts_edge(magnitude, config, lanes):
@@ -448,12 +451,20 @@ class Reception:
 
     # SFD search and tracking ----------------------------------------------
 
+    def start_drift(self, first_despread, last_accumulated, count):
+        # k_pk marks the middle of the accumulated symbols, so the register
+        # starts with the drift from there to the first despread symbol
+        frequency = self.derotator.frequency_at(self.symbol_word(first_despread))
+        self.offset = 0
+        self.drift = 0
+        self.add_drift(508 * frequency * (2 * (first_despread - last_accumulated) + count - 1))
+
     def add_drift(self, amount):
         self.drift += amount
-        while self.drift >= ONE_SAMPLE_DRIFT:
+        while self.drift >= HALF_SAMPLE_DRIFT:
             self.offset -= 1
             self.drift -= ONE_SAMPLE_DRIFT
-        while self.drift <= -ONE_SAMPLE_DRIFT:
+        while self.drift < -HALF_SAMPLE_DRIFT:
             self.offset += 1
             self.drift += ONE_SAMPLE_DRIFT
 
@@ -499,10 +510,10 @@ class Reception:
 
     # STS -------------------------------------------------------------------
 
-    def sts_lags(self, sts_start, first_tap):
+    def sts_lags(self, sts_start, first_place):
         config = self.config
         half = self.lanes // 2
-        base = first_tap - half
+        base = first_place - half
         if (sts_start + base) % 2:
             base -= 1
         pulses = 128 * config.sts_blocks
@@ -584,7 +595,9 @@ class Reception:
         front_end.freeze(self.symbol_word(next_symbol))
         result.update(detected=True, first_tap=edge['first'], cir_valid=True)
         peak_tap = edge['peak']
-        first_tap = edge['first']
+        first_place = edge['place']
+        if config.timing_tracking:
+            self.start_drift(next_symbol, last_symbol, count)
 
         # SFD search
         sfd_symbol, reference = self.sfd_search(next_symbol, peak_tap)
@@ -596,7 +609,7 @@ class Reception:
 
         # STS and first path time
         if config.sts_present:
-            base, lags_in_phase, lags_quadrature = self.sts_lags(sts_start, first_tap)
+            base, lags_in_phase, lags_quadrature = self.sts_lags(sts_start, first_place)
             lag_magnitude = magnitudes(lags_in_phase, lags_quadrature)
             sts = sts_edge(lag_magnitude, config, self.lanes)
             result.update(lag_first=sts['first'],
@@ -609,9 +622,10 @@ class Reception:
                                           sts['threshold'])
             result['time'] = (sts_start + base + sts['first'] - 1) % (1 << 32)
         else:
+            first_tap = edge['first']
             before = int(magnitude[(first_tap - 1) % TAPS])
             result['fraction'] = fraction(before, int(magnitude[first_tap]), edge['threshold'])
-            result['time'] = (sts_start + first_tap - 1) % (1 << 32)
+            result['time'] = (sts_start + first_place - 1) % (1 << 32)
 
         # PHR
         if config.timing_tracking:

@@ -175,19 +175,20 @@ KEY = 0x000102030405060708090A0B0C0D0E0F
 
 def receive(payload, sts_blocks=4, carrier_ppm=0.0, clock_ppm=0.0, timing=False,
             noise=2.5, amplitude=12.0, symbols=16, paths=((0, 1.0), (3, 0.4)), seed=1,
-            configured_ppm=None, tracking_step=0):
+            configured_ppm=None, tracking_step=0, tap=321, band_limited=False,
+            first_path_multiplier=0x20, lanes=64):
     word0 = 300
     settling = 2
-    preamble = settling + symbols + 30
+    preamble = settling + symbols + receiver.Latency().first_path_delay(lanes) + 10
     packet = transmitter.Packet(payload=payload, preamble_symbols=preamble,
                                 sts_blocks=sts_blocks, sts_key=KEY, sts_counter=99,
                                 scrambler_seed=0x1234, phr_free=5)
     waveform = transmitter.build(packet)
-    start = 10 * word0 + 1016 + 321
+    start = 10 * word0 + 1016 + tap
     words = (start + waveform.length) // 10 + 500
     scene = channel.Scene(words, seed)
     scene.add_packet(waveform, start, amplitude * np.exp(0.6j), paths,
-                     carrier_ppm=carrier_ppm, clock_ppm=clock_ppm)
+                     carrier_ppm=carrier_ppm, clock_ppm=clock_ppm, band_limited=band_limited)
     scene.add_noise(noise)
     control = (0x02 if sts_blocks else 0x00) | (0x08 if timing else 0) \
         | (0x04 if tracking_step else 0)
@@ -196,10 +197,11 @@ def receive(payload, sts_blocks=4, carrier_ppm=0.0, clock_ppm=0.0, timing=False,
     values = make_cases.registers(control=control, symbols=symbols, settling=settling,
                                   frequency=channel.frequency_word(configured_ppm),
                                   loop_step=tracking_step,
+                                  first_path_multiplier=first_path_multiplier,
                                   scrambler=0x1234, key=KEY, counter=99,
                                   sts_blocks=sts_blocks or 4)
     front_end = receiver.FrontEnd(*scene.quantize_exact(), receiver.Latency())
-    result = receiver.Reception(front_end, reg.Config(values), word0).run()
+    result = receiver.Reception(front_end, reg.Config(values), word0, lanes).run()
     sts_start = start + (preamble + len(phy.SFD_PATTERN) + 1) * 1016
     return result, sts_start, start
 
@@ -244,6 +246,30 @@ class ReceiverTest(unittest.TestCase):
         self.assertEqual(result['status'], receiver.STATUS_OK)
         self.assertEqual(result['frame'], payload)
 
+    def test_first_path_before_tap_zero(self):
+        # Strong path at tap 3, the early one 6 samples ahead at tap 1013 of
+        # the symbol before, and the same channel with its peak at tap 103
+        payload = bytes(range(12))
+        for sts_blocks in (0, 4):
+            for peak in (3, 103):
+                result, sts_start, _ = receive(payload, sts_blocks=sts_blocks, noise=0.5,
+                                               paths=((0, 0.6), (6, 1.0)), tap=peak - 6,
+                                               first_path_multiplier=0x40)
+                self.assertEqual(result['status'], receiver.STATUS_OK)
+                self.assertEqual((result['first_tap'], result['peak_tap']),
+                                 ((peak - 6) % 1016, peak))
+                time = result['time'] + result['fraction'] / 256.0
+                self.assertLessEqual(abs(time - sts_start), 1.0)
+
+    def test_timing_tracking_at_20_and_40_ppm(self):
+        payload = bytes((11 * n + 3) & 0xFF for n in range(40))
+        for frequency in (2181, -2181, 4362, -4362):
+            ppm = make_cases.drift_ppm(frequency)
+            result, _, _ = receive(payload, carrier_ppm=ppm, clock_ppm=ppm, timing=True,
+                                   noise=1.5, paths=((0, 1.0),), band_limited=True, lanes=32)
+            self.assertEqual(result['status'], receiver.STATUS_OK, frequency)
+            self.assertEqual(result['frame'], payload)
+
     def test_low_snr(self):
         payload = bytes(range(60))
         result, _, _ = receive(payload, noise=4.0, amplitude=8.0, seed=9)
@@ -255,6 +281,41 @@ class ReceiverTest(unittest.TestCase):
         turned = receiver.saturate((samples * receiver.COSINE[0] + 64) >> 7, 6)
         self.assertEqual(turned[0], -32)
         self.assertEqual(turned[-1], 31)
+
+
+# ============================================================================
+# Timing tracking
+# ============================================================================
+
+def idle_reception(frequency):
+    front_end = receiver.FrontEnd(np.zeros((10, 10), dtype=np.int64),
+                                  np.zeros((10, 10), dtype=np.int64), receiver.Latency())
+    values = make_cases.registers(control=0x0A, frequency=frequency)
+    return receiver.Reception(front_end, reg.Config(values), 0)
+
+
+class TimingTrackingTest(unittest.TestCase):
+
+    def test_start_value(self):
+        # 508 F (2 (s0 - S) + N - 1) with s0 - S = 37 and N = 12
+        reception = idle_reception(4362)
+        reception.start_drift(52, 15, 12)
+        self.assertEqual(508 * 4362 * 85, 188351160)
+        self.assertEqual((reception.offset, reception.drift), (-2, 188351160 - 2 * 109051904))
+        reception = idle_reception(-4362)
+        reception.start_drift(52, 15, 12)
+        self.assertEqual((reception.offset, reception.drift), (2, -188351160 + 2 * 109051904))
+
+    def test_half_sample_rounding(self):
+        reception = idle_reception(0)
+        for start, offset, drift in ((54525951, 0, 54525951),
+                                     (54525952, -1, -54525952),
+                                     (-54525952, 0, -54525952),
+                                     (-54525953, 1, 54525951)):
+            reception.offset = 0
+            reception.drift = 0
+            reception.add_drift(start)
+            self.assertEqual((reception.offset, reception.drift), (offset, drift))
 
 
 # ============================================================================
