@@ -104,6 +104,7 @@ class Case:
     receptions: list = field(default_factory=list)
     scene: object = None
     raw: tuple = None
+    early_path: list = field(default_factory=list)
 
     def new_scene(self):
         # Room for the longer correlation of a smaller lane count
@@ -539,6 +540,100 @@ def case_gainstep():
     return case
 
 
+# The first path's lead on the strong path in the firstpath case
+EARLY_PATH_LEAD = 6
+
+
+def case_firstpath():
+    case = Case('firstpath', 'two paths 6 samples apart, the later the stronger, with the '
+                'peak at tap 3 and the early path before tap 0, and at tap 103',
+                words=40000, seed=114)
+    case.new_scene()
+
+    # Packet offsets put the strong path at tap 3 or 103 of the symbol grid
+    # from W0, the early path 6 taps before it
+    plans = (
+        ('peak 3, no STS', 3, 0x00),
+        ('peak 3, STS', 3, 0x02),
+        ('peak 103, no STS', 103, 0x00),
+        ('peak 103, STS', 103, 0x02),
+    )
+    word0 = 300
+    start_time = 40
+    for index, (label, peak, control) in enumerate(plans):
+        seed = 0x3100 + 0x45 * index
+        sts_blocks = 4 if control & 0x02 else 0
+        values = registers(control=control, symbols=16, settling=4, attempts=4,
+                           first_path_multiplier=0x40, scrambler=seed)
+        fields = dict(payload=payload(10, 100 + index), sts_blocks=sts_blocks, sts_key=KEY,
+                      sts_counter=COUNTER, scrambler_seed=seed, phr_free=index)
+        offset = (peak - EARLY_PATH_LEAD) % phy.SYMBOL_SAMPLES
+        packet = transmitter.Packet(preamble_symbols=preamble_needed(4, 16), **fields)
+        waveform = transmitter.build(packet)
+        start = packet_start(word0, 4, offset)
+        case.scene.add_packet(waveform, start, 12 * np.exp(0.5j + 1.3j * index),
+                              ((0, 0.6), (EARLY_PATH_LEAD, 1.0)))
+        end = (start + waveform.length) // 10 + 1
+        case.schedule(label, values, word0, start_time=start_time, planned_end=end)
+        case.early_path.append(start + waveform.sts_start)
+        start_time = end + END_SLACK
+        word0 = start_time + START_SLACK
+    case.scene.add_noise(0.5)
+    return case
+
+
+def check_firstpath(case, expected):
+    """Each time lies within a sample of the early path."""
+    for plan, output, early in zip(case.receptions, expected, case.early_path):
+        result = output['result']
+        if result['status'] != receiver.STATUS_OK:
+            raise RuntimeError('%s: status 0x%02X' % (plan.label, result['status']))
+        time = result['time'] + result['fraction'] / 256.0
+        error = (time - early + (1 << 31)) % (1 << 32) - (1 << 31)
+        if abs(error) > 1.0:
+            raise RuntimeError('%s: first path time %.3f samples from the early path'
+                               % (plan.label, error))
+        peak = (early + EARLY_PATH_LEAD - 10 * plan.word0) % phy.SYMBOL_SAMPLES
+        if (result['peak_tap'], result['first_tap']) != (peak, (peak - EARLY_PATH_LEAD)
+                                                         % phy.SYMBOL_SAMPLES):
+            raise RuntimeError('%s: first path tap %d, peak tap %d'
+                               % (plan.label, result['first_tap'], result['peak_tap']))
+
+
+def case_peers():
+    case = Case('peers', 'peers at +20, -20, +40 and -40 ppm whose carrier and sample clock '
+                'drift, band-limited pulses, timing tracking', words=80000, seed=115)
+    case.new_scene()
+
+    # The SFD comes about 20 symbols after the nominal first despread symbol
+    word0 = 300
+    start_time = 40
+    for index, frequency in enumerate((2181, -2181, 4362, -4362)):
+        seed = 0x5200 + 0x3B * index
+        values = registers(control=0x0A, symbols=16, settling=4, attempts=4,
+                           frequency=frequency, loop_step=1, scrambler=seed)
+        fields = dict(payload=payload(40, 110 + index), sts_key=KEY, sts_counter=COUNTER,
+                      scrambler_seed=seed, phr_free=index)
+        packet = transmitter.Packet(preamble_symbols=preamble_needed(4, 16) + 6, **fields)
+        waveform = transmitter.build(packet)
+        start = packet_start(word0, 4, 211 + 263 * index)
+        ppm = drift_ppm(frequency)
+        case.scene.add_packet(waveform, start, 12 * np.exp(-0.4j + 1.9j * index), ((0, 1.0),),
+                              ppm, ppm, band_limited=True)
+        end = (start + waveform.length) // 10 + 1
+        case.schedule('%+.0f ppm' % ppm, values, word0, start_time=start_time, planned_end=end)
+        start_time = end + END_SLACK
+        word0 = start_time + START_SLACK
+    case.scene.add_noise(1.5)
+    return case
+
+
+def check_received(case, expected):
+    for plan, output in zip(case.receptions, expected):
+        if output['result']['status'] != receiver.STATUS_OK:
+            raise RuntimeError('%s: status 0x%02X' % (plan.label, output['result']['status']))
+
+
 CASE_BUILDERS = {
     'basic': case_basic,
     'nosts': case_nosts,
@@ -554,6 +649,13 @@ CASE_BUILDERS = {
     'offset': case_offset,
     'gapstep': case_gapstep,
     'gainstep': case_gainstep,
+    'firstpath': case_firstpath,
+    'peers': case_peers,
+}
+
+CASE_CHECKS = {
+    'firstpath': check_firstpath,
+    'peers': check_received,
 }
 
 
@@ -711,6 +813,8 @@ def build_case(name, lanes):
     case.raw = case.scene.quantize_exact() if case.exact else case.scene.quantize()
     expected = expected_words(case, lanes)
     check_schedule(case, expected)
+    if name in CASE_CHECKS:
+        CASE_CHECKS[name](case, expected)
     return case, expected
 
 
