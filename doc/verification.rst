@@ -60,7 +60,8 @@ symbols S + 29 to S + 45, S being the last accumulated symbol, and, with
 automatic gain, a new gain code from 3 to 20 words after its window ends.
 The nominal figures are S + 37, which is ceil(1,016 / ``LANES``) + 5 symbols
 at ``LANES`` = 32, and 7 words. A word that changes across these runs is
-masked, and a status or frame that changes stops the generator, so every
+masked, unless the change lies only in bits that are already masked, and a
+status or frame that changes stops the generator, so every
 compared field holds for any RTL latency in these ranges.
 
 The model counts the gain windows from W0 as the plan does (plan 4.5), and its
@@ -125,14 +126,26 @@ Case          ADC words Status            Content
                                           then of -3 and +5 after 4,000 idle words,
                                           weak first paths, four and two settling
                                           symbols, no STS
-``gapstep``   17,635    00                timing tracking at a ``FREQUENCY`` word of
-                                          1,037, whose first step falls on the gap
+``gapstep``   9,710     00                timing tracking at a ``FREQUENCY`` word of
+                                          840, whose first step falls on the gap
                                           after an SFD that ends in a zero chip, and
-                                          an inverted third path
+                                          an inverted second path
 ``gainstep``  11,075    00                automatic gain with a DC offset of +9 and
                                           -7 raw LSB ahead of the gain, one step
                                           from code 32 to 26 after the fast DC
                                           acquisition, a weak first path, no STS
+``firstpath`` 45,485    00 00 00 00       two paths 6 samples apart (0.6 and 1.0 of
+                                          12 LSB, noise 0.5 LSB), first path
+                                          multiplier 0x40, the strong path at tap 3
+                                          and the early one at tap 1013 of the
+                                          symbol before, without and with STS, then
+                                          the same with the strong path at tap 103
+``peers``     61,051    00 00 00 00       peers at +20, -20, +40 and -40 ppm
+                                          (``FREQUENCY`` 2,181, -2,181, 4,362 and
+                                          -4,362) whose carrier and sample clock
+                                          drift, band-limited pulses on one path of
+                                          12 LSB, noise 1.5 LSB, timing tracking, a
+                                          4-block STS and a 40-byte PSDU
 ============= ========= ================= =============================================
 
 Because a symbol is 1,016 samples, bin 0 of an accumulation's first symbol
@@ -144,10 +157,36 @@ acquisition (plan 4.3) would otherwise correct a few of its words by one LSB
 and keep some sums off the limits. The ``offset`` case places each first path
 just over its threshold. A DC residual raises the noise floor and with it
 the threshold, so the first path would then be missed. The drift register of
-``gapstep`` reaches one sample at its 104th add, which at the design's
-first-path delay is the add for the gap symbol, while the SFD's last chip, a
-0, is decided within a few cycles. The STS and the data must wait for that
-step. Data taken one sample late meets the inverted path and fails.
+``gapstep`` passes half a sample at the add for the gap symbol, whatever the
+first despread symbol, while the SFD's last chip, a 0, is decided within a
+few cycles. The STS and the data must wait for that step. The packet starts
+in symbol 6, after the middle of the accumulation, so its pulses move one
+sample earlier only after the step. Data taken one sample late meets the
+inverted second path and fails.
+
+In ``firstpath`` the leading edge searches back from the peak at tap 3 and
+wraps to tap 1013, so the first path lies 6 samples before tap 0 of the
+peak's symbol. The generator stops unless every reception ends with status
+0x00, word 4 holds the early path's tap and the peak's, and the time of words
+2 and 3 lies within one sample of the early path's arrival at the STS start.
+The model's times lie 0.98 and 0.59 samples ahead of that arrival at tap 3,
+without and with STS, and 0.98 and 0.59 samples ahead at tap 103. Every
+report word but word 9 is compared. On RTL that adds the wrapped tap to the
+peak's symbol boundary, the first reception's time is 1,016 samples late and
+the second reception ends with status 0x03. The case has no noise tap over
+the threshold ahead of a peak near tap 0, and no first path more than 6 taps
+ahead of its peak.
+
+In ``peers`` the sample clock drifts with the carrier, because a case that
+moves only the carrier passes at any offset. The accumulation keeps its 16
+symbols at 20 ppm and is cut to 12 at 40 ppm (plan section 5). The SFD
+starts 20 symbols after the nominal first despread symbol at 20 ppm and 24
+at 40 ppm. The generator stops unless every reception ends with status 0x00,
+and every report word but word 9 is compared, because the latency runs agree
+on all of them. On RTL whose drift register starts from zero at the first
+despread symbol and steps the offset only at a whole sample, every reception
+ends with status 0x02. Carrier tracking is off, and the case has neither
+multipath nor a peer between 20 and 40 ppm.
 
 In ``gainstep`` the offset is added to the raw samples, so the ADC sees it
 scaled by G[``agc_gain``], as a front end with its offset ahead of the gain
@@ -177,12 +216,17 @@ x^7 + x + 1, and its signs are constant on each cyclotomic coset of 2. The
 SFD pattern is 0, +1, -1, 0, -1, +1, 0, -1, which cannot match while
 preamble symbols are still being despread because its first chip is 0.
 Pulses are one sample wide, and each packet reaches the receiver over one to
-three paths at integer delays.
+three paths at integer delays. A peer's clock offset moves each pulse to the
+nearest sample. The pulses of ``peers`` are band-limited instead: each is
+the main lobe of sinc(t/2), which is zero two samples out, placed at its
+exact drifted time. The tails of the full sinc are left out, because they
+would stand over the first path threshold for tens of taps ahead of the
+pulse.
 
 1.5 Testbench runs
 ------------------
 
-The testbench plays the cases in twelve runs, which ``design.json`` lists by
+The testbench plays the cases in fourteen runs, which ``design.json`` lists by
 their plusargs. Every run compares each ``host_out`` word with the expected
 stream under the masks of section 1.2, checks the handshake of both streams
 and that ``scan_out`` stays 0, and passes only when no word was wrong, late,
@@ -216,6 +260,7 @@ Run                      Cases                Content
 ``drift``                ``drift``,           ``drift``, then ``tracking`` and
                          ``tracking``,        ``gapstep``, each after a core
                          ``gapstep``          reset
+``firstpath``, ``peers`` their own            the case from power-up
 ``resets``               ``basic``            each reset alone and the stop
                                               packet at chosen points, then each
                                               reset alone with every gate closed
