@@ -521,6 +521,11 @@ other work on the machine. The ``gainstep`` play takes ``agc`` from 401 to
 ``phase`` from 495 to 764 us. The total stays well under the bar, so no run
 had to be shortened.
 
+The ``firstpath`` and ``peers`` runs have not been timed by the sign-off
+command. A Verilator build of the testbench (``--binary --timing -O3``) ran
+them in 1.73 s and 1.96 s of wall time, and ``drift`` in 1.83 s in the same
+build, so they add under 4 s to the total.
+
 1.14 Write-only STS key (release 1.2)
 -------------------------------------
 
