@@ -454,7 +454,7 @@ class Reception:
     def start_drift(self, first_despread, last_accumulated, count):
         # k_pk marks the middle of the accumulated symbols, so the register
         # starts with the drift from there to the first despread symbol
-        frequency = self.derotator.frequency_at(self.symbol_word(first_despread))
+        frequency = self.derotator.latest()
         self.offset = 0
         self.drift = 0
         self.add_drift(508 * frequency * (2 * (first_despread - last_accumulated) + count - 1))
@@ -480,7 +480,9 @@ class Reception:
         reference_magnitude = 0
         for symbol in range(first_symbol, first_symbol + config.sfd_timeout):
             real, imaginary = self.despread(symbol, tap)
-            frequency_now = self.derotator.frequency_at(self.symbol_word(symbol))
+            # The add after this symbol takes F as the previous symbol's
+            # decision left it, before this symbol's decision
+            frequency_now = self.derotator.latest()
             if reference is None:
                 reference = (real, imaginary)
                 reference_magnitude = abs(real) + abs(imaginary)
@@ -538,8 +540,7 @@ class Reception:
         shift = config.demodulator_shift
         soft = []
         for n in range(first_symbol, first_symbol + count):
-            frequency_now = self.derotator.frequency_at(
-                (data_start + phy.DATA_SYMBOL_SAMPLES * n) // 10)
+            frequency_now = self.derotator.latest()
             base = data_start + phy.DATA_SYMBOL_SAMPLES * n + tap + self.offset
             times = base + np.array([[64 * h + 8 * i for i in range(8)] for h in range(2)])
             in_phase, quadrature = self.take(times)
@@ -629,7 +630,7 @@ class Reception:
 
         # PHR
         if config.timing_tracking:
-            self.add_drift(8 * pulses * self.derotator.frequency_at(sts_start // 10))
+            self.add_drift(8 * pulses * self.derotator.latest())
         data_start = self.symbol_start(sts_symbol) + 8 * pulses
         soft = self.demodulate(data_start, peak_tap, 0, phy.PHR_DATA_SYMBOLS, reference)
         ok, length, free_bits = phy.phr_decode(viterbi.decode(soft))
