@@ -605,6 +605,8 @@ class Reception:
         if sfd_symbol is None:
             return self.finish(STATUS_NO_SFD)
         sts_symbol = sfd_symbol + 2
+        if config.timing_tracking:
+            self.add_drift(SYMBOL * self.derotator.latest())
         sts_start = self.symbol_start(sts_symbol) + self.offset
         pulses = 128 * config.sts_blocks if config.sts_present else 0
 

@@ -74,7 +74,7 @@ reason = "the capture-running flag of the clk_adc side enters a two-stage synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.u_fifo.write_gray", "u_ingress.u_fifo.write_gray_late",
+from   = ["u_ingress.u_fifo.write_gray", "u_ingress.u_fifo.write_gray_early",
           "u_host_link.u_inbound_fifo.read_gray", "u_host_link.u_inbound_fifo.write_gray",
           "u_host_link.u_outbound_fifo.read_gray", "u_host_link.u_outbound_fifo.write_gray"]
 stages = 3
@@ -83,7 +83,7 @@ reason = "Gray-coded FIFO pointers, one stage more than the synchronous clear of
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress.u_fifo.storage", "u_host_link.u_inbound_fifo.memory", "u_host_link.u_outbound_fifo.memory"]
-reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written and held until the read pointer passes them"
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written (the ingress early copy shows an entry half a clk_adc period ahead of its write, more than two clk_core periods before the read) and held until the read pointer passes them"
 
 # ----------------------------------------------------------------------------
 # Registers that synthesis re-encodes
