@@ -65,7 +65,9 @@
       "+test=resets",
       "+test=resetall +seed=7",
       "+test=backpressure +seed=3",
-      "+test=phase"
+      "+test=phase",
+      "+test=phasestart",
+      "+test=resethost"
     ]
   },
   "spec": "doc/plan.rst",
