@@ -17,7 +17,7 @@ LATENCY_PLACEMENTS := 6
 # simulator alone. The testbench fails the run on a latency over eleven
 # clk_core periods or one that moves between locks, and a placement left
 # unmeasured fails it here.
-latency: tests/latency/latency.f tests/latency/bin_write_monitor.sv tb/danburite_rxb_tb.sv $(RTL)
+latency: tests/latency/latency.f tests/latency/bin_write_monitor.sv tb/bench.f tb/danburite_rxb_tb.sv $(RTL)
 	@mkdir -p $(LATENCY_DIR)
 	$(call four_state_sim,tests/latency/latency.f,danburite_rxb_tb,$(LATENCY_LOG))
 	@grep '^FIGURE pin_to_bin' $(LATENCY_LOG) || true
