@@ -182,8 +182,8 @@ three paths at integer delays.
 1.5 Testbench runs
 ------------------
 
-The testbench plays the cases in twelve runs, which ``design.json`` lists by
-their plusargs. Every run compares each ``host_out`` word with the expected
+The testbench plays the cases in fourteen runs, which ``design.json`` lists
+by their plusargs. Every run compares each ``host_out`` word with the expected
 stream under the masks of section 1.2, checks the handshake of both streams
 and that ``scan_out`` stays 0, and passes only when no word was wrong, late,
 missing or extra. A watchdog ends a run that stalls. Because the DC estimate
@@ -230,7 +230,16 @@ Run                      Cases                Content
                                               after resets, after stops and
                                               with ``rst_adc_n`` released in
                                               each cycle around a start
+``phasestart``           ``basic``            ``ADC_PHASE`` changed by the
+                                              reception's own start, after each
+                                              reset (section 1.17)
+``resethost``            none                 host words at every ``clk_mac``
+                                              edge around a fall of
+                                              ``rst_core_n`` (section 1.18)
 ======================== ==================== ==================================
+
+A fifteenth run, ``latency``, measures the pin-to-bin latency from inside the
+design and therefore runs only under the simulator (section 1.19).
 
 The ``resets`` run applies ``rst_core_n`` during a frame with a word waiting
 on ``host_out`` (the frame must end with the 0xEE word) and inside a write
@@ -306,9 +315,12 @@ The run then writes ``ADC_PHASE`` = 1, which a start word already passed
 loads (status 0x08), and applies ``rst_adc_n`` twice, with ``clk_adc`` first
 0.3 ns before and then 0.3 ns after the ``clk_core`` edge. Each is followed by
 a reception of the testbench's own, stopped at word 400. The pin-to-bin
-latency that report word 9 gives (interface datasheet, section 6) must be 12
-``clk_core`` edges after the first reset and 11 after the second, and 10.5 to
-11.5 ``clk_core`` periods in time after both.
+latency that report word 9 gives (interface datasheet, section 6) must be 11
+``clk_core`` edges after the first reset and 10 after the second. Eleven
+edges after a capture up to one period before a ``clk_core`` edge take ten
+to eleven periods, and the time must lie in that range after the first
+reset. After the second, ``clk_adc`` lies in the half where the calibrated
+value is 0, so only the edge count is checked there.
 
 Between receptions the ingress core side stands still, and every start locks
 it again. The run therefore also stops receptions of its own with a stop
@@ -317,19 +329,17 @@ packet and starts the next one without a reset, three times with
 ``ADC_PHASE`` = 1 at the end. In each set ``clk_adc`` stays in its order for
 the first restart, moves across the ``clk_core`` edge while the design is idle
 before the second, and moves back before the third. The edge counts that
-must follow are listed below, and the time must lie within 10.5 to 11.5
-periods. With ``ADC_PHASE`` = 0 and ``clk_adc`` before the edge the phase is
-not a calibrated one, and eleven edges are then ten periods and 0.3 ns, so
-the time is not checked there.
+must follow are listed below. Where ``ADC_PHASE`` is the calibrated value for
+the clock order, the time must also lie within ten to eleven periods.
 
-============= ======================== ===== ============
-``ADC_PHASE`` ``clk_adc`` against edge Edges Time checked
-============= ======================== ===== ============
-0             0.3 ns before            11    no
-0             0.3 ns after             11    yes
-1             0.3 ns after             11    yes
-1             0.3 ns before            12    yes
-============= ======================== ===== ============
+============= ======================== ===== ========= ============
+``ADC_PHASE`` ``clk_adc`` against edge Edges Time (ns) Time checked
+============= ======================== ===== ========= ============
+0             0.3 ns before            11    100.460   no
+0             0.3 ns after             11    109.876   yes
+1             0.3 ns after             10    99.860    no
+1             0.3 ns before            11    100.460   yes
+============= ======================== ===== ========= ============
 
 The run ends with ``rst_adc_n`` released around a start (design review, case
 G2). With ``ADC_PHASE`` = 1 the testbench asserts the reset, sends a start
@@ -343,8 +353,8 @@ twelve after it, every cycle from eight before to five after included (seen
 once with a probe bound into a scratch build). A start taken before the lock
 has no valid timebase, so it must not be judged late, and it must wait for
 the lock before it looks for W0. Every reception must end with status 0x09
-and keep the latency of its clock order, 12 edges before the edge and 11
-after, within 10.5 to 11.5 periods.
+and keep the latency of its clock order, 11 edges before the edge, within
+ten to eleven periods, and 10 after it.
 
 1.9 Configuration writes in every phase
 ---------------------------------------
@@ -476,6 +486,22 @@ other work on the machine. The ``gainstep`` play takes ``agc`` from 401 to
 ``phase`` from 495 to 764 us. The total stays well under the bar, so no run
 had to be shortened.
 
+The ``phasestart`` and ``resethost`` runs were added later and timed in a
+Verilator build of the testbench (``--binary --timing``) from the file list
+of ``tb/bench.f`` without the enable duty monitor, with all fourteen runs on
+the mended RTL, four at a time. Their times are listed below.
+
+================================ ======== =======
+Run                              Wall (s) CPU (s)
+================================ ======== =======
+``+test=phasestart``             2.41     2.38
+``+test=resethost``              0.18     0.16
+All fourteen runs                27.28    26.97
+================================ ======== =======
+
+All fourteen runs passed in that build. The sum stays under the bar of 40 s,
+but it was not taken by the sign-off command.
+
 1.14 Write-only STS key (release 1.2)
 -------------------------------------
 
@@ -565,6 +591,183 @@ held row and the write variant with reads of X, which is what the review
 showed (review P1). Shift mode, with every port gate held open by
 ``scan_en``, is not exercised, and the harness has no delays, so a clock
 pulse cut short by a reset assertion (review P7) cannot show there.
+
+1.17 ADC_PHASE loaded by a reception's start
+--------------------------------------------
+
+A start copies every staging register into the working ones, ``ADC_PHASE``
+included, and the reception runs with that copy (interface datasheet,
+sections 3 and 8). The ingress FIFO must keep its lock through the copy. The
+``phasestart`` run places ``clk_adc`` 1.3, 2.13, 2.97 and 3.8 ns before
+``clk_core`` in four tries, the half period in which 1 is the calibrated
+value. Each try holds all three resets low for six ``clk_mac`` cycles, places
+``clk_adc`` meanwhile, and releases ``rst_core_n`` first, ``rst_adc_n`` 35 ns
+later and ``rst_mac_n`` 70 ns after that, so the FIFO locks with the working
+``ADC_PHASE`` at its reset value of 0. A ``basic`` play follows with
+``ADC_PHASE`` = 1 in the case's write packet from address 0x00, which its own
+start loads. After ``rst_adc_n`` alone, which locks the FIFO with 1 working,
+a short reception of the testbench's own (stopped at W0 + 100) serves as the
+reference. After ``rst_core_n`` alone, which returns the working value to 0,
+the case is played again with 1 in its write packet. The first try also plays
+the case once more with 1 already working.
+
+A fifth try places ``clk_adc`` 2.5 ns after the ``clk_core`` edge. There the
+direct and the early write pointer copies reach the core side one edge apart,
+so a start that changes ``ADC_PHASE`` moves the read from one copy to the
+other. The try plays the case with 0 loaded while 1 is working and with 1
+loaded while 0 is working, each followed by a reference reception after a
+lock made with the new value.
+
+Every play must be exact, status 0x00 and the frame included. Report word 9
+less the testbench's ``clk_core`` count at the W0 capture must equal that of
+the try's reference. On the mended RTL that difference is 6 in the first four
+tries, and 6 with ``ADC_PHASE`` 0 and 5 with 1 in the fifth. The run makes 11
+plays of the case and 6 short receptions. Its outcomes on the RTL and on
+scratch copies with a fault planted are listed below.
+
+======================================== ==========================================
+RTL                                      Outcome
+======================================== ==========================================
+release 1.6                              the first play's report header is
+                                         8106001A (status 0x06) with no frame, and
+                                         the run stops at the missing frame
+mended RTL                               passes, 2.1 s in the simulator
+mended RTL, a change of ``ADC_PHASE``    the four early tries pass, and the fifth
+never seen by the ingress FIFO           ends with status 0x06
+mended RTL, each word one edge later     all 11 plays fail on report word 9 (7 for
+from a start that changes ``ADC_PHASE``  6 in the early half), every one of them
+until the next lock                      otherwise exact
+======================================== ==========================================
+
+The last fault passes a comparison with a second play that loads the same
+value without a new lock, which is why the reference follows ``rst_adc_n``.
+
+The run plays ``basic`` only, at ``LANES`` = 32, because the cases are
+generated at that lane count. Every start in it lies about 340 words ahead of
+its W0, so a change of ``ADC_PHASE`` that repeats or skips a word just ahead
+of W0 is not reached. The simulator has no metastability, so a placement near
+either copy's jump point resolves alike from one lock to the next.
+
+1.18 Host words around a core reset
+-----------------------------------
+
+The inbound FIFO is held by ``rst_mac_n`` alone, so ``host_in_ready`` may stay
+1 while ``rst_core_n`` is low, and every word that moves then must be acted on
+after the reset (interface datasheet, sections 2 and 7). The ``resethost`` run
+checks this with ``host_in_valid`` held at 1. Each try offers three one-word
+reads (0x02000000 and an address, ``host_in_last`` 1), an anchor word, then
+reads, a start packet for W0 = 300, more reads and a stop packet.
+``rst_core_n`` falls a set time after the ``clk_mac`` edge at which the anchor
+moves and stays low for four ``clk_mac`` cycles. The reads go to addresses
+from 0x100 up, which read as zero, so each answer names its read. The tries
+are listed below.
+
+===== ============================== ======================== ==============================
+Tries Anchor                         Fall after its edge (ns) Outcome required
+===== ============================== ======================== ==============================
+8     a read, with 0 to 2 reads      0.5, 3, 7, 11, 15, 19,   each read after the anchor
+      before the start               23, 25.9                 answered once, and the start's
+                                                              report (status 0x09) sent
+3     middle word of a three-word    3, 13, 25.9              ``STS_MINIMUM`` and
+      write, the host pausing before                          ``SCRAMBLER`` at their reset
+      it and 40 words after its                               values
+      header
+2     the same write, its header     3, 25.9                  both at their reset values,
+      right behind the reads                                  or both as written
+===== ============================== ======================== ==============================
+
+In every try a read before the anchor may be lost to the reset but is never
+answered twice, and no read data may arrive for an address that no read
+asked for. The write's middle word reads as a ``SCRAMBLER`` write header and
+its last word as a read header, so either taken as a packet of its own shows
+in the read-backs or as an unasked read. The fall at 25.9 ns lies 0.14 ns
+before the next ``clk_mac`` edge, where a synchronizer stage would resolve
+late. The outcomes on the RTL and on scratch copies are listed below.
+
+======================================== ==========================================
+RTL or bench                             Outcome
+======================================== ==========================================
+release 1.6                              the read that moves at the first edge
+                                         after the fall is never answered, and the
+                                         start's report never comes
+mended host link                         passes, 0.7 s in the simulator; both
+                                         writes of the last two tries are taken
+                                         whole
+mended host link without the parser's    the three tries with a begun write fail,
+drop of a cut packet's later words       ``SCRAMBLER`` written by the middle word
+testbench that also sends the write's    every write try fails on the answered
+last word as a packet of its own         read, and the run on read data that no
+                                         read asked for
+======================================== ==========================================
+
+A write whose header the host sent just before the fall is taken whole when
+the header still waits in the inbound FIFO at the reset. With a pause of 10
+words after a header that followed three reads, the mended RTL took the
+packet whole, so a host cannot tell from its own words alone whether a packet
+open at the reset is discarded.
+
+The simulation cannot show a synchronizer stage that resolves late, so the
+third edge of the release's fault does not appear. The run does not fill the
+inbound FIFO during the reset (13 words a try at most), does not apply
+``rst_mac_n`` with ``rst_core_n``, and sends no start packet whose header
+moves before the fall.
+
+1.19 Pin-to-bin latency
+-----------------------
+
+The bank write that ends the pin-to-bin latency lies inside the design, so
+``make latency`` (``tests/latency/latency.mk``) runs the testbench under the
+simulator with ``tests/latency/bin_write_monitor.sv`` bound into
+``danburite_rxb``, from the file list ``tests/latency/latency.f``. The monitor
+takes the first write of bank 0 at address 0 after the W0 capture, at the
+``clk_core`` edge on which the SRAM's input register takes it. The run writes
+``ACQUISITION`` as 0x01000004 (one attempt, no settling symbols, four
+symbols), so that this write is bin 0 of the first symbol, which holds W0's
+sample 0 (plan, section 5).
+
+The run places ``clk_adc`` at six points, three before the ``clk_core`` edge
+with ``ADC_PHASE`` = 1 and three after it with ``ADC_PHASE`` = 0, the
+calibrated values. At each it loads ``ADC_PHASE`` with a start whose word has
+passed, locks the ingress FIFO by ``rst_adc_n``, and makes three receptions of
+its own, each stopped at W0 + 100: one after that lock, one restarted after
+the stop without a reset, and one after a second ``rst_adc_n``. The three
+latencies must agree to within 1 ps and must not exceed eleven ``clk_core``
+periods (110.176 ns), and report word 9 plus five must give the edge at which
+the monitor saw the write. Each placement prints one line,
+``FIGURE pin_to_bin_ns_<order>_<distance>_phase_<value>``, with the latency
+of its first reception. The target fails on any of these checks, or when
+fewer than six lines are printed. It takes under a second in the simulator.
+
+The figures on the release RTL and on the mended RTL are listed below.
+
+================================ =================== ===================
+``clk_adc`` against the edge     Release 1.6 (ns)    Mended RTL (ns)
+================================ =================== ===================
+0.249 ns before, ``ADC_PHASE`` 1 110.425 (12 edges)  100.409 (11 edges)
+2.500 ns before, ``ADC_PHASE`` 1 112.676 (12 edges)  102.660 (11 edges)
+4.750 ns before, ``ADC_PHASE`` 1 114.926 (12 edges)  104.910 (11 edges)
+0.300 ns after, ``ADC_PHASE`` 0  109.876 (11 edges)  109.876 (11 edges)
+2.500 ns after, ``ADC_PHASE`` 0  107.676 (11 edges)  107.676 (11 edges)
+4.750 ns after, ``ADC_PHASE`` 0  105.426 (11 edges)  105.426 (11 edges)
+================================ =================== ===================
+
+On the release RTL the three placements before the edge fail the bound. On
+the mended RTL the latency is 100.160 ns plus the distance with ``clk_adc``
+before the edge and 110.176 ns less the distance after it, so it lies
+between ten and eleven ``clk_core`` periods at every placement.
+
+Each check was seen to fail once. Without the monitor, as in a run from
+``tb/bench.f`` alone or in Verilator, every reception fails with no write
+seen. A scratch copy of the sequencer that adds one to report word 9 fails
+the agreement with the monitor at every reception, and a scratch copy of the
+ingress FIFO that locks one word later at every second ``rst_adc_n`` fails
+the agreement between locks at every placement.
+
+The run times bin 0 of bank 0 only, and the other banks are not timed. The
+simulation has no delays, so each figure is the edge count times the period
+plus the offset of the two clocks. Placements closer than
+0.249 ns to either jump point, and ``ADC_PHASE`` values that are not the
+calibrated ones, are not measured.
 
 2 Coverage
 ==========
@@ -803,3 +1006,39 @@ start (section 1.8)                  valid with its last count until the    came
 Neither of the last two faults fails a run of the earlier testbench. Its
 ``agc`` case has no DC offset, and each of its starts after an ADC reset
 reaches the core after the new lock.
+
+The checks of sections 1.17 to 1.19 were seen to fail the same way, each on
+the mended RTL with one fault planted in a scratch copy, or with a scratch
+copy of the testbench where the fault is the bench's own. They are listed
+below.
+
+==================================== ====================================== ===============================================
+Check                                Fault planted                          Failure
+==================================== ====================================== ===============================================
+report word 9 against a lock made    each word one edge later from a start  ``phasestart``: all 11 plays give word 9 less
+with the loaded ``ADC_PHASE``        that changes ``ADC_PHASE`` until the   the capture count one above the reference
+(section 1.17)                       next lock
+a change of ``ADC_PHASE`` in the     the ingress FIFO never sees a change   ``phasestart``: the four early tries pass, the
+other half (section 1.17)            of ``ADC_PHASE``                       fifth ends with status 0x06
+``clk_adc`` placement                the bench's clock applies half of each ``phasestart``: clk_adc placed 4.408 ns before
+                                     shift                                  clk_core, 1.300 ns asked
+write begun before the reset         the parser's drop of a cut packet's    ``resethost``: the three begun writes leave
+discarded (section 1.18)             later words removed                    ``SCRAMBLER`` written by the middle word
+no read answered twice               the bench reuses one address for the   ``resethost``: that read answered five times
+(section 1.18)                       reads after the anchor
+read data value (section 1.18)       the bench's reads go to 0x00 upwards   ``resethost``: read data of 0005 is 00000001
+                                                                            for 00000000
+last word never a read, no read      the bench also sends the write's last  ``resethost``: the last word of the write
+unasked (section 1.18)               word as a packet of its own            taken as a read, read data that no read asked
+                                                                            for
+report word 9 against the bin write  report word 9 one higher (sequencer)   ``latency``: every reception, word 9 gives edge
+(section 1.19)                                                              12 for 11
+latency fixed between locks          every second lock of the ingress FIFO  ``latency``: every placement moved by one
+(section 1.19)                       one word later                         period after the second lock
+bin write seen (section 1.19)        the monitor left out                   ``latency``: no write of bank 0 address 0 seen
+==================================== ====================================== ===============================================
+
+The check that a read taken after the fall is answered, and that the start
+taken then sends its report, failed on release 1.6 itself (section 1.18), as
+did the status and frame of ``phasestart`` and the latency bound of
+``latency``.
