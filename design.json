@@ -67,7 +67,9 @@
       "+test=backpressure +seed=3",
       "+test=phase",
       "+test=firstpath",
-      "+test=peers"
+      "+test=peers",
+      "+test=phasestart",
+      "+test=resethost"
     ]
   },
   "spec": "doc/plan.rst",
