@@ -22,6 +22,7 @@ include tests/reset_check/reset_check.mk
 include tests/scan_shift/scan_shift.mk
 include tests/spares/spares.mk
 include tests/sram_ports/sram_ports.mk
+include tests/latency/latency.mk
 
 .PHONY: all synth floorplan place place-congestion congestion-breakdown repair-by-unit track-cost density-probe cts groute route gds picture check-floorplan \
 	check-clock check-flow early bench mutants coverage cases duty tool-versions power-run power-breakdown power-placed signoff-excerpts FORCE
@@ -354,7 +355,7 @@ ci:
 	$(MAKE) -k -j 2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j 1 -k mutants coverage
+	$(MAKE) -j 1 -k mutants coverage latency
 
 ci-layout:
 	$(MAKE) -j 1 -k $(LAYOUT_CI) CLOCK_STAGE=7_eco NETLIST=$(FLOW_DIR)/final.v
