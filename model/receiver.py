@@ -498,7 +498,7 @@ class Reception:
                         error = decision * (imaginary * reference[0] - real * reference[1])
                         if error:
                             frequency = self.derotator.latest() + sign_of(error) * config.loop_step
-                            frequency = saturate_int(frequency, 16)
+                            frequency = (frequency + 0x8000) % 0x10000 - 0x8000
                             word = self.word0 + -(-(SYMBOL * (symbol + 3)) // 10)
                             self.derotator.change(word, frequency)
                     reference = (decision * real, decision * imaginary)
