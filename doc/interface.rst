@@ -56,17 +56,16 @@ all three resets are asserted.
 
 Each sample is six bits, ``adc_i[6k+5:6k]`` and ``adc_q[6k+5:6k]`` for sample
 ``k``. The format that the block expects at the pins depends on the
-configuration, as the table shows. The ADC change inverts bit 5 of each sample
-between the capture registers and the FIFO, so everything behind the FIFO
-works in two's complement in every configuration.
+configuration, as the table shows. From the ADC change on, the block inverts
+bit 5 of each sample between the capture registers and the FIFO, so
+everything behind the FIFO works in two's complement in every configuration.
 
-========================================== ================= ====== ====== ======
-Configuration                              Format            -32    0      +31
-========================================== ================= ====== ====== ======
-Releases 1.0 to 1.3, base of release 1.4,  two's complement  100000 000000 011111
-write-only STS key change
-ADC change (hand-off of release 1.4)       offset binary     000000 100000 111111
-========================================== ================= ====== ====== ======
+======================================================== ================ ====== ====== ======
+Configuration                                            Format           -32    0      +31
+======================================================== ================ ====== ====== ======
+Releases 1.0 to 1.3, base of release 1.4, STS key change two's complement 100000 000000 011111
+ADC change (releases 1.4 to 1.6), release 1.7            offset binary    000000 100000 111111
+======================================================== ================ ====== ====== ======
 
 2 Streams
 =========
@@ -78,7 +77,10 @@ present at such an edge is taken. Once the receiver raises
 ``host_out_valid``, it holds the word, ``host_out_last`` and the valid until the
 word moves. The receiver never lowers ``host_out_valid`` before the transfer,
 including across a reset of ``clk_core`` (section 7). ``host_in_ready`` may
-rise and fall freely, and is 0 while the logic behind it is in reset.
+rise and fall freely. It is 0 while the MAC side is in reset and while the
+inbound FIFO is full. A core reset does not lower it, because the inbound FIFO
+keeps its words through that reset and every word taken meanwhile is acted on
+after it (section 7).
 
 A packet is a run of words ending with a word whose last bit is 1. The first
 word of every packet is a header with the packet type in bits 31:24.
@@ -231,8 +233,11 @@ either the core or the ADC side restarts the timebase at 0.
 
 The core side reads one word each ``clk_core`` cycle. The pin-to-bin latency,
 from the ``clk_adc`` edge that captures a word to the ``clk_core`` edge that
-writes its bin, is eleven ``clk_core`` periods, to within half a period, after
-every start and for either order of the two clocks' edges. The core reset's
+writes its bin, is eleven ``clk_core`` edges after every reset and start and for
+either order of the two clocks' edges, where ``ADC_PHASE`` holds the calibrated
+phase (section 8). In time it is ten periods plus the time from that
+``clk_adc`` edge to the next ``clk_core`` edge, more than 100.160 ns and at
+most 110.176 ns. The core reset's
 synchronized release happens at the second ``clk_core`` edge after
 ``rst_core_n`` rises, and the core time of an edge is the number of
 ``clk_core`` rising edges after that release, up to and including that edge.
@@ -254,10 +259,11 @@ reset of the table also restarts what the other domains share with it.
 Reset          Minimum       Effect of this reset alone
 ============== ============= =============================================
 ``rst_core_n`` 4 clk_mac     core cleared: configuration to defaults,
-               cycles        reception ended, both host FIFOs and the ingress
+               cycles        reception ended, outbound host FIFO and ingress
                              FIFO cleared, timebase restarted. A frame being
-                             sent is ended with the 0xEE word. A host packet
-                             cut by it is discarded up to its last word.
+                             sent is ended with the 0xEE word. Host words in
+                             the inbound FIFO are kept and acted on after the
+                             reset.
 ``rst_adc_n``  4 clk_adc     ADC side and ingress FIFO cleared, timebase
                cycles        restarted; a reception in progress ends with
                              status 0x06
@@ -274,10 +280,14 @@ slowest clock for every synchronizer in the crossing, so every pipeline and
 handshake is cleared. After a reset ends, each port accepts a transfer from the
 first cycle in which its ready is 1.
 
-After ``rst_core_n`` alone, words of a host packet that was open when the
-reset began are discarded up to and including its ``host_in_last``. A packet
-whose first word arrives after the reset is taken whole. After ``rst_mac_n``,
-the next accepted word starts a packet.
+After ``rst_core_n`` alone, host words that wait in the inbound FIFO when the
+reset begins, and words taken while it is low, are acted on in order after the
+reset. A start among them is compared with the restarted timebase. Words that
+the core side read before the reset began lose their effect to the reset, and
+the rest of a packet whose first word had been read is discarded up to and
+including its ``host_in_last``. A packet whose first word was not read before
+the reset is taken whole. After ``rst_mac_n``, the next accepted word starts a
+packet.
 
 8 Registers
 ===========

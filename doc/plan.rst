@@ -32,7 +32,7 @@ configuration fields that it uses, on its own region's clock (section 8.5).
 ==================== ======================= ====================================
 Instance             Region                  Function
 ==================== ======================= ====================================
-``u_ingress``        ADC side, accumulator,  capture, FIFO, phase compensation,
+``u_ingress``        ADC side, accumulator,  capture, FIFO, phase choice,
                      ungated FIFO pointers   DC removal, derotator, gain loop
 ``u_accumulator``    accumulator             rotator, ten bank slices
 ``u_correlator``     correlator north, south two broadcast trees, ``LANES`` lanes,
@@ -69,6 +69,12 @@ A crossing never takes the other domain's raw reset. The reset of the other
 side is brought in through a two-stage synchronizer on both edges and acts as
 a synchronous clear. Gray pointers cross through three stages, one more than
 that clear, so that a pointer from before the clear can never arrive after it.
+The inbound host FIFO takes only the MAC reset (section 12). Its ``clk_core``
+end (read pointer, write pointer synchronizer and MAC reset synchronizer) has
+no asynchronous reset and leaves power-up through the synchronous clear, which
+acts within three ``clk_core`` edges while the MAC reset is held. Its read
+pointer is held in Gray code alone, so that a read cut by the core reset's
+assertion changes one flop, which settles to the old or the next pointer.
 Reset lengths and the effect of each reset alone are given in the interface
 datasheet, section 7.
 
@@ -168,24 +174,51 @@ the ingress (status 0x06 for a reception in progress).
 
 The budget from the pins to the bin is eleven ``clk_core`` periods. Counted in
 ``clk_core`` edges after the ``clk_adc`` edge that captures a word, the word is
-written into the FIFO at the first, its pointer crosses three synchronizer
-stages, a read register and the phase compensation follow, and DC removal,
-the derotator's multiply-add and its rounding take one edge each, so the word
-leaves the ingress at the eighth edge. The bank slice's sample and write
-registers and the SRAM's own input register write the bin at the eleventh. Where
-``ADC_PHASE`` is 1 and the ``clk_adc`` edge lies in the half period before the
-``clk_core`` edge, the count is twelve edges, which is still eleven periods to
-within half a period: no circuit can count one figure on both sides of
-coincident edges, so the time, not the edge count, is the fixed figure.
+written into the FIFO one ``clk_adc`` period later, ahead of the second edge.
+Its pointer is first sampled at the second edge and leaves the three
+synchronizer stages at the fourth, and the read register takes the word at the
+fifth. DC removal, the derotator's multiply-add and its rounding take one edge
+each, so the word leaves the ingress at the eighth edge. The bank slice's
+sample and write registers and the SRAM's own input register write the bin at
+the eleventh. With d the time from the capturing ``clk_adc`` edge to the next
+``clk_core`` edge, the latency is ten periods plus d, more than 100.160 ns and
+at most 110.176 ns.
 
-The pointer distance that the core side sees after a start depends on where the
-``clk_adc`` edge falls against ``clk_core``. At the start the core side
-compares the distance with two: at three it skips the compensation stage, and
-at two it uses it. The compare is made on the synchronized write pointer at the
-``clk_core`` edge that lies farther from the ``clk_adc`` edge, as set by the
-``ADC_PHASE`` register, so that the decision point stays half a cycle away from
-the board's calibrated phase. The timebase of the interface datasheet, section
-6, counts words in the ADC domain and is not moved by this choice.
+The core side synchronizes two Gray copies of the write pointer. The direct
+copy changes with the write on the rising ``clk_adc`` edge. The early copy is
+taken on the falling edge before the write and holds the pointer that the
+write will give, so it changes half a ``clk_adc`` period before the slot is
+written. The read follows the copy that ``ADC_PHASE`` selects, the decision
+pointer, as the table below gives.
+
+============= ============================================== ======
+``ADC_PHASE`` ``clk_adc`` edge                               Copy
+============= ============================================== ======
+0             in the half period after a ``clk_core`` edge   direct
+1             in the half period before a ``clk_core`` edge  early
+============= ============================================== ======
+
+Either copy, chosen this way, changes at least half a period away from every
+``clk_core`` edge and is first sampled at the first edge after the write, so
+the edge count is eleven at every placement of the two clocks. The slot is
+written more than three ``clk_core`` periods before the read register takes
+it, and at least two and a half where ``ADC_PHASE`` is not the calibrated
+value. With ``ADC_PHASE`` = 1 and the ``clk_adc`` edge in the half period after
+the ``clk_core`` edge, the early copy is sampled one edge sooner and the bin is
+written at the tenth edge.
+
+The FIFO locks when the ADC side starts and again after a lost word. A lock
+reads the newest word in the cycle in which the decision pointer steps, and
+then one word each cycle, one word behind the decision pointer. Every start
+loads the working ``ADC_PHASE``. Where that changes the copy, the read moves to
+the newest word of the new copy in the next cycle, so it goes on, repeats one
+word or skips one, and the distance check is not made in that cycle. Because a
+start word lies at least 48 words ahead of the timebase, the words from W0 - 5
+on pass DC removal in order. At any other time a lost or extra ``clk_adc`` edge
+moves the decision pointer against the read and restarts the ingress (section
+4.1). The timebase of the interface datasheet, section 6, counts words in the
+ADC domain and is the word at the ingress output. A start that changes the
+copy holds it for one cycle or advances it by two, so it never goes backwards.
 
 4.3 DC removal
 --------------
@@ -624,18 +657,55 @@ word W0 + ceil(1016 (s + 3) / 10). The STS and the data hold the last F.
 -------------------
 
 A peer whose carrier is off by F steps has a sample clock off by the same
-ratio, and drifts by one sample every 6.5 x 2^24 / F samples. With timing
-tracking on, a drift register and the offset o start at zero for the first
-despread symbol s0. Before each later despread symbol and before the gap
-symbol the register adds 1016 F, and the STS starts with the gap's offset
-(``timing_offset``). Before data symbol 0 it adds 8 N_sts F once (the STS),
-and before each later data symbol 128 F, with F as it stands at the add.
-After each add, while the register is at least 109,051,904 (one sample), o
-drops by one and the register by that amount, and while it is at most minus
-that, o rises by one and the register rises by that amount. The despreader, the
-STS start and the demodulator use the offset of their window, counted once:
-data sample times are 10 W0 + 1016 (s + 2) + 8 N_sts + 128 n + 64 h + 8 i +
-k_pk + o_n.
+ratio, and its pulses drift by F / (6.5 x 2^24) of the elapsed time. The peak
+tap k_pk is measured on the sum of the N accumulated symbols S - N + 1 to S
+(section 5, after any restart and the cut), so it marks the peer's timing at
+the middle of that span, S - (N - 1) / 2. With timing tracking on, a drift
+register D and the offset o follow the drift from that point to the start of
+each window.
+
+At the first despread symbol s0 of an attempt (section 8.2), D starts at
+508 F (2 (s0 - S) + N - 1), the drift from the middle of the accumulation to
+s0, and o starts at 0. The sequencer gives the span 2 (s0 - S) + N - 1 with
+the SFD start. D then adds the amounts in the table below, where s_sfd is the
+symbol at which the SFD is found and F is the carrier loop's value (section
+9.2).
+
+================================= =========== ====================================
+Before                            Added       F used
+================================= =========== ====================================
+despread symbol s0 + 1            1016 F      F at s0
+despread symbol s + 1, up to the  1016 F      F as the decision of symbol s - 1
+gap symbol s_sfd + 1                          leaves it
+STS start, symbol s_sfd + 2       1016 F      F as the SFD decision leaves it
+data symbol 0                     8 N_sts F   last F
+data symbol n, n >= 1             128 F       last F
+================================= =========== ====================================
+
+The add for symbol s + 1 must be complete before that symbol's window opens,
+which comes before the decision of symbol s, so it takes the F that the
+decision of symbol s - 1 leaves.
+
+After the start value and after each add, while D is at least 54,525,952
+(half a sample), o drops by one and D by 109,051,904 (one sample). While D is
+below -54,525,952, o rises by one and D rises by 109,051,904. D then lies
+within half a sample of zero, so every window lies within half a sample of
+the peer's pulses. D is 34 bits wide, which holds it for every 16-bit F and
+every accumulation while s0 - S is at most 255 symbols.
+
+The start value is formed by shift and add over the span's b bits and reduced
+in r steps of one sample a cycle while the first window's base is divided,
+and the first window waits for the tracker. Its base is ready max(26,
+b + r + 3) cycles after the SFD start reaches the decoder, and the first
+window opens no earlier than 38 - ceil(r / 10) cycles after it, because the
+SFD search starts at least 40 words ahead of it. At 40 ppm with N = 12 and
+s0 = S + 45 the span is 101 (b = 7) and r = 2, so the base is ready after
+26 cycles. Any 16-bit F meets the bound while s0 - S is at most 75 symbols.
+
+The despreader, the STS start and the demodulator use the offset of their
+window, counted once. The STS starts with the offset of symbol s_sfd + 2
+(``timing_offset``), and data sample times are 10 W0 + 1016 (s + 2) +
+8 N_sts + 128 n + 64 h + 8 i + k_pk + o_n.
 
 10 STS
 ======
@@ -681,11 +751,16 @@ The PSDU writer stores byte i at address i of the PSDU buffer.
 The host link holds a 16-word FIFO in each direction. Its parser runs on the
 core side, writes staging registers, and commits a write packet on its last
 word. The builder sends the report, then the frame from the PSDU buffer, then
-any read data. Its ``clk_mac`` side keeps a packet-open flag, set by an
-accepted word without last and cleared by one with last, and not cleared by
-the core reset. After a core reset the parser discards words up to the next
-last word only when that flag was set. When the core side can no longer
-complete a frame, the ``clk_mac`` side ends it with the 0xEE word.
+any read data. Only the MAC reset clears the inbound FIFO. The core reset
+neither clears it nor lowers ``host_in_ready``, and the parser takes no word
+while it is in reset, so words wait and are parsed after it. Each inbound word
+carries a first-word bit, which the ``clk_mac`` side derives from its
+packet-open flag (set by an accepted word without last, cleared by one with
+last and by the MAC reset). The parser leaves reset in its header state, where
+it drops every word without that bit, so the rest of a packet whose first word
+it read before a core reset is discarded and the next packet is taken whole.
+When the core side can no longer complete a frame, the ``clk_mac`` side ends it
+with the 0xEE word.
 
 On the core side the parser and the read side of the inbound FIFO are
 ungated. The builder and the storage of the outbound FIFO run on the report
@@ -1159,8 +1234,8 @@ core side must run from each start to the end of its report, and the
 workload starts the next reception as soon as a report has gone.
 
 The ingress FIFO keeps its lock while the ingress core side is stopped, so a
-stop and a start change neither the pointer distance nor the compensation
-choice of section 4.2, and the pin-to-bin latency stays one figure. The gated
+stop and a start that keeps ``ADC_PHASE`` leave the pointer distance and the
+pin-to-bin latency unchanged (section 4.2). The gated
 read register is checked against the word count only after an edge of its
 own clock, and the words of the last reception that the gated pipeline still
 holds are not passed on until five edges after a start.
