@@ -59,17 +59,13 @@
       "+test=fullscale",
       "+test=nosts",
       "+test=carrier",
-      "+test=errors",
       "+test=agc",
       "+test=drift",
       "+test=resets",
       "+test=resetall +seed=7",
       "+test=backpressure +seed=3",
       "+test=phase",
-      "+test=firstpath",
-      "+test=peers",
-      "+test=phasestart",
-      "+test=resethost"
+      "+test=phasestart"
     ]
   },
   "spec": "doc/plan.rst",
