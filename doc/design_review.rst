@@ -63,9 +63,11 @@ R6    Sending all 320 bits to both sides puts       high     Parity split in the
                                                              both halves beside the shared write-back      channel and the count of
                                                              queue, so the odd banks' data still cross;    nets crossing the array
                                                              channels widened to 110 um (plan 13.2)        (layout runs 2 to 12)
-R7    The FIFO pointer distance can resolve to 3    medium   Phase compensation stage added or skipped     ``phase``
-      after a restart where it was 2 at power-up,            (plan 4.2)
-      moving every timestamp by 10.016 ns
+R7    The FIFO pointer distance can resolve to 3    medium   The read follows the pointer copy that        ``phase``, ``phasestart``,
+      after a restart where it was 2 at power-up,            ADC_PHASE selects, which is sampled at one    ``make latency``
+      moving every timestamp by 10.016 ns                    edge at every lock, and a start takes the
+                                                             choice again with the working value (plan
+                                                             4.2)
 R8    The decoder overwrites the PSDU while the     medium   Buffer granted only after the frame's last    ``backpressure``
       frame builder still reads the last frame               read, overrun status (plan 8.4)
 R9    The leading edge had no port for the STS      medium   STS first-path phase with port 1; the         ``bankmap``, ``workload``
@@ -79,9 +81,9 @@ R11   A 10 ppm peer's sample clock drifts 10.4      high     Timing tracking fro
       bins over 1,024 symbols and 12 samples over            the despreader, STS start and demodulator by
       a 1,023-byte PSDU, which a rotation-only               whole samples; accumulation cut at half a
       test does not show                                     sample of drift (plan 5, 9.3)
-R12   The phase compensation decision has its own   medium   Decision taken at the clock edge farther from ``phase``; the jump itself
-      jump point, which board jitter can straddle            the calibrated phase (``ADC_PHASE``), so the  is not shown by simulation,
-      from one start to the next                             jump lies half a cycle away (plan 4.2)        which resolves every phase
+R12   The phase decision has its own jump point,    medium   Decision taken on the pointer copy that       ``phase``; the jump itself
+      which board jitter can straddle from one               changes farther from the clk_core edge, as    is not shown by simulation,
+      start to the next                                      set by the calibrated ADC_PHASE (plan 4.2)    which resolves every phase
                                                                                                            alike
 R13   A reset of one domain changes live logic of   high     The other side's reset is synchronized on     ``resets`` (all resets in
       the other domain asynchronously, inside its            both edges and used as a synchronous clear;   each cycle of a transfer)
@@ -90,9 +92,12 @@ R13   A reset of one domain changes live logic of   high     The other side's re
 R14   A configuration packet that completes in the  high     Writes go to staging registers; a start       ``backpressure`` (write
       middle of a reception changes the code or key          copies them to the working registers          during a reception)
       half way                                               (interface 8)
-R15   After a core reset between packets the next   medium   A packet-open flag on the ``clk_mac`` side,   ``resets`` (core reset
-      whole packet is discarded                              not cleared by the core reset, decides the    between packets, then a
-                                                             discard (plan 12)                             whole packet)
+R15   After a core reset between packets the next   medium   Each inbound word carries a first-word bit    ``resets`` (core reset
+      whole packet is discarded                              from the clk_mac side's packet-open flag, and between packets, then a
+                                                             after a core reset the parser drops words up  whole packet),
+                                                             to the next first word; the inbound FIFO      ``resethost``
+                                                             keeps its words through the core reset (plan
+                                                             12)
 R16   A MAC reset during a report or frame leaves   medium   A frame or report dropped by a MAC reset      ``resets`` (MAC reset
       the CIR banks or the PSDU buffer reserved              counts as its last read and releases the      during a frame, then a
       for ever                                               memories (plan 8.4)                           further packet)
