@@ -437,19 +437,19 @@ def case_tracking():
 
 
 def case_gapstep():
-    case = Case('gapstep', 'timing tracking whose first step falls on the gap after an SFD that '
-                'ends in a zero chip', words=26000, seed=112)
+    case = Case('gapstep', 'timing tracking whose first step falls on the add for the STS start, '
+                'taken just after an SFD that ends in a zero chip', words=26000, seed=112)
     case.new_scene()
 
-    # The drift register passes half a sample at the add for the gap, for
-    # every first despread symbol. The SFD's last chip, a 0, is decided a
-    # cycle or two before that step is taken, and the STS and data must wait
-    # for it. The packet starts in symbol 6, after the middle of the
-    # accumulation, so that its pulses move a sample earlier only after the
-    # step. The second path is inverted, so that data taken a sample late
-    # fails.
+    # The drift register passes half a sample at the add for the STS start,
+    # symbol s_sfd + 2, for every first despread symbol. That add follows the
+    # SFD decision, and the SFD's last chip, a 0, is decided a few cycles
+    # after the gap window opens, so the STS and data must wait for the step.
+    # The packet starts in symbol 6, after the middle of the accumulation, so
+    # that its pulses move a sample earlier late in the gap symbol. The second
+    # path is inverted, so that data taken a sample late fails.
     word0 = 300
-    frequency = 840
+    frequency = 831
     values = registers(control=0x0A, symbols=8, frequency=frequency, scrambler=0x6B2D,
                        sts_blocks=2, sfd_pattern=SFD_QUICK_END, sfd_timeout=160)
     fields = dict(payload=payload(8, 90), sts_blocks=2, sts_key=KEY, sts_counter=COUNTER,
@@ -463,6 +463,16 @@ def case_gapstep():
     case.scene.add_noise(2.5)
     case.schedule('gap step', values, word0, 0, 40, end)
     return case
+
+
+def check_gapstep(case, expected):
+    """No step before the SFD, one at the add for the STS start, at every delay."""
+    for latency in [receiver.Latency()] + latency_variants(case):
+        for plan, output in zip(case.receptions, run_model(case, latency, LANES)):
+            result = output['result']
+            if result['status'] != receiver.STATUS_OK or result['sts_offsets'] != (0, -1):
+                raise RuntimeError('%s: status 0x%02X, offsets %s at the SFD and the STS'
+                                   % (plan.label, result['status'], result['sts_offsets']))
 
 
 def case_marginal():
@@ -655,6 +665,7 @@ CASE_BUILDERS = {
 
 CASE_CHECKS = {
     'firstpath': check_firstpath,
+    'gapstep': check_gapstep,
     'peers': check_received,
 }
 

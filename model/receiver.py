@@ -605,8 +605,10 @@ class Reception:
         if sfd_symbol is None:
             return self.finish(STATUS_NO_SFD)
         sts_symbol = sfd_symbol + 2
+        offset_at_sfd = self.offset
         if config.timing_tracking:
             self.add_drift(SYMBOL * self.derotator.latest())
+        result['sts_offsets'] = (offset_at_sfd, self.offset)
         sts_start = self.symbol_start(sts_symbol) + self.offset
         pulses = 128 * config.sts_blocks if config.sts_present else 0
 
