@@ -936,30 +936,48 @@ bank word that the next reception reads.
 =========
 
 The sign-off command plants faults in the RTL and runs the twelve runs on
-each, in its ``mutants`` check. The whole sign-off run of 2026-12-23 at
-``LANES`` = 32, before the RTL's clock gating change, met both bars with five
-survivors. Each was then planted by hand in a scratch copy of the gated RTL,
-and the twelve runs were run on it in Verilator with the sign-off's build
-options. The outcome is listed below.
+each, in its ``mutants`` check. On the RTL of this release it was run as
+follows:
+
+.. code-block:: text
+
+   signoff run signoff/danburite_rxb.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mutants
+
+The check passed both bars in 722 s. Its figures are listed below.
+
+================= ======== ===== ====== ==========
+Draw              Caught   Drawn Share  Bar
+================= ======== ===== ====== ==========
+All modules       28       30    93.3%  85%
+Control logic     17       20    85.0%  70%
+================= ======== ===== ====== ==========
+
+The check proved four more mutants equivalent and drew others in their place
+(``decoder_south.sv:417``, ``decoder_divider.sv:38``, ``leading_edge.sv:276``
+and ``sequencer.sv:975``). The ``bankmap`` run caught 17 of the 45 caught
+mutants, ``phase`` 14, ``drift`` 3, ``workload``, ``resets``, ``nosts`` and
+``agc`` 2 each, and ``phasestart``, ``fullscale`` and ``resetall`` one each.
+Five survived. They are listed below with the outcome of the work on each.
 
 ============================ ====================================== ==========================================
 Mutant                       Outcome                                Test or reason
 ============================ ====================================== ==========================================
-``demodulator.sv:120``,      killed by ``nosts`` (``marginal`` ends ``marginal`` at demodulator shift 1, whose
-``magnitude_1`` bit 1 at 0   with status 0x05 and no frame)         soft position values lie within a few LSB,
-in the position value                                               so that one more Viterbi error fails its
-                                                                    block
-``decoder_south.sv:366``,    killed by ``drift`` (``gapstep`` ends  ``gapstep``, whose timing step falls on the
-``base_ready`` stuck at 1    with status 0x05 and no frame)         gap while the SFD decision is taken; the
-                                                                    STS divide then takes the base before the
-                                                                    step and the data one sample late
-``decoder_divider.sv:38``,   survives; proved unobservable          the decoder reads the remainder only with
-remainder bit 3 held at 0                                           ``done``, and ``done`` rises only after a
-on clear                                                            start, which loads the remainder again.
-                                                                    A k-induction proof of the divider against
-                                                                    its mutant shows ``done``, the quotient
-                                                                    and, with ``done``, the remainder equal
-``sequencer.sv:323``,        survives; unobservable                 outside a division ``drift_step`` is 15,
+``decoder_south.sv:387``,    killed by ``drift`` (``gapstep`` ends  the first step of ``gapstep`` falls on
+``base_ready`` stuck at 1    with status 0x04 and no frame)         the add for the STS start, which follows
+                                                                    the SFD decision. The mutant takes the
+                                                                    STS base before that step, so the data
+                                                                    is taken one sample late on the inverted
+                                                                    second path
+``timing_tracker.sv:94``,    survives; proved unobservable          the tracker reads ``drift`` only outside
+``drift`` not reset                                                 its idle state, which it leaves after a
+                                                                    reset only through a start or a clear,
+                                                                    and both load ``drift``
+``ingress.sv:213``,          survives; unobservable                 the slice's early ``sample_valid`` comes
+``run_count`` bit 2 stuck                                           only at a start, when the accumulator
+at 1 in the compare with 5,                                         writes nothing (below)
+in the logic of bank slice
+0's ``sample_valid``
+``sequencer.sv:363``,        survives; unobservable                 outside a division ``drift_step`` is 15,
 ``drift_busy`` stuck at 1                                           which indexes no quotient bit, or 0 from a
 in the quotient's logic                                             reset up to the first start, when a zero
                                                                     divisor makes the quotient unused; every
@@ -971,55 +989,66 @@ in the quotient's logic                                             reset up to 
                                                                     ``result_valid``
 ============================ ====================================== ==========================================
 
-The three survivors are equivalent at the ports, so no test can catch them.
-They stay listed here as misses. The divider's proof takes under a second
-(``sby`` with ``smtbmc yices`` on a miter of the divider and its mutant, with
-the invariant that the remainder agrees while a division runs or has just
-ended).
+The ``base_ready`` and ``drift`` mutants were each planted by hand in a
+scratch copy of the RTL. The last three are the mutants that an earlier
+release left at ``ingress.sv:202``, ``sequencer.sv:323`` and
+``despreader.sv:272``. Their lines were read again in this RTL, which
+changes none of the logic that the reasons rest on, but they were not
+planted again.
 
-The ``mutants`` check was run again with the testbench of this revision,
-which adds ``gainstep`` to ``agc`` and the releases around a start to
-``phase``:
+With ``base_ready`` held at 1, the south half of the decoder leaves its
+``FOUND`` state in the cycle after the SFD decision, before the add for
+symbol s_sfd + 2 has run. A step from that add is then missing from the
+found offset and from the STS start, and the STS divide sets the data base
+over the step. ``gapstep`` is tuned so that this add is the first to step
+the offset, at every first path delay of section 1.2 (``FREQUENCY`` 831),
+and the generator stops unless it does. The ``drift`` run on the mutant
+fails in its ``gapstep`` play, with report header 8104001A for 8100001A and
+no frame, under the simulator and in a Verilator build, and passes on the
+RTL in both. The mutant's other effect, on the despreader, cannot show: a
+window opens only in the cycle in which its base word arrives, and the RTL
+has every base ready before that word (plan section 9.3), or it would miss
+the window.
 
-.. code-block:: text
+The ``drift`` register of the timing tracker is read only in its add,
+multiply and reduce states. After a reset the tracker is idle, and it
+leaves that state only through a start, which loads ``drift``, or through
+``add_symbol``, ``add_data`` or ``add_sts``. Each of these three is low from
+a reset until the next SFD start or stop, because the south half stays in
+its idle state, with ``running``, ``add_waiting``, ``advance_pending`` and
+``data_mode`` low and no window start, until an SFD start arrives. A miter
+proves it. A scratch copy of the south half holds the mutant tracker beside
+its own, driven by the same signals and feeding nothing, and asserts that
+both give the same ``offset``, ``step_early``, ``step_late`` and ``busy``.
+Every input of the south half is free, ``rst_n`` included, after a reset in
+the first cycle. Since the mutant feeds nothing, the rest of the design
+behaves as on the RTL, so outputs that agree in every cycle show the mutant
+design equal at the ports. Two helper assertions make the proof inductive:
+every other register of the two trackers agrees, and where the two
+``drift`` registers differ, both trackers and the south half are idle with
+the four signals above low. ``sby`` with ``smtbmc yices`` proves the miter
+by k-induction at depth 2 in about 2 s. The same miter with a tracker whose
+start leaves ``drift`` unchanged fails its output assertion at step 4.
 
-   signoff run signoff/danburite_rxb.toml -j 4 --only design,bench,mutants --out build/signoff/mutants
+The ``run_count`` mutant raises the slice's ``sample_valid`` also while
+``run_count`` is 1, which happens only in the first cycle after
+``ingress_clock_on`` rises, that is at a start, when the pipeline still
+holds words from before the stop. The slice uses ``sample_valid`` only for
+its ``lane_valid``, and writes its SRAM only where the accumulator's write
+enable is high as well. At a start the accumulator is not running, because
+the stop at the end of every reception clears it while the report phase
+keeps its clock on, and its write schedule has held only zero flags since.
+The slice therefore writes nothing more. In an earlier release the same
+fault on every consumer of ``sample_valid`` was planted in a scratch copy,
+and the twelve runs were made on it and on the RTL with a monitor of the
+bank SRAM writes bound in. Every run passed, and every write came at the
+same cycle with the same address and data in both, over the 90 starts at
+which a stale word reached the early cycle, 45 of them with that word at or
+past the new W0 (after an ADC reset).
 
-The draw is the same as before. The check took 597 s, and its figures are
-listed below.
-
-================= ======== ===== ====== ==========
-Draw              Caught   Drawn Share  Bar
-================= ======== ===== ====== ==========
-All modules       29       30    96.7%  85%
-Control logic     18       20    90.0%  70%
-================= ======== ===== ====== ==========
-
-The check proved four more mutants equivalent and drew others in their place
-(``decoder_south.sv:395``, ``decoder_divider.sv:38``, ``leading_edge.sv:276``
-and ``sequencer.sv:961``). The ``workload`` run caught 34 of the 47 caught
-mutants, ``drift`` 5, ``nosts`` and ``agc`` 2 each, and ``resetall``,
-``bankmap``, ``resets`` and ``fullscale`` one each. Three survived: the
-``drift_busy`` and ``result_half`` mutants above, and ``ingress.sv:202``,
-``run_count`` bit 2 stuck at 1 in the compare with 5, in the logic of the
-``sample_valid`` input of bank slice 0.
-
-That mutant is equivalent at the ports too. It raises the slice's
-``sample_valid`` also while ``run_count`` is 1, which happens only in the
-first cycle after ``ingress_clock_on`` rises, that is at a start, when the
-pipeline still holds words from before the stop. The slice uses
-``sample_valid`` only for its ``lane_valid``, and writes its SRAM only where
-the accumulator's write enable is high as well. At a start the accumulator is
-not running, because the stop at the end of every reception clears it while
-the report phase keeps its clock on, and its write schedule has held only
-zero flags since. The slice therefore writes nothing more. The same fault on
-every consumer of ``sample_valid`` was planted in a scratch copy, and the
-twelve runs were made on it and on the RTL with a monitor of the bank SRAM
-writes bound in. Every run passed, and every write came at the same cycle
-with the same address and data in both, over the 90 starts at which a stale
-word reached the early cycle, 45 of them with that word at or past the new W0
-(after an ADC reset). No test can catch
-it, and it stays listed as a miss.
+The four survivors are equivalent at the ports, so no test can catch them,
+and they stay listed here as misses. The ``mutants`` check has not been run
+again since ``gapstep`` was retuned.
 
 3.1 Checks against planted faults
 ---------------------------------
