@@ -127,9 +127,9 @@ Case          ADC words Status            Content
                                           weak first paths, four and two settling
                                           symbols, no STS
 ``gapstep``   9,710     00                timing tracking at a ``FREQUENCY`` word of
-                                          840, whose first step falls on the gap
-                                          after an SFD that ends in a zero chip, and
-                                          an inverted second path
+                                          831, whose first step falls on the add for
+                                          the STS start after an SFD that ends in a
+                                          zero chip, and an inverted second path
 ``gainstep``  11,075    00                automatic gain with a DC offset of +9 and
                                           -7 raw LSB ahead of the gain, one step
                                           from code 32 to 26 after the fast DC
@@ -157,12 +157,15 @@ acquisition (plan 4.3) would otherwise correct a few of its words by one LSB
 and keep some sums off the limits. The ``offset`` case places each first path
 just over its threshold. A DC residual raises the noise floor and with it
 the threshold, so the first path would then be missed. The drift register of
-``gapstep`` passes half a sample at the add for the gap symbol, whatever the
-first despread symbol, while the SFD's last chip, a 0, is decided within a
-few cycles. The STS and the data must wait for that step. The packet starts
-in symbol 6, after the middle of the accumulation, so its pulses move one
-sample earlier only after the step. Data taken one sample late meets the
-inverted second path and fails.
+``gapstep`` first passes half a sample at the add for the STS start, symbol
+s_sfd + 2, whatever the first despread symbol. That add waits for the SFD
+decision, and the SFD's last chip, a 0, is decided within a few cycles of the
+gap window's start, so the STS and the data must wait for the step. The
+packet starts in symbol 6, after the middle of the accumulation, so its
+pulses move one sample earlier late in the gap symbol. Data taken one sample
+late meets the inverted second path and fails. The generator stops unless, at
+every first path delay, no step comes before the SFD and one comes at that
+add.
 
 In ``firstpath`` the leading edge searches back from the peak at tap 3 and
 wraps to tap 1013, so the first path lies 6 samples before tap 0 of the
@@ -226,7 +229,7 @@ pulse.
 1.5 Testbench runs
 ------------------
 
-The testbench plays the cases in sixteen runs, which ``design.json`` lists by
+The testbench plays the cases in twelve runs, which ``design.json`` lists by
 their plusargs. Every run compares each ``host_out`` word with the expected
 stream under the masks of section 1.2, checks the handshake of both streams
 and that ``scan_out`` stays 0, and passes only when no word was wrong, late,
@@ -243,8 +246,10 @@ Run                      Cases                Content
                                               sample rate figure, and with the
                                               simulator's file list the enable
                                               duty and the idle check
-``bankmap``,             their own            the case from power-up
-``carrier``, ``errors``
+``bankmap``              ``bankmap``          the case from power-up
+``carrier``              ``carrier``,         ``carrier``, then ``errors`` and
+                         ``errors``,          ``firstpath``, each after a core
+                         ``firstpath``        reset
 ``fullscale``            ``fullscale``        the case from power-up, with its
                                               symbol count of 1,024 written as
                                               2,047, which the design clamps
@@ -257,13 +262,16 @@ Run                      Cases                Content
                          ``offset``           writes through it, then
                                               ``marginal`` and ``offset``, each
                                               after a core reset
-``drift``                ``drift``,           ``drift``, then ``tracking`` and
-                         ``tracking``,        ``gapstep``, each after a core
-                         ``gapstep``          reset
-``firstpath``, ``peers`` their own            the case from power-up
+``drift``                ``drift``,           ``drift``, then ``tracking``,
+                         ``tracking``,        ``gapstep`` and ``peers``, each
+                         ``gapstep``,         after a core reset
+                         ``peers``
 ``resets``               ``basic``            each reset alone and the stop
                                               packet at chosen points, then each
-                                              reset alone with every gate closed
+                                              reset alone with every gate
+                                              closed, then host words at every
+                                              ``clk_mac`` edge around a fall of
+                                              ``rst_core_n`` (section 1.18)
 ``resetall +seed=7``     ``basic``            all resets together, the register
                                               walk, malformed packets and staging
                                               writes in every phase
@@ -278,12 +286,9 @@ Run                      Cases                Content
 ``phasestart``           ``basic``            ``ADC_PHASE`` changed by the
                                               reception's own start, after each
                                               reset (section 1.17)
-``resethost``            none                 host words at every ``clk_mac``
-                                              edge around a fall of
-                                              ``rst_core_n`` (section 1.18)
 ======================== ==================== ==================================
 
-A fifteenth run, ``latency``, measures the pin-to-bin latency from inside the
+A further run, ``latency``, measures the pin-to-bin latency from inside the
 design and therefore runs only under the simulator (section 1.19).
 
 The ``resets`` run applies ``rst_core_n`` during a frame with a word waiting
@@ -531,25 +536,16 @@ other work on the machine. The ``gainstep`` play takes ``agc`` from 401 to
 ``phase`` from 495 to 764 us. The total stays well under the bar, so no run
 had to be shortened.
 
-The ``phasestart``, ``resethost``, ``firstpath`` and ``peers`` runs were
-added later and have not been timed by the sign-off command. A Verilator build
-of the testbench (``--binary --timing``) from the file list of ``tb/bench.f``
-without the enable duty monitor ran the first two with the fourteen runs then
-listed, four at a time, and a second build (``-O3``) ran ``firstpath``,
-``peers`` and ``drift``. Their times are listed below.
+The runs of release 1.7 (``phasestart``, and ``errors``, ``firstpath``,
+``peers`` and the host words around ``rst_core_n`` joined to ``carrier``,
+``drift`` and ``resets``) were timed by the sign-off command:
 
-================================ ======== =======
-Run                              Wall (s) CPU (s)
-================================ ======== =======
-``+test=phasestart``             2.41     2.38
-``+test=resethost``              0.18     0.16
-``+test=firstpath``              1.73
-``+test=peers``                  1.96
-Fourteen runs with the first two 27.28    26.97
-================================ ======== =======
+.. code-block:: text
 
-All runs passed in those builds. The sum, about 31 s, stays under the bar of
-40 s, but it was not taken by the sign-off command.
+   signoff run signoff/danburite_rxb.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mutants
+
+All twelve runs passed, in 24.27 s of simulation in all (figure
+``rtl_simulation_s``, bar 40 s).
 
 1.14 Write-only STS key (release 1.2)
 -------------------------------------
@@ -867,7 +863,9 @@ Unit                   Lines         Reason
 ``decoder_south``,     281, 283,     a late timing step needs a peer whose
 ``timing_tracker``     132           clock runs slow, and the ``drift``,
                                      ``tracking`` and ``gapstep`` peers all
-                                     run fast
+                                     run fast (the ``peers`` case, added
+                                     later, has slow peers and was not
+                                     counted)
 ``decoder_south``      279, 280      no early timing step of the cases falls
                                      on sample position 0
 ``decoder_south``      298, 299      an offset beyond 127 samples needs far
