@@ -24,7 +24,7 @@ EQ_LIBRARIES := \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
 # An and2 of the MAC side of the host link, turned into or2
-EQ_FAULT ?= u_host_link.u_mac_side._0425_:and2:or2
+EQ_FAULT ?= u_host_link.u_mac_side._0437_:and2:or2
 
 .PHONY: equivalence equivalence-fault
 

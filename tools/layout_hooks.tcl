@@ -8,7 +8,8 @@ set_extraction_rules_file $rc_rules
 # Timing repair on a routed design, mode by mode: repair, route the changed
 # nets and extract again, in rounds that are undone where they lose. Hold
 # is judged on the minimum extraction rules, as at the fast corner, and
-# setup then on the maximum ones, aiming at the setup margin.
+# setup then on the maximum ones, aiming at the setup margin, with the
+# rounds that a narrow miss needs and any round that gains kept.
 proc repair_routed_design {hold_margin setup_margin rules_max rules_min modes drc_file design_args} {
     set route_args [list -output_drc $drc_file]
     foreach mode $modes {
@@ -18,7 +19,7 @@ proc repair_routed_design {hold_margin setup_margin rules_max rules_min modes dr
     }
     foreach mode $modes {
         set_mode $mode
-        repair_routed_timing -skip_hold -setup_margin $setup_margin \
+        repair_routed_timing -skip_hold -setup_margin $setup_margin -more_rounds -all_gains \
             -route_args $route_args -design_args $design_args \
             -extract_args [list -ext_model_file $rules_max]
     }
