@@ -307,6 +307,9 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 # violations and slack in both modes
 check-flow: $(FLOW_DIR)/reports/7_eco_shift.summary.txt
 	STAGE=7_eco $(call layout,flow/audit.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/audit.log)
+	for corner in slow typical fast; do \
+		STAGE=7_eco CORNER=$$corner $(call layout,flow/sram_inputs.tcl,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_DIR)/logs/sram_inputs_$$corner.log); \
+	done
 	python3 scripts/check_flow.py $(FLOW_DIR) --stage 7_eco
 
 early: $(FLOW_DIR)/3_place.def

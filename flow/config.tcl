@@ -16,8 +16,16 @@ set tech_lef  $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib  $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Input transition bound of the SRAM address, mask, select, write-enable
+# and data pins. The macro's Liberty is characterized up to 0.04 ns, which
+# no cell of the kit meets, and declares 0.5 ns as its default maximum
+# transition, the bound that the flow holds at every corner.
+set sram_input_slew 0.5
 
 # Gate area given to each SRAM input for antenna repair, in um2
 set sram_gate_area 0.06
@@ -182,16 +190,13 @@ set spare_clearance  10.0
 set spare_pin_strip  20.0
 set spare_span_slack 6.0
 
-# The known late change, to the ADC sample format, takes 20 inverting gates
-# from the groups nearest the ADC capture registers in the ingress corner.
-# Groups stand denser there, so that every place of the box within reach of
-# the change keeps the floorplan check's eight free inverting gates within
-# 150 um after it (plan 19.4). The radius is taken a little short of 150 um
-# for the sampling of the places.
-# The reserve takes groups of inverting gates alone (16 of them and the
-# tie), named spare_rNN, which hold twice a group's inverting gates in two
-# thirds of its area. Any 20 gates that the change takes leave every place of
-# the box its eight.
+# Groups stand denser in the ingress corner, round the ADC capture
+# registers, where the full groups' lattice leaves places at the die's edge
+# short of the floorplan check's eight free inverting gates within 150 um
+# (plan 19.4). The reserve takes groups of inverting gates alone (16 of them
+# and the tie), named spare_rNN, which hold twice a group's inverting gates
+# in two thirds of its area, until every place of the box has the check's
+# eight within a radius a little short of 150 um.
 set spare_reserve_box    {0.0 0.0 740.0 430.0}
 set spare_reserve_rows {
     {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
@@ -200,7 +205,7 @@ set spare_reserve_rows {
      sky130_fd_sc_hd__conb_1
      sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}
 }
-set spare_reserve_count  28
+set spare_reserve_count  8
 set spare_reserve_radius 144.0
 set spare_reserve_step   60.0
 set spare_inverting      {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}

@@ -193,8 +193,69 @@ foreach pin $sram_loads {
 }
 puts "SRAM port gates on the SRAM root: $port_gates"
 
+# SRAM side
+# The SRAM root's 44 sinks stand in pairs, a port's gate and its register,
+# at the ends of macros on the die's edges, up to 1.7 mm from the hub. The
+# tree builder gave them up to nine levels, and at 2.85 to 3.25 ns that tree
+# set the leaf latency target of the first two layouts of this netlist. Each
+# macro gets placed buffers instead: a branch input and a driver at the
+# hub, the driver on the long wire to the macro, and one buffer beside each
+# port's gate for the gate and its register. The branch inputs are padded
+# as leaf trees of their own.
+set sram_branches {}
+set sram_cells    {}
+set sram_drives   {}
+set sram_groups   {}
+set sram_pairs    {}
+set sram_gates    {}
+set sram_ends     {}
+foreach pin $sram_loads {
+    set name  [get_full_name [get_property $pin instance]]
+    set macro [lindex [split $name .] 0]
+    set port  [expr {[string match *read* $name] ? "read" : "write"}]
+    dict lappend sram_groups $macro $port $pin
+}
+foreach macro [lsort [dict keys $sram_groups]] {
+    set ends {}
+    set branch_gates {}
+    set by_port {}
+    foreach {port pin} [dict get $sram_groups $macro] {
+        dict lappend by_port $port $pin
+    }
+    dict for {port pins} $by_port {
+        set gate [$block findInst $macro.u_gate_$port.u_cell]
+        if {$gate eq "NULL"} {
+            error "no port gate $macro.u_gate_$port.u_cell for the SRAM side"
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        lappend branch_gates [$gate getName]
+        foreach pin $pins {
+            if {[get_full_name [get_property $pin instance]] ne [$gate getName]} {
+                lappend sram_pairs [list [$gate getName] [get_full_name $pin]]
+            }
+        }
+        set end [insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins \
+                     -location [list [microns $gate_x] [microns $gate_y]] \
+                     -buffer_name clk_core_sram_end -net_name clk_core_sram_end]
+        lappend ends [get_pins [get_full_name $end]/A]
+        dict set sram_ends $macro $port [get_full_name $end]
+        lappend sram_cells [get_full_name $end]
+    }
+    set drive [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ends \
+                   -location [list [microns $hub_x] [microns $hub_y]] \
+                   -buffer_name clk_core_sram_drive -net_name clk_core_sram_drive]
+    set branch [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [get_full_name $drive]/A] \
+                    -location [list [microns $hub_x] [microns $hub_y]] \
+                    -buffer_name clk_core_sram_branch -net_name clk_core_sram_branch]
+    lappend sram_drives   [get_full_name $drive]
+    lappend sram_branches [get_full_name $branch]
+    dict set sram_gates [get_full_name $branch] $branch_gates
+    lappend sram_cells    [get_full_name $drive] [get_full_name $branch]
+    puts "SRAM side $macro: [llength $ends] port buffers, driver [get_full_name $drive], branch [get_full_name $branch]"
+}
+
 detailed_placement
-foreach inst [concat $gates [list $ungated_inst $sram_inst]] {
+foreach inst [concat $gates [list $ungated_inst $sram_inst] [lmap name $sram_cells {$block findInst $name}]] {
     $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
@@ -213,7 +274,6 @@ foreach gate $gates {
     dict set tree_inputs [$gate getName] {CLK GCLK}
 }
 dict set tree_inputs [$ungated_inst getName] {A X}
-dict set tree_inputs [$sram_inst getName] {A X}
 
 proc tree_net {name} {
     set pins [dict get $::tree_inputs $name]
@@ -223,6 +283,11 @@ proc tree_net {name} {
 set leaf_nets $other_clock_nets
 foreach name [dict keys $tree_inputs] {
     lappend leaf_nets [[tree_net $name] getName]
+}
+
+# The SRAM branches are built and are padded with the leaf trees
+foreach name $sram_branches {
+    dict set tree_inputs $name {A X}
 }
 
 clock_tree_synthesis \
@@ -309,6 +374,9 @@ if {$clock_ndr eq ""} {
 foreach net [concat [list $trunk_net] [lmap stage $trunk_stages {$block findNet ${stage}_clock}]] {
     $net setNonDefaultRule $clock_ndr
 }
+foreach name $sram_drives {
+    [[[$block findInst $name] findITerm X] getNet] setNonDefaultRule $clock_ndr
+}
 
 # ============================================================================
 # Scan clock port
@@ -374,7 +442,19 @@ proc slow_arrival {pin} {
 }
 
 # Sinks taken evenly over each tree, about clock_latency_samples of them
-set tree_sinks {}
+# The SRAM clock pin behind a port gate
+proc sram_pin_behind {gate} {
+    set net [[[$::block findInst $gate] findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    error "no SRAM clock pin behind $gate"
+}
+
+set tree_sinks  {}
+set tree_starts {}
 dict for {name pins} $tree_inputs {
     set sinks [get_fanout -from [get_pins $name/[lindex $pins 1]] -endpoints_only]
     set step [expr {max(1, [llength $sinks] / $clock_latency_samples)}]
@@ -385,8 +465,19 @@ dict for {name pins} $tree_inputs {
     dict set tree_sinks $name $sample
 }
 
+# An SRAM branch is timed at its macro's clock pins, behind the port gates,
+# which the sinks above stop short of, and from the SRAM root's input at the
+# hub, where the gates take the trunk, so that the root's own delay counts
+dict for {name pins} $tree_inputs {
+    dict set tree_starts $name [get_pins $name/[lindex $pins 0]]
+}
+dict for {name branch_port_gates} $sram_gates {
+    dict set tree_sinks $name [lmap port_gate $branch_port_gates {get_pins [sram_pin_behind $port_gate]}]
+    dict set tree_starts $name [get_pins [$sram_inst getName]/A]
+}
+
 proc tree_latency {name} {
-    set start [slow_arrival [get_pins $name/[lindex [dict get $::tree_inputs $name] 0]]]
+    set start [slow_arrival [dict get $::tree_starts $name]]
     set latest 0.0
     foreach pin [dict get $::tree_sinks $name] {
         set latest [expr {max($latest, [slow_arrival $pin] - $start)}]
@@ -398,8 +489,9 @@ proc tree_latency {name} {
 # the edge that it will get. Delay cells go right behind a tree input until
 # the tree comes within the tolerance of the slowest one, the longest cells
 # first. A cell that overshoots the tolerance is taken out again and the
-# next shorter kind is tried. The shortest kind stays only where it brings
-# the tree closer.
+# next shorter kind is tried, the shortest too: the routed repair can delay
+# an early sink but cannot speed a late one, so a tree stops short of the
+# target rather than past it.
 set latency {}
 foreach name [dict keys $tree_inputs] {
     dict set latency $name [tree_latency $name]
@@ -410,14 +502,13 @@ puts [format "Leaf latency target %.3f ns" $target]
 
 set pad_delay  {}
 set clock_pads {}
-set shortest   [lindex $clock_pad_cells end]
 foreach name [dict keys $tree_inputs] {
     set box   [[$block findInst $name] getBBox]
     set place [list [microns [$box xMin]] [microns [$box yMin]]]
     set now   [dict get $latency $name]
     foreach cell $clock_pad_cells {
         while {$target - $now > $clock_balance_tolerance} {
-            if {[dict exists $pad_delay $cell] && $cell ne $shortest &&
+            if {[dict exists $pad_delay $cell] &&
                 $now + [dict get $pad_delay $cell] > $target + $clock_balance_tolerance} {
                 break
             }
@@ -426,8 +517,7 @@ foreach name [dict keys $tree_inputs] {
             estimate_parasitics -placement
             set later [tree_latency $name]
             dict set pad_delay $cell [expr {$later - $now}]
-            if {$later > $target + $clock_balance_tolerance &&
-                ($cell ne $shortest || $later - $target > $target - $now)} {
+            if {$later > $target + $clock_balance_tolerance} {
                 remove_buffers [get_cells $pad]
                 estimate_parasitics -placement
                 break
@@ -439,6 +529,63 @@ foreach name [dict keys $tree_inputs] {
     puts [format "Leaf tree of %-36s %.3f ns" $name $now]
 }
 
+# SRAM ports
+# Behind one branch a macro's read clock pin came up to 0.35 ns ahead of its
+# write clock pin, whose load is larger. Delay cells ahead of the earlier
+# port's buffer bring it to the later pin.
+proc pad_to {load_pin measured_pin aim place} {
+    set now [slow_arrival [get_pins $measured_pin]]
+    foreach cell $::clock_pad_cells {
+        while {$aim - $now > $::clock_balance_tolerance} {
+            set pad [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
+                                        -location $place -buffer_name clk_core_pad -net_name clk_core_pad_clock]]
+            estimate_parasitics -placement
+            set later [slow_arrival [get_pins $measured_pin]]
+            if {$later > $aim + $::clock_balance_tolerance} {
+                remove_buffers [get_cells $pad]
+                estimate_parasitics -placement
+                break
+            }
+            lappend ::clock_pads $pad
+            set now $later
+        }
+    }
+    return $now
+}
+
+proc cell_place {name} {
+    set box [[$::block findInst $name] getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+dict for {macro ports} $sram_ends {
+    set arrivals {}
+    dict for {port end} $ports {
+        dict set arrivals $port [slow_arrival [get_pins [sram_pin_behind $macro.u_gate_$port.u_cell]]]
+    }
+    set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {port end} $ports {
+        set pin [sram_pin_behind $macro.u_gate_$port.u_cell]
+        set now [pad_to $end/A $pin $aim [cell_place $end]]
+        puts [format "SRAM port %-28s %.3f to %.3f ns, the macro's latest %.3f ns" $pin [dict get $arrivals $port] $now $aim]
+    }
+}
+
+# SRAM registers
+# A port's register hangs on the buffer of the port's gate and takes the
+# edge a gate delay ahead of the SRAM clock pin, about 0.5 ns at the slow
+# corner, which left the 22 registers the block's earliest sinks. Delay
+# cells at the register's clock pin bring it to its pin's arrival, in the
+# same way as the trees.
+foreach pair $sram_pairs {
+    lassign $pair gate register_pin
+    set aim  [slow_arrival [get_pins [sram_pin_behind $gate]]]
+    set from [slow_arrival [get_pins $register_pin]]
+    set register [get_full_name [get_cells -of_objects [get_pins $register_pin]]]
+    set now  [pad_to $register_pin $register_pin $aim [cell_place $register]]
+    puts [format "SRAM register %-40s %.3f to %.3f ns, its pin %.3f ns" $register_pin $from $now $aim]
+}
+
 # Repair must neither move nor resize the gates, trunk, pads and ungated
 # root, because the balance rests on them and the clock check wants the
 # gates' own master
@@ -447,6 +594,7 @@ foreach name [concat $trunk_stages $clock_pads $scan_delays] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $scan_delays $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
+                    $sram_cells \
                     [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement
 

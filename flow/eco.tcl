@@ -312,7 +312,9 @@ proc clock_sink_arrivals {} {
     set arrivals {}
     foreach pin [get_fanout -from [get_ports $::trunk_clock] -endpoints_only] {
         set name [get_full_name $pin]
-        if {[string match ${::spare_prefix}* $name]} {
+        # Antenna diodes on clock nets are loads, not sinks
+        if {[string match ${::spare_prefix}* $name] ||
+            [string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
         set value [routed_arrival $pin]
@@ -339,6 +341,9 @@ set early [lsort -real -index 0 $early]
 puts [format "Early sinks: %d of %d more than %.3f ns before the latest, %.3f ns" \
           [llength $early] [dict size $arrivals] $clock_skew_aim $latest]
 if {[llength $early] > $clock_early_most} {
+    foreach entry [lrange $early 0 59] {
+        puts [format "Early sinks: %.3f ns %s" {*}$entry]
+    }
     error "early sinks: [llength $early] sinks to pad, more than $clock_early_most: the trees need balancing again"
 }
 set early_pads {}
@@ -394,6 +399,65 @@ if {[llength $early_pads]} {
     set_dont_touch $early_pads
 }
 puts "Early sinks: [llength $early_pads] delay cells"
+
+# ============================================================================
+# Far SRAM inputs
+# ============================================================================
+
+# An SRAM input at the far end of a long wire can pass its bound while its
+# driver's own slew stays under the margin: in the release rebuild of run
+# 123, repair buffers 700 to 1,000 um away drove addr1[6] of bank 9 and
+# addr1[5] of bank 3 over 1,795 and 2,105 um of wire, 1.548 and 1.524 ns at
+# the sign-off's slow corner. Each macro input whose slew passes the margin
+# of the SRAM input bound gets a buffer halfway along its wire, between its
+# driver and the pin. This comes ahead of the timing repair, which then
+# times the buffers and mends the paths through them: put in after it, the
+# 355 buffers of layout run 138 took setup from +0.038 to -0.283 ns.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set far_buffer sky130_fd_sc_hd__buf_16
+set far_inputs  {}
+set far_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= $sram_input_slew * (1.0 - $slew_margin / 100.0)} {
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver ne ""} {
+            lappend far_inputs [list [get_full_name $pin] $driver $iterm [get_property $pin slew_max]]
+        }
+    }
+}
+if {[llength $far_inputs]} {
+    repair_incremental {
+        foreach entry $::far_inputs {
+            lassign $entry name driver iterm slew
+            lassign [$driver getAvgXY] found dx dy
+            lassign [$iterm getAvgXY] found px py
+            set dbu [$::block getDbUnitsPerMicron]
+            set buffer [insert_buffer -buffer_cell $::far_buffer -load_pins [get_pins $name] \
+                            -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
+                            -buffer_name far_input -net_name far_input]
+            puts [format "Limits: %s at %.3f ns gets %s halfway along its wire" $name $slew [get_full_name $buffer]]
+            lappend ::far_buffers [get_full_name $buffer]
+        }
+    }
+    # The timing repair must not take these buffers out again
+    set_dont_touch $far_buffers
+    puts "Far SRAM inputs: [llength $far_buffers] buffers"
+}
 
 # ============================================================================
 # Repair
@@ -473,52 +537,6 @@ repair_incremental {
         if {[llength $sizes]} {
             replace_cell $name ${stem}[lindex $sizes 0]
             puts "Limits: $name from $master to ${stem}[lindex $sizes 0]"
-        }
-    }
-}
-
-# An SRAM input at the far end of a long wire can pass the slew limit while
-# its driver's own slew stays under the margin: in the release rebuild of
-# run 123, repair buffers 700 to 1,000 um away drove addr1[6] of bank 9 and
-# addr1[5] of bank 3 over 1,795 and 2,105 um of wire, 1.548 and 1.524 ns at
-# the sign-off's slow corner. Each macro input whose slew passes the margin
-# gets a buffer halfway along its wire, between its driver and the pin.
-set far_buffer sky130_fd_sc_hd__buf_16
-set far_inputs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq "" || [get_property $pin slew_max] <= $slew_limit * (1.0 - $slew_margin / 100.0)} {
-            continue
-        }
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver ne ""} {
-            lappend far_inputs [list [get_full_name $pin] $driver $iterm [get_property $pin slew_max]]
-        }
-    }
-}
-if {[llength $far_inputs]} {
-    repair_incremental {
-        foreach entry $::far_inputs {
-            lassign $entry name driver iterm slew
-            lassign [$driver getAvgXY] found dx dy
-            lassign [$iterm getAvgXY] found px py
-            set dbu [$::block getDbUnitsPerMicron]
-            set buffer [insert_buffer -buffer_cell $::far_buffer -load_pins [get_pins $name] \
-                            -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
-                            -buffer_name far_input -net_name far_input]
-            puts [format "Limits: %s at %.3f ns gets %s halfway along its wire" $name $slew [get_full_name $buffer]]
         }
     }
 }

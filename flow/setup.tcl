@@ -22,15 +22,15 @@ set_thread_count $thread_count
 # ============================================================================
 
 # The SRAM pins carry a 0.04 ns transition limit that no driver meets, and
-# that stops repair_design at the slow corner. The flow reads a copy without
-# it, and the design-wide limit of the constraints applies there instead.
+# that stops repair_design at the slow corner. The flow reads a copy that
+# holds those pins to the library's default maximum transition instead.
 foreach master $sram_masters {
     set source  $pdk_ref/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
     set copy    $flow_dir/lib/${master}_TT_1p8V_25C.lib
     set channel [open $source]
     set text    [read $channel]
     close $channel
-    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text
+    regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text "\\1$sram_input_slew\\2" text
     set channel [open $copy w]
     puts -nonewline $channel $text
     close $channel
@@ -42,7 +42,7 @@ foreach master $sram_masters {
 if {![info exists corners]} {
     set corners slow
 }
-set corner_libs [dict create slow $slow_lib fast $fast_lib]
+set corner_libs [dict create slow $slow_lib typical $typical_lib fast $fast_lib]
 foreach corner $corners {
     read_liberty [dict get $corner_libs $corner]
 }

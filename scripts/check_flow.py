@@ -8,8 +8,9 @@ Usage: check_flow.py FLOW_DIR [--stage 7_eco] [--pending signoff/pending]
 
 The rules: no unconstrained endpoint, no constraint that matches nothing, no
 input port net over 100 um, no illegal macro, no unconnected supply pin, no
-unrouted net, no cell and net of one name, no router DRC violation, and no
-negative setup or hold slack in either mode. A failure whose key
+unrouted net, no cell and net of one name, no router DRC violation, no
+negative setup or hold slack in either mode, and no SRAM input over its
+transition bound at the slow, typical or fast corner. A failure whose key
 (flow/NAME) stands in the pending list is printed as LISTED. The exit
 status is 1 when any other rule fails or cannot be judged.
 """
@@ -142,6 +143,22 @@ def check_slack(flow_dir, stage, report):
         report.item("hold_%s" % mode, hold >= 0.0, "worst hold slack %.3f ns" % hold)
 
 
+SRAM_CORNERS = ("slow", "typical", "fast")
+SRAM_LINE = re.compile(r"^corner (\S+) inputs (\d+) worst (\S+) at (\S+) bound (\S+) over (\d+)$")
+
+
+def check_sram_inputs(flow_dir, stage, report):
+    for corner in SRAM_CORNERS:
+        path = os.path.join(flow_dir, "reports", "%s_sram_inputs_%s.txt" % (stage, corner))
+        lines = read_text(path).splitlines()
+        match = SRAM_LINE.match(lines[0]) if lines else None
+        if not match or match.group(1) != corner or int(match.group(2)) == 0:
+            raise RuntimeError("SRAM input report not understood: %s" % path)
+        _, inputs, worst, pin, bound, over = match.groups()
+        report.item("sram_inputs_%s" % corner, int(over) == 0 and float(worst) <= float(bound),
+                    "%s inputs, worst %s ns at %s, %s over %s ns" % (inputs, worst, pin, over, bound))
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -154,7 +171,7 @@ def main():
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
-    for rule in (check_constraints, check_audit, check_drc, check_slack):
+    for rule in (check_constraints, check_audit, check_drc, check_slack, check_sram_inputs):
         try:
             rule(args.flow_dir, args.stage, report)
         except Exception as error:  # a rule that cannot be judged fails
