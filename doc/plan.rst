@@ -1558,3 +1558,43 @@ of run 127) places 1,193,468 um2 of cells, 55.87% of the free core
 insertion and 0.543 ns of skew at ss, and draws 175.35 mW in the workload.
 The routed repair gives the early sinks and the far SRAM inputs their own
 buffers (records 2.29).
+
+20 Release 1.7
+==============
+
+20.1 Changes
+------------
+
+Release 1.7 freezes the RTL again with release 1.2's write-only STS key and
+the ADC change in it, and with the mends of the ingress phase choice (4.2),
+the signed first path offset (7.1), the timing tracker's start and rounding
+(9.3) and the inbound FIFO kept through a core reset (12). The late changes
+of releases 1.2 and 1.4 are therefore not made in the metal layers any more.
+The layout keeps release 1.6's outline, floorplan, placement settings and
+clock trunk, with the changes below.
+
+* SRAM inputs. The address, mask, select, write-enable and data inputs are
+  held to 0.5 ns of transition at every corner, the default maximum
+  transition of the macro's Liberty, whose tables end at 0.04 ns. The flow
+  reads copies of the Liberty with that limit in place of 0.04 ns, and the
+  routed repair gives each input over the slew margin a buffer halfway
+  along its wire before the timing repair, which then mends the paths
+  through those buffers.
+* SRAM side of the clock. The 44 sinks of the SRAM root (two port gates and
+  two registers a macro) get placed buffers in place of a tree of the tree
+  builder: for each macro a branch input and a driver at the hub, the
+  driver on the long wire to the macro, and one buffer beside each port's
+  gate for the gate and its register. Each branch is padded like a leaf
+  tree, timed at its macro's clock pins from the SRAM root's input. Delay
+  cells then bring the earlier port of a macro to the later one and each
+  register to its port's clock pin.
+* Delay cells never carry a tree past the latency target by more than the
+  tolerance, because the routed repair can delay an early sink but cannot
+  speed a late one.
+* Spare reserve. The reserve groups of 19.4 are placed until every place of
+  the ingress box has the floorplan check's eight inverting gates within
+  reach, since no known change takes gates there now.
+
+20.2 As built
+-------------
+

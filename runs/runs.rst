@@ -272,6 +272,21 @@ Run   Change                           Stage   Setup          Hold           Ove
       (e)
 130   ADC change on run 129, the       change  0.039          0.098          n/a                0     1,193,468
       hand-off (e)
+131   release 1.6's flow on the RTL    eco     stopped        n/a            n/a                n/a   1,200,388
+      with both late changes (h)
+132   release 1.7's RTL (h)            eco     stopped        n/a            n/a                n/a   1,196,229
+133   SRAM inputs held to 0.5 ns       route   -0.048         0.075          n/a                n/a   1,194,289
+134   reserve to 16 gates, SRAM side   eco     stopped        n/a            n/a                n/a   1,202,458
+      of placed buffers, no pad past
+      the target
+135   as 134, SRAM registers padded to eco     stopped        n/a            n/a                n/a   1,202,458
+      their pins
+136   as 135, SRAM branches timed at   eco     -0.056         0.028          n/a                n/a   1,202,458
+      the macro pins from the root
+137   as 136, reserve to the check's   eco     -0.014 / 3.617 0.031 / 0.031  n/a                0     1,192,296
+      eight (h)
+138   as 137, SRAM ports balanced,     eco     -0.283         0.023          n/a                n/a   1,192,296
+      more routed repair rounds
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -337,6 +352,17 @@ rebuilt it, whose sign-off failed the slew at two SRAM inputs at ss; both
 runs were stopped in the base's sign-off, so runs 125 and 126 were never
 built. Run 127 is the layout that the third release run rebuilt (record
 2.29).
+
+(h) Release 1.7 (record 2.30). Area is at placement, with the spare
+groups. Run 131 holds release 1.6's RTL with both late changes applied,
+runs 132 on release 1.7's RTL. Run 132's stages from global route on read
+the SRAM input bound of run 133, which was set while it ran, and run 133's
+routed figures are those of a routed repair started on its routed
+database and not carried to the end. Runs 131, 132, 134 and 135 stopped in
+the routed repair's early-sink step (more than 24 sinks to pad, or stopped
+by hand in run 135), and the setup and hold of runs 136 to 138 are the
+routed repair's own at its end. Run 137 was made in a second copy of the
+repository.
 
 (f) Area and power recovery of release 1.5 (record 2.27). Runs 88 and 92
 were made in a second copy of the repository and runs 96 to 100 in a third;
