@@ -42,6 +42,11 @@ foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram]
 }
 
+# The SRAM address, mask, select, write-enable and data inputs are held to
+# 0.5 ns, the default maximum transition of the macro's Liberty. A limit in
+# the constraints attaches to clocks, ports and the design only, so the
+# layout holds those pins through its copies of the SRAM Liberty, and the
+# flow check reports them at every corner.
 set_max_transition 1.5 [current_design]
 
 # ============================================================================

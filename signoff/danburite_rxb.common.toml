@@ -17,13 +17,15 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/flow/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # The SRAM views set a 0.04 ns transition limit on their address, mask and
-# control inputs that no cell of the kit meets; the constraints' design-wide
-# limit holds there instead
+# control inputs that no cell of the kit meets. The layout holds these
+# inputs to 0.5 ns, the views' default maximum transition, and the flow
+# check reports them at the slow, typical and fast corners; the sign-off
+# holds them to the constraints' design-wide 1.5 ns
 [[timing.macro_pin]]
 name   = ["u_bank*.u_sram/addr*", "u_bank*.u_sram/wmask*", "u_bank*.u_sram/csb*", "u_bank*.u_sram/web*",
           "u_bank*.u_sram/din*", "u_psdu_buffer.u_sram/addr*", "u_psdu_buffer.u_sram/wmask*",
           "u_psdu_buffer.u_sram/csb*", "u_psdu_buffer.u_sram/web*", "u_psdu_buffer.u_sram/din*"]
-reason = "the SRAM Liberty gives a 0.04 ns input transition limit that no sky130_fd_sc_hd driver meets"
+reason = "the SRAM Liberty gives a 0.04 ns input transition limit that no sky130_fd_sc_hd driver meets; the layout holds these inputs to the Liberty's default maximum transition of 0.5 ns at every corner, which the flow check reports (make check-flow)"
 
 # ----------------------------------------------------------------------------
 # Modes
