@@ -393,6 +393,36 @@ set scan_buffer [insert_driver $clock_root_buffer $scan_net \
 [$block findNet ${scan_clock}_port_buffer_clock] setNonDefaultRule $clock_ndr
 puts "Scan clock buffer [$scan_buffer getName] beside $scan_clock"
 
+# In the functional mode the scan clock is no clock, so placement repair may
+# put small cells on its wire to the muxes: an inv_2 and an inv_4 of layout
+# run 139 drove 0.2 pF with a 0.86 ns edge and put 1.3 ns into every shift
+# mode clock but clk_adc's, 1.32 ns of port skew against 1.2 ns. Each such
+# cell becomes the clock cell of its kind and is kept from repair.
+set scan_cells {}
+set scan_nets  [list [$block findNet ${scan_clock}_port_buffer_clock]]
+set scan_wires {}
+while {[llength $scan_nets]} {
+    set net [lindex $scan_nets 0]
+    set scan_nets [lrange $scan_nets 1 end]
+    lappend scan_wires [$net getName]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(inv|buf)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+            continue
+        }
+        set clock_cell [expr {$kind eq "inv" ? "sky130_fd_sc_hd__clkinv_16" : $clock_root_buffer}]
+        puts "Scan clock: [$inst getName] from [[$inst getMaster] getName] to $clock_cell"
+        replace_cell [$inst getName] $clock_cell
+        lappend scan_cells [$inst getName]
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend scan_nets [$out getNet]
+                [$out getNet] setNonDefaultRule $clock_ndr
+            }
+        }
+    }
+}
+
 # The ADC pins and their clock mux lie near the scan port, so in shift mode
 # the ADC capture registers took clk_scan 2.1 ns before the mean of the
 # port registers, against 1.2 ns allowed. Delay cells ahead of the mux's
@@ -593,7 +623,7 @@ detailed_placement
 foreach name [concat $trunk_stages $clock_pads $scan_delays] {
     [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $scan_delays $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
+set_dont_touch [concat $trunk_stages [list [$scan_buffer getName]] $scan_cells $scan_wires $scan_delays $clock_pads [list [$ungated_inst getName] [$sram_inst getName]] \
                     $sram_cells \
                     [lmap gate $gates {$gate getName}]]
 estimate_parasitics -placement

@@ -409,12 +409,15 @@ puts "Early sinks: [llength $early_pads] delay cells"
 # 123, repair buffers 700 to 1,000 um away drove addr1[6] of bank 9 and
 # addr1[5] of bank 3 over 1,795 and 2,105 um of wire, 1.548 and 1.524 ns at
 # the sign-off's slow corner. Each macro input whose slew passes the margin
-# of the SRAM input bound gets a buffer halfway along its wire, between its
-# driver and the pin. This comes ahead of the timing repair, which then
+# of the SRAM input bound gets a buffer on its wire, 150 um before the pin
+# or halfway on a shorter wire: halfway along a wire of 2 mm the buffer's
+# own half still read 0.64 ns in layout run 139. This comes ahead of the
+# timing repair, which then
 # times the buffers and mends the paths through them: put in after it, the
 # 355 buffers of layout run 138 took setup from +0.038 to -0.283 ns.
 extract_parasitics -ext_model_file $rc_rules -for_timing
 set far_buffer sky130_fd_sc_hd__buf_16
+set far_input_reach 150.0
 set far_inputs  {}
 set far_buffers {}
 foreach inst [$block getInsts] {
@@ -446,11 +449,29 @@ if {[llength $far_inputs]} {
             lassign $entry name driver iterm slew
             lassign [$driver getAvgXY] found dx dy
             lassign [$iterm getAvgXY] found px py
-            set dbu [$::block getDbUnitsPerMicron]
+            set dbu  [$::block getDbUnitsPerMicron]
+            set span [expr {max(1.0, abs($dx - $px) + abs($dy - $py)) / $dbu}]
+            set share [expr {min(0.5, $::far_input_reach / $span)}]
+            set bx [expr {($px + ($dx - $px) * $share) / $dbu}]
+            set by [expr {($py + ($dy - $py) * $share) / $dbu}]
+            # A pin on the macro's side away from its driver is reached round
+            # the macro: its buffer stands in the channel beside the nearer
+            # end of that side
+            set macro [[$iterm getInst] getBBox]
+            set clear [expr {($::macro_halo + 5.0) * $dbu}]
+            set edge  [expr {2.0 * $dbu}]
+            if {(abs($py - [$macro yMin]) < $edge && $dy > [$macro yMin]) ||
+                (abs($py - [$macro yMax]) < $edge && $dy < [$macro yMax])} {
+                set bx [expr {($px - [$macro xMin] < [$macro xMax] - $px ? [$macro xMin] - $clear : [$macro xMax] + $clear) / $dbu}]
+                set by [expr {$py / $dbu}]
+            } elseif {(abs($px - [$macro xMin]) < $edge && $dx > [$macro xMin]) ||
+                      (abs($px - [$macro xMax]) < $edge && $dx < [$macro xMax])} {
+                set bx [expr {$px / $dbu}]
+                set by [expr {($py - [$macro yMin] < [$macro yMax] - $py ? [$macro yMin] - $clear : [$macro yMax] + $clear) / $dbu}]
+            }
             set buffer [insert_buffer -buffer_cell $::far_buffer -load_pins [get_pins $name] \
-                            -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
-                            -buffer_name far_input -net_name far_input]
-            puts [format "Limits: %s at %.3f ns gets %s halfway along its wire" $name $slew [get_full_name $buffer]]
+                            -location [list $bx $by] -buffer_name far_input -net_name far_input]
+            puts [format "Limits: %s at %.3f ns gets %s at %.1f %.1f" $name $slew [get_full_name $buffer] $bx $by]
             lappend ::far_buffers [get_full_name $buffer]
         }
     }

@@ -14,7 +14,7 @@ source flow/setup.tcl
 
 # One corner a session, with that corner's extraction rules
 set corner_rules [dict create slow $rc_rules typical $rc_rules_nom fast $rc_rules_min]
-extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+extract_parasitics -ext_model_file [dict get $corner_rules $corner] -for_timing
 
 set block [ord::get_db_block]
 
