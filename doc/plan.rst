@@ -1577,9 +1577,12 @@ clock trunk, with the changes below.
   held to 0.5 ns of transition at every corner, the default maximum
   transition of the macro's Liberty, whose tables end at 0.04 ns. The flow
   reads copies of the Liberty with that limit in place of 0.04 ns, and the
-  routed repair gives each input over the slew margin a buffer halfway
-  along its wire before the timing repair, which then mends the paths
-  through those buffers.
+  routed repair gives each input over the slew margin a buffer before the
+  timing repair, which then mends the paths through those buffers. The
+  buffer stands 150 um before the pin, or halfway on a shorter wire, and
+  for a pin on the macro's side away from its driver (port 0 faces the
+  die's edge) in the channel beside the nearer end of that side, since the
+  wire reaches such a pin round the macro.
 * SRAM side of the clock. The 44 sinks of the SRAM root (two port gates and
   two registers a macro) get placed buffers in place of a tree of the tree
   builder: for each macro a branch input and a driver at the hub, the
@@ -1591,6 +1594,10 @@ clock trunk, with the changes below.
 * Delay cells never carry a tree past the latency target by more than the
   tolerance, because the routed repair can delay an early sink but cannot
   speed a late one.
+* Scan clock. Placement repair, which in the functional mode sees the scan
+  clock's wire to the clock muxes as a signal, may put small inverters on
+  it. The tree stage makes each of them the clock inverter of its kind and
+  keeps it, and the wire, from repair.
 * Spare reserve. The reserve groups of 19.4 are placed until every place of
   the ingress box has the floorplan check's eight inverting gates within
   reach, since no known change takes gates there now.

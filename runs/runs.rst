@@ -287,6 +287,11 @@ Run   Change                           Stage   Setup          Hold           Ove
       eight (h)
 138   as 137, SRAM ports balanced,     eco     -0.283         0.023          n/a                n/a   1,192,296
       more routed repair rounds
+139   as 138, far SRAM inputs buffered eco     0.026 / 5.577  0.026 / 0.026  n/a                0     1,192,296
+      before the timing repair
+140   as 139, scan clock cells made    eco     0.043          0.040          n/a                0     1,192,296
+      clock cells, far SRAM input
+      buffers beside the macro
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement

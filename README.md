@@ -34,8 +34,8 @@ ingress corner, round the ADC capture registers.
 | doc/design_review.rst | review findings with their fix and the test or run that covers each |
 | doc/verification.rst | testbench, cases, mutants and coverage |
 | runs/runs.rst, runs/records.rst | table of layout runs and their records |
-| eco/, eco.mk, flow/eco_change.tcl | the late change of release 1.2: patches, make rules and the change on the routed database |
-| adc/, adc.mk, flow/eco_adc.tcl | the ADC change of release 1.4 in the metal layers: patches, make rules and the change on spare gates |
+| eco/, eco.mk, flow/eco_change.tcl, signoff/danburite_rxb_eco.toml | the late change of release 1.2 on the routed database: patches, make rules, change script and sign-off configuration; outside the build and CI from release 1.7, whose RTL holds the change; they run at commit 6965baf (release 1.6) |
+| adc/, adc.mk, flow/eco_adc.tcl, tests/adc_faults/, signoff/danburite_rxb_adc.toml | the ADC change of release 1.4 on spare gates in the metal layers, with its fault cases; outside the build and CI from release 1.7 likewise, and run at commit 6965baf |
 | flow/spares.tcl, flow/spare_register.tcl | the spare groups' placement, and the procedure for a spare register |
 | tools/README.rst | the team's tools, their versions and the step that each runs |
 
@@ -51,20 +51,16 @@ routed repair, the GDS merge, the early sign-off on the placed design, the
 project's own floorplan, flow, scan-capture, clock, scan-chain, scan-shift
 and reset checks, the failure runs of the capture and spare checks (`make
 check-capture-faults`, `make spare-check-faults`), the equivalence check of
-the final netlist against the RTL, and both late changes with their own
-checks, the ADC change's stop conditions on bad inputs among them (`make
-adc-check-faults`).
+the final netlist against the RTL, the SRAM port checks, and the pin-to-bin
+latency at six clock placements under the simulator (`make latency`).
 `make gds` builds the layout, `make views` the hand-off views (LEF, Liberty,
 netlists, SPEF, integration SDCs), `make duty` the enable duties of the
 workload, and `make signoff` rebuilds everything, makes the views, runs the
-own checks and the whole sign-off command, then does the same for the late
-change of release 1.2 (`make eco` builds it on the base's routed
-database, `make eco-check` runs its equivalence and pass rules, `make
-eco-views` its views, whose LEF must equal the base's) and for the ADC
-change on the late change's database (`make adc`, `make adc-check`, `make
-adc-views`). `make spare-register-run` joins one spare register to a clock
-leaf and a chain on a scratch copy of the hand-off database and runs the
-clock and chain checks. The sign-off's record check
+own checks and the whole sign-off command. The flow check (`make
+check-flow`) also reports the worst SRAM input transition at the slow,
+typical and fast corners against 0.5 ns. `make spare-register-run` joins
+one spare register to a clock leaf and a chain on a scratch copy of the
+routed database and runs the clock and chain checks. The sign-off's record check
 compares the rebuilt figures with runs/signoff.csv. After a change that
 moves them, the file is renewed (`make signoff SIGNOFF_FLAGS=--record`)
 and committed with the change; `SIGNOFF_FLAGS=--release` applies the
@@ -74,8 +70,8 @@ runs/records.rst 2.15 and 2.20. `make power-breakdown POWER_RUN=DIR` splits
 the workload's power of a sign-off run (`make power-run`) by group, unit,
 region and clock domain, with the cell area by kind (records 2.26), `make
 power-placed` estimates a placement's power with the workload's activity,
-and `make signoff-excerpts` gathers the three configurations' sign-off
-reports with paths relative to build/.
+and `make signoff-excerpts` gathers the sign-off report's items with paths
+relative to build/.
 
 The project needs:
 
