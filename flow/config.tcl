@@ -319,11 +319,20 @@ set clock_trunk_distance 2000.0
 set clock_mux_window 80.0
 set clock_hub_clearance  20.0
 set scan_clock           clk_scan
-set adc_clock            clk_adc
-set scan_adc_delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2
-    sky130_fd_sc_hd__clkdlybuf4s50_2
-    sky130_fd_sc_hd__clkdlybuf4s50_2
+
+# Delay cells ahead of the scan input of the clk_adc and clk_mac muxes, by
+# clock, which act in shift mode only (clock plan 7)
+set scan_delay_cells {
+    clk_adc {
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+    }
+    clk_mac {
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+        sky130_fd_sc_hd__clkdlybuf4s50_2
+    }
 }
 
 # Delay cells behind the faster leaf trees, longest first

@@ -425,28 +425,34 @@ while {[llength $scan_nets]} {
 
 # The ADC pins and their clock mux lie near the scan port, so in shift mode
 # the ADC capture registers took clk_scan 2.1 ns before the mean of the
-# port registers, against 1.2 ns allowed. Delay cells ahead of the mux's
-# scan input act in shift mode only.
+# port registers, against 1.2 ns allowed. The clk_mac domain's tree is short
+# too: with the scan clock's wire at full speed (run 140) its port
+# registers took clk_scan 1.37 ns before the mean. Delay cells ahead of each
+# mux's scan input act in shift mode only.
 set scan_delays {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $mux_master} {
-        continue
+dict for {clock cells} $scan_delay_cells {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $mux_master} {
+            continue
+        }
+        set ports [[[$inst findITerm A0] getNet] getBTerms]
+        if {[llength $ports] == 0 || [[lindex $ports 0] getName] ne $clock} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach cell $cells {
+            set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A1] \
+                           -location [list [microns [$box xMin]] [microns [$box yMax]]] \
+                           -buffer_name clk_scan_${clock}_delay -net_name clk_scan_${clock}_delay]
+            lappend scan_delays [get_full_name $delay]
+        }
+        puts "Scan clock delay ahead of [$inst getName]: [llength $cells] cells"
+        incr found
     }
-    set ports [[[$inst findITerm A0] getNet] getBTerms]
-    if {[llength $ports] == 0 || [[lindex $ports 0] getName] ne $adc_clock} {
-        continue
+    if {$found != 1} {
+        error "$found clock muxes take $clock"
     }
-    set box [$inst getBBox]
-    foreach cell $scan_adc_delay_cells {
-        set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A1] \
-                       -location [list [microns [$box xMin]] [microns [$box yMax]]] \
-                       -buffer_name clk_scan_adc_delay -net_name clk_scan_adc_delay]
-        lappend scan_delays [get_full_name $delay]
-    }
-    puts "Scan clock delay ahead of [$inst getName]: [llength $scan_delays] cells"
-}
-if {[llength $scan_delays] != [llength $scan_adc_delay_cells]} {
-    error "no clock mux takes $adc_clock"
 }
 
 # Cells made in the database itself get no supply pins until the grid's

@@ -34,6 +34,12 @@ if {[string match *groute* $stage]} {
     extract_parasitics -ext_model_file $rc_rules
     write_spef $prefix.max.spef
     read_spef $prefix.max.spef
+
+    # A hold path that the maximum extraction makes worse, one whose clock
+    # wire is long, is the one reported
+    if {[worst_slack -min] < $hold_wns} {
+        report_checks -path_delay min -group_path_count 10 -digits 3 > $prefix.hold_paths.txt
+    }
 } else {
     estimate_parasitics -placement
 }
