@@ -330,8 +330,6 @@ set scan_delay_cells {
     }
     clk_mac {
         sky130_fd_sc_hd__clkdlybuf4s50_2
-        sky130_fd_sc_hd__clkdlybuf4s50_2
-        sky130_fd_sc_hd__clkdlybuf4s50_2
     }
 }
 

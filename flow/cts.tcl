@@ -427,8 +427,9 @@ while {[llength $scan_nets]} {
 # the ADC capture registers took clk_scan 2.1 ns before the mean of the
 # port registers, against 1.2 ns allowed. The clk_mac domain's tree is short
 # too: with the scan clock's wire at full speed (run 140) its port
-# registers took clk_scan 1.37 ns before the mean. Delay cells ahead of each
-# mux's scan input act in shift mode only.
+# registers took clk_scan 1.37 ns before the mean, and three delay cells
+# (run 141) put them 1.24 ns after it. Delay cells ahead of each mux's scan
+# input act in shift mode only.
 set scan_delays {}
 dict for {clock cells} $scan_delay_cells {
     set found 0

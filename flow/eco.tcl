@@ -481,29 +481,6 @@ if {[llength $far_inputs]} {
 }
 
 # ============================================================================
-# Repair
-# ============================================================================
-
-file delete -force $flow_dir/reports/7_eco_drc.rpt
-
-# Setup is repaired to a small margin, because the sign-off's extraction
-# and timing can read up to about 20 ps worse than the flow's
-set setup_margin 0.02
-
-# The layout tool's own routed repair is used where the hooks give it;
-# otherwise the repair runs on an incremental global route, and the nets
-# that it touches are routed again in detail
-if {[info commands repair_routed_design] ne ""} {
-    repair_routed_design $hold_margin $setup_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
-        [list -slew_margin $slew_margin -cap_margin $cap_margin]
-} else {
-    repair_incremental {
-        repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
-    }
-}
-
-# ============================================================================
 # Limits
 # ============================================================================
 
@@ -511,28 +488,11 @@ if {[info commands repair_routed_design] ne ""} {
 # sign-off's extraction read an inverter of layout run 39 at 1.56 ns against
 # 1.5, where the flow read 1.36. A driver whose slew at the slow corner is
 # within the slew margin of the limit gets the next larger cell of its kind.
+# This step and the SRAM read buffers come ahead of the timing repair, which
+# then times them: after it, they took setup of layout run 141 from +0.039
+# to -0.031 ns.
 extract_parasitics -ext_model_file $rc_rules -for_timing
 
-# Where setup still fails after the routed repair, a driver on a failing
-# path whose slew at the slow corner passes 1 ns is driving a wire that the
-# router took far round (layout run 53: 0.521 pF and 1.31 ns, held by two
-# antenna diodes in a channel). A strong buffer beside the driver takes the
-# whole wire, diodes included.
-set slow_driver_slew 1.0
-set slow_driver_buffer sky130_fd_sc_hd__buf_16
-set slow_drivers {}
-foreach mode $modes {
-    set_mode $mode
-    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_driver_slew} {
-                dict set slow_drivers [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
-            }
-        }
-    }
-}
-set_mode [lindex $modes 0]
 set slew_limit 1.5
 set crowded    {}
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
@@ -558,21 +518,6 @@ repair_incremental {
         if {[llength $sizes]} {
             replace_cell $name ${stem}[lindex $sizes 0]
             puts "Limits: $name from $master to ${stem}[lindex $sizes 0]"
-        }
-    }
-}
-
-# Slow drivers found above get their buffers
-if {[dict size $slow_drivers]} {
-    repair_incremental {
-        dict for {name net} $::slow_drivers {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-            lassign [inst_centre $inst] x y
-            set dbu [$::block getDbUnitsPerMicron]
-            insert_buffer -buffer_cell $::slow_driver_buffer -net $net \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_setup -net_name eco_setup
-            puts "Slow driver $name: net $net buffered beside it"
         }
     }
 }
@@ -622,6 +567,71 @@ if {[llength $long_reads]} {
     }
 }
 
+# ============================================================================
+# Repair
+# ============================================================================
+
+file delete -force $flow_dir/reports/7_eco_drc.rpt
+
+# Setup is repaired to a small margin, because the sign-off's extraction
+# and timing can read up to about 20 ps worse than the flow's
+set setup_margin 0.02
+
+# The layout tool's own routed repair is used where the hooks give it;
+# otherwise the repair runs on an incremental global route, and the nets
+# that it touches are routed again in detail
+if {[info commands repair_routed_design] ne ""} {
+    repair_routed_design $hold_margin $setup_margin $rc_rules $rc_rules_min $modes $flow_dir/reports/7_eco_drc.rpt \
+        [list -slew_margin $slew_margin -cap_margin $cap_margin]
+} else {
+    repair_incremental {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+}
+
+# ============================================================================
+# Slow drivers
+# ============================================================================
+
+extract_parasitics -ext_model_file $rc_rules -for_timing
+
+# Where setup still fails after the routed repair, a driver on a failing
+# path whose slew at the slow corner passes 1 ns is driving a wire that the
+# router took far round (layout run 53: 0.521 pF and 1.31 ns, held by two
+# antenna diodes in a channel). A strong buffer beside the driver takes the
+# whole wire, diodes included.
+set slow_driver_slew 1.0
+set slow_driver_buffer sky130_fd_sc_hd__buf_16
+set slow_drivers {}
+foreach mode $modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_driver_slew} {
+                dict set slow_drivers [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+}
+set_mode [lindex $modes 0]
+
+# Slow drivers found above get their buffers
+if {[dict size $slow_drivers]} {
+    repair_incremental {
+        dict for {name net} $::slow_drivers {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+            lassign [inst_centre $inst] x y
+            set dbu [$::block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::slow_driver_buffer -net $net \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_setup -net_name eco_setup
+            puts "Slow driver $name: net $net buffered beside it"
+        }
+    }
+}
+
 # A last pass of the router routes what is left open and writes the
 # violations that remain
 detailed_route \
@@ -667,7 +677,7 @@ write_db      $flow_dir/7_eco.odb
 write_def     $flow_dir/final.def
 write_verilog $flow_dir/final.v
 
-extract_parasitics -ext_model_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules -for_timing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
