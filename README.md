@@ -458,7 +458,7 @@ added, `LANES` stays 32, and the locked testbench is unchanged. The RTL is
 now frozen at commit 7eb7ab5, and rtl/ has not changed since; release 1.6
 keeps it and changes the layout alone (plan 19).
 
-Two changes of function were made after the release, each as a patch to a
+Two changes of function were made after release 1.0, each as a patch to a
 copy of the frozen RTL and testbench, made on the routed database and
 judged by a sign-off configuration of its own. Release 1.2's change makes
 the STS key registers write-only (review G8, eco/). Release 1.4's ADC
@@ -466,3 +466,15 @@ change takes the ADC's samples in offset binary, as the ADC delivers them,
 by inverting bit 5 of each of the 20 samples between the capture registers
 and the FIFO (plan 14.4, adc/), so that everything
 behind the FIFO sees two's complement as before.
+
+Release 1.7 freezes the RTL again at commit d4ced8b: both changes are now
+in rtl/ and tb/ (commit 84e719c, from their patches), with the mends of
+four receive faults, each with its test (runs/records.rst 2.30,
+doc/verification.rst): the ingress FIFO's pointer copy chosen by
+`ADC_PHASE` again at every start and eleven edges from pin to bin at every
+clock placement (plan 4.2; `phasestart`, `phase`, `make latency`), the first
+path placed against the peak as a signed offset (plan 7.1; `firstpath` in
+the `carrier` run), timing tracking from the middle of the accumulation
+rounded to the nearest sample (plan 9.3; `peers` in the `drift` run), and
+the inbound host FIFO kept through a core reset (plan 12; the host words
+around `rst_core_n` in the `resets` run). `LANES` stays 32.
