@@ -51,8 +51,9 @@ The 4.5 ns bound then leaves the trees about 2.9 ns below the trunk's
   smaller driver's stage is slower than the wire it saves.
 * The 22 SRAM clock pins, which lie on the die's edges up to 1,500 um from
   the hub, hang on a root of their own instead of on the ungated tree, so
-  the tree builder gives their long branches their own levels (31 cells)
-  and the flops near the hub do not wait for them.
+  the flops near the hub do not wait for them. That root reaches each
+  macro through placed buffers of its own (section 7) instead of the tree
+  builder's levels.
 * Delay cells (``clkdlybuf4s`` and ``clkbuf_16``) right behind the faster
   roots bring every tree to the estimated latency of the slowest.
 
@@ -67,9 +68,11 @@ the two registers of each SRAM wrapper that open those gates for a
 trailing edge. ``clk_adc`` and ``clk_mac`` have trees of their own below
 their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port. Three
 ``clkdlybuf4s50_2`` cells stand ahead of the scan input of the ``clk_adc``
-mux, which lies near the scan port. They bring the ADC capture registers to
-within 0.3 ns of the mean clock arrival of the port registers in shift mode
-(the sign-off allows 1.2 ns), and act in shift mode only.
+mux, which lies near the scan port, and three ahead of that of the
+``clk_mac`` mux, whose tree is short. They act in shift mode only, and
+move the port registers of those domains towards the mean ``clk_scan``
+arrival of all port registers, which the sign-off bounds at 1.2 ns
+(section 7 gives the figure reached).
 
 2 Gates and enables
 ===================
@@ -107,7 +110,8 @@ synchronizer and the 22 clock pins of the eleven SRAMs. So 16,861 of the 18,106 
 3 Measured figures
 ==================
 
-The tables below are those of release 1.3 (layout run 69). Release 1.5's
+The tables below are those of release 1.3 (layout run 69), and those of
+release 1.7 are given in section 7. Release 1.5's
 routed clock (layout run 95) reads 4.461 ns of insertion and 0.479 ns of
 skew at ss, 1.836 and 0.240 ns at ff, a gate spread of 0.002 ns and a
 gated share of 93.0% (16,861 of 18,128 flops), in the Danburite-RXB layout
@@ -165,6 +169,12 @@ array through the channels and arrived up to 0.36 ns later than the
 placement estimate, and its trunk and gates stood 1.15 ns from the port.
 
 5 Release 1.6: stage budget and margin
+======================================
+
+The stages of release 1.5's routed clock (layout run 105) along the path
+to its latest sink, in the south half, and along the accumulator's, at ss
+with the derate, are listed below in ns.
+
 =============================== ========== =========== ======================================
 Stage                           South half Accumulator Load
 =============================== ========== =========== ======================================
@@ -237,3 +247,94 @@ and the SRAM root's tree built apart were tried and not kept (runs 118
 and 119). The routed repair gives a sink that lies more than 0.55 ns before
 the latest a delay cell at its clock pin; in runs 121 and 127 that is the
 PSDU buffer's read clock pin alone (one ``clkbuf_16``).
+
+7 Release 1.7: the SRAM side and figures reached
+================================================
+
+Release 1.7 keeps release 1.6's trunk, gates and leaf trees, and changes
+the SRAM side of the tree and the scan clock's wire (design plan, section
+20.1).
+
+The SRAM root has 44 sinks, the two port gates and the two registers of
+each of the eleven macros. The tree builder gave them a tree of up to nine
+levels, the slowest of the block by the placement's estimate, and every
+other tree was padded to it. The tree stage therefore places the SRAM side
+itself. For each macro it puts a branch input and a driver at the hub, the
+driver on the long wire to the macro, and one buffer beside each port's
+gate for that gate and its register. Each branch is then padded like a
+leaf tree, but timed at its macro's clock pins, behind the port gates,
+from the SRAM root's input. Delay cells bring the earlier port of a macro
+to the later one and each register to its port's clock pin. No delay cell
+carries a tree past the latency target by more than the balance tolerance
+(0.03 ns), because the routed repair can delay an early sink but cannot
+speed a late one. In layout run 141 the branches reach their macros in
+2.121 to 2.491 ns before padding by the tree stage's estimate, and the
+accumulator's tree (2.958 ns) sets the latency target.
+
+In the functional mode the scan clock is no clock, so placement repair may
+put small inverters on its wire from the port buffer to the three clock
+muxes. The tree stage makes each such cell a ``clkinv_16`` (a buffer
+becomes a ``clkbuf_16``) and keeps it and its wires from repair, on the
+clock's wide-spacing rule. In run 141 it made clock inverters of four
+such cells, two ``inv_2``, an ``inv_4`` and an ``inv_6``. The three
+``clkdlybuf4s50_2`` cells ahead of the ``clk_mac`` mux's scan input
+(section 1) are also new in this release.
+
+The routed clock check of run 141 (``make check-clock`` on the routed
+database, maximum extraction, 5% late derate at ss) judges the bounds of
+``clk_core`` as follows. The port skew of the shift mode is the sign-off's
+clock check, which bounds the spread of the ``clk_scan`` arrivals at the
+port registers around their mean.
+
+===================== ====== ============================== ======= ======
+Quantity              Corner Measured                       Bound   Result
+===================== ====== ============================== ======= ======
+Insertion             slow   4.460 ns                       4.5 ns  met
+Insertion             fast   1.867 ns                       4.5 ns  met
+Skew                  slow   0.545 ns                       0.6 ns  met
+Skew                  fast   0.306 ns                       0.6 ns  met
+Gate arrival spread   slow   0.001 ns (1.228 to 1.229 ns)   0.25 ns met
+Gate arrival spread   fast   0.002 ns (0.534 to 0.536 ns)   0.25 ns met
+Gated share           both   92.9% (16,730 of 18,003 flops) 90%     met
+Port skew, shift mode slow   1.241 ns                       1.2 ns  missed
+===================== ====== ============================== ======= ======
+
+The spare registers are counted apart from the flops of the gated share.
+The earliest and latest sinks are listed below.
+
+====== ================================= ========================================================================
+Corner Earliest sink                     Latest sink
+====== ================================= ========================================================================
+slow   3.915 ns, ``u_bank3.write_last``  4.460 ns, ``u_correlator.g_half[1].g_lane[12].u_lane.accumulator_i[10]``
+fast   1.561 ns, ``u_bank6.u_sram/clk1`` 1.867 ns, ``u_correlator.g_half[1].g_lane[10].u_lane.snapshot[8]``
+====== ================================= ========================================================================
+
+The arrivals by region are listed below in ns. Trunk is the arrival at the
+gate's CLK pin at ss, and skew is taken among the leaves of the region.
+
+================= ===== ====== ===== ===== ===== ===== ===== =====
+Region            Trunk Sinks  Min   Max   Skew  Min   Max   Skew
+                  slow         slow  slow  slow  fast  fast  fast
+================= ===== ====== ===== ===== ===== ===== ===== =====
+Accumulator       1.228 3,174  4.093 4.402 0.309 1.676 1.822 0.146
+Correlator north  1.229 4,018  4.000 4.266 0.265 1.650 1.762 0.111
+Correlator south  1.229 3,263  4.160 4.460 0.300 1.714 1.867 0.153
+STS               1.228 693    4.159 4.206 0.046 1.662 1.696 0.034
+Leading edge      1.229 1,082  4.185 4.247 0.061 1.683 1.714 0.031
+Decoder north     1.229 1,221  4.093 4.265 0.173 1.651 1.738 0.087
+Decoder south     1.229 1,013  4.163 4.207 0.044 1.680 1.709 0.029
+Configuration     1.229 1,565  3.996 4.119 0.122 1.603 1.667 0.064
+Report            1.228 701    4.172 4.231 0.059 1.679 1.702 0.023
+Ungated and SRAM  \-    1,295  3.915 4.238 0.323 1.561 1.708 0.147
+All sinks         \-    18,025 3.915 4.460 0.545 1.561 1.867 0.306
+================= ===== ====== ===== ===== ===== ===== ===== =====
+
+The insertion stays 0.040 ns under the bound at ss. The SRAM pins'
+arrivals rest on the typical-only SRAM view and are estimates.
+
+The port skew of the shift mode misses its bound in run 141. The latest
+port register, ``u_host_link.u_outbound_fifo.read_gray[4]`` of the
+``clk_mac`` domain, takes ``clk_scan`` at 6.328 ns at ss against a mean of
+5.087 ns over the port registers. Behind the three delay cells ahead of its
+mux, the ``clk_mac`` domain therefore arrives 0.041 ns later than the bound
+allows.
