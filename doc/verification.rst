@@ -698,8 +698,9 @@ either copy's jump point resolves alike from one lock to the next.
 
 The inbound FIFO is held by ``rst_mac_n`` alone, so ``host_in_ready`` may stay
 1 while ``rst_core_n`` is low, and every word that moves then must be acted on
-after the reset (interface datasheet, sections 2 and 7). The ``resethost`` run
-checks this with ``host_in_valid`` held at 1. Each try offers three one-word
+after the reset (interface datasheet, sections 2 and 7). The host words
+around a core reset (``+test=resethost`` alone, and the end of the ``resets``
+run in the sign-off's list) check this with ``host_in_valid`` held at 1. Each try offers three one-word
 reads (0x02000000 and an address, ``host_in_last`` 1), an anchor word, then
 reads, a start packet for W0 = 300, more reads and a stop packet.
 ``rst_core_n`` falls a set time after the ``clk_mac`` edge at which the anchor
