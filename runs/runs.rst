@@ -292,6 +292,14 @@ Run   Change                           Stage   Setup          Hold           Ove
 140   as 139, scan clock cells made    eco     0.043          0.040          n/a                0     1,192,296
       clock cells, far SRAM input
       buffers beside the macro
+141   as 140, three delay cells ahead  eco     -0.031 / 5.123 0.052 / 0.052  n/a                0     1,192,296
+      of the clk_mac mux's scan input
+142   as 141, limits step and SRAM     eco     n/a            n/a            n/a                n/a   1,192,296
+      read buffers before the timing
+      repair (h)
+143   as 142, one delay cell ahead of  eco     0.029 / 4.712  0.041 / 0.041  n/a                0     1,192,296
+      the clk_mac mux's scan input:
+      release 1.7
 ===== ================================ ======= ============== ============== ================== ===== ==========
 
 From run 16 on, a floorplan is judged by a global route of the placement
@@ -366,8 +374,11 @@ routed figures are those of a routed repair started on its routed
 database and not carried to the end. Runs 131, 132, 134 and 135 stopped in
 the routed repair's early-sink step (more than 24 sinks to pad, or stopped
 by hand in run 135), and the setup and hold of runs 136 to 138 are the
-routed repair's own at its end. Run 137 was made in a second copy of the
-repository.
+routed repair's own at its end, and from run 141 on those of the flow's
+stage report on the routed database. Runs 137 and 140 to 143 were made in a
+second copy of the repository, whose flow files equalled the working
+copy's, and the working copy took over their build folders; run 142 was
+stopped after its routed repair for run 143.
 
 (f) Area and power recovery of release 1.5 (record 2.27). Runs 88 and 92
 were made in a second copy of the repository and runs 96 to 100 in a third;
