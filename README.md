@@ -13,12 +13,11 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 PSDU buffer), at 99.84 MHz.
 ![Routed layout](doc/layout.png)
 
 The picture (made by `make picture`) shows the routed block of layout run
-121, whose placement release 1.6's base (run 128) shares: the ten banks and
-the PSDU buffer on the die's edges, the logic in one region between them,
-and the keep-out in the north-west corner. The second picture (`make
-picture-spares`) marks the 95 spare groups and the 16 reserve groups in red
-on the placement of the hand-off database; the reserve stands denser in the
-ingress corner, round the ADC capture registers.
+143, release 1.7: the ten banks and the PSDU buffer on the die's edges, the
+logic in one region between them, and the keep-out in the north-west
+corner. The second picture (`make picture-spares`) marks the 101 spare
+groups and the 4 reserve groups in red on the same placement; the reserve
+stands in the ingress corner, round the ADC capture registers.
 
 ![Spare groups](doc/layout_spares.png)
 
@@ -90,108 +89,175 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.6 is the newest: release 1.5's RTL (frozen at commit 7eb7ab5)
-and netlist on an outline derived at the specification's 56% utilization,
-2,610.3 x 1,823.5 um (plan 19), with the clock mux fixed at its port, a
-spare reserve that the ADC change leaves whole, and the clock with 0.19 ns
-of insertion margin (layout run 128, the release run's rebuild of run 127,
-runs/records.rst 2.29). Release 1.2's change and the ADC change are made
-again on it, and the hand-off database is the ADC change's
-(build/adc/flow). Its figures come from `make signoff SIGNOFF_FLAGS='-j 8
---release'` in a clean checkout of commit 6965baf beside the
-specification's folder. Releases 1.0 to 1.5 are described below
-with the commits that rebuild them.
+Release 1.7 is the newest: the RTL frozen again at commit d4ced8b with
+release 1.2's write-only STS key, the ADC change and the mends of four
+receive faults (section RTL freeze below), and a new layout on release
+1.6's outline and floorplan (layout run 143, runs/records.rst 2.30, plan
+20). It holds the SRAM inputs to 0.5 ns of transition, builds the SRAM side
+of the clock of placed buffers, and has one sign-off configuration
+(signoff/danburite_rxb.toml), whose routed database is the hand-off
+(build/flow). Its figures come from `make signoff SIGNOFF_FLAGS='-j 8
+--release'` in a clean checkout of commit a8cd462 beside the
+specification's folder (2,832 s, exit 0), on the build folder
+of the working copy, whose stages it found up to date by their content
+stamps. Releases 1.0 to 1.6 are described below with the commits that
+rebuild them.
 
-| Target | Bound | Measured, release 1.6 | Release 1.5 | Source |
+The targets and what release 1.7 measures against them are listed below.
+
+| Target | Bound | Measured, release 1.7 | Release 1.6 | Source |
 |---|---|---|---|---|
-| Synthesized cells | about 90,000 | 92,692 standard cells at `LANES` = 32 | 92,692 | sign-off `synth_cells`, plan 13.1 |
-| Setup, all modes and corners | 0 ns | +0.182 (func, ss), +6.910 (shift, ss) ns | +0.149 (func, ss), +5.984 (shift, ss) ns | sign-off `slack` |
-| Hold, all modes and corners | 0 ns | +0.097 (func, ff), +0.097 (shift, ff) ns | +0.073 (func, ff), +0.100 (shift, ff) ns | sign-off `slack` |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (295,991 instances), 0 antenna nets | clean | sign-off |
-| Static IR drop | 3% a rail | 0.72% vccd1, 0.72% vssd1, at clock buffers near the centre (estimate) | 0.76%, 0.79% | sign-off `ir` |
-| Power of the workload | 183.4 mW (goal of release 1.5) | 175.35 mW (4.4% below the goal) | 176.1 mW | sign-off `power`, `goals` |
-| Die area | 4,760,000 um2 (the limits of release 1.6) | 4,759,882 um2 (2,610.3 x 1,823.5 um, aspect 1.43) | 4,698,000 um2 against 4,700,000 | sign-off `goals`, plan 19.1 |
-| clk_core insertion delay | 4.5 ns | 4.313 ns (ss, 5% derate), 1.780 ns (ff) | 4.464, 1.839 ns | clock check on the routed database, run 128 |
-| clk_core skew | 0.6 ns | 0.543 ns (ss), 0.249 ns (ff) | 0.468, 0.239 ns | clock check, run 128 |
-| Trunk arrival spread at the gates | 0.25 ns | 0.001 ns | 0.002 ns | clock check, run 128 |
-| clk_core flops behind a regional gate | 90% | 93.0% (16,861 of 18,128; spare registers counted apart) | 93.0% | clock check, run 128 |
-| Clock-pin slew at tt | 150 ps | 132.9 ps | 130.6 ps | sign-off `clocks` |
-| Utilization of the core | 56% | 55.87% (1,193,468 um2 over 2,136,328 um2) | 57.3% (listed) | floorplan check, runs 121 and 128 (one placement) |
-| Utilization by region | plan bound 75% | ingress corner 65.9%, south band 55.3%, north band 54.0%, east strip 56.4% | 68.0, 55.9, 55.9, 58.5% | floorplan check, runs 121 and 128 (one placement) |
-| Input pin nets | flow audit, 100 um | every input within 100 um | every input within 100 um | flow audit, run 128 |
-| Spare groups | plan 14 and 19.4: every cell within 110 um, 8 free inverting gates within 150 um, also after the ADC change | 95 groups and 16 reserve groups, 13,465 um2; farthest cell 107.7 um; at least 8 on the base and after the ADC change | 116 groups; after the ADC change 183 cells under 8 | floorplan check, run 128 and its hand-off |
-| Capture timing (own check) | 0 ns | setup +3.556 ns (ss), hold +0.056 ns (ff) | +6.158, +0.056 ns | `make check-capture`, run 128 |
+| Synthesized cells | about 90,000 | 92,960 standard cells at `LANES` = 32 | 92,692 | sign-off `synth_cells`, plan 13.1 |
+| Setup, all modes and corners | 0 ns | +0.105 (func, ss), +4.707 (shift, ss) ns | +0.182 (func, ss), +6.910 (shift, ss) ns | sign-off `slack` |
+| Hold, all modes and corners | 0 ns | +0.048 (func, ff), +0.048 (shift, ff) ns | +0.097 (func, ff), +0.097 (shift, ff) ns | sign-off `slack` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (297,423 instances), 0 antenna nets | clean | sign-off |
+| Static IR drop | 3% a rail | 0.73% vccd1, 0.72% vssd1 (estimate) | 0.72%, 0.72% | sign-off `ir` |
+| Power of the workload | 183.4 mW (goal of release 1.5) | 176.42 mW (3.8% below the goal) | 175.35 mW | sign-off `power`, `goals` |
+| Die area | 4,760,000 um2 | 4,759,882 um2 (2,610.3 x 1,823.5 um, aspect 1.43) | 4,759,882 um2 | sign-off `goals`, plan 19.1 |
+| clk_core insertion delay | 4.5 ns | 4.433 ns (ss, 5% derate), 1.853 ns (ff) | 4.313, 1.780 ns | clock check on the routed database, run 143 |
+| clk_core skew | 0.6 ns | 0.566 ns (ss), 0.318 ns (ff) | 0.543, 0.249 ns | clock check, run 143 |
+| Trunk arrival spread at the gates | 0.25 ns | 0.002 ns | 0.001 ns | clock check, run 143 |
+| clk_core flops behind a regional gate | 90% | 92.9% (16,730 of 18,003; spare registers counted apart) | 93.0% | clock check, run 143 |
+| Clock-pin slew at tt | 150 ps | 135.8 ps | 132.9 ps | sign-off `clocks` |
+| Port skew, shift mode | 1.2 ns | met at ss, tt and ff | met | sign-off `clocks` |
+| Pin-to-bin latency | 11 cycles (110.176 ns) | eleven `clk_core` edges at every clock placement, 100.409 to 109.876 ns at the six measured | twelve edges, up to 110.425 ns (at 0.249 ns with `ADC_PHASE` 1) | `make latency`, plan 4.2 |
+| SRAM input transition | 0.5 ns, the macro Liberty's default | 0.561 ns at ss (7 of 582 over, listed), 0.370 ns at tt, 0.270 ns at ff | up to 1.5 ns allowed | flow check, run 143 |
+| Utilization of the core | 56% | 55.81% (1,192,296 um2 over 2,136,328 um2) | 55.87% | floorplan check, run 143 |
+| Utilization by region | plan bound 75% | ingress corner 65.5%, south band 55.0%, north band 53.7%, east strip 57.4% | 65.9, 55.3, 54.0, 56.4% | floorplan check, run 143 |
+| Input pin nets | flow audit, 100 um | every input within 100 um | every input within 100 um | flow audit, run 143 |
+| Spare groups | plan 14 and 19.4: every cell within 110 um, 8 free inverting gates within 150 um | 101 groups and 4 reserve groups; farthest cell 105.4 um; at least 8 everywhere (872 free inverting gates) | 95 and 16 | floorplan check, run 143 |
+| Capture timing (own check) | 0 ns | setup +4.712 ns (ss), hold +0.041 ns (ff) | +3.556, +0.056 ns | `make check-capture`, run 143 |
 | Sample rate of the workload | 998.0 Msps | 998.4 Msps | 998.4 | sign-off bench |
-| Twelve bench runs in Verilator | under 40 s | 14.5 s | 17.6 s | sign-off bench, doc/verification.rst |
-| Mutants | 85%, control 70% | 29 of 30, control 19 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 98.4%, 96.8% | 98.4%, 96.8% | sign-off `coverage` |
+| Twelve bench runs in Verilator | under 40 s | 31.1 s | 14.5 s | sign-off bench, doc/verification.rst |
+| Mutants | 85%, control 70% | 28 of 30, control 18 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 98.5%, 97.1% | 98.4%, 96.8% | sign-off `coverage` |
 
 ## Closed and open
 
-Closed in release 1.6 (plan 19, clock plan 5 and 6, runs/records.rst 2.29):
+Closed in release 1.7 (issue of release 1.7, runs/records.rst 2.30):
 
-- The core's utilization at the specification's 56%: the outline derived
-  from release 1.5's placed netlist (plan 19.1), 2,610.3 x 1,823.5 um within
-  the die area goal of 4,760,000 um2, placed at 55.87% (run 121), every
-  region under 75%. The `floorplan/utilization` row has left the pending
-  list, and the floorplan check now wants the core at most at the goal.
-- The spare reserve after the known late change: on release 1.5's hand-off
-  183 cells had fewer than eight free inverting spares within 150 um; on
-  release 1.6's none has, and the floorplan check judges that bound on the
-  hand-off database (seen to fail on run 107's and on a copy with the
-  reserve counted as taken).
-- Margin on the clock: the clock mux stands at its port, so the gates take
-  the trunk at 1.187 ns against 1.477 ns, and the routed insertion is
-  4.313 ns, 0.187 ns under the bound (aim 0.1 ns). A routed delay cell
-  brings a sink more than 0.55 ns before the latest within the skew bound
-  (run 116 had missed it by 3 ps).
-- Both late changes made again on the new base, each with no cell added,
-  removed, resized or moved, and the spare-register procedure shown on the
-  new hand-off database (`make spare-register-run`).
+- A start that loads `ADC_PHASE` takes the ingress FIFO's decision again:
+  the read follows the pointer copy that the working value selects, and a
+  change of copy is no lost word (plan 4.2). Test: `phasestart` (failed on
+  release 1.6 with report 0x8106001A), with `phase` and `make latency`.
+- A first path before tap 0 of the peak's symbol is placed by the signed
+  offset k_pk - i in the time and the STS lags, word 4 keeping the tap
+  modulo 1,016 (plan 6, 7.1, 7.3). Test: `firstpath` in the `carrier` run
+  (failed on release 1.6: time 1,016 samples late, and status 0x03 with the
+  STS).
+- Timing tracking starts from the drift since the middle of the
+  accumulation and rounds the offset to the nearest sample (plan 9.3).
+  Test: `peers` in the `drift` run, peers at +-20 and +-40 ppm with the
+  sample clock drifting (failed on release 1.6 with status 0x02).
+- A core reset no longer clears the inbound host FIFO, so every word that
+  `host_in_ready` takes is acted on after the reset, and the tail of a
+  packet the parser had begun is dropped (plan 2 and 12, interface 2 and
+  7). Test: the host words around each `rst_core_n` fall in the `resets`
+  run (failed on release 1.6: reads taken after the fall never answered).
+- Pin-to-bin latency: eleven `clk_core` edges at every clock placement,
+  at most 110.176 ns (release 1.6: twelve edges and up to 11.5 periods with
+  `ADC_PHASE` 1). Test: `make latency` (failed on release 1.6: 110.425 ns).
+- SRAM inputs held to 0.5 ns (the macro Liberty's default maximum
+  transition) in the layout's Liberty copies, the routed repair and the
+  waiver's reason, and reported at three corners by the flow check; met at
+  tt and ff, and at ss but for seven inputs (below).
 
-`.ci/run` passed on a clean clone of commit 6965baf with an empty HOME
-(1,465 s). Local runs on commits a800183 and b769571 had failed two fault
-cases of the ADC change (`make adc-check-faults`), whose bad inputs missed
-the reserve's gates and ended on an SRAM pin; the fixtures were corrected
-(records 2.29) and later commits change documents only.
+`.ci/run` passed on a clean clone of commit 0cebdb2, which holds a8cd462 and adds documents, with an empty HOME (1,381 s).
 
-Open, each listed below (signoff/pending is empty):
+Open, each listed below (signoff/pending holds one row, `flow/sram_inputs_slow`):
 
-- Three mutants survive, each shown unobservable at the ports
+- Seven of the 582 SRAM inputs read 0.502 to 0.561 ns at ss against 0.5 ns:
+  write data pins on the die-edge side of banks 5, 6, 7 and 9, whose wires
+  run round the macro from a buffer in the channel beside its end. At tt
+  the worst reads 0.370 ns and at ff 0.270 ns. The sign-off holds these
+  pins to the constraints' 1.5 ns, since its waiver list takes no bound of
+  its own, so the flow check stands in.
+- The clock's insertion margin is 0.067 ns at ss (4.433 ns against 4.5 ns),
+  under the aim of 0.1 ns that release 1.6 met (0.187 ns); the trees still
+  vary by up to 0.15 ns from one placement to the next.
+- Four mutants survive, each shown or proved unobservable at the ports
   (doc/verification.rst section 3). Sign-off times no capture mode; the
   own capture check stands in. With the STS key write-only, a fault in a
   key register shows only through an STS reception (doc/verification.rst
   1.14).
-- Weaknesses that probes found: the bench notices a wrong idle level at the
-  ADC pins only in its `agc` test, and a wrong level during reset in none
-  of the five tests that were run on it. The ADC change's router-violation
-  case plants a line in the router's report rather than a real violation.
-  Run 75's spare-register join, made by the old procedure, was not judged
-  again. The clock check takes the nearest gated register by cell centre,
-  and an exact tie in distance is broken in no set order.
-- The power by phase of a reception in the integration datasheet (section
-  4.1) is an estimate from the workload's average and the enables' duties,
-  not a measurement in windows of the run. An SRAM port gate's enable has
-  about 0.8 ns less than the path to its `csb` pin (review P3); it is timed,
-  and met, as the gate's setup check. A reset asserted inside a port gate's
-  setup window can cut one SRAM clock pulse short (review P7); the function
-  holds at every phase tried.
-- The clock trees still vary by up to 0.15 ns from one placement to the
-  next, and the accumulator's tree, whose leaves lie along all ten banks,
-  sets the latency that the others are padded to (clock plan 5). The
-  routed early-sink step pads at most 24 sinks and stops the flow beyond
-  that; it padded one in runs 121 and 127.
-- The utilization margin is 0.13 points: the placement repair's spread
-  from one placement to the next is about 2,500 um2 (0.12 points), so a
-  change of netlist or floorplan settings can take the core over 56% again
-  (records 2.29).
+- Weaknesses that probes and reviews found: the bench notices a wrong idle
+  level at the ADC pins only in its `agc` test, and a wrong level during
+  reset in none; which F each drift add takes is told apart by no case;
+  `peers` has no multipath and no carrier tracking; `firstpath` has no
+  noise tap over the threshold ahead of a peak near tap 0; a start taken
+  while `rst_adc_n` holds the ingress with a start word already passed gave
+  no report within 100 us in a probe of the test author (not mended, not in
+  the bench); the phase decision's margin falls towards zero where the
+  `clk_adc` edge nears the middle between two `clk_core` edges with
+  `ADC_PHASE` 1, as it did in release 1.6 (integration datasheet section 5
+  gives the setting with the larger margin). The clock check takes the
+  nearest gated register by cell centre, and an exact tie in distance is
+  broken in no set order.
+- The power by phase of a reception in the integration datasheet is an
+  estimate from the workload's average and the enables' duties. An SRAM
+  port gate's enable has about 0.8 ns less than the path to its `csb` pin
+  (review P3); it is timed, and met, as the gate's setup check. A reset
+  asserted inside a port gate's setup window can cut one SRAM clock pulse
+  short (review P7).
+- The placement repair's area moves by up to 11,000 um2 (0.5 points) from
+  one set of flow settings to the next for the same netlist (records
+  2.30), so the utilization margin of 0.19 points can be lost by a change
+  of settings.
 
 ## Releases
 
 A checkout holds no tags, so each release is named by its commit. Each is
-rebuilt from its commit with `make signoff`, which builds the layout, the
-views and the late changes, runs the own checks and judges every sign-off
-configuration that the commit holds.
+rebuilt from its commit with `make signoff`, which builds the layout and
+the views, runs the own checks and judges every sign-off configuration that
+the commit holds (up to release 1.6 the base and the two late changes on
+it, from release 1.7 the base alone).
+
+### Release 1.7
+
+Commit a8cd462, which holds the recorded figures (runs/signoff.csv) and
+which the release run built and judged. Later commits add documents only.
+One configuration, signoff/danburite_rxb.toml, on layout run 143. The
+recorded figures were written by `signoff run --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing` on run 143
+in the working copy, and the release run compared them within the 2% of
+the record check. The scripts, patches, fault cases and sign-off
+configurations of release 1.2's change and of the ADC change (eco/,
+eco.mk, adc/, adc.mk, flow/eco_change.tcl, flow/eco_adc.tcl,
+tests/adc_faults/, signoff/danburite_rxb_eco.toml and _adc.toml) stay in
+the tree outside the build and CI; they run at commit 6965baf.
+
+A clean checkout of commit a8cd462 beside the specification's folder, its
+build folder a copy of the working copy's, ran `make signoff
+SIGNOFF_FLAGS='-j 8 --release'` (2,832 s, exit 0). The content stamps found
+synthesis and every layout stage up to date; it merged the GDS again, made
+the views, ran every own check and judged the configuration with the
+release bars. Its figures are listed below.
+
+| Item | Release 1.7 (run 143) |
+|---|---|
+| Verdict, `--release` | SIGNOFF PASS, 30 passed (record 16 of 16 among them) |
+| Setup, ss / tt / ff (func) | +0.105, +3.057, +3.568 ns |
+| Setup, ss / tt / ff (shift) | +4.707, +11.568, +14.426 ns |
+| Hold, ff / tt / ss (func) | +0.048, +0.147, +0.387 ns |
+| Hold, ff / tt / ss (shift) | +0.048, +0.147, +0.424 ns |
+| DRC, LVS, antennas | 0, clean (297,423 instances), 0 |
+| Static IR drop | 0.73% vccd1, 0.72% vssd1 |
+| Power of the workload (goal 183.4 mW) | 176.42 mW |
+| Clock-pin slew at tt | 135.8 ps |
+| Synthesized cells | 92,960 |
+| Bench runs in Verilator | 31.1 s |
+| Mutants | 28 of 30, control 18 of 20 |
+| Coverage, lines and branches | 98.5%, 97.1% |
+
+The own checks passed on it: floorplan (55.81%, every region under 75%,
+spare items), flow (one listed row, the SRAM inputs at ss), capture, clock
+(4.433 ns, 0.566 ns), chains, shift, reset (RTL and netlist), equivalence
+and all four timing views. Release 1.7 is signed off by the sign-off
+command; against release 1.6 it closes issue items 1 to 5, holds the SRAM
+inputs to 0.5 ns but for seven at ss (listed), keeps every target that
+release 1.6 met, and leaves the clock's insertion margin at 0.067 ns
+against the aim of 0.1 ns. Excerpts of the run are in
+runs/signoff_excerpts.txt.
 
 ### Release 1.6
 
