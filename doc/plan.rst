@@ -1605,3 +1605,13 @@ clock trunk, with the changes below.
 20.2 As built
 -------------
 
+Release 1.7 (layout run 143, records 2.30) places 1,192,296 um2 of cells,
+55.81% of the free core (regions 65.5, 55.0, 53.7 and 57.4%), with 101 full
+spare groups and 4 reserve groups. The tree stage's latency target is
+2.958 ns, set by the accumulator's tree; the SRAM branches reach their
+macro pins in 2.1 to 2.5 ns before padding. The routed block reads 4.433 ns
+of clk_core insertion and 0.566 ns of skew at ss (1.853 and 0.318 ns at
+ff), and the sign-off +0.105 ns of setup and +0.048 ns of hold, 176.42 mW
+in the workload and 0.73% of IR drop. The SRAM inputs read at most
+0.561 ns at ss, seven of 582 over the bound, 0.370 ns at tt and 0.270 ns at
+ff.
