@@ -68,7 +68,7 @@ the two registers of each SRAM wrapper that open those gates for a
 trailing edge. ``clk_adc`` and ``clk_mac`` have trees of their own below
 their muxes, and ``clk_scan`` has a ``clkbuf_16`` at its port. Three
 ``clkdlybuf4s50_2`` cells stand ahead of the scan input of the ``clk_adc``
-mux, which lies near the scan port, and three ahead of that of the
+mux, which lies near the scan port, and one ahead of that of the
 ``clk_mac`` mux, whose tree is short. They act in shift mode only, and
 move the port registers of those domains towards the mean ``clk_scan``
 arrival of all port registers, which the sign-off bounds at 1.2 ns
@@ -267,7 +267,7 @@ from the SRAM root's input. Delay cells bring the earlier port of a macro
 to the later one and each register to its port's clock pin. No delay cell
 carries a tree past the latency target by more than the balance tolerance
 (0.03 ns), because the routed repair can delay an early sink but cannot
-speed a late one. In layout run 141 the branches reach their macros in
+speed a late one. In layout run 143 the branches reach their macros in
 2.121 to 2.491 ns before padding by the tree stage's estimate, and the
 accumulator's tree (2.958 ns) sets the latency target.
 
@@ -275,39 +275,44 @@ In the functional mode the scan clock is no clock, so placement repair may
 put small inverters on its wire from the port buffer to the three clock
 muxes. The tree stage makes each such cell a ``clkinv_16`` (a buffer
 becomes a ``clkbuf_16``) and keeps it and its wires from repair, on the
-clock's wide-spacing rule. In run 141 it made clock inverters of four
-such cells, two ``inv_2``, an ``inv_4`` and an ``inv_6``. The three
-``clkdlybuf4s50_2`` cells ahead of the ``clk_mac`` mux's scan input
-(section 1) are also new in this release.
+clock's wide-spacing rule. In run 143 it made clock inverters of four
+such cells, two ``inv_2``, an ``inv_4`` and an ``inv_6``. The
+``clkdlybuf4s50_2`` cell ahead of the ``clk_mac`` mux's scan input
+(section 1) is also new in this release. With the scan clock's wire at full
+speed and no delay cell, the ``clk_mac`` port registers took ``clk_scan``
+1.37 ns before the mean of the port registers at ss (layout run 140), and
+three cells put them 1.24 ns after it (run 141). One cell keeps them
+within the bound.
 
-The routed clock check of run 141 (``make check-clock`` on the routed
+The routed clock check of run 143 (``make check-clock`` on the routed
 database, maximum extraction, 5% late derate at ss) judges the bounds of
-``clk_core`` as follows. The port skew of the shift mode is the sign-off's
-clock check, which bounds the spread of the ``clk_scan`` arrivals at the
-port registers around their mean.
+``clk_core`` as follows. The port skew of the shift mode and the clock-pin
+slew are the sign-off's clock check. The port skew bounds the spread of the
+``clk_scan`` arrivals at the port registers around their mean.
 
-===================== ====== ============================== ======= ======
-Quantity              Corner Measured                       Bound   Result
-===================== ====== ============================== ======= ======
-Insertion             slow   4.460 ns                       4.5 ns  met
-Insertion             fast   1.867 ns                       4.5 ns  met
-Skew                  slow   0.545 ns                       0.6 ns  met
-Skew                  fast   0.306 ns                       0.6 ns  met
-Gate arrival spread   slow   0.001 ns (1.228 to 1.229 ns)   0.25 ns met
-Gate arrival spread   fast   0.002 ns (0.534 to 0.536 ns)   0.25 ns met
-Gated share           both   92.9% (16,730 of 18,003 flops) 90%     met
-Port skew, shift mode slow   1.241 ns                       1.2 ns  missed
-===================== ====== ============================== ======= ======
+===================== ======= ============================== ======= ======
+Quantity              Corner  Measured                       Bound   Result
+===================== ======= ============================== ======= ======
+Insertion             slow    4.433 ns                       4.5 ns  met
+Insertion             fast    1.853 ns                       4.5 ns  met
+Skew                  slow    0.566 ns                       0.6 ns  met
+Skew                  fast    0.318 ns                       0.6 ns  met
+Gate arrival spread   slow    0.002 ns (1.205 to 1.207 ns)   0.25 ns met
+Gate arrival spread   fast    0.002 ns (0.517 to 0.519 ns)   0.25 ns met
+Gated share           both    92.9% (16,730 of 18,003 flops) 90%     met
+Port skew, shift mode slow    0.480 ns                       1.2 ns  met
+Clock-pin slew        typical 135.8 ps                       150 ps  met
+===================== ======= ============================== ======= ======
 
 The spare registers are counted apart from the flops of the gated share.
 The earliest and latest sinks are listed below.
 
-====== ================================= ========================================================================
-Corner Earliest sink                     Latest sink
-====== ================================= ========================================================================
-slow   3.915 ns, ``u_bank3.write_last``  4.460 ns, ``u_correlator.g_half[1].g_lane[12].u_lane.accumulator_i[10]``
-fast   1.561 ns, ``u_bank6.u_sram/clk1`` 1.867 ns, ``u_correlator.g_half[1].g_lane[10].u_lane.snapshot[8]``
-====== ================================= ========================================================================
+====== ================================== =========================================================================
+Corner Earliest sink                      Latest sink
+====== ================================== =========================================================================
+slow   3.867 ns, ``u_bank3.write_last``   4.433 ns, ``u_correlator.g_half[1].g_lane[7].u_lane.snapshot[8]``
+fast   1.535 ns, ``u_bank7.write_last``   1.853 ns, ``u_correlator.g_half[1].g_lane[4].u_lane.snapshot[23]``
+====== ================================== =========================================================================
 
 The arrivals by region are listed below in ns. Trunk is the arrival at the
 gate's CLK pin at ss, and skew is taken among the leaves of the region.
@@ -316,25 +321,25 @@ gate's CLK pin at ss, and skew is taken among the leaves of the region.
 Region            Trunk Sinks  Min   Max   Skew  Min   Max   Skew
                   slow         slow  slow  slow  fast  fast  fast
 ================= ===== ====== ===== ===== ===== ===== ===== =====
-Accumulator       1.228 3,174  4.093 4.402 0.309 1.676 1.822 0.146
-Correlator north  1.229 4,018  4.000 4.266 0.265 1.650 1.762 0.111
-Correlator south  1.229 3,263  4.160 4.460 0.300 1.714 1.867 0.153
-STS               1.228 693    4.159 4.206 0.046 1.662 1.696 0.034
-Leading edge      1.229 1,082  4.185 4.247 0.061 1.683 1.714 0.031
-Decoder north     1.229 1,221  4.093 4.265 0.173 1.651 1.738 0.087
-Decoder south     1.229 1,013  4.163 4.207 0.044 1.680 1.709 0.029
-Configuration     1.229 1,565  3.996 4.119 0.122 1.603 1.667 0.064
-Report            1.228 701    4.172 4.231 0.059 1.679 1.702 0.023
-Ungated and SRAM  \-    1,295  3.915 4.238 0.323 1.561 1.708 0.147
-All sinks         \-    18,025 3.915 4.460 0.545 1.561 1.867 0.306
+Accumulator       1.205 3,174  4.082 4.322 0.240 1.661 1.783 0.122
+Correlator north  1.207 4,018  3.996 4.216 0.220 1.638 1.736 0.098
+Correlator south  1.207 3,263  4.149 4.433 0.284 1.705 1.853 0.148
+STS               1.205 693    4.141 4.173 0.032 1.647 1.672 0.025
+Leading edge      1.207 1,082  4.194 4.229 0.035 1.682 1.701 0.019
+Decoder north     1.206 1,221  4.071 4.236 0.165 1.635 1.722 0.087
+Decoder south     1.207 1,013  4.155 4.208 0.053 1.669 1.703 0.034
+Configuration     1.206 1,565  3.987 4.057 0.069 1.598 1.634 0.036
+Report            1.205 701    4.145 4.207 0.062 1.657 1.684 0.026
+Ungated and SRAM  \-    1,295  3.867 4.196 0.329 1.535 1.699 0.164
+All sinks         \-    18,025 3.867 4.433 0.566 1.535 1.853 0.318
 ================= ===== ====== ===== ===== ===== ===== ===== =====
 
-The insertion stays 0.040 ns under the bound at ss. The SRAM pins'
-arrivals rest on the typical-only SRAM view and are estimates.
+The insertion stays 0.067 ns under the bound at ss, and the skew 0.034 ns.
+The SRAM pins' arrivals rest on the typical-only SRAM view and are
+estimates.
 
-The port skew of the shift mode misses its bound in run 141. The latest
-port register, ``u_host_link.u_outbound_fifo.read_gray[4]`` of the
-``clk_mac`` domain, takes ``clk_scan`` at 6.328 ns at ss against a mean of
-5.087 ns over the port registers. Behind the three delay cells ahead of its
-mux, the ``clk_mac`` domain therefore arrives 0.041 ns later than the bound
-allows.
+The port skew of the shift mode is set by the ``clk_mac`` domain, whose
+earliest port register, ``u_host_link.u_inbound_fifo.memory[6][14]``, takes
+``clk_scan`` at 4.539 ns at ss against a mean of 5.019 ns over the 758 port
+registers. At the typical corner the spread is 0.234 ns, and at the fast
+corner 0.151 ns.
