@@ -198,14 +198,19 @@ pointer, as the table below gives.
 1             in the half period before a ``clk_core`` edge  early
 ============= ============================================== ======
 
-Either copy, chosen this way, changes at least half a period away from every
-``clk_core`` edge and is first sampled at the first edge after the write, so
-the edge count is eleven at every placement of the two clocks. The slot is
-written more than three ``clk_core`` periods before the read register takes
-it, and at least two and a half where ``ADC_PHASE`` is not the calibrated
-value. With ``ADC_PHASE`` = 1 and the ``clk_adc`` edge in the half period after
-the ``clk_core`` edge, the early copy is sampled one edge sooner and the bin is
-written at the tenth edge.
+Either copy, chosen this way, changes at least half a period before the
+``clk_core`` edge that first samples it, the first edge after the write. The
+early copy changes T/2 + d before that edge, the ``clk_adc`` edge lying d
+before a ``clk_core`` edge, and the direct copy T - x before it, the
+``clk_adc`` edge lying x after one (T is the period). So the edge count is
+eleven at every placement of the two clocks. The distance from the
+``clk_core`` edge before the change (T/2 - d for the early copy, x for the
+direct one) falls towards zero at the ends of the halves (integration
+datasheet, section 5). The slot is written more than three ``clk_core``
+periods before the read register takes it, and at least two and a half where
+``ADC_PHASE`` is not the calibrated value. With ``ADC_PHASE`` = 1 and the
+``clk_adc`` edge in the half period after the ``clk_core`` edge, the early
+copy is sampled one edge sooner and the bin is written at the tenth edge.
 
 The FIFO locks when the ADC side starts and again after a lost word. A lock
 reads the newest word in the cycle in which the decision pointer steps, and

@@ -54,15 +54,18 @@ carrier tracking is on. In receptions with status 0x01 only the report header
 and word 1 are compared, together with every frame word. All other words are
 exact, except those that the latency runs below mask.
 
-The model is run once at nominal figures and again over the figures that the
-specification leaves to the RTL: the first despread symbol (and a retry) at
-symbols S + 29 to S + 45, S being the last accumulated symbol, and, with
-automatic gain, a new gain code from 3 to 20 words after its window ends.
-The nominal figures are S + 37, which is ceil(1,016 / ``LANES``) + 5 symbols
-at ``LANES`` = 32, and 7 words. A word that changes across these runs is
-masked, unless the change lies only in bits that are already masked, and a
-status or frame that changes stops the generator, so every
-compared field holds for any RTL latency in these ranges.
+The first despread symbol and the first symbol of a retry are those of plan
+8.2: S + ceil(1,016 / ``LANES``) + 4, S being the last accumulated symbol, so
+S + 36 at ``LANES`` = 32. The model takes them one symbol later, at S +
+ceil(1,016 / ``LANES``) + 5 (S + 37 at 32 lanes), and is run again at 4 and 8
+symbols either side of that (S + 29, S + 33, S + 41 and S + 45 at 32 lanes), a
+margin round the plan's figure. The one figure that the specification leaves
+to the RTL is the word at which, with automatic gain, a new gain code reaches
+the bus: the model takes 7 words after its window ends and is run again at 3,
+12 and 20 words. A word that changes across these runs is masked, unless the
+change lies only in bits that are already masked, and a status or frame that
+changes stops the generator, so every compared field is the same at every
+figure run.
 
 The model counts the gain windows from W0 as the plan does (plan 4.5), and its
 automatic gain steps on from the code that ``agc_gain`` holds, which is 32

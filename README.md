@@ -184,13 +184,13 @@ Open, each listed below (signoff/pending holds one row, `flow/sram_inputs_slow`)
   level at the ADC pins only in its `agc` test, and a wrong level during
   reset in none; which F each drift add takes is told apart by no case;
   `peers` has no multipath and no carrier tracking; `firstpath` has no
-  noise tap over the threshold ahead of a peak near tap 0; a start taken
-  while `rst_adc_n` holds the ingress with a start word already passed gave
-  no report within 100 us in a probe of the test author (not mended, not in
-  the bench); the phase decision's margin falls towards zero where the
-  `clk_adc` edge nears the middle between two `clk_core` edges with
-  `ADC_PHASE` 1, as it did in release 1.6 (integration datasheet section 5
-  gives the setting with the larger margin). The clock check takes the
+  noise tap over the threshold ahead of a peak near tap 0; the phase
+  decision's margin, the distance from the `clk_core` edge before the
+  pointer copy changes, falls towards zero where the `clk_adc` edge nears
+  the middle between two `clk_core` edges with `ADC_PHASE` 1, as it did in
+  release 1.6, and where it nears a `clk_core` edge with `ADC_PHASE` 0
+  (design plan section 4.2; integration datasheet section 5 gives the
+  setting with the larger margin). The clock check takes the
   nearest gated register by cell centre, and an exact tie in distance is
   broken in no set order.
 - The power by phase of a reception in the integration datasheet is an
